@@ -1,0 +1,162 @@
+..
+   ==========================================================================
+   specification.rst  Design specification of the zoom spectrometer
+   ==========================================================================
+
+=================================================
+Lefkada-ZSP zoom spectrometer: design specification
+=================================================
+
+1 Design
+========
+
+The block ``zsp`` is the zoom spectrometer of a spectral-line correlator
+chip, built in IHP SG13G2 as one flat level. It takes the 16 coarse channels
+of the filterbank, 7.5 MS/s complex each and time-multiplexed at one sample
+per clk_in cycle. For each of up to 8 zoom windows it mixes one channel to
+baseband, decimates it by D = 4 to 128, transforms frames of 1,024 samples
+and accumulates power spectra, which leave through the east port. What is
+seen at the ports and registers is defined in the interface specification
+(``interface.rst``). This document describes how the block is built.
+
+The datapath runs on three synchronous clocks from one root. The selector,
+mixer and CIC integrators run on clk_in (120 MHz), the combs, FIR, frame
+buffers and FFT on clk_div2 (60 MHz), and the accumulator and register port
+on clk_div4 (30 MHz). Transfers between them are timed paths. Only the
+register port's request and the scan clock are asynchronous.
+
+2 Units
+=======
+
+The units are listed in data-flow order. Each is one module in its own file
+under ``rtl/``. Every SRAM, clock gate, clock mux and synchronizer sits
+behind a wrapper of its own.
+
+==============  ===============  ========  ==============================================
+Unit            Module           Clock     Function
+==============  ===============  ========  ==============================================
+Clock, reset    zsp_clkgen       clk_in    scan clock mux, divider, root gates,
+                                           reset synchronizers, idle control
+Register port   zsp_regport      clk_div4  req synchronizer, registers, enable check,
+                                           interrupt
+Selector        zsp_selector     clk_in    staging writes in 32-sample bursts,
+                                           half schedule, window start and stop
+NCO             zsp_nco          clk_in    32-bit phase per window, sine and cosine
+Mixer           zsp_mixer        clk_in    complex multiply, rounding, saturation
+Integrators     zsp_integrator   clk_in    N integrators per rail, state swap per burst
+Combs           zsp_comb         clk_div2  N combs per rail, state swap per burst
+FIR             zsp_fir          clk_div2  16-tap symmetric FIR, decimation by 2
+Frame buffers   zsp_framebuf     clk_div2  one ring of 1,024 samples per window, frame
+                                           scheduler, loads into the FFT buffers
+FFT             zsp_fft          clk_div2  radix-2 engine, ping-pong buffers, unload
+Accumulator     zsp_accum        clk_div4  squared magnitude sums, dump and clear
+Readout         zsp_readout      clk_in    FIFO from clk_div4, east valid/ready port
+==============  ===============  ========  ==============================================
+
+The wrappers are these.
+
+=================  ==============================================================
+Module             Contents
+=================  ==============================================================
+zsp_clock_gate     sg13g2_slgcp_1, a latch-based clock gate with test enable
+zsp_clock_mux      sg13g2_mux2_2 between clk_in and scan_clk
+zsp_sync           two-stage synchronizer with asynchronous clear
+zsp_reset_sync     reset synchronizer, held inactive while scan_en is high
+zsp_xfifo          FIFO between two of the synchronous clocks
+zsp_sincos         sine and cosine table, 1,024 angles from a quarter wave
+zsp_sram_512x32    RM_IHPSG13_2P_512x32_c2_bm_bist
+zsp_sram_256x32    RM_IHPSG13_2P_256x32_c2_bm_bist
+zsp_sram_1024x32   RM_IHPSG13_2P_1024x32_c2_bm_bist
+zsp_sram_2048x64   RM_IHPSG13_1P_2048x64_c2_bm_bist
+=================  ==============================================================
+
+Each SRAM wrapper holds A_DLY and B_DLY at 1, ties the BIST pins off, drives
+the byte masks (all ones on two-port macros) and holds every memory enable
+low while scan_en is high. A read is issued with ``en`` high and ``we`` low,
+and its data is valid after the next rising edge of the port's clock. Read
+data is captured in a register at the macro pins with no logic before it.
+
+3 Memories
+==========
+
+The nine macros are the kit's, used as the table states.
+
+==========  ==========  ========  ======================================================
+Instance    Wrapper     Clock     Organization
+==========  ==========  ========  ======================================================
+staging     512x32      clk_in    2 halves x 8 window slots x 32 samples, {I, Q};
+                                  port A writes, port B reads
+state_cic   256x32      clk_in    32 words per window: NCO phase, 2N integrators,
+                                  decimation phase; port A reads, port B writes
+state_fir   256x32      clk_div2  32 words per window: comb delays packed from word 0,
+                                  FIR state from word 15; port A reads, port B writes
+frame0/1    2048x64     clk_div2  ring of window w in frame(w mod 2) from word
+                                  512 x (w div 2), sample i in half i mod 2 of word i / 2
+fftbuf0/1   1024x32     clk_div2  one 1,024-point frame, {re, im}; two ports
+acc0/1      2048x64     clk_div4  bins of window w in acc(w mod 2) from word
+                                  512 x (w div 2), bin k in half k mod 2 of word k / 2
+==========  ==========  ========  ======================================================
+
+The low half of a 64-bit word is bits 31:0.
+
+4 Unit boundaries
+=================
+
+Signals between units keep one name at both ends. The register port's
+configuration outputs are static while their window is enabled, and every
+unit reads them directly.
+
+==================  ======  ========  =======================================================
+Signal              Width   Clock     Meaning
+==================  ======  ========  =======================================================
+cfg_enable          8       clk_div4  WIN_CONFIG.enable of each window
+cfg_gen             8       clk_div4  WIN_CONFIG.generation of each window
+cfg_channel         32      clk_div4  channel of window w in bits 4w+3:4w
+cfg_log2r           24      clk_div4  log2 R of window w in bits 3w+2:3w
+cfg_freq            256     clk_div4  NCO word of window w in bits 32w+31:32w
+cfg_spectra         64      clk_div4  S - 1 of window w in bits 8w+7:8w
+win_running         8       clk_in    window started and not stopped (selector)
+busy_front          8       mixed     window has samples in selector, staging, CIC, FIR
+busy_back           8       mixed     window has a frame pending, loading, in an FFT buffer,
+                                      or a spectrum in the accumulator
+frm_valid           1       clk_div2  FIR output sample valid, at most one in two cycles
+frm_window          3       clk_div2  its window
+frm_gen             1       clk_div2  generation of the enable that made it
+frm_first           1       clk_div2  first output sample since the window started
+frm_data            32      clk_div2  {I, Q} output sample
+lost_valid          1       clk_div2  a load started late (one cycle)
+lost_window         3       clk_div2  its window
+lost_count          11      clk_div2  samples lost, 1 to 1024
+dump_valid          1       clk_div4  an integration was sent to the readout (one cycle)
+dump_window         3       clk_div4  its window
+sync_error          1       clk_in    smp_sync mismatch, stretched to 4 cycles
+max_burst           16      clk_in    longest burst with state swap
+clear_max_burst     1       clk_div4  clears max_burst while high, a new figure wins
+max_transform       16      clk_div2  longest transform
+clear_max_transform 1       clk_div4  clears max_transform while high, a new figure wins
+readout_busy        1       clk_in    readout FIFO not empty or spec_valid high
+==================  ======  ========  =======================================================
+
+lost events pass a zsp_xfifo from clk_div2 to clk_div4. The register port
+turns them into WIN_LOST and IRQ_STATUS.lost.
+
+5 Clock structure
+=================
+
+The scan clock mux selects scan_clk while scan_en is high. Its output is the
+root. Three root gates stand at the root: cg_in (datapath active), cg_div2
+(divider phase and datapath active) and cg_div4 (divider phase). Each root
+gate is held open while its domain is in reset. Each unit has one activity
+gate of the same cell below its root gate, so every functional flop sits
+behind exactly two gates. The divider phase flops, the idle control flop and
+the reset synchronizers are clocked through two always-enabled gates of the
+same cell, so they sit at the same depth as the gated flops. Every gate's
+test enable is scan_en.
+
+A 2-bit counter c on the always-on branch sets the phases. cg_div2 passes
+the clk_in pulse after a cycle in which c[0] = 1, and cg_div4 the one after
+c = 3, so every clk_div4 edge is a clk_div2 edge and both are clk_in edges.
+
+The datapath is active while any window is enabled, busy, or the readout
+holds data. The idle control flop samples that condition on the always-on
+branch and drives the enables of cg_in, cg_div2 and the accumulator's gate.
