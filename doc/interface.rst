@@ -3,9 +3,9 @@
    interface.rst  Ports, registers and protocols of zsp
    ==========================================================================
 
-======================================
+========================================
 Lefkada-ZSP zoom spectrometer: interface
-======================================
+========================================
 
 1 Overview
 ==========
@@ -162,8 +162,9 @@ The port has no clock. A transfer follows four phases.
 4. The block sees reg_req low and lowers reg_ack. reg_rdata keeps its value
    until the next access loads it.
 
-reg_rdata is stable at the port one clk_div4 cycle (33.3 ns) before reg_ack
-rises, since both paths are bounded at 15 ns. For a write, reg_rdata is
+reg_rdata is loaded one clk_div4 cycle (33.3 ns) before reg_ack. Both
+outputs are bounded at 15 ns from their flops, so at the pins reg_rdata is
+stable at least 18.3 ns before reg_ack rises. For a write, reg_rdata is
 loaded with the value the register reads after the write. An access takes
 three to four clk_div4 cycles from reg_req to reg_ack, and the processor
 must see reg_ack low before its next request.
@@ -317,14 +318,14 @@ the east port is not stalled.
 
 The clocks are these.
 
-==========  ============  ========  =========================================
-Clock       Source        Period    Use
-==========  ============  ========  =========================================
-clk_in      port          8.333 ns  selector, mixer, integrators, readout
-clk_div2    root gate     16.667 ns combs, FIR, frame buffers, FFT
-clk_div4    root gate     33.333 ns accumulator, register port
-scan_clk    port          40 ns     every flop, shift mode only
-==========  ============  ========  =========================================
+==========  ============  =========  =========================================
+Clock       Source        Period     Use
+==========  ============  =========  =========================================
+clk_in      port          8.333 ns   selector, mixer, integrators, readout
+clk_div2    root gate     16.667 ns  combs, FIR, frame buffers, FFT
+clk_div4    root gate     33.333 ns  accumulator, register port
+scan_clk    port          40 ns      every flop, shift mode only
+==========  ============  =========  =========================================
 
 clk_div2 and clk_div4 are made on the block by gating clk_in on the phase of
 a divider, so their rising edges are rising edges of clk_in, and every

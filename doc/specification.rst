@@ -3,9 +3,9 @@
    specification.rst  Design specification of the zoom spectrometer
    ==========================================================================
 
-=================================================
+===================================================
 Lefkada-ZSP zoom spectrometer: design specification
-=================================================
+===================================================
 
 1 Design
 ========
@@ -106,36 +106,36 @@ Signals between units keep one name at both ends. The register port's
 configuration outputs are static while their window is enabled, and every
 unit reads them directly.
 
-==================  ======  ========  =======================================================
-Signal              Width   Clock     Meaning
-==================  ======  ========  =======================================================
-cfg_enable          8       clk_div4  WIN_CONFIG.enable of each window
-cfg_gen             8       clk_div4  WIN_CONFIG.generation of each window
-cfg_channel         32      clk_div4  channel of window w in bits 4w+3:4w
-cfg_log2r           24      clk_div4  log2 R of window w in bits 3w+2:3w
-cfg_freq            256     clk_div4  NCO word of window w in bits 32w+31:32w
-cfg_spectra         64      clk_div4  S - 1 of window w in bits 8w+7:8w
-win_running         8       clk_in    window started and not stopped (selector)
-busy_front          8       mixed     window has samples in selector, staging, CIC, FIR
-busy_back           8       mixed     window has a frame pending, loading, in an FFT buffer,
-                                      or a spectrum in the accumulator
-frm_valid           1       clk_div2  FIR output sample valid, at most one in two cycles
-frm_window          3       clk_div2  its window
-frm_gen             1       clk_div2  generation of the enable that made it
-frm_first           1       clk_div2  first output sample since the window started
-frm_data            32      clk_div2  {I, Q} output sample
-lost_valid          1       clk_div2  a load started late (one cycle)
-lost_window         3       clk_div2  its window
-lost_count          11      clk_div2  samples lost, 1 to 1024
-dump_valid          1       clk_div4  an integration was sent to the readout (one cycle)
-dump_window         3       clk_div4  its window
-sync_error          1       clk_in    smp_sync mismatch, stretched to 4 cycles
-max_burst           16      clk_in    longest burst with state swap
-clear_max_burst     1       clk_div4  clears max_burst while high, a new figure wins
-max_transform       16      clk_div2  longest transform
-clear_max_transform 1       clk_div4  clears max_transform while high, a new figure wins
-readout_busy        1       clk_in    readout FIFO not empty or spec_valid high
-==================  ======  ========  =======================================================
+====================  ======  ========  =======================================================
+Signal                Width   Clock     Meaning
+====================  ======  ========  =======================================================
+cfg_enable            8       clk_div4  WIN_CONFIG.enable of each window
+cfg_gen               8       clk_div4  WIN_CONFIG.generation of each window
+cfg_channel           32      clk_div4  channel of window w in bits 4w+3:4w
+cfg_log2r             24      clk_div4  log2 R of window w in bits 3w+2:3w
+cfg_freq              256     clk_div4  NCO word of window w in bits 32w+31:32w
+cfg_spectra           64      clk_div4  S - 1 of window w in bits 8w+7:8w
+win_running           8       clk_in    window started and not stopped (selector)
+busy_front            8       mixed     window has samples in selector, staging, CIC, FIR
+busy_back             8       mixed     window has a frame pending, loading, in an FFT buffer,
+                                        or a spectrum in the accumulator
+frm_valid             1       clk_div2  FIR output sample valid, at most one in two cycles
+frm_window            3       clk_div2  its window
+frm_gen               1       clk_div2  generation of the enable that made it
+frm_first             1       clk_div2  first output sample since the window started
+frm_data              32      clk_div2  {I, Q} output sample
+lost_valid            1       clk_div2  a load started late (one cycle)
+lost_window           3       clk_div2  its window
+lost_count            11      clk_div2  samples lost, 1 to 1024
+dump_valid            1       clk_div4  an integration was sent to the readout (one cycle)
+dump_window           3       clk_div4  its window
+sync_error            1       clk_in    smp_sync mismatch, stretched to 4 cycles
+max_burst             16      clk_in    longest burst with state swap
+clear_max_burst       1       clk_div4  clears max_burst while high, a new figure wins
+max_transform         16      clk_div2  longest transform
+clear_max_transform   1       clk_div4  clears max_transform while high, a new figure wins
+readout_busy          1       clk_in    readout FIFO not empty or spec_valid high
+====================  ======  ========  =======================================================
 
 lost events pass a zsp_xfifo from clk_div2 to clk_div4. The register port
 turns them into WIN_LOST and IRQ_STATUS.lost.
