@@ -399,7 +399,7 @@ phase p[n] = n x f mod 2^32 and a = p[n] >> 22:
 7.3 CIC
 -------
 
-The CIC has order N = 4 and W = 16 + 6N = 40 bit registers, which wrap
+The CIC has order N = 3 and W = 16 + 6N = 34 bit registers, which wrap
 modulo 2^W. With v0[n] = y[n] and all states 0 at the start:
 
     vk[n] = vk[n-1] + v(k-1)[n]         k = 1 .. N

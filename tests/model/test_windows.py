@@ -82,8 +82,8 @@ def test_window_takes_its_channel_from_its_start():
     # Scalar chain on channel 9 from round 32 x 320, for the first 40 outputs.
     window_input = samples[9, 32 * 320:32 * 320 + 16 * 40].tolist()
     mixed = ref.mix(window_input, setup.freq)
-    expected_re = ref.fir(ref.cic([y[0] for y in mixed], 8, 4))
-    expected_im = ref.fir(ref.cic([y[1] for y in mixed], 8, 4))
+    expected_re = ref.fir(ref.cic([y[0] for y in mixed], 8, zsp.CIC_ORDER))
+    expected_im = ref.fir(ref.cic([y[1] for y in mixed], 8, zsp.CIC_ORDER))
     assert result.outputs[0][:40].tolist() == expected_re
     assert result.outputs[1][:40].tolist() == expected_im
 
