@@ -87,7 +87,10 @@ processes part of a half.
 3.3 Window start and frame alignment
 ------------------------------------
 
-A window that is enabled starts at the first half whose number h meets
+Enables and disables take effect at the end of a half, which is the valid
+channel 15 sample of its round 31, for the half that follows. Before the
+first sample after reset they take effect at once, for half 0. A window that
+is enabled starts at the first such half whose number h meets
 
     h mod (32 x D) = (4 x D x w) mod (32 x D)
 
@@ -142,7 +145,8 @@ p output samples late takes the 1,024 newest samples, loses the p oldest,
 adds p to the window's lost count, and the window's next frame starts from
 that point. So a stall of spec_ready longer than one output-sample period of
 a window (128 clk_div2 cycles at D = 16, 32 at D = 4) can lose samples, and
-the loss is counted. Losses before a window's first frame cannot occur.
+the loss is counted. Every late load counts, that of a window's first frame
+too. Samples before a window's start are never counted.
 
 5 North port: registers
 =======================
@@ -454,8 +458,12 @@ addition:
 8 Performance
 =============
 
-The block sustains every enable that the rate rule (5.5) accepts, with no
-lost sample while spec_ready is high. The limits below are measured by the
+The block sustains every enable that the rate rule (5.5) accepts. Windows
+of one rate lose no sample while spec_ready is high, because their frames
+complete an eighth of a frame apart. Frames of windows at different rates are
+not aligned to each other, so three of them can complete within one
+transform and the third can wait longer than one output-sample period. Such a
+loss is counted in WIN_LOST like any other. The limits below are measured by the
 block itself in MAX_BURST and MAX_TRANSFORM.
 
 ===================  ===============================  ================

@@ -1,0 +1,252 @@
+..
+   ==========================================================================
+   verification.rst  Testbench and runs of the zoom spectrometer
+   ==========================================================================
+
+=============================================
+Lefkada-ZSP zoom spectrometer: verification
+=============================================
+
+1 Testbench
+===========
+
+The top-level testbench ``zsp_tb`` drives ``zsp`` (instance ``dut``) through
+its ports only and checks every word of the east port against the reference
+model. It was written from the interface specification. It runs in
+Verilator with ``--binary --timing`` and reads its expected results from
+``tests/cases``. One run is selected with ``+test=NAME``, and the clk_in
+period is taken from ``+period_ns`` (8.333 ns by default).
+
+The bench consists of four modules, one per file.
+
+==================  ===============  ============================================
+File                Module           Function
+==================  ===============  ============================================
+tb/zsp_tb.sv        zsp_tb           clocks, reset, design, runs, watchdog
+tb/zsp_tb_west.sv   zsp_tb_west      sample source, counts rounds and halves
+tb/zsp_tb_north.sv  zsp_tb_north     four-phase register master and its checks
+tb/zsp_tb_east.sv   zsp_tb_east      spec_ready pattern, collector, comparison
+==================  ===============  ============================================
+
+The design's kit cells and SRAM macros are simulated from the kit's models
+(``FUNCTIONAL`` SRAM models). Inputs change at the falling edge of clk_in
+and outputs are sampled there, half a cycle from the rising edge that
+moves them. A run ends with a reason line and ``BENCH PASS`` or
+``BENCH FAIL``, and stops early after 40 errors or at its watchdog (12 ms
+of simulated time for the workload run, 8 ms for the others).
+
+2 Stimulus
+==========
+
+2.1 West port
+-------------
+
+The west port carries complete rounds of channels 0 to 15 with smp_sync on
+channel 0. Sample n of channel c is a tone read from the COS and SIN tables
+of interface section 7.1 at address (a0 + k n) mod 1024, shifted right by
+1 to 3 bits, plus a noise term of -8 to 7 on each rail taken from a 32-bit
+Galois LFSR (taps 0xA3000000) that steps once per sample of its channel.
+The sum is limited to 16 bits. Channel 14 carries a clean full-scale tone,
+and channel 15 the corner tone that steps through the four points
+(32767, 32767), (-32768, 32767), (-32768, -32768) and (32767, -32768).
+Every value is an integer, so ``gen_cases.py`` reproduces the stream
+exactly. Some runs leave out 1% or 2% of the cycles (smp_valid low) to
+exercise gaps in the stream.
+
+The bench counts the rounds that it has delivered. The block counts its
+halves from the first valid sample after reset and stops counting while
+idle, so the bench never delivers a sample while the block may be idle.
+After a reset the stream restarts at round 0 with the LFSRs reseeded.
+
+2.2 Window setup and the start half
+-----------------------------------
+
+Every window setup comes from the case file as a session: window, setup
+fields, NCO word, the half before which its enable is seen, and the half
+before which its disable is seen. The NCO word moves the channel's tone to
+a chosen bin of the window's spectrum.
+
+The half in which an enable or disable takes effect depends on when the
+block sees it. To make it exact the bench stops the stream (smp_valid low)
+in the middle of the half before, writes the registers, waits 16 clk_in
+cycles and resumes. The write is then seen during that half whichever edge
+of the half boundary the block decides on. An enable for half 0 is written
+before the first sample, with the block idle. The model takes the enable
+half and computes the start half of interface section 3.3. A window that
+is disabled at the end of a run is disabled in the middle of a half and
+the stream goes on, since the window stops only when that half ends.
+
+2.3 Register port
+-----------------
+
+The register master has no clock. It drives address, direction and data,
+waits 15 to 24 ns (the 15 ns bundling bound) before raising reg_req, reads
+reg_rdata 15 to 21 ns after reg_ack rises, and leaves 2 to 22 ns after
+reg_ack falls. The delays come from an LFSR and carry a fraction of a
+nanosecond, so they never line up with clk_in.
+
+2.4 East port
+-------------
+
+spec_ready is held high, held low, or driven by an LFSR with stalls of 1 to
+a set number of cycles between ready stretches of at least a set length.
+
+3 Expected results
+==================
+
+``tests/cases/gen_cases.py`` builds the channel streams as the bench drives
+them and passes them by round to ``run_window`` of the reference model,
+with each session's setup and enable half. It writes the integrations that
+the east port must send into one case file per run (the format is in
+``tests/cases/README.rst``). A run's last half is chosen so that no frame
+completes within two halves of it, and a disable is placed either at least
+60 halves after a frame completes (its spectrum is sent) or at most 4
+halves after it (the frame is in the FFT and its spectrum is discarded),
+never between.
+
+The collector takes the integrations of each window in order and compares
+every bin of every integration with the model. A session whose frames may
+be moved by a counted loss (interface section 4.4) also carries the
+window's output samples s[j] from the model. For these the bench transforms
+the received frame itself, bit by bit as interface sections 7.5 and 7.6
+state, from each possible start in turn, and so finds the loss that the
+spectrum shows. That loss must equal the count read from WIN_LOST. A frame
+found without loss must also equal the model's own spectrum, which checks
+the bench's transform against the model.
+
+4 Checks
+========
+
+The checks below hold in every run.
+
+==================  ==============================================================
+Port                Check
+==================  ==============================================================
+east                every word of every integration equals the model, bins 0 to
+                    1023 in order with no word of another integration between
+east                spec_valid, spec_power, spec_window and spec_bin stay unchanged
+                    from the first cycle of valid until the word moves
+east                no integration beyond those the model gives, and all of them
+                    arrive
+north               reg_ack rises 3 to 4 clk_div4 periods after reg_req (0.5 ns
+                    allowed), only while reg_req is high
+north               reg_rdata unchanged for at least one clk_div4 period (33.3 ns)
+                    before reg_ack rises
+north               reg_ack falls only after reg_req falls
+north               read and write values as the register map states, and for a
+                    write the value the register reads after it
+reset               spec_valid and reg_ack low from rst_n low until 12 clk_in
+                    cycles after rst_n rises
+all                 no control output unknown, scan_out 0 in func mode
+==================  ==============================================================
+
+5 Runs
+======
+
+The runs are listed in ``design.json``. Each covers the items and review
+findings below.
+
+=============  ===========================================================  ============
+Run            Covers                                                       Findings
+=============  ===========================================================  ============
+workload       idle stretch with register reads, then 8 windows at D = 16   O6
+               enabled together and run past their third frames; WIN_LOST
+               cleared after each window's second frame, MAX_BURST,
+               MAX_TRANSFORM and the sum of WIN_LOST read at the end
+rate2x4        2 windows at D = 4 past their third frames, one of them      O1, O2
+               with 3 spectra per integration
+registers      reset value of every register, every unlisted address reads  L6
+               0 and ignores writes, field masks, W1C and WC, setup
+               refusals, enable refusals (log2_r 0 and 7, rate above 1,
+               busy window), generation bit, IRQ mask and reg_irq,
+               sync_error, a reset with registers set, accesses in the
+               first cycle after each reset
+collisions     two windows on one channel, enable and disable of a window   L5, O3
+               within one half (it never starts), disable and enable
+               again within one half (refused), a stall that makes two
+               frames complete late together (the lower window first),
+               window 0's WIN_LOST and lost bit, MAX_BURST and
+               MAX_TRANSFORM cleared while losses and figures arrive,
+               window 4's loss counted exactly
+resets         12 resets of 16 clk_in cycles from random setups in          L1
+               mid-traffic, one in each clk_in cycle of the clk_div4
+               period against each phase of a register transfer, 2 more
+               during a dump (a word held, words moving), a request held
+               open across reset, then a window run against the model
+backpressure   stalls shorter than one output-sample period lose nothing,   L2, O6
+               a long stall loses samples that WIN_LOST counts exactly
+               and the spectra confirm, the last window disabled during a
+               dump with spec_ready low (idle only after the readout
+               drains)
+reconfig       windows enabled and disabled beside running ones, one        O3, L4, L5
+               disabled in its transform, set up again and refused twice
+               while busy, then enabled, windows of one rate enabled at
+               different times
+corners        one window alone on the full-scale corner tone (mixer        O1, O4, L1
+               saturation, bins saturating at 2^32 - 1 over 4 spectra),
+               smp_sync missing and misplaced, reset at idle then an
+               access
+decimations    R = 2, 4, 8 and 16 together at 15/16 of the sustained        O4
+               rate, the corner tone at R = 16, 8 spectra per integration
+=============  ===========================================================  ============
+
+6 Figures
+=========
+
+The workload and rate2x4 runs print the figures below for the sign-off.
+A figure that exceeds its bound also fails the run.
+
+=====================  =============================================  ==========
+Figure                 Meaning                                        Bound
+=====================  =============================================  ==========
+burst_cycles           MAX_BURST at the end of the run                1 to 64
+transform_cycles       MAX_TRANSFORM at the end of the run            1 to 10500
+lost_samples_8x16      WIN_LOST summed after the second frames        0
+lost_samples_2x4       the same for the rate2x4 run                   0
+idle_start_ns          start of the idle stretch (workload)
+idle_end_ns            end of the idle stretch (workload)
+load_start_ns          start of the last frame period at full load
+load_end_ns            end of the stream at full load
+=====================  =============================================  ==========
+
+7 Readings of the interface
+===========================
+
+Where the interface specification leaves a choice, the bench takes the
+reading below.
+
+* An enable written before the first sample of half 0, with the block
+  idle, is seen before half 0, so a window whose start rule holds at half
+  0 starts there.
+* An integration whose first word has reached the east port is sent whole
+  (section 4.2), even when its window is disabled before the last word.
+* The first access after a reset starts in the first clk_in cycle after
+  rst_n rises, and raises reg_req 15 ns or more later.
+* The block processes a complete half without waiting for the next
+  sample, so a paused stream delays nothing but the next half.
+* A busy window clears within 600 us after its disable with the east port
+  free, which is well above the 13,000 clk_div2 cycles of section 5.5.
+
+8 Not covered
+=============
+
+The items below are not checked by the testbench.
+
+* Spectra at R = 32 and R = 64. A frame at D = 128 takes about 17.5 ms of
+  simulated time, which does not fit the run time of the sign-off. R = 64
+  is accepted and refused by the enable check only.
+* Collisions inside one clock cycle (interface section 5.4) cannot be
+  forced from the ports. The collisions run hammers the clears while
+  losses and figures arrive and checks what must hold in every order.
+  A loss swallowed by a clear in the same cycle cannot be told apart from
+  one that fell between the bench's read and its clear, so window 0's
+  count in that run is checked as no more than the spectra show.
+* The order of integrations of different windows (section 4.2) depends on
+  internal timing and is not checked, except that a window's own
+  integrations arrive in order.
+* The frame load against a FIR write on one frame buffer is reached in
+  every run with several windows but not observed.
+* Scan shift, the scan chains and the four-state reset are checked by the
+  project's own scripts, not by this bench.
+* Gaps in the stream other than single missing cycles, and samples
+  delivered while the block is idle.
