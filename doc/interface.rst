@@ -340,22 +340,27 @@ clocks are synchronous and timed.
 ---------
 
 rst_n is asynchronous. Its low level clears every flop of the block at
-once. Its release passes one two-stage synchronizer for each functional
-clock, so the clk_in logic leaves reset after two clk_in edges, the clk_div2
-logic after two clk_div2 edges, and the clk_div4 logic after two clk_div4
-edges, about 8 clk_in cycles after rst_n rises. Every root clock gate is
-held open while its domain is in reset.
+once, apart from the two stages of the reg_req synchronizer, which follow
+reg_req through the reset so that a request that was open across it can be
+recognized. Its release passes one two-stage synchronizer for each
+functional clock. Every root clock gate is held open while its domain is in
+reset, so during reset each synchronizer is clocked by every clk_in pulse,
+and all three domains leave reset together on the second rising edge of
+clk_in after rst_n rises. The first clk_div2 edge follows two clk_in cycles
+later and the first clk_div4 edge four cycles later, so each divided clock
+gives its logic a full period after the release.
 
-The three domains share rst_n, and no domain can be reset alone. While
-clk_div2 or clk_div4 is still in reset, the domains already released hold
-no enabled window, so they stay idle. smp_valid is ignored, spec_valid is
-low and reg_ack is low until all three are released.
+The three domains share rst_n and are released together, so no domain can
+be reset alone and none runs while another is in reset. smp_valid is
+ignored and spec_valid and reg_ack are low until the release, and a request
+that was open across the reset is never performed (5.1).
 
-rst_n must be low for at least 16 clk_in cycles with clk_in running. This
-covers two clk_div4 periods, so each synchronizer is seen in reset by its
-own clock and every root gate has opened before the release. The SRAMs are
-not reset, and nothing depends on their contents after a reset, since every
-window starts from zero state and every integration starts by writing.
+rst_n must be low for at least 16 clk_in cycles with clk_in running. The
+logic itself needs three cycles, so that each synchronizer and each root
+gate's enable latch has seen the reset. The margin covers a reset driven
+from another clock domain of the chip. The SRAMs are not reset, and nothing
+depends on their contents after a reset, since every window starts from
+zero state and every integration starts by writing.
 
 6.3 Idle
 --------

@@ -1,0 +1,256 @@
+..
+   ==========================================================================
+   control.rst  Clocks, resets, idle control and register port of zsp
+   ==========================================================================
+
+=================================================================
+Lefkada-ZSP zoom spectrometer: clocks, resets and register port
+=================================================================
+
+1 Clock structure
+=================
+
+Every clock of the block starts at the scan clock mux in zsp_clkgen, which
+passes clk_in while scan_en is low and scan_clk while it is high. The mux
+output is the root. Three root gates and one always-on gate stand at the
+root, and every flop of the block sits exactly two gate levels below it.
+Every gate is the kit's latch-based gate (sg13g2_slgcp_1) behind
+zsp_clock_gate, and its test enable is scan_en, so every gate is open in
+shift mode.
+
+The gates of zsp_clkgen are these.
+
+============  =================  ==========================================  =========================================
+Instance      Clock in           Enable                                      Drives
+============  =================  ==========================================  =========================================
+cg_free_root  root               1                                           cg_free_unit
+cg_free_unit  cg_free_root       1                                           divider phase, idle control flop,
+                                                                             clk_in reset synchronizer
+cg_in         root               active or clk_in domain in reset            clk_in_root
+cg_div2       root               (c[0] and active) or clk_div2 in reset      clk_div2_root
+cg_div4       root               (c = 3) or clk_div4 in reset                clk_div4_root
+cg_sync_div2  clk_div2_root      1                                           clk_div2 reset synchronizer
+cg_sync_div4  clk_div4_root      1                                           clk_div4 reset synchronizer
+============  =================  ==========================================  =========================================
+
+The top level places one unit gate below each root gate for every unit
+clock. The enable of a datapath unit gate is the active level of the idle
+control (section 4). The register port's gate is always enabled, because
+the port must stay live at idle. cg_div4 is not gated by activity for the
+same reason, and the accumulator's own gate stops it at idle.
+
+The unit gates are these.
+
+===============  =============  ========  ===================================================
+Instance         Root           Enable    Sinks
+===============  =============  ========  ===================================================
+cg_selector      clk_in_root    active    u_selector, staging port A
+cg_nco           clk_in_root    active    u_nco
+cg_mixer         clk_in_root    active    u_mixer
+cg_integrator    clk_in_root    active    u_integrator, staging port B, state_cic,
+                                          decim_fifo write side
+cg_readout       clk_in_root    active    u_readout (clk_in)
+cg_comb          clk_div2_root  active    u_comb, state_fir, decim_fifo read side
+cg_fir           clk_div2_root  active    u_fir
+cg_framebuf      clk_div2_root  active    u_framebuf, frame0, frame1, lost_fifo write side
+cg_fft           clk_div2_root  active    u_fft, fftbuf0, fftbuf1
+cg_accum_div2    clk_div2_root  active    u_accum (clk_div2, input FIFO write side)
+cg_accum         clk_div4_root  active    u_accum (clk_div4), acc0, acc1
+cg_readout_div4  clk_div4_root  active    u_readout (clk_div4, readout FIFO write side)
+cg_regport       clk_div4_root  1         u_regport, lost_fifo read side
+===============  =============  ========  ===================================================
+
+2 Divider phases
+================
+
+A 2-bit counter c on the always-on branch counts clk_in cycles. A gate
+passes the clk_in pulse whose enable it latched during the low phase before
+it, so cg_div2 passes the edge that follows a cycle with c[0] = 1 and cg_div4
+the edge that follows c = 3. Every clk_div4 edge is therefore a clk_div2
+edge, and both are clk_in edges. The counter is cleared by rst_in_n.
+
+The phases after a reset release on clk_in edge R (section 3) are these.
+
+==============  =====  =====  =====  =====  =====  =====
+clk_in edge     R      R+1    R+2    R+3    R+4    R+5
+==============  =====  =====  =====  =====  =====  =====
+c after edge    0      1      2      3      0      1
+clk_div2 edge   (R)           yes           yes
+clk_div4 edge   (R)                         yes
+==============  =====  =====  =====  =====  =====  =====
+
+The divided edges at R+2 and R+4 pass only while the datapath is active
+(clk_div2) or always (clk_div4).
+
+3 Reset release
+===============
+
+rst_n clears every flop asynchronously, except the two stages of the
+register port's request synchronizer (section 5.1). Each domain has its own
+zsp_reset_sync, which is cleared by rst_n and clocked from its own root gate
+through an always-enabled gate (the clk_in one from the always-on branch).
+While a domain is in reset its root gate is held fully open by the
+synchronizer output, which asserts with rst_n. The divided roots then carry
+every clk_in pulse, so all three synchronizers see the same edges, and all
+three domains are released together on the second clk_in edge after rst_n
+rises (edge R above). The divider leaves reset on the same edge, so the
+first clk_div2 edge follows two clk_in cycles later and the first clk_div4
+edge four cycles later. The release therefore keeps the full period of the
+divided clock that the constraints assume.
+
+Note that the interface specification describes the clk_div2 and clk_div4
+releases as two edges of the divided clocks, about 8 clk_in cycles after
+rst_n rises. In this design those edges are clk_in pulses on the open root
+gates, so the release comes after 2 clk_in edges in every domain, and no
+domain waits for another.
+
+rst_n must be low for at least 16 clk_in cycles with clk_in running, as the
+interface specification states. The design needs less. A root gate opens in
+the first low phase of clk_in after rst_n falls, and the request
+synchronizer must then see two edges to follow reg_req, so 3 clk_in cycles
+are the least that clears every state. While scan_en is high every
+synchronized reset is forced inactive after its last stage.
+
+4 Idle control
+==============
+
+The idle control flop (datapath_active in u_clkgen) samples wake on the
+always-on branch and is cleared by rst_in_n. The block is idle while it is
+low. Its output drives cg_in, the activity term of cg_div2 and every
+datapath unit gate, and STATUS.idle reads its inverse.
+
+wake is the OR of the terms below.
+
+====================  ========  ============================================
+Term                  Clock     Meaning
+====================  ========  ============================================
+cfg_enable            clk_div4  any window enabled
+win_busy              mixed     busy_front or busy_back of any window
+readout_busy          clk_in    readout FIFO not empty or spec_valid high
+clear_max_burst       clk_div4  MAX_BURST is being cleared
+clear_max_transform   clk_div4  MAX_TRANSFORM is being cleared
+====================  ========  ============================================
+
+The two clear terms are an addition to the specification's list. A write to
+MAX_BURST or MAX_TRANSFORM at idle would otherwise be lost, because the
+integrator and the FFT hold the figures on stopped clocks. The clear pulse
+lasts one clk_div4 cycle, and the woken clocks give the integrator at least
+two clk_in edges and the FFT at least one clk_div2 edge with the clear high.
+
+An enable accepted on clk_div4 edge E raises wake after E. The flop follows
+at E+1, and cg_in, cg_div2 and the unit gates pass their first edges at E+2,
+which is within the four clk_in cycles of the interface specification.
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+reg_req passes a zsp_sync on the register port clock (clk_div4). The
+synchronizer has no reset, so it follows reg_req during reset on the open
+root gate. The port is armed once the synchronized request has been seen
+low after reset. A request that is still high on the first clk_in edge
+after rst_n rises is therefore taken as left open by the reset and is never
+performed, and a request raised after that edge is performed.
+
+An access happens in the first clk_div4 cycle in which the port is armed,
+the synchronized request is high, reg_ack is low and the previous access has
+been closed by a low request. That cycle loads reg_rdata, and reg_ack rises
+on the next edge. reg_ack falls on the edge after the synchronized request
+is seen low. reg_rdata, reg_ack and reg_irq come straight from flops.
+
+The handshake timing is this, in clk_div4 cycles.
+
+==========================================  ===========
+Interval                                    Cycles
+==========================================  ===========
+reg_req rises to the access edge            2 to 3
+access edge (reg_rdata loaded) to reg_ack   1
+reg_req rises to reg_ack rises              3 to 4
+reg_req falls to reg_ack falls              2 to 3
+==========================================  ===========
+
+reg_rdata therefore changes one full clk_div4 cycle (33.3 ns) before reg_ack
+rises, which the 15 ns bound of both paths preserves at the port.
+
+5.2 Registers
+-------------
+
+The registers hold the fields of the interface specification. Every write
+is decided in the access cycle from the current register values. The read
+data of an access is taken from the next-state values, so a write returns
+the value that the register reads after it, and a read returns events of
+the same cycle. A write to MAX_BURST or MAX_TRANSFORM returns 0 and sends a
+one-cycle clear to the unit that holds the figure.
+
+The enable check counts the rate in units of 1/64. An enabled window with
+decimation 2^k takes 64 >> k units, and an enable is accepted only if the
+sum over the enabled windows and the new window is at most 64. log2_r 0 or
+7, a busy window or a window that is already enabled refuse the enable as
+the interface specification states, and a refused write changes no field.
+
+Lost events reach the port through lost_fifo (section 6), one event in a
+cycle, so a single saturating adder updates WIN_LOST. IRQ_STATUS.lost of a
+window is set by every lost event of the window, also when WIN_LOST is
+already at 0xFFFF. IRQ_STATUS.sync_error is set in every clk_div4 cycle in
+which sync_error is high, so a W1C does not clear it while the mismatch
+persists.
+
+6 Cross-clock FIFOs
+===================
+
+zsp_xfifo moves words between two of the clocks of the one root. Each side
+keeps a binary pointer one bit wider than the address and reads the other
+side's pointer directly, because every edge of either side is a clk_in edge
+and the paths are timed. The read data is a multiplexer on the word array,
+which is written on the write clock. DEPTH must be a power of two.
+
+The top level holds two of them.
+
+==========  ==========================  ==========================  =====  =====
+Instance    Write side                  Read side                   Width  Depth
+==========  ==========================  ==========================  =====  =====
+decim_fifo  u_integrator, clk_in        u_comb, clk_div2            84     4
+lost_fifo   u_framebuf, clk_div2        u_regport, clk_div4         14     4
+==========  ==========================  ==========================  =====  =====
+
+Both readers are always ready. lost_fifo has no back-pressure, and an
+assertion at the top level checks that it always has room.
+
+7 Constraint notes
+==================
+
+In func mode clk_in is the only primary clock, and scan_en is held at 0 by
+case analysis, so the mux passes clk_in. clk_div2 and clk_div4 are generated
+clocks on the GCLK output pins of the root gates. After flattening the cell
+instances are named u_clkgen.cg_div2.cell and u_clkgen.cg_div4.cell.
+
+The generated clocks are declared as follows.
+
+=========  ================================  ===================  ===========
+Clock      Pin                               Source               Edges
+=========  ================================  ===================  ===========
+clk_div2   u_clkgen.cg_div2.cell/GCLK        port clk_in          {1 2 5}
+clk_div4   u_clkgen.cg_div4.cell/GCLK        port clk_in          {1 2 9}
+=========  ================================  ===================  ===========
+
+Both are declared with -master_clock clk_in. The edge lists give a high
+pulse of one clk_in half period, which is what the gate passes. The clk_in
+pulses that the divided roots carry during reset are not modelled. They
+occur only while the domain is held in reset, and section 3 shows that the
+release keeps the full divided period.
+
+In shift mode scan_clk (40 ns) is the only clock, scan_en is held at 1, and
+no generated clock is declared, because every gate is open.
+
+The register port needs these exceptions. reg_req, the bundled inputs
+reg_addr, reg_write and reg_wdata, and the paths from the reg_rdata, reg_ack
+and reg_irq flops to their ports are bounded by the 15 ns maximum delay, and
+their hold checks are cut, because the port has no clock. The bound on
+reg_req keeps the request from overtaking the bundled data by more than the
+two synchronizer stages allow for.
+
+No scan chain may end on a synchronizer first stage. These are
+u_regport.request_sync.stage and the stage flop of each u_clkgen.sync_rst
+instance.
