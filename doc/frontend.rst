@@ -98,7 +98,9 @@ decided. A running window stops when cfg_enable is low. A stopped window
 starts when cfg_enable is high and h' mod 32D = 4Dw mod 32D, with D = 2R.
 Because 32D is a power of two, the test compares the low log2 R + 6 bits of
 h' with w shifted left by log2 R + 3. The start also samples cfg_gen and
-marks the half as the window's first.
+marks the half as the window's first. Until the first valid sample after
+reset, the run bits are decided for half 0 in every cycle instead, so an
+enable written before the stream begins takes effect at once.
 
 3.2 Hold registers
 ------------------

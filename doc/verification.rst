@@ -102,7 +102,10 @@ the east port must send into one case file per run (the format is in
 completes within two halves of it, and a disable is placed either at least
 60 halves after a frame completes (its spectrum is sent) or at most 4
 halves after it (the frame is in the FFT and its spectrum is discarded),
-never between.
+never between. A run that mixes rates and expects no loss places its
+windows so that no three frames complete within 50 halves, which is one
+transform and its unload, because frames of different rates are not
+aligned (interface section 8).
 
 The collector takes the integrations of each window in order and compares
 every bin of every integration with the model. A session whose frames may
@@ -167,7 +170,9 @@ collisions     two windows on one channel, enable and disable of a window   L5, 
                frames complete late together (the lower window first),
                window 0's WIN_LOST and lost bit, MAX_BURST and
                MAX_TRANSFORM cleared while losses and figures arrive,
-               window 4's loss counted exactly
+               window 4's loss counted exactly, then frames of R = 2, 4
+               and 8 completing within one transform with spec_ready
+               high, whose loss WIN_LOST counts exactly
 resets         12 resets of 16 clk_in cycles from random setups in          L1
                mid-traffic, one in each clk_in cycle of the clk_div4
                period against each phase of a register transfer, 2 more
@@ -187,7 +192,9 @@ corners        one window alone on the full-scale corner tone (mixer        O1, 
                smp_sync missing and misplaced, reset at idle then an
                access
 decimations    R = 2, 4, 8 and 16 together at 15/16 of the sustained        O4
-               rate, the corner tone at R = 16, 8 spectra per integration
+               rate on windows placed so that no three frames complete
+               within 50 halves, no loss, the corner tone at R = 16, 8
+               spectra per integration
 =============  ===========================================================  ============
 
 6 Figures
@@ -250,3 +257,27 @@ The items below are not checked by the testbench.
   project's own scripts, not by this bench.
 * Gaps in the stream other than single missing cycles, and samples
   delivered while the block is idle.
+
+9 Faults found by the testbench
+===============================
+
+The RTL faults that the testbench found after the window start rule of
+interface section 3.3 and the loss rule of section 4.4 were changed are
+listed below. Faults of the testbench itself are not listed.
+
+=====  ============  ==========================================  ==========================================  ===============
+No.    Runs          Symptom                                     Cause and fix                               File
+=====  ============  ==========================================  ==========================================  ===============
+1      workload,     a window enabled before the first sample    The flag that marks the time before the     zsp_selector.sv
+       rate2x4,      started 32 x D halves late, so its          first sample reset to 1, but the selector
+       registers,    spectra differed from the model and its     clock is gated off during reset and the
+       collisions,   last integration was missing (WIN_STATUS    power-on reset has no falling edge in a
+       reconfig      running read 0 at half 60)                  two-state simulation, so the flag stayed
+                                                                 0. It now resets to 0 (``sampled``) and
+                                                                 is inverted for use.
+=====  ============  ==========================================  ==========================================  ===============
+
+Note that every flop of a unit whose clock is gated during reset depends
+on the same asynchronous reset without a clock edge. Only this flag had a
+reset value of 1.
+

@@ -33,6 +33,15 @@ SESSION_WORDS = 16
 SENT_BEFORE_STOP = 60
 DISCARDED        = 4
 
+# One transform and its unload span about this many halves. Frames of
+# different rates are not aligned, and a third frame within this span of two
+# others is loaded late, so runs that expect no loss keep clear of it.
+TRANSFORM_SPAN   = 50
+
+# Frames of a window whose losses are found by the bench must complete at
+# least this many halves from the run's end, whatever their exact lateness.
+LATE_MARGIN      = 30
+
 
 # ==========================================================================
 # Stimulus
@@ -119,6 +128,7 @@ class Session:
     kind:      int = 0              # 1 when a counted loss may move a frame
     sent:      int = -1             # integrations that reach the port, if not the model's
     output_frames: int = 0          # frames of output samples given for kind 1
+    lateness:  list = field(default_factory=list)   # expected lateness of each frame, kind 1
 
     def decimation(self):
         return zm.decimation(self.log2_r)
@@ -150,6 +160,37 @@ def model_of(samples, session, last_half):
     return zm.run_window([channel[:rounds] for channel in samples], setup)
 
 
+def late_frames_sent(case, session, samples):
+    """Frames of a kind 1 session that reach the port with its expected lateness."""
+    setup = zm.WindowSetup(window=session.window, channel=session.channel,
+                           freq=session.freq(), log2_r=session.log2_r,
+                           spectra=session.spectra, enable_half=session.enable,
+                           lateness=session.lateness)
+    last = min(case.end, session.stop)
+    rounds = zm.ROUNDS_PER_HALF * (last + LATE_MARGIN)
+    result = zm.run_window([channel[:rounds] for channel in samples], setup)
+    frames = 0
+    for half in result.frame_halves:
+        done = half + 1
+        if abs(done - last) < LATE_MARGIN:
+            raise ValueError(f"{case.name}: window {session.window} late frame at half {done} "
+                             f"is within {LATE_MARGIN} halves of {last}")
+        if done <= last and (session.stop == NEVER or session.stop - done >= SENT_BEFORE_STOP):
+            frames += 1
+    return frames // session.spectra
+
+
+def check_spread(case, results):
+    """Mixed rates in a run that expects no loss: no three frames within one span."""
+    if len({session.log2_r for session in case.sessions}) < 2 or \
+            any(session.kind for session in case.sessions):
+        return
+    done = sorted(half + 1 for result in results for half in result.frame_halves)
+    for first, third in zip(done, done[2:]):
+        if third - first < TRANSFORM_SPAN:
+            raise ValueError(f"{case.name}: three frames complete from half {first} to {third}")
+
+
 def integrations_sent(case, session, result):
     """The integrations the bench must see, checked against the run's limits."""
     frames = 0
@@ -177,10 +218,12 @@ def build(case, samples):
     table = []
     data = []
     base = HEAD_WORDS + SESSION_WORDS * len(case.sessions)
-    for session in case.sessions:
-        last = min(case.end, session.stop)
-        result = model_of(samples, session, last)
+    results = [model_of(samples, session, min(case.end, session.stop)) for session in case.sessions]
+    check_spread(case, results)
+    for session, result in zip(case.sessions, results):
         sent = integrations_sent(case, session, result)
+        if session.kind == 1 and session.sent < 0:
+            sent = late_frames_sent(case, session, samples)
         modelled = len(result.integrations)
         if session.kind == 0:
             modelled = sent
@@ -239,13 +282,18 @@ def cases():
     ], params=[130])
 
     # Two windows on channel 6, an enable and a disable in one half, and a
-    # stall that makes windows 0 and 4 complete late together at half 384.
-    collisions = Case("collisions", 500, [
-        Session(0, 6, 1, 1, kind=1, sent=3, output_frames=5, bin=100),
-        Session(1, 6, 2, 1, bin=700),
+    # stall from half 130 that holds both FFT buffers, so that windows 0 and
+    # 4 complete late together at half 384. The first frame of window 6 at
+    # R = 8 then meets frames of windows 0 and 4 that the stall moved some
+    # 25 halves later, and one of the three is loaded late with spec_ready
+    # high.
+    collisions = Case("collisions", 1000, [
+        Session(0, 6, 1, 1, kind=1, output_frames=8, bin=100, lateness=[0, 0, 184]),
+        Session(1, 6, 3, 1, bin=700),
         Session(3, 2, 2, 1, enable=40, stop=99),
-        Session(4, 10, 2, 1, enable=100, kind=1, sent=1, output_frames=3, bin=300),
-    ], params=[20, 98, 290, 400, 460])
+        Session(4, 10, 2, 1, enable=100, kind=1, output_frames=5, bin=300, lateness=[124, 0, 76]),
+        Session(6, 13, 3, 1, enable=368, kind=1, output_frames=2, bin=420),
+    ], params=[20, 98, 130, 400, 460])
 
     # The window run after the last reset.
     resets = Case("resets", 132, [
@@ -277,12 +325,14 @@ def cases():
     ], params=[100, 150])
 
     # Decimations 4 to 32 together at 15/16 of the sustained rate, the
-    # corner tone at R = 16 and eight spectra to an integration.
-    decimations = Case("decimations", 1156, [
-        Session(1, 15, 4, 1, bin=700),
-        Session(3, 0, 1, 8, bin=250),
-        Session(6, 14, 2, 3, bin=1023),
-        Session(7, 10, 3, 1, bin=0),
+    # corner tone at R = 16 and eight spectra to an integration. Frames of
+    # different rates are not aligned, so the windows are placed where no
+    # three frames complete within one transform and unload.
+    decimations = Case("decimations", 1043, [
+        Session(0, 15, 4, 1, bin=700),
+        Session(1, 0, 1, 8, bin=250),
+        Session(5, 14, 2, 3, bin=1023),
+        Session(4, 10, 3, 1, bin=0),
     ])
 
     return [workload, rate2x4, registers, collisions, resets, backpressure, reconfig, corners, decimations]
