@@ -1,0 +1,140 @@
+# ==========================================================================
+# Makefile  Build and checks of the zoom spectrometer
+# ==========================================================================
+
+SHELL := bash
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# --------------------------------------------------------------------------
+# Variant
+# --------------------------------------------------------------------------
+
+# ZSP_STUB=1 runs the flow on the scratch netlist under build/flow/stub.
+ifeq ($(ZSP_STUB),1)
+FLOW_VARIANT ?= stub
+RTL_FILES    := $(abspath build/flow/stub/zsp_stub.sv)
+else
+FLOW_VARIANT ?= base
+RTL_FILES    := $(abspath rtl/zsp_pkg.sv $(filter-out rtl/zsp_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+endif
+
+WORK     := $(CURDIR)/build/flow
+RESULTS  := $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT)
+LOGS     := $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT)
+REPORTS  := $(WORK)/reports/ihp-sg13g2/zsp/$(FLOW_VARIANT)
+STAMPS   := $(WORK)/stamps/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+    FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) ZSP_RTL="$(RTL_FILES)"
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+STAGE    = scripts/stage
+
+CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
+
+.PHONY: synth floorplan place report image check-flow check-flow-bad check-floorplan \
+        check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
+
+# --------------------------------------------------------------------------
+# Flow stages
+# --------------------------------------------------------------------------
+
+SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) flow/config.mk
+
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(CONSTRAINTS) \
+    flow/scripts/plan.tcl flow/scripts/outline.tcl flow/scripts/scan.tcl \
+    flow/scripts/floorplan.tcl flow/scripts/keepout.tcl flow/scripts/clock_root.tcl flow/scripts/pdn.tcl flow/scripts/tracks.tcl \
+    flow/scripts/fastroute.tcl
+
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/connect.tcl
+
+synth:
+	$(STAGE) $(STAMPS)/synth $(RESULTS)/1_synth.odb $(SYNTH_INPUTS) -- \
+	    $(ORFS) yosys-dependencies do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: synth
+	$(STAGE) $(STAMPS)/floorplan $(RESULTS)/2_floorplan.odb $(FLOORPLAN_INPUTS) -- \
+	    $(ORFS) do-floorplan
+
+place: floorplan
+	$(STAGE) $(STAMPS)/place $(RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
+	    $(ORFS) do-place
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+report: place
+	for mode in func shift; do \
+	    ZSP_ODB=$(RESULTS)/3_place.odb ZSP_SDC=$(CURDIR)/constraints/zsp_$$mode.sdc \
+	        $(OPENROAD) scripts/report_timing.tcl > $(REPORTS)/zsp_timing_$$mode.log 2>&1 || exit 1; \
+	    sed -n '1,/^worst/p' $(REPORTS)/zsp_timing_$$mode.log | grep -A9 "^group"; \
+	done
+
+# The cells are drawn only at full size, so the picture is reduced after.
+image: place
+	ZSP_ODB=$(RESULTS)/3_place.odb ZSP_IMAGE=$(REPORTS)/placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_image.tcl
+	convert $(REPORTS)/placed.png -resize 640x -colors 16 doc/images/placed.png
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+# Each mode's constraints alone, then the flow's own
+check-flow: place
+	set -o pipefail; for mode in func shift flow; do \
+	    ZSP_ODB=$(RESULTS)/3_place.odb ZSP_SDC=$(CURDIR)/constraints/zsp_$$mode.sdc \
+	        $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(REPORTS)/zsp_check_$$mode.log || exit 1; \
+	done
+
+# Constraints with a name that matches nothing and open outputs must fail.
+check-flow-bad: place
+	@ZSP_ODB=$(RESULTS)/3_place.odb ZSP_SDC=$(CURDIR)/tests/cases/bad_constraints.sdc \
+	    $(OPENROAD) scripts/check_flow.tcl > $(REPORTS)/zsp_check_bad.log 2>&1 && \
+	    { echo "check-flow-bad: the bad constraints passed"; exit 1; }; \
+	grep "^FAIL" $(REPORTS)/zsp_check_bad.log; \
+	grep -q "^FAIL .*constraint warning" $(REPORTS)/zsp_check_bad.log && \
+	grep -q "^FAIL .*check_setup" $(REPORTS)/zsp_check_bad.log && \
+	echo "check-flow-bad: failed as expected"
+
+$(REPORTS)/floorplan.json: place scripts/check_floorplan.py
+	openroad -no_init -exit -python scripts/check_floorplan.py \
+	    --odb $(RESULTS)/3_place.odb --config flow/config.mk --write $@
+
+check-floorplan: $(REPORTS)/floorplan.json
+	python3 scripts/check_floorplan.py $<
+
+# The bad case must fail on every rule that its generator broke.
+check-floorplan-bad:
+	@output=$$(python3 scripts/check_floorplan.py tests/cases/bad_floorplan.json) && \
+	    { echo "$$output"; echo "check-floorplan-bad: the bad case passed"; exit 1; }; \
+	echo "$$output"; \
+	for rule in $$(cat tests/cases/bad_floorplan.expect); do \
+	    grep -q "^FAIL $$rule:" <<< "$$output" || \
+	        { echo "check-floorplan-bad: rule $$rule did not fail"; exit 1; }; \
+	done; \
+	echo "check-floorplan-bad: failed as expected on $$(wc -l < tests/cases/bad_floorplan.expect) rules"
+
+bad-floorplan: $(REPORTS)/floorplan.json
+	python3 tests/cases/make_bad_floorplan.py $< tests/cases/bad_floorplan.json \
+	    --expect tests/cases/bad_floorplan.expect
+
+# Feed points of the grid for the static drop, from the placed straps
+power-sources: $(REPORTS)/floorplan.json
+	python3 scripts/power_sources.py $< signoff/zsp_power.toml
+
+early: place
+	signoff run signoff/zsp.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+signoff-ci:
+	signoff run signoff/zsp.toml --only lock,design,bench --out build/signoff/ci
+
+ci: signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad
+
+clean-flow:
+	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \
+	    $(WORK)/objects/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/reports/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(STAMPS)

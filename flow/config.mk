@@ -1,0 +1,105 @@
+# ==========================================================================
+# config.mk  Flow settings for the zoom spectrometer
+# ==========================================================================
+
+ZSP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = zsp
+export DESIGN_NICKNAME = zsp
+export PLATFORM        = ihp-sg13g2
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+# The package comes first, then every other file under rtl/.
+ZSP_RTL ?= $(ZSP_ROOT)/rtl/zsp_pkg.sv \
+           $(filter-out %/zsp_pkg.sv,$(sort $(wildcard $(ZSP_ROOT)/rtl/*.sv)))
+
+export VERILOG_FILES   = $(ZSP_RTL)
+export SDC_FILE        = $(ZSP_ROOT)/constraints/zsp_flow.sdc
+export ZSP_CONSTRAINTS = $(ZSP_ROOT)/constraints
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_1024x32_c2_bm_bist \
+              RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+
+# Timing repair sees the slow and the fast corner at once.
+export CORNERS = slow fast
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# The slang front end reads the package imports in the module headers,
+# which the built-in one refuses. The block is synthesized flat, as it is
+# signed off. The area script maps faster logic on this kit than the speed
+# script, and the buffers that ABC adds are taken out at the floorplan,
+# where placement-aware repair replaces them.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS     = 1
+
+# The quarter-wave sine tables of the NCO and the FFT are read as constant
+# arrays of 512 x 15 bits and map to logic. No array that stores data is
+# larger than 720 bits.
+export SYNTH_MEMORY_MAX_BITS  = 8192
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL    = $(ZSP_ROOT)/flow/scripts/outline.tcl
+export POST_FLOORPLAN_TCL   = $(ZSP_ROOT)/flow/scripts/scan.tcl
+export MACRO_PLACEMENT_TCL  = $(ZSP_ROOT)/flow/scripts/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(ZSP_ROOT)/flow/scripts/keepout.tcl
+export POST_TAPCELL_TCL     = $(ZSP_ROOT)/flow/scripts/clock_root.tcl
+export PDN_TCL              = $(ZSP_ROOT)/flow/scripts/pdn.tcl
+export MAKE_TRACKS          = $(ZSP_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL        = $(ZSP_ROOT)/flow/scripts/fastroute.tcl
+
+# Target utilization of the core, macros included.
+export ZSP_UTILIZATION = 0.52
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL   = $(ZSP_ROOT)/flow/scripts/pins.tcl
+export POST_DETAIL_PLACE_TCL  = $(ZSP_ROOT)/flow/scripts/connect.tcl
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The scan clock mux selects the clock ahead of the port budgets' reference
+# pins, and the stock metrics report then never ends.
+export SKIP_REPORT_METRICS = 1
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# --------------------------------------------------------------------------
+# Finishing
+# --------------------------------------------------------------------------
+
+# Plain fill only, since decap cells break M1.b in the sign-off deck.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------
+# zsp.toml  Sign-off configuration of the zoom spectrometer
+# ------------------------------------------------------------------
+
+include  = ["signoff/zsp.limits.toml", "signoff/zsp_power.toml"]
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/zsp/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/zsp/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/zsp/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/zsp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zsp_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "the processor's four-phase request has no clock and passes two flops on clk_div4"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n asserts asynchronously and is released through one synchronizer per functional clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_write", "reg_wdata"]
+reason = "bundled with reg_req: held by the processor until reg_ack and sampled only once the synchronized request qualifies them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "while the chains shift, each synchronized reset is held inactive after its last stage, so rst_n reaches only the synchronizer flops"
+
+[[crossing]]
+scheme = "other"
+from   = ["reg_req", "reg_addr", "reg_write", "reg_wdata"]
+modes  = ["shift"]
+reason = "while the chains shift, every flop takes its scan input, so the register port reaches no flop"
