@@ -133,7 +133,10 @@ early: place
 signoff-ci:
 	signoff run signoff/zsp.toml --only lock,design,bench --out build/signoff/ci
 
-ci: signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad
+test-model:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -p no:cacheprovider -q tests/model
+
+ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \

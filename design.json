@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=reconfig",
       "+test=corners",
-      "+test=decimations"
+      "+test=decimations",
+      "+test=slowrates"
     ],
     "timescale": "1ns/1ps"
   },

@@ -289,10 +289,10 @@ a new figure in one cycle
 enable of a window and a disable of     the disable wins at the next half
 the same window within one half         boundary, and the window never starts
 two windows on one channel              both take every sample of it
-two frames completing together          the lower window number is loaded
-                                        first when one FFT buffer is free
-                                        and both are loaded at once when
-                                        both are free
+frames waiting for an FFT buffer        the lowest window number is loaded
+                                        first when one FFT buffer is free,
+                                        and two are loaded at once from the
+                                        two frame buffers when both are free
 frame load and FIR write on one         the load takes the 1,024 newest
 frame buffer in one cycle               samples at its start, and the write
                                         waits one cycle

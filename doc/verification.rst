@@ -33,7 +33,8 @@ The design's kit cells and SRAM macros are simulated from the kit's models
 and outputs are sampled there, half a cycle from the rising edge that
 moves them. A run ends with a reason line and ``BENCH PASS`` or
 ``BENCH FAIL``, and stops early after 40 errors or at its watchdog (12 ms
-of simulated time for the workload run, 8 ms for the others).
+of simulated time for the workload run, 21 ms for the slowrates run and
+8 ms for the others).
 
 2 Stimulus
 ==========
@@ -55,8 +56,10 @@ exercise gaps in the stream.
 
 The bench counts the rounds that it has delivered. The block counts its
 halves from the first valid sample after reset and stops counting while
-idle, so the bench never delivers a sample while the block may be idle.
-After a reset the stream restarts at round 0 with the LFSRs reseeded.
+idle, so the bench delivers samples while the block is idle only where it
+checks that they are ignored (the slowrates run), and restarts its count
+at round 0 afterwards. After a reset the stream restarts at round 0 with
+the LFSRs reseeded.
 
 2.2 Window setup and the start half
 -----------------------------------
@@ -138,8 +141,9 @@ north               reg_rdata unchanged for at least one clk_div4 period (33.3 n
 north               reg_ack falls only after reg_req falls
 north               read and write values as the register map states, and for a
                     write the value the register reads after it
-reset               spec_valid and reg_ack low from rst_n low until 12 clk_in
-                    cycles after rst_n rises
+reset               spec_valid and reg_ack low 0.2 ns after rst_n falls, before
+                    the next clk_in edge, and until 12 clk_in cycles after
+                    rst_n rises
 all                 no control output unknown, scan_out 0 in func mode
 ==================  ==============================================================
 
@@ -165,7 +169,9 @@ registers      reset value of every register, every unlisted address reads  L6
                sync_error, a reset with registers set, accesses in the
                first cycle after each reset
 collisions     two windows on one channel, enable and disable of a window   L5, O3
-               within one half (it never starts), disable and enable
+               within one half (it never starts), the same for window 4
+               so that its session runs with the generation bit clear
+               beside windows whose bit is set, disable and enable
                again within one half (refused), a stall that makes two
                frames complete late together (the lower window first),
                window 0's WIN_LOST and lost bit, MAX_BURST and
@@ -176,8 +182,10 @@ collisions     two windows on one channel, enable and disable of a window   L5, 
 resets         12 resets of 16 clk_in cycles from random setups in          L1
                mid-traffic, one in each clk_in cycle of the clk_div4
                period against each phase of a register transfer, 2 more
-               during a dump (a word held, words moving), a request held
-               open across reset, then a window run against the model
+               during a dump (a word held, words moving), one in the third
+               half of window 0 at R = 8 with the FIR holding a part of
+               its samples, a request held open across reset, then a
+               window run against the model
 backpressure   stalls shorter than one output-sample period lose nothing,   L2, O6
                a long stall loses samples that WIN_LOST counts exactly
                and the spectra confirm, the last window disabled during a
@@ -195,7 +203,31 @@ decimations    R = 2, 4, 8 and 16 together at 15/16 of the sustained        O4
                rate on windows placed so that no three frames complete
                within 50 halves, no loss, the corner tone at R = 16, 8
                spectra per integration
+slowrates      105 rounds of samples while the block is idle, then window
+               0 at R = 64 from half 0 (checked running at half 2) and
+               windows 1 and 2 at R = 32, one frame each, so that the FIR
+               swaps the state of three windows with an odd sample held
 =============  ===========================================================  ============
+
+The runs take the times below in Verilator on one thread, as the sign-off
+measured them. The slowrates run is long because a frame at D = 128 spans
+4,096 halves (17.5 ms of simulated time).
+
+=============  ==========  ===========
+Run            Simulated   Run time
+=============  ==========  ===========
+workload       9 ms        3.8 s
+rate2x4        2 ms        0.9 s
+registers      1 ms        0.5 s
+collisions     4 ms        2.0 s
+resets         2 ms        0.7 s
+backpressure   3 ms        1.3 s
+reconfig       3 ms        1.3 s
+corners        3 ms        1.2 s
+decimations    5 ms        2.1 s
+slowrates      18 ms       7.5 s
+total          50 ms       21.3 s
+=============  ==========  ===========
 
 6 Figures
 =========
@@ -233,15 +265,25 @@ reading below.
   sample, so a paused stream delays nothing but the next half.
 * A busy window clears within 600 us after its disable with the east port
   free, which is well above the 13,000 clk_div2 cycles of section 5.5.
+* Samples delivered while the block is idle are ignored (sections 3.2
+  and 6.3). They neither count toward a half nor end the time before the
+  first sample after reset, so an enable written afterwards is still seen
+  before half 0.
 
 8 Not covered
 =============
 
 The items below are not checked by the testbench.
 
-* Spectra at R = 32 and R = 64. A frame at D = 128 takes about 17.5 ms of
-  simulated time, which does not fit the run time of the sign-off. R = 64
-  is accepted and refused by the enable check only.
+* WIN_LOST saturation at 0xFFFF (interface section 5.2). It needs 65,535
+  lost samples, at least 35 ms of simulated time even at D = 4, which does
+  not fit the run time of the sign-off.
+* The order in which two frames are loaded when they completed in
+  different halves and both wait for one FFT buffer. The interface states
+  the order only for frames that complete together. With windows 5 and 6
+  in the backpressure run, the block loaded window 6 first although
+  window 5 had waited 16 halves longer, because a sample for window 5's
+  frame buffer was held in the cycle the FFT buffer became free.
 * Collisions inside one clock cycle (interface section 5.4) cannot be
   forced from the ports. The collisions run hammers the clears while
   losses and figures arrive and checks what must hold in every order.
@@ -256,10 +298,55 @@ The items below are not checked by the testbench.
 * Scan shift, the scan chains and the four-state reset are checked by the
   project's own scripts, not by this bench.
 * Gaps in the stream other than single missing cycles, and samples
-  delivered while the block is idle.
+  delivered while the block is idle after it has run. Those after reset
+  and before the first enable are checked.
 
-9 Faults found by the testbench
-===============================
+9 Surviving mutants
+===================
+
+The mutants that no run catches are listed below with the reason. The
+numbers are those of the sign-off's default draw. Four of them change
+nothing that was found to be visible at the ports, but the sign-off's
+proof does not finish on them. Two are reached too rarely for the run
+time, and one needs a case that the runs do not contain.
+
+=====  ==================================  ======================================================
+No.    Change                              Reason
+=====  ==================================  ======================================================
+6      a propagate term of the stage 1     The term only matters for a carry from bit 0 through
+       Q integrator's prefix adder         the whole group, which needs an integrator sum that
+       stuck at 0                          is an exact multiple of a large power of two with
+                                           both operands odd. The stimulus reaches it too rarely.
+8      the reset term of the clk_in root   Every flop on clk_in sits behind a unit gate with the
+       gate inverted                       same enable, so the root gate open at idle passes no
+                                           edge, and closing it in reset only withholds edges
+                                           from flops held in reset. No port effect.
+18     bit 4 of the NCO phase inverted     The phase is saved 16 too high at most, so a table
+       while the NCO holds                 address moves only when the true phase lies in the
+                                           last 16 of 2^22 steps, about once in 2^18 samples
+                                           with an NCO word that is not a bin centre. The runs
+                                           deliver about 10^6 window samples in all.
+22     read enable of an FFT buffer held   Port a of an FFT buffer is written only during a
+       during its writes                   load, and every use of its read data follows a read
+                                           of its own, so the data read during a write is never
+                                           used. No port effect.
+28     upper bits of one integrator        The error is a multiple of 2^32 in the stage 2
+       context loaded from every state     integrator at a burst start. It reaches the output
+       word                                as a multiple of 2^32 R (2^37 at R = 64), which lies
+                                           above every output bit. No port effect.
+95     frame generation of window 5        Only a load of window 5 that waits while a higher
+       loaded in every cycle               window with the other generation bit sends samples
+                                           shows it (section 8).
+104    window 0 taken as continuing in     The extra prefetch of window 0's state is overwritten
+       every half                          by the next needed prefetch or never used. No port
+                                           effect was found.
+=====  ==================================  ======================================================
+
+WIN_LOST saturation (section 8) left a mutant of an earlier draw alive,
+for the run time given there.
+
+10 Faults found by the testbench
+================================
 
 The RTL faults that the testbench found after the window start rule of
 interface section 3.3 and the loss rule of section 4.4 were changed are

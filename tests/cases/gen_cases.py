@@ -295,10 +295,12 @@ def cases():
         Session(6, 13, 3, 1, enable=368, kind=1, output_frames=2, bin=420),
     ], params=[20, 98, 130, 400, 460])
 
-    # The window run after the last reset.
+    # The window run after the last reset, and the setup of window 0 at R = 8
+    # for the reset that cuts the FIR in mid-traffic.
+    busy = Session(0, 8, 3, 1, bin=64)
     resets = Case("resets", 132, [
         Session(0, 8, 1, 1, bin=64),
-    ])
+    ], params=[busy.setup_word(), busy.freq()])
 
     # Short stalls, a long stall over the third frames of windows 4 and 5,
     # and window 4 disabled during its fourth dump with spec_ready low.
@@ -335,7 +337,18 @@ def cases():
         Session(4, 10, 3, 1, bin=0),
     ])
 
-    return [workload, rate2x4, registers, collisions, resets, backpressure, reconfig, corners, decimations]
+    # Decimations 128 and 64, with three windows so that the FIR exchanges
+    # the state of a window with that of another. Samples are sent while the
+    # block is idle before the first enable, and window 0 must still start
+    # at half 0.
+    slowrates = Case("slowrates", 4100, [
+        Session(0, 9, 6, 1, bin=300),
+        Session(1, 12, 5, 1, bin=700),
+        Session(2, 4, 5, 1, bin=90),
+    ], params=[105])
+
+    return [workload, rate2x4, registers, collisions, resets, backpressure, reconfig, corners, decimations,
+            slowrates]
 
 
 def saturation_of(samples, session):
@@ -346,12 +359,12 @@ def saturation_of(samples, session):
 
 
 def main():
-    rounds = zm.ROUNDS_PER_HALF * 2600
+    rounds = zm.ROUNDS_PER_HALF * (max(case.end for case in cases()) + 2048 + LATE_MARGIN)
     samples = stimulus(rounds)
     write(CASES / "stimulus.hex", stimulus_words())
     for case in cases():
         write(CASES / f"{case.name}.hex", build(case, samples))
-    corner = cases()[-2].sessions[0]
+    corner = next(case for case in cases() if case.name == "corners").sessions[0]
     print(f"corners: mixer saturates on {saturation_of(samples, corner)} samples")
 
 
