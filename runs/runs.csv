@@ -6,3 +6,5 @@ base-1,CIC order 4,place,-2.159,-159.638,-0.230,13.55%,,1184079,clk_in WNS; cloc
 base-2,CIC order 3,place,-1.174,-18.846,-0.231,11.93%,,1099015,clk_in WNS; clock root fixed at the spine; early sign-off passed
 base-3,CIC order 3,place,-1.689,-46.589,-0.231,12.06%,,1096948,clk_in WNS; clk_div4 -0.537 ns; early sign-off and every own check passed
 base-4,CIC order 3,place,-1.259,-36.349,-0.232,14.32%,,1095283,clk_in WNS; clk_div4 -0.042 ns; the cold CI run of the integrated RTL with a passing bench, 11 min 36 s
+base-5,CIC order 3,place,-1.647,-46.971,-0.233,,,,clk_in WNS; prefix adders and load-select copies (d7fd40c); clk_div4 +0.642 ns after registered status
+abcdelay,CIC order 3,place,-2.318,-111.140,-0.228,,,,clk_in WNS; ABC delay script on base-5: mixer multipliers worst; not kept

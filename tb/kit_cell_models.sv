@@ -37,3 +37,31 @@ module sg13g2_mux2_2 (
   assign X = S ? A1 : A0;
 
 endmodule
+
+// --------------------------------------------------------------------------
+// Adder cells
+// --------------------------------------------------------------------------
+module sg13g2_and2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+  assign X = A & B;
+endmodule
+
+module sg13g2_xor2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+  assign X = A ^ B;
+endmodule
+
+module sg13g2_a21o_1 (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  output logic X
+);
+  assign X = (A1 & A2) | B1;
+endmodule
