@@ -49,7 +49,7 @@ LATE_MARGIN      = 30
 
 @dataclass
 class Channel:
-    mode:  int          # 0 table tone, 1 corner tone
+    mode:  int          # 0 table tone, 1 corner tone, 2 LFSR steps
     step:  int          # table addresses per round
     phase: int
     shift: int
@@ -64,6 +64,13 @@ def channels():
         table.append(Channel(0, (37 + 61 * c) % 1024, (97 * c) % 1024, 1 + c % 3, 1, seed))
     table[14] = Channel(0, 300, 0, 0, 0, table[14].seed)
     table[15] = Channel(1, 1, 0, 0, 0, table[15].seed)
+
+    # Rails that step between two levels 1 or 3 apart at random rounds. At
+    # WIN_FREQ 0 the mixer passes them unchanged, so the first integrators
+    # return to 0 from two odd operands at irregular intervals, with a carry
+    # from bit 0 through all 34 bits. Regular returns would cancel in the
+    # CIC at R = 64.
+    table[8] = Channel(2, 0, 0, 0, 0, table[8].seed)
     return table
 
 
@@ -89,6 +96,11 @@ def channel_samples(channel, rounds):
         corner_q = np.array([32767, 32767, -32768, -32768], dtype=np.int64)
         tone_i = corner_i[address & 3]
         tone_q = corner_q[address & 3]
+    elif channel.mode == 2:
+        # Bit k of a state is bit k + 1 of the one before, for k below 23.
+        states = lfsr_states(channel.seed, rounds)
+        tone_i = ((states >> 3) & 1) - ((states >> 2) & 1)
+        tone_q = 3 * (((states >> 1) & 1) - (states & 1))
     else:
         tone_i = zm.COS[address] >> channel.shift
         tone_q = zm.SIN[address] >> channel.shift
@@ -295,19 +307,24 @@ def cases():
         Session(6, 13, 3, 1, enable=368, kind=1, output_frames=2, bin=420),
     ], params=[20, 98, 130, 400, 460])
 
-    # The window run after the last reset, and the setup of window 0 at R = 8
-    # for the reset that cuts the FIR in mid-traffic.
-    busy = Session(0, 8, 3, 1, bin=64)
-    resets = Case("resets", 132, [
-        Session(0, 8, 1, 1, bin=64),
+    # The windows run after the last reset, window 1 on the LFSR step
+    # channel, and the setup of window 0 at R = 8 for the reset that cuts the
+    # FIR in mid-traffic.
+    busy = Session(0, 7, 3, 1, bin=64)
+    resets = Case("resets", 150, [
+        Session(0, 7, 1, 1, bin=64),
+        Session(1, 8, 1, 1, bin=0),
     ], params=[busy.setup_word(), busy.freq()])
 
-    # Short stalls, a long stall over the third frames of windows 4 and 5,
-    # and window 4 disabled during its fourth dump with spec_ready low.
+    # Short stalls, then a long stall from half 304, after window 6's first
+    # spectrum has left the FFT. It holds both FFT buffers with the second
+    # frames, so the third frames of windows 5 and 6 (halves 464 and 480)
+    # wait for a buffer together. Window 5 is disabled during its fourth
+    # dump with spec_ready low.
     backpressure = Case("backpressure", 760, [
-        Session(4, 3, 1, 1, kind=1, sent=4, output_frames=6, bin=150),
-        Session(5, 11, 1, 1, stop=580, kind=1, sent=3, output_frames=5, bin=850),
-    ], params=[60, 288, 448, 464, 470, 530, 580])
+        Session(5, 3, 1, 1, kind=1, sent=4, output_frames=6, bin=150),
+        Session(6, 11, 1, 1, stop=580, kind=1, sent=3, output_frames=5, bin=850),
+    ], params=[60, 304, 464, 480, 486, 530, 580])
 
     # Windows enabled and disabled beside windows 0 and 2, and window 3
     # disabled in its transform, set up again and enabled once drained.
@@ -340,9 +357,10 @@ def cases():
     # Decimations 128 and 64, with three windows so that the FIR exchanges
     # the state of a window with that of another. Samples are sent while the
     # block is idle before the first enable, and window 0 must still start
-    # at half 0.
+    # at half 0. Window 0 takes the LFSR step channel at WIN_FREQ 0, because
+    # only at R = 64 does bit 33 of the first integrators reach the output.
     slowrates = Case("slowrates", 4100, [
-        Session(0, 9, 6, 1, bin=300),
+        Session(0, 8, 6, 1, bin=0),
         Session(1, 12, 5, 1, bin=700),
         Session(2, 4, 5, 1, bin=90),
     ], params=[105])
