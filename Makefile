@@ -131,7 +131,7 @@ early: place
 	signoff run signoff/zsp.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 signoff-ci:
-	signoff run signoff/zsp.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/zsp.toml --only lock,design,bench,mutants --out build/signoff/ci
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -p no:cacheprovider -q tests/model
