@@ -35,11 +35,11 @@ are listed below.
 ID    Failing case                                Severity  Fix, or reason for none                     Covered by
 ====  ==========================================  ========  ==========================================  ========================
 O1    With one window enabled, or two at D = 4,   serious   A window's write-back ends before its own   corners (one window),
-      the next window to prefetch from state_cic            prefetch starts. With one window enabled    rate2x4, both against
-      is the one just run. Its burst would start            the integrators forward their state.        the model
-      from the state of the burst before last,
-      or read a word in the cycle that port B
-      writes it.
+      the next window to prefetch from state_cic            prefetch starts. Each window has a fixed    rate2x4, both against
+      is the one just run. Its burst would start            slot of 64 cycles in every half, so its     the model
+      from the state of the burst before last,              state is read again at least 448 cycles
+      or read a word in the cycle that port B               after its slot began, and no forwarding
+      writes it.                                            is needed (doc/frontend.rst).
 O2    At R = 2 a burst gives 16 integrator        serious   The combs take one sample per clk_div2      rate2x4, no lost sample
       outputs in 16 clk_div2 cycles, but the                cycle and swap window state between         and spectra equal to
       combs were sized for one per 8 cycles. A              bursts. The state_fir port budget is        the model

@@ -65,4 +65,31 @@ The integrator adders must keep their structure through mapping (a kept
 hierarchy for the adder, or a mapping of the adder outside ABC's area
 script), and the mixer's multipliers need a second pipeline stage and
 copies of the table registers before the delay script is tried again.
-Base-6's figures are in runs.csv. No clock tree or routing was run.
+Base-6 to base-8 are below. No clock tree or routing was run.
+
+4 Kit-cell adders and split products
+====================================
+
+Run base-7 (commit ea668a3) builds the integrator and NCO adders of kit
+cells (sg13g2_and2, xor2 and a21o in a Kogge-Stone tree), which mapping
+keeps. The integrator paths left the top of the list, and the worst clk_in
+path became the mixer's whole 16 x 16 products. Run base-8 splits each
+product on the table value into a high-byte and a low-byte partial product
+that the rounding stage joins, with the latency unchanged. Every clock then
+meets setup at placement.
+
+=====================  ==========  ==========  ==========
+Figure                 base-6      base-7      base-8
+=====================  ==========  ==========  ==========
+Logic cells            61,137      62,329      62,091
+clk_in WNS (ns)        -2.149      -0.906      +0.266
+clk_in TNS (ns)        -72.1       -20.4       0.000
+clk_div2 WNS (ns)      +0.873      +0.683      +1.511
+clk_div4 WNS (ns)      +0.680      +0.200      +0.875
+scan_clk WNS (ns)      +23.51      not noted   +24.15
+Hold, fast (ns)        -0.231      -0.230      -0.229
+=====================  ==========  ==========  ==========
+
+Hold is negative only with ideal clocks before any hold repair. The
+utilization after placement is 55.01% and the aspect ratio 1.384
+(``make check-floorplan`` on base-8).
