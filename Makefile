@@ -35,21 +35,29 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish views xsim xsim-bad report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
 # Flow stages
 # --------------------------------------------------------------------------
 
-SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) flow/config.mk
+SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) flow/config.mk flow/scripts/synth.tcl
 
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(CONSTRAINTS) \
     flow/scripts/plan.tcl flow/scripts/outline.tcl flow/scripts/scan.tcl \
     flow/scripts/floorplan.tcl flow/scripts/keepout.tcl flow/scripts/clock_root.tcl flow/scripts/pdn.tcl flow/scripts/tracks.tcl \
     flow/scripts/fastroute.tcl
 
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/connect.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl
+
+CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/post_cts.tcl
+
+GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl
+
+ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
+
+FINISH_INPUTS = $(STAMPS)/route flow/config.mk
 
 synth:
 	$(STAGE) $(STAMPS)/synth $(RESULTS)/1_synth.odb $(SYNTH_INPUTS) -- \
@@ -62,6 +70,40 @@ floorplan: synth
 place: floorplan
 	$(STAGE) $(STAMPS)/place $(RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
 	    $(ORFS) do-place
+
+cts: place
+	$(STAGE) $(STAMPS)/cts $(RESULTS)/4_cts.odb $(CTS_INPUTS) -- \
+	    $(ORFS) do-cts
+
+grt: cts
+	$(STAGE) $(STAMPS)/grt $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
+	    $(ORFS) do-5_1_grt
+
+route: grt
+	$(STAGE) $(STAMPS)/route $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: route
+	$(STAGE) $(STAMPS)/finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
+	    $(ORFS) do-finish do-gds
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# One session a corner, so that each Liberty view holds its own corner's
+# clock-to-output delays.
+VIEWS := build/views
+
+views: finish
+	for corner in slow fast; do \
+	    $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+	    $(RESULTS)/zsp_slow.lib $(RESULTS)/zsp_fast.lib $(RESULTS)/zsp.lef \
+	    constraints/zsp_func.sdc constraints/zsp_shift.sdc $(VIEWS)
+	ls -l $(VIEWS)
 
 # --------------------------------------------------------------------------
 # Reports
@@ -126,6 +168,28 @@ bad-floorplan: $(REPORTS)/floorplan.json
 # Feed points of the grid for the static drop, from the placed straps
 power-sources: $(REPORTS)/floorplan.json
 	python3 scripts/power_sources.py $< signoff/zsp_power.toml
+
+# --------------------------------------------------------------------------
+# Netlist checks
+# --------------------------------------------------------------------------
+
+# Four-state reset check, on the hand-off netlist by default
+XSIM_NETLIST ?= $(RESULTS)/6_final.v
+XCHECK       := build/xcheck
+
+xsim:
+	python3 scripts/xcheck.py --netlist $(XSIM_NETLIST) --work $(XCHECK)/good
+
+# The copy with the reg_ack flop out of reset must fail on reg_ack.
+xsim-bad:
+	@mkdir -p $(XCHECK)
+	@python3 scripts/xcheck.py --netlist $(XSIM_NETLIST) --work $(XCHECK)/bad --break-reset reg_ack \
+	    > $(XCHECK)/bad.log 2>&1 && \
+	    { cat $(XCHECK)/bad.log; echo "xsim-bad: the netlist without the reg_ack reset passed"; exit 1; }; \
+	cat $(XCHECK)/bad.log; \
+	grep -q "^FAIL reg_ack: unknown" $(XCHECK)/bad.log || \
+	    { echo "xsim-bad: the check failed, but not on reg_ack"; exit 1; }; \
+	echo "xsim-bad: failed as expected"
 
 early: place
 	signoff run signoff/zsp.toml --early $(RESULTS)/3_place.odb --out build/signoff/early

@@ -339,10 +339,15 @@ clocks are synchronous and timed.
 6.2 Reset
 ---------
 
-rst_n is asynchronous. Its low level clears every flop of the block at
-once, apart from the two stages of the reg_req synchronizer, which follow
-reg_req through the reset so that a request that was open across it can be
-recognized. Its release passes one two-stage synchronizer for each
+rst_n is asynchronous. Its low level clears every control flop of the
+block at once: states, counters, valid and busy flags, pointers, the
+registers of 5.2 and every flop that drives an output port. The two stages
+of the reg_req synchronizer are the exception, since they follow reg_req
+through the reset so that a request that was open across it can be
+recognized. Data registers of the datapath (samples, products, integrator
+and comb words, FIR queues, butterfly operands, power words) have no reset.
+Each is written before it is read under a valid flag that is cleared, so no
+output depends on their value after a reset. Its release passes one two-stage synchronizer for each
 functional clock. Every root clock gate is held open while its domain is in
 reset, so during reset each synchronizer is clocked by every clk_in pulse,
 and all three domains leave reset together on the second rising edge of

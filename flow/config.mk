@@ -55,6 +55,10 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS     = 1
 
+# Own script, for the clock gates that the stock one does not infer
+export SYNTH_SCRIPT           = $(ZSP_ROOT)/flow/scripts/synth.tcl
+export ZSP_GATE_MIN_FLOPS     = 4
+
 # The quarter-wave sine tables of the NCO and the FFT are read as constant
 # arrays of 512 x 15 bits and map to logic. No array that stores data is
 # larger than 720 bits.
@@ -81,6 +85,7 @@ export ZSP_UTILIZATION = 0.52
 # --------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL   = $(ZSP_ROOT)/flow/scripts/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ZSP_ROOT)/flow/scripts/stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(ZSP_ROOT)/flow/scripts/connect.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
@@ -91,11 +96,32 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# Clusters of 8 keep every tree net within the kit's fanout limit, and the
+# buffer distance lets the root trunk cross the die. The tree takes no
+# non-default rule, since repair after the tree stops on one (ODB-0445).
+# The builder is kept from delaying the registers to the SRAMs' internal
+# clock latency, which put 1.5 ns of delay buffers into the clk_in tree.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
+                  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+                  -repair_clock_nets -apply_ndr none -no_insertion_delay \
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ZSP_ROOT)/flow/scripts/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+
+# --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # --------------------------------------------------------------------------
 # Finishing

@@ -38,6 +38,12 @@ PIN_SIDES = [("smp_", "west"), ("spec_", "east"), ("reg_", "north"),
 
 CLOCK_ROOT = ["clock_mux.cell", "cg_in.cell", "cg_div2.cell", "cg_div4.cell", "cg_free_root.cell"]
 
+SCAN_CHAINS = 8
+CHAIN_SPREAD = 0.02
+FIRST_STAGE = re.compile(r"sync[^.]*\.stage(\$|\[|$)")
+CHAIN_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_dlyb")
+CHAIN_GATE = "scan_out_gate_"
+
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
@@ -94,6 +100,61 @@ def source_of(net, seen):
     return source
 
 
+def scan_successors(net):
+    """Scan inputs and scan outputs that a net reaches through buffers."""
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                found.append(("port", bterm.getName()))
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SCD":
+                found.append(("flop", inst))
+            elif inst.getMaster().getName().startswith(CHAIN_CELLS) or inst.getName().startswith(CHAIN_GATE):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return found
+
+
+def trace_chain(block, index):
+    chain = {"index": index, "length": 0, "last": None, "end": None, "error": None, "flops": []}
+    port = block.findBTerm(f"scan_in[{index}]")
+    net = port.getNet() if port is not None else None
+    if net is None:
+        chain["error"] = f"scan_in[{index}] is not connected"
+        return chain
+    seen = set()
+    while True:
+        successors = scan_successors(net)
+        flops = [item for kind, item in successors if kind == "flop"]
+        ports = [item for kind, item in successors if kind == "port" and item.startswith("scan_out")]
+        if len(flops) + len(ports) != 1:
+            chain["error"] = f"{len(flops)} scan inputs and {len(ports)} scan outputs after {chain['length']} flops"
+            return chain
+        if ports:
+            chain["end"] = ports[0]
+            return chain
+        flop = flops[0]
+        if flop.getName() in seen:
+            chain["error"] = f"loop at {flop.getName()}"
+            return chain
+        seen.add(flop.getName())
+        chain["flops"].append(flop.getName())
+        chain["length"] += 1
+        chain["last"] = flop.getName()
+        net = flop.findITerm("Q").getNet()
+        if net is None:
+            chain["error"] = f"{flop.getName()} drives nothing"
+            return chain
+
+
 def summarize(odb_path, config):
     import odb
 
@@ -141,6 +202,13 @@ def summarize(odb_path, config):
             elif len(summary["flops"]["plain"]) < 20:
                 summary["flops"]["plain"].append(inst.getName())
     summary["cells"]["area"] = round(summary["cells"]["area"], 2)
+
+    chains = [trace_chain(block, index) for index in range(SCAN_CHAINS)]
+    chained = set()
+    for chain in chains:
+        chained.update(chain.pop("flops"))
+    summary["chains"] = chains
+    summary["flops"]["chained"] = len(chained)
 
     for inst, box in macros:
         clearance = {}
@@ -329,8 +397,27 @@ def check(summary):
     if flops["scan_enabled"] != flops["scan"]:
         fail("scan", f"{flops['scan'] - flops['scan_enabled']} scan flops are not enabled by scan_en")
 
+    # Chains
+    chains = summary.get("chains", [])
+    if len(chains) != SCAN_CHAINS:
+        fail("chains", f"{len(chains)} chains traced, planned {SCAN_CHAINS}")
+    for chain in chains:
+        if chain["error"]:
+            fail("chains", f"chain {chain['index']}: {chain['error']}")
+        elif chain["end"] != f"scan_out[{chain['index']}]":
+            fail("chains", f"chain {chain['index']} ends at {chain['end']}")
+        if chain["last"] and FIRST_STAGE.search(chain["last"]):
+            fail("chains", f"chain {chain['index']} ends on the synchronizer stage {chain['last']}")
+    lengths = [chain["length"] for chain in chains]
+    if lengths and max(lengths) > (1 + CHAIN_SPREAD) * min(lengths):
+        fail("chains", f"lengths {min(lengths)} to {max(lengths)}, more than {CHAIN_SPREAD:.0%} apart")
+    if flops.get("chained") != flops["scan"] or sum(lengths) != flops["scan"]:
+        fail("chains", f"{flops.get('chained')} distinct flops in chains of {sum(lengths)} places, "
+             f"{flops['scan']} scan flops")
+
     return failures, {"utilization_pct": round(utilization, 2), "aspect_ratio": round(ratio, 3),
-                      "flops": flops["count"], "scan_flops": flops["scan"]}
+                      "flops": flops["count"], "scan_flops": flops["scan"],
+                      "chains": "/".join(str(length) for length in lengths)}
 
 
 # --------------------------------------------------------------------------

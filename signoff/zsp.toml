@@ -4,7 +4,7 @@
 
 include  = ["signoff/zsp.limits.toml", "signoff/zsp_power.toml"]
 design   = "design.json"
-patience = 4
+patience = 10
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/zsp/base/1_2_yosys.v"

@@ -22,34 +22,76 @@ set fftbuf0_box [[zsp_find_macro fftbuf0] getBBox]
 set channel_x [expr {([zsp_um [$frame0_box xMax]] + [zsp_um [$fftbuf0_box xMin]]) / 2}]
 set root_y    [expr {$core_y0 + floor($spine_y / $row) * $row}]
 
-set root_cells {}
-foreach pattern {*clock_mux.cell *cg_in.cell *cg_div2.cell *cg_div4.cell *cg_free_root.cell} {
-    set found {}
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            lappend found $inst
+proc zsp_root_cells {block patterns} {
+    set cells {}
+    foreach pattern $patterns {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+            }
         }
+        if {[llength $found] == 0} {
+            error "clock root: no cell matches $pattern"
+        }
+        lappend cells {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
     }
-    if {[llength $found] != 1} {
-        error "expected one clock root cell $pattern, found [llength $found]"
-    }
-    lappend root_cells [lindex $found 0]
+    return $cells
 }
 
-set width 0.0
-foreach inst $root_cells {
-    set width [expr {$width + [zsp_um [[$inst getMaster] getWidth]]}]
-}
-set x [expr {$core_x0 + floor(($channel_x - $width / 2 - $core_x0) / $::zsp_site_width) * $::zsp_site_width}]
-foreach row [$block getRows] {
-    if {abs([zsp_um [lindex [$row getOrigin] 1]] - $root_y) < 0.001} {
-        set root_orient [$row getOrient]
+proc zsp_place_row {block cells center_x y} {
+    set width 0.0
+    foreach inst $cells {
+        set width [expr {$width + [zsp_um [[$inst getMaster] getWidth]]}]
+    }
+    set core_x0 [zsp_um [[$block getCoreArea] xMin]]
+    set x [expr {$core_x0 + floor(($center_x - $width / 2 - $core_x0) / $::zsp_site_width) * $::zsp_site_width}]
+    set orient ""
+    foreach row [$block getRows] {
+        if {abs([zsp_um [lindex [$row getOrigin] 1]] - $y) < 0.001} {
+            set orient [$row getOrient]
+        }
+    }
+    if {$orient eq ""} {
+        error "clock root: no row at y $y"
+    }
+    foreach inst $cells {
+        $inst setOrient $orient
+        $inst setLocation [zsp_dbu $x] [zsp_dbu $y]
+        $inst setPlacementStatus FIRM
+        puts [format "floorplan: clock root %-40s x %8.2f y %8.2f" [$inst getName] $x $y]
+        set x [expr {$x + [zsp_um [[$inst getMaster] getWidth]]}]
     }
 }
-foreach inst $root_cells {
-    $inst setOrient $root_orient
-    $inst setLocation [zsp_dbu $x] [zsp_dbu $root_y]
-    $inst setPlacementStatus FIRM
-    puts [format "floorplan: clock root %-28s x %8.2f y %8.2f" [$inst getName] $x $root_y]
-    set x [expr {$x + [zsp_um [[$inst getMaster] getWidth]]}]
+
+# Mux and root gates
+set gates [zsp_root_cells $block {*clock_mux.cell *cg_in.cell *cg_div2.cell *cg_div4.cell *cg_free_root.cell}]
+zsp_place_row $block $gates $channel_x $root_y
+
+# Divider and the flops that drive the root gates' enables, one row above
+set divider [zsp_root_cells $block {*cg_free_unit.cell u_clkgen.phase* u_clkgen.datapath_active*}]
+zsp_place_row $block $divider $channel_x [expr {$root_y + $row}]
+
+# --------------------------------------------------------------------------
+# Root buffers
+# --------------------------------------------------------------------------
+
+# The gate cell drives only one strength, so each root gate gets a strong
+# buffer beside it, one row below, that drives its trunk. The buffers are
+# marked do-not-touch so that the placer's buffer removal keeps them.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set buffers {}
+foreach gate [zsp_root_cells $block {*cg_in.cell *cg_div2.cell *cg_div4.cell}] {
+    set output [$gate findITerm GCLK]
+    set trunk [$output getNet]
+    set stem [string range [$gate getName] 0 end-5]
+    set local [odb::dbNet_create $block "${stem}.local"]
+    $output disconnect
+    $output connect $local
+    set buffer [odb::dbInst_create $block $buffer_master "${stem}.root_buffer"]
+    [$buffer findITerm A] connect $local
+    [$buffer findITerm X] connect $trunk
+    $buffer setDoNotTouch 1
+    lappend buffers $buffer
 }
+zsp_place_row $block $buffers $channel_x [expr {$root_y - $row}]

@@ -30,3 +30,24 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: $swapped scan flops on scan_en"
+
+# --------------------------------------------------------------------------
+# Inferred clock gates
+# --------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. Each is
+# moved to scan_en, so that every gate is open while the chains shift.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set enable [$inst findITerm SCE]
+    if {[$enable getNet] eq $scan_en} {
+        continue
+    }
+    $enable disconnect
+    $enable connect $scan_en
+    incr gates
+}
+puts "scan: $gates inferred clock gates on scan_en"

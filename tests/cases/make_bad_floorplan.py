@@ -68,6 +68,12 @@ def main():
     summary["flops"]["plain"] = ["plain_flop_a", "plain_flop_b", "plain_flop_c"]
     expect.append("scan")
 
+    # A chain cut short that ends on a synchronizer's first stage
+    chain = summary["chains"][3]
+    chain["length"] -= 40
+    chain["last"] = "u_regport.request_sync.stage$_DFF_P_"
+    expect.append("chains")
+
     with open(args.bad, "w") as out:
         json.dump(summary, out, indent=1)
     if args.expect:
