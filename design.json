@@ -68,7 +68,8 @@
       "+test=reconfig",
       "+test=corners",
       "+test=decimations",
-      "+test=slowrates"
+      "+test=slowrates",
+      "+test=overruns"
     ],
     "timescale": "1ns/1ps"
   },

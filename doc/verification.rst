@@ -75,7 +75,11 @@ the LFSRs reseeded.
 Every window setup comes from the case file as a session: window, setup
 fields, NCO word, the half before which its enable is seen, and the half
 before which its disable is seen. The NCO word moves the channel's tone to
-a chosen bin of the window's spectrum.
+a chosen bin of the window's spectrum. Such a word leaves the low 15 phase
+bits at 0, so one session of the overruns run adds a detune below one
+table step (interface section 7.2). The detune is -1/33 of a step modulo
+one step, so the phases of samples 33, 66, 99 and so on lie 1, 2, 3 and
+so on below a table step.
 
 The half in which an enable or disable takes effect depends on when the
 block sees it. To make it exact the bench stops the stream (smp_valid low)
@@ -123,17 +127,20 @@ every bin of every integration with the model. A session whose frames may
 be moved by a counted loss (interface section 4.4) also carries the
 window's output samples s[j] from the model. For these the bench transforms
 the received frame itself, bit by bit as interface sections 7.5 and 7.6
-state, from each possible start in turn, and so finds the loss that the
-spectrum shows. That loss must equal the count read from WIN_LOST. A frame
-found without loss must also equal the model's own spectrum, which checks
-the bench's transform against the model.
+state, from each possible start in turn up to 2,048 samples late, and so
+finds the loss that the spectrum shows. That loss must equal the count
+read from WIN_LOST. A frame found without loss must also equal the model's
+own spectrum, which checks the bench's transform against the model.
 
 A waiting frame is loaded when its loss stops growing, at its completion
 time plus its lost samples times the output-sample period. In the
 backpressure run a higher window that is loaded more than 2,048 clk_in
 cycles before a lower window whose frame was already waiting fails the
 run. Two loads from one free FFT buffer lie a transform apart, well above
-that margin.
+that margin. In the backpressure and overruns runs every loss must also lie
+between the bounds that the stall gives, with the lower window loaded after
+the first unload that follows the stall and the higher one after the
+second (4,300 clk_in cycles allowed for each).
 
 4 Checks
 ========
@@ -209,7 +216,10 @@ backpressure   stalls shorter than one output-sample period lose nothing,   L2, 
                and the spectra confirm lies within the bounds of the
                stall, and window 5 is loaded first (interface section
                5.4), the last window disabled during a dump with
-               spec_ready low (idle only after the readout drains)
+               spec_ready low (idle only after the readout drains). The
+               stall ends in the middle of half 486, so window 5's frame
+               is loaded after window 6's samples of that half and not
+               right after its own
 reconfig       windows enabled and disabled beside running ones, one        O3, L4, L5
                disabled in its transform, set up again and refused twice
                while busy, then enabled, windows of one rate enabled at
@@ -228,27 +238,41 @@ slowrates      105 rounds of samples while the block is idle, then window
                first integrators) and windows 1 and 2 at R = 32, one frame
                each, so that the FIR swaps the state of three windows with
                an odd sample held
+overruns       window 2 at R = 2 and window 1 at R = 4 whose frames
+               complete together at half 288 with both FFT buffers free
+               and are loaded at once without loss (interface section
+               5.4), then a stall that holds both buffers until window
+               2's frame has waited 1,211 output samples, so its whole
+               ring is overwritten (section 4.4), window 1 loaded first,
+               window 2's late load started at an odd ring position in
+               the cycle in which its next sample arrives (section 5.4),
+               the losses counted exactly by WIN_LOST and confirmed by the
+               spectra, lost bits and reg_irq, and window 2's NCO word
+               detuned below one table step
 =============  ===========================================================  ============
 
-The runs take the times below in Verilator on one thread, as the sign-off
-measured them while a synthesis job shared the machine, which reported 26 s
-for the bench. The slowrates run is long because a frame at D = 128 spans
+The runs take the times below in Verilator on one thread each, as
+``signoff run signoff/zsp.toml --only design,bench --out build/signoff/bench_cov``
+measured them while other jobs shared the machine. The sign-off reported
+27 s for the bench check, in which the runs overlap, and 29.4 s of
+simulation. The slowrates run is long because a frame at D = 128 spans
 4,096 halves (17.5 ms of simulated time).
 
 =============  ==========  ===========
 Run            Simulated   Run time
 =============  ==========  ===========
-workload       9 ms        4.4 s
-rate2x4        2 ms        1.2 s
-registers      1 ms        0.8 s
-collisions     4 ms        2.8 s
-resets         2 ms        1.1 s
-backpressure   3 ms        1.5 s
-reconfig       3 ms        1.6 s
-corners        3 ms        1.5 s
-decimations    5 ms        2.4 s
-slowrates      18 ms       9.0 s
-total          50 ms       26.3 s
+workload       9 ms        4.9 s
+rate2x4        2 ms        1.0 s
+registers      1 ms        0.6 s
+collisions     4 ms        2.4 s
+resets         2 ms        1.2 s
+backpressure   3 ms        2.6 s
+reconfig       3 ms        1.9 s
+corners        3 ms        1.4 s
+decimations    5 ms        2.6 s
+slowrates      18 ms       9.2 s
+overruns       3 ms        2.2 s
+total          53 ms       30.1 s
 =============  ==========  ===========
 
 6 Figures
@@ -309,57 +333,111 @@ The items below are not checked by the testbench.
 * The order of integrations of different windows (section 4.2) depends on
   internal timing and is not checked, except that a window's own
   integrations arrive in order.
-* The frame load against a FIR write on one frame buffer is reached in
-  every run with several windows but not observed.
+* The frame load against a FIR write of another window on one frame
+  buffer is reached in every run with several windows but not observed.
+  The overruns run meets a load with a write of the same window, and the
+  spectra show the outcome.
 * Scan shift, the scan chains and the four-state reset are checked by the
   project's own scripts, not by this bench.
 * Gaps in the stream other than single missing cycles, and samples
   delivered while the block is idle after it has run. Those after reset
   and before the first enable are checked.
 
-9 Surviving mutants
-===================
+9 Coverage
+==========
 
-The mutants that no run catches are listed below with the reason. The
-numbers are those of the sign-off's default draw, in which the runs catch
-26 of 30 over all modules and 18 of 20 in control logic. Four of the
-survivors change nothing that was found to be visible at the ports, but
-the sign-off's proof does not finish on them. One is reached too rarely
-for the run time, and the cause of one is not known.
+All runs together reach the figures below in
+``signoff run signoff/zsp.toml --only coverage --out build/signoff/coverage``.
+Before the overruns run was added they were 99.36% of lines (1,551 of
+1,561) and 98.99% of branches (788 of 796).
+
+=========  =======================  ======
+Measure    Covered                  Bar
+=========  =======================  ======
+lines      99.81% (1,558 of 1,561)  90%
+branches   99.50% (792 of 796)      90%
+=========  =======================  ======
+
+The points that no run reaches are listed below. None of them is excluded.
+
+=========================  ==============================================================
+Place                      Reason
+=========================  ==============================================================
+zsp_fft.sv:211, else       The transform counter stops at 0xFFFF. A transform follows a
+                           fixed schedule that no input stalls (MAX_TRANSFORM reads
+                           10,311), so the count never reaches 0xFFFF.
+zsp_fft.sv:543 to 544      The flag behind the assertion write_back_before_read. It is
+                           set only when the engine reads an address whose write-back is
+                           in flight, which the stage order prevents for every input.
+zsp_sincos.sv:282          The default item of the quarter-wave table. Its index is the
+                           low 8 angle bits or 256 minus them, so it stays within 0 to
+                           256 and every value has its own item.
+zsp_regport.sv:247, then   WIN_LOST saturation at 0xFFFF. It can be reached from the
+                           ports, but not within the run time (section 8).
+=========================  ==============================================================
+
+10 Surviving mutants
+====================
+
+The sign-off's default draw in
+``signoff run signoff/zsp.toml --only mutants --out build/signoff/mutants_cov``
+gives the results below. The two earlier survivors that the ports can
+show are now caught. Mutant 18 (bit 4 of the NCO phase inverted while the
+NCO holds) saves the phase 16 too high after every second burst, which
+moves a table address only for a phase within 16 below a table step. The
+detuned NCO word of the overruns run puts such phases into the first frame
+of window 2. Mutant 95 (the frame generation of window 5 taken from every
+sample) gives window 5's frame the generation of the last sample written,
+which is window 6's in most of a half. The backpressure run now ends its
+stall in the middle of a half, so that the late load of window 5 takes
+window 6's generation and its spectrum is discarded.
+
+=======  =======================  ===============
+Draw     Caught                   Bar
+=======  =======================  ===============
+all      27 of 30 (3 set aside)   26 of 30
+control  19 of 20                 14 of 20
+=======  =======================  ===============
+
+The four survivors change nothing that can be seen at the ports, but the
+sign-off's proof does not finish on them.
 
 =====  ==================================  ======================================================
 No.    Change                              Reason
 =====  ==================================  ======================================================
-8      the reset term of the clk_in root   Every flop on clk_in sits behind a unit gate with the
-       gate inverted                       same enable, so the root gate open at idle passes no
-                                           edge, and closing it in reset only withholds edges
-                                           from flops held in reset. No port effect.
-18     bit 4 of the NCO phase inverted     The phase is saved 16 too high at most, so a table
-       while the NCO holds                 address moves only when the true phase lies in the
-                                           last 16 of 2^22 steps, about once in 2^18 samples
-                                           with an NCO word that is not a bin centre. The runs
-                                           deliver about 10^6 window samples in all.
-22     read enable of an FFT buffer held   Port a of an FFT buffer is written only during a
-       during its writes                   load, and every use of its read data follows a read
-                                           of its own, so the data read during a write is never
-                                           used. No port effect.
+7      the reset term of the clk_in root   The root gate then closes during reset and stays
+       gate inverted                       open afterwards. Every flop on clk_in sits behind a
+                                           unit gate that is enabled exactly when the root gate
+                                           would be after reset, so no edge changes after the
+                                           release. During reset the flops with a reset are
+                                           held by it, and those without one are loaded before
+                                           their contents are used.
+22     read enable of FFT buffer 0 held    Port a of an FFT buffer is written only during a
+       during its writes                   load, and the engine and the unload use its read
+                                           data only in their own states and after reads of
+                                           their own, so the data read during a write is never
+                                           used.
 28     upper bits of one integrator        The error is a multiple of 2^32 in the stage 2
-       context loaded from every state     integrator at a burst start. It reaches the output
-       word                                as a multiple of 2^32 R (2^37 at R = 64), which lies
-                                           above every output bit. No port effect.
-95     frame generation of window 5        The backpressure run loads window 5 while window 6,
-       loaded in every cycle               which has the other generation bit, sends samples,
-                                           and every spectrum of window 5 still arrives. The
-                                           reason was not found.
-104    window 0 taken as continuing in     The extra prefetch of window 0's state is overwritten
-       every half                          by the next needed prefetch or never used. No port
-                                           effect was found.
+       context loaded from every state     integrator at a burst start. Bursts begin at
+       word                                multiples of 32 samples of the window, so the error
+                                           reaches the comb output as a multiple of 2^32 R for
+                                           R up to 32 and of 2^37 at R = 64, which lies above
+                                           every output bit or wraps to 0 in 34 bits. The
+                                           model, with the error added at every burst start in
+                                           stage 1 or 2, gives unchanged outputs at R = 2, 8,
+                                           32 and 64.
+104    window 0 taken as continuing in     The comb and the FIR then fetch window 0's state in
+       every half (comb and FIR)           their slot 7 every half. When window 0 does not run
+                                           or starts from zero in the next half, the fetched
+                                           words are overwritten by the next fetch or never
+                                           used, and the write-backs of slot 7 leave the shadow
+                                           before each fetched word lands in it.
 =====  ==================================  ======================================================
 
 WIN_LOST saturation (section 8) left a mutant of an earlier draw alive,
 for the run time given there.
 
-10 Faults found by the testbench
+11 Faults found by the testbench
 ================================
 
 The RTL faults that the testbench found after the window start rule of

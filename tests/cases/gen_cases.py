@@ -141,13 +141,14 @@ class Session:
     sent:      int = -1             # integrations that reach the port, if not the model's
     output_frames: int = 0          # frames of output samples given for kind 1
     lateness:  list = field(default_factory=list)   # expected lateness of each frame, kind 1
+    detune:    int = 0              # added to the NCO word, below one table step
 
     def decimation(self):
         return zm.decimation(self.log2_r)
 
     def freq(self):
         # Moves the channel's tone to bin `bin` of the window's spectrum.
-        fine = -self.bin * (1 << 22) // self.decimation()
+        fine = -self.bin * (1 << 22) // self.decimation() + self.detune
         if channels()[self.channel].mode == 1:
             return ((1 << 30) + fine) & 0xFFFFFFFF
         return (channels()[self.channel].step * (1 << 22) + fine) & 0xFFFFFFFF
@@ -365,8 +366,23 @@ def cases():
         Session(2, 4, 5, 1, bin=90),
     ], params=[105])
 
+    # Window 2 at R = 2 and window 1 at R = 4 both start at half 32, so their
+    # frames complete together at half 288 with both FFT buffers free. A
+    # stall from half 296 into half 552 holds both buffers while window 2's
+    # frame of half 416 waits, so its ring is overwritten whole. The stall
+    # ends 286 cycles into the half (284 to 287 serve), where window 2's
+    # late load starts at an odd ring position in the cycle in which its
+    # next sample arrives. Window 2's NCO word is detuned by -1/33 of a
+    # table step modulo one step, so every 33rd sample has a phase just
+    # below a table step, which bin-centre words never reach.
+    overruns = Case("overruns", 740, [
+        Session(1, 13, 2, 1, kind=1, output_frames=3, bin=610, lateness=[0, 64]),
+        Session(2, 4, 1, 1, kind=1, output_frames=6, bin=400, detune=-pow(33, -1, 1 << 22),
+                lateness=[0, 0, 1211]),
+    ], params=[288, 292, 296, 416, 544, 552, 286])
+
     return [workload, rate2x4, registers, collisions, resets, backpressure, reconfig, corners, decimations,
-            slowrates]
+            slowrates, overruns]
 
 
 def saturation_of(samples, session):
