@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish views xsim xsim-bad report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish views signoff xsim xsim-bad scan-sim scan-sim-bad report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -51,7 +51,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(CONSTRAINTS) \
 
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl
 
-CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/post_cts.tcl
+CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 
 GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl
 
@@ -191,8 +191,38 @@ xsim-bad:
 	    { echo "xsim-bad: the check failed, but not on reg_ack"; exit 1; }; \
 	echo "xsim-bad: failed as expected"
 
+# Scan shift through every chain, on the hand-off netlist by default
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_WORK := build/scan
+
+scan-sim:
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/good
+
+# The broken chains must fail and every other chain must pass.
+scan-sim-bad:
+	python3 scripts/scan_break.py --netlist $(SCAN_NETLIST) --output $(SCAN_WORK)/bad/zsp_bad.v \
+	    --expect $(SCAN_WORK)/bad/expect
+	@output=$$(python3 scripts/scan_shift.py --netlist $(SCAN_WORK)/bad/zsp_bad.v \
+	        --work $(SCAN_WORK)/bad) && \
+	    { echo "$$output"; echo "scan-sim-bad: the broken netlist passed"; exit 1; }; \
+	echo "$$output"; \
+	for chain in $$(seq 0 7); do \
+	    if grep -qx "$$chain" $(SCAN_WORK)/bad/expect; then \
+	        grep -q "^FAIL chain $$chain:" <<< "$$output" || \
+	            { echo "scan-sim-bad: chain $$chain did not fail"; exit 1; }; \
+	    else \
+	        grep -q "^PASS chain $$chain:" <<< "$$output" || \
+	            { echo "scan-sim-bad: chain $$chain did not pass"; exit 1; }; \
+	    fi; \
+	done; \
+	echo "scan-sim-bad: failed as expected on chains $$(paste -sd, $(SCAN_WORK)/bad/expect)"
+
 early: place
 	signoff run signoff/zsp.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+# Whole sign-off of the routed block, then the project's own checks
+signoff: finish
+	signoff run signoff/zsp.toml --out build/signoff/zsp
 
 signoff-ci:
 	signoff run signoff/zsp.toml --only lock,design,bench,mutants --out build/signoff/ci
