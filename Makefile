@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish views signoff xsim xsim-bad scan-sim scan-sim-bad report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish views signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -216,6 +216,65 @@ scan-sim-bad:
 	    fi; \
 	done; \
 	echo "scan-sim-bad: failed as expected on chains $$(paste -sd, $(SCAN_WORK)/bad/expect)"
+
+# Clock figures: insertion delay, skew and crossings
+# The database and its SPEF are copied first, since the flow may overwrite
+# them during the run. Only the final database takes a SPEF by default. Any
+# other is read with parasitics estimated from its global routes or its
+# placement, unless CLOCK_SPEF names one.
+CLOCKS     := build/clocks
+CLOCK_ODB  ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(CLOCK_ODB)))
+CLOCK_LOG  := $(CLOCKS)/$(basename $(notdir $(CLOCK_ODB))).log
+
+clock_input = $(CLOCKS)/input/$(notdir $(1))
+clock_copy  = test $(1) -ef $(call clock_input,$(1)) || cp $(1) $(call clock_input,$(1))
+
+CLOCK_INPUTS = ZSP_ODB=$(call clock_input,$(CLOCK_ODB)) \
+    ZSP_SPEF=$(if $(CLOCK_SPEF),$(call clock_input,$(CLOCK_SPEF)))
+
+clock-figures:
+	@mkdir -p $(CLOCKS)/input
+	$(call clock_copy,$(CLOCK_ODB))
+	$(if $(CLOCK_SPEF),$(call clock_copy,$(CLOCK_SPEF)))
+	@$(CLOCK_INPUTS) $(OPENROAD) scripts/clock_figures.tcl > $(CLOCK_LOG) 2>&1; \
+	status=$$?; \
+	sed -n '/^clock figures of/,/^crossing paths at slow/p' $(CLOCK_LOG) | sed '$$d'; \
+	grep -E "^(FAIL|Error|clock figures:)" $(CLOCK_LOG); \
+	echo "clock-figures: full report in $(CLOCK_LOG)"; \
+	exit $$status
+
+# The placed database has no tree and must fail on it. A copy of the checked
+# database, with the leaf buffer above the latest clk_in sink swapped for a
+# delay cell, must fail on the clk_in insertion delay with a later maximum.
+clock-figures-bad:
+	@mkdir -p $(CLOCKS)/input
+	@$(call clock_copy,$(RESULTS)/3_place.odb)
+	@ZSP_ODB=$(call clock_input,$(RESULTS)/3_place.odb) $(OPENROAD) scripts/clock_figures.tcl \
+	    > $(CLOCKS)/bad_placed.log 2>&1 && \
+	    { echo "clock-figures-bad: the placed database passed"; exit 1; }; \
+	grep "^FAIL .*tree not built" $(CLOCKS)/bad_placed.log || \
+	    { tail -3 $(CLOCKS)/bad_placed.log; echo "clock-figures-bad: the placed database did not fail on its tree"; exit 1; }
+	@$(call clock_copy,$(CLOCK_ODB))
+	@$(if $(CLOCK_SPEF),$(call clock_copy,$(CLOCK_SPEF)))
+	@set -o pipefail; \
+	$(CLOCK_INPUTS) $(OPENROAD) scripts/clock_figures.tcl > $(CLOCKS)/bad_reference.log 2>&1; \
+	grep -q "^clock figures: " $(CLOCKS)/bad_reference.log || \
+	    { tail -3 $(CLOCKS)/bad_reference.log; echo "clock-figures-bad: the reference run did not finish"; exit 1; }; \
+	read before sink <<< $$(awk '/^insertion delay and skew at slow/ {on = 1} on && $$1 == "clk_in" {print $$6, $$NF; exit}' \
+	    $(CLOCKS)/bad_reference.log); \
+	ZSP_ODB=$(call clock_input,$(CLOCK_ODB)) ZSP_SINK="$$sink" ZSP_OUTPUT=$(CLOCKS)/input/slow_leaf.odb \
+	    $(OPENROAD) scripts/slow_clock_leaf.tcl 2>&1 | grep "^slow clock leaf" || exit 1; \
+	ZSP_ODB=$(CLOCKS)/input/slow_leaf.odb ZSP_SPEF=$(if $(CLOCK_SPEF),$(call clock_input,$(CLOCK_SPEF))) \
+	    $(OPENROAD) scripts/clock_figures.tcl > $(CLOCKS)/bad_slow_leaf.log 2>&1 && \
+	    { echo "clock-figures-bad: the slow leaf passed"; exit 1; }; \
+	after=$$(awk '/^insertion delay and skew at slow/ {on = 1} on && $$1 == "clk_in" {print $$6; exit}' \
+	    $(CLOCKS)/bad_slow_leaf.log); \
+	grep "^FAIL clk_in insertion" $(CLOCKS)/bad_slow_leaf.log && \
+	awk -v before=$$before -v after=$$after 'BEGIN {exit !(after > before)}' || \
+	    { echo "clock-figures-bad: clk_in insertion $$before ns before, $$after ns after"; exit 1; }; \
+	echo "clock-figures-bad: clk_in latest sink $$sink went from $$before ns to $$after ns"; \
+	echo "clock-figures-bad: failed as expected"
 
 early: place
 	signoff run signoff/zsp.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
