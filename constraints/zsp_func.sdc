@@ -38,10 +38,13 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_in]
 create_generated_clock -name clk_div2 -source [get_ports clk_in] \
     -edges {1 2 5} [get_pins *cg_div2.cell/GCLK]
 
-# clk_in itself ends at the gate, or it would time the clk_div2 registers
-# a second time at the clk_in period.
+# clk_in itself ends behind the gate, or it would time the clk_div2
+# registers a second time at the clk_in period. It ends at the pins that the
+# gate output drives, not at the output itself, because there it would also
+# cut the path from clk_in that gives clk_div2 its source latency (STA-1062).
 set_sense -type clock -stop_propagation -clocks [get_clocks clk_in] \
-    [get_pins *cg_div2.cell/GCLK]
+    [get_pins -of_objects [get_nets -of_objects [get_pins *cg_div2.cell/GCLK]] \
+         -filter "direction==input"]
 
 set_clock_uncertainty -setup 0.5  [get_clocks clk_div2]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_div2]
@@ -54,9 +57,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_div2]
 create_generated_clock -name clk_div4 -source [get_ports clk_in] \
     -edges {1 2 9} [get_pins *cg_div4.cell/GCLK]
 
-# clk_in ends at this gate too, for the same reason as at cg_div2.
+# clk_in ends behind this gate too, for the same reasons as at cg_div2.
 set_sense -type clock -stop_propagation -clocks [get_clocks clk_in] \
-    [get_pins *cg_div4.cell/GCLK]
+    [get_pins -of_objects [get_nets -of_objects [get_pins *cg_div4.cell/GCLK]] \
+         -filter "direction==input"]
 
 set_clock_uncertainty -setup 1.0  [get_clocks clk_div4]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_div4]

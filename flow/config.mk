@@ -102,12 +102,11 @@ export SKIP_REPORT_METRICS = 1
 # Clusters of 8 keep every tree net within the kit's fanout limit, and the
 # buffer distance lets the root trunk cross the die. The tree takes no
 # non-default rule, since repair after the tree stops on one (ODB-0445).
-# The builder is kept from delaying the registers to the SRAMs' internal
-# clock latency, which put 1.5 ns of delay buffers into the clk_in tree.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
-                  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
-                  -repair_clock_nets -apply_ndr none -no_insertion_delay \
+                  -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
+                  -repair_clock_nets -apply_ndr none \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+export PRE_CTS_TCL            = $(ZSP_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ZSP_ROOT)/flow/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0.05

@@ -73,25 +73,40 @@ set divider [zsp_root_cells $block {*cg_free_unit.cell u_clkgen.phase* u_clkgen.
 zsp_place_row $block $divider $channel_x [expr {$root_y + $row}]
 
 # --------------------------------------------------------------------------
-# Root buffers
+# Gate buffers
 # --------------------------------------------------------------------------
 
-# The gate cell drives only one strength, so each root gate gets a strong
-# buffer beside it, one row below, that drives its trunk. The buffers are
-# marked do-not-touch so that the placer's buffer removal keeps them.
+# The gate cell comes in one weak strength only, and the tree builder puts
+# the first buffer of each gated net at the centre of its sinks, so a gate
+# drove up to a millimetre of wire with a 0.8 ns edge. Every gate with
+# sinks of its own therefore gets a strong buffer on its output, which the
+# placer pulls beside it. The root gates' buffers stand one row below them.
+# All are marked do-not-touch so that the placer's buffer removal keeps
+# them.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set buffers {}
-foreach gate [zsp_root_cells $block {*cg_in.cell *cg_div2.cell *cg_div4.cell}] {
+set root_gates [zsp_root_cells $block {*cg_in.cell *cg_div2.cell *cg_div4.cell}]
+set root_buffers {}
+set count 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
     set output [$gate findITerm GCLK]
     set trunk [$output getNet]
-    set stem [string range [$gate getName] 0 end-5]
-    set local [odb::dbNet_create $block "${stem}.local"]
+    if {$trunk eq "NULL" || [llength [$trunk getITerms]] < 3} {
+        continue
+    }
+    set local [odb::dbNet_create $block "[$gate getName]_local"]
     $output disconnect
     $output connect $local
-    set buffer [odb::dbInst_create $block $buffer_master "${stem}.root_buffer"]
+    set buffer [odb::dbInst_create $block $buffer_master "[$gate getName]_drive"]
     [$buffer findITerm A] connect $local
     [$buffer findITerm X] connect $trunk
     $buffer setDoNotTouch 1
-    lappend buffers $buffer
+    incr count
+    if {[lsearch -exact $root_gates $gate] >= 0} {
+        lappend root_buffers $buffer
+    }
 }
-zsp_place_row $block $buffers $channel_x [expr {$root_y - $row}]
+zsp_place_row $block $root_buffers $channel_x [expr {$root_y - $row}]
+puts "floorplan: $count clock gates drive their trees through sg13g2_buf_16"

@@ -2,6 +2,47 @@
 # post_cts.tcl  Constraints on the built tree, then timing repair
 # ==========================================================================
 
+# --------------------------------------------------------------------------
+# Divided clocks at the root
+# --------------------------------------------------------------------------
+
+# The tree builder sees the divided clocks' root gates as leaves of the
+# clk_in tree, since each gate output is the source of another clock, and
+# delays them to the arrival of the clk_in registers. The divided trees
+# then arrived 3.7 ns after clk_in. Every delay buffer between the clock
+# mux and those gates is taken out, so that both divided trees start at
+# the root with clk_in. The always-on branch to the divider flops can lose
+# its delay with them, and the repair below then holds the reset release
+# and the scan paths out of those flops.
+set block [ord::get_db_block]
+set padding {}
+foreach gate {u_clkgen.cg_div2.cell u_clkgen.cg_div4.cell} {
+    set net [[[$block findInst $gate] findITerm CLK] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        if {[string match delaybuf_* [$driver getName]] && [lsearch -exact $padding [$driver getName]] < 0} {
+            lappend padding [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+puts "post_cts: [llength $padding] delay buffers removed ahead of the divided clocks' root gates"
+if {[llength $padding] > 0} {
+    remove_buffers {*}$padding
+}
+
+# --------------------------------------------------------------------------
+# Constraints and repair
+# --------------------------------------------------------------------------
+
 # The port budgets count from the registers' mean clock arrival, which
 # exists only once the tree is built, so the constraints are read again
 # here and the stock repair inside the tree step is skipped.
