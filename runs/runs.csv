@@ -11,3 +11,8 @@ abcdelay,CIC order 3,place,-2.318,-111.140,-0.228,,,,clk_in WNS; ABC delay scrip
 base-6,CIC order 3,place,-2.149,-72.110,-0.231,,,,clk_in WNS; zero-select copies (216d2ef) merged by synthesis; nco_load fanout 2.4 ns then a carry chain
 base-7,CIC order 3,place,-0.906,-20.384,-0.230,,,,clk_in WNS; kit-cell Kogge-Stone adders (ea668a3): integrators fixed, mixer multipliers worst; 62,329 cells
 base-8,CIC order 3,place,0.266,0.000,-0.229,,,,all clocks met at placement: clk_div2 +1.511 clk_div4 +0.875 scan_clk +24.145; mixer partial products; 62,091 cells; utilization 55.01%
+gate-1,CIC order 3,place,0.359,0.000,-0.255,,,1011856,153 clock gates inferred and 8 chains stitched; 52608 logic cells; clk_div2 +1.463 clk_div4 +1.408 with ideal clocks
+full-1,CIC order 3,global route,0.058,0.000,0.050,0.00%,,,stock tree: clk_in sinks 4.37 to 5.37 ns; 72212 cells; scan_out still followed the last flop
+full-2,CIC order 3,global route,0.051,0.000,0.050,0.00%,,,no insertion-delay balancing: sinks 0.85 to 4.83 ns; 1478 hold buffers after the tree
+full-3,CIC order 3,global route,0.051,0.000,0.050,0.00%,,,gate drive buffers: clk_in sinks 2.64 to 3.98 ns; divided trees padded 3.7 ns behind clk_in
+full-4,CIC order 3,global route,0.034,0.000,0.050,0.00%,,,divided trees at the root: clk_in 1.86 to 3.69 clk_div2 2.87 to 4.01 clk_div4 2.87 to 3.85 ns; crossings 0.58 to 0.93 ns; 72712 cells
