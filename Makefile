@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish views signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -121,6 +121,11 @@ image: place
 	ZSP_ODB=$(RESULTS)/3_place.odb ZSP_IMAGE=$(REPORTS)/placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_image.tcl
 	convert $(REPORTS)/placed.png -resize 640x -colors 16 doc/images/placed.png
+
+image-routed: finish
+	ZSP_ODB=$(RESULTS)/6_final.odb ZSP_IMAGE=$(REPORTS)/routed.png ZSP_ROUTED=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_image.tcl
+	convert $(REPORTS)/routed.png -resize 640x -colors 32 doc/images/routed.png
 
 # --------------------------------------------------------------------------
 # Checks

@@ -1,5 +1,5 @@
 # ==========================================================================
-# save_image.tcl  Picture of the placed design for the documents
+# save_image.tcl  Picture of the design for the documents
 # ==========================================================================
 
 read_db $::env(ZSP_ODB)
@@ -19,5 +19,14 @@ set view {
     gui::set_display_controls "Nets/Ground" visible true
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+}
+# A routed database shows its signal wires on Metal2 to Metal5 instead
+if {[info exists ::env(ZSP_ROUTED)] && $::env(ZSP_ROUTED)} {
+    append view {
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+        gui::set_display_controls "Layers/Metal4" visible true
+        gui::set_display_controls "Layers/Metal5" visible true
+        gui::set_display_controls "Misc/Instances/Names" visible false
+    }
 }
 gui::show "$view; save_image -width 900 $::env(ZSP_IMAGE)" false
