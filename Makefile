@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -51,7 +51,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(CONSTRAINTS) \
 
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl
 
-CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/balance.tcl
 
 GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl
 
@@ -281,12 +281,55 @@ clock-figures-bad:
 	echo "clock-figures-bad: clk_in latest sink $$sink went from $$before ns to $$after ns"; \
 	echo "clock-figures-bad: failed as expected"
 
+# Idle against full-load power, and the flops behind clock gates
+GATED_FLOPS_DESIGN  ?= $(RESULTS)/6_final.odb
+GATED_FLOPS_NETLIST ?= $(RESULTS)/6_final.v
+IDLE_POWER_DESIGN   ?= $(RESULTS)/6_final.odb
+IDLE_POWER_NETLIST  ?=
+IDLE_POWER_SPEF     ?=
+POWER_WORK          := build/power
+
+IDLE_POWER_OPTIONS = --design $(IDLE_POWER_DESIGN) $(if $(IDLE_POWER_SPEF),--spef $(IDLE_POWER_SPEF))
+
+# cg_div4 follows only the divider phase, so it makes clk_div4 but gates
+# nothing, and the flops behind it alone do not count as gated.
+gated-flops:
+	python3 scripts/gated_flops.py $(GATED_FLOPS_DESIGN) --ignore '*cg_div4.cell'
+
+# Every clock gate's enable tied high must bring the share below the limit.
+gated-flops-bad:
+	@mkdir -p $(POWER_WORK)/bad
+	@test -f $(GATED_FLOPS_NETLIST) || { echo "gated-flops-bad: $(GATED_FLOPS_NETLIST) not found"; exit 1; }
+	@sed -E "s/\.GATE\([^)]*\)/.GATE(1'b1)/" $(GATED_FLOPS_NETLIST) > $(POWER_WORK)/bad/zsp_gates_open.v
+	@python3 scripts/gated_flops.py $(POWER_WORK)/bad/zsp_gates_open.v > $(POWER_WORK)/bad/gated_flops_bad.log 2>&1 && \
+	    { cat $(POWER_WORK)/bad/gated_flops_bad.log; echo "gated-flops-bad: the open gates passed"; exit 1; }; \
+	grep "^FAIL" $(POWER_WORK)/bad/gated_flops_bad.log; \
+	grep -q "^FAIL gated flops: .* below" $(POWER_WORK)/bad/gated_flops_bad.log && \
+	echo "gated-flops-bad: failed as expected"
+
+idle-power:
+	python3 scripts/idle_power.py $(IDLE_POWER_OPTIONS) --work $(POWER_WORK) \
+	    $(if $(IDLE_POWER_NETLIST),--netlist $(IDLE_POWER_NETLIST))
+
+# The activity of the last idle-power run with the windows swapped must fail.
+idle-power-bad:
+	@mkdir -p $(POWER_WORK)/bad
+	@test -f $(POWER_WORK)/activity/idle.saif -a -f $(POWER_WORK)/activity/load.saif || \
+	    { echo "idle-power-bad: no activity in $(POWER_WORK)/activity, run make idle-power first"; exit 1; }
+	@python3 scripts/idle_power.py $(IDLE_POWER_OPTIONS) --work $(POWER_WORK)/bad \
+	    --activity $(POWER_WORK)/activity/load.saif $(POWER_WORK)/activity/idle.saif \
+	    > $(POWER_WORK)/bad/idle_power_bad.log 2>&1 && \
+	    { cat $(POWER_WORK)/bad/idle_power_bad.log; echo "idle-power-bad: the swapped windows passed"; exit 1; }; \
+	grep "^FAIL" $(POWER_WORK)/bad/idle_power_bad.log; \
+	grep -q "^FAIL idle power: ratio" $(POWER_WORK)/bad/idle_power_bad.log && \
+	echo "idle-power-bad: failed as expected"
+
 early: place
-	signoff run signoff/zsp.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # Whole sign-off of the routed block, then the project's own checks
 signoff: finish
-	signoff run signoff/zsp.toml --out build/signoff/zsp
+	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --out build/signoff/zsp
 
 signoff-ci:
 	signoff run signoff/zsp.toml --only lock,design,bench,mutants --out build/signoff/ci
