@@ -110,7 +110,12 @@ export PRE_CTS_TCL            = $(ZSP_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ZSP_ROOT)/flow/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.10
+
+# Repair leaves room below the Liberty limits, since the SRAM data pins
+# (0.595 ns and 64 fF at the slow corner) came out over them after routing.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # --------------------------------------------------------------------------
 # Routing

@@ -6,10 +6,13 @@ include  = ["signoff/zsp.limits.toml", "signoff/zsp_power.toml"]
 design   = "design.json"
 patience = 10
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/zsp/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/zsp/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/zsp/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/zsp/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/zsp/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/zsp/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -74,9 +77,3 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "while the chains shift, each synchronized reset is held inactive after its last stage, so rst_n reaches only the synchronizer flops"
-
-[[crossing]]
-scheme = "other"
-from   = ["reg_req", "reg_addr", "reg_write", "reg_wdata"]
-modes  = ["shift"]
-reason = "while the chains shift, every flop takes its scan input, so the register port reaches no flop"

@@ -49,6 +49,9 @@ if {[llength $padding] > 0} {
 set ::clock_tree_built 1
 source [file join $::env(ZSP_CONSTRAINTS) zsp_flow.sdc]
 
+source [file join [file dirname [info script]] balance.tcl]
+detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper
