@@ -175,3 +175,31 @@ S2    The plan gated cg_div4 by activity, but     serious   cg_div4 follows only
       the register port on clk_div4 must stay               and the accumulator's own gate closes at    both with accesses at
       live at idle.                                         idle.                                       idle
 ====  ==========================================  ========  ==========================================  ========================
+
+5 Faults found in the implementation
+====================================
+
+The faults below were found by the project's own checks during the first
+pass through the clock tree, routing and sign-off (runs gate-1 to full-4
+and bal-1).
+
+====  ==========================================  ========  ==========================================  ========================
+ID    Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ========================
+I1    The stitched chains drove scan_out from     serious   Each chain ends in an AND with scan_en      xsim (four-state check
+      the last flop of each chain, so scan_out              ahead of its port (flow/scripts/            of scan_out after
+      followed that flop in func mode, where the            stitch.tcl).                                reset), scan-sim
+      interface holds it at 0.
+I2    The divided clocks were generated at the    serious   clk_in now stops at the pins behind the     clock-figures
+      root gates with clk_in stopped at the same            root gates, and the delay buffers that      (crossings), run
+      pins, which cut their source latency                  the tree builder put ahead of cg_div2 and   record runs/
+      (STA-1062). The tree builder, seeing those            cg_div4 are removed after the tree          clock_tree.rst
+      gates as clk_in leaves, had delayed them              (flow/scripts/post_cts.tcl).
+      by 3.7 ns, so every crossing was 4 to 5 ns
+      off while timing looked clean.
+I3    The gate drive buffers were marked          serious   The flag is cleared before the supply       sign-off grid and ir
+      do-not-touch to survive the placer's                  connection, which now fails the flow on     (run full-4), the
+      buffer removal, and the supply connection             any open supply pin (flow/scripts/          flow's own stop
+      skips such cells, so 172 buffers had no               connect.tcl).
+      supply.
+====  ==========================================  ========  ==========================================  ========================

@@ -139,9 +139,12 @@ their contents through a reset, and nothing depends on them afterwards.
 scan_en is a static mode pin. With scan_en at 1 the block is in shift mode,
 every flop is clocked by scan_clk, the 8 chains run from scan_in[i] to
 scan_out[i], every SRAM is disabled, and rst_n has no effect on the chains.
-With scan_en at 0 the block is in func mode and scan_out is 0. The chains
-are of about equal length, about 670 flops each by the estimate of the
-budgets. The scan report of the flow gives the real lengths.
+With scan_en at 0 the block is in func mode and scan_out is 0, since each
+chain ends in an AND with scan_en ahead of its port. The chains are
+stitched by placement, one vertical stripe of the core each, chain 0 at the
+west edge. They hold 909 or 910 flops each, 7,274 in all, and none ends on
+a synchronizer's first stage. A shift through every chain of the final
+netlist is simulated by ``make scan-sim``.
 
 scan_en switches the clock mux between clk_in and scan_clk, and its changes
 are not timed. Both clocks must be stopped while scan_en changes. There is
@@ -153,8 +156,8 @@ access to the nine SRAMs through this block.
 8 Hand-off
 ==========
 
-The Makefile builds every hand-off view from a clean checkout, and the
-README gives its target names. The views are listed below.
+The Makefile builds every hand-off view from a clean checkout into
+build/views (``make views``). The views are listed below.
 
 ==========  ==============================================  ======================================
 View        Contents                                        Variants
@@ -163,9 +166,9 @@ GDS         full layout, macros included                    one
 LEF         abstract with pins, supply straps and           one
             obstructions
 Liberty     timing model of the block from the routed       slow (1.08 V, 125 C), fast (1.32 V,
-            database with its parasitics                    -40 C), typical (1.20 V, 25 C)
+            database with its parasitics                    -40 C)
 Netlist     final Verilog netlist, scan inserted            one
-SPEF        extracted parasitics of the final layout        one for each extraction corner
+SPEF        extracted parasitics of the final layout        nominal extraction rules
 SDC         the block's constraints as signed off           func and shift
 Reports     crossing skew per crossing, idle against        one, from the sustained workload run
             full-load power

@@ -148,10 +148,20 @@ root. Three root gates stand at the root: cg_in (datapath active), cg_div2
 (divider phase and datapath active) and cg_div4 (divider phase). Each root
 gate is held open while its domain is in reset. Each unit has one activity
 gate of the same cell below its root gate, so every functional flop sits
-behind exactly two gates. The divider phase flops, the idle control flop and
-the reset synchronizers are clocked through two always-enabled gates of the
-same cell, so they sit at the same depth as the gated flops. Every gate's
-test enable is scan_en.
+behind at least two gates. Synthesis adds a third level: every group of at
+least four flops that share an enable is clocked through a gate of the same
+cell on that enable (153 gates), in place of a feedback multiplexer on each
+flop. The divider phase flops, the idle control flop and the reset
+synchronizers are clocked through two always-enabled gates of the same
+cell. Every gate's test enable is scan_en, including the inferred ones.
+
+The gate cell has one drive strength, so every gate with three or more
+loads drives its tree through a strong buffer (sg13g2_buf_16) placed beside
+it. The tree builder balances each gated net on its own, and the latency
+differences between gate levels and between the three clocks are evened
+out after the tree by buffer chains ahead of the early registers
+(``flow/scripts/balance.tcl``). The divided clocks start at the root with
+clk_in, so every crossing is timed between trees of one root.
 
 A 2-bit counter c on the always-on branch sets the phases. cg_div2 passes
 the clk_in pulse after a cycle in which c[0] = 1, and cg_div4 the one after
