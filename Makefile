@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -332,12 +332,19 @@ signoff: finish
 	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --out build/signoff/zsp
 
 signoff-ci:
-	signoff run signoff/zsp.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/zsp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -p no:cacheprovider -q tests/model
 
-ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad
+# The netlist checks that need no routed database, on the synthesized
+# netlist and the placed database
+ci-netlist: place
+	$(MAKE) --no-print-directory xsim xsim-bad XSIM_NETLIST=$(RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory gated-flops GATED_FLOPS_DESIGN=$(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory gated-flops-bad GATED_FLOPS_NETLIST=$(RESULTS)/1_2_yosys.v
+
+ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \
