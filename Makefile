@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -86,6 +86,30 @@ route: grt
 finish: route
 	$(STAGE) $(STAMPS)/finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
 	    $(ORFS) do-finish do-gds
+
+# --------------------------------------------------------------------------
+# ECO on the routed database
+# --------------------------------------------------------------------------
+
+# The ECO variant starts from this variant's final database, repairs it with
+# the parasitics of the sign-off run on it, and runs the stock final report
+# and GDS steps.
+ECO_VARIANT := $(FLOW_VARIANT)-eco
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/zsp/parasitics
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/zsp/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+    FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) ZSP_RTL="$(RTL_FILES)"
+
+eco: finish
+	$(STAGE) $(WORK)/stamps/$(ECO_VARIANT)/eco $(ECO_RESULTS)/6_final.gds \
+	    $(STAMPS)/finish flow/config.mk flow/scripts/eco.tcl -- \
+	    bash -c 'mkdir -p $(ECO_RESULTS) && \
+	        cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
+	            $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/ && \
+	        $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	            ZSP_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ZSP_ECO_PARASITICS=$(ECO_PARASITICS) && \
+	        $(ORFS_ECO) do-6_report do-gds'
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -328,7 +352,7 @@ early: place
 	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # Whole sign-off of the routed block, then the project's own checks
-signoff: finish
+signoff: finish power-sources
 	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --out build/signoff/zsp
 
 signoff-ci:

@@ -64,6 +64,11 @@ set insertion_limit {
 set skew_limit     0.6
 set crossing_limit 0.5
 
+# Sinks clocked early on purpose, left out of the skew. The staging SRAM
+# keeps the 1.3 ns that the tree builder gives it, since its read into the
+# mixer needs it (flow/scripts/balance.tcl).
+set useful_skew {staging.macro/*}
+
 # Each side is a clock and the prefixes of its register and SRAM names. The
 # crossing FIFOs belong to the unit or the top-level name that holds them.
 # Paths in both directions count, since the FIFO pointers return.
@@ -341,7 +346,7 @@ puts ""
 
 # Insertion delay and skew of each clock
 proc clock_table {scene judge} {
-    global sinks insertion_limit skew_limit
+    global sinks insertion_limit skew_limit useful_skew
     puts [format "%-10s %7s %6s %8s %8s %8s %8s  %-10s %-10s %s" \
         clock sinks sram min mean max skew insertion skew "latest sink"]
     foreach clock [all_clocks] {
@@ -363,7 +368,13 @@ proc clock_table {scene judge} {
             if {$latest eq "" || $time > [lindex $latest 1]} {
                 set latest [list $pin $time]
             }
-            if {$earliest eq "" || $time < [lindex $earliest 1]} {
+            set useful 0
+            foreach pattern $useful_skew {
+                if {[string match $pattern $pin]} {
+                    set useful 1
+                }
+            }
+            if {!$useful && ($earliest eq "" || $time < [lindex $earliest 1])} {
                 set earliest [list $pin $time]
             }
         }
@@ -388,7 +399,7 @@ proc clock_table {scene judge} {
     }
 }
 
-puts "insertion delay and skew at slow (ns)"
+puts "insertion delay and skew at slow (ns), skew without the useful-skew sinks $useful_skew"
 clock_table slow 1
 puts ""
 

@@ -8,12 +8,14 @@
 # on the always-on branch 1.7 ns before. The early registers on each tree
 # net get a buffer chain between that net and their clock pins, so that
 # they arrive with the latest register of all three clocks, which also
-# lines up the launch and capture of every crossing. SRAM clock pins are
-# left as the builder set them, early by the macros' internal clock
-# latency. The first pass takes a long buffer delay, so that it stays short
+# lines up the launch and capture of every crossing. The SRAM clock pins
+# are brought to the same arrival, except those of the staging SRAM: the
+# builder clocks it 1.3 ns early, and its read into the mixer, with 1.4 ns
+# of slack at global route, needs that as useful skew. The first pass takes a long buffer delay, so that it stays short
 # of the target, and the later passes add what is still missing.
 
 set balance_cell  sg13g2_buf_4
+set ::balance_keep {staging.macro/*}
 set balance_slack 0.08e-9
 set unit_delays   {0.13e-9 0.10e-9 0.10e-9}
 
@@ -26,15 +28,21 @@ proc zsp_driver {net} {
     return ""
 }
 
-# Register clock pins by clock and driving net, with their latest arrival
-# at the slow corner
+# Register and SRAM clock pins by clock and driving net, with their latest
+# arrival at the slow corner
 proc zsp_arrivals {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set groups {}
     foreach pin [sta::all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
+        set kept 0
+        foreach pattern $::balance_keep {
+            if {[string match $pattern [get_full_name $pin]]} {
+                set kept 1
+            }
+        }
+        if {$kept} {
             continue
         }
         set vertex [lindex [$pin vertices] 0]
@@ -42,7 +50,8 @@ proc zsp_arrivals {} {
         while {[$paths has_next]} {
             set path [$paths next]
             if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] && $clock ne "scan_clk"} {
-                dict lappend groups [list $clock [[$iterm getNet] getName]] [list [$path arrival] $pin]
+                set macro [[[$iterm getInst] getMaster] isBlock]
+                dict lappend groups [list $clock [[$iterm getNet] getName] $macro] [list [$path arrival] $pin]
             }
         }
         $paths finish
@@ -64,7 +73,7 @@ for {set pass 1} {$pass <= [llength $unit_delays]} {incr pass} {
     set inserted 0
     set nets 0
     dict for {key items} $groups {
-        lassign $key clock net
+        lassign $key clock net macro
         set arrival 0.0
         set pins {}
         foreach item $items {

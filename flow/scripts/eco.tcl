@@ -1,0 +1,80 @@
+# ==========================================================================
+# eco.tcl  Timing and electrical repair on the routed database
+# ==========================================================================
+
+# One round on the routed and filled database, timed with its extracted
+# parasitics at both corners. Fill is removed, repair may add or resize
+# cells, only the nets that changed are routed again, and the fill goes
+# back. The result is written as the fill stage of the ECO variant, from
+# which the stock final report and GDS steps run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# The sign-off's own parasitics of this database, one file a corner, so
+# that repair sees the slack that the sign-off reported. Without them the
+# final report's nominal extraction serves both corners.
+set_propagated_clock [all_clocks]
+set parasitics [expr {[info exists ::env(ZSP_ECO_PARASITICS)] ? $::env(ZSP_ECO_PARASITICS) : ""}]
+if {$parasitics ne "" && [file exists $parasitics/slow_1p08V_125C.spef]} {
+    read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+    read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+    puts "eco: parasitics of the sign-off in $parasitics"
+} else {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    puts "eco: nominal parasitics of the final report"
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Clock pins whose slew at the slow corner points past the sign-off's
+# 150 ps at typical get a stronger driver.
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] < 0.20} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || [lsearch -exact $upsized [$driver getName]] >= 0} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {[dict exists $stronger $master]} {
+            replace_cell [$driver getName] [dict get $stronger $master]
+            lappend upsized [$driver getName]
+        }
+    }
+}
+puts "eco: [llength $upsized] clock drivers upsized"
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_connect
+global_route -end_incremental
+
+# --------------------------------------------------------------------------
+# Routing and fill
+# --------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ZSP_ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ZSP_ECO_OUTPUT)].sdc
