@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff signoff-eco xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -352,8 +352,23 @@ early: place
 	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # Whole sign-off of the routed block, then the project's own checks
+# Every check runs, and any failure fails the target at the end.
 signoff: finish power-sources
-	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --out build/signoff/zsp
+	status=0; \
+	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --out build/signoff/zsp || status=1; \
+	for check in scan-sim xsim clock-figures gated-flops idle-power; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# The same on the ECO variant, after make eco
+signoff-eco: eco power-sources
+	status=0; \
+	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp-eco || status=1; \
+	for check in scan-sim xsim clock-figures gated-flops idle-power; do \
+	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	done; \
+	exit $$status
 
 signoff-ci:
 	signoff run signoff/zsp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

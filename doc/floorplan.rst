@@ -44,11 +44,12 @@ Column widths                  2,957.28 um     702.83 + 784.48 + 685.49 + 784.48
 Channels                       3 x 56.00 um    between columns
 Edge keep-out                  2 x 10.08 um    west and east core edges
 Core width W                   3,145.44 um     6,553 sites of 0.48 um
-Cell area A                    855,334 um2     60,901 cells without buffers
-Core height H                  2,260.44 um     598 rows of 3.78 um
-Die                            3,160.80 x      core plus 7.68 um (x) and 7.56 um (y)
-                               2,275.56 um
-Aspect ratio                   1.389           limit 1.6
+Cell area A                    792,925 um2     52,608 cells without buffers (run
+                                               gate-1)
+Core height H                  2,222.64 um     588 rows of 3.78 um
+Die                            3,160.80 x      core plus 7.68 um (x) and 7.56 um (y),
+                               2,237.76 um     7.07 mm2
+Aspect ratio                   1.412           limit 1.6
 =============================  ==============  ======================================
 
 The ratio stays at or below 1.6 for any A above 0.38 mm2.
@@ -101,11 +102,13 @@ with these blockages, so ``flow/scripts/keepout.tcl`` adds them after it.
 
 The clock mux and the root gates cg_in, cg_div2, cg_div4 and cg_free_root
 are placed side by side and fixed where the channel between columns 2 and
-3 meets the spine, at x = 1,569.60 to 1,607.52 um and y = 1,137.78 um.
-clk_in enters at the foot of the same channel (x = 1,588.80 um), so the
-trunk runs 1,138 um straight north. In the first placement without this,
-the mux followed its pins to the south edge and the root gates stood
-100 um west of the channel.
+3 meets the spine, at x = 1,569.60 to 1,607.52 um and y = 1,118.88 um.
+The row above holds the always-on gate cg_free_unit, the two divider
+flops and the idle control flop, and the row below the sg13g2_buf_16
+that drives the trunk of each of cg_in, cg_div2 and cg_div4. clk_in
+enters at the foot of the same channel, so its trunk runs straight north.
+In the first placement without this, the mux followed its pins to the
+south edge and the root gates stood 100 um west of the channel.
 
 6 Pins
 ======
@@ -194,25 +197,23 @@ and 0.42 um up, which match the cells' grid.
 9 Placed run
 ============
 
-The figures of the placed run on the integrated RTL (CIC order 3, bench
-passing) are given below, at the slow corner (1.08 V, 125 C) with the 5% derates and the setup
-uncertainty of each clock, before the clock tree (ideal clocks) and with
-placement parasitics. Hold is at the fast corner.
+The figures of the placed run gate-1 (clock gates inferred, chains
+stitched) are given below, at the slow corner (1.08 V, 125 C) with the 5%
+derates and the setup uncertainty of each clock, before the clock tree
+(ideal clocks) and with placement parasitics. Hold is at the fast corner.
 
 =========================  =================  ======================================
 Figure                     Value              Note
 =========================  =================  ======================================
-Placed cells               78,625             1,095,283 um2, scan flops included
-Utilization                55.3%              cells and macros over the core
-Flops                      7,170              every one a scan flop on scan_en
-clk_in WNS / TNS           -1.259 / -36.3 ns  integrator context-load mux into the
-                                              40-bit adders
-clk_div2 WNS               +1.117 ns
-clk_div4 WNS / TNS         -0.042 / -0.05 ns  crossing into the register port
-scan_clk WNS               +23.751 ns         shift mode
-Hold, worst                -0.232 ns          ideal clocks, repaired with the tree
-Placement congestion       14.3% of tiles     the placer's estimate, target not
-                                              reached
+Placed cells               67,409             1,011,856 um2, scan flops included
+Utilization                55.07%             cells and macros over the core
+Flops                      7,274              every one a scan flop on scan_en, in
+                                              8 chains of 909 or 910
+clk_in WNS                 +0.359 ns
+clk_div2 WNS               +1.463 ns
+clk_div4 WNS               +1.408 ns
+scan_clk WNS               +24.097 ns         shift mode
+Hold, worst                -0.255 ns          ideal clocks, repaired with the tree
 =========================  =================  ======================================
 
 10 Checks
@@ -231,5 +232,7 @@ and repair add cells after the outline is sized), aspect ratio, macro
 orientations, the site and row grid, edge keep-outs, 10 um between macros,
 the halos of section 4, column order, pin edges by prefix, the clock root of
 section 5, Metal5 as the top signal layer with nothing on TopMetal2 and
-supply pins on TopMetal1, and a scan twin on scan_en for every flop. Each
-check is seen to fail on a bad input kept in ``tests/cases``.
+supply pins on TopMetal1, a scan twin on scan_en for every flop, and the
+chains: 8 of them, traced from scan_in to scan_out, within 2% of one
+length, every scan flop in one, none ending on a synchronizer's first
+stage. Each check is seen to fail on a bad input kept in ``tests/cases``.

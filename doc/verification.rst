@@ -460,3 +460,43 @@ Note that every flop of a unit whose clock is gated during reset depends
 on the same asynchronous reset without a clock edge. Only this flag had a
 reset value of 1.
 
+
+12 Checks of the netlist and the layout
+=======================================
+
+The sign-off covers the bench on both netlists, coverage, mutants,
+equivalence, crossings, timing, the grid, power and the decks. The checks
+below are the project's own, for what it does not measure. Each one has a
+make target that must fail on a bad input (the same name with ``-bad``).
+
+=================  ==========================================  ==========================================
+Target             What it checks                              Bad input
+=================  ==========================================  ==========================================
+scan-sim           traces the 8 chains of a netlist from       three chains broken three ways (a scan
+                   scan_in to scan_out, checks that every      input moved, a test enable tied low, a
+                   scan flop is in one, and shifts a           clock tied low); exactly those must fail
+                   pseudo-random pattern of 1,948 bits
+                   through all of them in Icarus
+xsim               four-state Icarus run of a netlist with     the reg_ack flop's reset tied inactive
+                   the kit's models: no control output         in a copy
+                   (spec_valid, reg_ack, reg_irq, scan_out)
+                   and no reg_rdata bit is unknown or
+                   nonzero in reset or for 64 cycles after
+clock-figures      insertion delay from the clk_in port,       the placed database (no tree), and a
+                   skew of the sinks' arrivals and the         leaf buffer swapped for a delay cell
+                   latency difference of every path of the
+                   four crossings, at slow against the
+                   targets
+gated-flops        share of flops behind a clock gate with     every gate enable tied high
+                   a live enable, cg_div4 not counted since
+                   it only divides
+idle-power         standard-cell power of the idle and the     the two windows swapped
+                   full-load window of the workload run,
+                   from a netlist simulation, at the
+                   typical corner with the final parasitics
+=================  ==========================================  ==========================================
+
+The figures of the final run are given in the README, with the run that
+gave them. CI runs xsim and gated-flops on the synthesized netlist and
+the placed database. The others need the routed database and run with
+``make signoff``.
