@@ -16,3 +16,7 @@ full-1,CIC order 3,global route,0.058,0.000,0.050,0.00%,,,stock tree: clk_in sin
 full-2,CIC order 3,global route,0.051,0.000,0.050,0.00%,,,no insertion-delay balancing: sinks 0.85 to 4.83 ns; 1478 hold buffers after the tree
 full-3,CIC order 3,global route,0.051,0.000,0.050,0.00%,,,gate drive buffers: clk_in sinks 2.64 to 3.98 ns; divided trees padded 3.7 ns behind clk_in
 full-4,CIC order 3,global route,0.034,0.000,0.050,0.00%,,,divided trees at the root: clk_in 1.86 to 3.69 clk_div2 2.87 to 4.01 clk_div4 2.87 to 3.85 ns; crossings 0.58 to 0.93 ns; 72712 cells
+full-4,CIC order 3,final,-0.380,-0.380,-0.039,0.00%,0,,first whole sign-off: grid and ir on unpowered gate buffers; clocks port skew 0.714 ns; rtl check unpaired registers (runs/first_signoff.rst)
+bal,CIC order 3,final,-0.161,-0.305,-0.031,0.00%,0,,balance.tcl after the tree: registers within 0.2 ns per clock; SRAM pins early; sign-off stopped in DRC (out of memory); clocks failed on clock-pin slew
+bal2,CIC order 3,final,,,,0.00%,0,,SRAM clock pins balanced except staging (useful skew): skew 0.598/0.499/0.470 ns and crossings within 0.35 ns with extracted parasitics
+bal2-eco,CIC order 3,final,-0.058,-0.058,-0.027,0.00%,0,,ECO with the sign-off's parasitics: 9 clock drivers upsized and 339 hold buffers; whole sign-off run final
