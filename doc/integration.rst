@@ -179,17 +179,24 @@ of another corner can reach it. The SDC of each mode names its own timing
 exceptions with their written reasons, including the 15 ns maximum delay on
 the register port.
 
-9 Not yet measured
+9 Measured figures
 ==================
 
-No flow run of the block exists yet. Every figure in these notes is a limit
-of the specification or an estimate from the budgets. The following are to
-be measured:
+The figures of the routed block that matter at the top are given below,
+from run bal2-eco with extracted parasitics at the slow corner unless
+noted. The README gives every target with its run.
 
-* the die size and the cell count of the first synthesis
-* insertion delay and skew of each clock tree, and the crossing skew
-* the spread of the port registers around the mean clock arrival
-* setup and hold slack in both modes at both corners
-* sustained and idle power, and the share of flops behind clock gates
-* static IR drop with the assumed TopMetal2 feeds
-* scan chain lengths, DRC and LVS
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+Die                                3,160.80 x 2,237.76 um
+Standard cells                     79,406, 1.270 mm2 (fill aside)
+clk_in insertion delay             3.64 ns mean, 4.01 ns latest sink
+clk_div2, clk_div4 insertion       3.71, 3.73 ns mean
+Staging SRAM clock                 1.3 ns before the registers (useful skew)
+Scan chains                        8 of 909 or 910 flops
+=================================  ==========================================
+
+Insertion delay misses its targets of 2.7 and 3.2 ns. A top that balances
+its own tree to this block must allow for about 3.7 ns from the clk_in pin
+to the block's registers.
