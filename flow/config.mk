@@ -109,7 +109,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
 export PRE_CTS_TCL            = $(ZSP_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ZSP_ROOT)/flow/scripts/post_cts.tcl
-export SETUP_SLACK_MARGIN     = 0.05
+export SETUP_SLACK_MARGIN     = 0.10
 export HOLD_SLACK_MARGIN      = 0.10
 
 # Repair leaves room below the Liberty limits, since the SRAM data pins

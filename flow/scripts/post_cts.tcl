@@ -50,6 +50,40 @@ set ::clock_tree_built 1
 source [file join $::env(ZSP_CONSTRAINTS) zsp_flow.sdc]
 
 source [file join [file dirname [info script]] balance.tcl]
+
+# --------------------------------------------------------------------------
+# Scan inputs
+# --------------------------------------------------------------------------
+
+# The scan inputs count from the register nearest the mean arrival of
+# scan_clk. The sign-off picks that register with one corner loaded, the
+# flow with both, and in run bal2-eco the sign-off read 0.1 ns less hold at
+# the first flop of chain 4 than the flow (-0.027 ns at the fast corner).
+# A delay cell between each scan input's buffer and its chain's first flop
+# gives that hold whichever register is the reference; the 10 ns input
+# budget leaves the shift path 30 ns of setup slack.
+set delayed 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    # Past the port buffer, if there is one.
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm X] getNet]
+        }
+    }
+    set index [regsub -all {[^0-9]} [$bterm getName] ""]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_dlygate4sd3_1 \
+        -buffer_name scan_in_${index}_hold -net_name scan_in_${index}_held
+    incr delayed
+}
+if {$delayed != 8} {
+    error "post_cts: $delayed scan inputs delayed, 8 expected"
+}
+puts "post_cts: a delay cell behind each of the $delayed scan inputs"
 detailed_placement
 
 estimate_parasitics -placement

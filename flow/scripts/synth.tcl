@@ -8,16 +8,30 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # --------------------------------------------------------------------------
+# Register arrays
+# --------------------------------------------------------------------------
+
+# The register files that remain in logic must stay below the limit.
+yosys proc
+flatten
+opt_clean
+memory_collect
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+    --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# Each word becomes its own register before coarse synthesis, so that no
+# memory pass widens the words of an array into one: the flops then keep
+# the RTL's names (u_fir.shadow_tap[14][30], not u_fir.shadow_tap[0][478]),
+# which is how the sign-off pairs the netlist's registers with the RTL's.
+memory_map
+
+# --------------------------------------------------------------------------
 # Coarse synthesis
 # --------------------------------------------------------------------------
 
 synth -flatten -run :fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-
-# The register files that remain in logic must stay below the limit.
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
-    --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 synth -top $::env(DESIGN_NAME) -run fine:
 
