@@ -353,9 +353,14 @@ early: place
 
 # Whole sign-off of the routed block, then the project's own checks
 # Every check runs, and any failure fails the target at the end.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the
+# record check holds later runs to; commit it with the change that moved
+# them.
+SIGNOFF_FLAGS ?=
+
 signoff: finish power-sources
 	status=0; \
-	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --out build/signoff/zsp || status=1; \
+	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --out build/signoff/zsp $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim xsim clock-figures gated-flops idle-power; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -364,7 +369,7 @@ signoff: finish power-sources
 # The same on the ECO variant, after make eco
 signoff-eco: eco power-sources
 	status=0; \
-	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp-eco || status=1; \
+	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp-eco $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim xsim clock-figures gated-flops idle-power; do \
 	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	done; \

@@ -71,7 +71,27 @@ global_route -end_incremental
 # Routing and fill
 # --------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rules again: the whole sign-off of
+# run bal2-eco found 8 nets over the ratio, 2 of them at hold buffers that
+# this script had added. Diodes are placed and the changed nets routed
+# again, as the flow's own detailed routing does, and any net that is still
+# over the ratio stops the ECO.
+set iterations 1
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iterations
+}
+set broken [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+if {$broken} {
+    error "eco: $broken nets break an antenna rule after $iterations rounds"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
