@@ -61,8 +61,70 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: [llength $upsized] clock drivers upsized"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# --------------------------------------------------------------------------
+# SRAM pins
+# --------------------------------------------------------------------------
+
+# The SRAM views limit each data pin to 0.5952 ns of slew and each output
+# to 64 fF at the slow corner. Their pins lie on the macros' bottom edges,
+# up to 280 um from the logic they drive. Run full-5 came out with one
+# output at 68 fF, and its ECO with four data inputs at up to 0.94 ns,
+# driven by sg13g2_buf_1 repeaters that the repair had added: the repair
+# sees the nets it makes without wires (EST-0027), since the extracted
+# parasitics cover only the nets that existed. So every buffer that drives
+# an SRAM input is made at least sg13g2_buf_4, and every output whose
+# extracted load passes 80% of the limit gets a buffer at the pin. Timing
+# repair follows and sees both.
+set block [ord::get_db_block]
+set slow [sta::find_scene slow]
+set dbu [$block getDbUnitsPerMicron]
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4}
+set drivers {}
+set outputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            foreach other [$net getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && [dict exists $stronger [[$driver getMaster] getName]]
+                    && [lsearch -exact $drivers [$driver getName]] < 0} {
+                    replace_cell [$driver getName] [dict get $stronger [[$driver getMaster] getName]]
+                    lappend drivers [$driver getName]
+                }
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            set sta_net [get_nets [$net getName]]
+            set load [expr {[$sta_net wire_capacitance $slow max] + [$sta_net pin_capacitance $slow max]}]
+            if {$load < 0.8 * 64e-15} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set loads {}
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+                }
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name sram_out_buffer -net_name sram_out
+            incr outputs
+        }
+    }
+}
+puts "eco: [llength $drivers] drivers of SRAM inputs strengthened, $outputs SRAM outputs buffered at the pin"
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 detailed_placement
 global_connect
 global_route -end_incremental
