@@ -255,7 +255,6 @@ sources.VDD = [
     ["TopMetal1", 2931.88, 1595.16],
     ["TopMetal1", 3007.48, 1595.16],
     ["TopMetal1", 3083.08, 1595.16],
-    ["TopMetal1", 3152.42, 1595.16],
     ["TopMetal1", 59.08, 1897.56],
     ["TopMetal1", 134.68, 1897.56],
     ["TopMetal1", 210.28, 1897.56],

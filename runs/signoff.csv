@@ -1,0 +1,23 @@
+name,figure,value
+zsp,aspect_ratio,1.4101
+zsp,bench_burst_cycles,50
+zsp,bench_idle_end_ns,39257
+zsp,bench_idle_start_ns,1254
+zsp,bench_load_end_ns,8.5321e+06
+zsp,bench_load_start_ns,6.32984e+06
+zsp,bench_lost_samples_2x4,0
+zsp,bench_lost_samples_8x16,0
+zsp,bench_transform_cycles,10311
+zsp,cell_area_um2,1.37369e+06
+zsp,core_area_um2,7.00307e+06
+zsp,die_area_um2,7.08506e+06
+zsp,excepted_endpoints,2760
+zsp,exceptions,27
+zsp,hold_slack_ns,0.068908
+zsp,max_delays_ns,23.333
+zsp,period_ns,8.333
+zsp,power_mw,62.7371
+zsp,setup_slack_ns,0.218847
+zsp,synth_cells,105668
+zsp,timed_endpoints,32290
+zsp,wire_length_um,4.30396e+06
