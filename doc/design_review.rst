@@ -180,8 +180,8 @@ S2    The plan gated cg_div4 by activity, but     serious   cg_div4 follows only
 ====================================
 
 The faults below were found by the project's own checks during the first
-pass through the clock tree, routing and sign-off (runs gate-1 to full-4
-and bal-1).
+pass through the clock tree, routing and sign-off (runs gate-1 to full-4,
+bal, bal2-eco and full-5).
 
 ====  ==========================================  ========  ==========================================  ========================
 ID    Failing case                                Severity  Fix                                         Covered by
@@ -202,4 +202,13 @@ I3    The gate drive buffers were marked          serious   The flag is cleared 
       buffer removal, and the supply connection             any open supply pin (flow/scripts/          flow's own stop
       skips such cells, so 172 buffers had no               connect.tcl).
       supply.
+I4    Synthesis widened the register arrays       minor     Synthesis maps every register array word    sign-off rtl (on the
+      (u_fir.shadow_tap, the copies of                      by word before coarse synthesis, so the     synthesized netlist of
+      u_comb.read_index and                                 flops keep the RTL's names                  commit cf59232, and
+      u_integrator.fetch_index) into one word               (flow/scripts/synth.tcl).                   run full-5)
+      each, so their flops lost the RTL's
+      names. The sign-off's rtl check could not
+      pair 483 RTL and 452 netlist registers,
+      and 1,044 registers fed by them were not
+      shown equal (run bal2-eco).
 ====  ==========================================  ========  ==========================================  ========================

@@ -44,12 +44,12 @@ Column widths                  2,957.28 um     702.83 + 784.48 + 685.49 + 784.48
 Channels                       3 x 56.00 um    between columns
 Edge keep-out                  2 x 10.08 um    west and east core edges
 Core width W                   3,145.44 um     6,553 sites of 0.48 um
-Cell area A                    792,925 um2     52,608 cells without buffers (run
-                                               gate-1)
-Core height H                  2,222.64 um     588 rows of 3.78 um
+Cell area A                    799,445 um2     53,747 cells without buffers (run
+                                               full-5)
+Core height H                  2,226.42 um     589 rows of 3.78 um
 Die                            3,160.80 x      core plus 7.68 um (x) and 7.56 um (y),
-                               2,237.76 um     7.07 mm2
-Aspect ratio                   1.412           limit 1.6
+                               2,241.54 um     7.09 mm2
+Aspect ratio                   1.410           limit 1.6
 =============================  ==============  ======================================
 
 The ratio stays at or below 1.6 for any A above 0.38 mm2.

@@ -183,20 +183,22 @@ the register port.
 ==================
 
 The figures of the routed block that matter at the top are given below,
-from run bal2-eco with extracted parasitics at the slow corner unless
+from run full-5-eco with extracted parasitics at the slow corner unless
 noted. The README gives every target with its run.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Die                                3,160.80 x 2,237.76 um
-Standard cells                     79,406, 1.270 mm2 (fill aside)
-clk_in insertion delay             3.64 ns mean, 4.01 ns latest sink
-clk_div2, clk_div4 insertion       3.71, 3.73 ns mean
-Staging SRAM clock                 1.3 ns before the registers (useful skew)
+Die                                3,160.80 x 2,241.54 um
+Standard cells                     87,165, 1.374 mm2 (fill aside)
+clk_in insertion delay             4.20 ns mean, 4.78 ns latest sink
+clk_div2, clk_div4 insertion       4.18, 4.28 ns mean
+Staging SRAM clock                 about 1.8 ns before the registers (useful
+                                   skew)
 Scan chains                        8 of 909 or 910 flops
 =================================  ==========================================
 
 Insertion delay misses its targets of 2.7 and 3.2 ns. A top that balances
-its own tree to this block must allow for about 3.7 ns from the clk_in pin
-to the block's registers.
+its own tree to this block must allow for about 4.2 ns from the clk_in pin
+to the block's registers at the slow corner (1.75 ns at the fast corner,
+the sign-off's mean register arrival).

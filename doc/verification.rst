@@ -169,6 +169,14 @@ reset               spec_valid and reg_ack low 0.2 ns after rst_n falls, before
 all                 no control output unknown, scan_out 0 in func mode
 ==================  ==============================================================
 
+The north monitor that flags a rise of reg_ack during reset leaves out the
+value that reg_ack settles to at time 0. The sign-off's gate-level runs
+start every flop at a random value, and on run full-5-eco two seeds gave
+reg_ack a power-up value of 1 at time 0, which the monitor took as a rise
+during reset in every run (runs/full5_signoff.rst). The reset row above
+still holds reg_ack low at every clk_in edge of the reset and 0.2 ns after
+rst_n falls.
+
 5 Runs
 ======
 

@@ -4,94 +4,130 @@
    ==========================================================================
 
 ==================================================
-Run bal2-eco: worst paths and congestion excerpts
+Run full-5-eco: worst paths and congestion excerpts
 ==================================================
 
 The excerpts below are copied from the reports of the whole sign-off run
-on run bal2-eco (``build/signoff/final/timing``) and from the global
-route log of run bal2. They are short on purpose; the reports rebuild with
-``make signoff``.
+on run full-5-eco (``build/signoff/zsp-eco/timing``, commit a953a09) and
+from the global route log of run full-5. They are short on purpose; the
+reports rebuild with ``make signoff-eco``.
 
 1 Worst setup path, func mode, slow corner
 ==========================================
 
-The only setup miss runs from the NCO phase register into the cosine
-table. Most of its 7 ns of logic is the table's decode, and one
-``sg13g2_o21ai_1`` drives 64 fF with a 0.98 ns edge, which the ECO's
-rebuffering could not split (RSZ-0075 on the buffer after it). The clock
-pins arrive 3.95 and 3.45 ns after the port::
+The worst path runs from the NCO phase register into the sine table, with
+0.219 ns to spare. Its 7 ns of logic is the table's decode. The launch
+clock shows the tree's structure: the clock mux, the root gate cg_in with
+its drive buffer, the unit gate cg_nco, a gate that synthesis inferred, and
+then 11 balance buffers that bring this register to the latest arrival::
 
-    Startpoint: u_nco.nco_phase[22]$_DFFE_PN0P_
+    Startpoint: u_nco.nco_phase[23]$_DFFE_PN0P_
                 (rising edge-triggered flip-flop clocked by clk_in)
-    Endpoint: u_nco.table_lookup.cos_value[3]$_DFF_P_
+    Endpoint: u_nco.table_lookup.sin_value[12]$_DFF_P_
               (rising edge-triggered flip-flop clocked by clk_in)
     Path Group: clk_in
     Path Type: max
-                        0.0558    0.0011    3.9535 ^ u_nco.nco_phase[22]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
-         5   45.8146    0.1881    0.4925    4.4460 ^ u_nco.nco_phase[22]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
-         6   32.0047    0.1910    0.2622    4.7082 v _135867_/Y (sg13g2_inv_1)
-         2    6.0037    0.0824    0.1204    4.8286 ^ _138378_/Y (sg13g2_nand2_1)
-         7   56.1792    0.3612    0.3680    5.1967 ^ place26653/X (sg13g2_buf_1)
-         3   17.7825    0.2455    0.3236    5.5203 v _139242_/Y (sg13g2_nand2_1)
-         2    8.0574    0.1005    0.1410    5.6613 ^ _139244_/Y (sg13g2_inv_1)
-         3   21.8679    0.1478    0.1671    5.8284 v _139246_/Y (sg13g2_nor2_1)
-         2   10.8594    0.1887    0.2037    6.0321 ^ _139288_/Y (sg13g2_nor2_1)
-         1    4.2150    0.1215    0.1046    6.1367 v _139290_/Y (sg13g2_nor2_1)
-         1   14.8342    0.2774    0.1663    6.3030 ^ _139291_/Y (sg13g2_o21ai_1)
-         1   31.2318    0.6092    0.6302    6.9332 v _139293_/Y (sg13g2_nand4_1)
-         1    5.7765    0.1642    0.2758    7.2090 ^ _139308_/Y (sg13g2_a21oi_1)
-         1   45.3269    0.2710    0.2011    7.4101 v _139309_/Y (sg13g2_a21oi_2)
-         2   19.1285    0.0457    0.2321    7.6422 v place24838/X (sg13g2_buf_8)
-         2    6.4145    0.0615    0.0786    7.7208 ^ _139311_/Y (sg13g2_nand2_1)
-         2   11.2161    0.0774    0.0947    7.8155 v _139313_/Y (sg13g2_nor2_1)
-         2   11.9580    0.0991    0.1208    7.9363 ^ _139315_/Y (sg13g2_nand2b_1)
-         1    8.6405    0.0430    0.1749    8.1112 ^ place24454/X (sg13g2_buf_4)
-         2   10.2616    0.0754    0.0814    8.1926 v _139317_/Y (sg13g2_nor2_1)
-         2   14.3512    0.2109    0.2095    8.4020 ^ _139319_/Y (sg13g2_nor2_1)
-         6   34.6096    0.1261    0.2679    8.6699 ^ place24377/X (sg13g2_buf_2)
-         1    4.4512    0.0772    0.1167    8.7866 v _140474_/Y (sg13g2_nand2_1)
-         1   63.8065    0.9792    0.8253    9.6119 ^ _140502_/Y (sg13g2_o21ai_1)
-         2    8.0957    0.0867    0.4507   10.0626 ^ place24350/X (sg13g2_buf_4)
-         2   11.7312    0.1929    0.2369   10.2995 v _140504_/Y (sg13g2_nand3_1)
-         2    8.6693    0.0623    0.1936   10.4930 v place24309/X (sg13g2_buf_1)
-         2   10.2643    0.1265    0.2021   10.6952 v _140651_/Y (sg13g2_xnor2_1)
-         1    3.7979    0.1995    0.2374   10.9326 ^ _140784_/Y (sg13g2_a221oi_1)
-         1   17.5122    0.2327    0.2516   11.1842 v _140786_/Y (sg13g2_o21ai_1)
-         1   35.6734    0.0716    0.2403   11.4245 v place24279/X (sg13g2_buf_4)
-                        0.0719    0.0039   11.4284 v u_nco.table_lookup.cos_value[3]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-                                           11.4284   data arrival time
-       ...
-                        0.0546    0.0007   11.7811 ^ u_nco.table_lookup.cos_value[3]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-                                 -0.2500   11.5311   clock uncertainty
-                                  0.1869   11.7180   clock reconvergence pessimism
-                                 -0.3479   11.3701   library setup time
-                                           -0.0583   slack (VIOLATED)
+    ...
+                                  0.0000    0.0000   clock clk_in (rise edge)
+                                  0.0000    0.0000   clock source latency
+         2  111.6024    0.1899    0.1663    0.1663 ^ clk_in (in)
+         1   28.3971    0.1162    0.3124    0.4787 ^ u_clkgen.clock_mux.cell/X (sg13g2_mux2_2)
+         2   54.5186    0.0448    0.1618    0.6404 ^ clkbuf_0_u_clkgen.cg_div2.clk/X (sg13g2_buf_16)
+         2   18.9824    0.0298    0.1114    0.7519 ^ clkbuf_1_0__f_u_clkgen.cg_div2.clk/X (sg13g2_buf_16)
+         1   22.6685    0.1572    0.2346    0.9864 ^ u_clkgen.cg_in.cell/GCLK (sg13g2_slgcp_1)
+         1   82.1814    0.0549    0.1835    1.1699 ^ u_clkgen.cg_in.cell_drive/X (sg13g2_buf_16)
+         2   48.5398    0.0407    0.1473    1.3172 ^ clkbuf_0_cg_integrator.clk/X (sg13g2_buf_16)
+         1   61.7944    0.0441    0.1194    1.4366 ^ clkbuf_1_0_0_cg_integrator.clk/X (sg13g2_buf_16)
+         3  167.8370    0.0854    0.1526    1.5891 ^ clkbuf_1_0_1_cg_integrator.clk/X (sg13g2_buf_16)
+         1   16.9404    0.1232    0.2491    1.8382 ^ cg_nco.cell/GCLK (sg13g2_slgcp_1)
+         2  194.6417    0.0831    0.1746    2.0128 ^ cg_nco.cell_drive/X (sg13g2_buf_16)
+         2   41.6270    0.0409    0.2009    2.2137 ^ clkbuf_0_cg_nco.gclk/X (sg13g2_buf_16)
+         1    6.3005    0.0251    0.1048    2.3185 ^ clkbuf_1_0__f_cg_nco.gclk/X (sg13g2_buf_16)
+         1   16.9382    0.1227    0.2034    2.5219 ^ _190056_/GCLK (sg13g2_slgcp_1)
+         1   29.9521    0.0370    0.1544    2.6764 ^ _190056__drive/X (sg13g2_buf_16)
+         8  164.1547    0.0840    0.1430    2.8194 ^ clkbuf_0__094023_/X (sg13g2_buf_16)
+         1    5.2192    0.0265    0.1492    2.9685 ^ clkbuf_3_6__f__094023_/X (sg13g2_buf_16)
+         1    4.1389    0.0351    0.1231    3.0916 ^ balance_602038005/X (sg13g2_buf_4)
+         1    3.7783    0.0348    0.1278    3.2194 ^ balance_602138006/X (sg13g2_buf_4)
+         1    7.0834    0.0393    0.1320    3.3514 ^ balance_602238007/X (sg13g2_buf_4)
+         1    4.4253    0.0358    0.1317    3.4831 ^ balance_602338008/X (sg13g2_buf_4)
+         1    5.1803    0.0367    0.1301    3.6132 ^ balance_602438009/X (sg13g2_buf_4)
+         1    6.8365    0.0390    0.1329    3.7461 ^ balance_602538010/X (sg13g2_buf_4)
+         1    8.0444    0.0407    0.1362    3.8823 ^ balance_602638011/X (sg13g2_buf_4)
+         1    8.4436    0.0413    0.1380    4.0203 ^ balance_602738012/X (sg13g2_buf_4)
+         1    8.5392    0.0414    0.1385    4.1588 ^ balance_602838013/X (sg13g2_buf_4)
+         1    4.9446    0.0365    0.1337    4.2925 ^ balance_602938014/X (sg13g2_buf_4)
+         4   15.5866    0.0507    0.1444    4.4370 ^ balance_897240957/X (sg13g2_buf_4)
+                        0.0507    0.0009    4.4379 ^ u_nco.nco_phase[23]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+         5   30.4105    0.2079    0.4617    4.8996 ^ u_nco.nco_phase[23]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+         7   72.5346    0.2385    0.3526    5.2522 ^ place28108/X (sg13g2_buf_2)
+         6   31.8975    0.1192    0.2815    5.5338 ^ place28107/X (sg13g2_buf_2)
+         3   17.7902    0.2418    0.2269    5.7607 v _141736_/Y (sg13g2_nand2_1)
+         8   52.3405    0.2760    0.3831    6.1438 v place27769/X (sg13g2_buf_1)
+         8   57.9301    0.1627    0.3380    6.4818 v place27768/X (sg13g2_buf_2)
+         3   16.1942    0.2523    0.2691    6.7509 ^ _142323_/Y (sg13g2_nor2_1)
+         4   25.4998    0.1969    0.2727    7.0236 v _142329_/Y (sg13g2_nor2_1)
+         2   15.6147    0.1561    0.1879    7.2114 ^ _142331_/Y (sg13g2_nand2_1)
+         1   30.0516    0.4545    0.4431    7.6545 v _142335_/Y (sg13g2_nand3_1)
+         1    4.8903    0.1309    0.1777    7.8322 ^ _142350_/Y (sg13g2_nand3_1)
+         1    3.4580    0.1092    0.1307    7.9629 v _142365_/Y (sg13g2_a21oi_1)
+         1   16.7854    0.1352    0.1612    8.1240 ^ _142366_/Y (sg13g2_nand2_1)
+         2   22.8916    0.2360    0.2691    8.3931 v _142438_/Y (sg13g2_nand2_1)
+         2    7.1013    0.1475    0.1924    8.5856 ^ _142566_/Y (sg13g2_nor2b_1)
+         2    7.8522    0.0707    0.2017    8.7872 ^ _142676_/X (sg13g2_and2_1)
+         2    5.8467    0.1136    0.1045    8.8917 v _142749_/Y (sg13g2_nand2_1)
+         2    7.0168    0.1398    0.1511    9.0428 ^ _142751_/Y (sg13g2_nor2_1)
+         2    9.3314    0.1419    0.1584    9.2011 v _142827_/Y (sg13g2_nand2_1)
+         3   20.3045    0.1652    0.1990    9.4001 ^ _142829_/Y (sg13g2_nor2_2)
+         2    5.7970    0.0916    0.1087    9.5088 v _142859_/Y (sg13g2_nor2_1)
+         4   15.6866    0.0938    0.1824    9.6913 v place25068/X (sg13g2_buf_1)
+         4   17.1352    0.1249    0.1453    9.8365 ^ _142914_/Y (sg13g2_inv_1)
+         2    7.6496    0.0457    0.1658   10.0023 ^ place25043/X (sg13g2_buf_2)
+         2   11.9229    0.1979    0.1987   10.2010 v _142954_/Y (sg13g2_nand3_1)
+         1    3.9090    0.0414    0.1744   10.3754 v place25015/X (sg13g2_buf_1)
+         1   25.5641    0.2037    0.1749   10.5503 ^ _142960_/Y (sg13g2_nand3_1)
+         1   44.2605    0.6223    0.6164   11.1667 v _143003_/Y (sg13g2_nand3_1)
+         1   23.1268    0.0740    0.3362   11.5030 v place24913/X (sg13g2_buf_4)
+                        0.0740    0.0029   11.5059 v u_nco.table_lookup.sin_value[12]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                           11.5059   data arrival time
+        ...
+                                 -0.2500   11.8751   clock uncertainty
+                                 -0.3432   11.7247   library setup time
+                                           11.7247   data required time
+                                            0.2188   slack (MET)
 
-2 Worst hold paths, shift mode, fast corner
-===========================================
+2 Worst hold path, func mode, fast corner
+=========================================
 
-Two scan inputs miss hold into the first flop of their chains, by
-0.027 ns at worst (``scan_in[4]`` to ``u_framebuf.read_low[18]``). The
-input delay counts from the mean arrival of scan_clk at the registers.
-The flow's repair, with both corners loaded in one session, read +0.08 ns
-on the same path.
+The worst hold endpoint is an SRAM data input of the frame buffer, behind
+a delay cell that the ECO's hold repair put there (slack +0.069 ns)::
+
+    Startpoint: u_framebuf.held_data[0]$_DFFE_PN0P_
+                (rising edge-triggered flip-flop clocked by clk_div2)
+    Endpoint: frame1.macro (rising edge-triggered flip-flop clocked by clk_div2)
+                        0.0366    0.0021    1.7113 ^ u_framebuf.held_data[0]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+         2   17.5032    0.0579    0.1532    1.8645 ^ u_framebuf.held_data[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+         2   24.8169    0.0745    0.2939    2.1584 ^ hold42435/X (sg13g2_dlygate4sd3_1)
+                                            2.2541   data arrival time
+                                  0.3756    2.1852   library hold time
+                                           -2.2541   data arrival time
+                                            0.0689   slack (MET)
 
 3 Congestion at global route
 ============================
 
-Global routing of run bal2 ended without overflow. The usage per layer
-is given below, as the router reported it::
+Run full-5's global route, after its timing repair, with the adjustments of
+``flow/scripts/fastroute.tcl``. No layer overflows, and Metal2 and Metal3
+carry most of the demand::
 
+    [INFO GRT-0096] Final congestion report:
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     ---------------------------------------------------------------------------------------
     Metal1               0             0            0.00%             0 /  0 /  0
-    Metal2          375489        140463           37.41%             0 /  0 /  0
-    Metal3          657268        216701           32.97%             0 /  0 /  0
-    Metal4          925548         97695           10.56%             0 /  0 /  0
-    Metal5         1136679         91470            8.05%             0 /  0 /  0
+    Metal2          377501        144017           38.15%             0 /  0 /  0
+    Metal3          659068        226063           34.30%             0 /  0 /  0
+    Metal4          929101        108597           11.69%             0 /  0 /  0
+    Metal5         1140590        102544            8.99%             0 /  0 /  0
     ---------------------------------------------------------------------------------------
-    Total          3094984        546329           17.65%             0 /  0 /  0
-
-Global routing estimated 5.3 million um of wire. Detailed routing of run
-bal2 ended with no violation, and so did the ECO's routing of the changed
-nets.
+    Total          3106260        581221           18.71%             0 /  0 /  0
+    

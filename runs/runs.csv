@@ -20,3 +20,7 @@ full-4,CIC order 3,final,-0.380,-0.380,-0.039,0.00%,0,,first whole sign-off: gri
 bal,CIC order 3,final,-0.161,-0.305,-0.031,0.00%,0,,balance.tcl after the tree: registers within 0.2 ns per clock; SRAM pins early; sign-off stopped in DRC (out of memory); clocks failed on clock-pin slew
 bal2,CIC order 3,final,,,,0.00%,0,,SRAM clock pins balanced except staging (useful skew): skew 0.598/0.499/0.470 ns and crossings within 0.35 ns with extracted parasitics
 bal2-eco,CIC order 3,final,-0.058,-0.058,-0.027,0.00%,0,,ECO with the sign-off's parasitics: 9 clock drivers upsized and 339 hold buffers; whole sign-off run final
+bal2-eco,CIC order 3,final,-0.058,-0.058,-0.027,0.00%,0,,whole sign-off completed (34 min) with the extra DRC rules left out: FAIL on antenna (8 nets rerouted by the ECO) and record; rtl and slack open (runs/full5_signoff.rst)
+bal2-eco3,CIC order 3,final,,,,,,,second ECO round on bal2-eco with its own sign-off parasitics stopped in setup repair (RSZ-0074); not kept
+full-5,CIC order 3,final,-0.161,-0.278,-0.024,0.00%,0,1362616,register arrays mapped word by word (rtl passes); scan input delay cells; setup margin 0.10; whole sign-off FAIL on slack clocks electrical record
+full-5-eco,CIC order 3,final,0.219,0.000,0.069,0.00%,0,1373690,ECO with SRAM pin repair: whole sign-off 28 passed and gatesim failed on the bench's power-up reg_ack edge at time 0; rerun after the bench fix in the README
