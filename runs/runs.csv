@@ -23,4 +23,4 @@ bal2-eco,CIC order 3,final,-0.058,-0.058,-0.027,0.00%,0,,ECO with the sign-off's
 bal2-eco,CIC order 3,final,-0.058,-0.058,-0.027,0.00%,0,,whole sign-off completed (34 min) with the extra DRC rules left out: FAIL on antenna (8 nets rerouted by the ECO) and record; rtl and slack open (runs/full5_signoff.rst)
 bal2-eco3,CIC order 3,final,,,,,,,second ECO round on bal2-eco with its own sign-off parasitics stopped in setup repair (RSZ-0074); not kept
 full-5,CIC order 3,final,-0.161,-0.278,-0.024,0.00%,0,1362616,register arrays mapped word by word (rtl passes); scan input delay cells; setup margin 0.10; whole sign-off FAIL on slack clocks electrical record
-full-5-eco,CIC order 3,final,0.219,0.000,0.069,0.00%,0,1373690,ECO with SRAM pin repair: whole sign-off 28 passed and gatesim failed on the bench's power-up reg_ack edge at time 0; rerun after the bench fix in the README
+full-5-eco,CIC order 3,final,0.219,0.000,0.069,0.00%,0,1373693,ECO with SRAM pin repair; whole sign-off 28 passed and gatesim failed on the bench's power-up reg_ack edge at time 0; after the bench fix (a953a09) SIGNOFF PASS with 30 checks
