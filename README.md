@@ -112,9 +112,12 @@ Open:
   and every crossing. Removing the 3,299 chain buffers that end late
   stopped the ECO's incremental router (GRT-0703) and was not kept; sizing
   the chains after global route is the next step.
-- The kit's extra DRC rules are not run (`[decks] extra_rules = false`):
-  read flat, two of their six parts ran over 95 minutes on one thread each
-  on run bal2-eco, where the four that finished found nothing.
+- The kit's extra DRC rules are not run by the sign-off configuration
+  (`[decks] extra_rules = false`). A separate `signoff run --only drc` on
+  full-5-eco with them switched on found no marker in four of their six
+  parts within 35 minutes; the other two, read flat on one thread each,
+  were still running after an hour when these results were committed, as
+  they were after 95 minutes on run bal2-eco.
 - The sign-off does not check metal density (no metal fill is drawn;
   `density` is not enabled).
 
