@@ -274,8 +274,9 @@ clock-figures:
 	exit $$status
 
 # The placed database has no tree and must fail on it. A copy of the checked
-# database, with the leaf buffer above the latest clk_in sink swapped for a
-# delay cell, must fail on the clk_in insertion delay with a later maximum.
+# database, with the first buffer above the latest clk_in sink swapped for a
+# delay cell, must fail on the clk_in insertion delay and on the clk_in skew,
+# both above their figures in the unchanged copy.
 clock-figures-bad:
 	@mkdir -p $(CLOCKS)/input
 	@$(call clock_copy,$(RESULTS)/3_place.odb)
@@ -286,23 +287,31 @@ clock-figures-bad:
 	    { tail -3 $(CLOCKS)/bad_placed.log; echo "clock-figures-bad: the placed database did not fail on its tree"; exit 1; }
 	@$(call clock_copy,$(CLOCK_ODB))
 	@$(if $(CLOCK_SPEF),$(call clock_copy,$(CLOCK_SPEF)))
-	@set -o pipefail; \
-	$(CLOCK_INPUTS) $(OPENROAD) scripts/clock_figures.tcl > $(CLOCKS)/bad_reference.log 2>&1; \
+	@$(CLOCK_INPUTS) $(OPENROAD) scripts/clock_figures.tcl > $(CLOCKS)/bad_reference.log 2>&1; \
 	grep -q "^clock figures: " $(CLOCKS)/bad_reference.log || \
 	    { tail -3 $(CLOCKS)/bad_reference.log; echo "clock-figures-bad: the reference run did not finish"; exit 1; }; \
-	read before sink <<< $$(awk '/^insertion delay and skew at slow/ {on = 1} on && $$1 == "clk_in" {print $$6, $$NF; exit}' \
-	    $(CLOCKS)/bad_reference.log); \
+	read insertion_before skew_before sink <<< $$(awk '/^insertion delay and skew at slow/ {on = 1} \
+	    on && $$1 == "clk_in" {print $$6, $$7, $$NF; exit}' $(CLOCKS)/bad_reference.log); \
+	rm -f $(CLOCKS)/input/slow_leaf.odb; \
 	ZSP_ODB=$(call clock_input,$(CLOCK_ODB)) ZSP_SINK="$$sink" ZSP_OUTPUT=$(CLOCKS)/input/slow_leaf.odb \
-	    $(OPENROAD) scripts/slow_clock_leaf.tcl 2>&1 | grep "^slow clock leaf" || exit 1; \
+	    $(OPENROAD) scripts/slow_clock_leaf.tcl > $(CLOCKS)/bad_slow_leaf_edit.log 2>&1; \
+	grep "^slow clock leaf" $(CLOCKS)/bad_slow_leaf_edit.log && test -s $(CLOCKS)/input/slow_leaf.odb || \
+	    { tail -3 $(CLOCKS)/bad_slow_leaf_edit.log; echo "clock-figures-bad: the slowed copy was not written"; exit 1; }; \
 	ZSP_ODB=$(CLOCKS)/input/slow_leaf.odb ZSP_SPEF=$(if $(CLOCK_SPEF),$(call clock_input,$(CLOCK_SPEF))) \
 	    $(OPENROAD) scripts/clock_figures.tcl > $(CLOCKS)/bad_slow_leaf.log 2>&1 && \
 	    { echo "clock-figures-bad: the slow leaf passed"; exit 1; }; \
-	after=$$(awk '/^insertion delay and skew at slow/ {on = 1} on && $$1 == "clk_in" {print $$6; exit}' \
-	    $(CLOCKS)/bad_slow_leaf.log); \
-	grep "^FAIL clk_in insertion" $(CLOCKS)/bad_slow_leaf.log && \
-	awk -v before=$$before -v after=$$after 'BEGIN {exit !(after > before)}' || \
-	    { echo "clock-figures-bad: clk_in insertion $$before ns before, $$after ns after"; exit 1; }; \
-	echo "clock-figures-bad: clk_in latest sink $$sink went from $$before ns to $$after ns"; \
+	read insertion_after skew_after <<< $$(awk '/^insertion delay and skew at slow/ {on = 1} \
+	    on && $$1 == "clk_in" {print $$6, $$7; exit}' $(CLOCKS)/bad_slow_leaf.log); \
+	for figure in insertion skew; do \
+	    grep "^FAIL clk_in $$figure " $(CLOCKS)/bad_slow_leaf.log || \
+	        { echo "clock-figures-bad: the slow leaf did not fail on the clk_in $$figure"; exit 1; }; \
+	done; \
+	awk -v before=$$insertion_before -v after=$$insertion_after 'BEGIN {exit !(after > before)}' && \
+	awk -v before=$$skew_before -v after=$$skew_after 'BEGIN {exit !(after > before)}' || \
+	    { echo "clock-figures-bad: clk_in insertion $$insertion_before to $$insertion_after ns," \
+	        "skew $$skew_before to $$skew_after ns"; exit 1; }; \
+	echo "clock-figures-bad: clk_in latest sink $$sink, insertion $$insertion_before to $$insertion_after ns," \
+	    "skew $$skew_before to $$skew_after ns"; \
 	echo "clock-figures-bad: failed as expected"
 
 # Idle against full-load power, and the flops behind clock gates

@@ -64,11 +64,6 @@ set insertion_limit {
 set skew_limit     0.6
 set crossing_limit 0.5
 
-# Sinks clocked early on purpose, left out of the skew. The staging SRAM
-# keeps the 1.3 ns that the tree builder gives it, since its read into the
-# mixer needs it (flow/scripts/balance.tcl).
-set useful_skew {staging.macro/*}
-
 # Each side is a clock and the prefixes of its register and SRAM names. The
 # crossing FIFOs belong to the unit or the top-level name that holds them.
 # Paths in both directions count, since the FIFO pointers return.
@@ -221,34 +216,87 @@ proc pin_latency {pin} {
 # Sinks
 # --------------------------------------------------------------------------
 
-# Buffers and inverters that stand in a row right above a pin, at most two
-proc buffer_levels {pin} {
-    set levels 0
-    while {$levels < 2} {
-        set drivers [sta::net_driver_pins [$pin net]]
-        if {[llength $drivers] != 1 || [[lindex $drivers 0] is_top_level_port]} {
-            break
+# Clock input of a clock gate, the one input that reaches the output through
+# a combinational arc and is marked as a clock
+proc gate_clock_port {cell} {
+    set name [$cell name]
+    if {![info exists ::gate_clock($name)]} {
+        set ::gate_clock($name) ""
+        foreach arc_set [$cell timing_arc_sets] {
+            set from [$arc_set from]
+            if {[$arc_set role] eq "combinational" && $from ne "NULL" && [get_property $from is_clock]} {
+                set ::gate_clock($name) [$from name]
+            }
         }
-        set instance [[lindex $drivers 0] instance]
-        set cell [$instance liberty_cell]
-        if {![$cell is_buffer] && ![$cell is_inverter]} {
-            break
-        }
-        incr levels
-        set pin [lindex [get_pins -of_objects $instance -filter "direction==input"] 0]
     }
-    return $levels
+    return $::gate_clock($name)
 }
 
-# Register and SRAM clock pins, each with its latency. Before the tree is
-# built, a gate drives its sinks through one drive buffer at most, so a sink
-# with fewer than two buffers right above it is off the tree.
+# Each clock net is recorded as {root trunk placed}. The root is the highest
+# clock gate above the net, trunk counts the buffers between it and the net,
+# and placed tells whether every cell in between is placed. A buffer that is
+# the only load of a gate output is that gate's own drive buffer and is not
+# counted, because before the tree is built every gate with sinks drives
+# them through such a buffer.
+proc tree_net {net} {
+    if {$net eq "NULL"} {
+        return {"" 0 0}
+    }
+    set key [get_full_name $net]
+    if {[info exists ::tree_nets($key)]} {
+        return $::tree_nets($key)
+    }
+    set record {"" 0 0}
+    set drivers [sta::net_driver_pins $net]
+    if {[llength $drivers] == 1 && ![[lindex $drivers 0] is_top_level_port]} {
+        set instance [[lindex $drivers 0] instance]
+        set cell [$instance liberty_cell]
+        set placed [[sta::sta_to_db_inst $instance] isPlaced]
+        set clock_port [gate_clock_port $cell]
+        if {[$cell is_buffer] || [$cell is_inverter]} {
+            set input_net [[lindex [get_pins -of_objects $instance -filter "direction==input"] 0] net]
+            lassign [tree_net $input_net] root trunk above_placed
+            if {$root ne ""} {
+                set above [[lindex [sta::net_driver_pins $input_net] 0] instance]
+                set drive_buffer [expr {[llength [sta::net_load_pins $input_net]] == 1
+                    && [gate_clock_port [$above liberty_cell]] ne ""}]
+                set record [list $root [expr {$trunk + !$drive_buffer}] [expr {$above_placed && $placed}]]
+            }
+        } elseif {$clock_port ne ""} {
+            foreach input [get_pins -of_objects $instance -filter "direction==input"] {
+                if {[[$input liberty_port] name] eq $clock_port} {
+                    lassign [tree_net [$input net]] root trunk above_placed
+                    if {$root eq ""} {
+                        set record [list [get_full_name $instance] 0 $placed]
+                    } else {
+                        set record [list $root $trunk [expr {$above_placed && $placed}]]
+                    }
+                }
+            }
+        }
+    }
+    set ::tree_nets($key) $record
+    return $record
+}
+
+# Register and SRAM clock pins, each with its latency. A sink is on the tree
+# when placed buffers and gates alone lead up to its root gate and at least
+# one trunk buffer stands among them.
 set sinks {}
+set off_tree_reason [dict create]
 set sink_pins [all_registers -edge_triggered -clock_pins]
 foreach pin $sink_pins {
     set name [get_full_name $pin]
     set sram [get_property [$pin instance] is_memory]
-    set on_tree [expr {[buffer_levels $pin] == 2}]
+    lassign [tree_net [$pin net]] root trunk placed
+    if {$root eq ""} {
+        dict set off_tree_reason $name "no clock gate above"
+    } elseif {!$placed} {
+        dict set off_tree_reason $name "unplaced cell below $root"
+    } elseif {$trunk == 0} {
+        dict set off_tree_reason $name "no trunk buffer below $root"
+    }
+    set on_tree [expr {![dict exists $off_tree_reason $name]}]
     dict for {clock scenes} [pin_latency $pin] {
         dict set sinks $clock $name [list $scenes $sram $on_tree]
         set sink_clock($name) $clock
@@ -339,14 +387,14 @@ foreach clock [all_clocks] {
     }
     puts [format "%-10s %7d %6d %9d   %s" $name $count $sram_count [llength $off_tree] $result]
     foreach pin [lrange [lsort $off_tree] 0 4] {
-        puts "           off tree $pin"
+        puts "           off tree $pin, [dict get $off_tree_reason $pin]"
     }
 }
 puts ""
 
 # Insertion delay and skew of each clock
 proc clock_table {scene judge} {
-    global sinks insertion_limit skew_limit useful_skew
+    global sinks insertion_limit skew_limit
     puts [format "%-10s %7s %6s %8s %8s %8s %8s  %-10s %-10s %s" \
         clock sinks sram min mean max skew insertion skew "latest sink"]
     foreach clock [all_clocks] {
@@ -368,13 +416,7 @@ proc clock_table {scene judge} {
             if {$latest eq "" || $time > [lindex $latest 1]} {
                 set latest [list $pin $time]
             }
-            set useful 0
-            foreach pattern $useful_skew {
-                if {[string match $pattern $pin]} {
-                    set useful 1
-                }
-            }
-            if {!$useful && ($earliest eq "" || $time < [lindex $earliest 1])} {
+            if {$earliest eq "" || $time < [lindex $earliest 1]} {
                 set earliest [list $pin $time]
             }
         }
@@ -399,7 +441,7 @@ proc clock_table {scene judge} {
     }
 }
 
-puts "insertion delay and skew at slow (ns), skew without the useful-skew sinks $useful_skew"
+puts "insertion delay and skew at slow (ns)"
 clock_table slow 1
 puts ""
 
