@@ -69,7 +69,8 @@
       "+test=corners",
       "+test=decimations",
       "+test=slowrates",
-      "+test=overruns"
+      "+test=overruns",
+      "+test=idle"
     ],
     "timescale": "1ns/1ps"
   },

@@ -163,6 +163,7 @@ class Case:
     end:      int
     sessions: list
     params:   list = field(default_factory=list)
+    states:   int = 0               # halves of CIC state given for the first session
 
 
 def model_of(samples, session, last_half):
@@ -225,8 +226,39 @@ def integrations_sent(case, session, result):
     return frames // session.spectra
 
 
+def cic_states(samples, session, halves):
+    """state_cic words of a window after each of its first halves.
+
+    The word map is that of the front end: NCO phase and decimation phase
+    of the next sample, then the low and high words of the I and Q
+    integrator of each stage, 2 + 4N words a half.
+    """
+    start = zm.start_half(session.window, session.log2_r, session.enable)
+    count = zm.ROUNDS_PER_HALF * halves
+    first = zm.ROUNDS_PER_HALF * start
+    xr, xi = zm.rails(samples[session.channel][first:first + count])
+    mask = np.uint64((1 << zm.cic_width()) - 1)
+    stages = []
+    for rail in zm.mix(xr, xi, session.freq()):
+        v = np.asarray(rail, dtype=np.int64).astype(np.uint64)
+        rail_stages = []
+        for _ in range(zm.CIC_ORDER):
+            v = np.cumsum(v, dtype=np.uint64) & mask
+            rail_stages.append(v)
+        stages.append(rail_stages)
+    words = []
+    for k in range(halves):
+        taken = zm.ROUNDS_PER_HALF * (k + 1)
+        words += [(taken * session.freq()) & 0xFFFFFFFF, taken % (1 << session.log2_r)]
+        for stage in range(zm.CIC_ORDER):
+            for rail in range(2):
+                value = int(stages[rail][stage][taken - 1])
+                words += [value & 0xFFFFFFFF, value >> 32]
+    return words
+
+
 def build(case, samples):
-    head = [MAGIC, len(case.sessions), case.end, 0] + list(case.params)
+    head = [MAGIC, len(case.sessions), case.end, case.states] + list(case.params)
     head += [0] * (HEAD_WORDS - len(head))
     table = []
     data = []
@@ -253,12 +285,16 @@ def build(case, samples):
                 raise ValueError(f"{case.name}: too few output samples for window {session.window}")
             output_offset = base + len(data)
             data += [((int(i) & 0xFFFF) << 16) | (int(q) & 0xFFFF) for i, q in zip(sr[:outputs], si[:outputs])]
+        state_offset = 0
+        if case.states and session is case.sessions[0]:
+            state_offset = base + len(data)
+            data += cic_states(samples, session, case.states)
         expected = session.sent if session.sent >= 0 else sent
         first_frame = result.frame_halves[0] + 1 if result.frame_halves else NEVER
         table += [session.window, session.setup_word(), session.freq(), session.enable,
                   session.stop, result.start_half, expected, offset, session.kind,
                   outputs, output_offset, session.spectra, session.decimation(),
-                  first_frame, modelled, 0]
+                  first_frame, modelled, state_offset]
         print(f"{case.name}: window {session.window} starts at half {result.start_half}, "
               f"frames end at {[half + 1 for half in result.frame_halves]}, "
               f"{expected} integrations expected")
@@ -381,8 +417,21 @@ def cases():
                 lateness=[0, 0, 1211]),
     ], params=[288, 292, 296, 416, 544, 552, 286])
 
+    # Window 1 is disabled in the middle of half 203 during its first dump,
+    # which spec_ready holds, so the readout is the last unit to drain. The
+    # stream stops one sample short of the end of half 205 while the block
+    # goes idle, and window 5's enable is seen in that half, so any sample
+    # that the block takes while idle, or misses after the enable, moves
+    # window 5's frame by a round. Window 1's CIC state is given for each of
+    # the 188 halves that it runs. Its tone is mixed to bin 0, so that its
+    # integrators wrap and their high words change from half to half.
+    idle = Case("idle", 340, [
+        Session(1, 5, 1, 1, stop=204, bin=0),
+        Session(5, 11, 1, 1, enable=206, bin=700),
+    ], params=[203, 205], states=188)
+
     return [workload, rate2x4, registers, collisions, resets, backpressure, reconfig, corners, decimations,
-            slowrates, overruns]
+            slowrates, overruns, idle]
 
 
 def saturation_of(samples, session):
