@@ -99,12 +99,16 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # --------------------------------------------------------------------------
 
-# Clusters of 8 keep every tree net within the kit's fanout limit, and the
-# buffer distance lets the root trunk cross the die. The tree takes no
-# non-default rule, since repair after the tree stops on one (ODB-0445).
+# The trunks run from the root gates to the leaf gates, which are cloned at
+# their flop clusters before the tree and drive those flops directly. Every
+# leaf gate is then an equal sink, so the builder balances the trunk to
+# their clock pins and adds no delay for what lies below them. Clusters of
+# 8 keep every trunk net within the kit's fanout limit. Repeaters every
+# 400 um halve the trunk's stages against the 150 um of the first trees. The tree takes no non-default rule,
+# since repair after the tree stops on one (ODB-0445).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
-                  -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
-                  -repair_clock_nets -apply_ndr none \
+                  -sink_clustering_max_diameter 60 -distance_between_buffers 400 \
+                  -repair_clock_nets -apply_ndr none -no_insertion_delay \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL            = $(ZSP_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -123,6 +127,12 @@ export CAP_MARGIN             = 20
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# The layer settings are read again ahead of global route, so that the
+# clock layers hold whatever the database kept. Branch latencies are
+# matched at the root gates once the global routes give their wires.
+export PRE_GLOBAL_ROUTE_TCL  = $(ZSP_ROOT)/flow/scripts/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ZSP_ROOT)/flow/scripts/align.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

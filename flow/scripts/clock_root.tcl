@@ -73,40 +73,71 @@ set divider [zsp_root_cells $block {*cg_free_unit.cell u_clkgen.phase* u_clkgen.
 zsp_place_row $block $divider $channel_x [expr {$root_y + $row}]
 
 # --------------------------------------------------------------------------
-# Gate buffers
+# Root buffers
 # --------------------------------------------------------------------------
 
-# The gate cell comes in one weak strength only, and the tree builder puts
-# the first buffer of each gated net at the centre of its sinks, so a gate
-# drove up to a millimetre of wire with a 0.8 ns edge. Every gate with
-# sinks of its own therefore gets a strong buffer on its output, which the
-# placer pulls beside it. The root gates' buffers stand one row below them.
-# All are marked do-not-touch so that the placer's buffer removal keeps
-# them.
+# The gate cell comes in one weak strength only, so each root gate drives
+# its trunk through a strong buffer, one row below the gates. Leaf gates
+# drive their flops directly. The mux drives the four root gates beside it
+# on its own, since a buffer between them took 0.14 ns in run clk-1, which
+# the lighter load does not give back. The buffers are marked do-not-touch
+# so that the placer's buffer removal keeps them.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set root_gates [zsp_root_cells $block {*cg_in.cell *cg_div2.cell *cg_div4.cell}]
+
 set root_buffers {}
-set count 0
-foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set output [$gate findITerm GCLK]
+foreach driver [zsp_root_cells $block {*cg_in.cell *cg_div2.cell *cg_div4.cell}] {
+    set output [$driver findITerm GCLK]
     set trunk [$output getNet]
-    if {$trunk eq "NULL" || [llength [$trunk getITerms]] < 3} {
-        continue
-    }
-    set local [odb::dbNet_create $block "[$gate getName]_local"]
+    set local [odb::dbNet_create $block "[$driver getName]_local"]
     $output disconnect
     $output connect $local
-    set buffer [odb::dbInst_create $block $buffer_master "[$gate getName]_drive"]
+    set buffer [odb::dbInst_create $block $buffer_master "[$driver getName]_drive"]
     [$buffer findITerm A] connect $local
     [$buffer findITerm X] connect $trunk
     $buffer setDoNotTouch 1
-    incr count
-    if {[lsearch -exact $root_gates $gate] >= 0} {
-        lappend root_buffers $buffer
-    }
+    lappend root_buffers $buffer
 }
 zsp_place_row $block $root_buffers $channel_x [expr {$root_y - $row}]
-puts "floorplan: $count clock gates drive their trees through sg13g2_buf_16"
+
+# --------------------------------------------------------------------------
+# Leaf gates of ungated flops
+# --------------------------------------------------------------------------
+
+# Flops without a load enable of their own, and enable groups too small for
+# synthesis to gate, hang on a root gate's trunk. Each trunk gets one
+# always-enabled gate for them, so that every sink sits exactly one leaf
+# gate below its root gate. The tree step clones these gates by cluster.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set tie_master  [[ord::get_db] findMaster sg13g2_tiehi]
+set scan_en     [$block findNet scan_en]
+set leaf_count  0
+foreach root [zsp_root_cells $block {*cg_in.cell *cg_div2.cell *cg_div4.cell}] {
+    set trunk [[[$block findInst "[$root getName]_drive"] findITerm X] getNet]
+    set sinks {}
+    foreach iterm [$trunk getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set name [string map {.cell ""} [$root getName]]_leaf
+    set gate [odb::dbInst_create $block $gate_master $name]
+    set tie  [odb::dbInst_create $block $tie_master "${name}_tie"]
+    set high [odb::dbNet_create $block "${name}_enable"]
+    set leaf [odb::dbNet_create $block "${name}_clock"]
+    [$tie findITerm L_HI] connect $high
+    [$gate findITerm GATE] connect $high
+    [$gate findITerm SCE] connect $scan_en
+    [$gate findITerm CLK] connect $trunk
+    [$gate findITerm GCLK] connect $leaf
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    puts [format "floorplan: %-28s %5d ungated sinks" $name [llength $sinks]]
+    incr leaf_count
+}
+puts "floorplan: [llength $root_buffers] root buffers, $leaf_count leaf gates for ungated sinks"

@@ -15,19 +15,11 @@ load_design 6_final.odb 6_final.sdc
 # Parasitics
 # --------------------------------------------------------------------------
 
-# The sign-off's own parasitics of this database, one file a corner, so
-# that repair sees the slack that the sign-off reported. Without them the
-# final report's nominal extraction serves both corners.
+# The final report's extraction, made with the kit's extraction rules and
+# the cut resistances of the technology LEF, serves both corners, as the
+# sign-off's own extraction of the same layout does.
 set_propagated_clock [all_clocks]
-set parasitics [expr {[info exists ::env(ZSP_ECO_PARASITICS)] ? $::env(ZSP_ECO_PARASITICS) : ""}]
-if {$parasitics ne "" && [file exists $parasitics/slow_1p08V_125C.spef]} {
-    read_spef -corner slow $parasitics/slow_1p08V_125C.spef
-    read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
-    puts "eco: parasitics of the sign-off in $parasitics"
-} else {
-    read_spef $::env(RESULTS_DIR)/6_final.spef
-    puts "eco: nominal parasitics of the final report"
-}
+read_spef $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 

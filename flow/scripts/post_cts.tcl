@@ -3,20 +3,17 @@
 # ==========================================================================
 
 # --------------------------------------------------------------------------
-# Divided clocks at the root
+# Root net
 # --------------------------------------------------------------------------
 
-# The tree builder sees the divided clocks' root gates as leaves of the
-# clk_in tree, since each gate output is the source of another clock, and
-# delays them to the arrival of the clk_in registers. The divided trees
-# then arrived 3.7 ns after clk_in. Every delay buffer between the clock
-# mux and those gates is taken out, so that both divided trees start at
-# the root with clk_in. The always-on branch to the divider flops can lose
-# its delay with them, and the repair below then holds the reset release
-# and the scan paths out of those flops.
+# The mux drives the four root gates beside it directly. The tree builder
+# puts two levels of buffers on that short net, and pads the divided
+# clocks' root gates to the latency of the clk_in tree, since each gate
+# output is the source of another clock. Every buffer between the mux and
+# the root gates is taken out, so that all root gates share one edge.
 set block [ord::get_db_block]
 set padding {}
-foreach gate {u_clkgen.cg_div2.cell u_clkgen.cg_div4.cell} {
+foreach gate {u_clkgen.cg_in.cell u_clkgen.cg_div2.cell u_clkgen.cg_div4.cell u_clkgen.cg_free_root.cell} {
     set net [[[$block findInst $gate] findITerm CLK] getNet]
     while {1} {
         set driver ""
@@ -28,15 +25,46 @@ foreach gate {u_clkgen.cg_div2.cell u_clkgen.cg_div4.cell} {
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
             break
         }
-        if {[string match delaybuf_* [$driver getName]] && [lsearch -exact $padding [$driver getName]] < 0} {
+        if {[lsearch -exact $padding [$driver getName]] < 0} {
             lappend padding [$driver getName]
         }
         set net [[$driver findITerm A] getNet]
     }
 }
-puts "post_cts: [llength $padding] delay buffers removed ahead of the divided clocks' root gates"
+puts "post_cts: [llength $padding] buffers removed between the mux and the root gates"
 if {[llength $padding] > 0} {
     remove_buffers {*}$padding
+}
+
+# --------------------------------------------------------------------------
+# Leaf nets
+# --------------------------------------------------------------------------
+
+# The tree builder also builds a tree below every leaf gate. Each leaf gate
+# was cloned to drive its cluster directly, so every buffer below one is
+# taken out again.
+set root_gates {u_clkgen.cg_in.cell u_clkgen.cg_div2.cell u_clkgen.cg_div4.cell u_clkgen.cg_free_root.cell}
+set leaf_buffers {}
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [lsearch -exact $root_gates [$gate getName]] >= 0} {
+        continue
+    }
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend leaf_buffers [$inst getName]
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+}
+puts "post_cts: [llength $leaf_buffers] buffers removed below the leaf gates"
+if {[llength $leaf_buffers] > 0} {
+    remove_buffers {*}$leaf_buffers
 }
 
 # --------------------------------------------------------------------------
@@ -48,8 +76,6 @@ if {[llength $padding] > 0} {
 # here and the stock repair inside the tree step is skipped.
 set ::clock_tree_built 1
 source [file join $::env(ZSP_CONSTRAINTS) zsp_flow.sdc]
-
-source [file join [file dirname [info script]] balance.tcl]
 
 # --------------------------------------------------------------------------
 # Scan inputs
