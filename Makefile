@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff signoff-eco xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -51,9 +51,9 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(CONSTRAINTS) \
 
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl
 
-CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/balance.tcl
+CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 
-GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl flow/scripts/align.tcl
 
 ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
 
@@ -92,10 +92,9 @@ finish: route
 # --------------------------------------------------------------------------
 
 # The ECO variant starts from this variant's final database, repairs it with
-# the parasitics of the sign-off run on it, and runs the stock final report
-# and GDS steps.
+# the parasitics that the final report extracted, and runs the stock final
+# report and GDS steps.
 ECO_VARIANT := $(FLOW_VARIANT)-eco
-ECO_PARASITICS ?= $(CURDIR)/build/signoff/zsp/parasitics
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/zsp/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
@@ -108,7 +107,7 @@ eco: finish
 	        cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
 	            $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/ && \
 	        $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	            ZSP_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ZSP_ECO_PARASITICS=$(ECO_PARASITICS) && \
+	            ZSP_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb && \
 	        $(ORFS_ECO) do-6_report do-gds'
 
 # --------------------------------------------------------------------------
@@ -360,25 +359,16 @@ idle-power-bad:
 early: place
 	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-# Whole sign-off of the routed block, then the project's own checks
-# Every check runs, and any failure fails the target at the end.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the
-# record check holds later runs to; commit it with the change that moved
-# them.
+# Whole sign-off of the repaired block, then the project's own checks
+# Every stage is built first, the ECO included, every check runs, and any
+# failure fails the target at the end. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, the figures that the record check holds later runs to;
+# commit it with the change that moved them.
 SIGNOFF_FLAGS ?=
 
-signoff: finish power-sources
+signoff: eco power-sources
 	status=0; \
-	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --out build/signoff/zsp $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim xsim clock-figures gated-flops idle-power; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
-
-# The same on the ECO variant, after make eco
-signoff-eco: eco power-sources
-	status=0; \
-	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp-eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim xsim clock-figures gated-flops idle-power; do \
 	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	done; \
