@@ -204,79 +204,47 @@ Setup has more than 6 ns left in every case, so that padding costs nothing.
 3 Clock trees
 =============
 
-The clk_in tree has these stages from the pin at the foot of the gap between
-columns 2 and 3: a pin buffer and a repeater over the 700 um trunk, the scan
-clock mux, the root gate, four repeaters over a branch of about 1,700 um on
-Metal5, the unit gate, and four fanout-8 levels to the sinks. Every gate
-drives a single sg13g2_buf_16 beside it, because sg13g2_slgcp_1 is too weak
-for a spread net (0.92 ns into 180 fF). The sign-off allows a fanout of 8 on
-clocks, and four levels reach up to 4,096 sinks, which covers the largest
-unit (about 780 flops). The farthest sink is in the front end beside the
-west edge.
+Every clock reaches its flops through exactly two gates of the kit's one
+gate cell (sg13g2_slgcp_1): a root gate at the spine and a leaf gate beside
+its flops. The stages from the clk_in pin are the pin's wire to the scan
+clock mux at the spine, a strong buffer after the mux, the root gate with
+its strong drive buffer, the trunk that the tree builder makes from the
+root gate to every leaf gate, the leaf gate and its local wire. A leaf gate
+drives at most 12 flops within 60 um (half perimeter) and nothing else, so
+its load stays near 45 fF, which gives a 0.3 ns edge at the slow corner.
+The divided clocks take the same stages behind cg_div2 and cg_div4.
 
-The figures are a hand calculation and no tree has been built yet. Cell
-delays and slews are interpolated from the rising tables of the kit's slow
-Liberty (sg13g2_stdcell_slow_1p08V_125C), and each step is derated by 5%.
-Wire delay is the Elmore delay of the path to the farthest pin, and its slew
-is added to the driver's as a root sum of squares. Branch and trunk wire
-uses the Metal5 figures of the platform's RC settings (0.684 ohm/um and
-0.0857 fF/um), and local nets use the flow's clock-wire figures
-(2.486 ohm/um and 0.145 fF/um). The input capacitances used are 15.9 fF
-(buf_16), 8.0 fF (buf_8), 3.5 fF (buf_4), 4.6 fF (slgcp_1 CLK), 2.6 fF
-(mux2_2 A0) and 2.7 fF (sdfrbp_1 CLK). The stages of the path to the
-farthest clk_in sink are listed below.
+The budget below is made before the first tree of this structure. The cell
+delays are the ones that run full-5-eco measured for the same cells at
+similar loads (extracted parasitics, slow corner, 5% derate). The trunk is
+counted as 7 buffer levels of 0.13 ns, which is what a balanced tree with
+clusters of 8 needs for about 700 leaf gates, plus 0.05 ns for the
+repeaters over the farthest 1,500 um.
 
-=============================  =======  =======  =====  =====  ======  =====
-Stage                          Cell     Load fF  Cell   Wire   Slew    Sum
-=============================  =======  =======  =====  =====  ======  =====
-chip driver into the pin       buf_4    19       0.131  0.001  0.056   0.138
-pin buffer, 350 um of trunk    buf_16   46       0.118  0.007  0.042   0.270
-trunk repeater, 350 um         buf_16   33       0.106  0.004  0.035   0.386
-scan clock mux                 mux2_2   29       0.223  0.000  0.117   0.620
-root gate                      slgcp_1  17       0.236  0.000  0.128   0.868
-repeater 1, two 425 um runs    buf_16   105      0.173  0.010  0.066   1.060
-repeater 2, 425 um             buf_16   52       0.126  0.010  0.045   1.202
-repeater 3, 425 um             buf_16   52       0.114  0.010  0.045   1.332
-repeater 4, 425 um to gates    buf_16   72       0.120  0.007  0.051   1.465
-unit gate                      slgcp_1  17       0.207  0.000  0.127   1.683
-level 1, 800 um                buf_16   180      0.196  0.037  0.105   1.927
-level 2, 280 um                buf_8    105      0.195  0.006  0.102   2.138
-level 3, 100 um                buf_8    42       0.155  0.001  0.056   2.302
-level 4, 70 um to 8 flops      buf_4    32       0.170  0.000  0.076   2.481
-=============================  =======  =======  =====  =====  ======  =====
+============================  =========  ========  ========
+Stage                         Cell       Delay     Sum
+============================  =========  ========  ========
+chip driver, pin and wire     buf_4      0.17      0.17
+scan clock mux                mux2_2     0.31      0.48
+mux buffer                    buf_16     0.16      0.64
+root gate                     slgcp_1    0.24      0.88
+root buffer                   buf_16     0.18      1.06
+trunk, 7 levels               buf_16     0.96      2.02
+leaf gate, 12 flops           slgcp_1    0.33      2.35
+leaf wire                     none       0.01      2.36
+============================  =========  ========  ========
 
-Delays and slews are in ns, and the sum includes the derate. As an example,
-repeater 1 drives two Metal5 runs of 425 um (2 x 36.4 fF) and two buf_16
-inputs (2 x 15.9 fF), 104.7 fF in all. The buf_16 table gives 0.173 ns at
-that load and 0.128 ns input slew, and the run adds
-425 x 0.684 ohm x (36.4 / 2 + 15.9) fF = 0.010 ns. The step is
-1.05 x 0.183 = 0.192 ns. The chip driver's delay is counted in case the
-timer includes it. Without it the sum is 2.34 ns.
-
-The other trees use the same stages with their own branch lengths. Their
-estimates are compared with the targets below.
-
-=============================================  ========  ========  ========
-Tree and farthest sinks                        Branch    Estimate  Target
-=============================================  ========  ========  ========
-clk_in, west front end                         1,700 um  2.48 ns   2.7 ns
-clk_in, same with the clock-wire RC on branch  1,700 um  2.69 ns   2.7 ns
-clk_div2, combs and FIR above state_fir        1,700 um  2.50 ns   3.2 ns
-clk_div4, register port at the north edge      2,500 um  2.73 ns   3.2 ns
-clk_in, divider and synchronizers at the root  none      1.28 ns   see text
-=============================================  ========  ========  ========
-
-The branches must be routed on Metal5. If they are built on the flow's
-generic clock-wire RC the clk_in tree meets its target by only 0.01 ns. The
-sinks at the root (the divider, the idle control flop and the reset
-synchronizers) sit behind two always-enabled gates and reach 1.28 ns, so the
-clock script pads them by 0.6 to 1.2 ns to bring them within the 0.6 ns skew
-limit of the far sinks. The same script pads the shorter branches of all
-three trees toward about 2.5 ns. The crossing limit of 0.5 ns then holds
-between the trees, for example 0.25 ns between the register port (clk_div4)
-and the NCO (clk_in). At the typical corner the slew at the flops is 0.05 ns
-and at most 0.08 ns inside the tree, within the sign-off's 150 ps. The own
-clock script reports insertion and skew per branch after the first tree.
+Delays are in ns. The estimate leaves 0.34 ns to the clk_in target of
+2.7 ns and 0.84 ns to the 3.2 ns of the divided clocks. Skew within a
+clock then comes from the trunk's balance and from the spread of the leaf
+gates' loads, and the 0.6 ns limit leaves room for both. The three trunks
+are built on their own, so a smaller trunk (clk_div4 covers the
+accumulator and the register port only) arrives early and opens an offset
+at its crossings. The divider, the idle control flop and the reset
+synchronizer of clk_in sit behind cg_free_root and cg_free_unit, two gates
+at the root with no trunk between them, so they arrive about one trunk
+(0.9 ns) early. Both offsets are measured after global route and closed
+at the root of the early branch.
 
 4 Idle power and clock gating
 =============================

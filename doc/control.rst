@@ -33,32 +33,28 @@ cg_sync_div2  clk_div2_root      1                                           clk
 cg_sync_div4  clk_div4_root      1                                           clk_div4 reset synchronizer
 ============  =================  ==========================================  =========================================
 
-The top level places one unit gate below each root gate for every unit
-clock. The enable of a datapath unit gate is the active level of the idle
-control (section 4). The register port's gate is always enabled, because
-the port must stay live at idle. cg_div4 is not gated by activity for the
-same reason, and the accumulator's own gate stops it at idle.
+Every other gate is a leaf gate and drives flops or one SRAM clock pin
+directly. The leaf gates are listed below by kind. Each is copied at
+placement once for every cluster of at most 12 of its flops, and the
+copies keep the gate's name with a suffix.
 
-The unit gates are these.
+=========================  =============  =======================  ==============================================
+Leaf gates                 Trunk          Enable                   Sinks
+=========================  =============  =======================  ==============================================
+inferred (153)             any            the group's load enable  groups of 4 or more flops with one enable
+SRAM pin gates (14)        own clock      active, or in reset      one SRAM clock pin each (``<sram>.a_gate``,
+                                                                   ``b_gate``, ``gate``)
+cg_in_leaf                 clk_in_root    1                        clk_in flops without a load enable
+cg_div2_leaf               clk_div2_root  1                        clk_div2 flops without a load enable
+cg_div4_leaf               clk_div4_root  1                        register port flops without a load enable
+=========================  =============  =======================  ==============================================
 
-===============  =============  ========  ===================================================
-Instance         Root           Enable    Sinks
-===============  =============  ========  ===================================================
-cg_selector      clk_in_root    active    u_selector, staging port A
-cg_nco           clk_in_root    active    u_nco
-cg_mixer         clk_in_root    active    u_mixer
-cg_integrator    clk_in_root    active    u_integrator, staging port B, state_cic,
-                                          decim_fifo write side
-cg_readout       clk_in_root    active    u_readout (clk_in)
-cg_comb          clk_div2_root  active    u_comb, state_fir, decim_fifo read side
-cg_fir           clk_div2_root  active    u_fir
-cg_framebuf      clk_div2_root  active    u_framebuf, frame0, frame1, lost_fifo write side
-cg_fft           clk_div2_root  active    u_fft, fftbuf0, fftbuf1
-cg_accum_div2    clk_div2_root  active    u_accum (clk_div2, input FIFO write side)
-cg_accum         clk_div4_root  active    u_accum (clk_div4), acc0, acc1
-cg_readout_div4  clk_div4_root  active    u_readout (clk_div4, readout FIFO write side)
-cg_regport       clk_div4_root  1         u_regport, lost_fifo read side
-===============  =============  ========  ===================================================
+The enables of cg_in and cg_div2 already hold the datapath activity, so
+the always-enabled leaf gates on their trunks stop at idle with them.
+cg_div4 is not gated by activity, because the register port must stay live
+at idle. The accumulator's clk_div4 registers therefore load only while
+active is high, so that every one of them sits behind an enable group that
+closes at idle.
 
 2 Divider phases
 ================
@@ -116,8 +112,9 @@ synchronized reset is forced inactive after its last stage.
 
 The idle control flop (datapath_active in u_clkgen) samples wake on the
 always-on branch and is cleared by rst_in_n. The block is idle while it is
-low. Its output drives cg_in, the activity term of cg_div2 and every
-datapath unit gate, and STATUS.idle reads its inverse.
+low. Its output drives cg_in, the activity term of cg_div2, the SRAM pin
+gates and the accumulator's clk_div4 load enable, and STATUS.idle reads
+its inverse.
 
 wake is the OR of the terms below.
 
@@ -138,7 +135,7 @@ lasts one clk_div4 cycle, and the woken clocks give the integrator at least
 two clk_in edges and the FFT at least one clk_div2 edge with the clear high.
 
 An enable accepted on clk_div4 edge E raises wake after E. The flop follows
-at E+1, and cg_in, cg_div2 and the unit gates pass their first edges at E+2,
+at E+1, and cg_in, cg_div2 and the SRAM pin gates pass their first edges at E+2,
 which is within the four clk_in cycles of the interface specification.
 
 5 Register port

@@ -144,24 +144,39 @@ turns them into WIN_LOST and IRQ_STATUS.lost.
 =================
 
 The scan clock mux selects scan_clk while scan_en is high. Its output is the
-root. Three root gates stand at the root: cg_in (datapath active), cg_div2
-(divider phase and datapath active) and cg_div4 (divider phase). Each root
-gate is held open while its domain is in reset. Each unit has one activity
-gate of the same cell below its root gate, so every functional flop sits
-behind at least two gates. Synthesis adds a third level: every group of at
-least four flops that share an enable is clocked through a gate of the same
-cell on that enable (153 gates), in place of a feedback multiplexer on each
-flop. The divider phase flops, the idle control flop and the reset
-synchronizers are clocked through two always-enabled gates of the same
-cell. Every gate's test enable is scan_en, including the inferred ones.
+root, and a strong buffer follows it. Three root gates stand at the root:
+cg_in (datapath active), cg_div2 (divider phase and datapath active) and
+cg_div4 (divider phase). Each root gate is held open while its domain is in
+reset and drives its trunk through a strong buffer. Every flop and every
+SRAM clock pin sits exactly one leaf gate of the same cell below its root
+gate, and every gate's test enable is scan_en.
 
-The gate cell has one drive strength, so every gate with three or more
-loads drives its tree through a strong buffer (sg13g2_buf_16) placed beside
-it. The tree builder balances each gated net on its own, and the latency
-differences between gate levels and between the three clocks are evened
-out after the tree by buffer chains ahead of the early registers
-(``flow/scripts/balance.tcl``). The divided clocks start at the root with
-clk_in, so every crossing is timed between trees of one root.
+The leaf gates are of three kinds. Synthesis clocks every group of at least
+four flops that share a load enable through a gate on that enable, in place
+of a feedback multiplexer on each flop (153 gates). Each SRAM clock pin has
+its own gate in its wrapper, enabled by the activity of its clock. The flops
+that remain on a trunk get one always-enabled gate per trunk at the
+floorplan. Before the tree is built, each leaf gate is copied once for every
+cluster of at most 12 of its flops, and each copy is placed at its cluster
+and drives it directly.
+
+On clk_in and clk_div2 the root gate's enable already holds the datapath
+activity, so no unit gate stands between the root and the leaf gates. The
+accumulator's clk_div4 logic loads only while the datapath is active,
+because clk_div4 keeps running at idle for the register port. Its enable
+groups therefore close at idle, the 128 read-data flops included. The
+divider phase flops, the idle control flop and the clk_in reset
+synchronizer are clocked through cg_free_root and cg_free_unit, two
+always-enabled gates at the root. The reset synchronizers of the divided
+clocks and the register port's flops without a load enable sit behind
+always-enabled leaf gates on their trunks.
+
+The trunks are built by the tree builder with the leaf gates as its sinks.
+After global route the latest sink of each root branch is measured, and the
+early branches get delay cells right behind their root gates, so that the
+three clocks and the always-on branch end at one latency. The divided
+clocks start at the root with clk_in, so every crossing is timed between
+trees of one root.
 
 A 2-bit counter c on the always-on branch sets the phases. cg_div2 passes
 the clk_in pulse after a cycle in which c[0] = 1, and cg_div4 the one after
@@ -169,4 +184,5 @@ c = 3, so every clk_div4 edge is a clk_div2 edge and both are clk_in edges.
 
 The datapath is active while any window is enabled, busy, or the readout
 holds data. The idle control flop samples that condition on the always-on
-branch and drives the enables of cg_in, cg_div2 and the accumulator's gate.
+branch and drives the enables of cg_in and cg_div2, of the SRAM pin gates
+and of the accumulator's clk_div4 enable groups.

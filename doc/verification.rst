@@ -387,18 +387,10 @@ zsp_regport.sv:247, then   WIN_LOST saturation at 0xFFFF. It can be reached from
 10 Surviving mutants
 ====================
 
-The sign-off's default draw in
-``signoff run signoff/zsp.toml --only mutants --out build/signoff/mutants_cov``
-gives the results below. The two earlier survivors that the ports can
-show are now caught. Mutant 18 (bit 4 of the NCO phase inverted while the
-NCO holds) saves the phase 16 too high after every second burst, which
-moves a table address only for a phase within 16 below a table step. The
-detuned NCO word of the overruns run puts such phases into the first frame
-of window 2. Mutant 95 (the frame generation of window 5 taken from every
-sample) gives window 5's frame the generation of the last sample written,
-which is window 6's in most of a half. The backpressure run now ends its
-stall in the middle of a half, so that the late load of window 5 takes
-window 6's generation and its spectrum is discarded.
+The sign-off's default draw in ``signoff run signoff/zsp.toml --only mutants``
+gives the results below. The idle run (section 10.1) leaves the draw and
+every verdict unchanged. It was measured on a copy of the RTL with the fix
+of section 10.1, because the idle run fails on the RTL as it stands.
 
 =======  =======================  ===============
 Draw     Caught                   Bar
@@ -407,43 +399,178 @@ all      27 of 30 (3 set aside)   26 of 30
 control  19 of 20                 14 of 20
 =======  =======================  ===============
 
-The four survivors change nothing that can be seen at the ports, but the
-sign-off's proof does not finish on them.
+The four survivors change nothing that can be seen at the ports. The
+sign-off simulates every mutant on a flattened copy of the RTL, in which no
+internal name is kept, and its benches may not reach inside the design, so
+a check on an internal rule cannot catch them there. The root clock bench
+of section 10.1 checks the rule that each of them breaks. Each mutant was
+made by hand in a copy of the RTL, and the bench failed on it with the
+first error given in the table.
 
-=====  ==================================  ======================================================
-No.    Change                              Reason
-=====  ==================================  ======================================================
-7      the reset term of the clk_in root   The root gate then closes during reset and stays
-       gate inverted                       open afterwards. Every flop on clk_in sits behind a
-                                           unit gate that is enabled exactly when the root gate
-                                           would be after reset, so no edge changes after the
-                                           release. During reset the flops with a reset are
-                                           held by it, and those without one are loaded before
-                                           their contents are used.
-22     read enable of FFT buffer 0 held    Port a of an FFT buffer is written only during a
-       during its writes                   load, and the engine and the unload use its read
-                                           data only in their own states and after reads of
-                                           their own, so the data read during a write is never
-                                           used.
-28     upper bits of one integrator        The error is a multiple of 2^32 in the stage 2
-       context loaded from every state     integrator at a burst start. Bursts begin at
-       word                                multiples of 32 samples of the window, so the error
-                                           reaches the comb output as a multiple of 2^32 R for
-                                           R up to 32 and of 2^37 at R = 64, which lies above
-                                           every output bit or wraps to 0 in 34 bits. The
-                                           model, with the error added at every burst start in
-                                           stage 1 or 2, gives unchanged outputs at R = 2, 8,
-                                           32 and 64.
-104    window 0 taken as continuing in     The comb and the FIR then fetch window 0's state in
-       every half (comb and FIR)           their slot 7 every half. When window 0 does not run
-                                           or starts from zero in the next half, the fetched
-                                           words are overwritten by the next fetch or never
-                                           used, and the write-backs of slot 7 leave the shadow
-                                           before each fetched word lands in it.
-=====  ==================================  ======================================================
+=====  ========================  ==================================================  ====================================
+No.    Change                    Why the ports cannot show it                        First error in the root clock bench
+=====  ========================  ==================================================  ====================================
+7      the reset term of the     The root gate closes in reset and stays open        edge 3 in reset: no clk_in_root
+       clk_in root gate          after it. The unit gates below it carry the same    pulse
+       inverted                  activity term and are open in reset, so every
+                                 clk_in flop sees the same edges after the
+                                 release. In reset the flops with a reset are
+                                 held, and the others are written before use.
+22     read enable of FFT        Port a of an FFT buffer is written only during a    fftbuf0 A read and written in one
+       buffer 0 held during its  load, and neither the engine nor the unload uses    cycle
+       writes                    its read data then, so the data that the macro
+                                 returns during a write is never used.
+28     upper bits of one         The stage 2 integrator (Q) starts each burst with   state_cic word 9 after half 11 of
+       integrator context        the high bits of the stage 3 word, an error that    the window: 0x00000001, model
+       loaded from every state   is a multiple of 2^32. Bursts begin at multiples    0x00000000
+       word                      of 32 samples of the window, so it reaches the
+                                 comb output as a multiple of 2^32 R for R up to
+                                 32 and of 2^37 at R = 64, which lies above every
+                                 output bit or wraps to 0 in 34 bits.
+104    window 0 taken as         The comb and the FIR then fetch window 0's state    state_fir read at 0x00, window 0
+       continuing in every half  in their slot 7 every half. The fetched words are   neither enabled nor busy
+       (comb and FIR)            overwritten by the next fetch or never used, and
+                                 the write-backs of slot 7 leave the shadow before
+                                 each fetched word lands in it.
+=====  ========================  ==================================================  ====================================
+
+Once the unit gates below the root gates are removed, the root gate alone
+stops the selector at idle. Mutant 7 then clocks it while idle, and the
+samples that the idle run sends while idle are taken. On a copy with every
+clk_in and clk_div2 unit gate enabled and the fix of section 10.1, the idle
+run and the slowrates run passed, and with mutant 7 added both failed
+(IRQ_STATUS 0x00040000 after the samples while idle, and window 0 at half
+2 not running).
 
 WIN_LOST saturation (section 8) left a mutant of an earlier draw alive,
 for the run time given there.
+
+10.1 Idle clear test
+--------------------
+
+The idle run (``+test=idle``) checks at the ports that the block stops as
+interface section 6.3 states and wakes within four clk_in cycles of an
+enable. Window 1 at R = 2 runs through its first frame and is disabled in
+the middle of half 203 during its dump, with spec_ready held low, so the
+readout is the last unit to drain. The stream stops one sample short of the
+end of half 205. At idle the run sends random samples for 300 cycles, reads
+registers and clears MAX_BURST and MAX_TRANSFORM. Window 3 is then enabled
+and disabled twice before it can start. Stray samples (channel 3, smp_sync
+high) arrive up to the first disable, so sync_error is set while the block
+runs. After the second disable a probe (channel 15, smp_sync high) arrives
+on the second clk_in edge after the access, by which the idle control flop
+must have closed the gates. Window 5 is enabled last, and the sample held
+back arrives on the fourth clk_in edge after the access. The access edge is
+the clk_in edge on which reg_rdata changes, one clk_div4 period before
+reg_ack rises. A sample taken at idle, or one missed after the enable, moves
+every later half by a round, and window 5's spectrum then differs from the
+model. The run takes 2 ms of simulated time and 1.4 s.
+
+The idle run checks the points below.
+
+====================================  ==========================================
+Point                                 Check
+====================================  ==========================================
+word held by spec_ready               STATUS not idle, window 1 busy, spec_valid
+                                      high
+drain                                 STATUS idle, WIN_STATUS 1 clear, one
+                                      integration of window 1 equal to the model
+dump bit                              set after the drain, clear after its W1C
+samples at idle, probe                IRQ_STATUS clear, STATUS idle
+register port at idle                 ID, and MAX_BURST and MAX_TRANSFORM read 0
+                                      after their clears
+stray samples                         sync_error set, clear after its W1C
+enable at idle                        window 5's integration equal to the model,
+                                      no loss
+====================================  ==========================================
+
+The root clock bench ``zsp_tb_clocks`` (``tb/zsp_tb_clocks.sv``) wraps
+``zsp_tb`` whole and reads the root gate outputs (``u_clkgen.clk_in_root``,
+``clk_div2_root`` and ``clk_div4_root``), the idle control flop
+(``u_clkgen.idle``), unit boundary signals of the design specification
+(section 4) and the SRAM macro pins. These names exist only in the RTL, so
+the bench is not in ``design.json`` and runs outside the sign-off. It is
+built from the bench's files and ``tb/zsp_tb_clocks.sv`` with the models
+that the idle-power check uses, and runs every run of the bench.
+
+::
+
+    verilator --binary --timing --timescale 1ns/1ps --top-module zsp_tb_clocks \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+        -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= tb/kit_models.vlt RTL tb/kit_cell_models.sv \
+        SRAM_MODELS BENCH tb/zsp_tb_clocks.sv
+    obj_dir/Vzsp_tb_clocks +test=idle
+
+Here RTL and BENCH are the files that ``design.json`` lists, and
+SRAM_MODELS are the kit's models of the four macros and of their two cores.
+Its errors are counted by ``zsp_tb``, so a run that breaks a rule ends with
+``BENCH FAIL``. Each clk_in edge is judged at the falling edge after it,
+against the rules below. The activity is the wake condition of the idle
+control (clocks, resets and register port, section 4) with dump_valid and
+sync_error added, because the register port takes them from gated units on
+its own clock.
+
+==================================================  ==============================
+Rule                                                Source
+==================================================  ==============================
+from the third clk_in edge after rst_n falls to     interface 6.2
+the release on the second edge after it rises,
+every root passes every clk_in pulse
+after the release, clk_div4_root pulses on every    interface 6.3
+fourth edge, idle or not
+clk_in_root pulses on an edge exactly when the      interface 6.3, design
+idle control flop was low before it, and            specification 5
+clk_div2_root on every second such edge from the
+release
+the idle control flop after an edge is the          design specification 5
+inverse of the activity after the edge before
+both datapath roots pulse within four clk_in        interface 6.3
+edges of the access that wakes the block
+no SRAM port is read and written in one cycle       design specification 2
+state_fir is read only at the words of a window     front-end datapath 5.1, 5.3
+that is enabled or busy
+every state_cic write-back of window 1 in the       front-end datapath 4.4
+idle run equals the model's state for its half
+==================================================  ==============================
+
+In the idle run the bench gives the figures below, counted in clk_in edges
+from the edge on which the activity fell or from the access edge. They come
+from the copy with the fix below, whose runs all pass the bench. On the RTL
+as it stands the drain closes one edge earlier, with dump_valid still high.
+
+===============================  =========  ============  ==============
+Event                            Idle flop  clk_in_root   clk_div2_root
+===============================  =========  ============  ==============
+readout drains (activity falls   +1         last at +1    last at +0
+two edges after spec_valid)
+window 3 disabled                +1         last at +1    last at +0 or
+                                                          +1, by phase
+window 5 enabled                 low at +1  first at +2   first at +2
+MAX_BURST cleared at idle        low at +1  first at +2   first at +2
+===============================  =========  ============  ==============
+
+Over 656 idle edges after the drain, clk_div4_root gave 164 pulses, one in
+four. On that copy every run of the bench passes the root clock bench. On
+the RTL as it stands the idle run and the backpressure run fail it, since
+the last dump of each ends with dump_valid held at idle, and the other ten
+pass.
+
+The idle run fails on the RTL as it stands, for one cause in two places.
+dump_valid (one clk_div4 cycle) and sync_error (stretched to 4 clk_in
+cycles) are made on gated clocks and read by the register port on its own.
+When the gates close before either falls, it stays high for the whole idle
+stretch, and the register port sets the IRQ_STATUS bit again after every
+W1C until the block wakes. The run reads IRQ_STATUS 0x00000200 after the
+W1C of window 1's dump bit, and 0x00040200 after the W1C of sync_error. With
+dump_valid and sync_error added to the wake condition in a copy, every run
+of the bench and of the root clock bench passed, and coverage was unchanged
+(99.81% of lines, 99.50% of branches).
+
+Each check of the idle run was seen to fail on a copy with one change. The
+probe sent on the first edge after the disable is taken, and the held
+sample sent on the first edge after the enable is missed. In both cases
+window 5's bin 0 read 0x00000019 or 0x00000014 against the model's
+0x0000000A.
 
 11 Faults found by the testbench
 ================================
