@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -114,19 +114,97 @@ eco: finish
 # Hand-off views
 # --------------------------------------------------------------------------
 
-# One session a corner, so that each Liberty view holds its own corner's
-# clock-to-output delays.
-VIEWS := build/views
+.PHONY: views-check views-check-bad views-update
 
-views: finish
-	for corner in slow fast; do \
-	    $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+# The views come from the ECO variant's final database, and the flow runs
+# up to it first. A database named on the command line is taken as it
+# stands, with the SPEF and GDS beside it, and the flow does not run.
+VIEWS_ODB  ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_SPEF ?= $(VIEWS_ODB:.odb=.spef)
+VIEWS_GDS  ?= $(VIEWS_ODB:.odb=.gds)
+VIEWS      ?= build/views
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_FLOW := $(if $(filter file,$(origin VIEWS_ODB)),eco)
+
+# One timer session for each corner and mode, since a model takes the
+# port figures of one corner, and the constraints of one mode hold each
+# clock's own budgets.
+views: $(VIEWS_FLOW)
+	@for input in $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS); do \
+	    test -f $$input || { echo "views: $$input not found"; exit 1; }; \
 	done
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
-	    $(RESULTS)/zsp_slow.lib $(RESULTS)/zsp_fast.lib $(RESULTS)/zsp.lef \
-	    constraints/zsp_func.sdc constraints/zsp_shift.sdc $(VIEWS)
+	mkdir -p $(VIEWS_WORK)
+	ZSP_ODB=$(VIEWS_ODB) ZSP_VIEWS=$(VIEWS) $(OPENROAD) scripts/views_abstract.tcl \
+	    > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -5 $(VIEWS_WORK)/abstract.log; exit 1; }
+	for corner in slow fast; do \
+	    for mode in func shift; do \
+	        stem=$(VIEWS_WORK)/$${corner}_$$mode; \
+	        ZSP_ODB=$(VIEWS_ODB) ZSP_SPEF=$(VIEWS_SPEF) ZSP_CORNER=$$corner ZSP_MODE=$$mode \
+	        ZSP_OUTPUT=$$stem.tsv ZSP_SKELETON=$${stem}_skeleton.lib \
+	            $(OPENROAD) scripts/views_timing.tcl > $$stem.log 2>&1 || { tail -5 $$stem.log; exit 1; }; \
+	    done; \
+	    python3 scripts/views_liberty.py --corner $$corner --lef $(VIEWS)/zsp.lef \
+	        --figures $(VIEWS_WORK)/$${corner}_func.tsv $(VIEWS_WORK)/$${corner}_shift.tsv \
+	        --skeletons $(VIEWS_WORK)/$${corner}_func_skeleton.lib $(VIEWS_WORK)/$${corner}_shift_skeleton.lib \
+	        --output $(VIEWS)/zsp_$$corner.lib || exit 1; \
+	done
+	for mode in func shift; do \
+	    { echo "# Constraints of zsp in $$mode mode, copied from constraints/zsp_$$mode.sdc by make views"; \
+	      cat constraints/zsp_$$mode.sdc; } > $(VIEWS)/zsp_$$mode.sdc; \
+	done
+	cp $(VIEWS_GDS) $(VIEWS)/zsp.gds
+	cp $(VIEWS_SPEF) $(VIEWS)/zsp.spef
 	ls -l $(VIEWS)
+
+# Every view read back, on the views of the last make views
+VIEWS_CHECK_LIBERTY = python3 scripts/views_check_liberty.py --lef $(VIEWS)/zsp.lef --netlist $(VIEWS)/zsp.v \
+    --work $(VIEWS_WORK)
+
+views-check:
+	status=0; \
+	openroad -python -no_init -exit scripts/views_check_lef.py --odb $(VIEWS_ODB) --lef $(VIEWS)/zsp.lef || status=1; \
+	$(VIEWS_CHECK_LIBERTY) --liberty slow=$(VIEWS)/zsp_slow.lib fast=$(VIEWS)/zsp_fast.lib || status=1; \
+	python3 scripts/views_check_netlist.py supplies --netlist $(VIEWS)/zsp.v \
+	    --power-netlist $(VIEWS)/zsp_power.v --work $(VIEWS_WORK)/netlist || status=1; \
+	python3 scripts/views_check_netlist.py bench --netlist $(VIEWS)/zsp.v --work $(VIEWS_WORK)/netlist || status=1; \
+	exit $$status
+
+# Each check on a damaged copy must fail, and on what was damaged.
+VIEWS_BAD := $(VIEWS_WORK)/bad
+
+views-check-bad:
+	@mkdir -p $(VIEWS_BAD)
+	@python3 scripts/views_break.py lef $(VIEWS)/zsp.lef $(VIEWS_BAD)/zsp.lef --expect $(VIEWS_BAD)/lef.expect
+	@openroad -python -no_init -exit scripts/views_check_lef.py --odb $(VIEWS_ODB) --lef $(VIEWS_BAD)/zsp.lef \
+	    > $(VIEWS_BAD)/lef.log 2>&1 && { echo "views-check-bad: the damaged LEF passed"; exit 1; }; \
+	grep "^FAIL" $(VIEWS_BAD)/lef.log; \
+	while read -r expected; do \
+	    grep -qF "$$expected" $(VIEWS_BAD)/lef.log || { echo "views-check-bad: no '$$expected'"; exit 1; }; \
+	done < $(VIEWS_BAD)/lef.expect
+	@python3 scripts/views_break.py liberty $(VIEWS)/zsp_slow.lib $(VIEWS_BAD)/zsp_slow.lib \
+	    --expect $(VIEWS_BAD)/liberty.expect
+	@$(VIEWS_CHECK_LIBERTY) --liberty slow=$(VIEWS_BAD)/zsp_slow.lib > $(VIEWS_BAD)/liberty.log 2>&1 && \
+	    { echo "views-check-bad: the damaged Liberty view passed"; exit 1; }; \
+	grep "^FAIL" $(VIEWS_BAD)/liberty.log | sed 's/; /;\n    /g'; \
+	while read -r expected; do \
+	    grep -qF "$$expected" $(VIEWS_BAD)/liberty.log || { echo "views-check-bad: no '$$expected'"; exit 1; }; \
+	done < $(VIEWS_BAD)/liberty.expect
+	@python3 scripts/views_check_netlist.py supplies --netlist $(VIEWS)/zsp.v --power-netlist $(VIEWS)/zsp_power.v \
+	    --work $(VIEWS_BAD)/netlist --drop-supply > $(VIEWS_BAD)/supplies.log 2>&1 && \
+	    { echo "views-check-bad: the supply netlist without a VDD pin passed"; exit 1; }; \
+	grep "^FAIL" $(VIEWS_BAD)/supplies.log; \
+	grep -q "^FAIL netlist supplies: 1 instances lack a VDD" $(VIEWS_BAD)/supplies.log || exit 1
+	@python3 scripts/views_check_netlist.py bench --netlist $(VIEWS)/zsp.v --work $(VIEWS_BAD)/netlist \
+	    --break-port reg_ack > $(VIEWS_BAD)/bench.log 2>&1 && \
+	    { echo "views-check-bad: the netlist with reg_ack stuck passed"; exit 1; }; \
+	grep "^FAIL" $(VIEWS_BAD)/bench.log; \
+	grep -q "^FAIL netlist bench registers:" $(VIEWS_BAD)/bench.log || exit 1
+	@echo "views-check-bad: every check failed as expected"
+
+# The small views are committed, and the sign-off compares them with the
+# ones just built.
+views-update:
+	cp $(VIEWS)/zsp.lef $(VIEWS)/zsp_slow.lib $(VIEWS)/zsp_fast.lib $(VIEWS)/zsp_func.sdc $(VIEWS)/zsp_shift.sdc views/
 
 # --------------------------------------------------------------------------
 # Reports
@@ -356,21 +434,109 @@ idle-power-bad:
 	grep -q "^FAIL idle power: ratio" $(POWER_WORK)/bad/idle_power_bad.log && \
 	echo "idle-power-bad: failed as expected"
 
+# --------------------------------------------------------------------------
+# Root clock bench
+# --------------------------------------------------------------------------
+
+# zsp_tb_clocks reads clock nets that exist only in the RTL, so it runs here
+# and not in the sign-off.
+PDK_ROOT    ?= /opt/pdk
+CLOCK_BENCH := build/clock-bench
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+
+CLOCK_BENCH_RTL   = $(call design_list,["files"])
+CLOCK_BENCH_SRAMS = $(addprefix $(SRAM_MODELS)/,$(addsuffix .v,$(call design_list,["macros"])) \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+CLOCK_BENCH_TB    = tb/kit_cell_models.sv $(CLOCK_BENCH_SRAMS) $(call design_list,["bench"]["files"]) \
+    tb/zsp_tb_clocks.sv
+
+CLOCK_BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --top-module zsp_tb_clocks \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -DFUNCTIONAL -DUNIT_DELAY= -j 4 -o zsp_tb_clocks tb/kit_models.vlt
+
+# Build in $(1) from the RTL files $(2)
+define clock_bench_build
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	@SECONDS=0; $(CLOCK_BENCH_VERILATOR) --Mdir $(1)/obj $(2) $(CLOCK_BENCH_TB) > $(1)/build.log 2>&1 || \
+	    { tail -20 $(1)/build.log; echo "$@: the build in $(1) failed"; exit 1; }; \
+	echo "$@: built $(1)/obj/zsp_tb_clocks in $$SECONDS s"
+endef
+
+# Run the bench in $(1) with the plusargs of each line of $(2). A run is
+# logged in $(1)/NAME.log and must end in the bench's pass line.
+define clock_bench_runs
+	SECONDS=0; failed=0; count=0; \
+	while read -r plusargs; do \
+	    test -n "$$plusargs" || continue; \
+	    name=$$(sed -E 's/.*\+test=([^ ]+).*/\1/' <<< "$$plusargs"); \
+	    start=$$SECONDS; \
+	    timeout 900 $(1)/obj/zsp_tb_clocks $$plusargs > $(1)/$$name.log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v '^- ' $(1)/$$name.log | tail -1); \
+	    count=$$((count + 1)); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	        printf '%-14s %4d s  BENCH PASS\n' $$name $$((SECONDS - start)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        printf '%-14s %4d s  exit %d, %s\n' $$name $$((SECONDS - start)) $$status "$$last"; \
+	        grep -m 3 '^ERROR ' $(1)/$$name.log | sed 's/^/    /'; \
+	    fi; \
+	done <<< "$(2)"; \
+	echo "$@: $$count runs in $$SECONDS s, $$failed failed"
+endef
+
+clock-bench:
+	@rm -rf $(CLOCK_BENCH)/good
+	$(call clock_bench_build,$(CLOCK_BENCH)/good,$(CLOCK_BENCH_RTL))
+	@runs=$$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	test -n "$$runs" || { echo "clock-bench: design.json lists no runs"; exit 1; }; \
+	$(call clock_bench_runs,$(CLOCK_BENCH)/good,$$runs); \
+	test $$failed -eq 0 -a $$count -gt 0
+
+# Mutant 7, the reset term of the clk_in root gate inverted, must stop
+# clk_in_root in reset, and the idle and resets runs must report it.
+CLOCK_MUTANT_FILE = $(CLOCK_BENCH)/bad/rtl/zsp_clkgen.sv
+CLOCK_MUTANT_LINE = assign in_enable *= *datapath_active \| rst_in_n;
+CLOCK_MUTANT_RUNS = idle resets
+
+clock-bench-bad:
+	@rm -rf $(CLOCK_BENCH)/bad && mkdir -p $(CLOCK_BENCH)/bad
+	@cp --parents $(CLOCK_BENCH_RTL) $(CLOCK_BENCH)/bad/
+	@sed -E -i 's/^( *assign in_enable *= *datapath_active \| )~(rst_in_n;)/\1\2/' $(CLOCK_MUTANT_FILE)
+	@changed=$$(diff rtl/zsp_clkgen.sv $(CLOCK_MUTANT_FILE) | grep -c '^>'); \
+	test "$$changed" -eq 1 && grep -Eq '^ *$(CLOCK_MUTANT_LINE)$$' $(CLOCK_MUTANT_FILE) || \
+	    { echo "clock-bench-bad: the reset term of in_enable was not inverted in $(CLOCK_MUTANT_FILE)"; exit 1; }; \
+	diff rtl/zsp_clkgen.sv $(CLOCK_MUTANT_FILE) | grep '^[<>]'
+	$(call clock_bench_build,$(CLOCK_BENCH)/bad,$(addprefix $(CLOCK_BENCH)/bad/,$(CLOCK_BENCH_RTL)))
+	@runs=$$(printf '+test=%s\n' $(CLOCK_MUTANT_RUNS)); \
+	$(call clock_bench_runs,$(CLOCK_BENCH)/bad,$$runs); \
+	for name in $(CLOCK_MUTANT_RUNS); do \
+	    log=$(CLOCK_BENCH)/bad/$$name.log; \
+	    grep -qx "BENCH FAIL" $$log || { echo "clock-bench-bad: the $$name run passed the mutant"; exit 1; }; \
+	    grep -Eq '^ERROR .* clocks: edge [0-9]+ in reset: no clk_in_root pulse$$' $$log || \
+	        { echo "clock-bench-bad: the $$name run did not fail on clk_in_root in reset"; exit 1; }; \
+	done; \
+	echo "clock-bench-bad: failed as expected"
+
 early: place
 	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # Whole sign-off of the repaired block, then the project's own checks
-# Every stage is built first, the ECO included, every check runs, and any
+# Every stage is built first, the ECO and the views included, since the
+# sign-off compares the committed views with new ones. Every check runs, and any
 # failure fails the target at the end. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, the figures that the record check holds later runs to;
 # commit it with the change that moved them.
 SIGNOFF_FLAGS ?=
 
-signoff: eco power-sources
+signoff: eco power-sources views
 	status=0; \
 	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim xsim clock-figures gated-flops idle-power; do \
-	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	for check in scan-sim xsim clock-figures gated-flops idle-power views-check; do \
+	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
+	        || status=1; \
 	done; \
 	exit $$status
 
@@ -387,7 +553,7 @@ ci-netlist: place
 	$(MAKE) --no-print-directory gated-flops GATED_FLOPS_DESIGN=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory gated-flops-bad GATED_FLOPS_NETLIST=$(RESULTS)/1_2_yosys.v
 
-ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist
+ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist clock-bench clock-bench-bad
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \

@@ -202,3 +202,130 @@ Insertion delay misses its targets of 2.7 and 3.2 ns. A top that balances
 its own tree to this block must allow for about 4.2 ns from the clk_in pin
 to the block's registers at the slow corner (1.75 ns at the fast corner,
 the sign-off's mean register arrival).
+
+10 Views
+========
+
+``make views`` writes every hand-off view from one final database into
+build/views. The database is the ECO variant's 6_final.odb unless
+VIEWS_ODB names another, whose SPEF and GDS must lie beside it, and
+VIEWS names another folder. The views are listed below.
+
+===========================  ================================================================
+File                         Contents
+===========================  ================================================================
+zsp.gds                      layout, a copy of the database's GDS
+zsp.lef                      abstract with every pin on its own layer and Metal1 to TopMetal1
+                             blocked over the whole die
+zsp_slow.lib, zsp_fast.lib   timing model at 1.08 V and 125 C, and at 1.32 V and -40 C
+zsp.v                        netlist without fill, taps and antenna diodes
+zsp_power.v                  the same netlist with VDD and VSS on every cell
+zsp.spef                     parasitics of the flow's own extraction
+zsp_func.sdc, zsp_shift.sdc  the block's constraints of each mode
+===========================  ================================================================
+
+The LEF, Liberty and SDC views are committed under views/, and the
+sign-off compares them with the ones just built. ``make views-update``
+copies a new set there. Both SDC views source the sign-off's helper for
+the mean clock arrival (/opt/signoff/sdc.tcl), so they are read only where
+it is installed. A chip that times the block through its Liberty view
+needs neither.
+
+10.1 Timing model
+-----------------
+
+Each Liberty view holds the port figures of the block's own timing at its
+corner, with the extracted parasitics and the constraints of each mode. The
+arcs to clk_in come from the func mode and those to scan_clk from the shift
+mode. Registers on clk_div2 and clk_div4 are referred to clk_in through
+their gates, so the register port and rst_n have setup and recovery
+constraints against clk_in. scan_en has no arc, since its changes are not
+timed.
+
+The setup, hold and recovery constraints include the block's OCV, with late
+data and an early clock for setup and the reverse for hold, because a
+derate at the chip does not reach a constraint. The clock-to-output delays
+and the clock tree paths are nominal, and the chip must derate them with
+the block's 5% like any cell. The block's latest and earliest arrivals at
+its outputs then follow. Each output table keeps the load points, slews and
+pin capacitance of the timer's own model, and is moved to give the block's
+delay at the 20 fF load that it was timed with.
+
+The 15 ns bound of the register port counts from pin to register without
+the clock, which a Liberty arc cannot express. Its setup figure in the view
+is that delay less the clk_div4 insertion delay, and the bound itself stays
+in the SDC.
+
+The flow's own abstract step was not used for the Liberty views. The
+timer's model that it writes takes no derate into its figures, which makes
+the setup and hold of smp_* up to 0.23 ns optimistic at the slow corner.
+It has no arc into the divided domains, so the register port has no timing
+at all, and it makes VDD and VSS signal pins.
+
+10.2 Read-back checks
+---------------------
+
+``make views-check`` reads every view back as listed below. It must be
+given the VIEWS_ODB and VIEWS of the make views run, since it compares
+with that database and reads that run's block figures. Each check prints
+one PASS or FAIL line per item, and the target fails on any FAIL.
+
+========  ================================================  ===============================================
+View      Read back                                         Passes when
+========  ================================================  ===============================================
+LEF       into OpenROAD with the kit's technology LEF,      the outline is the die, the pins and their
+          against the final database                        directions are the block's ports, each pin shape
+                                                            lies on the layer and at the place of the
+                                                            block's pin, and Metal1 to TopMetal1 are blocked
+                                                            over the die with TopMetal2 free
+Liberty   into OpenROAD with the kit's LEF and the block    every arc of the block comes back within 5 ps,
+          LEF, the block as the only cell of a wrapper,     no arc is missing or added, and no port has
+          timed with the block's derates, once per corner   negative slack against its budget on the view
+          and mode
+Netlists  both netlists                                     the same cells and signal pins, and every cell
+                                                            on VDD and VSS in zsp_power.v
+Netlist   the bench's registers and rate2x4 runs on zsp.v   BENCH PASS in both runs
+========  ================================================  ===============================================
+
+The bench runs start from zero, because the cell models written from the
+Liberty take an asynchronous reset only on its falling edge. The sign-off
+runs the bench from random starts on its own copy of the final netlist.
+The GDS and SPEF views are copies of the flow's files and are not read back
+here. The sign-off checks the GDS against the database and extracts its
+own parasitics.
+
+``make views-check-bad`` runs each check on a damaged copy and fails unless
+the check fails on the damage: a LEF without reg_irq and with one shape of
+smp_valid moved, a slow Liberty view with the setup of smp_valid 3 ns
+later, the clock-to-output delay of spec_valid 0.5 ns longer and the hold
+arc of scan_in[0] removed, a supply netlist with one VDD pin removed, and a
+netlist with the buffer ahead of reg_ack fed a constant.
+
+10.3 Results
+------------
+
+The views of run full-5-eco read back with the worst slacks below, for
+each port group against its budget on the Liberty view in func and shift
+mode. The view figures agree with the block's within 4.1 ps at both
+corners, the largest difference being the earliest arrival at scan_out.
+
+===========  =========  ========  =========  =========
+Ports        Check      Clock     Slow (ns)  Fast (ns)
+===========  =========  ========  =========  =========
+smp_*        setup      clk_in    +2.438     +3.525
+smp_*        hold       clk_in    +0.360     +0.267
+spec_ready   setup      clk_in    +0.608     +2.476
+spec_ready   hold       clk_in    +0.482     +0.192
+spec_*       setup      clk_in    +2.439     +3.071
+spec_*       hold       clk_in    +0.367     +0.103
+reg_*        bound      clk_in    +1.515     +9.403
+rst_n        recovery   clk_in    +7.515     +7.999
+scan_in      setup      scan_clk  +26.538    +27.821
+scan_in      hold       scan_clk  +0.701     +0.246
+scan_out     setup      scan_clk  +26.901    +28.014
+scan_out     hold       scan_clk  +1.174     +0.456
+===========  =========  ========  =========  =========
+
+Every LEF item, both Liberty corners with 1,108 arcs each, the supply
+netlist and both bench runs passed, and every damaged copy failed on its
+damage.

@@ -8,6 +8,7 @@ patience = 10
 
 [vars]
 variant = "base"
+views   = "build/views"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/zsp/$variant/1_2_yosys.v"
@@ -77,6 +78,23 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "while the chains shift, each synchronized reset is held inactive after its last stage, so rst_n reaches only the synchronizer flops"
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# Committed views against those of the last make views
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "$views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "$views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "$views/*.sdc"
 
 # ------------------------------------------------------------------
 # Decks
