@@ -82,10 +82,10 @@ readout FIFO, where readout_busy takes over.
 
 Window w owns words 512 x (w div 2) to 512 x (w div 2) + 511 of frame(w mod
 2). Ring position i is half i mod 2 of word i / 2, written with the mask of
-that half. Each window has a write position, a fill count, a started flag
-and the generation of its current enable. A sample with frm_first sets the
-write position to 0 and the fill count to 1, clears started, and takes the
-generation from frm_gen.
+that half. Each window has a write position, a fill count and the
+generation of its current enable. A sample with frm_first sets the write
+position to 0 and the fill count to 1, and takes the generation from
+frm_gen.
 
 The fill count is the number of samples since the current frame began. A
 frame is complete, and the window has a frame waiting, while the count is
@@ -124,12 +124,12 @@ position is odd.
 3.4 Lost samples
 ----------------
 
-The first load after a window starts is never counted late. Every later load
-that starts p samples after its frame completed reports p on lost_count for
-one cycle. When a waiting frame is late by a whole ring, the 1,024 oldest
-samples are reported at once as a loss of 1,024 and the count drops back by
-1,024, so lost_count stays within 1 to 1,024 and every lost sample is
-counted exactly once. At most one lost event is reported in a cycle.
+A load that starts p samples after its frame completed reports p on
+lost_count for one cycle. This holds for the first load after a window
+starts as well. When a waiting frame is late by a whole ring, the 1,024
+oldest samples are reported at once as a loss of 1,024 and the count drops
+back by 1,024, so lost_count stays within 1 to 1,024 and every lost sample
+is counted exactly once. At most one lost event is reported in a cycle.
 
 3.5 Buffer states
 -----------------
@@ -320,8 +320,6 @@ resolved as follows.
   window first, and are transformed in that order.
 * A frame late by a whole ring reports a loss of 1,024 at that moment, so a
   long stall gives several lost events and the total stays exact.
-* A late first load after a window starts takes the newest samples without a
-  lost event.
 * The discard decision is taken at bin 0 of a spectrum and holds for the
   whole spectrum.
 * The last spectrum of an integration does not write zeros back.

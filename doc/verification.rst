@@ -257,31 +257,47 @@ overruns       window 2 at R = 2 and window 1 at R = 4 whose frames
                the losses counted exactly by WIN_LOST and confirmed by the
                spectra, lost bits and reg_irq, and window 2's NCO word
                detuned below one table step
+idle           window 1 disabled during its dump with spec_ready low, so    L2, S2
+               the readout drains last, random samples and register reads
+               at idle, the dump bit, MAX_BURST and MAX_TRANSFORM cleared
+               at idle, window 3 enabled and disabled twice before it
+               starts with stray samples that set sync_error, which is
+               then cleared, a probe sample after the gates close, then
+               window 5 enabled at idle with the held sample sent on the
+               fourth clk_in edge after the access (section 10.1)
 =============  ===========================================================  ============
 
-The runs take the times below in Verilator on one thread each, as
-``signoff run signoff/zsp.toml --only design,bench --out build/signoff/bench_cov``
+The runs take the CPU times below in Verilator on one thread each, as
+``signoff run signoff/zsp.toml --only design,bench --out build/signoff/clock-bench``
 measured them while other jobs shared the machine. The sign-off reported
-27 s for the bench check, in which the runs overlap, and 29.4 s of
+34 s for the bench check, in which the runs overlap, and 33.9 s of
 simulation. The slowrates run is long because a frame at D = 128 spans
 4,096 halves (17.5 ms of simulated time).
 
 =============  ==========  ===========
-Run            Simulated   Run time
+Run            Simulated   CPU time
 =============  ==========  ===========
-workload       9 ms        4.9 s
-rate2x4        2 ms        1.0 s
+workload       9 ms        5.9 s
+rate2x4        2 ms        1.4 s
 registers      1 ms        0.6 s
-collisions     4 ms        2.4 s
+collisions     4 ms        4.1 s
 resets         2 ms        1.2 s
-backpressure   3 ms        2.6 s
-reconfig       3 ms        1.9 s
+backpressure   3 ms        1.8 s
+reconfig       3 ms        2.0 s
 corners        3 ms        1.4 s
-decimations    5 ms        2.6 s
-slowrates      18 ms       9.2 s
-overruns       3 ms        2.2 s
-total          53 ms       30.1 s
+decimations    5 ms        2.4 s
+slowrates      18 ms       10.3 s
+overruns       3 ms        1.7 s
+idle           2 ms        1.0 s
+total          55 ms       33.9 s
 =============  ==========  ===========
+
+The root clock bench (section 10.1) is built and run by
+``make clock-bench``, which must see the pass line at the end of every
+run. ``make clock-bench-bad`` builds it on a copy of the RTL with mutant 7
+(section 10) and must see the idle and resets runs fail on clk_in_root in
+reset. Both run in CI. Together they took 3 min 50 s, of which each build
+took about 90 s and the twelve runs 37 s.
 
 6 Figures
 =========
@@ -589,11 +605,25 @@ No.    Runs          Symptom                                     Cause and fix  
        reconfig      running read 0 at half 60)                  two-state simulation, so the flag stayed
                                                                  0. It now resets to 0 (``sampled``) and
                                                                  is inverted for use.
+2      idle          the dump bit of window 1 set again after    dump_valid is high for one clk_div4 cycle   zsp.sv
+                     its W1C at idle (IRQ_STATUS read            and is updated only while the accumulator
+                     0x00000200 after the clear)                 runs. When the block went idle before it
+                                                                 fell, it stayed high, and the register
+                                                                 port set the bit again after every clear.
+                                                                 dump_valid is now in the wake condition
+                                                                 (``wake``), so the block stays awake until
+                                                                 it falls.
+3      idle          sync_error set again after its W1C at idle  The selector holds sync_error high for 4    zsp.sv
+                     (IRQ_STATUS read 0x00040200, with the bit   clk_in cycles after a sync mismatch. When
+                     of No. 2)                                   the gates closed within them, it stayed
+                                                                 high at idle with the same effect.
+                                                                 sync_error is now in the wake condition
+                                                                 as well.
 =====  ============  ==========================================  ==========================================  ===============
 
 Note that every flop of a unit whose clock is gated during reset depends
-on the same asynchronous reset without a clock edge. Only this flag had a
-reset value of 1.
+on the same asynchronous reset without a clock edge. Only the flag of
+No. 1 had a reset value of 1.
 
 
 12 Checks of the netlist and the layout
