@@ -241,3 +241,48 @@ I4    Synthesis widened the register arrays   minor     Synthesis maps every reg
       them were not shown equal (run
       bal2-eco).
 ====  ======================================  ========  ======================================  ======================  ========================
+
+6 Clock tree review
+===================
+
+The two-level clock tree (specification section 5) was reviewed from the
+requirements and the plan alone before it was built. The five cases below
+came out of that review. Each is given with its fix and the result of its
+covering run.
+
+====  ======================================  ========  ======================================  ======================  ========================
+ID    Failing case                            Severity  Fix                                     Covered by              Result
+====  ======================================  ========  ======================================  ======================  ========================
+C1    The always-enabled gates of the         serious   The always-on branch gets delay cells   clock-figures (skew),   RESULT_C1
+      divider, the idle control flop and                behind cg_free_root after global        run clk-2
+      the reset synchronizers hang from the             route, up to the mean arrival of the
+      root with no trunk, so they arrive                clk_in branch
+      about one trunk early (1.2 ns in run              (flow/scripts/align.tcl).
+      full-4).
+C2    The SRAM clock pins share a net with    serious   Every SRAM clock pin has its own gate   clock-figures (skew     RESULT_C2
+      hundreds of gate pins, and the tree               in its wrapper, enabled by the          and crossings with
+      builder clocks them early by their                activity of its clock                   every SRAM pin), run
+      internal latency.                                 (rtl/zsp_sram_*.sv), and the skew and   clk-2
+                                                        crossing figures count every SRAM pin.
+C3    Registers without a load enable (the    serious   The accumulator's clk_div4 registers    gated-flops,            RESULT_C3
+      accumulator's 128 read-data flops)                load only while the datapath is         idle-power, run clk-2
+      would hang on the clk_div4 trunk,                 active (rtl/zsp_accum.sv), so each
+      which runs at idle, and leave the                 sits behind an enable group that
+      gated share at 89.8%.                             closes at idle.
+C4    A root moved off the clk_in pin's       minor     The mux and the root gates stay at the  check-floorplan (clock  RESULT_C4
+      column adds trunk to every path on                spine in the channel above the pin      root rule),
+      the far side, and insertion counts                (flow/scripts/clock_root.tcl).          clock-figures
+      from the pin.                                                                             (insertion), run clk-2
+C5    The clock script counts a sink on the   serious   A sink is on the tree when placed       clock-figures-bad       RESULT_C5
+      tree only with two buffers right                  buffers and gates lead up to its root   (placed database and
+      above it, so a leaf gate that drives              gate with a trunk buffer among them     slowed leaf), run
+      its flops directly reads as "tree not             (scripts/clock_figures.tcl).            clk-2
+      built".
+====  ======================================  ========  ======================================  ======================  ========================
+
+The always-enabled leaf gates on the clk_in and clk_div2 trunks depart from
+the plan's rule that only the divider, the idle control flop, the reset
+synchronizers and the register port sit behind an always-enabled gate.
+Their root gates carry the datapath activity, so those flops stop at idle
+all the same and count as gated.
+
