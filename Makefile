@@ -154,6 +154,7 @@ views: $(VIEWS_FLOW)
 	done
 	cp $(VIEWS_GDS) $(VIEWS)/zsp.gds
 	cp $(VIEWS_SPEF) $(VIEWS)/zsp.spef
+	python3 scripts/views_scan_chains.py write --netlist $(VIEWS_ODB:.odb=.v) --output $(VIEWS)
 	ls -l $(VIEWS)
 
 # Every view read back, on the views of the last make views
@@ -167,6 +168,7 @@ views-check:
 	python3 scripts/views_check_netlist.py supplies --netlist $(VIEWS)/zsp.v \
 	    --power-netlist $(VIEWS)/zsp_power.v --work $(VIEWS_WORK)/netlist || status=1; \
 	python3 scripts/views_check_netlist.py bench --netlist $(VIEWS)/zsp.v --work $(VIEWS_WORK)/netlist || status=1; \
+	python3 scripts/views_scan_chains.py check --netlist $(VIEWS)/zsp.v --chains $(VIEWS) || status=1; \
 	exit $$status
 
 # Each check on a damaged copy must fail, and on what was damaged.
@@ -199,6 +201,12 @@ views-check-bad:
 	    { echo "views-check-bad: the netlist with reg_ack stuck passed"; exit 1; }; \
 	grep "^FAIL" $(VIEWS_BAD)/bench.log; \
 	grep -q "^FAIL netlist bench registers:" $(VIEWS_BAD)/bench.log || exit 1
+	@python3 scripts/scan_break.py --netlist $(VIEWS)/zsp.v --output $(VIEWS_BAD)/zsp_chains.v \
+	    --expect $(VIEWS_BAD)/chains.expect > /dev/null
+	@python3 scripts/views_scan_chains.py check --netlist $(VIEWS_BAD)/zsp_chains.v --chains $(VIEWS) \
+	    > $(VIEWS_BAD)/chains.log 2>&1 && { echo "views-check-bad: the broken chains passed"; exit 1; }; \
+	grep "^FAIL" $(VIEWS_BAD)/chains.log; \
+	grep -q "^FAIL scan chain [0-9]:" $(VIEWS_BAD)/chains.log || exit 1
 	@echo "views-check-bad: every check failed as expected"
 
 # The small views are committed, and the sign-off compares them with the

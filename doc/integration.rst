@@ -26,20 +26,40 @@ provide around the block.
 ======
 
 Each interface has its own edge of the block, in the order of the data flow.
-The pins are listed below. Their exact positions and layers are in the LEF.
+The samples enter on the west edge beside the selector, and the spectra
+leave on the east edge at the spine. The register port is placed at the
+north edge above the combs and FIR, and the clocks, reset and scan pins
+share the south edge at the gap between macro columns 2 and 3. The pin
+groups are listed below with their positions in the LEF view of run
+full-5-eco. A span gives the lowest and highest coordinate of the group's
+pin shapes along its edge, from the die origin at the lower left corner
+(x on the north and south edges, y on the west and east edges). The budget
+is the outside part of a clocked port's delay, counted from the common edge
+of section 4, or the bound inside the block for the register port and
+rst_n.
 
-=====  ===============================================  ===  ===  ===============================
-Edge   Pins                                             In   Out  Placement
-=====  ===============================================  ===  ===  ===============================
-West   smp_data[31:0], smp_chan[3:0], smp_valid,        38   0    beside the selector, lower west
-       smp_sync                                                   edge
-East   spec_valid, spec_power[31:0], spec_window[2:0],  1    46   at the spine, middle of the
-       spec_bin[9:0], spec_ready                                  east edge
-North  reg_addr[7:0], reg_write, reg_wdata[31:0],       42   34   above the register port, west
-       reg_req, reg_rdata[31:0], reg_ack, reg_irq                 end of the north edge
-South  clk_in, scan_clk, rst_n, scan_en, scan_in[7:0],  12   8    in and beside the gap between
-       scan_out[7:0]                                              macro columns 2 and 3
-=====  ===============================================  ===  ===  ===============================
+=============  ===========  =====  ======  ======================  ==========================================
+Pins           Direction    Edge   Layer   Span (um)               Budget
+=============  ===========  =====  ======  ======================  ==========================================
+smp_*          38 in        West   Metal3  y 259.04 to 858.16      3.8 ns max, 0.3 ns min on clk_in
+spec_*         46 out,      East   Metal3  y 862.16 to 1,041.28    4.6 ns max, 0.0 ns min on clk_in
+               1 in                                                (spec_ready 4.2 ns max, 0.0 ns min)
+reg_*          42 in,       North  Metal2  x 637.82 to 710.02      15 ns inside the block, pin to register
+               34 out                                              and register to pin (section 5)
+clk_in         1 in         South  Metal2  x 1,588.65 to 1,588.95  8.333 ns period (120 MHz)
+scan_clk       1 in         South  Metal2  x 1,573.82 to 1,574.02  40 ns period (25 MHz), shift mode only
+rst_n          1 in         South  Metal2  x 1,570.94 to 1,571.14  8.333 ns pin to each reset synchronizer
+scan_en        1 in         South  Metal2  x 1,583.42 to 1,583.62  none, static mode pin
+scan_in[7:0]   8 in         South  Metal2  x 1,574.78 to 2,291.14  10 ns max, 0.0 ns min on scan_clk
+scan_out[7:0]  8 out        South  Metal2  x 1,571.90 to 2,292.10  10 ns max, 0.0 ns min on scan_clk
+=============  ===========  =====  ======  ======================  ==========================================
+
+Every signal pin is a shape 0.20 um wide and 0.72 um deep at the die edge,
+apart from clk_in, which is 0.30 um wide and 1.00 um deep. The pin script
+keeps each group inside its own range of the edge, which follows from the
+macro placement, and the placer picks the positions within it. A new
+placement can move a pin within its range, and the chip must take the
+positions from the LEF view of the final database.
 
 clk_in enters at the foot of the gap between columns 2 and 3, and its trunk
 runs straight up to the clock root. Every signal pin has a buffer inside the
@@ -142,9 +162,33 @@ scan_out[i], every SRAM is disabled, and rst_n has no effect on the chains.
 With scan_en at 0 the block is in func mode and scan_out is 0, since each
 chain ends in an AND with scan_en ahead of its port. The chains are
 stitched by placement, one vertical stripe of the core each, chain 0 at the
-west edge. They hold 909 or 910 flops each, 7,274 in all, and none ends on
-a synchronizer's first stage. A shift through every chain of the final
-netlist is simulated by ``make scan-sim``.
+west edge. Chains 3 and 7 hold 910 flops and the others 909, 7,274 in all,
+and none ends on a synchronizer's first stage. A shift through every chain
+of the final netlist is simulated by ``make scan-sim``.
+
+The shift order of each chain is written from the final netlist by
+``make views``, into build/views as zsp_scan_chain_0.txt to
+zsp_scan_chain_7.txt. A file starts with one comment line and then lists
+scan_in[i], the flops from the one fed by scan_in[i] to the one driving
+scan_out[i], and scan_out[i], one to a line. The fields of a flop line are
+given below.
+
+=====  ==============================================================
+Field  Contents
+=====  ==============================================================
+1      instance name in the netlist
+2      scan input pin (SCD)
+3      output pin that feeds the next flop or scan_out[i] (Q)
+4      net on that output pin, as named in the netlist
+5      ``inverted`` where the flop holds the complement of the bit
+       shifted in at scan_in[i], absent otherwise
+=====  ==============================================================
+
+The scan_out[i] line carries the same mark when the chain as a whole
+inverts. No flop or chain of run full-5-eco is inverted, and every flop
+feeds the next through Q. ``make views-check`` walks each file through
+zsp.v in shift mode. It fails unless every line leads to the next, there
+are exactly 8 files, and every scan flop of the netlist is listed.
 
 scan_en switches the clock mux between clk_in and scan_clk, and its changes
 are not timed. Both clocks must be stopped while scan_en changes. There is
