@@ -550,9 +550,9 @@ idle run equals the model's state for its half
 ==================================================  ==============================
 
 In the idle run the bench gives the figures below, counted in clk_in edges
-from the edge on which the activity fell or from the access edge. They come
-from the copy with the fix below, whose runs all pass the bench. On the RTL
-as it stands the drain closes one edge earlier, with dump_valid still high.
+from the edge on which the activity fell or from the access edge. Before
+the fix below the drain closed one edge earlier, with dump_valid still
+high.
 
 ===============================  =========  ============  ==============
 Event                            Idle flop  clk_in_root   clk_div2_root
@@ -566,21 +566,19 @@ MAX_BURST cleared at idle        low at +1  first at +2   first at +2
 ===============================  =========  ============  ==============
 
 Over 656 idle edges after the drain, clk_div4_root gave 164 pulses, one in
-four. On that copy every run of the bench passes the root clock bench. On
-the RTL as it stands the idle run and the backpressure run fail it, since
-the last dump of each ends with dump_valid held at idle, and the other ten
-pass.
+four. Every run of the bench passes the root clock bench (``make
+clock-bench``). Before the fix the idle run and the backpressure run failed
+it, since the last dump of each ended with dump_valid held at idle.
 
-The idle run fails on the RTL as it stands, for one cause in two places.
+The idle run failed on the frozen RTL, for one cause in two places.
 dump_valid (one clk_div4 cycle) and sync_error (stretched to 4 clk_in
 cycles) are made on gated clocks and read by the register port on its own.
 When the gates close before either falls, it stays high for the whole idle
 stretch, and the register port sets the IRQ_STATUS bit again after every
 W1C until the block wakes. The run reads IRQ_STATUS 0x00000200 after the
-W1C of window 1's dump bit, and 0x00040200 after the W1C of sync_error. With
-dump_valid and sync_error added to the wake condition in a copy, every run
-of the bench and of the root clock bench passed, and coverage was unchanged
-(99.81% of lines, 99.50% of branches).
+W1C of window 1's dump bit, and 0x00040200 after the W1C of sync_error.
+dump_valid and sync_error are now terms of the wake condition (commit
+012796c), and every run of the bench and of the root clock bench passes.
 
 Each check of the idle run was seen to fail on a copy with one change. The
 probe sent on the first edge after the disable is taken, and the held
