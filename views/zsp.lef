@@ -55,7 +55,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1585.34 0 1585.54 0.72 ;
+        RECT  1584.38 0 1584.58 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -63,7 +63,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2289.98 0 2290.18 0.72 ;
+        RECT  2263.1 0 2263.3 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -71,7 +71,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2291.9 0 2292.1 0.72 ;
+        RECT  2290.94 0 2291.14 0.72 ;
     END
   END scan_out[7]
   PIN clk_in
@@ -775,7 +775,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2290.94 0 2291.14 0.72 ;
+        RECT  2291.9 0 2292.1 0.72 ;
     END
   END scan_in[7]
   PIN smp_chan[0]
@@ -783,7 +783,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 815.12 0.72 815.32 ;
+        RECT  0 770.6 0.72 770.8 ;
     END
   END smp_chan[0]
   PIN smp_chan[1]
@@ -791,7 +791,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 833.6 0.72 833.8 ;
+        RECT  0 764.72 0.72 764.92 ;
     END
   END smp_chan[1]
   PIN smp_chan[2]
@@ -799,7 +799,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 826.04 0.72 826.24 ;
+        RECT  0 772.28 0.72 772.48 ;
     END
   END smp_chan[2]
   PIN smp_chan[3]
@@ -807,7 +807,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 850.4 0.72 850.6 ;
+        RECT  0 799.16 0.72 799.36 ;
     END
   END smp_chan[3]
   PIN smp_data[0]
@@ -815,7 +815,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 285.08 0.72 285.28 ;
+        RECT  0 337.16 0.72 337.36 ;
     END
   END smp_data[0]
   PIN smp_data[10]
@@ -823,7 +823,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 340.52 0.72 340.72 ;
+        RECT  0 291.8 0.72 292 ;
     END
   END smp_data[10]
   PIN smp_data[11]
@@ -831,7 +831,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 335.48 0.72 335.68 ;
+        RECT  0 322.04 0.72 322.24 ;
     END
   END smp_data[11]
   PIN smp_data[12]
@@ -839,7 +839,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 280.88 0.72 281.08 ;
+        RECT  0 293.48 0.72 293.68 ;
     END
   END smp_data[12]
   PIN smp_data[13]
@@ -847,7 +847,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 293.48 0.72 293.68 ;
+        RECT  0 285.92 0.72 286.12 ;
     END
   END smp_data[13]
   PIN smp_data[14]
@@ -855,7 +855,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 264.08 0.72 264.28 ;
+        RECT  0 299.36 0.72 299.56 ;
     END
   END smp_data[14]
   PIN smp_data[15]
@@ -863,7 +863,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 326.24 0.72 326.44 ;
+        RECT  0 333.8 0.72 334 ;
     END
   END smp_data[15]
   PIN smp_data[16]
@@ -871,7 +871,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 284.24 0.72 284.44 ;
+        RECT  0 285.08 0.72 285.28 ;
     END
   END smp_data[16]
   PIN smp_data[17]
@@ -879,7 +879,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 319.52 0.72 319.72 ;
+        RECT  0 326.24 0.72 326.44 ;
     END
   END smp_data[17]
   PIN smp_data[18]
@@ -887,7 +887,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 279.2 0.72 279.4 ;
+        RECT  0 289.28 0.72 289.48 ;
     END
   END smp_data[18]
   PIN smp_data[19]
@@ -895,7 +895,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 283.4 0.72 283.6 ;
+        RECT  0 298.52 0.72 298.72 ;
     END
   END smp_data[19]
   PIN smp_data[1]
@@ -903,7 +903,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 329.6 0.72 329.8 ;
+        RECT  0 312.8 0.72 313 ;
     END
   END smp_data[1]
   PIN smp_data[20]
@@ -911,7 +911,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 288.44 0.72 288.64 ;
+        RECT  0 290.12 0.72 290.32 ;
     END
   END smp_data[20]
   PIN smp_data[21]
@@ -919,7 +919,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 324.56 0.72 324.76 ;
+        RECT  0 280.04 0.72 280.24 ;
     END
   END smp_data[21]
   PIN smp_data[22]
@@ -927,7 +927,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 295.16 0.72 295.36 ;
+        RECT  0 325.4 0.72 325.6 ;
     END
   END smp_data[22]
   PIN smp_data[23]
@@ -935,7 +935,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 275.84 0.72 276.04 ;
+        RECT  0 306.08 0.72 306.28 ;
     END
   END smp_data[23]
   PIN smp_data[24]
@@ -943,7 +943,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 320.36 0.72 320.56 ;
+        RECT  0 290.96 0.72 291.16 ;
     END
   END smp_data[24]
   PIN smp_data[25]
@@ -951,7 +951,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 280.04 0.72 280.24 ;
+        RECT  0 316.16 0.72 316.36 ;
     END
   END smp_data[25]
   PIN smp_data[26]
@@ -959,7 +959,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 311.12 0.72 311.32 ;
+        RECT  0 334.64 0.72 334.84 ;
     END
   END smp_data[26]
   PIN smp_data[27]
@@ -967,7 +967,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 262.4 0.72 262.6 ;
+        RECT  0 281.72 0.72 281.92 ;
     END
   END smp_data[27]
   PIN smp_data[28]
@@ -975,7 +975,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 300.2 0.72 300.4 ;
+        RECT  0 259.88 0.72 260.08 ;
     END
   END smp_data[28]
   PIN smp_data[29]
@@ -983,7 +983,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 302.72 0.72 302.92 ;
+        RECT  0 280.88 0.72 281.08 ;
     END
   END smp_data[29]
   PIN smp_data[2]
@@ -991,7 +991,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 312.8 0.72 313 ;
+        RECT  0 294.32 0.72 294.52 ;
     END
   END smp_data[2]
   PIN smp_data[30]
@@ -999,7 +999,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 281.72 0.72 281.92 ;
+        RECT  0 295.16 0.72 295.36 ;
     END
   END smp_data[30]
   PIN smp_data[31]
@@ -1007,7 +1007,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 259.04 0.72 259.24 ;
+        RECT  0 296.84 0.72 297.04 ;
     END
   END smp_data[31]
   PIN smp_data[3]
@@ -1015,7 +1015,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 269.12 0.72 269.32 ;
+        RECT  0 343.88 0.72 344.08 ;
     END
   END smp_data[3]
   PIN smp_data[4]
@@ -1023,7 +1023,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 282.56 0.72 282.76 ;
+        RECT  0 264.92 0.72 265.12 ;
     END
   END smp_data[4]
   PIN smp_data[5]
@@ -1031,7 +1031,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 299.36 0.72 299.56 ;
+        RECT  0 306.92 0.72 307.12 ;
     END
   END smp_data[5]
   PIN smp_data[6]
@@ -1047,7 +1047,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 310.28 0.72 310.48 ;
+        RECT  0 292.64 0.72 292.84 ;
     END
   END smp_data[7]
   PIN smp_data[8]
@@ -1055,7 +1055,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 306.92 0.72 307.12 ;
+        RECT  0 332.96 0.72 333.16 ;
     END
   END smp_data[8]
   PIN smp_data[9]
@@ -1063,7 +1063,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 285.92 0.72 286.12 ;
+        RECT  0 297.68 0.72 297.88 ;
     END
   END smp_data[9]
   PIN smp_sync
@@ -1071,7 +1071,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 857.96 0.72 858.16 ;
+        RECT  0 820.16 0.72 820.36 ;
     END
   END smp_sync
   PIN smp_valid
@@ -1079,7 +1079,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 847.88 0.72 848.08 ;
+        RECT  0 797.48 0.72 797.68 ;
     END
   END smp_valid
   PIN spec_bin[0]
@@ -1087,7 +1087,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 973.04 3160.8 973.24 ;
+        RECT  3160.08 1007.48 3160.8 1007.68 ;
     END
   END spec_bin[0]
   PIN spec_bin[1]
@@ -1095,7 +1095,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 912.56 3160.8 912.76 ;
+        RECT  3160.08 884.84 3160.8 885.04 ;
     END
   END spec_bin[1]
   PIN spec_bin[2]
@@ -1103,7 +1103,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 909.2 3160.8 909.4 ;
+        RECT  3160.08 904.16 3160.8 904.36 ;
     END
   END spec_bin[2]
   PIN spec_bin[3]
@@ -1111,7 +1111,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 966.32 3160.8 966.52 ;
+        RECT  3160.08 953.72 3160.8 953.92 ;
     END
   END spec_bin[3]
   PIN spec_bin[4]
@@ -1119,7 +1119,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 914.24 3160.8 914.44 ;
+        RECT  3160.08 911.72 3160.8 911.92 ;
     END
   END spec_bin[4]
   PIN spec_bin[5]
@@ -1127,7 +1127,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 952.04 3160.8 952.24 ;
+        RECT  3160.08 905 3160.8 905.2 ;
     END
   END spec_bin[5]
   PIN spec_bin[6]
@@ -1135,7 +1135,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 906.68 3160.8 906.88 ;
+        RECT  3160.08 889.04 3160.8 889.24 ;
     END
   END spec_bin[6]
   PIN spec_bin[7]
@@ -1159,7 +1159,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 903.32 3160.8 903.52 ;
+        RECT  3160.08 929.36 3160.8 929.56 ;
     END
   END spec_bin[9]
   PIN spec_power[0]
@@ -1167,7 +1167,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1015.88 3160.8 1016.08 ;
+        RECT  3160.08 1033.52 3160.8 1033.72 ;
     END
   END spec_power[0]
   PIN spec_power[10]
@@ -1175,7 +1175,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 989.84 3160.8 990.04 ;
+        RECT  3160.08 1026.8 3160.8 1027 ;
     END
   END spec_power[10]
   PIN spec_power[11]
@@ -1183,7 +1183,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1017.56 3160.8 1017.76 ;
+        RECT  3160.08 1040.24 3160.8 1040.44 ;
     END
   END spec_power[11]
   PIN spec_power[12]
@@ -1191,7 +1191,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1019.24 3160.8 1019.44 ;
+        RECT  3160.08 963.8 3160.8 964 ;
     END
   END spec_power[12]
   PIN spec_power[13]
@@ -1199,7 +1199,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1041.08 3160.8 1041.28 ;
+        RECT  3160.08 902.48 3160.8 902.68 ;
     END
   END spec_power[13]
   PIN spec_power[14]
@@ -1207,7 +1207,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1029.32 3160.8 1029.52 ;
+        RECT  3160.08 989.84 3160.8 990.04 ;
     END
   END spec_power[14]
   PIN spec_power[15]
@@ -1215,7 +1215,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1008.32 3160.8 1008.52 ;
+        RECT  3160.08 1006.64 3160.8 1006.84 ;
     END
   END spec_power[15]
   PIN spec_power[16]
@@ -1223,7 +1223,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 913.4 3160.8 913.6 ;
+        RECT  3160.08 1012.52 3160.8 1012.72 ;
     END
   END spec_power[16]
   PIN spec_power[17]
@@ -1231,7 +1231,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 959.6 3160.8 959.8 ;
+        RECT  3160.08 1014.2 3160.8 1014.4 ;
     END
   END spec_power[17]
   PIN spec_power[18]
@@ -1239,7 +1239,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 963.8 3160.8 964 ;
+        RECT  3160.08 906.68 3160.8 906.88 ;
     END
   END spec_power[18]
   PIN spec_power[19]
@@ -1247,7 +1247,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 956.24 3160.8 956.44 ;
+        RECT  3160.08 908.36 3160.8 908.56 ;
     END
   END spec_power[19]
   PIN spec_power[1]
@@ -1255,7 +1255,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1037.72 3160.8 1037.92 ;
+        RECT  3160.08 1036.88 3160.8 1037.08 ;
     END
   END spec_power[1]
   PIN spec_power[20]
@@ -1263,7 +1263,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1002.44 3160.8 1002.64 ;
+        RECT  3160.08 899.12 3160.8 899.32 ;
     END
   END spec_power[20]
   PIN spec_power[21]
@@ -1271,7 +1271,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1012.52 3160.8 1012.72 ;
+        RECT  3160.08 955.4 3160.8 955.6 ;
     END
   END spec_power[21]
   PIN spec_power[22]
@@ -1279,7 +1279,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1038.56 3160.8 1038.76 ;
+        RECT  3160.08 925.16 3160.8 925.36 ;
     END
   END spec_power[22]
   PIN spec_power[23]
@@ -1287,7 +1287,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 998.24 3160.8 998.44 ;
+        RECT  3160.08 990.68 3160.8 990.88 ;
     END
   END spec_power[23]
   PIN spec_power[24]
@@ -1295,7 +1295,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 908.36 3160.8 908.56 ;
+        RECT  3160.08 1004.12 3160.8 1004.32 ;
     END
   END spec_power[24]
   PIN spec_power[25]
@@ -1303,7 +1303,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 931.88 3160.8 932.08 ;
+        RECT  3160.08 885.68 3160.8 885.88 ;
     END
   END spec_power[25]
   PIN spec_power[26]
@@ -1311,7 +1311,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1040.24 3160.8 1040.44 ;
+        RECT  3160.08 1023.44 3160.8 1023.64 ;
     END
   END spec_power[26]
   PIN spec_power[27]
@@ -1319,7 +1319,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1020.08 3160.8 1020.28 ;
+        RECT  3160.08 1004.96 3160.8 1005.16 ;
     END
   END spec_power[27]
   PIN spec_power[28]
@@ -1327,7 +1327,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 975.56 3160.8 975.76 ;
+        RECT  3160.08 978.08 3160.8 978.28 ;
     END
   END spec_power[28]
   PIN spec_power[29]
@@ -1335,7 +1335,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 910.04 3160.8 910.24 ;
+        RECT  3160.08 952.88 3160.8 953.08 ;
     END
   END spec_power[29]
   PIN spec_power[2]
@@ -1343,7 +1343,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1013.36 3160.8 1013.56 ;
+        RECT  3160.08 954.56 3160.8 954.76 ;
     END
   END spec_power[2]
   PIN spec_power[30]
@@ -1351,7 +1351,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1016.72 3160.8 1016.92 ;
+        RECT  3160.08 1031.84 3160.8 1032.04 ;
     END
   END spec_power[30]
   PIN spec_power[31]
@@ -1359,7 +1359,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 976.4 3160.8 976.6 ;
+        RECT  3160.08 965.48 3160.8 965.68 ;
     END
   END spec_power[31]
   PIN spec_power[3]
@@ -1367,7 +1367,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1031 3160.8 1031.2 ;
+        RECT  3160.08 1010 3160.8 1010.2 ;
     END
   END spec_power[3]
   PIN spec_power[4]
@@ -1375,7 +1375,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 973.88 3160.8 974.08 ;
+        RECT  3160.08 1015.88 3160.8 1016.08 ;
     END
   END spec_power[4]
   PIN spec_power[5]
@@ -1383,7 +1383,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 967.16 3160.8 967.36 ;
+        RECT  3160.08 970.52 3160.8 970.72 ;
     END
   END spec_power[5]
   PIN spec_power[6]
@@ -1391,7 +1391,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 992.36 3160.8 992.56 ;
+        RECT  3160.08 977.24 3160.8 977.44 ;
     END
   END spec_power[6]
   PIN spec_power[7]
@@ -1399,7 +1399,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1005.8 3160.8 1006 ;
+        RECT  3160.08 972.2 3160.8 972.4 ;
     END
   END spec_power[7]
   PIN spec_power[8]
@@ -1407,7 +1407,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 961.28 3160.8 961.48 ;
+        RECT  3160.08 1025.12 3160.8 1025.32 ;
     END
   END spec_power[8]
   PIN spec_power[9]
@@ -1415,7 +1415,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 983.12 3160.8 983.32 ;
+        RECT  3160.08 1032.68 3160.8 1032.88 ;
     END
   END spec_power[9]
   PIN spec_ready
@@ -1423,7 +1423,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 895.76 3160.8 895.96 ;
+        RECT  3160.08 930.2 3160.8 930.4 ;
     END
   END spec_ready
   PIN spec_valid
@@ -1431,7 +1431,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 862.16 3160.8 862.36 ;
+        RECT  3160.08 931.04 3160.8 931.24 ;
     END
   END spec_valid
   PIN spec_window[0]
@@ -1439,7 +1439,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 910.88 3160.8 911.08 ;
+        RECT  3160.08 974.72 3160.8 974.92 ;
     END
   END spec_window[0]
   PIN spec_window[1]
@@ -1447,7 +1447,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1014.2 3160.8 1014.4 ;
+        RECT  3160.08 961.28 3160.8 961.48 ;
     END
   END spec_window[1]
   PIN spec_window[2]
@@ -1455,7 +1455,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 977.24 3160.8 977.44 ;
+        RECT  3160.08 920.96 3160.8 921.16 ;
     END
   END spec_window[2]
   PIN VSS
