@@ -28,7 +28,96 @@ report_worst_slack -min
 # --------------------------------------------------------------------------
 
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Leaf gates
+# --------------------------------------------------------------------------
+
+# The sign-off holds every clock pin to 150 ps of slew at the typical
+# corner. The tree step sizes each leaf gate's group by an estimate of its
+# wire, and run clk-2-eco came out with 942 flops at up to 198 ps. Every
+# leaf gate whose flops see more than 0.20 ns at the slow corner (about
+# 130 ps at typical for this cell) is split: the half of its flops along
+# the longer side of their box moves to a copy at that half's centre.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set heavy {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] < 0.20} {
+        continue
+    }
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_slgcp_1"
+            && [lsearch -exact $heavy $driver] < 0} {
+            lappend heavy $driver
+        }
+    }
+}
+foreach gate $heavy {
+    set points {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm $x $y]
+        }
+    }
+    if {[llength $points] < 2} {
+        continue
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set moved [lrange [lsort -integer -index $axis $points] [expr {[llength $points] / 2}] end]
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split"]
+    foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gate getName]_split_clock"]
+    [$copy findITerm GCLK] connect $net
+    foreach point $moved {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+    }
+    set xs [lmap point $moved {lindex $point 1}]
+    set ys [lmap point $moved {lindex $point 2}]
+    $copy setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $copy setPlacementStatus PLACED
+}
+puts "eco: [llength $heavy] leaf gates split"
+
+# The copies of each always-enabled leaf gate share the one tie cell of
+# their gate, which clk-2-eco showed at up to 8.8 ns on 332 GATE pins. Each
+# load of a tie cell past the first gets a tie cell of its own beside it.
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set ties 0
+foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $tie_master} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$tie findITerm L_HI] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm [lrange $loads 1 end] {
+        incr ties
+        set copy [odb::dbInst_create $block $tie_master "eco_tie_$ties"]
+        set net [odb::dbNet_create $block "eco_tie_net_$ties"]
+        [$copy findITerm L_HI] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        lassign [[$iterm getInst] getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "eco: $ties tie cells added"
 
 # Clock pins whose slew at the slow corner points past the sign-off's
 # 150 ps at typical get a stronger driver.
@@ -68,9 +157,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # an SRAM input is made at least sg13g2_buf_4, and every output whose
 # extracted load passes 80% of the limit gets a buffer at the pin. Timing
 # repair follows and sees both.
-set block [ord::get_db_block]
 set slow [sta::find_scene slow]
-set dbu [$block getDbUnitsPerMicron]
 set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4}
 set drivers {}
 set outputs 0
