@@ -31,7 +31,7 @@ leave on the east edge at the spine. The register port is placed at the
 north edge above the combs and FIR, and the clocks, reset and scan pins
 share the south edge at the gap between macro columns 2 and 3. The pin
 groups are listed below with their positions in the LEF view of run
-full-5-eco. A span gives the lowest and highest coordinate of the group's
+clk-2-eco. A span gives the lowest and highest coordinate of the group's
 pin shapes along its edge, from the die origin at the lower left corner
 (x on the north and south edges, y on the west and east edges). The budget
 is the outside part of a clocked port's delay, counted from the common edge
@@ -41,8 +41,8 @@ rst_n.
 =============  ===========  =====  ======  ======================  ==========================================
 Pins           Direction    Edge   Layer   Span (um)               Budget
 =============  ===========  =====  ======  ======================  ==========================================
-smp_*          38 in        West   Metal3  y 259.04 to 858.16      3.8 ns max, 0.3 ns min on clk_in
-spec_*         46 out,      East   Metal3  y 862.16 to 1,041.28    4.6 ns max, 0.0 ns min on clk_in
+smp_*          38 in        West   Metal3  y 259.88 to 820.36      3.8 ns max, 0.3 ns min on clk_in
+spec_*         46 out,      East   Metal3  y 884.84 to 1,040.44    4.6 ns max, 0.0 ns min on clk_in
                1 in                                                (spec_ready 4.2 ns max, 0.0 ns min)
 reg_*          42 in,       North  Metal2  x 637.82 to 710.02      15 ns inside the block, pin to register
                34 out                                              and register to pin (section 5)
@@ -50,8 +50,8 @@ clk_in         1 in         South  Metal2  x 1,588.65 to 1,588.95  8.333 ns peri
 scan_clk       1 in         South  Metal2  x 1,573.82 to 1,574.02  40 ns period (25 MHz), shift mode only
 rst_n          1 in         South  Metal2  x 1,570.94 to 1,571.14  8.333 ns pin to each reset synchronizer
 scan_en        1 in         South  Metal2  x 1,583.42 to 1,583.62  none, static mode pin
-scan_in[7:0]   8 in         South  Metal2  x 1,574.78 to 2,291.14  10 ns max, 0.0 ns min on scan_clk
-scan_out[7:0]  8 out        South  Metal2  x 1,571.90 to 2,292.10  10 ns max, 0.0 ns min on scan_clk
+scan_in[7:0]   8 in         South  Metal2  x 1,574.78 to 2,292.10  10 ns max, 0.0 ns min on scan_clk
+scan_out[7:0]  8 out        South  Metal2  x 1,571.90 to 2,291.14  10 ns max, 0.0 ns min on scan_clk
 =============  ===========  =====  ======  ======================  ==========================================
 
 Every signal pin is a shape 0.20 um wide and 0.72 um deep at the die edge,

@@ -615,6 +615,36 @@ puts ""
 # Path list
 # --------------------------------------------------------------------------
 
+# Worst slack of each crossing's paths, for the integration notes
+proc crossing_slack {group delay scene} {
+    set starts {}
+    set ends {}
+    foreach pair $group {
+        lappend starts [lindex $pair 2]
+        lappend ends [get_cells -of_objects [lindex $pair 3]]
+    }
+    set worst ""
+    foreach path [find_timing_paths -from [lsort -unique $starts] -to [lsort -unique $ends] \
+            -path_delay $delay -scenes $scene -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+}
+
+puts "crossing slack (ns, information)"
+puts [format "%-31s %12s %12s" crossing "setup slow" "hold fast"]
+foreach crossing $crossings {
+    set title [lindex $crossing 0]
+    if {[dict exists $members $title]} {
+        set group [dict get $members $title]
+        puts [format "%-31s %12s %12s" $title [crossing_slack $group max slow] [crossing_slack $group min fast]]
+    }
+}
+puts ""
+
 puts "crossing paths at slow (ns)"
 puts [format "%-31s %8s %8s %8s  %s" crossing launch capture diff "launch sink -> capture sink"]
 foreach crossing $crossings {
