@@ -116,3 +116,62 @@ after the mux out, routes the clock nets on Metal4 and Metal5
 (``flow/scripts/fastroute.tcl``) and matches the branches at the root after
 global route. A wide-spacing rule on the trunks was not tried, because
 repair after the tree stops on a non-default rule (ODB-0445).
+
+4 Runs clk-2, clk-2-eco and clk-2-eco2
+======================================
+
+Run clk-2 is ``make signoff`` of commit a14cbd5 from an empty build folder.
+The tree step made 2,026 copies of 173 leaf gates, and the root alignment
+after global route added two delay cells and two buffers behind
+cg_free_root::
+
+    align: u_clkgen.cg_in.cell          latest sink 2.412 ns, mean 2.211 ns
+    align: u_clkgen.cg_div2.cell        latest sink 2.430 ns, mean 2.307 ns
+    align: u_clkgen.cg_div4.cell        latest sink 2.229 ns, mean 2.108 ns
+    align: u_clkgen.cg_free_root.cell   latest sink 2.125 ns, mean 2.090 ns
+
+Detailed routing ended with no violation. ``scripts/clock_figures.tcl`` on
+clk-2's final database with its extraction met every target, the staging
+SRAM and every other SRAM pin included. The figures are compared with
+full-5-eco below (slow corner, ns).
+
+============================  ===========  ==========  ======
+Figure                        full-5-eco   clk-2       Target
+============================  ===========  ==========  ======
+clk_in insertion              4.784        2.270       2.7
+clk_div2 insertion            4.497        2.336       3.2
+clk_div4 insertion            4.535        2.182       3.2
+clk_in skew                   2.463        0.426       0.6
+clk_div2 skew                 0.751        0.416       0.6
+clk_div4 skew                 0.550        0.363       0.6
+configuration into the NCO    0.153        0.126       0.5
+integrators to combs          0.242        0.314       0.5
+FFT unload to accumulator     0.506        0.380       0.5
+accumulator to readout        0.352        0.447       0.5
+============================  ===========  ==========  ======
+
+The clk_in skew of full-5-eco counts the staging SRAM, which that run left
+out as useful skew (0.918 ns without it). The ECO of clk-2 (run clk-2-eco)
+added 224 hold cells, and its whole sign-off passed 28 checks with setup
+slack +0.063 ns and hold +0.054 ns. It failed two::
+
+    FAIL  electrical   13 of 19 items passed, 350 s
+            fail slew/func/slow_1p08V_125C: 332 pins over; worst
+            u_clkgen.cg_div2_leaf_clone102/GATE 8.762 ns (at most 2.507)
+    FAIL  clocks       8 of 10 items passed, 622 s
+            fail slew/func/typ_1p20V_25C: 198.26 ps (at most 150),
+            u_comb.stage_i[98]$_DFF_P_/CLK; 942 of 7274 pins over
+
+The first is the tie cell of each always-enabled leaf gate, which all its
+copies shared. The second is the leaf groups: 32 fF of estimated load is
+too much for 150 ps at the typical corner once the wires are routed. The
+ECO then split every leaf gate whose flops saw more than 0.20 ns at the
+slow corner (485) and gave each tie load its own cell (912), and ``make
+signoff SIGNOFF_FLAGS=--record`` of commit f966c84 rebuilt only the ECO
+(run clk-2-eco2) and signed it off. The clock slew fell to 161 ps on 11
+pins, but every copy joined its gate's trunk net, so 123 trunk buffers now
+drive up to 14 loads, and the ECO's hold repair put two delay cells on the
+activity net, whose path into the accumulator's clk_div4 registers then
+missed setup by 1.598 ns. These stand in ``signoff/pending``. Both belong
+in the tree step: groups sized at about 24 fF and a tie cell per copy
+there let the trunk be built for the final sinks. That build was not run.

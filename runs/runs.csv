@@ -24,3 +24,10 @@ bal2-eco,CIC order 3,final,-0.058,-0.058,-0.027,0.00%,0,,whole sign-off complete
 bal2-eco3,CIC order 3,final,,,,,,,second ECO round on bal2-eco with its own sign-off parasitics stopped in setup repair (RSZ-0074); not kept
 full-5,CIC order 3,final,-0.161,-0.278,-0.024,0.00%,0,1362616,register arrays mapped word by word (rtl passes); scan input delay cells; setup margin 0.10; whole sign-off FAIL on slack clocks electrical record
 full-5-eco,CIC order 3,final,0.219,0.000,0.069,0.00%,0,1373693,ECO with SRAM pin repair; whole sign-off 28 passed and gatesim failed on the bench's power-up reg_ack edge at time 0; after the bench fix (a953a09) SIGNOFF PASS with 30 checks
+clk-1a,CIC order 3,cts,,,,,,,two-level tree: 3321 leaf gate copies at 12 flops and 60 um; latest sinks 4.0 ns with placement estimates; repeaters every 150 um
+clk-1b,CIC order 3,grt,-0.07,,0.09,0.00%,,,1981 copies at 8 flops and 32 fF; repeaters every 400 um; latest sinks 2.80/2.62/2.63 ns after the root alignment (runs/clock_redesign.rst)
+clk-1c,CIC order 3,grt,,,,,,,repeaters every 250 um and no mux buffer: latest sinks 2.93/2.71/2.48 ns before alignment; not kept
+clk-1d,CIC order 3,grt,,,,,,,clk-1b's tree routed with clock nets on Metal4 and Metal5: latest sinks 2.53/2.52/2.30 ns
+clk-2,CIC order 3,final,,,,0.00%,0,1172277,clean make signoff of a14cbd5; own clock figures on its extraction: insertion 2.270/2.336/2.182 ns and skew 0.426/0.416/0.363 ns; crossings 0.126 to 0.447 ns
+clk-2-eco,CIC order 3,final,0.063,0.000,0.054,0.00%,0,1178569,ECO: 224 hold buffers; whole sign-off 28 passed and FAIL on clocks (942 clock pins up to 198 ps at typical) and electrical (tie nets of the always-enabled leaf gate copies); power 46.11 mW with 15.79 mW in the clock tree
+clk-2-eco2,CIC order 3,final,-1.598,,,0.00%,0,,ECO with 485 leaf gates split and 912 tie cells: clock slew 161 ps on 11 pins; FAIL on electrical (123 trunk buffers over fanout 8) and setup (hold cells on the activity net); make signoff --record of f966c84
