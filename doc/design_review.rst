@@ -253,30 +253,30 @@ covering run.
 ====  ======================================  ========  ======================================  ======================  ========================
 ID    Failing case                            Severity  Fix                                     Covered by              Result
 ====  ======================================  ========  ======================================  ======================  ========================
-C1    The always-enabled gates of the         serious   The always-on branch gets delay cells   clock-figures (skew),   RESULT_C1
-      divider, the idle control flop and                behind cg_free_root after global        run clk-2
+C1    The always-enabled gates of the         serious   The always-on branch gets delay cells   clock-figures (skew),   passed on clk-2, clk_in
+      divider, the idle control flop and                behind cg_free_root after global        run clk-2               skew 0.426 ns
       the reset synchronizers hang from the             route, up to the mean arrival of the
       root with no trunk, so they arrive                clk_in branch
       about one trunk early (1.2 ns in run              (flow/scripts/align.tcl).
       full-4).
-C2    The SRAM clock pins share a net with    serious   Every SRAM clock pin has its own gate   clock-figures (skew     RESULT_C2
-      hundreds of gate pins, and the tree               in its wrapper, enabled by the          and crossings with
-      builder clocks them early by their                activity of its clock                   every SRAM pin), run
+C2    The SRAM clock pins share a net with    serious   Every SRAM clock pin has its own gate   clock-figures (skew     passed on clk-2, every
+      hundreds of gate pins, and the tree               in its wrapper, enabled by the          and crossings with      SRAM pin within the
+      builder clocks them early by their                activity of its clock                   every SRAM pin), run    skew of its clock
       internal latency.                                 (rtl/zsp_sram_*.sv), and the skew and   clk-2
                                                         crossing figures count every SRAM pin.
-C3    Registers without a load enable (the    serious   The accumulator's clk_div4 registers    gated-flops,            RESULT_C3
-      accumulator's 128 read-data flops)                load only while the datapath is         idle-power, run clk-2
-      would hang on the clk_div4 trunk,                 active (rtl/zsp_accum.sv), so each
+C3    Registers without a load enable (the    serious   The accumulator's clk_div4 registers    gated-flops,            passed, 91.4% on the
+      accumulator's 128 read-data flops)                load only while the datapath is         idle-power, run clk-2   placed clk-2 netlist
+      would hang on the clk_div4 trunk,                 active (rtl/zsp_accum.sv), so each                              in CI
       which runs at idle, and leave the                 sits behind an enable group that
       gated share at 89.8%.                             closes at idle.
-C4    A root moved off the clk_in pin's       minor     The mux and the root gates stay at the  check-floorplan (clock  RESULT_C4
-      column adds trunk to every path on                spine in the channel above the pin      root rule),
+C4    A root moved off the clk_in pin's       minor     The mux and the root gates stay at the  check-floorplan (clock  passed on clk-2, clk_in
+      column adds trunk to every path on                spine in the channel above the pin      root rule),             insertion 2.270 ns
       the far side, and insertion counts                (flow/scripts/clock_root.tcl).          clock-figures
       from the pin.                                                                             (insertion), run clk-2
-C5    The clock script counts a sink on the   serious   A sink is on the tree when placed       clock-figures-bad       RESULT_C5
-      tree only with two buffers right                  buffers and gates lead up to its root   (placed database and
-      above it, so a leaf gate that drives              gate with a trunk buffer among them     slowed leaf), run
-      its flops directly reads as "tree not             (scripts/clock_figures.tcl).            clk-2
+C5    The clock script counts a sink on the   serious   A sink is on the tree when placed       clock-figures-bad       failed as expected on
+      tree only with two buffers right                  buffers and gates lead up to its root   (placed database and    full-5-eco, not run on
+      above it, so a leaf gate that drives              gate with a trunk buffer among them     slowed leaf), run       clk-2
+      its flops directly reads as "tree not             (scripts/clock_figures.tcl).            full-5-eco
       built".
 ====  ======================================  ========  ======================================  ======================  ========================
 

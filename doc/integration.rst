@@ -91,8 +91,9 @@ Every port on clk_in is timed on rising edges.
 The port budgets of the block count from the mean arrival of clk_in at its
 own port registers, not from the clk_in pin. That arrival is the block's
 insertion delay after the pin edge, at most 2.7 ns at the slow corner by the
-specification and about 2.5 ns by the estimate of the budgets. The Liberty
-models carry the real figure for each corner. The chip should therefore
+specification and 2.03 ns in run clk-2-eco (the sign-off's mean register
+arrival; 0.89 ns at the fast corner). The Liberty views carry the figure of
+each corner. The chip should therefore
 clock the filterbank and the packetizer so that their registers see the edge
 when the block's port registers do, by driving the block's clk_in pin
 earlier by the block's insertion delay. The outside part of each port's
@@ -200,52 +201,56 @@ access to the nine SRAMs through this block.
 8 Hand-off
 ==========
 
-The Makefile builds every hand-off view from a clean checkout into
-build/views (``make views``). The views are listed below.
-
-==========  ==============================================  ======================================
-View        Contents                                        Variants
-==========  ==============================================  ======================================
-GDS         full layout, macros included                    one
-LEF         abstract with pins, supply straps and           one
-            obstructions
-Liberty     timing model of the block from the routed       slow (1.08 V, 125 C), fast (1.32 V,
-            database with its parasitics                    -40 C)
-Netlist     final Verilog netlist, scan inserted            one
-SPEF        extracted parasitics of the final layout        nominal extraction rules
-SDC         the block's constraints as signed off           func and shift
-Reports     crossing skew per crossing, idle against        one, from the sustained workload run
-            full-load power
-==========  ==============================================  ======================================
-
-Each Liberty model is written in its own timer session, so that no setting
-of another corner can reach it. The SDC of each mode names its own timing
+``make views`` builds every hand-off view from the final database into
+build/views, and the LEF, Liberty and SDC views are committed under views/
+(section 10). The Liberty views are written from the routed block with its
+extracted parasitics, and the SDC of each mode names its own timing
 exceptions with their written reasons, including the 15 ns maximum delay on
-the register port.
+the register port. Fill is the flow's plain filler cells only. No metal
+fill is drawn, and metal density is left to the chip. The block is not
+signed off: the items that stand open are listed in the README and in
+signoff/pending.
 
 9 Measured figures
 ==================
 
-The figures of the routed block that matter at the top are given below,
-from run full-5-eco with extracted parasitics at the slow corner unless
-noted. The README gives every target with its run.
+The figures of the routed block that matter at the top are given below.
+The clock figures come from ``make clock-figures`` on run clk-2 with its
+extraction, and the others from the sign-off of run clk-2-eco, both at the
+slow corner unless noted. The README gives every target with its run.
 
-=================================  ==========================================
-Figure                             Value
-=================================  ==========================================
-Die                                3,160.80 x 2,241.54 um
-Standard cells                     87,165, 1.374 mm2 (fill aside)
-clk_in insertion delay             4.20 ns mean, 4.78 ns latest sink
-clk_div2, clk_div4 insertion       4.18, 4.28 ns mean
-Staging SRAM clock                 about 1.8 ns before the registers (useful
-                                   skew)
-Scan chains                        8 of 909 or 910 flops
-=================================  ==========================================
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+Die                                 3,160.80 x 2,241.54 um (7.09 mm2)
+Standard cells                      76,417 without fill, 1.179 mm2
+Utilization, cells and macros       57.4% of the core (outline sized at 52%)
+clk_in insertion delay              2.066 ns mean, 2.270 ns latest sink
+clk_div2 insertion delay            2.209 ns mean, 2.336 ns latest sink
+clk_div4 insertion delay            2.040 ns mean, 2.182 ns latest sink
+Insertion delay at the fast corner  0.93, 0.99 and 0.91 ns mean
+Skew within a clock                 0.426, 0.416 and 0.363 ns
+Workload power                      46.11 mW, 15.79 mW of it in the clock
+                                    tree and 12.23 mW in the macros
+Static IR drop                      1.23 mV (0.10%) of the 3% share
+==================================  ==========================================
 
-Insertion delay misses its targets of 2.7 and 3.2 ns. A top that balances
-its own tree to this block must allow for about 4.2 ns from the clk_in pin
-to the block's registers at the slow corner (1.75 ns at the fast corner,
-the sign-off's mean register arrival).
+The four crossings are listed below with the latency of the worst pair's
+launch and capture sinks, their difference, and the worst setup slack of
+the crossing's paths at the slow corner and hold slack at the fast corner.
+
+=============================  =======  =======  ======  ===========  ==========
+Crossing                       Launch   Capture  Diff    Setup slow   Hold fast
+=============================  =======  =======  ======  ===========  ==========
+configuration into the NCO     1.964    2.090    0.126   5.968        0.235
+integrators to combs           1.993    2.308    0.314   1.598        0.118
+FFT unload to the accumulator  2.199    1.819    -0.380  3.055        0.085
+accumulator to readout         2.267    1.819    -0.447  0.443        0.153
+=============================  =======  =======  ======  ===========  ==========
+
+All figures are in ns. The crossing limit is 0.5 ns. A chip tree that
+balances to this block should allow for 2.0 ns from the clk_in pin to the
+block's registers at the slow corner and 0.9 ns at the fast corner.
 
 10 Views
 ========
