@@ -69,7 +69,7 @@ measured, with the run that gave it. Runs are recorded in `runs/`.
 | Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, clock nets on Metal4 and Metal5, no router violation | clk-2-eco2 |
 | Grid layers | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps, TopMetal1 pins | clk-2-eco2 |
 | Static IR drop per rail | <= 3% | worst rail 1.24 mV (0.103%) at the workload's power | clk-2-eco2 |
-| Idle standard-cell power | <= 15% of workload | @@IDLE@@ | clk-2-eco2 |
+| Idle standard-cell power | <= 15% of workload | 2.73 mW idle against 38.11 mW at full load, 7.16% (typical corner, extracted parasitics; full-5-eco: 5.86%) | clk-2-eco2 |
 | Flops behind clock gates | >= 90% | 91.4% of 7,274 flops behind a live gate | clk-2-eco2 |
 | Scan chains | 8, about equal | 8 chains of 909 or 910 flops, all shift in simulation | clk-2-eco2 |
 | Four-state reset | no unknown control output | none unknown after the reset release, 0 failures | clk-2-eco2 |
@@ -126,6 +126,11 @@ Also open, outside the sign-off configuration:
   row end is the fix; it was not made. `extra_rules = false` stays, as the
   sign-off's release bars leave the rules out above 10,000 cells.
 - The sign-off does not check metal density (no metal fill is drawn).
+- `make views-check` failed on the slow Liberty view of clk-2-eco2: timed
+  through the view, spec_ready's setup has -0.164 ns of slack against its
+  budget, while the block's own timing meets it, and four earliest
+  arrivals at scan_out differ from the block's by 6 to 9 ps against the
+  check's 5 ps. The fast view, the LEF and both netlists passed.
 
 ## Tools
 
