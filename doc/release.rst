@@ -66,7 +66,7 @@ Fanout                     14 on 123 trunk buffers against 8, after the ECO
                            split 485 leaf gates
 SRAM pin slew              state_fir.macro/B_MEN at 0.6214 ns against
                            0.5952 ns
-Slow Liberty view         spec_ready's setup reads -0.164 ns through the
+Slow Liberty view          spec_ready's setup reads -0.164 ns through the
                            view, and four scan_out arrivals differ from the
                            block's by up to 9 ps against 5 ps
 Extra DRC rules            171 pSD.k markers at the lone fill cells of the
