@@ -68,7 +68,7 @@ nco_window            3      clk_in    window being loaded
 nco_context           32     clk_in    its phase (0 for a first half)
 nco_step              1      clk_in    advance the phase by one sample
 nco_phase             32     clk_in    current phase, written back after the burst
-cos_value, sin_valu e 16     clk_in    table values for the current phase
+cos_value, sin_value  16     clk_in    table values for the current phase
 mix_i, mix_q          16     clk_in    mixer output
 decim_wr_*            2W+4   clk_in    decimated sample {gen, window, I, Q}
 decim_rd_*            2W+4   clk_div2  the same, read side of decim_fifo
