@@ -53,37 +53,37 @@ The signals between the front-end units are listed in the table below. The
 configuration inputs and the register-port outputs are those of the
 specification, section 4.
 
-====================  =====  ========  =============================================
-Signal                Width  Clock     Meaning
-====================  =====  ========  =============================================
-half_done             1      clk_in    one-cycle pulse after a half ends
-half_bank             1      clk_in    staging half of the half that ended
-half_run              8      clk_in    windows that ran in the half that ended
-half_first            8      clk_in    windows whose first half it was
-half_gen              8      clk_in    generation bits of those windows
-window0_continues     1      clk_in    window 0 runs in the half in progress and
-                                       also ran in the half before
-nco_load              1      clk_in    load phase and frequency of the next window
-nco_window            3      clk_in    window being loaded
-nco_context           32     clk_in    its phase (0 for a first half)
-nco_step              1      clk_in    advance the phase by one sample
-nco_phase             32     clk_in    current phase, written back after the burst
-cos_value, sin_value  16     clk_in    table values for the current phase
-mix_i, mix_q          16     clk_in    mixer output
-decim_wr_*            2W+4   clk_in    decimated sample {gen, window, I, Q}
-decim_rd_*            2W+4   clk_div2  the same, read side of decim_fifo
-comb_start            1      clk_in    two-cycle pulse that starts the comb timer
-z_valid, z_data       1, 32  clk_div2  comb output z[m], {I, Q}
-z_window, z_gen       3, 1   clk_div2  its window and generation
-fir_switch            1      clk_div2  exchange FIR history at this edge
-fir_keep, fir_clear   1, 1   clk_div2  keep the active history, or start from zero
-fir_decide            1      clk_div2  take the next pair at this edge
-fir_final             1      clk_div2  last decision of the FIR slot
-fir_window            3      clk_div2  window of the FIR slot
-fir_load_*            1+4+32 clk_div2  prefetched FIR word into the shadow
-fir_store_*           4+32   clk_div2  shadow word for write-back
-busy_cic, busy_comb   8      mixed     busy windows so far along the chain
-====================  =====  ========  =============================================
+====================  ======  ========  =============================================
+Signal                Width   Clock     Meaning
+====================  ======  ========  =============================================
+half_done             1       clk_in    one-cycle pulse after a half ends
+half_bank             1       clk_in    staging half of the half that ended
+half_run              8       clk_in    windows that ran in the half that ended
+half_first            8       clk_in    windows whose first half it was
+half_gen              8       clk_in    generation bits of those windows
+window0_continues     1       clk_in    window 0 runs in the half in progress and
+                                        also ran in the half before
+nco_load              1       clk_in    load phase and frequency of the next window
+nco_window            3       clk_in    window being loaded
+nco_context           32      clk_in    its phase (0 for a first half)
+nco_step              1       clk_in    advance the phase by one sample
+nco_phase             32      clk_in    current phase, written back after the burst
+cos_value, sin_value  16      clk_in    table values for the current phase
+mix_i, mix_q          16      clk_in    mixer output
+decim_wr_*            2W+4    clk_in    decimated sample {gen, window, I, Q}
+decim_rd_*            2W+4    clk_div2  the same, read side of decim_fifo
+comb_start            1       clk_in    two-cycle pulse that starts the comb timer
+z_valid, z_data       1, 32   clk_div2  comb output z[m], {I, Q}
+z_window, z_gen       3, 1    clk_div2  its window and generation
+fir_switch            1       clk_div2  exchange FIR history at this edge
+fir_keep, fir_clear   1, 1    clk_div2  keep the active history, or start from zero
+fir_decide            1       clk_div2  take the next pair at this edge
+fir_final             1       clk_div2  last decision of the FIR slot
+fir_window            3       clk_div2  window of the FIR slot
+fir_load_*            1+4+32  clk_div2  prefetched FIR word into the shadow
+fir_store_*           4+32    clk_div2  shadow word for write-back
+busy_cic, busy_comb   8       mixed     busy windows so far along the chain
+====================  ======  ========  =============================================
 
 3 Selector
 ==========
