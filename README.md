@@ -22,7 +22,7 @@ logic along the central spine, and signal wires on Metal2 to Metal5.
 `SIGNOFF FAIL zsp (not signed off): 27 passed; failed: slack, clocks,
 electrical`, and the release run on the same database printed the same
 three failures with 28 passed. Those items stand in `signoff/pending` with
-their figures and causes. Release 1.0 is the commit tagged `release-1.0`
+their figures and causes. Release 1.0 is commit a8eec37, tagged `release-1.0`
 (doc/release.rst).
 
 Run clk-2 is `make signoff` of commit a14cbd5 from an empty build folder:
