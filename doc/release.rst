@@ -11,10 +11,10 @@ Lefkada-ZSP zoom spectrometer: release 1.0
 ==========
 
 Release 1.0 hands the zoom spectrometer ``zsp`` to chip integration as one
-flat hard block in IHP SG13G2 with nine SRAM macros. It is the commit
-tagged ``release-1.0`` in this repository (a8eec37). The block's layout, views and figures come
-from run clk-2-eco2, the ECO of run clk-2, which was built by ``make
-signoff`` from an empty build folder (runs/clock_redesign.rst).
+flat hard block in IHP SG13G2 with nine SRAM macros. It is commit a8eec37,
+tagged ``release-1.0`` in this repository. The block's layout, views and
+figures come from run clk-2-eco2, the ECO of run clk-2, which was built by
+``make signoff`` from an empty build folder (runs/clock_redesign.rst).
 
 The release contains the items below.
 
