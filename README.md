@@ -91,8 +91,9 @@ with its insertion delay, skew and crossing targets met on the routed
 block (`make clock-figures` on run clk-2-eco2 with its extraction; 4.784 ns at clk_in in full-5-eco), routing, antennas, fill, GDS,
 the ECO stage, one-command `make signoff` from a clean checkout, the views
 with their read-back checks (the slow Liberty view open, below), the own checks (scan shift, four-state reset,
-gated flops, idle power, clock figures), and CI (`.ci/run` on e75c56f in a
-fresh clone with an empty HOME: passed in 27 minutes).
+gated flops, idle power, clock figures), and CI (`.ci/run` on 847c196 in a fresh clone with CI=true and an empty
+HOME: passed in 22 minutes; the later commits change only the README,
+documents and signoff/pending).
 
 Open, and listed in `signoff/pending`, so the block is **not signed off**:
 
