@@ -56,6 +56,8 @@ foreach pin [all_registers -clock_pins] {
         }
     }
 }
+set splits 0
+set full_trunks 0
 foreach gate $heavy {
     set points {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -67,6 +69,20 @@ foreach gate $heavy {
     if {[llength $points] < 2} {
         continue
     }
+    # The copy joins its gate's trunk net, which the sign-off holds to a
+    # fanout of 8 (run clk-2-eco2 split 485 gates and left 123 trunk
+    # buffers at up to 14). A gate on a full trunk net stays as it is.
+    set trunk_loads 0
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr trunk_loads
+        }
+    }
+    if {$trunk_loads >= 8} {
+        incr full_trunks
+        continue
+    }
+    incr splits
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
@@ -88,7 +104,7 @@ foreach gate $heavy {
         [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
     $copy setPlacementStatus PLACED
 }
-puts "eco: [llength $heavy] leaf gates split"
+puts "eco: [llength $heavy] leaf gates over 0.20 ns, $splits split, $full_trunks left on full trunk nets"
 
 # The copies of each always-enabled leaf gate share the one tie cell of
 # their gate, which clk-2-eco showed at up to 8.8 ns on 332 GATE pins. Each

@@ -4,14 +4,17 @@
 
 # The gate cell has one weak strength, and the sign-off holds every clock
 # net to a fanout of 8 and every clock pin to 150 ps of slew at the typical
-# corner, which sg13g2_slgcp_1 gives up to about 33 fF. Each leaf gate's
-# sinks are therefore split by halves along the longer side until every
-# group holds at most 8 pins and its pin and wire load, counted at 0.16 fF
-# per um of half perimeter, stays within 32 fF. Every group gets its own
-# copy of the gate on the same clock, enable and test enable, placed at the
-# group's centre.
+# corner. Each leaf gate's sinks are therefore split by halves along the
+# longer side until every group holds at most 8 pins and its pin and wire
+# load, counted at 0.16 fF per um of half perimeter, stays within 24 fF.
+# On the routed run clk-2 (groups sized at 32 fF here) the typical slew at
+# the flops followed 4.3 ps per fF of pin load and 0.6 ps per um of half
+# perimeter, measured at the final placement: groups that read up to 24 fF
+# there saw at most 129 ps, groups up to 32 fF 182 ps. Every group gets its
+# own copy of the gate on the same clock, enable and test enable, placed at
+# the group's centre.
 set ::max_sinks 8
-set ::max_load  32.0
+set ::max_load  24.0
 set ::wire_cap  0.16
 
 set block [ord::get_db_block]
@@ -107,6 +110,35 @@ foreach gate $leaf_gates {
     }
 }
 puts "pre_cts: [llength $leaf_gates] leaf clock gates, $clones clones"
+
+# The copies of an always-enabled leaf gate share their gate's tie cell,
+# which run clk-2-eco showed at up to 8.8 ns on 332 GATE pins. Each load of
+# a tie cell past the first gets a tie cell of its own beside it.
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set ties 0
+foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $tie_master} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$tie findITerm L_HI] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm [lrange $loads 1 end] {
+        incr ties
+        set copy [odb::dbInst_create $block $tie_master "cts_tie_$ties"]
+        set net [odb::dbNet_create $block "cts_tie_net_$ties"]
+        [$copy findITerm L_HI] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        lassign [[$iterm getInst] getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "pre_cts: $ties tie cells added"
 
 # --------------------------------------------------------------------------
 # Legalization and enable nets
