@@ -144,6 +144,7 @@ views: $(VIEWS_FLOW)
 	            $(OPENROAD) scripts/views_timing.tcl > $$stem.log 2>&1 || { tail -5 $$stem.log; exit 1; }; \
 	    done; \
 	    python3 scripts/views_liberty.py --corner $$corner --lef $(VIEWS)/zsp.lef \
+	        --constraints constraints/zsp_func.sdc constraints/zsp_shift.sdc \
 	        --figures $(VIEWS_WORK)/$${corner}_func.tsv $(VIEWS_WORK)/$${corner}_shift.tsv \
 	        --skeletons $(VIEWS_WORK)/$${corner}_func_skeleton.lib $(VIEWS_WORK)/$${corner}_shift_skeleton.lib \
 	        --output $(VIEWS)/zsp_$$corner.lib || exit 1; \

@@ -224,14 +224,28 @@ def constraint_groups(arcs):
     return groups
 
 
-def output_groups(name, nominal, loads, skeletons, templates):
-    """One clock-to-output group per clock, at the nominal delay.
+def fitted_delay(nominal, arrivals, derates):
+    """The one delay of an arc that the chip times early and late.
+
+    A Liberty arc holds one delay, which the chip derates early and late.
+    The block's latest and earliest arrivals at the port do not keep the
+    derates' ratio exactly (run clk-2-eco2: up to 9 ps apart at the slow
+    corner on scan_out), so the delay is the one whose derated values come
+    equally near both: (latest + earliest) / (late + early derate). Without
+    an earliest arrival the nominal delay stands."""
+    if arrivals.get("max") is None or arrivals.get("min") is None:
+        return nominal
+    return (arrivals["max"] + arrivals["min"]) / (derates["late"] + derates["early"])
+
+
+def output_groups(name, nominal, loads, skeletons, templates, derates):
+    """One clock-to-output group per clock, at the fitted delay.
 
     Each keeps the load points, slews and output pin capacitance of the
     timer's own model, whose tables count the pin capacitance into the
     load, and the shape of its delay over load. The delays are moved so
-    that they give the block's nominal figure at the load that the block
-    was timed with."""
+    that they give the fitted delay (fitted_delay) at the load that the
+    block was timed with."""
     groups = []
     for clock in sorted({key[0] for key in nominal}):
         pin = skeletons[clock]
@@ -246,7 +260,10 @@ def output_groups(name, nominal, loads, skeletons, templates):
                 continue
             load = loads[(clock, "max", transition)][1] + float(pin.attribute("capacitance"))
             points, values = tables[f"cell_{transition}"]
-            shift = nominal[(clock, transition)] - interpolate(points, values, load)
+            arrivals = {side: loads[(clock, side, transition)][0] if (clock, side, transition) in loads else None
+                        for side in ("max", "min")}
+            delay = fitted_delay(nominal[(clock, transition)], arrivals, derates)
+            shift = delay - interpolate(points, values, load)
             for kind, shown in ((f"cell_{transition}", [value + shift for value in values]),
                                 (f"{transition}_transition", tables[f"{transition}_transition"][1])):
                 table = timing.add_group(Group(kind, [templates[tuple(points)]]))
@@ -282,7 +299,21 @@ def die_area(lef):
     return float(match.group(1)) * float(match.group(2))
 
 
+def read_derates(paths):
+    """The early and late derates of the constraints, one pair for all."""
+    found = {}
+    for path in paths:
+        with open(path) as source:
+            for match in re.finditer(r"^\s*set_timing_derate\s+-(early|late)\s+-(cell_delay|net_delay)\s+([\d.]+)\s*$",
+                                     source.read(), flags=re.M):
+                found.setdefault(match.group(1), set()).add(float(match.group(3)))
+    if set(found) != {"early", "late"} or any(len(values) != 1 for values in found.values()):
+        raise ViewError(f"the constraints {' '.join(paths)} give no single early and late derate: {found}")
+    return {side: values.pop() for side, values in found.items()}
+
+
 def build(arguments):
+    arguments.derates = read_derates(arguments.constraints)
     modes = [read_figures(path) for path in arguments.figures]
     skeletons = [skeleton_cell(path) for path in arguments.skeletons]
     library, cell = skeletons[0]
@@ -355,7 +386,7 @@ def zsp_cell(cell, inputs, outputs, nominal, tree, skeleton_pins, templates, arg
             timings += constraint_groups(inputs[name])
         if name in nominal:
             pins = {clock: skeleton_pins[clock][name] for clock in skeleton_pins}
-            timings += output_groups(name, nominal[name], outputs[name], pins, templates)
+            timings += output_groups(name, nominal[name], outputs[name], pins, templates, arguments.derates)
         for timing in timings:
             group.add_group(timing)
         return group
@@ -380,6 +411,7 @@ def main():
     parser.add_argument("--figures", nargs="+", required=True, help="port figures of each mode")
     parser.add_argument("--skeletons", nargs="+", required=True, help="the timer's own model of each mode")
     parser.add_argument("--lef", required=True, help="abstract of the block, for its area")
+    parser.add_argument("--constraints", nargs="+", required=True, help="the SDC of each mode, for its derates")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     if len(arguments.figures) != len(arguments.skeletons):
