@@ -30,19 +30,22 @@ cg_in         root               active or clk_in domain in reset            clk
 cg_div2       root               (c[0] and active) or clk_div2 in reset      clk_div2_root
 cg_div4       root               (c = 3) or clk_div4 in reset                clk_div4_root
 cg_sync_div2  clk_div2_root      1                                           clk_div2 reset synchronizer
-cg_sync_div4  clk_div4_root      1                                           clk_div4 reset synchronizer
+cg_sync_div4  clk_div4_root      1                                           clk_div4 reset synchronizer,
+                                                                             clk_div4 activity copy (idle_div4)
 ============  =================  ==========================================  =========================================
 
 Every other gate is a leaf gate and drives flops or one SRAM clock pin
-directly. The leaf gates are listed below by kind. Each is copied at
-placement once for every cluster of at most 12 of its flops, and the
-copies keep the gate's name with a suffix.
+directly. The leaf gates are listed below by kind. Each is copied before
+the tree is built once for every cluster of at most 8 of its flops whose
+pin and estimated wire load stays within 24 fF, and the copies keep the
+gate's name with a suffix. Every copy of an always-enabled gate has its
+own tie cell.
 
 =========================  =============  =======================  ==============================================
 Leaf gates                 Trunk          Enable                   Sinks
 =========================  =============  =======================  ==============================================
 inferred (153)             any            the group's load enable  groups of 4 or more flops with one enable
-SRAM pin gates (14)        own clock      active, or in reset      one SRAM clock pin each (``<sram>.a_gate``,
+SRAM pin gates (14)        own clock      active, or in reset (1)  one SRAM clock pin each (``<sram>.a_gate``,
                                                                    ``b_gate``, ``gate``)
 cg_in_leaf                 clk_in_root    1                        clk_in flops without a load enable
 cg_div2_leaf               clk_div2_root  1                        clk_div2 flops without a load enable
@@ -53,8 +56,11 @@ The enables of cg_in and cg_div2 already hold the datapath activity, so
 the always-enabled leaf gates on their trunks stop at idle with them.
 cg_div4 is not gated by activity, because the register port must stay live
 at idle. The accumulator's clk_div4 registers therefore load only while
-active is high, so that every one of them sits behind an enable group that
-closes at idle.
+the block is active, so that every one of them sits behind an enable group
+that closes at idle.
+
+(1) The gates of the two accumulator SRAMs (acc0, acc1) take the clk_div4
+copy of the activity (section 4).
 
 2 Divider phases
 ================
@@ -112,9 +118,17 @@ synchronized reset is forced inactive after its last stage.
 
 The idle control flop (datapath_active in u_clkgen) samples wake on the
 always-on branch and is cleared by rst_in_n. The block is idle while it is
-low. Its output drives cg_in, the activity term of cg_div2, the SRAM pin
-gates and the accumulator's clk_div4 load enable, and STATUS.idle reads
-its inverse.
+low. Its output drives cg_in, the activity term of cg_div2 and the SRAM
+pin gates of clk_in and clk_div2, and STATUS.idle reads its inverse.
+
+A copy of the flop on clk_div4 (idle_div4 behind cg_sync_div4, cleared by
+rst_div4_n) drives the accumulator's clk_div4 load enable and the gates of
+acc0 and acc1. That enable reaches several hundred flops, and taken
+straight from the clk_in flop it had one clk_in period (run clk-2-eco met
+it by 0.063 ns). From the copy it has a clk_div4 period, and only the copy
+crosses from clk_in. The accumulator therefore starts and stops one
+clk_div4 edge after the root gates. It holds no work when wake falls, and
+its first spectrum arrives many frames after wake rises.
 
 wake is the OR of the terms below.
 

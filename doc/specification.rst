@@ -157,19 +157,23 @@ of a feedback multiplexer on each flop (153 gates). Each SRAM clock pin has
 its own gate in its wrapper, enabled by the activity of its clock. The flops
 that remain on a trunk get one always-enabled gate per trunk at the
 floorplan. Before the tree is built, each leaf gate is copied once for every
-cluster of at most 12 of its flops, and each copy is placed at its cluster
-and drives it directly.
+cluster of at most 8 of its flops whose pin and estimated wire load stays
+within 24 fF, and each copy is placed at its cluster and drives it
+directly. Each copy of an always-enabled gate has its own tie cell.
 
 On clk_in and clk_div2 the root gate's enable already holds the datapath
 activity, so no unit gate stands between the root and the leaf gates. The
 accumulator's clk_div4 logic loads only while the datapath is active,
 because clk_div4 keeps running at idle for the register port. Its enable
-groups therefore close at idle, the 128 read-data flops included. The
+groups therefore close at idle, the 128 read-data flops included. That
+enable, and the gates of the two accumulator SRAMs, come from a copy of
+the idle control flop on clk_div4, so the enable tree has a clk_div4
+period. The
 divider phase flops, the idle control flop and the clk_in reset
 synchronizer are clocked through cg_free_root and cg_free_unit, two
 always-enabled gates at the root. The reset synchronizers of the divided
-clocks and the register port's flops without a load enable sit behind
-always-enabled leaf gates on their trunks.
+clocks, the clk_div4 activity copy and the register port's flops without
+a load enable sit behind always-enabled leaf gates on their trunks.
 
 The trunks are built by the tree builder with the leaf gates as its sinks.
 After global route the latest sink of each root branch is measured, and the
