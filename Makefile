@@ -529,6 +529,66 @@ clock-bench-bad:
 	done; \
 	echo "clock-bench-bad: failed as expected"
 
+# --------------------------------------------------------------------------
+# WIN_LOST saturation bench
+# --------------------------------------------------------------------------
+
+# The saturate run needs about 38 ms of simulated time, beyond the run time
+# of the sign-off, so it is built and run here and not in design.json.
+.PHONY: lost-bench lost-bench-bad
+
+LOST_BENCH       := build/lost-bench
+LOST_BENCH_TB     = tb/kit_cell_models.sv $(CLOCK_BENCH_SRAMS) $(call design_list,["bench"]["files"])
+LOST_MUTANT_FILE  = $(LOST_BENCH)/bad/rtl/zsp_regport.sv
+
+LOST_BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --top-module zsp_tb \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -DFUNCTIONAL -DUNIT_DELAY= -j 4 -o zsp_tb tb/kit_models.vlt
+
+# Build in $(1) from the RTL files $(2)
+define lost_bench_build
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	@SECONDS=0; $(LOST_BENCH_VERILATOR) --Mdir $(1)/obj $(2) $(LOST_BENCH_TB) > $(1)/build.log 2>&1 || \
+	    { tail -20 $(1)/build.log; echo "$@: the build in $(1) failed"; exit 1; }; \
+	echo "$@: built $(1)/obj/zsp_tb in $$SECONDS s"
+endef
+
+# Run +test=saturate in $(1), leaving status, last line and error count
+define lost_bench_run
+	SECONDS=0; timeout 300 $(1)/obj/zsp_tb +test=saturate > $(1)/saturate.log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v '^- ' $(1)/saturate.log | tail -1); \
+	errors=$$(grep -c '^ERROR ' $(1)/saturate.log); \
+	grep -E '^(half [0-9]+:|ERROR )' $(1)/saturate.log | head -6; \
+	echo "$@: +test=saturate ran $$SECONDS s, exit $$status, $$errors errors, $$last"
+endef
+
+lost-bench:
+	@rm -rf $(LOST_BENCH)/good
+	$(call lost_bench_build,$(LOST_BENCH)/good,$(CLOCK_BENCH_RTL))
+	@$(call lost_bench_run,$(LOST_BENCH)/good); \
+	test $$status -eq 0 -a $$errors -eq 0 -a "$$last" = "BENCH PASS" || \
+	    { echo "lost-bench: the saturate run failed"; exit 1; }
+
+# Mutant 33, bit 13 of LOST_MAX inverted where WIN_LOST saturates, must
+# fail the saturate run on the value read once the count passes 0xFFFF.
+lost-bench-bad:
+	@rm -rf $(LOST_BENCH)/bad && mkdir -p $(LOST_BENCH)/bad
+	@cp --parents $(CLOCK_BENCH_RTL) $(LOST_BENCH)/bad/
+	@sed -E -i "s/^( *assign lost_saturated *= *lost_sum\[16\] \? )LOST_MAX( : lost_sum\[15:0\];)/\116'hDFFF\2/" \
+	    $(LOST_MUTANT_FILE)
+	@changed=$$(diff rtl/zsp_regport.sv $(LOST_MUTANT_FILE) | grep -c '^>'); \
+	test "$$changed" -eq 1 && grep -q "lost_sum\[16\] ? 16'hDFFF : lost_sum" $(LOST_MUTANT_FILE) || \
+	    { echo "lost-bench-bad: the saturation value was not changed in $(LOST_MUTANT_FILE)"; exit 1; }; \
+	diff rtl/zsp_regport.sv $(LOST_MUTANT_FILE) | grep '^[<>]'
+	$(call lost_bench_build,$(LOST_BENCH)/bad,$(addprefix $(LOST_BENCH)/bad/,$(CLOCK_BENCH_RTL)))
+	@$(call lost_bench_run,$(LOST_BENCH)/bad); \
+	test "$$last" = "BENCH FAIL" -a $$errors -gt 0 || \
+	    { echo "lost-bench-bad: the saturate run passed the mutant"; exit 1; }; \
+	grep -Eq '^ERROR .* saturate: WIN_LOST 0 reads 0x0000dfff .*expected 0x0000ffff$$' $(LOST_BENCH)/bad/saturate.log || \
+	    { echo "lost-bench-bad: the saturate run did not fail on the saturated value"; exit 1; }; \
+	echo "lost-bench-bad: failed as expected"
+
 early: place
 	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
@@ -562,7 +622,8 @@ ci-netlist: place
 	$(MAKE) --no-print-directory gated-flops GATED_FLOPS_DESIGN=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory gated-flops-bad GATED_FLOPS_NETLIST=$(RESULTS)/1_2_yosys.v
 
-ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist clock-bench clock-bench-bad
+ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist clock-bench clock-bench-bad \
+    lost-bench lost-bench-bad
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \

@@ -148,6 +148,12 @@ a window (128 clk_div2 cycles at D = 16, 32 at D = 4) can lose samples, and
 the loss is counted. Every late load counts, that of a window's first frame
 too. Samples before a window's start are never counted.
 
+A frame that waits for 1,024 output samples or more is counted while it
+waits, 1,024 each time its ring of samples has been overwritten once more,
+and its load adds the remainder. WIN_LOST read after the load therefore
+holds p, and a read taken while the frame waits lies between the count
+before the wait and that figure.
+
 5 North port: registers
 =======================
 

@@ -265,6 +265,11 @@ idle           window 1 disabled during its dump with spec_ready low, so    L2, 
                then cleared, a probe sample after the gates close, then
                window 5 enabled at idle with the held sample sent on the
                fourth clk_in edge after the access (section 10.1)
+saturate       window 0 at D = 4 with spec_ready held low, so that nearly
+               every sample is lost, WIN_LOST exact below saturation,
+               0xFFFF once the loss passes 65,535 and while more is lost,
+               and 0 after its clear. It is run by ``make lost-bench``
+               and is not in ``design.json`` (section 8.1)
 =============  ===========================================================  ============
 
 The runs take the CPU times below in Verilator on one thread each, as
@@ -345,9 +350,10 @@ reading below.
 
 The items below are not checked by the testbench.
 
-* WIN_LOST saturation at 0xFFFF (interface section 5.2). It needs 65,535
-  lost samples, at least 35 ms of simulated time even at D = 4, which does
-  not fit the run time of the sign-off.
+* WIN_LOST saturation at 0xFFFF (interface section 5.2) in the runs of
+  ``design.json``. It needs 65,535 lost samples, at least 35 ms of
+  simulated time even at D = 4, and the sign-off allows 40 s for all runs
+  together. The saturate run checks it outside them (section 8.1).
 * Collisions inside one clock cycle (interface section 5.4) cannot be
   forced from the ports. The collisions run hammers the clears while
   losses and figures arrive and checks what must hold in every order.
@@ -366,6 +372,60 @@ The items below are not checked by the testbench.
 * Gaps in the stream other than single missing cycles, and samples
   delivered while the block is idle after it has run. Those after reset
   and before the first enable are checked.
+
+8.1 WIN_LOST saturation run
+---------------------------
+
+The saturate run (``+test=saturate``) drives window 0 at D = 4, the fastest
+output rate, on channel 14 with WIN_FREQ 0 and one spectrum per
+integration. spec_ready is held low from before the first sample and the
+stream has no gaps. The first two frames fill both FFT buffers and are
+loaded on time, and every later frame waits while its ring is overwritten.
+
+The run stalls three times. At the end of each stall the stream is stopped
+at a half boundary, and spec_ready is raised until one integration has
+been sent, which frees one FFT buffer for the waiting frame. spec_ready
+then falls again. The frame is loaded with the 1,024 newest output
+samples, and with the stream stopped these are the last ones delivered.
+The count is then exact (interface section 4.4). It equals the window's
+output samples, 8 per half from half 0, less 1,024 for each frame loaded.
+The run read the values below, 4,096 clk_in cycles after the integration
+was sent.
+
+=====  ==============  ======  ============  ==========
+Half   Output samples  Frames  Lost samples  WIN_LOST
+=====  ==============  ======  ============  ==========
+4400   35,200          3       32,128        0x00007D80
+8704   69,632          4       65,536        0x0000FFFF
+8840   70,720          5       65,600        0x0000FFFF
+=====  ==============  ======  ============  ==========
+
+Interface section 4.4 fixes the count only at the load. It may grow while
+a frame waits, so each read in a stall is checked to lie between the exact
+counts before and after the load, which leaves exactly 0xFFFF in the third
+stall. The block adds 1,024 for each whole ring overwritten, and read
+0x00007C00 at half 4,400 and 0x0000FD80 at half 8,704 before the loads.
+The lost bit of IRQ_STATUS must be set after the first two loads. After
+the last two integrations are sent, WIN_LOST reads 0xFFFF, reads 0 after
+its clear, and is still 0 once the window is disabled and the block idle.
+The collector counts the five integrations but does not compare them,
+because their frames begin far beyond the 2,048 samples that its search
+covers (section 3).
+
+The count passes 0xFFFF by one sample at half 8,704. The check below
+saturation costs one frame load, so the count passes 128 halves later
+than with a single stall. The run takes 38 ms of simulated time against a
+watchdog of 45 ms, and 30 s in Verilator (1.26 ms of simulated time per
+second while other jobs shared the machine).
+
+``make lost-bench`` builds the bench in ``build/lost-bench/good`` as
+``make clock-bench`` does, with ``zsp_tb`` as top, and must see the run end
+in ``BENCH PASS`` with no error. ``make lost-bench-bad`` applies mutant 33
+(section 10) by sed to a copy of the RTL in ``build/lost-bench/bad`` and
+must see the run fail on the value read once the count passes 0xFFFF. It
+also fails when the sed changes nothing. Both run in CI. ``make
+lost-bench`` took 1 min 59 s (build 89 s, run 30 s) and ``make
+lost-bench-bad`` 2 min 0 s (build 97 s, run 22 s).
 
 9 Coverage
 ==========
@@ -410,8 +470,8 @@ there, since no unit gate below the root gate hides it any more. The
 survivors are 21 (port a's read enable of FFT buffer 0 stuck at 1 during
 writes, the case of mutant 22 below), 28, 33 (bit 13 of LOST_MAX in the
 WIN_LOST saturation of the register port, section 8) and 104. Mutant 33
-has no better test yet. The table after the draw describes the survivors
-of the draw on the frozen RTL.
+is caught by the saturate run outside the sign-off. The table after the
+draw describes the survivors of the draw on the frozen RTL.
 
 =======  =======================  ===============
 Draw     Caught                   Bar
@@ -463,8 +523,16 @@ run and the slowrates run passed, and with mutant 7 added both failed
 (IRQ_STATUS 0x00040000 after the samples while idle, and window 0 at half
 2 not running).
 
-WIN_LOST saturation (section 8) left a mutant of an earlier draw alive,
-for the run time given there.
+Mutant 33 sets bit 13 of LOST_MAX to 0 in ``lost_sum[16] ? LOST_MAX :
+lost_sum[15:0]`` (``zsp_regport.sv`` line 247), so WIN_LOST saturates at
+0xDFFF. It survives the draw because no run of ``design.json`` reaches
+saturation (section 8). ``make lost-bench-bad`` applies it, and the
+saturate run fails with 4 errors, the first at the load that takes the
+count past 0xFFFF.
+
+::
+
+    ERROR 37313406.3 ns saturate: WIN_LOST 0 reads 0x0000dfff after 65536 samples lost, expected 0x0000ffff
 
 10.1 Idle clear test
 --------------------
