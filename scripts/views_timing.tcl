@@ -48,7 +48,22 @@ foreach name [lsort $macro_masters] {
 # clock arrival of the extracted tree.
 read_spef $::env(ZSP_SPEF)
 set ::clock_tree_built 1
-read_sdc $project/constraints/zsp_$mode.sdc
+
+# The constraints drive every input through a buf_4, the clock pin too
+# (0.18 ns into the clock pin's load at the slow corner). The chip times
+# its own driver into the view's pin capacitance, so here the clock pins
+# are left undriven and every figure counts from a sharp edge at the pin.
+set source [open $project/constraints/zsp_$mode.sdc]
+set constraints [read $source]
+close $source
+if {[regsub -all -line {^(set_driving_cell .*)\[all_inputs\]\s*$} $constraints {\1[all_inputs -no_clocks]} constraints] != 1} {
+    error "views timing: constraints/zsp_$mode.sdc has no single set_driving_cell on all inputs"
+}
+set filtered [file rootname $::env(ZSP_OUTPUT)]_constraints.sdc
+set target [open $filtered w]
+puts -nonewline $target $constraints
+close $target
+read_sdc $filtered
 set_propagated_clock [all_clocks]
 sta::find_timing_cmd 1
 
