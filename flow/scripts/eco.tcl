@@ -56,7 +56,67 @@ foreach pin [all_registers -clock_pins] {
         }
     }
 }
+proc zsp_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc zsp_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Buffers of the driver's master that share its parent, or else its
+# grandparent, in the trunk
+proc zsp_level_mates {driver} {
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        return {}
+    }
+    set parent [zsp_driver [[$driver findITerm A] getNet]]
+    set mates [zsp_children $parent [$driver getMaster]]
+    foreach mate $mates {
+        set net [[$mate findITerm X] getNet]
+        if {$net ne "NULL" && [zsp_loads $net] < 8} {
+            return $mates
+        }
+    }
+    if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+        return $mates
+    }
+    set cousins {}
+    foreach uncle [zsp_children [zsp_driver [[$parent findITerm A] getNet]] [$parent getMaster]] {
+        lappend cousins {*}[zsp_children $uncle [$driver getMaster]]
+    }
+    return $cousins
+}
+
+proc zsp_children {parent master} {
+    set children {}
+    if {$parent eq "" || [$parent findITerm X] eq "NULL" || [[$parent findITerm X] getNet] eq "NULL"} {
+        return $children
+    }
+    foreach iterm [[[$parent findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq $master} {
+            lappend children [$iterm getInst]
+        }
+    }
+    return $children
+}
+
 set splits 0
+set borrowed 0
 set full_trunks 0
 foreach gate $heavy {
     set points {}
@@ -69,42 +129,61 @@ foreach gate $heavy {
     if {[llength $points] < 2} {
         continue
     }
-    # The copy joins its gate's trunk net, which the sign-off holds to a
-    # fanout of 8 (run clk-2-eco2 split 485 gates and left 123 trunk
-    # buffers at up to 14). A gate on a full trunk net stays as it is.
-    set trunk_loads 0
-    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr trunk_loads
-        }
-    }
-    if {$trunk_loads >= 8} {
-        incr full_trunks
-        continue
-    }
-    incr splits
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set moved [lrange [lsort -integer -index $axis $points] [expr {[llength $points] / 2}] end]
+    set xs [lmap point $moved {lindex $point 1}]
+    set ys [lmap point $moved {lindex $point 2}]
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+
+    # The copy joins its gate's trunk net, which the sign-off holds to a
+    # fanout of 8 (run clk-2-eco2 split 485 gates and left 123 trunk
+    # buffers at up to 14). Where that net is full, it joins the nearest
+    # net with room among those driven by the trunk buffer's siblings, or
+    # else its cousins, which sit at the same level of the same branch.
+    set trunk [[$gate findITerm CLK] getNet]
+    if {[zsp_loads $trunk] >= 8} {
+        set trunk ""
+        set nearest ""
+        set driver [zsp_driver [[$gate findITerm CLK] getNet]]
+        foreach candidate [zsp_level_mates $driver] {
+            set net [[$candidate findITerm X] getNet]
+            if {$net eq "NULL" || [zsp_loads $net] >= 8} {
+                continue
+            }
+            lassign [$candidate getLocation] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set trunk $net
+                set nearest $distance
+            }
+        }
+        if {$trunk eq ""} {
+            incr full_trunks
+            continue
+        }
+        incr borrowed
+    }
+    incr splits
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split"]
-    foreach pin {CLK GATE SCE} {
+    foreach pin {GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    [$copy findITerm CLK] connect $trunk
     set net [odb::dbNet_create $block "[$gate getName]_split_clock"]
     [$copy findITerm GCLK] connect $net
     foreach point $moved {
         [lindex $point 0] disconnect
         [lindex $point 0] connect $net
     }
-    set xs [lmap point $moved {lindex $point 1}]
-    set ys [lmap point $moved {lindex $point 2}]
-    $copy setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
 }
-puts "eco: [llength $heavy] leaf gates over 0.20 ns, $splits split, $full_trunks left on full trunk nets"
+puts "eco: [llength $heavy] leaf gates over 0.20 ns, $splits split ($borrowed on another trunk net of their level),\
+    $full_trunks left with no trunk net free"
 
 # The copies of each always-enabled leaf gate share the one tie cell of
 # their gate, which clk-2-eco showed at up to 8.8 ns on 332 GATE pins. Each
@@ -157,6 +236,29 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 puts "eco: [llength $upsized] clock drivers upsized"
+
+# Output ports
+# A port's net runs out to the block's edge. Run clk-3-eco left
+# scan_out_gate_0 (sg13g2_and2_1) at 308.7 fF against its 300 fF in shift
+# mode, so every single-strength cell that drives an output port is made
+# the next size up.
+set port_drivers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set driver [zsp_driver [$bterm getNet]]
+    if {$driver eq ""} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[regsub {_1$} $master {_2} stronger] && [[ord::get_db] findMaster $stronger] ne "NULL"} {
+        replace_cell [$driver getName] $stronger
+        incr port_drivers
+    }
+}
+puts "eco: $port_drivers drivers of output ports upsized"
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # --------------------------------------------------------------------------
@@ -218,7 +320,11 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $drivers] drivers of SRAM inputs strengthened, $outputs SRAM outputs buffered at the pin"
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The hold repair judges its setup cost without wires on the nets that it
+# makes (EST-0027). In run clk-3-eco two hold cells took 1.23 ns from a
+# readout path that had 1.15 ns, so it keeps 0.3 ns of setup slack.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3
 
 detailed_placement
 global_connect
