@@ -42,4 +42,28 @@ end leaves a pSD island under the rule's minimum area. The rows and the
 fill step are the same in runs clk-2-eco and clk-2-eco2, which were not
 run with the extra rules. The fix is a fill rule that never leaves a lone
 sg13g2_fill_1 at a row end (a two-site cell there, or the last site left to
-an end cap); it was not made or run.
+an end cap); it was not made or run on full-5-eco.
+
+Fix on run clk-3-eco
+====================
+
+The ECO stage (``flow/scripts/eco.tcl``, commit 34fcfc4) now takes every
+sg13g2_fill_1 out of the first and last site of a row after its fill step,
+and the site stays empty. On clk-3-eco it took 471 cells, all at the east
+end. The whole run of the extra rules was not repeated, since it takes
+4.6 hours. The pSD layer (14/0) of the GDS was instead merged with KLayout
+and every polygon under 0.25 um2 counted, the measure of pSD.k. The probe
+gave these counts.
+
+==========================================  ================  ===============
+GDS                                         Region            Under 0.25 um2
+==========================================  ================  ===============
+clk-2-eco2                                  east 41 um strip  171
+clk-2-eco2, 487 row-end fill_1 left out     east 41 um strip  0
+clk-2-eco2                                  west 40 um strip  0
+clk-3-eco                                   whole die         0 of 89,652
+==========================================  ================  ===============
+
+The probe is not the kit's deck and checks only this one rule. The
+sign-off's own drc check (front, back and wells decks and the maximal
+runset without the extra rules) passed on clk-3-eco.
