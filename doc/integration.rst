@@ -291,14 +291,22 @@ their gates, so the register port and rst_n have setup and recovery
 constraints against clk_in. scan_en has no arc, since its changes are not
 timed.
 
+Every figure counts from a sharp rising edge at the block's clock pin. The
+mode constraints drive each input through a buf_4, the clock pins too, but
+the views are timed with that driver on the data inputs only, because the
+chip times its own clock driver into the view's pin capacitance.
+
 The setup, hold and recovery constraints include the block's OCV, with late
 data and an early clock for setup and the reverse for hold, because a
-derate at the chip does not reach a constraint. The clock-to-output delays
-and the clock tree paths are nominal, and the chip must derate them with
-the block's 5% like any cell. The block's latest and earliest arrivals at
-its outputs then follow. Each output table keeps the load points, slews and
-pin capacitance of the timer's own model, and is moved to give the block's
-delay at the 20 fF load that it was timed with.
+derate at the chip does not reach a constraint. The clock tree paths are
+nominal, and the chip must derate them and the clock-to-output delays with
+the block's 5% like any cell. A Liberty arc holds one delay, and the
+block's latest and earliest arrivals at an output do not keep the derates'
+ratio exactly, so each clock-to-output delay is the one whose derated
+values come equally near both: (latest + earliest) / (1.05 + 0.95). Each
+output table keeps the load points, slews and pin capacitance of the
+timer's own model, and is moved to give that delay at the 20 fF load that
+the block was timed with.
 
 The 15 ns bound of the register port counts from pin to register without
 the clock, which a Liberty arc cannot express. Its setup figure in the view
