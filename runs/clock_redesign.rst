@@ -175,3 +175,63 @@ activity net, whose path into the accumulator's clk_div4 registers then
 missed setup by 1.598 ns. These stand in ``signoff/pending``. Both belong
 in the tree step: groups sized at about 24 fF and a tie cell per copy
 there let the trunk be built for the final sinks. That build was not run.
+
+5 Runs clk-3 and clk-3-eco
+==========================
+
+Run clk-3 is ``make signoff SIGNOFF_FLAGS=--record`` of commit 89d1f9e
+with the ECO script of commit 34fcfc4, from an empty build folder. It
+carries the three fixes that run clk-2-eco2 pointed to. The accumulator's
+clk_div4 enable and the gates of its two SRAMs take a copy of the activity
+registered on clk_div4 (u_clkgen.idle_div4), so the enable tree no longer
+crosses from clk_in. The tree step sizes the leaf groups at 24 fF, the
+largest figure whose groups stayed under 130 ps at the typical corner on
+clk-2's routed database, and gives every copy of an always-enabled gate its
+own tie cell::
+
+    pre_cts: 173 leaf clock gates, 2681 clones
+    pre_cts: 906 tie cells added
+
+The root alignment after global route left the branches at::
+
+    align: u_clkgen.cg_in.cell          latest sink 2.341 ns, mean 2.177 ns
+    align: u_clkgen.cg_div2.cell        latest sink 2.382 ns, mean 2.273 ns
+    align: u_clkgen.cg_div4.cell        latest sink 2.171 ns, mean 2.051 ns
+    align: u_clkgen.cg_free_root.cell   latest sink 2.109 ns, mean 2.073 ns
+
+Detailed routing ended with no violation. On the final database the flow's
+extraction gave +0.27 ns of setup and -0.05 ns of hold. 51 leaf gates still
+drove flops at over 0.20 ns at the slow corner, against 485 on clk-2.
+
+Its ECO (run clk-3-eco) split the 19 of them whose trunk net had room and
+added 238 hold cells. The sign-off printed::
+
+    SIGNOFF FAIL zsp (not signed off): 26 passed; failed: rebuilt;
+    open: slack, clocks, electrical
+
+rebuilt compares the committed views, which were those of clk-2-eco2. The
+other three missed by little::
+
+    fail capacitance/shift/slow_1p08V_125C: 1 pins over;
+      worst scan_out_gate_0/X 308.7 fF (at most 300)
+    fail setup/func/slow_1p08V_125C: -0.076874 ns, u_readout.readout_fifo
+      .rd_pointer[0]$_DFFE_PN0P_/Q to u_readout.spec_power[24]$_DFFE_PN0P_/D;
+      5 of 17269 endpoints miss
+    fail slew/func/typ_1p20V_25C: 151.53 ps (at most 150),
+      u_readout.readout_fifo.words[5][17]$_DFFE_PP_/CLK; 6 of 7275 pins over
+
+The 6 clock pins sit below leaf gates that the ECO left unsplit on full
+trunk nets. The setup path runs through two hold cells (hold34882 and
+hold34694, 1.23 ns together) on a path that had 1.15 ns, because the hold
+repair judges its setup cost without wires on its own new nets. The and2_1
+at scan_out[0] drives the port's long net. The activity path of clk-2-eco2
+is gone, drc passed with the row-end fill change of runs/extra_drc.rst,
+and lvs, ir, rtl and gatesim passed. ``make clock-figures`` on clk-3-eco
+gave insertion 2.220, 2.350 and 2.066 ns and skew 0.413, 0.396 and
+0.311 ns.
+
+The ECO of commit b3ac60a lets a split copy join the nearest trunk net
+with room among its trunk buffer's siblings or cousins (49 of the 51 gates
+split on clk-3, 31 of them so), makes every single-strength driver of an
+output port one size stronger (57), and keeps 0.3 ns of setup slack in the
+hold repair.

@@ -15,7 +15,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1582.46 0 1582.66 0.72 ;
+        RECT  1581.5 0 1581.7 0.72 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -23,7 +23,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1581.5 0 1581.7 0.72 ;
+        RECT  1579.58 0 1579.78 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -31,7 +31,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1572.86 0 1573.06 0.72 ;
+        RECT  1571.9 0 1572.1 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -39,7 +39,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1571.9 0 1572.1 0.72 ;
+        RECT  1574.78 0 1574.98 0.72 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -47,7 +47,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1577.66 0 1577.86 0.72 ;
+        RECT  1576.7 0 1576.9 0.72 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -55,7 +55,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1584.38 0 1584.58 0.72 ;
+        RECT  1583.42 0 1583.62 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -63,7 +63,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2263.1 0 2263.3 0.72 ;
+        RECT  2252.54 0 2252.74 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -695,7 +695,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1570.94 0 1571.14 0.72 ;
+        RECT  1618.94 0 1619.14 0.72 ;
     END
   END rst_n
   PIN scan_clk
@@ -703,7 +703,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1573.82 0 1574.02 0.72 ;
+        RECT  1577.66 0 1577.86 0.72 ;
     END
   END scan_clk
   PIN scan_en
@@ -711,7 +711,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1583.42 0 1583.62 0.72 ;
+        RECT  1582.46 0 1582.66 0.72 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -719,7 +719,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1578.62 0 1578.82 0.72 ;
+        RECT  1573.82 0 1574.02 0.72 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -727,7 +727,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1576.7 0 1576.9 0.72 ;
+        RECT  1572.86 0 1573.06 0.72 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -735,7 +735,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1574.78 0 1574.98 0.72 ;
+        RECT  1578.62 0 1578.82 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -743,7 +743,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1579.58 0 1579.78 0.72 ;
+        RECT  1580.54 0 1580.74 0.72 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -759,7 +759,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1580.54 0 1580.74 0.72 ;
+        RECT  1570.94 0 1571.14 0.72 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -767,7 +767,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1762.94 0 1763.14 0.72 ;
+        RECT  1819.58 0 1819.78 0.72 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -783,7 +783,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 770.6 0.72 770.8 ;
+        RECT  0 737 0.72 737.2 ;
     END
   END smp_chan[0]
   PIN smp_chan[1]
@@ -791,7 +791,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 764.72 0.72 764.92 ;
+        RECT  0 730.28 0.72 730.48 ;
     END
   END smp_chan[1]
   PIN smp_chan[2]
@@ -799,7 +799,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 772.28 0.72 772.48 ;
+        RECT  0 735.32 0.72 735.52 ;
     END
   END smp_chan[2]
   PIN smp_chan[3]
@@ -807,7 +807,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 799.16 0.72 799.36 ;
+        RECT  0 739.52 0.72 739.72 ;
     END
   END smp_chan[3]
   PIN smp_data[0]
@@ -815,7 +815,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 337.16 0.72 337.36 ;
+        RECT  0 280.04 0.72 280.24 ;
     END
   END smp_data[0]
   PIN smp_data[10]
@@ -823,7 +823,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 291.8 0.72 292 ;
+        RECT  0 330.44 0.72 330.64 ;
     END
   END smp_data[10]
   PIN smp_data[11]
@@ -831,7 +831,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 322.04 0.72 322.24 ;
+        RECT  0 281.72 0.72 281.92 ;
     END
   END smp_data[11]
   PIN smp_data[12]
@@ -839,7 +839,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 293.48 0.72 293.68 ;
+        RECT  0 332.12 0.72 332.32 ;
     END
   END smp_data[12]
   PIN smp_data[13]
@@ -847,7 +847,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 285.92 0.72 286.12 ;
+        RECT  0 301.88 0.72 302.08 ;
     END
   END smp_data[13]
   PIN smp_data[14]
@@ -855,7 +855,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 299.36 0.72 299.56 ;
+        RECT  0 283.4 0.72 283.6 ;
     END
   END smp_data[14]
   PIN smp_data[15]
@@ -863,7 +863,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 333.8 0.72 334 ;
+        RECT  0 309.44 0.72 309.64 ;
     END
   END smp_data[15]
   PIN smp_data[16]
@@ -871,7 +871,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 285.08 0.72 285.28 ;
+        RECT  0 280.88 0.72 281.08 ;
     END
   END smp_data[16]
   PIN smp_data[17]
@@ -879,7 +879,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 326.24 0.72 326.44 ;
+        RECT  0 307.76 0.72 307.96 ;
     END
   END smp_data[17]
   PIN smp_data[18]
@@ -887,7 +887,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 289.28 0.72 289.48 ;
+        RECT  0 264.92 0.72 265.12 ;
     END
   END smp_data[18]
   PIN smp_data[19]
@@ -895,7 +895,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 298.52 0.72 298.72 ;
+        RECT  0 294.32 0.72 294.52 ;
     END
   END smp_data[19]
   PIN smp_data[1]
@@ -903,7 +903,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 312.8 0.72 313 ;
+        RECT  0 343.88 0.72 344.08 ;
     END
   END smp_data[1]
   PIN smp_data[20]
@@ -911,7 +911,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 290.12 0.72 290.32 ;
+        RECT  0 324.56 0.72 324.76 ;
     END
   END smp_data[20]
   PIN smp_data[21]
@@ -919,7 +919,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 280.04 0.72 280.24 ;
+        RECT  0 293.48 0.72 293.68 ;
     END
   END smp_data[21]
   PIN smp_data[22]
@@ -927,7 +927,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 325.4 0.72 325.6 ;
+        RECT  0 322.04 0.72 322.24 ;
     END
   END smp_data[22]
   PIN smp_data[23]
@@ -935,7 +935,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 306.08 0.72 306.28 ;
+        RECT  0 289.28 0.72 289.48 ;
     END
   END smp_data[23]
   PIN smp_data[24]
@@ -943,7 +943,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 290.96 0.72 291.16 ;
+        RECT  0 311.12 0.72 311.32 ;
     END
   END smp_data[24]
   PIN smp_data[25]
@@ -951,7 +951,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 316.16 0.72 316.36 ;
+        RECT  0 314.48 0.72 314.68 ;
     END
   END smp_data[25]
   PIN smp_data[26]
@@ -959,7 +959,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 334.64 0.72 334.84 ;
+        RECT  0 264.08 0.72 264.28 ;
     END
   END smp_data[26]
   PIN smp_data[27]
@@ -967,7 +967,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 281.72 0.72 281.92 ;
+        RECT  0 292.64 0.72 292.84 ;
     END
   END smp_data[27]
   PIN smp_data[28]
@@ -975,7 +975,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 259.88 0.72 260.08 ;
+        RECT  0 312.8 0.72 313 ;
     END
   END smp_data[28]
   PIN smp_data[29]
@@ -983,7 +983,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 280.88 0.72 281.08 ;
+        RECT  0 291.8 0.72 292 ;
     END
   END smp_data[29]
   PIN smp_data[2]
@@ -991,7 +991,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 294.32 0.72 294.52 ;
+        RECT  0 342.2 0.72 342.4 ;
     END
   END smp_data[2]
   PIN smp_data[30]
@@ -999,7 +999,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 295.16 0.72 295.36 ;
+        RECT  0 259.04 0.72 259.24 ;
     END
   END smp_data[30]
   PIN smp_data[31]
@@ -1007,7 +1007,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 296.84 0.72 297.04 ;
+        RECT  0 295.16 0.72 295.36 ;
     END
   END smp_data[31]
   PIN smp_data[3]
@@ -1015,7 +1015,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 343.88 0.72 344.08 ;
+        RECT  0 265.76 0.72 265.96 ;
     END
   END smp_data[3]
   PIN smp_data[4]
@@ -1023,7 +1023,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 264.92 0.72 265.12 ;
+        RECT  0 311.96 0.72 312.16 ;
     END
   END smp_data[4]
   PIN smp_data[5]
@@ -1031,7 +1031,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 306.92 0.72 307.12 ;
+        RECT  0 296 0.72 296.2 ;
     END
   END smp_data[5]
   PIN smp_data[6]
@@ -1039,7 +1039,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 343.04 0.72 343.24 ;
+        RECT  0 303.56 0.72 303.76 ;
     END
   END smp_data[6]
   PIN smp_data[7]
@@ -1047,7 +1047,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 292.64 0.72 292.84 ;
+        RECT  0 341.36 0.72 341.56 ;
     END
   END smp_data[7]
   PIN smp_data[8]
@@ -1055,7 +1055,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 332.96 0.72 333.16 ;
+        RECT  0 263.24 0.72 263.44 ;
     END
   END smp_data[8]
   PIN smp_data[9]
@@ -1063,7 +1063,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 297.68 0.72 297.88 ;
+        RECT  0 310.28 0.72 310.48 ;
     END
   END smp_data[9]
   PIN smp_sync
@@ -1071,7 +1071,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 820.16 0.72 820.36 ;
+        RECT  0 819.32 0.72 819.52 ;
     END
   END smp_sync
   PIN smp_valid
@@ -1079,7 +1079,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 797.48 0.72 797.68 ;
+        RECT  0 731.12 0.72 731.32 ;
     END
   END smp_valid
   PIN spec_bin[0]
@@ -1087,7 +1087,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1007.48 3160.8 1007.68 ;
+        RECT  3160.08 1024.28 3160.8 1024.48 ;
     END
   END spec_bin[0]
   PIN spec_bin[1]
@@ -1095,7 +1095,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 884.84 3160.8 885.04 ;
+        RECT  3160.08 891.56 3160.8 891.76 ;
     END
   END spec_bin[1]
   PIN spec_bin[2]
@@ -1103,7 +1103,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 904.16 3160.8 904.36 ;
+        RECT  3160.08 886.52 3160.8 886.72 ;
     END
   END spec_bin[2]
   PIN spec_bin[3]
@@ -1111,7 +1111,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 953.72 3160.8 953.92 ;
+        RECT  3160.08 890.72 3160.8 890.92 ;
     END
   END spec_bin[3]
   PIN spec_bin[4]
@@ -1119,7 +1119,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 911.72 3160.8 911.92 ;
+        RECT  3160.08 878.96 3160.8 879.16 ;
     END
   END spec_bin[4]
   PIN spec_bin[5]
@@ -1127,7 +1127,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 905 3160.8 905.2 ;
+        RECT  3160.08 887.36 3160.8 887.56 ;
     END
   END spec_bin[5]
   PIN spec_bin[6]
@@ -1135,7 +1135,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 889.04 3160.8 889.24 ;
+        RECT  3160.08 933.56 3160.8 933.76 ;
     END
   END spec_bin[6]
   PIN spec_bin[7]
@@ -1143,7 +1143,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 905.84 3160.8 906.04 ;
+        RECT  3160.08 894.08 3160.8 894.28 ;
     END
   END spec_bin[7]
   PIN spec_bin[8]
@@ -1151,7 +1151,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 907.52 3160.8 907.72 ;
+        RECT  3160.08 883.16 3160.8 883.36 ;
     END
   END spec_bin[8]
   PIN spec_bin[9]
@@ -1159,7 +1159,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 929.36 3160.8 929.56 ;
+        RECT  3160.08 903.32 3160.8 903.52 ;
     END
   END spec_bin[9]
   PIN spec_power[0]
@@ -1167,7 +1167,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1033.52 3160.8 1033.72 ;
+        RECT  3160.08 957.08 3160.8 957.28 ;
     END
   END spec_power[0]
   PIN spec_power[10]
@@ -1175,7 +1175,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1026.8 3160.8 1027 ;
+        RECT  3160.08 957.92 3160.8 958.12 ;
     END
   END spec_power[10]
   PIN spec_power[11]
@@ -1183,7 +1183,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1040.24 3160.8 1040.44 ;
+        RECT  3160.08 1011.68 3160.8 1011.88 ;
     END
   END spec_power[11]
   PIN spec_power[12]
@@ -1191,7 +1191,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 963.8 3160.8 964 ;
+        RECT  3160.08 962.96 3160.8 963.16 ;
     END
   END spec_power[12]
   PIN spec_power[13]
@@ -1199,7 +1199,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 902.48 3160.8 902.68 ;
+        RECT  3160.08 990.68 3160.8 990.88 ;
     END
   END spec_power[13]
   PIN spec_power[14]
@@ -1207,7 +1207,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 989.84 3160.8 990.04 ;
+        RECT  3160.08 1025.12 3160.8 1025.32 ;
     END
   END spec_power[14]
   PIN spec_power[15]
@@ -1223,7 +1223,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1012.52 3160.8 1012.72 ;
+        RECT  3160.08 922.64 3160.8 922.84 ;
     END
   END spec_power[16]
   PIN spec_power[17]
@@ -1231,7 +1231,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1014.2 3160.8 1014.4 ;
+        RECT  3160.08 969.68 3160.8 969.88 ;
     END
   END spec_power[17]
   PIN spec_power[18]
@@ -1239,7 +1239,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 906.68 3160.8 906.88 ;
+        RECT  3160.08 876.44 3160.8 876.64 ;
     END
   END spec_power[18]
   PIN spec_power[19]
@@ -1247,7 +1247,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 908.36 3160.8 908.56 ;
+        RECT  3160.08 959.6 3160.8 959.8 ;
     END
   END spec_power[19]
   PIN spec_power[1]
@@ -1255,7 +1255,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1036.88 3160.8 1037.08 ;
+        RECT  3160.08 1007.48 3160.8 1007.68 ;
     END
   END spec_power[1]
   PIN spec_power[20]
@@ -1263,7 +1263,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 899.12 3160.8 899.32 ;
+        RECT  3160.08 1016.72 3160.8 1016.92 ;
     END
   END spec_power[20]
   PIN spec_power[21]
@@ -1271,7 +1271,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 955.4 3160.8 955.6 ;
+        RECT  3160.08 1020.08 3160.8 1020.28 ;
     END
   END spec_power[21]
   PIN spec_power[22]
@@ -1279,7 +1279,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 925.16 3160.8 925.36 ;
+        RECT  3160.08 875.6 3160.8 875.8 ;
     END
   END spec_power[22]
   PIN spec_power[23]
@@ -1287,7 +1287,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 990.68 3160.8 990.88 ;
+        RECT  3160.08 882.32 3160.8 882.52 ;
     END
   END spec_power[23]
   PIN spec_power[24]
@@ -1295,7 +1295,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1004.12 3160.8 1004.32 ;
+        RECT  3160.08 921.8 3160.8 922 ;
     END
   END spec_power[24]
   PIN spec_power[25]
@@ -1303,7 +1303,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 885.68 3160.8 885.88 ;
+        RECT  3160.08 920.96 3160.8 921.16 ;
     END
   END spec_power[25]
   PIN spec_power[26]
@@ -1311,7 +1311,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1023.44 3160.8 1023.64 ;
+        RECT  3160.08 1008.32 3160.8 1008.52 ;
     END
   END spec_power[26]
   PIN spec_power[27]
@@ -1319,7 +1319,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1004.96 3160.8 1005.16 ;
+        RECT  3160.08 1020.92 3160.8 1021.12 ;
     END
   END spec_power[27]
   PIN spec_power[28]
@@ -1327,7 +1327,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 978.08 3160.8 978.28 ;
+        RECT  3160.08 1025.96 3160.8 1026.16 ;
     END
   END spec_power[28]
   PIN spec_power[29]
@@ -1335,7 +1335,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 952.88 3160.8 953.08 ;
+        RECT  3160.08 952.04 3160.8 952.24 ;
     END
   END spec_power[29]
   PIN spec_power[2]
@@ -1343,7 +1343,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 954.56 3160.8 954.76 ;
+        RECT  3160.08 1026.8 3160.8 1027 ;
     END
   END spec_power[2]
   PIN spec_power[30]
@@ -1351,7 +1351,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1031.84 3160.8 1032.04 ;
+        RECT  3160.08 965.48 3160.8 965.68 ;
     END
   END spec_power[30]
   PIN spec_power[31]
@@ -1359,7 +1359,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 965.48 3160.8 965.68 ;
+        RECT  3160.08 966.32 3160.8 966.52 ;
     END
   END spec_power[31]
   PIN spec_power[3]
@@ -1375,7 +1375,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1015.88 3160.8 1016.08 ;
+        RECT  3160.08 1018.4 3160.8 1018.6 ;
     END
   END spec_power[4]
   PIN spec_power[5]
@@ -1383,7 +1383,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 970.52 3160.8 970.72 ;
+        RECT  3160.08 989.84 3160.8 990.04 ;
     END
   END spec_power[5]
   PIN spec_power[6]
@@ -1391,7 +1391,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 977.24 3160.8 977.44 ;
+        RECT  3160.08 906.68 3160.8 906.88 ;
     END
   END spec_power[6]
   PIN spec_power[7]
@@ -1399,7 +1399,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 972.2 3160.8 972.4 ;
+        RECT  3160.08 991.52 3160.8 991.72 ;
     END
   END spec_power[7]
   PIN spec_power[8]
@@ -1407,7 +1407,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1025.12 3160.8 1025.32 ;
+        RECT  3160.08 879.8 3160.8 880 ;
     END
   END spec_power[8]
   PIN spec_power[9]
@@ -1415,7 +1415,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 1032.68 3160.8 1032.88 ;
+        RECT  3160.08 967.16 3160.8 967.36 ;
     END
   END spec_power[9]
   PIN spec_ready
@@ -1423,7 +1423,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 930.2 3160.8 930.4 ;
+        RECT  3160.08 918.44 3160.8 918.64 ;
     END
   END spec_ready
   PIN spec_valid
@@ -1431,7 +1431,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 931.04 3160.8 931.24 ;
+        RECT  3160.08 923.48 3160.8 923.68 ;
     END
   END spec_valid
   PIN spec_window[0]
@@ -1439,7 +1439,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 974.72 3160.8 974.92 ;
+        RECT  3160.08 956.24 3160.8 956.44 ;
     END
   END spec_window[0]
   PIN spec_window[1]
@@ -1447,7 +1447,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 961.28 3160.8 961.48 ;
+        RECT  3160.08 925.16 3160.8 925.36 ;
     END
   END spec_window[1]
   PIN spec_window[2]
@@ -1455,7 +1455,7 @@ MACRO zsp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  3160.08 920.96 3160.8 921.16 ;
+        RECT  3160.08 953.72 3160.8 953.92 ;
     END
   END spec_window[2]
   PIN VSS
