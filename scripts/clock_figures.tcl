@@ -42,8 +42,11 @@ if {$spef ne ""} {
     if {![file exists $spef]} {
         error "clock figures: SPEF $spef does not exist"
     }
-    read_spef $spef
-    set parasitics "extracted, $spef"
+    source $project/flow/scripts/spef_corner.tcl
+    foreach corner {slow fast} {
+        read_spef -corner $corner [zsp_spef_corner $spef $corner [file dirname $spef]]
+    }
+    set parasitics "extracted, $spef, at max RC (slow) and min RC (fast)"
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "estimated from global routes"

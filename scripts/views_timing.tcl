@@ -46,7 +46,8 @@ foreach name [lsort $macro_masters] {
 
 # The parasitics come first, so that the port budgets count from the mean
 # clock arrival of the extracted tree.
-read_spef $::env(ZSP_SPEF)
+source $project/flow/scripts/spef_corner.tcl
+read_spef [zsp_spef_corner $::env(ZSP_SPEF) $corner [file dirname $::env(ZSP_OUTPUT)]]
 set ::clock_tree_built 1
 
 # The constraints drive every input through a buf_4, the clock pin too

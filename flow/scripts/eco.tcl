@@ -16,10 +16,15 @@ load_design 6_final.odb 6_final.sdc
 # --------------------------------------------------------------------------
 
 # The final report's extraction, made with the kit's extraction rules and
-# the cut resistances of the technology LEF, serves both corners, as the
-# sign-off's own extraction of the same layout does.
+# the cut resistances of the technology LEF, read at each corner's RC as
+# the sign-off reads its own extraction. Read once for both corners, it left
+# the slow corner's wires 12% light, and run clk-3-eco2 met setup here by
+# 0.1 ns where the sign-off missed it by 0.67 ns.
+source [file join [file dirname [file normalize [info script]]] spef_corner.tcl]
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner [zsp_spef_corner $::env(RESULTS_DIR)/6_final.spef $corner $::env(RESULTS_DIR)]
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -259,6 +264,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_drivers drivers of output ports upsized"
 
+# The AND gate at the end of each scan chain drives its port buffer across
+# the block, and clk-3-eco and clk-3-eco2 both left scan_out_gate_0 at
+# 308.7 fF in shift mode, which repair_design did not take up.
+foreach gate [$block getInsts] {
+    if {[string match "scan_out_gate_*" [$gate getName]]} {
+        replace_cell [$gate getName] sg13g2_and2_2
+    }
+}
+
+# Repair buffers on new nets are sized without wires (EST-0027), and
+# clk-3-eco2 came out with sg13g2_buf_1 fanout trees at up to 0.96 ns a
+# stage on clock gate enables. The ECO adds no buffer below sg13g2_buf_4.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # --------------------------------------------------------------------------
@@ -325,6 +343,10 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # makes (EST-0027). In run clk-3-eco two hold cells took 1.23 ns from a
 # readout path that had 1.15 ns, so it keeps 0.3 ns of setup slack.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3
+
+# Hold cells still landed on readout paths in clk-3-eco2 and took them
+# below zero at the sign-off, so setup is repaired once more after them.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 detailed_placement
 global_connect
