@@ -276,8 +276,14 @@ foreach gate [$block getInsts] {
 # Repair buffers on new nets are sized without wires (EST-0027), and
 # clk-3-eco2 came out with sg13g2_buf_1 fanout trees at up to 0.96 ns a
 # stage on clock gate enables. The ECO adds no buffer below sg13g2_buf_4.
+# With only those two left out, repair_design took delay cells instead
+# (clk-3-eco3: dlygate4sd3_1 at 1.39 ns a stage), so they are left out of
+# the design repair too and given back to the hold repair.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $delay_cells
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+unset_dont_use $delay_cells
 
 # --------------------------------------------------------------------------
 # SRAM pins
