@@ -235,3 +235,38 @@ with room among its trunk buffer's siblings or cousins (49 of the 51 gates
 split on clk-3, 31 of them so), makes every single-strength driver of an
 output port one size stronger (57), and keeps 0.3 ns of setup slack in the
 hold repair.
+
+6 Runs clk-3-eco2 and clk-3-eco3
+================================
+
+Run clk-3-eco2 is that ECO on clk-3's database. Its sign-off (``make
+signoff SIGNOFF_FLAGS=--record`` of commit 56c186c) passed clocks, so no
+clock pin was over 150 ps, but it was stopped after the ir check, once the
+slack item had printed::
+
+    fail setup/func/slow_1p08V_125C: -0.66805 ns (at least 0),
+      u_readout.readout_fifo.rd_pointer[1]$_DFFE_PN0P_/Q to _190925_/GATE;
+      30 of 17296 endpoints miss
+    fail capacitance/shift/slow_1p08V_125C: 1 pins over;
+      worst scan_out_gate_0/X 308.7 fF (at most 300)
+
+The port-driver rule had sized up the port buffers, not the AND gates
+ahead of them. The slack path is a readout pointer into the enable of a
+clk_div4 clock gate, where the ECO's design repair had put two
+sg13g2_buf_1 fanout stages at 0.96 and 0.82 ns. The split copies add GATE
+pins to their enable nets (69 fanout repairs against 31 in clk-3-eco),
+and the ECO saw the nets that it makes without wires. It also read the
+flow's nominal extraction for both corners, while the sign-off reads its
+own at 1.12 times the capacitance for the slow corner (max RC) and 0.88
+times for the fast one: the same path timed at nominal RC read -0.19 ns.
+
+Commit 933ceed has the ECO, the clock figures and the views read the
+extraction at each corner's RC (``flow/scripts/spef_corner.tcl``), sizes
+the scan_out gates up and leaves sg13g2_buf_1 and buf_2 out of the ECO's
+repairs. Its ECO (run clk-3-eco3) saw -0.13 ns before repair, split 102 of
+117 slow leaf gates, and met setup in its own timing. Timed afterwards on
+its own extraction at max RC, it read -1.01 ns at the same gate enables:
+without the small buffers the design repair had built the fanout trees of
+sg13g2_dlygate4sd3_1 delay cells, 1.39 ns a stage. Its sign-off was
+stopped before the slack check. Commit eeba4fc leaves the delay cells out
+of the design repair as well and gives them back to the hold repair.
