@@ -31,3 +31,7 @@ clk-1d,CIC order 3,grt,,,,,,,clk-1b's tree routed with clock nets on Metal4 and 
 clk-2,CIC order 3,final,,,,0.00%,0,1172277,clean make signoff of a14cbd5; own clock figures on its extraction: insertion 2.270/2.336/2.182 ns and skew 0.426/0.416/0.363 ns; crossings 0.126 to 0.447 ns
 clk-2-eco,CIC order 3,final,0.063,0.000,0.054,0.00%,0,1178569,ECO: 224 hold buffers; whole sign-off 28 passed and FAIL on clocks (942 clock pins up to 198 ps at typical) and electrical (tie nets of the always-enabled leaf gate copies); power 46.11 mW with 15.79 mW in the clock tree
 clk-2-eco2,CIC order 3,final,-1.598,,,0.00%,0,,ECO with 485 leaf gates split and 912 tie cells: clock slew 161 ps on 11 pins; FAIL on electrical (123 trunk buffers over fanout 8) and setup (hold cells on the activity net); make signoff --record of f966c84
+clk-3,CIC order 3,final,0.27,,-0.05,0.00%,0,,make signoff of 89d1f9e with the ECO script of 34fcfc4: leaf groups at 24 fF (2681 copies of 173 gates) and a tie per copy; activity registered on clk_div4; flow extraction at nominal RC
+clk-3-eco,CIC order 3,final,-0.077,,0.062,0.00%,0,1210896,ECO: 19 of 51 slow leaf gates split and 238 hold cells; sign-off 26 passed; failed rebuilt (old views); open slack (readout path through two hold cells); clocks (151.5 ps on 6 pins); electrical (scan_out_gate_0 308.7 fF); drc passed with row-end fill removed; clock figures 2.220/2.350/2.066 ns and skew 0.413/0.396/0.311 ns
+clk-3-eco2,CIC order 3,final,-0.668,,,0.00%,0,,ECO of b3ac60a: 49 splits (31 on level-mate trunk nets); clocks passed; setup -0.668 ns at readout clock gate enables through buf_1 fanout stages; sign-off stopped after ir
+clk-3-eco3,CIC order 3,final,-1.01,,,0.00%,0,,ECO of 933ceed at max/min RC: 102 splits; fanout trees of delay cells (1.39 ns a stage); -1.01 ns on its own extraction at max RC; sign-off stopped
