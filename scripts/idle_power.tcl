@@ -98,7 +98,19 @@ foreach name [dict keys $unannotated] {
         puts "POWER unannotated $name"
         continue
     }
+    # A diode on an SRAM output takes the net's activity from the other
+    # loads, since the macro's pins are left out with the macro.
+    set annotated_loads 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![dict exists $unannotated [get_full_name $load]]} {
+            incr annotated_loads
+        }
+    }
     foreach driver $drivers {
+        set cell [get_cells -quiet -of_objects [get_pins -quiet $driver]]
+        if {$cell ne "" && [get_property $cell ref_name] in $::env(ZSP_POWER_MACROS) && $annotated_loads > 0} {
+            continue
+        }
         if {[dict exists $unannotated $driver]} {
             puts "POWER unannotated $name"
             break
