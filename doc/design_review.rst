@@ -206,8 +206,9 @@ S2    The plan gated cg_div4 by activity,     serious   cg_div4 follows only the
 
 The faults below were found by the project's own checks during the first
 pass through the clock tree, routing and sign-off (runs gate-1 to full-4,
-bal, bal2-eco and full-5). Each is given with the result of its covering
-run.
+bal, bal2-eco and full-5), and during the closure of the rebuilt tree
+(runs clk-3 to clk-3-eco4, I5 and I6). Each is given with the result of
+its covering run.
 
 ====  ======================================  ========  ======================================  ======================  ========================
 ID    Failing case                            Severity  Fix                                     Covered by              Result
@@ -240,6 +241,18 @@ I4    Synthesis widened the register arrays   minor     Synthesis maps every reg
       registers, and 1,044 registers fed by
       them were not shown equal (run
       bal2-eco).
+I5    The ECO read the flow's nominal         serious   The ECO, the clock figures and the      sign-off slack (run     failed on clk-3-eco2
+      extraction for both corners, while the            views read the extraction at each       clk-3-eco4)             (-0.668 ns), passed on
+      sign-off reads its own at 1.12 times              corner's RC                                                     clk-3-eco4 (+0.310 ns)
+      the capacitance for the slow corner               (flow/scripts/spef_corner.tcl), and
+      and 0.88 times for the fast. Its                  the ECO adds no buffer below buf_4
+      repairs met setup where the sign-off              and no delay cell in its design
+      missed it by 0.67 ns (clk-3-eco2).                repair.
+I6    The views were timed with the           minor     The views are timed with the driving    views-check, make       built and read back on
+      constraints' buf_4 driving the clock              cell on the data inputs only            views on clk-3-eco4     clk-3-eco4; the slow
+      pin, so every clock arc held 0.22 ns              (scripts/views_timing.tcl).                                     view misses its 5 ps
+      of driver delay that the chip counts                                                                              tolerance on scan_out
+      again into the pin's capacitance.                                                                                 by 1.9 ps (open)
 ====  ======================================  ========  ======================================  ======================  ========================
 
 6 Clock tree review

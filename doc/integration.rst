@@ -31,7 +31,7 @@ leave on the east edge at the spine. The register port is placed at the
 north edge above the combs and FIR, and the clocks, reset and scan pins
 share the south edge at the gap between macro columns 2 and 3. The pin
 groups are listed below with their positions in the LEF view of run
-clk-2-eco. A span gives the lowest and highest coordinate of the group's
+clk-3-eco4. A span gives the lowest and highest coordinate of the group's
 pin shapes along its edge, from the die origin at the lower left corner
 (x on the north and south edges, y on the west and east edges). The budget
 is the outside part of a clocked port's delay, counted from the common edge
@@ -41,16 +41,16 @@ rst_n.
 =============  ===========  =====  ======  ======================  ==========================================
 Pins           Direction    Edge   Layer   Span (um)               Budget
 =============  ===========  =====  ======  ======================  ==========================================
-smp_*          38 in        West   Metal3  y 259.88 to 820.36      3.8 ns max, 0.3 ns min on clk_in
-spec_*         46 out,      East   Metal3  y 884.84 to 1,040.44    4.6 ns max, 0.0 ns min on clk_in
+smp_*          38 in        West   Metal3  y 259.04 to 819.52      3.8 ns max, 0.3 ns min on clk_in
+spec_*         46 out,      East   Metal3  y 875.60 to 1,027.00    4.6 ns max, 0.0 ns min on clk_in
                1 in                                                (spec_ready 4.2 ns max, 0.0 ns min)
 reg_*          42 in,       North  Metal2  x 637.82 to 710.02      15 ns inside the block, pin to register
                34 out                                              and register to pin (section 5)
 clk_in         1 in         South  Metal2  x 1,588.65 to 1,588.95  8.333 ns period (120 MHz)
-scan_clk       1 in         South  Metal2  x 1,573.82 to 1,574.02  40 ns period (25 MHz), shift mode only
-rst_n          1 in         South  Metal2  x 1,570.94 to 1,571.14  8.333 ns pin to each reset synchronizer
-scan_en        1 in         South  Metal2  x 1,583.42 to 1,583.62  none, static mode pin
-scan_in[7:0]   8 in         South  Metal2  x 1,574.78 to 2,292.10  10 ns max, 0.0 ns min on scan_clk
+scan_clk       1 in         South  Metal2  x 1,577.66 to 1,577.86  40 ns period (25 MHz), shift mode only
+rst_n          1 in         South  Metal2  x 1,618.94 to 1,619.14  8.333 ns pin to each reset synchronizer
+scan_en        1 in         South  Metal2  x 1,582.46 to 1,582.66  none, static mode pin
+scan_in[7:0]   8 in         South  Metal2  x 1,570.94 to 2,292.10  10 ns max, 0.0 ns min on scan_clk
 scan_out[7:0]  8 out        South  Metal2  x 1,571.90 to 2,291.14  10 ns max, 0.0 ns min on scan_clk
 =============  ===========  =====  ======  ======================  ==========================================
 
@@ -91,8 +91,8 @@ Every port on clk_in is timed on rising edges.
 The port budgets of the block count from the mean arrival of clk_in at its
 own port registers, not from the clk_in pin. That arrival is the block's
 insertion delay after the pin edge, at most 2.7 ns at the slow corner by the
-specification and 2.03 ns in run clk-2-eco (the sign-off's mean register
-arrival; 0.89 ns at the fast corner). The Liberty views carry the figure of
+specification and 2.10 ns in run clk-3-eco4 (the mean arrival at the
+clk_in registers at max RC; 0.92 ns at the fast corner). The Liberty views carry the figure of
 each corner. The chip should therefore
 clock the filterbank and the packetizer so that their registers see the edge
 when the block's port registers do, by driving the block's clk_in pin
@@ -207,49 +207,52 @@ build/views, and the LEF, Liberty and SDC views are committed under views/
 extracted parasitics, and the SDC of each mode names its own timing
 exceptions with their written reasons, including the 15 ns maximum delay on
 the register port. Fill is the flow's plain filler cells only. No metal
-fill is drawn, and metal density is left to the chip. The block is not
-signed off: the items that stand open are listed in the README and in
-signoff/pending.
+fill is drawn, and metal density is left to the chip. The block is signed
+off (SIGNOFF PASS on run clk-3-eco4). The project's own items that stand
+open are listed in the README and in signoff/pending.
 
 9 Measured figures
 ==================
 
 The figures of the routed block that matter at the top are given below.
-The clock figures come from ``make clock-figures`` on run clk-2 with its
-extraction, and the others from the sign-off of run clk-2-eco, both at the
-slow corner unless noted. The README gives every target with its run.
+The clock figures come from ``make clock-figures`` on run clk-3-eco4 with
+its extraction at max RC for the slow corner and min RC for the fast one,
+and the others from the sign-off of the same run, at the slow corner unless
+noted. The README gives every target with its run.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
 Die                                 3,160.80 x 2,241.54 um (7.09 mm2)
-Standard cells                      76,417 without fill, 1.179 mm2
-Utilization, cells and macros       57.4% of the core (outline sized at 52%)
-clk_in insertion delay              2.066 ns mean, 2.270 ns latest sink
-clk_div2 insertion delay            2.209 ns mean, 2.336 ns latest sink
-clk_div4 insertion delay            2.040 ns mean, 2.182 ns latest sink
-Insertion delay at the fast corner  0.93, 0.99 and 0.91 ns mean
-Skew within a clock                 0.426, 0.416 and 0.363 ns
-Workload power                      46.11 mW, 15.79 mW of it in the clock
-                                    tree and 12.23 mW in the macros
-Static IR drop                      1.23 mV (0.10%) of the 3% share
+Standard cells                      78,092 without fill, 1.216 mm2
+Utilization, cells and macros       57.9% of the core (outline sized at 52%)
+clk_in insertion delay              2.096 ns mean, 2.304 ns latest sink
+clk_div2 insertion delay            2.272 ns mean, 2.437 ns latest sink
+clk_div4 insertion delay            2.034 ns mean, 2.123 ns latest sink
+Insertion delay at the fast corner  0.92, 0.99 and 0.88 ns mean
+Skew within a clock                 0.444, 0.424 and 0.309 ns
+Workload power                      49.41 mW, 18.98 mW of it in the clock
+                                    tree and 12.24 mW in the macros
+Static IR drop                      1.09 mV (0.09%) of the 3% share
 ==================================  ==========================================
 
-The four crossings are listed below with the latency of the worst pair's
-launch and capture sinks, their difference, and the worst setup slack of
-the crossing's paths at the slow corner and hold slack at the fast corner.
+The four crossings are listed below with the largest latency difference
+between a launch and a capture sink of the crossing's paths, and the worst
+setup slack of those paths at the slow corner and hold slack at the fast
+corner. A negative difference means that the capture sink is clocked
+earlier.
 
-=============================  =======  =======  ======  ===========  ==========
-Crossing                       Launch   Capture  Diff    Setup slow   Hold fast
-=============================  =======  =======  ======  ===========  ==========
-configuration into the NCO     1.964    2.090    0.126   5.968        0.235
-integrators to combs           1.993    2.308    0.314   1.598        0.118
-FFT unload to the accumulator  2.199    1.819    -0.380  3.055        0.085
-accumulator to readout         2.267    1.819    -0.447  0.443        0.153
-=============================  =======  =======  ======  ===========  ==========
+=============================  =======  ===========  ==========
+Crossing                       Diff     Setup slow   Hold fast
+=============================  =======  ===========  ==========
+configuration into the NCO     -0.169   5.843        0.205
+integrators to combs           0.317    2.541        0.117
+FFT unload to the accumulator  -0.451   1.091        0.121
+accumulator to readout         -0.478   0.310        0.102
+=============================  =======  ===========  ==========
 
 All figures are in ns. The crossing limit is 0.5 ns. A chip tree that
-balances to this block should allow for 2.0 ns from the clk_in pin to the
+balances to this block should allow for 2.1 ns from the clk_in pin to the
 block's registers at the slow corner and 0.9 ns at the fast corner.
 
 10 Views
@@ -361,28 +364,30 @@ netlist with the buffer ahead of reg_ack fed a constant.
 10.3 Results
 ------------
 
-The views of run full-5-eco read back with the worst slacks below, for
+The views of run clk-3-eco4 read back with the worst slacks below, for
 each port group against its budget on the Liberty view in func and shift
-mode. The view figures agree with the block's within 4.1 ps at both
-corners, the largest difference being the earliest arrival at scan_out.
+mode.
 
 ===========  =========  ========  =========  =========
 Ports        Check      Clock     Slow (ns)  Fast (ns)
 ===========  =========  ========  =========  =========
-smp_*        setup      clk_in    +2.438     +3.525
-smp_*        hold       clk_in    +0.360     +0.267
-spec_ready   setup      clk_in    +0.608     +2.476
-spec_ready   hold       clk_in    +0.482     +0.192
-spec_*       setup      clk_in    +2.439     +3.071
-spec_*       hold       clk_in    +0.367     +0.103
-reg_*        bound      clk_in    +1.515     +9.403
-rst_n        recovery   clk_in    +7.515     +7.999
-scan_in      setup      scan_clk  +26.538    +27.821
-scan_in      hold       scan_clk  +0.701     +0.246
-scan_out     setup      scan_clk  +26.901    +28.014
-scan_out     hold       scan_clk  +1.174     +0.456
+smp_*        setup      clk_in    +2.924     +3.755
+smp_*        hold       clk_in    +0.279     +0.250
+spec_ready   setup      clk_in    +0.646     +2.627
+spec_ready   hold       clk_in    +0.665     +0.231
+spec_*       setup      clk_in    +2.122     +2.960
+spec_*       hold       clk_in    +0.482     +0.166
+reg_*        bound      clk_in    +1.866     +10.094
+rst_n        recovery   clk_in    +7.461     +8.002
+scan_in      setup      scan_clk  +26.455    +27.886
+scan_in      hold       scan_clk  +1.332     +0.461
+scan_out     setup      scan_clk  +25.905    +27.645
+scan_out     hold       scan_clk  +0.986     +0.326
 ===========  =========  ========  =========  =========
 
-Every LEF item, both Liberty corners with 1,108 arcs each, the supply
-netlist and both bench runs passed, and every damaged copy failed on its
-damage.
+Every LEF item, the fast Liberty view with 1,108 arcs within 5 ps, the
+supply netlist, both bench runs and the scan chain order files passed, and
+every damaged copy failed on its damage. The slow view failed the 5 ps
+tolerance on four arcs each of scan_out[1] and scan_out[2], at 6.8 to
+6.9 ps, because the block's latest and earliest arrivals there lie further
+apart than the 5% derates of one arc give. That item is open.

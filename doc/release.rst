@@ -1,28 +1,30 @@
 ..
    ==========================================================================
-   release.rst  Release note of zsp 1.0
+   release.rst  Release notes of zsp
    ==========================================================================
 
 ==========================================
-Lefkada-ZSP zoom spectrometer: release 1.0
+Lefkada-ZSP zoom spectrometer: release 1.1
 ==========================================
 
 1 Contents
 ==========
 
-Release 1.0 hands the zoom spectrometer ``zsp`` to chip integration as one
-flat hard block in IHP SG13G2 with nine SRAM macros. It is commit a8eec37,
-tagged ``release-1.0`` in this repository. The block's layout, views and
-figures come from run clk-2-eco2, the ECO of run clk-2, which was built by
-``make signoff`` from an empty build folder (runs/clock_redesign.rst).
+Release 1.1 hands the zoom spectrometer ``zsp`` to chip integration as one
+flat hard block in IHP SG13G2 with nine SRAM macros. It is the commit that
+the README names as release 1.1, tagged ``release-1.1`` in this
+repository. The block's layout, views and figures come from run
+clk-3-eco4, the fourth ECO of run clk-3, which ``make signoff`` built from
+an empty build folder (runs/clock_redesign.rst sections 5 and 6).
 
 The release contains the items below.
 
 =====================  ======================================================
 Item                   Where
 =====================  ======================================================
-RTL                    rtl/, frozen at b01a859 and changed once after it
-                       (012796c, the clock gate levels and the wake terms)
+RTL                    rtl/, frozen at b01a859 and changed twice after it
+                       (012796c, the clock gate levels and the wake terms;
+                       89d1f9e, the clk_div4 copy of the activity)
 Specification          doc/, with the interface, the units and the budgets
 Testbench and model    tb/, model/, tests/
 Constraints            constraints/zsp_func.sdc, constraints/zsp_shift.sdc
@@ -36,44 +38,40 @@ Integration notes      doc/integration.rst
 2 Sign-off
 ==========
 
-Release 1.0 is not signed off. ``signoff run signoff/zsp.toml --release`` on
-the final database of run clk-2-eco2 printed::
+Release 1.1 is signed off. ``make signoff SIGNOFF_FLAGS=--record`` on the
+final database of run clk-3-eco4 printed::
 
-    SIGNOFF FAIL zsp (not signed off): 28 passed; failed: slack, clocks,
-    electrical; not applicable: frozen, levels, faults
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
 
-The whole sign-off of the same database by ``make signoff
-SIGNOFF_FLAGS=--record`` failed the same three checks and passed the other
-27, which include LVS, DRC with the kit's front end, back end and wells
-decks, static IR drop, equivalence with the synthesized netlist and with
-the RTL, and the gate-level simulation of the bench. The project's own
-clock figures met every target on run clk-2 with its extraction.
+The 30 checks include LVS, DRC with the kit's front end, back end and wells
+decks and the maximal runset without its extra rules, static IR drop,
+equivalence with the synthesized netlist and with the RTL, the gate-level
+simulation of the bench, setup and hold in both modes at three corners,
+the clock-pin slew and the electrical limits. {RELEASE_RUN}
 
 3 Open items
 ============
 
-The open items stand in signoff/pending and the README, each with its figure
-and cause.
+The items below stand in signoff/pending as the project's own rows, or
+lie outside the sign-off configuration.
 
 =========================  ===================================================
-Item                       State in run clk-2-eco2
+Item                       State in run clk-3-eco4
 =========================  ===================================================
-Setup, func, slow corner   -1.598 ns on 56 endpoints, the activity flop into
-                           the accumulator's clk_div4 registers through two
-                           hold cells of the ECO
-Clock-pin slew, typical    161 ps on 11 of 7,274 pins against 150 ps
-Fanout                     14 on 123 trunk buffers against 8, after the ECO
-                           split 485 leaf gates
-SRAM pin slew              state_fir.macro/B_MEN at 0.6214 ns against
-                           0.5952 ns
-Slow Liberty view          spec_ready's setup reads -0.164 ns through the
-                           view, and four scan_out arrivals differ from the
-                           block's by up to 9 ps against 5 ps
-Extra DRC rules            171 pSD.k markers at the lone fill cells of the
-                           east row ends (run full-5-eco, not in the sign-off
-                           configuration)
+Slow Liberty view          four scan_out arcs read back 6.8 to 6.9 ps from
+                           the block's figures against the check's 5 ps,
+                           since one arc cannot hold the block's latest and
+                           earliest arrivals at the 5% derates
+{IDLEROW}Extra DRC rules            run in full only on full-5-eco (171 pSD.k markers
+                           at row-end fill cells); the fix is in the ECO and
+                           a pSD probe of clk-3-eco found no marker
+Metal density              not checked, since no metal fill is drawn
 =========================  ===================================================
 
-A chip that integrates release 1.0 takes the block with these items open.
-The failing setup path lies inside the block, so the Liberty views do not
-show it.
+4 Release 1.0
+=============
+
+Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the
+sign-off and the release run both failed slack (-1.598 ns into the
+accumulator's clk_div4 registers), clocks (161 ps on 11 clock pins) and
+electrical (fanout 14 on 123 trunk buffers). Release 1.1 closes all three.

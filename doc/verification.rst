@@ -464,8 +464,9 @@ zsp_regport.sv:247, then   WIN_LOST saturation at 0xFFFF. It can be reached from
 ====================
 
 The sign-off's default draw in ``signoff run signoff/zsp.toml --only mutants``
-gives the results below. On the RTL of commit 012796c (run clk-2-eco2) it
-caught 27 of 30 and 19 of 20, as on the frozen RTL. Mutant 7 is caught
+gives the results below. On the RTL of commit 012796c (run clk-2-eco2) and
+on that of 89d1f9e (run clk-3-eco4) it caught 27 of 30 and 19 of 20, as on
+the frozen RTL, with the same survivors. Mutant 7 is caught
 there, since no unit gate below the root gate hides it any more. The
 survivors are 21 (port a's read enable of FFT buffer 0 stuck at 1 during
 writes, the case of mutant 22 below), 28, 33 (bit 13 of LOST_MAX in the

@@ -270,3 +270,42 @@ without the small buffers the design repair had built the fanout trees of
 sg13g2_dlygate4sd3_1 delay cells, 1.39 ns a stage. Its sign-off was
 stopped before the slack check. Commit eeba4fc leaves the delay cells out
 of the design repair as well and gives them back to the hold repair.
+
+7 Run clk-3-eco4
+================
+
+Run clk-3-eco4 is the ECO of commit eeba4fc on clk-3's database. It saw
+-0.13 ns of setup and -0.04 ns of hold at max and min RC before repair,
+split 102 of the 117 leaf gates that drove flops at over 0.20 ns (62 of
+them on another trunk net of their level), added 119 buffers of at least
+buf_4 in the design repair and 292 hold cells, and took 477 one-site fill
+cells from the row ends. Timed on its own extraction at max RC, it met
+setup with +0.31 ns. ``make signoff SIGNOFF_FLAGS=--record`` of commit
+dccc98d found every stage up to date, built the views and printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+
+The clock figures of the run at max RC met every target. They are compared
+below with full-5-eco and clk-2 (slow corner, ns). The figures of the two
+earlier runs were taken at nominal RC.
+
+============================  ===========  ==========  ==========  ======
+Figure                        full-5-eco   clk-2       clk-3-eco4  Target
+============================  ===========  ==========  ==========  ======
+clk_in insertion              4.784        2.270       2.304       2.7
+clk_div2 insertion            4.497        2.336       2.437       3.2
+clk_div4 insertion            4.535        2.182       2.123       3.2
+clk_in skew                   2.463        0.426       0.444       0.6
+clk_div2 skew                 0.751        0.416       0.424       0.6
+clk_div4 skew                 0.550        0.363       0.309       0.6
+configuration into the NCO    0.153        0.126       0.169       0.5
+integrators to combs          0.242        0.314       0.317       0.5
+FFT unload to accumulator     0.506        0.380       0.451       0.5
+accumulator to readout        0.352        0.447       0.478       0.5
+============================  ===========  ==========  ==========  ======
+
+The worst setup path (runs/excerpts.rst) still runs through three hold
+cells of the ECO on the readout multiplexer, and the accumulator to
+readout crossing is 22 ps inside its limit. ``make views-check`` failed on
+the slow Liberty view by 1.9 ps over its 5 ps tolerance on scan_out[1] and
+scan_out[2] (signoff/pending).
