@@ -309,3 +309,10 @@ cells of the ECO on the readout multiplexer, and the accumulator to
 readout crossing is 22 ps inside its limit. ``make views-check`` failed on
 the slow Liberty view by 1.9 ps over its 5 ps tolerance on scan_out[1] and
 scan_out[2] (signoff/pending).
+The own idle-power check of that run failed on ANTENNA_153, a diode that
+the ECO's antenna repair put on fftbuf0.a_rdata[16], because the check
+took a load pin's activity from its driver, a macro pin that it leaves out
+with the macros. With commit 5d77efd such a diode takes the net's activity
+from its other loads, and ``make idle-power`` on the same database gave
+3.02 mW idle against 40.41 mW at full load (7.47%). The own scan shift,
+four-state, gated-flop (91.3%) and clock-figure checks passed.

@@ -35,3 +35,4 @@ clk-3,CIC order 3,final,0.27,,-0.05,0.00%,0,,make signoff of 89d1f9e with the EC
 clk-3-eco,CIC order 3,final,-0.077,,0.062,0.00%,0,1210896,ECO: 19 of 51 slow leaf gates split and 238 hold cells; sign-off 26 passed; failed rebuilt (old views); open slack (readout path through two hold cells); clocks (151.5 ps on 6 pins); electrical (scan_out_gate_0 308.7 fF); drc passed with row-end fill removed; clock figures 2.220/2.350/2.066 ns and skew 0.413/0.396/0.311 ns
 clk-3-eco2,CIC order 3,final,-0.668,,,0.00%,0,,ECO of b3ac60a: 49 splits (31 on level-mate trunk nets); clocks passed; setup -0.668 ns at readout clock gate enables through buf_1 fanout stages; sign-off stopped after ir
 clk-3-eco3,CIC order 3,final,-1.01,,,0.00%,0,,ECO of 933ceed at max/min RC: 102 splits; fanout trees of delay cells (1.39 ns a stage); -1.01 ns on its own extraction at max RC; sign-off stopped
+clk-3-eco4,CIC order 3,final,0.310,0.000,0.064,0.00%,0,1216234,"ECO of eeba4fc at max/min RC: 102 splits, 119 buffers of buf_4 and up, 292 hold cells; SIGNOFF PASS (30 passed), make signoff --record of dccc98d; power 49.41 mW with 18.98 mW in the clock tree; clock figures 2.304/2.437/2.123 ns and skew 0.444/0.424/0.309 ns; views-check open on scan_out arcs of the slow view"
