@@ -47,7 +47,14 @@ The 30 checks include LVS, DRC with the kit's front end, back end and wells
 decks and the maximal runset without its extra rules, static IR drop,
 equivalence with the synthesized netlist and with the RTL, the gate-level
 simulation of the bench, setup and hold in both modes at three corners,
-the clock-pin slew and the electrical limits. {RELEASE_RUN}
+the clock-pin slew and the electrical limits.
+
+``signoff run signoff/zsp.toml --release`` on the same database printed::
+
+    SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
+
+The release run adds the record check, which found all 24 recorded figures
+of runs/signoff.csv within its bars.
 
 3 Open items
 ============
@@ -62,7 +69,7 @@ Slow Liberty view          four scan_out arcs read back 6.8 to 6.9 ps from
                            the block's figures against the check's 5 ps,
                            since one arc cannot hold the block's latest and
                            earliest arrivals at the 5% derates
-{IDLEROW}Extra DRC rules            run in full only on full-5-eco (171 pSD.k markers
+Extra DRC rules            run in full only on full-5-eco (171 pSD.k markers
                            at row-end fill cells); the fix is in the ECO and
                            a pSD probe of clk-3-eco found no marker
 Metal density              not checked, since no metal fill is drawn

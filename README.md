@@ -13,37 +13,40 @@ and `shift`.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed database of run clk-2-eco: the four macro
+The picture is the routed database of run clk-3-eco4: the four macro
 columns in data-flow order (staging, state_cic and state_fir at the west,
 the frame buffers, the FFT buffers, the accumulators at the east), the
 logic along the central spine, and signal wires on Metal2 to Metal5.
 
-**Status: not signed off.** The last whole run, clk-2-eco2, printed
-`SIGNOFF FAIL zsp (not signed off): 27 passed; failed: slack, clocks,
-electrical`, and the release run on the same database printed the same
-three failures with 28 passed. Those items stand in `signoff/pending` with
-their figures and causes. Release 1.0 is commit a8eec37, tagged `release-1.0`
-(doc/release.rst).
+**Status: signed off.** The whole sign-off of run clk-3-eco4 printed
+`SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults,
+record`, and the release run on the same database printed `SIGNOFF PASS
+zsp: 31 passed; not applicable: frozen, levels, faults`. One of the
+project's own checks is open (below). Release 1.1 is tagged
+`release-1.1` (doc/release.rst). Release 1.0 (a8eec37, run clk-2-eco2) was
+not signed off.
 
-Run clk-2 is `make signoff` of commit a14cbd5 from an empty build folder:
-every stage from synthesis to GDS and the ECO (run clk-2-eco). Its ECO
-failed the clock-slew and electrical checks, and commit 2030734 changed
-only the ECO script. `make signoff SIGNOFF_FLAGS=--record` of commit
-f966c84 in the same build folder found every stage up to the ECO up to
-date, ran the new ECO (run clk-2-eco2), built the views, and ran the
-sign-off and the own checks. Every figure below comes from that run unless
-the table names another. The sign-off's figures are recorded in
-`runs/signoff.csv`, and the runs are described in
-`runs/clock_redesign.rst`.
+Run clk-3 is `make signoff` of commit 89d1f9e from an empty build folder,
+every stage from synthesis to GDS. No later commit changes the inputs of
+those stages, so the stage runner found them up to date in every later
+build. The ECO was then redone three times on clk-3's database as the
+sign-off pointed to its faults (runs clk-3-eco to clk-3-eco3,
+`runs/clock_redesign.rst`). Run clk-3-eco4 is the ECO of commit eeba4fc,
+and `make signoff SIGNOFF_FLAGS=--record` of commit dccc98d built its views
+and ran the sign-off and the own checks. Every figure below comes from
+that run unless the table names another. The sign-off's figures are
+recorded in `runs/signoff.csv`.
 
 The clock tree was rebuilt after RTL freeze (b01a859), because the clock
 figures of run full-5-eco missed insertion delay (4.784 ns at clk_in),
 skew and the FFT unload crossing with three stacked gate levels. The RTL
-change (012796c) drops the unit gates, whose enables equalled the root
-gates', makes the accumulator's clk_div4 registers load only while active,
-gives every SRAM clock pin its own gate, and keeps the block awake until
-dump_valid and sync_error fall, which the new idle run found held high at
-idle.
+changes after freeze are two. Commit 012796c drops the unit gates, whose
+enables equalled the root gates', makes the accumulator's clk_div4
+registers load only while active, gives every SRAM clock pin its own gate,
+and keeps the block awake until dump_valid and sync_error fall. Commit
+89d1f9e registers the accumulator's activity on clk_div4, because the
+enable tree of several hundred flops took the clk_in activity flop in one
+clk_in period and missed setup by 1.598 ns in run clk-2-eco2.
 
 ## Targets and measured results
 
@@ -52,86 +55,79 @@ measured, with the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off at 120 MHz, func and shift | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed: slack, clocks, electrical (open, see below) | clk-2-eco2 |
-| Setup slack, func | >= 0 | slow -1.598 ns (56 endpoints, open), typical +1.360 ns, fast +2.380 ns; +0.063 ns at slow in clk-2-eco | clk-2-eco2 |
-| Hold slack, func | >= 0 | slow +0.225 ns, typical +0.105 ns, fast +0.038 ns | clk-2-eco2 |
-| Setup slack, shift | >= 0 | slow +3.115 ns, typical +7.820 ns, fast +8.009 ns | clk-2-eco2 |
-| Hold slack, shift | >= 0 | slow +0.307 ns, typical +0.181 ns, fast +0.097 ns | clk-2-eco2 |
-| Insertion delay clk_in | <= 2.7 ns | 2.231 ns latest sink, 2.042 ns mean; the sign-off's mean register arrival 2.003 ns | clk-2-eco2 |
-| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.282 / 2.126 ns latest sink | clk-2-eco2 |
-| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.395, clk_div2 0.376, clk_div4 0.316 ns | clk-2-eco2 |
-| Crossing latency difference | <= 0.5 ns | NCO configuration 0.094, integrators to combs 0.275, FFT unload 0.344, accumulator to readout 0.406 ns | clk-2-eco2 |
-| Clock-pin slew at typical | <= 150 ps | 161 ps on 11 of 7,274 pins (open); 198 ps on 942 pins in clk-2-eco | clk-2-eco2 |
-| Fanout | <= 8 | 14 on 123 trunk buffers after the ECO's gate split (open) | clk-2-eco2 |
-| Clock tree power | none | 16.78 mW of 47.16 mW at the workload (full-5-eco: 32.18 of 62.74 mW) | clk-2-eco2 |
-| Utilization | 52% outline | 57.7% of the core with cells and macros (full-5-eco: 60.1%) | clk-2-eco2 |
-| Outline | die 6,943,000 to 7,227,000 um2 | 7,085,060 um2, 3,160.80 x 2,241.54 um, aspect ratio 1.410 | clk-2-eco2 |
-| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, clock nets on Metal4 and Metal5, no router violation | clk-2-eco2 |
-| Grid layers | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps, TopMetal1 pins | clk-2-eco2 |
-| Static IR drop per rail | <= 3% | worst rail 1.24 mV (0.103%) at the workload's power | clk-2-eco2 |
-| Idle standard-cell power | <= 15% of workload | 2.73 mW idle against 38.11 mW at full load, 7.16% (typical corner, extracted parasitics; full-5-eco: 5.86%) | clk-2-eco2 |
-| Flops behind clock gates | >= 90% | 91.4% of 7,274 flops behind a live gate | clk-2-eco2 |
-| Scan chains | 8, about equal | 8 chains of 909 or 910 flops, all shift in simulation | clk-2-eco2 |
-| Four-state reset | no unknown control output | none unknown after the reset release, 0 failures | clk-2-eco2 |
+| Sign-off at 120 MHz, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 passed; not applicable: frozen, levels, faults, record | clk-3-eco4 |
+| Setup slack, func | >= 0 | slow +0.310 ns, typical +1.894 ns, fast +2.620 ns | clk-3-eco4 |
+| Hold slack, func | >= 0 | slow +0.230 ns, typical +0.133 ns, fast +0.064 ns | clk-3-eco4 |
+| Setup slack, shift | >= 0 | slow +2.376 ns, typical +7.516 ns, fast +10.331 ns | clk-3-eco4 |
+| Hold slack, shift | >= 0 | slow +0.297 ns, typical +0.178 ns, fast +0.091 ns | clk-3-eco4 |
+| Insertion delay clk_in | <= 2.7 ns | 2.304 ns latest sink, 2.096 ns mean (max RC) | clk-3-eco4 |
+| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.437 / 2.123 ns latest sink, 2.272 / 2.034 ns mean | clk-3-eco4 |
+| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.444, clk_div2 0.424, clk_div4 0.309 ns | clk-3-eco4 |
+| Crossing latency difference | <= 0.5 ns | NCO configuration 0.169, integrators to combs 0.317, FFT unload 0.451, accumulator to readout 0.478 ns | clk-3-eco4 |
+| Clock-pin slew at typical | <= 150 ps | met on every one of 7,275 clock pins (sign-off clocks, 10 of 10 items) | clk-3-eco4 |
+| Fanout, slew, capacitance | kit and SRAM limits | met (sign-off electrical, 19 of 19 items) | clk-3-eco4 |
+| Clock tree power | none | 18.98 mW of 49.41 mW at the workload, 12.24 mW in the macros (full-5-eco: 32.18 of 62.74 mW) | clk-3-eco4 |
+| Utilization | 52% outline | 57.9% of the core with cells and macros (full-5-eco: 60.1%) | clk-3-eco4 |
+| Outline | die 6,943,000 to 7,227,000 um2 | 7,085,060 um2, 3,160.80 x 2,241.54 um, aspect ratio 1.410 | clk-3-eco4 |
+| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, clock nets on Metal4 and Metal5, no router violation | clk-3-eco4 |
+| Grid layers | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps, TopMetal1 pins | clk-3-eco4 |
+| Static IR drop per rail | <= 3% | worst rail 1.087 mV (0.091%) at the workload's power | clk-3-eco4 |
+| Idle standard-cell power | <= 15% of workload | 3.02 mW idle against 40.41 mW at full load, 7.47% (typical corner, extracted parasitics; full-5-eco: 5.86%) | clk-3-eco4, `make idle-power` of 5d77efd |
+| Flops behind clock gates | >= 90% | 91.3% of 7,275 flops behind a live gate | clk-3-eco4 |
+| Scan chains | 8, about equal | 8 chains of 909 or 910 flops, all shift in simulation | clk-3-eco4 |
+| Four-state reset | no unknown control output | none unknown after the reset release, 0 failures | clk-3-eco4 |
 | Burst with state swap | <= 64 clk_in cycles | 50 | bench workload |
 | Transform | <= 10,500 clk_div2 cycles | 10,311 | bench workload |
 | Lost samples, 8 windows at D = 16 | 0 | 0 | bench workload |
 | Lost samples, 2 windows at D = 4 | 0 | 0 | bench rate2x4 |
-| Coverage | 90% lines and branches | 99.81% lines, 99.50% branches | clk-2-eco2 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 90% and 95% of the draws | clk-2-eco2 sign-off |
-| Instances | about 31,000 (estimate) | 53,930 logic cells at CIC order 3 from synthesis, without buffers; 78,279 standard cells placed, fill aside | clk-2-eco2 |
+| WIN_LOST saturation | 0xFFFF | 0xFFFF after 65,536 and 65,600 lost samples, 0 after its clear | `make lost-bench` |
+| Coverage | 90% lines and branches | 99.81% lines, 99.50% branches | clk-3-eco4 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | clk-3-eco4 sign-off |
+| Instances | about 31,000 (estimate) | 53,609 logic cells at CIC order 3 from synthesis, without buffers; 78,092 standard cells placed, fill aside, of them 2,960 clock gates, 9,052 buffers and 2,881 delay cells | clk-3-eco4 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model, the whole RTL at
-full size, the self-checking testbench with twelve runs and the root-clock
-bench, the constraints of both modes, synthesis with inferred clock gates,
-scan stitching, the floorplan and power grid, the two-level clock tree
-with its insertion delay, skew and crossing targets met on the routed
-block (`make clock-figures` on run clk-2-eco2 with its extraction; 4.784 ns at clk_in in full-5-eco), routing, antennas, fill, GDS,
-the ECO stage, one-command `make signoff` from a clean checkout, the views
-with their read-back checks (the slow Liberty view open, below), the own checks (scan shift, four-state reset,
-gated flops, idle power, clock figures), and CI (`.ci/run` on 847c196 in a fresh clone with CI=true and an empty
-HOME: passed in 22 minutes; the later commits change only the README,
-documents and signoff/pending).
+full size, the self-checking testbench with twelve runs, the saturation
+run and the root-clock bench, the constraints of both modes, synthesis
+with inferred clock gates, scan stitching, the floorplan and power grid,
+the two-level clock tree with its insertion delay, skew and crossing
+targets met on the routed block at max RC (`make clock-figures` on run
+clk-3-eco4; 4.784 ns at clk_in in full-5-eco), routing, antennas, fill,
+GDS, the ECO stage, one-command `make signoff` with SIGNOFF PASS, the
+views, the own checks (scan shift, four-state reset, gated flops, clock
+figures, idle power), and CI (`.ci/run` on 8859424 in a fresh clone with CI=true and
+an empty HOME: passed in 28 minutes with NUM_CORES=4; the later commits
+change the pending list, the idle-power script, documents and run
+records). The idle-power check failed once in the `make signoff` run, on
+an antenna diode that the ECO put on an SRAM output net, whose driver the
+check leaves out with the macros. Commit 5d77efd lets such a diode take
+the net's activity from its other loads, and `make idle-power` on the same
+database then passed.
 
-Open, and listed in `signoff/pending`, so the block is **not signed off**:
+Open, and listed in `signoff/pending` as the project's own row:
 
-- Electrical: the ECO splits the leaf gates whose flops see too much clock
-  slew, and each copy joins its gate's trunk net, so 123 trunk buffers
-  drive more than 8 loads (up to 14); one SRAM enable pin
-  (state_fir.macro/B_MEN) is at 0.6214 ns against 0.5952 ns.
-- Clocks: 11 of 7,274 clock pins at up to 161 ps at the typical corner
-  against 150 ps (942 pins at up to 198 ps before the split). The tree step
-  sizes each leaf group at 32 fF of estimated load, which the routed wire
-  exceeds.
-- Setup at the slow corner: -1.598 ns on 56 endpoints from the activity
-  flop (clk_in) into the accumulator's clk_div4 registers, through two hold
-  delay cells that the ECO put on the activity net. Run clk-2-eco, before
-  the split, met it with 0.063 ns. A copy of the activity registered on
-  clk_div4 removes the path.
-
-The fix of the first two belongs in the tree step, which would size the
-groups at about 24 fF and give every copy of an always-enabled gate its own
-tie cell, so that the trunk is built for the final sinks; it needs a new
-build from the tree step on, and was not run in time.
+- `make views-check`: the slow Liberty view gives four arcs of scan_out[1]
+  and scan_out[2] 6.8 to 6.9 ps from the block's figures, against the
+  check's 5 ps. One Liberty arc holds one delay, which the chip derates
+  by 5% each way, and on those two outputs the block's latest and
+  earliest arrivals lie 13.7 ps further apart than the derates give. The
+  view splits the difference. The fast view, the LEF, both netlists, the
+  bench runs on the view netlist and the scan chain order files passed.
 
 Also open, outside the sign-off configuration:
 
-- The kit's extra DRC rules, run once to completion on run full-5-eco
-  (`[decks] extra_rules = true`, 4.6 hours), found 171 markers of pSD.k
-  (minimum pSD area 0.25 um2), every one on the single sg13g2_fill_1 at the
-  east end of a row (x 3,152.64 um, every other row). The other five parts
-  and the front, back and wells decks found none. The same rows and fill
-  are in run clk-2-eco2. A fill rule that never leaves a lone fill_1 at a
-  row end is the fix; it was not made. `extra_rules = false` stays, as the
-  sign-off's release bars leave the rules out above 10,000 cells.
+- The kit's extra DRC rules were run to completion only on run full-5-eco
+  (4.6 hours), where they found 171 pSD.k markers at lone one-site fill
+  cells at the east row ends. The ECO now takes those cells out. A KLayout
+  probe of the pSD layer found no polygon under the 0.25 um2 minimum on
+  clk-3-eco's GDS, but the whole extra rule set was not run again
+  (`runs/extra_drc.rst`). `extra_rules = false` stays, as the sign-off's
+  release bars leave the rules out above 10,000 cells.
 - The sign-off does not check metal density (no metal fill is drawn).
-- `make views-check` failed on the slow Liberty view of clk-2-eco2: timed
-  through the view, spec_ready's setup has -0.164 ns of slack against its
-  budget, while the block's own timing meets it, and four earliest
-  arrivals at scan_out differ from the block's by 6 to 9 ps against the
-  check's 5 ps. The fast view, the LEF and both netlists passed.
+- Mutants 21, 28 and 104 survive the sign-off's draw. They change nothing
+  that the ports show, and the root-clock bench checks the rule that each
+  breaks (doc/verification.rst section 10).
 
 ## Tools
 
@@ -146,10 +142,10 @@ with numpy and pytest.
 | Command | What it does |
 |---|---|
 | `make signoff` | every stage from synthesis to GDS, the ECO, the views, then `signoff run signoff/zsp.toml` on the ECO variant and the own checks: scan-sim, xsim, clock-figures, gated-flops, idle-power, views-check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make ci` | the CI checks: model tests, sign-off lock, design, bench, mutants and coverage, the flow through placement with its own checks, early sign-off, floorplan and chain check, four-state check and gated-flop share, the root-clock bench, and the checks that must fail on bad inputs |
+| `make ci` | the CI checks: model tests, sign-off lock, design, bench, mutants and coverage, the flow through placement with its own checks, early sign-off, floorplan and chain check, four-state check and gated-flop share, the root-clock bench, the saturation run, and the checks that must fail on bad inputs |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` | flow stages; each reruns when the hash of its inputs changes |
 | `make views`, `views-check`, `views-update` | hand-off views in build/views (GDS, LEF, Liberty slow and fast, netlists with and without supplies, SPEF, SDC, scan chain order files), their read-back, and the copy of the small ones to `views/` |
-| `make clock-figures`, `clock-bench` | insertion delay, skew and crossings of the tree; the root-clock bench on every run |
+| `make clock-figures`, `clock-bench`, `lost-bench` | insertion delay, skew and crossings of the tree; the root-clock bench on every run; the WIN_LOST saturation run |
 | `make report`, `make image`, `make image-routed` | placed timing per clock, the layout pictures |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's expected results from the model |
 
