@@ -11,9 +11,8 @@ Lefkada-ZSP zoom spectrometer: release 1.1
 ==========
 
 Release 1.1 hands the zoom spectrometer ``zsp`` to chip integration as one
-flat hard block in IHP SG13G2 with nine SRAM macros. It is the commit that
-the README names as release 1.1, tagged ``release-1.1`` in this
-repository. The block's layout, views and figures come from run
+flat hard block in IHP SG13G2 with nine SRAM macros. It is commit c6c883c, tagged
+``release-1.1`` in this repository. The block's layout, views and figures come from run
 clk-3-eco4, the fourth ECO of run clk-3, which ``make signoff`` built from
 an empty build folder (runs/clock_redesign.rst sections 5 and 6).
 

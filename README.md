@@ -22,8 +22,8 @@ logic along the central spine, and signal wires on Metal2 to Metal5.
 `SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults,
 record`, and the release run on the same database printed `SIGNOFF PASS
 zsp: 31 passed; not applicable: frozen, levels, faults`. One of the
-project's own checks is open (below). Release 1.1 is tagged
-`release-1.1` (doc/release.rst). Release 1.0 (a8eec37, run clk-2-eco2) was
+project's own checks is open (below). Release 1.1 is commit
+c6c883c, tagged `release-1.1` (doc/release.rst). Release 1.0 (a8eec37, run clk-2-eco2) was
 not signed off.
 
 Run clk-3 is `make signoff` of commit 89d1f9e from an empty build folder,
