@@ -96,10 +96,9 @@ targets met on the routed block at max RC (`make clock-figures` on run
 clk-3-eco4; 4.784 ns at clk_in in full-5-eco), routing, antennas, fill,
 GDS, the ECO stage, one-command `make signoff` with SIGNOFF PASS, the
 views, the own checks (scan shift, four-state reset, gated flops, clock
-figures, idle power), and CI (`.ci/run` on 8859424 in a fresh clone with CI=true and
-an empty HOME: passed in 28 minutes with NUM_CORES=4; the later commits
-change the pending list, the idle-power script, documents and run
-records). The idle-power check failed once in the `make signoff` run, on
+figures, idle power), and CI (`.ci/run` on c8dde34 in a fresh clone with CI=true and an empty
+HOME: passed in 23 minutes; the later commit changes only this
+paragraph). The idle-power check failed once in the `make signoff` run, on
 an antenna diode that the ECO put on an SRAM output net, whose driver the
 check leaves out with the macros. Commit 5d77efd lets such a diode take
 the net's activity from its other loads, and `make idle-power` on the same
