@@ -136,6 +136,9 @@ views: $(VIEWS_FLOW)
 	mkdir -p $(VIEWS_WORK)
 	ZSP_ODB=$(VIEWS_ODB) ZSP_VIEWS=$(VIEWS) $(OPENROAD) scripts/views_abstract.tcl \
 	    > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -5 $(VIEWS_WORK)/abstract.log; exit 1; }
+	openroad -python -no_init -exit scripts/views_antenna.py --odb $(VIEWS_ODB) --lef $(VIEWS)/zsp.lef \
+	    > $(VIEWS_WORK)/antenna.log 2>&1 || { tail -5 $(VIEWS_WORK)/antenna.log; exit 1; }
+	tail -1 $(VIEWS_WORK)/antenna.log
 	for corner in slow fast; do \
 	    for mode in func shift; do \
 	        stem=$(VIEWS_WORK)/$${corner}_$$mode; \

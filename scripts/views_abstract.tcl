@@ -14,7 +14,8 @@ read_db $::env(ZSP_ODB)
 # --------------------------------------------------------------------------
 
 # Every layer that the block uses is blocked over the whole die, and the
-# pins keep their own shapes on their own layers.
+# pins keep their own shapes on their own layers. The abstract has no
+# antenna figures; scripts/views_antenna.py adds them to the pins after.
 write_abstract_lef -bloat_occupied_layers $views/zsp.lef
 
 set lef [open $views/zsp.lef]

@@ -12,13 +12,15 @@ from views_liberty import ViewError, number_list, numbers, parse, pins_of, unquo
 # Each damage, and the text that its check must print for it
 LEF_PIN = "reg_irq"
 LEF_MOVED = "smp_valid"
+LEF_ANTENNA = "reg_req"
 SETUP_SHIFT = ("smp_valid", "clk_in", "setup_rising", "rise_constraint", 3.0)
 DELAY_SHIFT = ("spec_valid", "clk_in", "rising_edge", "cell_rise", 0.5)
 DROPPED_ARC = ("scan_in[0]", "scan_clk", "hold_rising")
 
 
 def break_lef(text):
-    """Leave out one pin and move another one's first shape up by 1 um."""
+    """Leave out one pin, move another one's first shape up by 1 um and
+    take a third one's gate area out."""
     text, count = re.subn(rf"  PIN {re.escape(LEF_PIN)}\n.*?  END {re.escape(LEF_PIN)}\n", "", text, flags=re.S)
     pin = re.search(rf"  PIN {re.escape(LEF_MOVED)}\n.*?  END {re.escape(LEF_MOVED)}\n", text, flags=re.S)
     if count != 1 or not pin:
@@ -29,8 +31,15 @@ def break_lef(text):
         return f"RECT  {x0:g} {y0 + 1:g} {x1:g} {y1 + 1:g} ;"
 
     shifted = re.sub(r"RECT\s+([-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+)\s*;", moved, pin.group(0), count=1)
-    expect = [f"FAIL lef pins: pin {LEF_PIN} missing", f"FAIL lef pin shapes: {LEF_MOVED} lacks"]
-    return text[:pin.start()] + shifted + text[pin.end():], expect
+    text = text[:pin.start()] + shifted + text[pin.end():]
+    pin = re.search(rf"  PIN {re.escape(LEF_ANTENNA)}\n.*?  END {re.escape(LEF_ANTENNA)}\n", text, flags=re.S)
+    stripped, count = re.subn(r"\n    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA [\d.]+ LAYER \S+ ;", "",
+                              pin.group(0) if pin else "")
+    if count != 1:
+        raise ViewError(f"the LEF gives pin {LEF_ANTENNA} no gate area")
+    expect = [f"FAIL lef pins: pin {LEF_PIN} missing", f"FAIL lef pin shapes: {LEF_MOVED} lacks",
+              f"{LEF_ANTENNA} gate area 0.0000 um2"]
+    return text[:pin.start()] + stripped + text[pin.end():], expect
 
 
 def timing_of(pin, clock, kind):

@@ -5,9 +5,12 @@
 
 import argparse
 import os
+import re
 import sys
 
 import odb
+
+from views_antenna import AntennaError, pin_figures
 
 # Signals use Metal1 to Metal5 and the grid Metal5 and TopMetal1, so the
 # abstract blocks all six. TopMetal2 over the block belongs to the chip.
@@ -140,8 +143,48 @@ def main():
         problems.append(f"{layer} is blocked")
     verdict("lef obstructions", problems, f"{', '.join(BLOCKED_LAYERS)} blocked over the die, {CHIP_LAYER} free")
 
+    # Antenna figures: gate and diffusion as OpenROAD's LEF reader gives
+    # them, partial metal and cut areas from the LEF's text, each against
+    # the figures of the final database. The LEF holds four decimals.
+    try:
+        expected = pin_figures(block)
+    except AntennaError as error:
+        expected = None
+        verdict("lef antenna", [str(error)], "")
+    if expected is not None:
+        with open(arguments.lef) as source:
+            text = source.read()
+        problems = []
+        for name in sorted(expected):
+            figure = expected[name]
+            mterm = mterms.get(name)
+            if mterm is None:
+                continue
+            model = mterm.getDefaultAntennaModel()
+            read = {
+                "gate": sum(area for area, _ in model.getGateArea()) if model is not None else 0.0,
+                "diffusion": sum(area for area, _ in mterm.getDiffArea()),
+            }
+            for kind in ("gate", "diffusion"):
+                if abs(read[kind] - figure[kind]) > 0.00006:
+                    problems.append(f"{name} {kind} area {read[kind]:.4f} um2, the block {figure[kind]:.4f} um2")
+            block_text = re.search(rf"^  PIN {re.escape(name)}\n(.*?)^  END {re.escape(name)}\n", text, flags=re.S | re.M)
+            partial = {"metal": {}, "cut": {}}
+            for kind, value, layer in re.findall(r"ANTENNAPARTIAL(METAL|CUT)AREA\s+([\d.]+)\s+LAYER\s+(\S+)\s*;",
+                                                 block_text.group(1) if block_text else ""):
+                partial[kind.lower()][layer] = float(value)
+            for kind in ("metal", "cut"):
+                for layer in sorted(set(partial[kind]) | set(figure[kind])):
+                    if abs(partial[kind].get(layer, 0.0) - figure[kind].get(layer, 0.0)) > 0.00006:
+                        problems.append(f"{name} {kind} area on {layer} {partial[kind].get(layer, 0.0):.4f} um2, "
+                                        f"the block {figure[kind].get(layer, 0.0):.4f} um2")
+        gated = sum(1 for figure in expected.values() if figure["gate"] > 0)
+        diffused = sum(1 for figure in expected.values() if figure["diffusion"] > 0)
+        verdict("lef antenna", problems, f"{len(expected)} signal pins with the block's partial metal and cut areas, "
+                f"{gated} with its gate area and {diffused} with its diffusion")
+
     if failures:
-        print(f"views lef: FAIL, {len(failures)} of 4 checks")
+        print(f"views lef: FAIL, {len(failures)} of 5 checks")
         return 1
     print("views lef: PASS")
     return 0
