@@ -191,7 +191,7 @@ views-check-bad:
 	    --expect $(VIEWS_BAD)/liberty.expect
 	@$(VIEWS_CHECK_LIBERTY) --liberty slow=$(VIEWS_BAD)/zsp_slow.lib > $(VIEWS_BAD)/liberty.log 2>&1 && \
 	    { echo "views-check-bad: the damaged Liberty view passed"; exit 1; }; \
-	grep "^FAIL" $(VIEWS_BAD)/liberty.log | sed 's/; /;\n    /g'; \
+	grep "^FAIL\|^    " $(VIEWS_BAD)/liberty.log; \
 	while read -r expected; do \
 	    grep -qF "$$expected" $(VIEWS_BAD)/liberty.log || { echo "views-check-bad: no '$$expected'"; exit 1; }; \
 	done < $(VIEWS_BAD)/liberty.expect

@@ -267,8 +267,9 @@ VIEWS names another folder. The views are listed below.
 File                         Contents
 ===========================  ================================================================
 zsp.gds                      layout, a copy of the database's GDS
-zsp.lef                      abstract with every pin on its own layer and Metal1 to TopMetal1
-                             blocked over the whole die
+zsp.lef                      abstract with every pin on its own layer, each signal pin with
+                             its antenna figures, and Metal1 to TopMetal1 blocked over the
+                             whole die
 zsp_slow.lib, zsp_fast.lib   timing model at 1.08 V and 125 C, and at 1.32 V and -40 C
 zsp.v                        netlist without fill, taps and antenna diodes
 zsp_power.v                  the same netlist with VDD and VSS on every cell
@@ -283,7 +284,37 @@ the mean clock arrival (/opt/signoff/sdc.tcl), so they are read only where
 it is installed. A chip that times the block through its Liberty view
 needs neither.
 
-10.1 Timing model
+10.1 Antenna figures
+--------------------
+
+OpenROAD's abstract gives the pins no antenna figures, so a chip router or
+antenna checker reading it would see no gate behind an input and no
+diffusion behind an output. ``scripts/views_antenna.py`` adds them to every
+signal pin of zsp.lef from the final database, in the form of the kit's
+SRAM abstracts:
+
+===========================  ==================================================
+LEF statement                Figure
+===========================  ==================================================
+ANTENNAPARTIALMETALAREA      metal of the pin's net inside the block, per layer
+ANTENNAPARTIALCUTAREA        cuts of the pin's net inside the block, per layer
+ANTENNADIFFAREA              diffusion on the net: the driving cell's output
+                             and any antenna diode
+ANTENNAMODEL OXIDE1,         gate area of the cells on the net
+ANTENNAGATEAREA
+===========================  ==================================================
+
+Gate and diffusion are given on the pin's layer (Metal2 or Metal3). Where
+the net inside the block climbs above the pin's layer, its diffusion joins
+the pin only through that higher metal, so it is given on the highest
+layer that the net uses. A checker then counts that protection no earlier
+than the layout gives it. Inputs whose net the block's own antenna repair
+left without a diode have gate area and no diffusion: the chip's router
+must protect the wire that it brings to them, as it does for a cell input.
+clk_in has 224 um2 of Metal4 inside the block between its pin and its
+first gate, which the chip's antenna check of that net must count.
+
+10.2 Timing model
 -----------------
 
 Each Liberty view holds the port figures of the block's own timing at its
@@ -322,7 +353,7 @@ the setup and hold of smp_* up to 0.23 ns optimistic at the slow corner.
 It has no arc into the divided domains, so the register port has no timing
 at all, and it makes VDD and VSS signal pins.
 
-10.2 Read-back checks
+10.3 Read-back checks
 ---------------------
 
 ``make views-check`` reads every view back as listed below. It must be
@@ -336,8 +367,12 @@ View      Read back                                         Passes when
 LEF       into OpenROAD with the kit's technology LEF,      the outline is the die, the pins and their
           against the final database                        directions are the block's ports, each pin shape
                                                             lies on the layer and at the place of the
-                                                            block's pin, and Metal1 to TopMetal1 are blocked
-                                                            over the die with TopMetal2 free
+                                                            block's pin, Metal1 to TopMetal1 are blocked
+                                                            over the die with TopMetal2 free, and each
+                                                            signal pin's antenna figures, as OpenROAD's
+                                                            LEF reader gives the gate and diffusion areas
+                                                            and as the LEF states the partial areas, are
+                                                            those of the database within 0.0001 um2
 Liberty   into OpenROAD with the kit's LEF and the block    every arc of the block comes back within 5 ps,
           LEF, the block as the only cell of a wrapper,     no arc is missing or added, and no port has
           timed with the block's derates, once per corner   negative slack against its budget on the view
@@ -355,13 +390,13 @@ here. The sign-off checks the GDS against the database and extracts its
 own parasitics.
 
 ``make views-check-bad`` runs each check on a damaged copy and fails unless
-the check fails on the damage: a LEF without reg_irq and with one shape of
-smp_valid moved, a slow Liberty view with the setup of smp_valid 3 ns
+the check fails on the damage: a LEF without reg_irq, with one shape of
+smp_valid moved and without the gate area of reg_req, a slow Liberty view with the setup of smp_valid 9 ns
 later, the clock-to-output delay of spec_valid 0.5 ns longer and the hold
 arc of scan_in[0] removed, a supply netlist with one VDD pin removed, and a
 netlist with the buffer ahead of reg_ack fed a constant.
 
-10.3 Results
+10.4 Results
 ------------
 
 The views of run clk-3-eco4 read back with the worst slacks below, for

@@ -13,7 +13,9 @@ from views_liberty import ViewError, number_list, numbers, parse, pins_of, unquo
 LEF_PIN = "reg_irq"
 LEF_MOVED = "smp_valid"
 LEF_ANTENNA = "reg_req"
-SETUP_SHIFT = ("smp_valid", "clk_in", "setup_rising", "rise_constraint", 3.0)
+# The setup moves by more than the clk_in period (8.333 ns), so that it
+# leaves negative slack on the view whatever the block's own slack.
+SETUP_SHIFT = ("smp_valid", "clk_in", "setup_rising", "rise_constraint", 9.0)
 DELAY_SHIFT = ("spec_valid", "clk_in", "rising_edge", "cell_rise", 0.5)
 DROPPED_ARC = ("scan_in[0]", "scan_clk", "hold_rising")
 

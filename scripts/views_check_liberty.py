@@ -186,8 +186,9 @@ def main():
                 print(f"note: the timer warned about the Liberty view ({', '.join(notes)})")
             if problems:
                 failures += 1
-                shown = problems[:12] + ([f"and {len(problems) - 12} more"] if len(problems) > 12 else [])
-                print(f"FAIL liberty {corner}: " + "; ".join(shown))
+                print(f"FAIL liberty {corner}: {len(problems)} problems")
+                for problem in problems:
+                    print(f"    {problem}")
             else:
                 print(f"PASS liberty {corner}: {len(block)} arcs within {TOLERANCE_NS * 1000:.0f} ps "
                       f"of the block, every budget met on the view")
