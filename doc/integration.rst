@@ -163,8 +163,8 @@ scan_out[i], every SRAM is disabled, and rst_n has no effect on the chains.
 With scan_en at 0 the block is in func mode and scan_out is 0, since each
 chain ends in an AND with scan_en ahead of its port. The chains are
 stitched by placement, one vertical stripe of the core each, chain 0 at the
-west edge. Chains 3 and 7 hold 910 flops and the others 909, 7,274 in all,
-and none ends on a synchronizer's first stage. A shift through every chain
+west edge. In run clk-3-eco4 chains 2, 5 and 7 hold 910 flops and the
+others 909, 7,275 in all, and none ends on a synchronizer's first stage. A shift through every chain
 of the final netlist is simulated by ``make scan-sim``.
 
 The shift order of each chain is written from the final netlist by
@@ -186,7 +186,7 @@ Field  Contents
 =====  ==============================================================
 
 The scan_out[i] line carries the same mark when the chain as a whole
-inverts. No flop or chain of run full-5-eco is inverted, and every flop
+inverts. No flop or chain of run clk-3-eco4 is inverted, and every flop
 feeds the next through Q. ``make views-check`` walks each file through
 zsp.v in shift mode. It fails unless every line leads to the next, there
 are exactly 8 files, and every scan flop of the netlist is listed.
@@ -207,7 +207,13 @@ build/views, and the LEF, Liberty and SDC views are committed under views/
 extracted parasitics, and the SDC of each mode names its own timing
 exceptions with their written reasons, including the 15 ns maximum delay on
 the register port. Fill is the flow's plain filler cells only. No metal
-fill is drawn, and metal density is left to the chip. The block is signed
+or Activ fill is drawn, and density is left to the chip. The kit's density
+deck on the block's GDS gives Activ 29.7%, Metal1 26.8%, Metal2 19.6%,
+Metal3 22.3%, Metal4 21.7%, Metal5 10.1%, TopMetal1 5.9% and TopMetal2 0%,
+against minimums of 35% (25% on the top metals), so the chip must fill
+inside the block's outline too (runs/extra_drc.rst). The block's
+extraction and timing hold no fill, so that fill adds wire capacitance
+which the sign-off did not see. The block is signed
 off (SIGNOFF PASS on run clk-3-eco4). The project's own items that stand
 open are listed in the README and in signoff/pending.
 
