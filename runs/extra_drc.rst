@@ -67,3 +67,70 @@ clk-3-eco                                   whole die         0 of 89,652
 The probe is not the kit's deck and checks only this one rule. The
 sign-off's own drc check (front, back and wells decks and the maximal
 runset without the extra rules) passed on clk-3-eco.
+
+Run clk-3-eco4: density
+=======================
+
+The kit's density rules ran on the GDS of run clk-3-eco4 as part of
+``signoff run <copy> --only drc -D variant=base-eco -j 4``, with a copy of
+the configuration that sets ``extra_rules = true``, ``density = true`` and
+``patience = 60`` (signoff 1.6d). The density runset took 2,216 s and
+printed the table below. No fill is drawn in the block, so every layer
+but GatPoly lies under its minimum. The markers are the whole-die figures
+(M1.j to M5.j, TM1.c, TM2.c, AFil.g) and 123 fill-window markers
+(M1Fil.h to M5Fil.h).
+
+==========  ========  ==========  =======
+Layer       Density   Minimum     Maximum
+==========  ========  ==========  =======
+Activ       29.70%    35%         55%
+GatPoly     19.81%    15%
+Metal1      26.81%    35%         60%
+Metal2      19.56%    35%         60%
+Metal3      22.32%    35%         60%
+Metal4      21.67%    35%         60%
+Metal5      10.05%    35%         60%
+TopMetal1   5.91%     25%         70%
+TopMetal2   0.00%     25%         70%
+==========  ========  ==========  =======
+
+Run clk-3-eco4: antenna decks
+=============================
+
+The kit's antenna deck is not part of the sign-off's drc check, whose
+antenna check is OpenROAD's (0 nets over a ratio on clk-3-eco4). Two
+KLayout runs read the GDS of clk-3-eco4 with it.
+
+The first used a stricter copy of the deck, in which a diffusion protects
+a gate only where it joins the net on the layer being checked, so that a
+driver that only a higher metal reaches does not count. It finished in
+30 minutes and flagged 8 gates (76 markers, Ant.b on Metal2 to TopMetal2),
+each at its largest cumulative metal ratio below, against the limit of
+200.
+
+==========================  ==========================  =======
+Gate                        Nearest pin of the cell     Ratio
+==========================  ==========================  =======
+inside state_fir.macro      B_ADDR[5], 55 um            226.0
+inside fftbuf0.macro        A_DIN[29], 15 um            213.6
+inside frame1.macro         A_BIST_ADDR[5], 40 um       212.9
+inside frame1.macro         A_BIST_ADDR[10], 40 um      211.2
+inside state_cic.macro      B_DIN[22], 11 um            209.4
+inside acc1.macro           A_DIN[44], 7 um             205.3
+inside acc1.macro           A_DIN[52], 7 um             204.6
+u_fft.tag_twiddle[0] flop   (standard cell)             200.4
+==========================  ==========================  =======
+
+Seven of the gates lie inside SRAM macros, 7 to 55 um from their pin
+rows, where the macros' input buffers sit, and their ratios differ between
+macros of one type, so their nets are taken to include the block's wires
+into the macros' inputs. The nearest pin is only the nearest: the nets
+were not traced through the macros' layouts. The ECO adds diodes where
+OpenROAD's antenna check finds a net over its ratio, and that check passed
+on every net, so no diode was added on these. One gate, inside state_fir
+at 226.0, is 13% over the limit; the other seven are within 7% of it.
+
+The second run used the kit's deck as it is (antenna.drc, with its rule
+folder named), on the same GDS. It took 31 minutes and wrote no marker in
+any of its 31 rule categories, in line with the sign-off's own antenna
+check.
