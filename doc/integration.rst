@@ -334,7 +334,12 @@ timed.
 Every figure counts from a sharp rising edge at the block's clock pin. The
 mode constraints drive each input through a buf_4, the clock pins too, but
 the views are timed with that driver on the data inputs only, because the
-chip times its own clock driver into the view's pin capacitance.
+chip times its own clock driver into the view's pin capacitance. On a data
+input the buf_4's delay into the pin stays in the figures (5.7 ps on
+smp_valid at the slow corner, seen in a timing report of run clk-3-eco4),
+so a chip that times its own driver into the pin counts it twice: its
+setup checks on the view are that much pessimistic and its hold checks
+that much optimistic.
 
 The setup, hold and recovery constraints include the block's OCV, with late
 data and an early clock for setup and the reverse for hold, because a
