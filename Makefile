@@ -126,7 +126,7 @@ VIEWS      ?= build/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_FLOW := $(if $(filter file,$(origin VIEWS_ODB)),eco)
 
-# One timer session for each corner and mode, since a model takes the
+# Two timer sessions for each corner and mode (views_timing.tcl), since a model takes the
 # port figures of one corner, and the constraints of one mode hold each
 # clock's own budgets.
 views: $(VIEWS_FLOW)
@@ -142,9 +142,11 @@ views: $(VIEWS_FLOW)
 	for corner in slow fast; do \
 	    for mode in func shift; do \
 	        stem=$(VIEWS_WORK)/$${corner}_$$mode; \
-	        ZSP_ODB=$(VIEWS_ODB) ZSP_SPEF=$(VIEWS_SPEF) ZSP_CORNER=$$corner ZSP_MODE=$$mode \
-	        ZSP_OUTPUT=$$stem.tsv ZSP_SKELETON=$${stem}_skeleton.lib \
-	            $(OPENROAD) scripts/views_timing.tcl > $$stem.log 2>&1 || { tail -5 $$stem.log; exit 1; }; \
+	        for pass in slews figures; do \
+	            ZSP_ODB=$(VIEWS_ODB) ZSP_SPEF=$(VIEWS_SPEF) ZSP_CORNER=$$corner ZSP_MODE=$$mode ZSP_PASS=$$pass \
+	            ZSP_OUTPUT=$$stem.tsv ZSP_SKELETON=$${stem}_skeleton.lib \
+	                $(OPENROAD) scripts/views_timing.tcl > $${stem}_$$pass.log 2>&1 || { tail -5 $${stem}_$$pass.log; exit 1; }; \
+	        done; \
 	    done; \
 	    python3 scripts/views_liberty.py --corner $$corner --lef $(VIEWS)/zsp.lef \
 	        --constraints constraints/zsp_func.sdc constraints/zsp_shift.sdc \

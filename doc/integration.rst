@@ -331,15 +331,17 @@ their gates, so the register port and rst_n have setup and recovery
 constraints against clk_in. scan_en has no arc, since its changes are not
 timed.
 
-Every figure counts from a sharp rising edge at the block's clock pin. The
-mode constraints drive each input through a buf_4, the clock pins too, but
-the views are timed with that driver on the data inputs only, because the
-chip times its own clock driver into the view's pin capacitance. On a data
-input the buf_4's delay into the pin stays in the figures (5.7 ps on
-smp_valid at the slow corner, seen in a timing report of run clk-3-eco4),
-so a chip that times its own driver into the pin counts it twice: its
-setup checks on the view are that much pessimistic and its hold checks
-that much optimistic.
+Every figure counts from the block's pins. The mode constraints drive
+each input through a buf_4, the clock pins too, and the chip times its own
+drivers into the view's pin capacitances, which hold the block's wire
+behind each pin. So the clock pins are timed undriven, from a sharp edge,
+and each data input is timed with the transition that the buf_4 gives at
+its pin but without the buf_4's delay (``scripts/views_timing.tcl`` times
+each corner and mode twice, first to take those transitions). That delay
+is large where a pin's net is long inside the block: up to 237 ps at the
+slow corner on reg_wdata[30] (263 fF), 232 ps on reg_addr[5] and 155 ps on
+spec_ready in run clk-3-eco4. Release 1.1's views kept it in the setup and
+hold figures, so a chip that timed its own driver counted it twice.
 
 The setup, hold and recovery constraints include the block's OCV, with late
 data and an early clock for setup and the reverse for hold, because a

@@ -52,21 +52,63 @@ set ::clock_tree_built 1
 
 # The constraints drive every input through a buf_4, the clock pin too
 # (0.18 ns into the clock pin's load at the slow corner). The chip times
-# its own driver into the view's pin capacitance, so here the clock pins
-# are left undriven and every figure counts from a sharp edge at the pin.
+# its own driver into the view's pin capacitance, so the views count every
+# figure from the pin. The script runs twice. The first pass
+# (ZSP_PASS=slews) keeps the buf_4 on the data inputs, leaves the clock
+# pins undriven, and writes the transition that the buf_4 gives at each
+# data input pin. The second pass drops the driver and sets those
+# transitions, so that the port figures keep the buf_4's edge but not its
+# delay into the pin (5.7 ps on smp_valid at the slow corner in run
+# clk-3-eco4).
+set pass [expr {[info exists ::env(ZSP_PASS)] ? $::env(ZSP_PASS) : "figures"}]
+if {$pass ni {slews figures}} {
+    error "views timing: ZSP_PASS is $pass, not slews or figures"
+}
+set slews [file rootname $::env(ZSP_OUTPUT)]_slews.sdc
 set source [open $project/constraints/zsp_$mode.sdc]
 set constraints [read $source]
 close $source
-if {[regsub -all -line {^(set_driving_cell .*)\[all_inputs\]\s*$} $constraints {\1[all_inputs -no_clocks]} constraints] != 1} {
+set driver_line {^(set_driving_cell .*)\[all_inputs\]\s*$}
+if {$pass eq "slews"} {
+    set count [regsub -all -line $driver_line $constraints {\1[all_inputs -no_clocks]} constraints]
+} else {
+    set count [regsub -all -line $driver_line $constraints \
+        "# set_driving_cell left out: the transitions of [file tail $slews] stand for it" constraints]
+}
+if {$count != 1} {
     error "views timing: constraints/zsp_$mode.sdc has no single set_driving_cell on all inputs"
 }
-set filtered [file rootname $::env(ZSP_OUTPUT)]_constraints.sdc
+set filtered [file rootname $::env(ZSP_OUTPUT)]_${pass}_constraints.sdc
 set target [open $filtered w]
 puts -nonewline $target $constraints
 close $target
 read_sdc $filtered
+if {$pass eq "figures"} {
+    if {![file exists $slews]} {
+        error "views timing: $slews not found, run the slews pass first"
+    }
+    source $slews
+}
 set_propagated_clock [all_clocks]
 sta::find_timing_cmd 1
+
+if {$pass eq "slews"} {
+    set target [open $slews w]
+    puts $target "# Transitions of the constraints' sg13g2_buf_4 at each data input of zsp,\
+        $corner corner, $mode mode, written by scripts/views_timing.tcl"
+    foreach port [all_inputs -no_clocks] {
+        set pin [sta::get_port_pin $port]
+        foreach side {max min} {
+            foreach transition {rise fall} {
+                set slew [get_property $pin slew_${side}_${transition}]
+                puts $target "set_input_transition -$side -$transition $slew \[get_ports {[get_name $port]}\]"
+            }
+        }
+    }
+    close $target
+    puts "views timing: $corner corner, $mode mode, input transitions written to $slews"
+    exit
+}
 
 # Each mode has one clock pin. The divided clocks count from clk_in.
 set pin_clock [dict get {func clk_in shift scan_clk} $mode]
