@@ -39,7 +39,7 @@ views-check, LEF        PASS, 5 of 5 items; antenna figures of 181 signal
                         pins, 93 with gate area and 97 with diffusion
 views-check, Liberty    fast PASS (1,108 arcs within 5 ps); slow FAIL on
                         four arcs each of scan_out[1] and scan_out[2],
-                        6.7 to 6.9 ps against 5 ps
+                        6.8 to 7.0 ps against 5 ps
 views-check, netlists   PASS, supplies and both bench runs
 views-check, chains     PASS, 8 order files, 7,275 flops
 ======================  ===================================================
