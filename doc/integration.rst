@@ -412,30 +412,34 @@ netlist with the buffer ahead of reg_ack fed a constant.
 10.4 Results
 ------------
 
-The views of run clk-3-eco4 read back with the worst slacks below, for
-each port group against its budget on the Liberty view in func and shift
-mode.
+The views of release 1.2, written from run clk-3-eco4 by ``make signoff``
+of commit 9c403c5, read back with the worst slacks below, for each port
+group against its budget on the Liberty view in func and shift mode.
 
 ===========  =========  ========  =========  =========
 Ports        Check      Clock     Slow (ns)  Fast (ns)
 ===========  =========  ========  =========  =========
-smp_*        setup      clk_in    +2.924     +3.755
-smp_*        hold       clk_in    +0.279     +0.250
-spec_ready   setup      clk_in    +0.646     +2.627
-spec_ready   hold       clk_in    +0.665     +0.231
+smp_*        setup      clk_in    +2.930     +3.757
+smp_*        hold       clk_in    +0.275     +0.248
+spec_ready   setup      clk_in    +0.801     +2.674
+spec_ready   hold       clk_in    +0.524     +0.187
 spec_*       setup      clk_in    +2.122     +2.960
 spec_*       hold       clk_in    +0.482     +0.166
-reg_*        bound      clk_in    +1.866     +10.094
-rst_n        recovery   clk_in    +7.461     +8.002
-scan_in      setup      scan_clk  +26.455    +27.886
-scan_in      hold       scan_clk  +1.332     +0.461
+reg_*        bound      clk_in    +1.872     +10.114
+rst_n        recovery   clk_in    +7.630     +8.053
+scan_in      setup      scan_clk  +26.459    +27.888
+scan_in      hold       scan_clk  +1.299     +0.459
 scan_out     setup      scan_clk  +25.905    +27.645
 scan_out     hold       scan_clk  +0.986     +0.326
 ===========  =========  ========  =========  =========
 
-Every LEF item, the fast Liberty view with 1,108 arcs within 5 ps, the
-supply netlist, both bench runs and the scan chain order files passed, and
-every damaged copy failed on its damage. The slow view failed the 5 ps
-tolerance on four arcs each of scan_out[1] and scan_out[2], at 6.8 to
-6.9 ps, because the block's latest and earliest arrivals there lie further
-apart than the 5% derates of one arc give. That item is open.
+The input slacks count from the pin, without the constraints' buf_4 delay
+(section 10.2): spec_ready's hold slack at the slow corner is 0.141 ns
+below release 1.1's and its setup slack 0.155 ns above. Every LEF item,
+the antenna figures included, the fast Liberty view with 1,108 arcs within
+5 ps, the supply netlist, both bench runs and the scan chain order files
+passed, and every damaged copy failed on its damage. The slow view failed
+the 5 ps tolerance on four arcs each of scan_out[1] and scan_out[2], at
+6.8 to 7.0 ps, because the timer takes the scan-out gate's output slew
+from its constant scan_en input for the latest arrival and from its data
+input for the earliest (runs/handoff.rst section 3). That item is open.

@@ -7,12 +7,16 @@
 Release 1.2: views with antenna figures, clk-3-eco4
 ===================================================
 
-Release 1.2 keeps the layout of run clk-3-eco4 and changes its LEF view.
-OpenROAD's abstract gave the pins no antenna figures, so commit 8ec9910
-adds them (``scripts/views_antenna.py``, doc/integration.rst section
-10.1) and reads them back in ``make views-check``. Every stage of the flow
-and the ECO were found up to date; only the views and the sign-off ran
-again.
+Release 1.2 keeps the layout of run clk-3-eco4 and changes two of its
+views. OpenROAD's abstract gave the pins no antenna figures, so commit
+8ec9910 adds them (``scripts/views_antenna.py``, doc/integration.rst
+section 10.1) and reads them back in ``make views-check``. The Liberty
+figures of release 1.1 kept the constraints' buf_4 delay into each data
+input pin, which a chip counts again with its own driver, so commit
+0470ec8 times each input from the pin with the buf_4's transition
+(doc/integration.rst section 10.2). Every stage of the flow and the ECO
+were found up to date in both sign-offs below; only the views and the
+sign-off ran again.
 
 1 Sign-off of commit 8ec9910
 ============================
@@ -39,7 +43,7 @@ views-check, LEF        PASS, 5 of 5 items; antenna figures of 181 signal
                         pins, 93 with gate area and 97 with diffusion
 views-check, Liberty    fast PASS (1,108 arcs within 5 ps); slow FAIL on
                         four arcs each of scan_out[1] and scan_out[2],
-                        6.8 to 7.0 ps against 5 ps
+                        6.7 to 6.9 ps against 5 ps
 views-check, netlists   PASS, supplies and both bench runs
 views-check, chains     PASS, 8 order files, 7,275 flops
 ======================  ===================================================
@@ -47,7 +51,31 @@ views-check, chains     PASS, 8 order files, 7,275 flops
 The idle-power check passed inside a whole ``make signoff`` for the first
 time since the fix of commit 5d77efd.
 
-2 The slow Liberty view on scan_out[1] and scan_out[2]
+2 Sign-off of commit 9c403c5
+============================
+
+Commit 0470ec8 renewed the Liberty views, and ``make signoff
+SIGNOFF_FLAGS=--record`` of commit 9c403c5 ran in the same build folder.
+It found every stage up to date, built the views with the input figures
+counted from the pin, and printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+
+It again wrote the same figures to runs/signoff.csv, and the rebuilt check
+found the committed LEF, Liberty and SDC views equal to the ones just
+built. The own checks gave the results of section 1, apart from the views.
+The LEF, fast view, netlists and chains passed as before. The slow view
+failed on the same eight scan_out arcs, now 6.8 to 7.0 ps from the block's
+figures. Moving the buf_4's delay out of the input figures changed them by
+up to 237 ps at the slow corner (reg_wdata[30] setup) and 66 ps at the
+fast one; the clock-to-output and clock tree delays moved by at most
+0.26 ps, since the transitions at the inputs are now ideal ramps in place
+of the buf_4's waveform.
+
+``make views-check-bad`` on these views passed: each damaged copy failed on
+its damage.
+
+3 The slow Liberty view on scan_out[1] and scan_out[2]
 ======================================================
 
 The latest and earliest paths to scan_out[1] are the same path, from
@@ -71,7 +99,7 @@ transition from an sg13g2_buf_1 with 8 loads. The timer takes the larger
 slew for the latest arrival and the smaller for the earliest, although the
 mode holds scan_en at 1. The buffer's delay then differs by 12 ps, and the
 block's latest and earliest arrivals lie 13.7 ps further apart than the 5%
-derates of one arc give. scan_out[2] has the same structure and the same
+derates of one arc give (14.1 ps on the views of 9c403c5). scan_out[2] has the same structure and the same
 scan_en net.
 
 Three ways out were tried and not taken. On a one-cell test library,
@@ -85,19 +113,21 @@ buf_4 in place of buf_1 brought the two slews of scan_out_gate_1 to 0.0508 and
 The spread follows whichever input of the gate is slower and cannot be
 removed by sizing alone, so the item stays open (signoff/pending).
 
-3 Release run
+4 Release run
 =============
 
-``signoff run signoff/zsp.toml --release -D variant=base-eco`` on the same
-database and views printed::
+``signoff run signoff/zsp.toml --release -D variant=base-eco`` ran after
+each sign-off, on the same database and the views just built, and printed
+the same verdict both times::
 
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
 
 The record check found all 24 recorded figures of runs/signoff.csv within
-its bars. The run took 2,403 s to its drc check, beside the extra DRC run
-of runs/extra_drc.rst on four cores.
+its bars. The runs took 2,403 s and 1,800 s to their drc checks, beside the
+extra DRC run of runs/extra_drc.rst on four cores. The second, on the
+views of 9c403c5, is the release run of release 1.2.
 
-4 views-check-bad
+5 views-check-bad
 =================
 
 ``make views-check-bad`` failed on the views of run clk-3-eco4 before this
@@ -105,5 +135,6 @@ release: the Liberty read-back printed only its first 12 problems, and the
 scan_out misses hid the damaged view's negative slack, and the damaged
 setup of smp_valid, 3 ns later, left +0.124 ns of slack on the view. Commit
 5b385f1 prints every problem and moves that setup 9 ns, past the clk_in
-period. The target then passed: each damaged copy failed on its damage,
-the LEF without the gate area of reg_req included.
+period. The target then passed on the views of 8ec9910 and of 9c403c5:
+each damaged copy failed on its damage, the LEF without the gate area of
+reg_req included.
