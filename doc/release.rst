@@ -4,17 +4,23 @@
    ==========================================================================
 
 ==========================================
-Lefkada-ZSP zoom spectrometer: release 1.1
+Lefkada-ZSP zoom spectrometer: release 1.2
 ==========================================
 
 1 Contents
 ==========
 
-Release 1.1 hands the zoom spectrometer ``zsp`` to chip integration as one
-flat hard block in IHP SG13G2 with nine SRAM macros. It is commit c6c883c, tagged
-``release-1.1`` in this repository. The block's layout, views and figures come from run
-clk-3-eco4, the fourth ECO of run clk-3, which ``make signoff`` built from
-an empty build folder (runs/clock_redesign.rst sections 5 and 6).
+Release 1.2 hands the zoom spectrometer ``zsp`` to chip integration as one
+flat hard block in IHP SG13G2 with nine SRAM macros. It is tagged
+``release-1.2`` in this repository. The block's layout and
+figures are those of release 1.1, from run clk-3-eco4, the fourth ECO of
+run clk-3, which ``make signoff`` built from an empty build folder
+(runs/clock_redesign.rst sections 5 to 7). Release 1.2 adds the pins'
+antenna figures to the LEF view (doc/integration.rst section 10.1), counts
+the Liberty figures of the data inputs from the pin without the
+constraints' buf_4 delay, which release 1.1 kept (up to 237 ps on
+reg_wdata[30] at the slow corner, section 10.2), and fixes the views' own
+damaged-copy check (runs/handoff.rst).
 
 The release contains the items below.
 
@@ -28,7 +34,8 @@ Specification          doc/, with the interface, the units and the budgets
 Testbench and model    tb/, model/, tests/
 Constraints            constraints/zsp_func.sdc, constraints/zsp_shift.sdc
 Flow and sign-off      flow/, signoff/, Makefile
-Small views            views/ (LEF, Liberty slow and fast, SDC of both modes)
+Small views            views/ (LEF with antenna figures, Liberty slow and
+                       fast, SDC of both modes)
 Large views            built by ``make views`` into build/views (GDS,
                        netlists, SPEF, scan chain order files)
 Integration notes      doc/integration.rst
@@ -37,8 +44,9 @@ Integration notes      doc/integration.rst
 2 Sign-off
 ==========
 
-Release 1.1 is signed off. ``make signoff SIGNOFF_FLAGS=--record`` on the
-final database of run clk-3-eco4 printed::
+Release 1.2 is signed off. ``make signoff SIGNOFF_FLAGS=--record`` of
+commit 9c403c5 on the final database of run clk-3-eco4 found every flow
+stage up to date, built the views and printed::
 
     SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
 
@@ -46,14 +54,13 @@ The 30 checks include LVS, DRC with the kit's front end, back end and wells
 decks and the maximal runset without its extra rules, static IR drop,
 equivalence with the synthesized netlist and with the RTL, the gate-level
 simulation of the bench, setup and hold in both modes at three corners,
-the clock-pin slew and the electrical limits.
+the clock-pin slew, the electrical limits and the comparison of the
+committed views with the ones just built.
 
-``signoff run signoff/zsp.toml --release`` on the same database printed::
+``signoff run signoff/zsp.toml --release`` on the same database and views
+printed::
 
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
-
-The release run adds the record check, which found all 24 recorded figures
-of runs/signoff.csv within its bars.
 
 3 Open items
 ============
@@ -62,22 +69,37 @@ The items below stand in signoff/pending as the project's own rows, or
 lie outside the sign-off configuration.
 
 =========================  ===================================================
-Item                       State in run clk-3-eco4
+Item                       State
 =========================  ===================================================
-Slow Liberty view          four scan_out arcs read back 6.8 to 6.9 ps from
-                           the block's figures against the check's 5 ps,
-                           since one arc cannot hold the block's latest and
-                           earliest arrivals at the 5% derates
+Slow Liberty view          four arcs each of scan_out[1] and scan_out[2] read
+                           back 6.8 to 7.0 ps from the block's figures
+                           against the check's 5 ps: the timer takes the
+                           scan-out gate's output slew from its constant
+                           scan_en input for the latest arrival and from its
+                           data input for the earliest, and one arc cannot
+                           hold both (runs/handoff.rst section 2)
 Extra DRC rules            run in full only on full-5-eco (171 pSD.k markers
-                           at row-end fill cells); the fix is in the ECO and
+                           at row-end fill cells); the fix is in the ECO, and
                            a pSD probe of clk-3-eco found no marker
-Metal density              not checked, since no metal fill is drawn
+Metal density              no fill is drawn; the kit's density deck gives
+                           Activ 29.7% and Metal1 to Metal5 10.1 to 26.8%
+                           against minimums of 35%, which the chip's fill
+                           must meet (runs/extra_drc.rst)
 =========================  ===================================================
 
-4 Release 1.0
+4 Release 1.1
+=============
+
+Release 1.1 is commit c6c883c, on the same database as release 1.2. It was
+signed off (SIGNOFF PASS, 30 passed; release run 31 passed). Its LEF had
+no antenna figures, its Liberty input figures held the constraints'
+buf_4 delay into the pin, and its ``make views-check-bad`` fails on these views, because the
+damaged Liberty view's expected slack miss was hidden.
+
+5 Release 1.0
 =============
 
 Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the
 sign-off and the release run both failed slack (-1.598 ns into the
 accumulator's clk_div4 registers), clocks (161 ps on 11 clock pins) and
-electrical (fanout 14 on 123 trunk buffers). Release 1.1 closes all three.
+electrical (fanout 14 on 123 trunk buffers). Release 1.1 closed all three.

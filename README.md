@@ -18,13 +18,16 @@ columns in data-flow order (staging, state_cic and state_fir at the west,
 the frame buffers, the FFT buffers, the accumulators at the east), the
 logic along the central spine, and signal wires on Metal2 to Metal5.
 
-**Status: signed off.** The whole sign-off of run clk-3-eco4 printed
-`SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults,
-record`, and the release run on the same database printed `SIGNOFF PASS
-zsp: 31 passed; not applicable: frozen, levels, faults`. One of the
-project's own checks is open (below). Release 1.1 is commit
-c6c883c, tagged `release-1.1` (doc/release.rst). Release 1.0 (a8eec37, run clk-2-eco2) was
-not signed off.
+**Status: signed off.** `make signoff SIGNOFF_FLAGS=--record` of commit
+9c403c5 on the database of run clk-3-eco4 printed `SIGNOFF PASS zsp: 30
+passed; not applicable: frozen, levels, faults, record`, and the release
+run on the same database and views printed `SIGNOFF PASS zsp: 31 passed;
+not applicable: frozen, levels, faults`. One of the project's own checks
+is open (below). Release 1.2 is tagged `release-1.2`
+(doc/release.rst): the layout of release 1.1 (c6c883c) with the pins'
+antenna figures added to the LEF view and the Liberty figures of the data
+inputs counted from the pin. Release 1.0 (a8eec37, run clk-2-eco2) was not
+signed off.
 
 Run clk-3 is `make signoff` of commit 89d1f9e from an empty build folder,
 every stage from synthesis to GDS. No later commit changes the inputs of
@@ -35,7 +38,10 @@ sign-off pointed to its faults (runs clk-3-eco to clk-3-eco3,
 and `make signoff SIGNOFF_FLAGS=--record` of commit dccc98d built its views
 and ran the sign-off and the own checks. Every figure below comes from
 that run unless the table names another. The sign-off's figures are
-recorded in `runs/signoff.csv`.
+recorded in `runs/signoff.csv`. `make signoff SIGNOFF_FLAGS=--record` of
+commits 8ec9910 and 9c403c5 found every stage up to date, built the views
+of release 1.2, and wrote the same figures to `runs/signoff.csv`
+(`runs/handoff.rst`).
 
 The clock tree was rebuilt after RTL freeze (b01a859), because the clock
 figures of run full-5-eco missed insertion delay (4.784 ns at clk_in),
@@ -95,24 +101,31 @@ the two-level clock tree with its insertion delay, skew and crossing
 targets met on the routed block at max RC (`make clock-figures` on run
 clk-3-eco4; 4.784 ns at clk_in in full-5-eco), routing, antennas, fill,
 GDS, the ECO stage, one-command `make signoff` with SIGNOFF PASS, the
-views, the own checks (scan shift, four-state reset, gated flops, clock
-figures, idle power), and CI (`.ci/run` on c8dde34 in a fresh clone with CI=true and an empty
-HOME: passed in 23 minutes; the later commit changes only this
-paragraph). The idle-power check failed once in the `make signoff` run, on
-an antenna diode that the ECO put on an SRAM output net, whose driver the
-check leaves out with the macros. Commit 5d77efd lets such a diode take
-the net's activity from its other loads, and `make idle-power` on the same
-database then passed.
+views with the pins' antenna figures in the LEF and the input figures
+counted from the pin, the own checks (scan
+shift, four-state reset, gated flops, clock figures, idle power), and CI
+(`.ci/run` in a fresh clone of 9b599e5 with the `.ci/run` of 2b838c0,
+CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path:
+passed in 22 minutes; later commits change the views' scripts, the views
+and documents, which `make ci` does not run). The idle-power check failed once in the `make signoff` run of
+dccc98d, on an antenna diode that the ECO put on an SRAM output net, whose
+driver the check leaves out with the macros. Commit 5d77efd lets such a
+diode take the net's activity from its other loads, and the whole `make
+signoff` runs of 8ec9910 and 9c403c5 then passed it (7.47%).
 
 Open, and listed in `signoff/pending` as the project's own row:
 
-- `make views-check`: the slow Liberty view gives four arcs of scan_out[1]
-  and scan_out[2] 6.8 to 6.9 ps from the block's figures, against the
-  check's 5 ps. One Liberty arc holds one delay, which the chip derates
-  by 5% each way, and on those two outputs the block's latest and
-  earliest arrivals lie 13.7 ps further apart than the derates give. The
-  view splits the difference. The fast view, the LEF, both netlists, the
-  bench runs on the view netlist and the scan chain order files passed.
+- `make views-check`: the slow Liberty view gives four arcs each of
+  scan_out[1] and scan_out[2] 6.8 to 7.0 ps from the block's figures,
+  against the check's 5 ps. The timer takes the output slew of the
+  scan-out AND gate from its scan_en input (0.069 ns, after a 0.78 ns
+  transition on scan_en, which the mode holds constant) for the latest
+  arrival and from its data input (0.048 ns) for the earliest, so the
+  buffer after the gate differs by 12 ps between the two. One Liberty arc,
+  which the chip derates 5% each way, can hold only the mean of the two
+  arrivals (`runs/handoff.rst` section 2). The fast view, the LEF with its
+  antenna figures, both netlists, the bench runs on the view netlist and
+  the scan chain order files passed.
 
 Also open, outside the sign-off configuration:
 
@@ -123,7 +136,18 @@ Also open, outside the sign-off configuration:
   clk-3-eco's GDS, but the whole extra rule set was not run again
   (`runs/extra_drc.rst`). `extra_rules = false` stays, as the sign-off's
   release bars leave the rules out above 10,000 cells.
-- The sign-off does not check metal density (no metal fill is drawn).
+- No fill is drawn, and the sign-off does not check density. The kit's
+  density deck on the GDS of clk-3-eco4 gives Activ 29.7%, Metal1 26.8%,
+  Metal2 19.6%, Metal3 22.3%, Metal4 21.7% and Metal5 10.1%, against
+  minimums of 35%, and TopMetal1 5.9% against 25%: the chip's fill must
+  bring them up (`runs/extra_drc.rst`).
+- The kit's antenna deck as it is found no marker on the GDS of
+  clk-3-eco4, and the sign-off's antenna check passed. A stricter copy of
+  the deck, in which a driver counts only where it joins the net by the
+  layer being checked, flags 8 gates at cumulative ratios of 200.4 to
+  226.0 against 200: seven inside SRAM macros near their input pins (the
+  worst in state_fir), and the flop u_fft.tag_twiddle[0] at 200.4
+  (`runs/extra_drc.rst`). No diode was added for them.
 - Mutants 21, 28 and 104 survive the sign-off's draw. They change nothing
   that the ports show, and the root-clock bench checks the rule that each
   breaks (doc/verification.rst section 10).
