@@ -11,8 +11,8 @@ Lefkada-ZSP zoom spectrometer: release 1.2
 ==========
 
 Release 1.2 hands the zoom spectrometer ``zsp`` to chip integration as one
-flat hard block in IHP SG13G2 with nine SRAM macros. It is tagged
-``release-1.2`` in this repository. The block's layout and
+flat hard block in IHP SG13G2 with nine SRAM macros. It is commit
+7a920da, tagged ``release-1.2`` in this repository. The block's layout and
 figures are those of release 1.1, from run clk-3-eco4, the fourth ECO of
 run clk-3, which ``make signoff`` built from an empty build folder
 (runs/clock_redesign.rst sections 5 to 7). Release 1.2 adds the pins'

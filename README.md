@@ -23,7 +23,7 @@ logic along the central spine, and signal wires on Metal2 to Metal5.
 passed; not applicable: frozen, levels, faults, record`, and the release
 run on the same database and views printed `SIGNOFF PASS zsp: 31 passed;
 not applicable: frozen, levels, faults`. One of the project's own checks
-is open (below). Release 1.2 is tagged `release-1.2`
+is open (below). Release 1.2 is commit 7a920da, tagged `release-1.2`
 (doc/release.rst): the layout of release 1.1 (c6c883c) with the pins'
 antenna figures added to the LEF view and the Liberty figures of the data
 inputs counted from the pin. Release 1.0 (a8eec37, run clk-2-eco2) was not
