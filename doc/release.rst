@@ -66,7 +66,9 @@ printed::
 ============
 
 The items below stand in signoff/pending as the project's own rows, or
-lie outside the sign-off configuration.
+lie outside the sign-off configuration. The kit's whole deck with its
+extra rules, run to completion on the GDS of clk-3-eco4, found no marker
+but the density rules' (runs/extra_drc.rst).
 
 =========================  ===================================================
 Item                       State
@@ -78,9 +80,6 @@ Slow Liberty view          four arcs each of scan_out[1] and scan_out[2] read
                            scan_en input for the latest arrival and from its
                            data input for the earliest, and one arc cannot
                            hold both (runs/handoff.rst section 2)
-Extra DRC rules            run in full only on full-5-eco (171 pSD.k markers
-                           at row-end fill cells); the fix is in the ECO, and
-                           a pSD probe of clk-3-eco found no marker
 Metal density              no fill is drawn; the kit's density deck gives
                            Activ 29.7% and Metal1 to Metal5 10.1 to 26.8%
                            against minimums of 35%, which the chip's fill

@@ -68,14 +68,41 @@ The probe is not the kit's deck and checks only this one rule. The
 sign-off's own drc check (front, back and wells decks and the maximal
 runset without the extra rules) passed on clk-3-eco.
 
+Run clk-3-eco4: the extra rules in full
+=======================================
+
+The whole deck with the extra rules ran to completion on the GDS of run
+clk-3-eco4 (the database of releases 1.1 and 1.2), by
+``signoff run <copy> --only drc -D variant=base-eco -j 4`` with a copy of
+the configuration that sets ``extra_rules = true``, ``density = true`` and
+``patience = 60`` (signoff 1.6d). The run took 14,090 s, set again by two
+parts of the maximal runset (parts 0 and 4, 2.5 and 3.6 hours on one thread
+each). It ran 862 KLayout rules and printed::
+
+    FAIL  drc          3 of 16 items passed, 14090 s
+
+The GDS held every shape and cell of the database. The front end, back
+end, wells and all six parts of the maximal runset wrote no marker, pSD.k
+included. The 13 failing items are all density rules, listed in the next
+section, since no fill is drawn. The SRAM macros were read as the kit's
+black boxes.
+
+==================  =======
+Deck or part        Markers
+==================  =======
+front end           0
+back end            0
+wells               0
+maximal, part 0     0
+maximal, parts 1-5  0
+density             131
+==================  =======
+
 Run clk-3-eco4: density
 =======================
 
-The kit's density rules ran on the GDS of run clk-3-eco4 as part of
-``signoff run <copy> --only drc -D variant=base-eco -j 4``, with a copy of
-the configuration that sets ``extra_rules = true``, ``density = true`` and
-``patience = 60`` (signoff 1.6d). The density runset took 2,216 s and
-printed the table below. No fill is drawn in the block, so every layer
+The density runset of the same run took 2,216 s and printed the table
+below. No fill is drawn in the block, so every layer
 but GatPoly lies under its minimum. The markers are the whole-die figures
 (M1.j to M5.j, TM1.c, TM2.c, AFil.g) and 123 fill-window markers
 (M1Fil.h to M5Fil.h).

@@ -102,7 +102,10 @@ targets met on the routed block at max RC (`make clock-figures` on run
 clk-3-eco4; 4.784 ns at clk_in in full-5-eco), routing, antennas, fill,
 GDS, the ECO stage, one-command `make signoff` with SIGNOFF PASS, the
 views with the pins' antenna figures in the LEF and the input figures
-counted from the pin, the own checks (scan
+counted from the pin, the kit's whole DRC deck with its extra rules
+(14,090 s on clk-3-eco4: no marker but the density rules', while
+`extra_rules = false` stays in the sign-off as its release bars leave
+those rules out above 10,000 cells; `runs/extra_drc.rst`), the own checks (scan
 shift, four-state reset, gated flops, clock figures, idle power), and CI
 (`.ci/run` in a fresh clone of 9b599e5 with the `.ci/run` of 2b838c0,
 CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path:
@@ -129,13 +132,6 @@ Open, and listed in `signoff/pending` as the project's own row:
 
 Also open, outside the sign-off configuration:
 
-- The kit's extra DRC rules were run to completion only on run full-5-eco
-  (4.6 hours), where they found 171 pSD.k markers at lone one-site fill
-  cells at the east row ends. The ECO now takes those cells out. A KLayout
-  probe of the pSD layer found no polygon under the 0.25 um2 minimum on
-  clk-3-eco's GDS, but the whole extra rule set was not run again
-  (`runs/extra_drc.rst`). `extra_rules = false` stays, as the sign-off's
-  release bars leave the rules out above 10,000 cells.
 - No fill is drawn, and the sign-off does not check density. The kit's
   density deck on the GDS of clk-3-eco4 gives Activ 29.7%, Metal1 26.8%,
   Metal2 19.6%, Metal3 22.3%, Metal4 21.7% and Metal5 10.1%, against
