@@ -107,11 +107,11 @@ counted from the pin, the kit's whole DRC deck with its extra rules
 `extra_rules = false` stays in the sign-off as its release bars leave
 those rules out above 10,000 cells; `runs/extra_drc.rst`), the own checks (scan
 shift, four-state reset, gated flops, clock figures, idle power), and CI
-(`.ci/run` in a fresh clone of 7a920da, the release commit, with CI=true,
-an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path: passed in
-19 minutes; the clone had no locked limits beside it, so its lock check
-printed N/A, and both `make signoff` runs passed it; later commits change
-only the README, the release note and runs/extra_drc.rst). The idle-power check failed once in the `make signoff` run of
+(`.ci/run` in a fresh clone of ea017f3 beside the locked limits, with
+CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path:
+passed in 22 minutes, lock check 2 of 2; on the release commit 7a920da, in
+a clone without the locked limits: passed in 19 minutes; the later commit
+changes only this paragraph). The idle-power check failed once in the `make signoff` run of
 dccc98d, on an antenna diode that the ECO put on an SRAM output net, whose
 driver the check leaves out with the macros. Commit 5d77efd lets such a
 diode take the net's activity from its other loads, and the whole `make
