@@ -365,6 +365,46 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
+# --------------------------------------------------------------------------
+# SRAM inputs
+# --------------------------------------------------------------------------
+
+# OpenROAD's antenna check leaves out the metal inside an SRAM between an
+# input pin and its gate, which the pin's LEF gives as ANTENNAMAXAREACAR
+# (macro_antenna.tcl). With it, seven inputs of run clk-3-eco4 were over the
+# ratio of 200 and one more within 10% of it. Each input over 90% of its
+# required ratio gets a diode beside its pin, and every net that the
+# placement of the diodes touched is routed again.
+source [file join [file dirname [file normalize [info script]]] macro_antenna.tcl]
+set macro_margin 0.10
+set macro_report $::env(REPORTS_DIR)/eco_macro_antenna.rpt
+set macro_over [zsp_macro_antenna_over $::env(ADDITIONAL_LEFS) $macro_margin $macro_report]
+if {[llength $macro_over] > 0} {
+    global_route -start_incremental
+    zsp_macro_antenna_diodes $macro_over
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    detailed_placement
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict get $places [$inst getName]] eq [$inst getLocation]} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "eco: $moved cells moved by the placement of the diodes"
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
+
 # Rerouted nets can break the antenna rules again: the whole sign-off of
 # run bal2-eco found 8 nets over the ratio, 2 of them at hold buffers that
 # this script had added. Diodes are placed and the changed nets routed
@@ -382,6 +422,10 @@ while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 set broken [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 if {$broken} {
     error "eco: $broken nets break an antenna rule after $iterations rounds"
+}
+set macro_over [zsp_macro_antenna_over $::env(ADDITIONAL_LEFS) 0.0 $macro_report]
+if {[llength $macro_over] > 0} {
+    error "eco: [llength $macro_over] SRAM inputs over the antenna ratio with the macros' own metal"
 }
 filler_placement $::env(FILL_CELLS)
 
