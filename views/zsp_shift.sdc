@@ -51,6 +51,16 @@ set_input_delay  {*}$tester -min 0.0  [get_ports {scan_in[*]}]
 set_output_delay {*}$tester -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0.0  [get_ports {scan_out[*]}]
 
+# Each chain ends in an AND gate (scan_out_gate_N, added when the chains are
+# stitched) whose B input is scan_en, which this mode holds at 1. The timer
+# still merges the transition of that constant input into the gate's output,
+# and took the latest scan_out arrival from scan_en's 0.78 ns edge and the
+# earliest from the chain's data (0.069 against 0.048 ns out of
+# scan_out_gate_1 at the slow corner), so the two lay 14 ps further apart
+# than the derates give. B never switches in this mode: its arc is taken out,
+# as the case analysis above already takes out its paths.
+set_disable_timing -from B -to X [get_cells {scan_out_gate_*}]
+
 # --------------------------------------------------------------------------
 # West and east ports
 # --------------------------------------------------------------------------
