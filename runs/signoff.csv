@@ -8,16 +8,16 @@ zsp,bench_load_start_ns,6.32984e+06
 zsp,bench_lost_samples_2x4,0
 zsp,bench_lost_samples_8x16,0
 zsp,bench_transform_cycles,10311
-zsp,cell_area_um2,1.21623e+06
+zsp,cell_area_um2,1.21626e+06
 zsp,core_area_um2,7.00307e+06
 zsp,die_area_um2,7.08506e+06
 zsp,excepted_endpoints,2804
-zsp,exceptions,27
+zsp,exceptions,28
 zsp,hold_slack_ns,0.064429
 zsp,max_delays_ns,23.333
 zsp,period_ns,8.333
 zsp,power_mw,49.4124
-zsp,setup_slack_ns,0.309713
+zsp,setup_slack_ns,0.309667
 zsp,synth_cells,106082
 zsp,timed_endpoints,35990
-zsp,wire_length_um,4.38498e+06
+zsp,wire_length_um,4.38502e+06
