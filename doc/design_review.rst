@@ -207,7 +207,7 @@ S2    The plan gated cg_div4 by activity,     serious   cg_div4 follows only the
 The faults below were found by the project's own checks during the first
 pass through the clock tree, routing and sign-off (runs gate-1 to full-4,
 bal, bal2-eco and full-5), and during the closure of the rebuilt tree
-(runs clk-3 to clk-3-eco4, I5 and I6). Each is given with the result of
+(runs clk-3 to clk-3-eco5, I5 to I8). Each is given with the result of
 its covering run.
 
 ====  ======================================  ========  ======================================  ======================  ========================
@@ -250,9 +250,25 @@ I5    The ECO read the flow's nominal         serious   The ECO, the clock figur
       missed it by 0.67 ns (clk-3-eco2).                repair.
 I6    The views were timed with the           minor     The views are timed with the driving    views-check, make       built and read back on
       constraints' buf_4 driving the clock              cell on the data inputs only            views on clk-3-eco4     clk-3-eco4; the slow
-      pin, so every clock arc held 0.22 ns              (scripts/views_timing.tcl).                                     view misses its 5 ps
+      pin, so every clock arc held 0.22 ns              (scripts/views_timing.tcl).             and clk-3-eco5          view missed its 5 ps
       of driver delay that the chip counts                                                                              tolerance on scan_out
-      again into the pin's capacitance.                                                                                 by 1.9 ps (open)
+      again into the pin's capacitance.                                                                                 by 1.9 ps until I7's
+                                                                                                                        fix; passed on
+                                                                                                                        clk-3-eco5
+I7    The timer merged the slew of each       minor     The scan_en arc of each scan-out gate   views-check (slow       failed on clk-3-eco4
+      scan-out gate's scan_en input, which              is disabled in the shift constraints    Liberty read-back),     (6.8 to 7.0 ps against
+      the shift mode holds at 1, into the               (constraints/zsp_shift.sdc), as the     sign-off exceptions,    5 ps); passed on
+      gate's output, so the latest and                  case analysis already removes its       run clk-3-eco5          clk-3-eco5, 1,108 arcs
+      earliest scan_out arrivals lay 14 ps              paths.                                                          within 5 ps
+      further apart than one Liberty arc
+      can hold.
+I8    OpenROAD's antenna check leaves out     serious   The ECO adds each SRAM pin's            the ECO's own stop,     7 SRAM gates at 204.6
+      the metal inside an SRAM between an               ANTENNAMAXAREACAR to OpenROAD's ratio   the stricter antenna    to 226.0 on clk-3-eco4;
+      input pin and its gate, which the                 and puts a diode beside every input     deck, run clk-3-eco5    none on clk-3-eco5
+      macro's LEF gives, so seven SRAM                  over 90% of the limit
+      inputs stood at cumulative ratios up              (flow/scripts/macro_antenna.tcl).
+      to 226 against 200 while the
+      sign-off's antenna check passed.
 ====  ======================================  ========  ======================================  ======================  ========================
 
 6 Clock tree review

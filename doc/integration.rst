@@ -31,7 +31,7 @@ leave on the east edge at the spine. The register port is placed at the
 north edge above the combs and FIR, and the clocks, reset and scan pins
 share the south edge at the gap between macro columns 2 and 3. The pin
 groups are listed below with their positions in the LEF view of run
-clk-3-eco4. A span gives the lowest and highest coordinate of the group's
+clk-3-eco5. A span gives the lowest and highest coordinate of the group's
 pin shapes along its edge, from the die origin at the lower left corner
 (x on the north and south edges, y on the west and east edges). The budget
 is the outside part of a clocked port's delay, counted from the common edge
@@ -91,7 +91,7 @@ Every port on clk_in is timed on rising edges.
 The port budgets of the block count from the mean arrival of clk_in at its
 own port registers, not from the clk_in pin. That arrival is the block's
 insertion delay after the pin edge, at most 2.7 ns at the slow corner by the
-specification and 2.10 ns in run clk-3-eco4 (the mean arrival at the
+specification and 2.10 ns in run clk-3-eco5 (the mean arrival at the
 clk_in registers at max RC; 0.92 ns at the fast corner). The Liberty views carry the figure of
 each corner. The chip should therefore
 clock the filterbank and the packetizer so that their registers see the edge
@@ -163,9 +163,18 @@ scan_out[i], every SRAM is disabled, and rst_n has no effect on the chains.
 With scan_en at 0 the block is in func mode and scan_out is 0, since each
 chain ends in an AND with scan_en ahead of its port. The chains are
 stitched by placement, one vertical stripe of the core each, chain 0 at the
-west edge. In run clk-3-eco4 chains 2, 5 and 7 hold 910 flops and the
+west edge. In run clk-3-eco5 chains 2, 5 and 7 hold 910 flops and the
 others 909, 7,275 in all, and none ends on a synchronizer's first stage. A shift through every chain
 of the final netlist is simulated by ``make scan-sim``.
+
+zsp_shift.sdc holds scan_en at 1 by case analysis and also disables the
+arc from scan_en (pin B) to the output of each scan-out AND gate,
+scan_out_gate_0 to scan_out_gate_7. The timer otherwise merged the slow
+transition of that constant input (0.78 ns) into the gate's output slew
+for the latest scan_out arrivals only, 12.5 ps on scan_out[1] at the slow
+corner, which no single Liberty arc can hold. A chip that times the block
+flat in shift mode should keep that line, or it will read the latest
+scan_out[1] arrival 12.5 ps later than the views give.
 
 The shift order of each chain is written from the final netlist by
 ``make views``, into build/views as zsp_scan_chain_0.txt to
@@ -186,7 +195,7 @@ Field  Contents
 =====  ==============================================================
 
 The scan_out[i] line carries the same mark when the chain as a whole
-inverts. No flop or chain of run clk-3-eco4 is inverted, and every flop
+inverts. No flop or chain of run clk-3-eco5 is inverted, and every flop
 feeds the next through Q. ``make views-check`` walks each file through
 zsp.v in shift mode. It fails unless every line leads to the next, there
 are exactly 8 files, and every scan flop of the netlist is listed.
@@ -214,14 +223,15 @@ against minimums of 35% (25% on the top metals), so the chip must fill
 inside the block's outline too (runs/extra_drc.rst). The block's
 extraction and timing hold no fill, so that fill adds wire capacitance
 which the sign-off did not see. The block is signed
-off (SIGNOFF PASS on run clk-3-eco4). The project's own items that stand
-open are listed in the README and in signoff/pending.
+off (SIGNOFF PASS on run clk-3-eco5), and none of the project's own
+checks stands open. The items outside the sign-off configuration are
+listed in the README.
 
 9 Measured figures
 ==================
 
 The figures of the routed block that matter at the top are given below.
-The clock figures come from ``make clock-figures`` on run clk-3-eco4 with
+The clock figures come from ``make clock-figures`` on run clk-3-eco5 with
 its extraction at max RC for the slow corner and min RC for the fast one,
 and the others from the sign-off of the same run, at the slow corner unless
 noted. The README gives every target with its run.
@@ -230,7 +240,7 @@ noted. The README gives every target with its run.
 Figure                              Value
 ==================================  ==========================================
 Die                                 3,160.80 x 2,241.54 um (7.09 mm2)
-Standard cells                      78,092 without fill, 1.216 mm2
+Standard cells                      78,096 without fill, 1.216 mm2
 Utilization, cells and macros       57.9% of the core (outline sized at 52%)
 clk_in insertion delay              2.096 ns mean, 2.304 ns latest sink
 clk_div2 insertion delay            2.272 ns mean, 2.437 ns latest sink
@@ -254,7 +264,7 @@ Crossing                       Diff     Setup slow   Hold fast
 configuration into the NCO     -0.169   5.843        0.205
 integrators to combs           0.317    2.541        0.117
 FFT unload to the accumulator  -0.451   1.091        0.121
-accumulator to readout         -0.478   0.310        0.102
+accumulator to readout         -0.478   0.310        0.103
 =============================  =======  ===========  ==========
 
 All figures are in ns. The crossing limit is 0.5 ns. A chip tree that
@@ -412,8 +422,8 @@ netlist with the buffer ahead of reg_ack fed a constant.
 10.4 Results
 ------------
 
-The views of release 1.2, written from run clk-3-eco4 by ``make signoff``
-of commit 9c403c5, read back with the worst slacks below, for each port
+The views of release 1.3, written from run clk-3-eco5 by ``make signoff``
+of commit 3d561a4, read back with the worst slacks below, for each port
 group against its budget on the Liberty view in func and shift mode.
 
 ===========  =========  ========  =========  =========
@@ -425,21 +435,21 @@ spec_ready   setup      clk_in    +0.801     +2.674
 spec_ready   hold       clk_in    +0.524     +0.187
 spec_*       setup      clk_in    +2.122     +2.960
 spec_*       hold       clk_in    +0.482     +0.166
-reg_*        bound      clk_in    +1.872     +10.114
+reg_*        bound      clk_in    +1.872     +10.113
 rst_n        recovery   clk_in    +7.630     +8.053
 scan_in      setup      scan_clk  +26.459    +27.888
-scan_in      hold       scan_clk  +1.299     +0.459
-scan_out     setup      scan_clk  +25.905    +27.645
+scan_in      hold       scan_clk  +1.300     +0.459
+scan_out     setup      scan_clk  +25.912    +27.647
 scan_out     hold       scan_clk  +0.986     +0.326
 ===========  =========  ========  =========  =========
 
 The input slacks count from the pin, without the constraints' buf_4 delay
-(section 10.2): spec_ready's hold slack at the slow corner is 0.141 ns
-below release 1.1's and its setup slack 0.155 ns above. Every LEF item,
-the antenna figures included, the fast Liberty view with 1,108 arcs within
-5 ps, the supply netlist, both bench runs and the scan chain order files
-passed, and every damaged copy failed on its damage. The slow view failed
-the 5 ps tolerance on four arcs each of scan_out[1] and scan_out[2], at
-6.8 to 7.0 ps, because the timer takes the scan-out gate's output slew
-from its constant scan_en input for the latest arrival and from its data
-input for the earliest (runs/handoff.rst section 3). That item is open.
+(section 10.2). Every item passed: the LEF with its antenna figures, both
+Liberty views with 1,108 arcs each within 5 ps of the block, the supply
+netlist, both bench runs and the scan chain order files; and every damaged
+copy failed on its damage. The views of release 1.2 (run clk-3-eco4) had
+missed the 5 ps tolerance on four arcs each of scan_out[1] and scan_out[2]
+of the slow view, at 6.8 to 7.0 ps, before the shift constraints disabled
+the scan_en arcs of the scan-out gates (section 7, runs/handoff.rst
+section 3). The scan_out setup slacks rose by 7 and 2 ps with that change,
+and the other figures moved by at most 1 ps.

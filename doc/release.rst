@@ -4,23 +4,25 @@
    ==========================================================================
 
 ==========================================
-Lefkada-ZSP zoom spectrometer: release 1.2
+Lefkada-ZSP zoom spectrometer: release 1.3
 ==========================================
 
 1 Contents
 ==========
 
-Release 1.2 hands the zoom spectrometer ``zsp`` to chip integration as one
-flat hard block in IHP SG13G2 with nine SRAM macros. It is commit
-7a920da, tagged ``release-1.2`` in this repository. The block's layout and
-figures are those of release 1.1, from run clk-3-eco4, the fourth ECO of
+Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
+flat hard block in IHP SG13G2 with nine SRAM macros. It is the
+commit tagged ``release-1.3`` in this repository. Its layout is
+run clk-3-eco5: the ECO of release 1.2's run clk-3-eco4 on the database of
 run clk-3, which ``make signoff`` built from an empty build folder
-(runs/clock_redesign.rst sections 5 to 7). Release 1.2 adds the pins'
-antenna figures to the LEF view (doc/integration.rst section 10.1), counts
-the Liberty figures of the data inputs from the pin without the
-constraints' buf_4 delay, which release 1.1 kept (up to 237 ps on
-reg_wdata[30] at the slow corner, section 10.2), and fixes the views' own
-damaged-copy check (runs/handoff.rst).
+(runs/clock_redesign.rst sections 5 to 7), repeated exactly up to its first
+detailed route, with an antenna diode added beside each of 18 SRAM inputs
+whose ratio, counted with the metal inside the macro that the SRAM's LEF
+gives and OpenROAD's check leaves out, passed 90% of the limit
+(runs/release13.rst section 2). The shift-mode constraints now disable the
+arc from scan_en to the output of each scan-out gate, which the mode holds
+constant (doc/integration.rst section 7), and with it the slow Liberty view
+reads back within its tolerance.
 
 The release contains the items below.
 
@@ -44,9 +46,10 @@ Integration notes      doc/integration.rst
 2 Sign-off
 ==========
 
-Release 1.2 is signed off. ``make signoff SIGNOFF_FLAGS=--record`` of
-commit 9c403c5 on the final database of run clk-3-eco4 found every flow
-stage up to date, built the views and printed::
+Release 1.3 is signed off, and nothing is open in signoff/pending.
+``make signoff SIGNOFF_FLAGS=--record`` of commit 3d561a4 on the final
+database of run clk-3-eco5 found every flow stage up to date, built the
+views and printed::
 
     SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
 
@@ -55,38 +58,46 @@ decks and the maximal runset without its extra rules, static IR drop,
 equivalence with the synthesized netlist and with the RTL, the gate-level
 simulation of the bench, setup and hold in both modes at three corners,
 the clock-pin slew, the electrical limits and the comparison of the
-committed views with the ones just built.
+committed views with the ones just built. Every own check that followed
+passed: the scan shift, the four-state reset, the clock figures, the
+gated-flop share, the idle power and the read-back of every view.
 
-``signoff run signoff/zsp.toml --release`` on the same database and views
-printed::
+``signoff run signoff/zsp.toml --release`` on the same database and views,
+at commit fc3c96e with the record of that sign-off, printed::
 
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
 
 3 Open items
 ============
 
-The items below stand in signoff/pending as the project's own rows, or
-lie outside the sign-off configuration. The kit's whole deck with its
-extra rules, run to completion on the GDS of clk-3-eco4, found no marker
-but the density rules' (runs/extra_drc.rst).
+Nothing stands in signoff/pending. Outside the sign-off configuration:
 
 =========================  ===================================================
 Item                       State
 =========================  ===================================================
-Slow Liberty view          four arcs each of scan_out[1] and scan_out[2] read
-                           back 6.8 to 7.0 ps from the block's figures
-                           against the check's 5 ps: the timer takes the
-                           scan-out gate's output slew from its constant
-                           scan_en input for the latest arrival and from its
-                           data input for the earliest, and one arc cannot
-                           hold both (runs/handoff.rst section 2)
-Metal density              no fill is drawn; the kit's density deck gives
-                           Activ 29.7% and Metal1 to Metal5 10.1 to 26.8%
-                           against minimums of 35%, which the chip's fill
-                           must meet (runs/extra_drc.rst)
+Metal density              no fill is drawn; the kit's density deck on
+                           clk-3-eco4 gives Activ 29.7% and Metal1 to Metal5
+                           10.1 to 26.8% against minimums of 35%, which the
+                           chip's fill must meet (runs/extra_drc.rst)
+Extra DRC rules            run to completion on clk-3-eco4 with no marker but
+                           the density rules'; not repeated on clk-3-eco5
+Stricter antenna reading   one gate, an input of the flop
+                           u_fft.tag_twiddle[0], at 200.4 against 200; the
+                           kit's deck and the sign-off pass it
 =========================  ===================================================
 
-4 Release 1.1
+4 Release 1.2
+=============
+
+Release 1.2 is commit 7a920da, on the database of run clk-3-eco4. It was
+signed off (SIGNOFF PASS, 30 passed; release run 31 passed), with the
+slow Liberty view's read-back of scan_out[1] and scan_out[2] open at 6.8 to
+7.0 ps against 5 ps, and with seven SRAM inputs at 204.6 to 226.0 in the
+stricter antenna reading. It added the pins' antenna figures to the LEF
+view and counted the Liberty figures of the data inputs from the pin
+(runs/handoff.rst).
+
+5 Release 1.1
 =============
 
 Release 1.1 is commit c6c883c, on the same database as release 1.2. It was
@@ -95,7 +106,7 @@ no antenna figures, its Liberty input figures held the constraints'
 buf_4 delay into the pin, and its ``make views-check-bad`` fails on these views, because the
 damaged Liberty view's expected slack miss was hidden.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the

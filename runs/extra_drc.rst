@@ -135,29 +135,61 @@ driver that only a higher metal reaches does not count. It finished in
 each at its largest cumulative metal ratio below, against the limit of
 200.
 
-==========================  ==========================  =======
-Gate                        Nearest pin of the cell     Ratio
-==========================  ==========================  =======
-inside state_fir.macro      B_ADDR[5], 55 um            226.0
-inside fftbuf0.macro        A_DIN[29], 15 um            213.6
-inside frame1.macro         A_BIST_ADDR[5], 40 um       212.9
-inside frame1.macro         A_BIST_ADDR[10], 40 um      211.2
-inside state_cic.macro      B_DIN[22], 11 um            209.4
-inside acc1.macro           A_DIN[44], 7 um             205.3
-inside acc1.macro           A_DIN[52], 7 um             204.6
-u_fft.tag_twiddle[0] flop   (standard cell)             200.4
-==========================  ==========================  =======
+=============================  =====================  =======
+Gate                           SRAM pin of its net    Ratio
+=============================  =====================  =======
+inside state_fir.macro         B_ADDR[4]              226.0
+inside fftbuf0.macro           A_DIN[29]              213.6
+inside frame1.macro            A_ADDR[4]              212.9
+inside frame1.macro            A_ADDR[10]             211.2
+inside state_cic.macro         B_DIN[22]              209.4
+inside acc1.macro              A_DIN[44]              205.3
+inside acc1.macro              A_DIN[52]              204.6
+u_fft.tag_twiddle[0] flop      (standard cell)        200.4
+=============================  =====================  =======
 
-Seven of the gates lie inside SRAM macros, 7 to 55 um from their pin
-rows, where the macros' input buffers sit, and their ratios differ between
-macros of one type, so their nets are taken to include the block's wires
-into the macros' inputs. The nearest pin is only the nearest: the nets
-were not traced through the macros' layouts. The ECO adds diodes where
-OpenROAD's antenna check finds a net over its ratio, and that check passed
-on every net, so no diode was added on these. One gate, inside state_fir
-at 226.0, is 13% over the limit; the other seven are within 7% of it.
+Seven of the gates lie inside SRAM macros. The pin of each was found by
+tracing the net in the GDS with KLayout's net tracer from the flagged gate
+through GatPoly, Cont, the metals and their vias, and matching the traced
+shapes on Metal2 against the macros' pin shapes in the database. OpenROAD's
+``check_antennas -verbose`` on those nets gives cumulative ratios from 151.4
+(state_fir B_ADDR[4], Metal3) to 194.4 (acc1 A_DIN[52]); adding each pin's
+ANTENNAMAXAREACAR from the macro's LEF (74.3 for B_ADDR[4]), the metal
+inside the macro that OpenROAD's check leaves out, gives 225.7, 213.3,
+212.5, 210.9, 209.1, 205.0 and 204.2, each within 0.4 of the deck's
+figure. The driver of each net joins it only on a higher metal, which the
+kit's own deck counts and this copy does not.
 
 The second run used the kit's deck as it is (antenna.drc, with its rule
 folder named), on the same GDS. It took 31 minutes and wrote no marker in
 any of its 31 rule categories, in line with the sign-off's own antenna
 check.
+
+Run clk-3-eco5: antenna decks
+=============================
+
+The ECO stage of commit 95c5959 counts each SRAM input's
+ANTENNAMAXAREACAR on top of OpenROAD's cumulative ratio
+(``flow/scripts/macro_antenna.tcl``) and places an sg13g2_antennanp beside
+every input over 90% of its required ratio. In run clk-3-eco5 it found 18
+of 2,698 SRAM input pins over that mark after the ECO's first detailed
+route (the seven above, frame1 A_DIN[27] at 188.5, and ten nets that
+OpenROAD's own repair would also have taken, up to 581.4 on acc1
+A_ADDR[6]), placed 18 diodes, and found none over the ratio at the end.
+
+The same two KLayout runs read the GDS of clk-3-eco5.
+
+===================  ========  =========================================
+Deck                 Time      Result
+===================  ========  =========================================
+stricter copy        28 min    1 gate, u_fft.tag_twiddle[0] at 200.4
+                               (Ant.b, Metal4 to TopMetal2, 8 markers);
+                               no gate inside an SRAM
+kit deck as it is    35 min    no marker in any of its rule categories
+===================  ========  =========================================
+
+The one gate left is an input of that flop at 200.44, its
+cumulative ratio on Metal4 (Metal2 40.2, Metal3 46.5, Metal4 112.8),
+0.2% over the limit in the stricter reading. OpenROAD's check reads it
+under the limit, so the ECO's antenna repair does not take it, and no
+diode was added for it by hand.

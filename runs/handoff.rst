@@ -111,7 +111,12 @@ buf_4 in place of buf_1 brought the two slews of scan_out_gate_1 to 0.0508 and
 0.0484 ns, but widened those of scan_out_gate_5 from 0.0649 and 0.0647 to
 0.0649 and 0.0462 ns, since that gate's data input is the slower one there.
 The spread follows whichever input of the gate is slower and cannot be
-removed by sizing alone, so the item stays open (signoff/pending).
+removed by sizing alone, so the item stayed open in release 1.2.
+
+A fourth way closed it in release 1.3: the shift constraints disable the
+arc from scan_en to the output of each scan-out gate, which the case
+analysis already leaves without a path, so the timer no longer merges that
+input's transition (runs/release13.rst section 1).
 
 4 Release run
 =============

@@ -36,3 +36,4 @@ clk-3-eco,CIC order 3,final,-0.077,,0.062,0.00%,0,1210896,ECO: 19 of 51 slow lea
 clk-3-eco2,CIC order 3,final,-0.668,,,0.00%,0,,ECO of b3ac60a: 49 splits (31 on level-mate trunk nets); clocks passed; setup -0.668 ns at readout clock gate enables through buf_1 fanout stages; sign-off stopped after ir
 clk-3-eco3,CIC order 3,final,-1.01,,,0.00%,0,,ECO of 933ceed at max/min RC: 102 splits; fanout trees of delay cells (1.39 ns a stage); -1.01 ns on its own extraction at max RC; sign-off stopped
 clk-3-eco4,CIC order 3,final,0.310,0.000,0.064,0.00%,0,1216234,"ECO of eeba4fc at max/min RC: 102 splits, 119 buffers of buf_4 and up, 292 hold cells; SIGNOFF PASS (30 passed), make signoff --record of dccc98d; power 49.41 mW with 18.98 mW in the clock tree; clock figures 2.304/2.437/2.123 ns and skew 0.444/0.424/0.309 ns; views-check open on scan_out arcs of the slow view"
+clk-3-eco5,CIC order 3,final,0.310,0.000,0.064,0.00%,0,1216256,"ECO of 95c5959: the ECO of clk-3-eco4 with an sg13g2_antennanp beside each of 18 SRAM inputs over 90% of the antenna ratio counted with the macro's own metal; shift constraints of b3ab286; SIGNOFF PASS (30 passed), make signoff --record of 3d561a4; every own check passed, views-check included; stricter antenna deck 1 gate at 200.4, none inside an SRAM"
