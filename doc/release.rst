@@ -11,8 +11,8 @@ Lefkada-ZSP zoom spectrometer: release 1.3
 ==========
 
 Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
-flat hard block in IHP SG13G2 with nine SRAM macros. It is the
-commit tagged ``release-1.3`` in this repository. Its layout is
+flat hard block in IHP SG13G2 with nine SRAM macros. It is commit
+a892ee5, tagged ``release-1.3`` in this repository. Its layout is
 run clk-3-eco5: the ECO of release 1.2's run clk-3-eco4 on the database of
 run clk-3, which ``make signoff`` built from an empty build folder
 (runs/clock_redesign.rst sections 5 to 7), repeated exactly up to its first

@@ -25,8 +25,8 @@ check that follows it passed, the read-back of the views included. The
 release run on the same database and views (commit fc3c96e, with that
 run's record) printed `SIGNOFF PASS zsp: 31 passed; not applicable:
 frozen, levels, faults`. No sign-off item and no
-own check is open (`signoff/pending` is empty). Release 1.3 is the
-commit tagged `release-1.3` (doc/release.rst): the layout of
+own check is open (`signoff/pending` is empty). Release 1.3 is commit
+a892ee5, tagged `release-1.3` (doc/release.rst): the layout of
 release 1.2 with diodes beside 18 SRAM inputs, whose antenna ratios
 counted with the macros' own metal passed 90% of the limit, and the shift
 constraints with the scan_en arc of each scan-out gate disabled, with
