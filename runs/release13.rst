@@ -43,8 +43,8 @@ by the Liberty read-back passed both views with 1,108 arcs within 5 ps.
 ===========================
 
 The SRAMs' LEFs give each input pin its gate area and the metal inside the
-macro between the pin and that gate, as ANTENNAMAXAREACAR (74.3 on the
-address pins of RM_IHPSG13_2P_256x32_c2_bm_bist). OpenROAD's check counts
+macro between the pin and that gate, as ANTENNAMAXAREACAR (74.3 on B_ADDR[4]
+of RM_IHPSG13_2P_256x32_c2_bm_bist). OpenROAD's check counts
 the gate but not that metal, so its ratios at the seven flagged pins were
 151.4 to 194.4 and no diode was added. ``flow/scripts/macro_antenna.tcl``
 takes OpenROAD's cumulative ratio of every SRAM input pin, layer by layer
@@ -52,8 +52,9 @@ takes OpenROAD's cumulative ratio of every SRAM input pin, layer by layer
 compares the sum with the ratio that OpenROAD requires on that layer, which
 already grows where a diffusion joins the net. On the database of
 clk-3-eco4 it read the seven pins at 204.2 to 225.7, each within 0.4 of the
-stricter deck's figure, and frame1 A_DIN[27] at 188.5: it fails on that
-database, as the ECO's own stop requires.
+stricter deck's figure, and frame1 A_DIN[27] at 188.5. The ECO's closing
+check, which stops the stage at 100% of the required ratio, therefore
+fails on that database with seven pins.
 
 The ECO stage runs it after its first detailed route. Each pin over 90% of
 its required ratio gets an sg13g2_antennanp just outside the macro's edge
