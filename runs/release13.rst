@@ -139,4 +139,5 @@ since the item now passes. The drc check took 1,844 s and lvs 1,721 s.
 ``.ci/run`` in a fresh clone of 3d561a4 beside the locked limits, with
 CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path,
 passed in 27 minutes (lock 2 of 2) while the sign-off of section 3 ran on
-the same machine.
+the same machine. The same run on commit 4838c35, which holds the release
+notes and names the release commit, passed in 21 minutes (lock 2 of 2).

@@ -112,11 +112,12 @@ one-command `make signoff` with SIGNOFF PASS, the views with the pins'
 antenna figures in the LEF and the input figures counted from the pin,
 read back within their tolerances at both corners, the own checks (scan
 shift, four-state reset, gated flops, clock figures, idle power, views),
-and CI (`.ci/run` in a fresh clone of 3d561a4 beside the locked limits,
-with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the
-path: passed in 27 minutes while the sign-off ran beside it, lock check 2
-of 2; the later commits change only documents, `runs/` and
-`signoff/pending`). The kit's whole DRC deck with its extra rules ran to
+and CI (`.ci/run` in a fresh clone beside the locked limits, with
+CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path:
+on 4838c35, which names the release commit, passed in 21 minutes, lock
+check 2 of 2; on 3d561a4 passed in 27 minutes while the sign-off ran
+beside it; the later commits change only `runs/release13.rst` and this
+paragraph). The kit's whole DRC deck with its extra rules ran to
 completion on the GDS of clk-3-eco4 (14,090 s: no marker but the density
 rules', `runs/extra_drc.rst`) and was not repeated on clk-3-eco5, which
 differs from it in 18 diodes and the wires of the nets around them; the
