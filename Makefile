@@ -630,6 +630,47 @@ ci-netlist: place
 ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist clock-bench clock-bench-bad \
     lost-bench lost-bench-bad
 
+# --------------------------------------------------------------------------
+# Revision B: saturation flags, a functional ECO on release 1.3
+# --------------------------------------------------------------------------
+
+# The release's sources stay as they are. The revision's RTL, bench and model
+# changes are the patches in eco/sat/, applied to a copy in build/sat/src,
+# whose build folder is a link to this one, so that signoff/zsp_sat.toml
+# runs from the copy and finds the release's and the revision's databases.
+.PHONY: sat-src sat-synth sat-bench
+
+SAT         := build/sat
+SAT_SRC     := $(SAT)/src
+SAT_PATCHES := $(sort $(wildcard eco/sat/*.patch))
+SAT_COPY    := rtl tb model tests signoff doc flow constraints scripts design.json
+SAT_RTL     := $(subst $(CURDIR)/rtl/,$(CURDIR)/$(SAT_SRC)/rtl/,$(RTL_FILES))
+SAT_VARIANT := sat
+SAT_RESULTS := $(WORK)/results/ihp-sg13g2/zsp/$(SAT_VARIANT)
+
+sat-src:
+	@rm -rf $(SAT_SRC) && mkdir -p $(SAT_SRC)
+	@cp -r $(SAT_COPY) $(SAT_SRC)/
+	@ln -s ../.. $(SAT_SRC)/build
+	@for patch in $(SAT_PATCHES); do \
+	    patch -d $(SAT_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || \
+	        { echo "sat-src: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "sat-src: $(words $(SAT_PATCHES)) patches applied in $(SAT_SRC)"
+
+# The patched RTL, synthesized by the release's script: equiv compares the
+# ECO's netlist with it.
+sat-synth: sat-src
+	$(STAGE) $(WORK)/stamps/$(SAT_VARIANT)/synth $(SAT_RESULTS)/1_2_yosys.v \
+	    $(SAT_RTL) $(CONSTRAINTS) flow/config.mk flow/scripts/synth.tcl -- \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+	        FLOW_VARIANT=$(SAT_VARIANT) NUM_CORES=$(NUM_CORES) ZSP_RTL="$(SAT_RTL)" \
+	        yosys-dependencies do-yosys-canonicalize do-yosys
+
+# The revision's function alone: design and bench of the patched copy
+sat-bench: sat-src
+	cd $(SAT_SRC) && signoff run signoff/zsp_sat.toml --only design,bench --out build/signoff/sat-bench
+
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \
 	    $(WORK)/objects/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/reports/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(STAMPS)

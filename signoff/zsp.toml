@@ -2,7 +2,7 @@
 # zsp.toml  Sign-off configuration of the zoom spectrometer
 # ------------------------------------------------------------------
 
-include  = ["signoff/zsp.limits.toml", "signoff/zsp_power.toml"]
+include  = ["signoff/zsp.limits.toml", "signoff/zsp_power.toml", "signoff/zsp_common.toml"]
 design   = "design.json"
 patience = 10
 
@@ -14,70 +14,6 @@ views   = "build/views"
 synth = "build/flow/results/ihp-sg13g2/zsp/$variant/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/zsp/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/zsp/$variant/6_final.gds"
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/zsp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/zsp_shift.sdc"]
-
-# ------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-
-# ------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped for scan flops at the floorplan and the chains are stitched after placement"
-
-# ------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["reg_req"]
-reason = "the processor's four-phase request has no clock and passes two flops on clk_div4"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "rst_n asserts asynchronously and is released through one synchronizer per functional clock"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["reg_addr", "reg_write", "reg_wdata"]
-reason = "bundled with reg_req: held by the processor until reg_ack and sampled only once the synchronized request qualifies them"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "while the chains shift, each synchronized reset is held inactive after its last stage, so rst_n reaches only the synchronizer flops"
 
 # ------------------------------------------------------------------
 # Views
@@ -95,15 +31,3 @@ built     = "$views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "$views/*.sdc"
-
-# ------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------
-
-# The release bars leave the kit's extra rules out above 10,000 cells, and
-# so does every run here: read flat on this die, two of their six parts
-# were still running after 95 minutes on one thread each (run bal2-eco),
-# while the four that finished found no marker. Front end, back end and
-# wells run in full.
-[decks]
-extra_rules = false
