@@ -315,3 +315,61 @@ synchronizers and the register port sit behind an always-enabled gate.
 Their root gates carry the datapath activity, so those flops stop at idle
 all the same and count as gated.
 
+
+7 Review of revision B
+======================
+
+The plan of revision B, which adds saturation flags to release 1.3 as a
+functional ECO on its routed database (interface section 9), was reviewed
+once from the requirements and that plan alone. Two serious cases and one
+minor case were shown, and the plan was changed for each. A fourth case
+rested on a wrong reading and is not a fault. Bench results are those of
+the revision's testbench on the patched RTL (doc/verification.rst, section
+13.3). Flow results come from the revision's ECO run.
+
+====  ======================================  ========  ======================================  ======================  ========================
+ID    Failing case                            Severity  Fix, or reason for none                 Covered by              Result
+====  ======================================  ========  ======================================  ======================  ========================
+D1    A leaf gate opens only with its own     serious   The event and window flops load on      corners, the clear at   passed. A copy whose
+      group's load enable. An event flop on             every active clk_div4 edge, behind a    half 832 and then       event flops hold the
+      a neighbouring group's gate, loaded at            leaf gate enabled by the                every window disabled   pulse fails with
+      a spectrum's last compute, holds until            accumulator's registered activity       (idle within 600 us,    "corners: not idle
+      that group next loads, about 7,000                alone, so the pulse falls on the next   bits 26:19 at 0,        600000 ns after the
+      clk_div4 cycles later at 8 windows and            edge. The event is a term of the wake   reg_irq low)            last disable"
+      D = 16. Every W1C of the flag loses to            condition, so the block stays awake
+      it, reg_irq stays high, and once every            until it falls.
+      window is disabled the block never
+      goes idle.
+D2    The adder also sums a stored word       serious   The event is the carry of either        corners, the checks at  passed. Without
+      while a first spectrum is written.                33-bit add qualified by compute and by  half 828 (first         ``!first`` the run fails
+      After a window saturated a bin and was            not first, written in the RTL patch so  spectrum over a nearly  with "check at half 828:
+      disabled and enabled again, or after              that equivalence checks the             full word) and half     IRQ_STATUS 0x00080100,
+      power-up with arbitrary SRAM contents,            qualification.                          336 (first spectrum     saturation bits expected
+      that word carries and sets                                                                over power-up           0x00000000". The check
+      saturated[w] although nothing is                                                          contents)               at half 336 bites only
+      added.                                                                                                            on nonzero power-up
+                                                                                                                        contents, as in the
+                                                                                                                        gate-level runs
+D3    The 16 new register-port flops on the   minor     The ECO puts the 16 flops on four new   clock-figures on the    to be measured by the
+      port's existing gates could take a                copies of the clk_div4 leaf gate, four  revision's database     clock figures of the
+      leaf group over the 24 fF budget                  flops each, each copy with its own tie                          revision's run
+      behind which the skew and crossing                cell and fed from the trunk net of the                          (RESULT-D3)
+      figures were measured.                            nearest existing leaf gate with room.
+                                                        The accumulator's four new flops get
+                                                        one new copy of the activity-enabled
+                                                        gate of the SRAM read registers.
+D4    A spectrum taken before a window's      none      No change. A spectrum whose window was  corners, the check at   passed, no bit set
+      disable was taken to be added after               disabled or enabled again after its     half 574 (fourth frame
+      it, and to set a flag.                            frame was taken is discarded by its     in the transform at
+                                                        generation bit, so nothing is added     the disable)
+                                                        and no event happens.
+====  ======================================  ========  ======================================  ======================  ========================
+
+In the RTL no read is issued during a first spectrum, so the word that D2
+names is the last one read from the window's accumulator macro, not the
+window's own bins. The check at half 828 therefore takes its carry from a
+second window in the same macro (doc/verification.rst, section 13.2).
+
+The plan's rule that a new event wins over a W1C in the same cycle has no
+covering run, since no port shows that cycle. A copy of the RTL in which
+the W1C wins passed every run of the bench.

@@ -737,3 +737,188 @@ The figures of the final run are given in the README, with the run that
 gave them. CI runs xsim and gated-flops on the synthesized netlist and
 the placed database. The others need the routed database and run with
 ``make signoff``.
+
+13 Revision B testbench
+=======================
+
+Revision B (interface section 9) is checked by the release's testbench
+and model as changed by ``eco/sat/bench.patch``. ``make sat-src`` applies
+that patch and the RTL patch to a copy of the sources in ``build/sat/src``,
+and the release's own files stay as they are. The model gives each
+spectrum a saturation flag (``saturating_adds``), and ``gen_cases.py``
+writes three more header words into every case file: the offset of a table
+of IRQ_STATUS checks, the saturation bits expected when the run's windows
+are disabled, and the ID value (``tests/cases/README.rst``). Five new
+model tests check the flag rule, the register values and the corner tone
+at DC, which saturates with the third spectrum of each integration of
+four. They passed with the rest of ``tests/model`` (169 tests) in the
+patched copy.
+
+13.1 Checks in every run
+------------------------
+
+The checks below are added to the runs of section 5 and to the saturate
+run.
+
+====================================================  ==========================================
+Check                                                 Runs
+====================================================  ==========================================
+ID reads 0x5A535002, the value of the case file       every run, at the first access after each
+                                                      reset, also among the reset values
+                                                      (registers) and at idle (idle)
+IRQ_STATUS bits 26:19 before the final disables and   every run but registers and backpressure
+again at idle equal the case file's bits, which are
+0 in every run but corners
+IRQ_ENABLE reads 0x07FFFFFF after a write of all      registers
+ones, so bits 26:19 hold and 31:27 read 0
+====================================================  ==========================================
+
+The release's runs already read IRQ_STATUS whole at many points, so a
+saturation bit set where the model gives none fails those reads as well.
+
+13.2 Saturation cases
+---------------------
+
+Every new case runs in the corners run. It plays its own session first,
+window 5 alone at D = 4 on the corner tone at bin 3 with S = 4, and after
+its reset at idle it plays a second case file, ``saturation_flags.hex``.
+A check reads IRQ_STATUS at the half in which a frame completes, when
+every earlier spectrum has been added and that frame's own has not. Where
+the model flags that frame's spectrum, the stream goes on and the bench
+reads IRQ_STATUS until the bit rises, for at most 60 halves, the time
+within which section 3 takes a spectrum to be sent. Where the case says so, the bit is cleared at once and must read 0
+after the W1C. At every check reg_irq must equal the OR of the set bits
+under the mask last written to IRQ_ENABLE.
+
+In the second case file window 0 has the corner tone at bin 0, D = 4 and
+S = 4, and is disabled before half 514 with its fourth frame in the
+transform. Window 4 runs beside it in the same macro (acc0) on the
+full-scale tone of channel 14 at bin 1022, with D = 4 and S = 6, and its
+sums reach within 0.3% of 2^32 after four spectra. Window 0 is enabled
+again before half 590 with S = 1. Every saturation bit is enabled in
+IRQ_ENABLE. The checks of both parts are listed below.
+
+=================  =====  ==================================  ==========================  =======
+Case file          Half   Spectrum                            Expected                    Finding
+=================  =====  ==================================  ==========================  =======
+corners            336    window 5, first (written over the   no bit, none after the      D2
+                          power-up contents of acc1)          second spectrum
+corners            464    window 5, second (added)            no bit, none after the
+                                                              third
+corners            592    window 5, fourth and last (added    bit 24 within 60 halves,
+                          and sent)                           kept
+saturation_flags   384    window 0, third                     bit 19 within 60 halves,
+                                                              then cleared
+saturation_flags   574    window 0, fourth (in the transform  no bit                      D4
+                          at the disable, discarded)
+saturation_flags   704    window 4, fifth                     bit 23 within 60 halves,
+                                                              then cleared
+saturation_flags   828    window 0 after its enable, first    no bit                      D2
+                          (frame at half 768, written)
+saturation_flags   832    window 4, sixth and last            bit 23 within 60 halves,    D1
+                                                              then cleared
+=================  =====  ==================================  ==========================  =======
+
+After window 5's integration IRQ_STATUS must read 0x01002000 exactly, the
+dump bit and bit 24. The run then checks the mask on that bit: reg_irq is
+low with every other bit enabled, high with bit 24 alone and low with the
+other seven saturation bits. A W1C of those seven leaves bit 24 set, and
+with the block idle bit 24 is still set and reg_irq high. The reset at
+idle must clear IRQ_STATUS, IRQ_ENABLE and reg_irq. After the check at
+half 832 every window is disabled before another spectrum starts, and the
+block must reach idle within 600 us with bits 26:19 at 0 and reg_irq low.
+
+The check at half 828 rests on the way the RTL adds. No read is issued
+during a first spectrum, so the adder sums the last word read from the
+window's accumulator macro rather than the window's own stored bins, and
+the carry that the first spectrum must ignore comes from that word. Window
+4's tone is therefore placed at bin 1022. That bin lies in the low half of
+word 511, the last word that window 4's fifth spectrum reads from acc0
+before window 0's first spectrum, and window 0's bin 0 is summed with the
+same half. An event that is not qualified by the first spectrum sets bit
+19 there. The stale sums of window 0's own saturated bins are never read.
+
+13.3 Results
+------------
+
+The revision's bench was built in Verilator 5.046 from the patched copy
+with the flags of ``make lost-bench`` and the kit's SRAM models. Every run
+of section 5 and the saturate run printed BENCH PASS with no error. The
+runs took the times below on one thread each while other jobs shared the
+machine. The sign-off asks that all runs of ``design.json`` stay under
+40 s together. Their sum here is 42.6 s of CPU time, against 33.9 s for
+the release (section 5), and the corners run grew from 1.4 s to 5.9 s.
+The sign-off's bench check of the revision (``make sat-bench``), its
+gate-level runs and its mutant draw are not part of these results.
+
+=============  ==========  ===========
+Run            Simulated   CPU time
+=============  ==========  ===========
+workload       9 ms        6.2 s
+rate2x4        2 ms        1.4 s
+registers      1 ms        0.6 s
+collisions     4 ms        3.7 s
+resets         2 ms        1.5 s
+backpressure   3 ms        2.5 s
+reconfig       3 ms        1.5 s
+corners        7 ms        5.9 s
+decimations    5 ms        3.8 s
+slowrates      18 ms       13.0 s
+overruns       3 ms        1.8 s
+idle           2 ms        0.8 s
+total          59 ms       42.6 s
+saturate       38 ms       20.4 s
+=============  ==========  ===========
+
+The corners run, whose watchdog the patch raises to 12 ms, printed the
+wait for each flag that rises, counted from the read at the check.
+
+::
+
+    check at half 592: saturation bits 0x00000000, then 0x01000000 after 184450 ns
+    check at half 384: saturation bits 0x00000000, then 0x00080000 after 182135 ns
+    check at half 704: saturation bits 0x00000000, then 0x00800000 after 218215 ns
+    check at half 832: saturation bits 0x00000000, then 0x00800000 after 218253 ns
+
+The checks were also run on copies of the patched RTL with one change
+each, with the results below.
+
+===================================  ==========  ==================================================
+Change                               Runs        First error
+===================================  ==========  ==================================================
+``!first`` dropped from the          corners     check at half 828: IRQ_STATUS 0x00080100,
+saturation event                                 saturation bits expected 0x00000000
+event flops loaded only on a         corners     corners: not idle 600000 ns after the last
+saturating add and at the next                   disable, STATUS 0x00000000
+spectrum's start, so the pulse
+holds (review finding D1)
+W1C of bits 26:19 wins over a new    all 12      none, every run passed
+event in the same cycle
+===================================  ==========  ==================================================
+
+13.4 Not covered
+----------------
+
+The items below are weak or not checked by the revision's bench.
+
+* A W1C that meets a new saturation event in the same cycle (interface
+  section 5.4). No port shows the clk_div4 cycle of a saturating add, so
+  the bench cannot place a clear in it, and no case covers the rule. A
+  copy in which the W1C wins passed every run (section 13.3).
+* The first spectrum over the SRAMs' power-up contents (half 336). It can
+  fail only where the memories start nonzero, as in the sign-off's
+  gate-level and mutant runs, which start them random or all ones. The RTL
+  bench's SRAM models start at zero, so on the RTL the check passes with or
+  without the qualification of the event, and only the check at half 828
+  catches its loss there.
+* The in-flight spectrum (half 574). The case checks only the outcome,
+  that no bit is set 60 halves after the disable. That the frame was in
+  the transform when the disable took effect rests on the case's timing.
+* The wait for a flag has about 9 halves of margin. Window 4's flags come
+  from bin 1022, at the end of the add, and rose 51.2 halves after the
+  check against the 60 halves (255,990 ns) that the bench allows. An
+  accumulator or transform slower by more than that fails the wait
+  although the flag is right.
+* The root clock bench (section 10.1) is not run on the revision, and its
+  activity term leaves out the saturation event, which the revision adds
+  to the wake condition.
