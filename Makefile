@@ -628,7 +628,7 @@ ci-netlist: place
 	$(MAKE) --no-print-directory gated-flops-bad GATED_FLOPS_NETLIST=$(RESULTS)/1_2_yosys.v
 
 ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist clock-bench clock-bench-bad \
-    lost-bench lost-bench-bad
+    lost-bench lost-bench-bad sat-bench
 
 # --------------------------------------------------------------------------
 # Revision B: saturation flags, a functional ECO on release 1.3
@@ -670,6 +670,58 @@ sat-synth: sat-src
 # The revision's function alone: design and bench of the patched copy
 sat-bench: sat-src
 	cd $(SAT_SRC) && signoff run signoff/zsp_sat.toml --only design,bench --out build/signoff/sat-bench
+
+# The ECO on the release's final database: new cells in fill sites, no
+# release cell moved, only new and changed nets routed. The stock final
+# report and GDS steps follow, as for the release's own ECO.
+.PHONY: sat-eco sat-views sat-views-update sat-signoff
+
+SAT_ECO_VARIANT := sat-eco
+SAT_ECO_RESULTS := $(WORK)/results/ihp-sg13g2/zsp/$(SAT_ECO_VARIANT)
+SAT_VIEWS       := $(SAT)/views
+ORFS_SAT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+    FLOW_VARIANT=$(SAT_ECO_VARIANT) NUM_CORES=$(NUM_CORES) ZSP_RTL="$(SAT_RTL)"
+
+sat-eco: eco sat-synth
+	$(STAGE) $(WORK)/stamps/$(SAT_ECO_VARIANT)/eco $(SAT_ECO_RESULTS)/6_final.gds \
+	    $(WORK)/stamps/$(ECO_VARIANT)/eco $(WORK)/stamps/$(SAT_VARIANT)/synth flow/config.mk \
+	    flow/scripts/sat_eco.tcl flow/scripts/macro_antenna.tcl flow/scripts/spef_corner.tcl -- \
+	    bash -c 'mkdir -p $(SAT_ECO_RESULTS) && \
+	        cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef \
+	            $(SAT_RESULTS)/1_2_yosys.v $(SAT_ECO_RESULTS)/ && \
+	        $(ORFS_SAT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sat_eco.tcl RUN_LOG_NAME_STEM=6_sat_eco \
+	            ZSP_ECO_OUTPUT=$(SAT_ECO_RESULTS)/6_1_fill.odb && \
+	        $(ORFS_SAT) do-6_report do-gds'
+
+# The revision's views, in a folder of their own
+sat-views: sat-eco
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(SAT_ECO_RESULTS)/6_final.odb VIEWS=$(SAT_VIEWS)
+
+sat-views-update:
+	mkdir -p views/sat
+	cp $(SAT_VIEWS)/zsp.lef $(SAT_VIEWS)/zsp_slow.lib $(SAT_VIEWS)/zsp_fast.lib $(SAT_VIEWS)/zsp_func.sdc \
+	    $(SAT_VIEWS)/zsp_shift.sdc views/sat/
+
+# Sign-off of the revision from the patched copy, then the project's own
+# checks on the revision's database, netlist and views. The checks that
+# simulate the bench run in the copy, so that they take the revision's
+# bench and cases.
+SAT_OWN = cd $(SAT_SRC) &&
+
+sat-signoff: sat-eco power-sources sat-views sat-src
+	status=0; \
+	( $(SAT_OWN) signoff run signoff/zsp_sat.toml --out build/signoff/zsp-sat $(SIGNOFF_FLAGS) ) || status=1; \
+	( $(SAT_OWN) python3 scripts/scan_shift.py --netlist $(SAT_ECO_RESULTS)/6_final.v --work $(CURDIR)/$(SAT)/scan ) \
+	    || status=1; \
+	( $(SAT_OWN) python3 scripts/xcheck.py --netlist $(SAT_ECO_RESULTS)/6_final.v --work $(CURDIR)/$(SAT)/xcheck ) \
+	    || status=1; \
+	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(SAT_ECO_RESULTS)/6_final.odb CLOCKS=$(SAT)/clocks || status=1; \
+	python3 scripts/gated_flops.py $(SAT_ECO_RESULTS)/6_final.odb --ignore '*cg_div4.cell' || status=1; \
+	( $(SAT_OWN) python3 scripts/idle_power.py --design $(SAT_ECO_RESULTS)/6_final.odb --work $(CURDIR)/$(SAT)/power ) \
+	    || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_ODB=$(SAT_ECO_RESULTS)/6_final.odb VIEWS=$(SAT_VIEWS) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \
