@@ -175,6 +175,41 @@ proc sat_reconnect {inst pin net} {
     return $old
 }
 
+# A term ORed into a net that ends a slow path. Where the net comes from a
+# NAND, the term clears the NAND input with the most setup slack; through an
+# a21o whose OR input has no other load, it goes on to that input's driver.
+# Otherwise an OR follows the net at the given pin. Returns the new cell.
+proc sat_or_term {inst pin term name} {
+    set net [sat_pin_net $inst $pin]
+    set driver [sat_driver $net]
+    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    if {[string match sg13g2_a21o_* $master] && [llength [$net getITerms]] == 2} {
+        return [sat_or_term $driver B1 $term $name]
+    }
+    if {[string match sg13g2_nand* $master] && [llength [$net getITerms]] == 2} {
+        set best ""
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set input [[$iterm getMTerm] getName]
+            set slack [get_property [get_pins "[$driver getName]/$input"] slack_max]
+            puts "sat eco: $name: [$driver getName]/$input has [format %.3f $slack] ns of setup slack"
+            if {$best eq "" || $slack > $best_slack} {
+                set best $input
+                set best_slack $slack
+            }
+        }
+        set cell [sat_cell sg13g2_nor2b_1 $name [list A $term B_N [sat_pin_net $driver $best] Y $name]]
+        sat_reconnect $driver $best [$::block findNet $name]
+        return $cell
+    }
+    puts "sat eco: $name: an OR ahead of [$inst getName]/$pin"
+    set cell [sat_cell sg13g2_or2_1 $name [list A $net B $term X $name]]
+    sat_reconnect $inst $pin [$::block findNet $name]
+    return $cell
+}
+
 # --------------------------------------------------------------------------
 # Placement in fill sites
 # --------------------------------------------------------------------------
@@ -387,25 +422,8 @@ for {set bit 0} {$bit < 3} {incr bit} {
 
 # Wake: the block stays active until the event has fallen. The wake NAND
 # ahead of datapath_active ends the block's slowest clk_in path, and run
-# sat-dev4 missed it by 0.32 ns with an OR behind the NAND. The event
-# instead clears the NAND input with the most setup slack.
-set active_flop [sat_inst {u_clkgen.datapath_active$_DFF_PN0_}]
-set wake [sat_expect [sat_driver [sat_pin_net $active_flop D]] sg13g2_nand*]
-set wake_pin ""
-foreach iterm [$wake getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    set pin [[$iterm getMTerm] getName]
-    set slack [get_property [get_pins "[$wake getName]/$pin"] slack_max]
-    puts "sat eco: wake input [$wake getName]/$pin has [format %.3f $slack] ns of setup slack"
-    if {$wake_pin eq "" || $slack > $wake_slack} {
-        set wake_pin $pin
-        set wake_slack $slack
-    }
-}
-sat_cell sg13g2_nor2b_1 sat_wake [list A sat_valid B_N [sat_pin_net $wake $wake_pin] Y sat_wake]
-sat_reconnect $wake $wake_pin [$block findNet sat_wake]
+# sat-dev4 missed it by 0.32 ns with an OR behind the NAND.
+sat_or_term [sat_inst {u_clkgen.datapath_active$_DFF_PN0_}] D sat_valid sat_wake
 
 # --------------------------------------------------------------------------
 # Register port
@@ -519,26 +537,11 @@ for {set bit 19} {$bit < 27} {incr bit} {
 set flop [sat_inst {u_regport.reg_rdata[0]$_DFFE_PN0P_}]
 sat_cell sg13g2_nor2b_1 sat_read_next_0 [list A sat_select_id B_N [sat_pin_net $flop D] Y sat_read_next_0]
 sat_reconnect $flop D [$block findNet sat_read_next_0]
-set flop [sat_inst {u_regport.reg_rdata[1]$_DFFE_PN0P_}]
 
-# Bit 1 ends the register port's slowest bundled path, through the enable
-# check, and run sat-dev8 missed its 15 ns by 0.05 ns with an OR behind the
-# read mux. Where the mux ends in an a21o whose OR input has more slack, the
-# select of ID joins that input instead.
-set read_mux [sat_driver [sat_pin_net $flop D]]
-set read_pin D
-if {[string match sg13g2_a21o_* [[$read_mux getMaster] getName]]} {
-    set mux_slack [get_property [get_pins "[$read_mux getName]/X"] slack_max]
-    set or_slack [get_property [get_pins "[$read_mux getName]/B1"] slack_max]
-    puts "sat eco: read mux of bit 1 [$read_mux getName]: [format %.3f $mux_slack] ns at X,\
-        [format %.3f $or_slack] ns at B1"
-    if {$or_slack > $mux_slack + 0.5} {
-        set flop $read_mux
-        set read_pin B1
-    }
-}
-sat_cell sg13g2_or2_1 sat_read_next_1 [list A [sat_pin_net $flop $read_pin] B sat_select_id X sat_read_next_1]
-sat_reconnect $flop $read_pin [$block findNet sat_read_next_1]
+# Bit 1 ends a slow clk_div4 path through the enable check, which run
+# sat-dev8 missed by 0.05 ns with an OR behind the read mux.
+set flop [sat_inst {u_regport.reg_rdata[1]$_DFFE_PN0P_}]
+sat_or_term $flop D sat_select_id sat_read_next_1
 
 puts "sat eco: [llength $sat_cells] cells added before placement"
 
