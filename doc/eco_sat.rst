@@ -71,9 +71,10 @@ Register port          ``irq_enable[26:19]`` next state                     8   
 Register port          ``irq_enable[26:19]``                                8      sg13g2_sdfrbpq_1
 Register port          ``reg_irq`` term of the new bits                     6      4 sg13g2_a22oi_1, nand4, or2
 Register port          read data of bits 26:19                              16     8 sg13g2_a22oi_1, 8 sg13g2_nand2b_1
-Register port          ID bits 1:0                                          2      sg13g2_nor2b_1, sg13g2_or2_1
+Register port          ID bits 1:0                                          2      2 sg13g2_nor2b_1
 Register port          leaf gates of the 16 flops, each with a tie cell     8      4 sg13g2_slgcp_1, 4 sg13g2_tiehi
-Total                                                                       103
+Both                   taps of the release nets that the edit reads         28     24 buf_1, 3 buf_2, buf_4
+Total                                                                       131
 =====================  ===================================================  =====  ==========================================
 
 Delay cells (sg13g2_dlygate4sd3_1) are added only where step 4 finds less
@@ -85,8 +86,13 @@ them out of its figures.
 3 Nets tapped and changed
 =========================
 
-The edit taps the nets below and moves five register inputs. Each net is
-found from the named register or port in the second column.
+The edit reads the release nets below and moves five register inputs.
+Each net is found from the named register or port in the second column.
+Every net that it reads gets one buffer beside its driver (a tap), which
+drives the new loads, so that the release net takes one more pin and no
+new wire. A first run without taps on this database took the compute
+enable of the accumulator 0.17 ns and the register port's bundled read
+path 0.08 ns below zero through the new loads and their wires.
 
 =============================  =================================================  ===============================
 Net                            Found from                                         Change
@@ -110,8 +116,8 @@ Trunk, enable and scan enable  the gates that each new gate copies              
 Scan inputs                    the flops that the new flops go ahead of           see section 5
 =============================  =================================================  ===============================
 
-On the release's database the edit makes 103 new nets and changes 71 (the
-run prints both), so 174 nets are routed. The detailed router also
+On the release's database the edit makes 131 new nets and changes about
+71 (the run prints both), so about 202 nets are routed. The detailed router also
 reroutes some neighbours of the new wires while it repairs its own
 violations. A trial of the edit on a copy of the release's database
 rerouted 277 nets in all.
@@ -128,7 +134,10 @@ NAND ahead of ``datapath_active`` ends the block's slowest clk_in path, with
 0.27 ns of setup slack through its worst input at the flow's slow corner.
 An OR behind the NAND would add a stage to that path, so the event instead
 clears the NAND input with the most slack (0.40 ns) through an
-sg13g2_nor2b_1 placed beside the NAND.
+sg13g2_nor2b_1 placed beside the NAND. ID bit 1 is set the same way: its
+read mux ends in an a21o whose OR input comes from a NAND4, and the select
+of ID clears that NAND's input with the most slack (9.9 ns), where an OR
+behind the mux missed the bundled read path by 0.05 ns.
 
 5 Clock gates
 ==============
@@ -199,6 +208,6 @@ the planned count.
 Figure            Planned  Goal
 ================  =======  ======
 cells_moved       0        0
-cells_added       103      206
-nets_rerouted     174      348
+cells_added       131      262
+nets_rerouted     202      404
 ================  =======  ======

@@ -42,11 +42,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 206
+max    = 262
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 348
+max    = 404
 
 # ------------------------------------------------------------------
 # Views

@@ -175,6 +175,20 @@ proc sat_reconnect {inst pin net} {
     return $old
 }
 
+# A release net that the edit reads is tapped through a buffer beside its
+# driver, so that it takes one more pin and no wire. Run sat-eco without
+# taps took the compute enable of the accumulator 0.17 ns and the register
+# port's bundled read path 0.08 ns below zero through the new loads.
+proc sat_tap {net name {master sg13g2_buf_1}} {
+    set driver [sat_driver $net]
+    if {$driver eq ""} {
+        error "sat eco: [$net getName] has no driver to tap beside"
+    }
+    set cell [sat_cell $master $name [list A $net X $name]]
+    sat_place $cell {*}[sat_location $driver]
+    return [$::block findNet $name]
+}
+
 # A term ORed into a net that ends a slow path. Where the net comes from a
 # NAND, the term clears the NAND input with the most setup slack; through an
 # a21o whose OR input has no other load, it goes on to that input's driver.
@@ -387,6 +401,7 @@ foreach half {low high} {
         error "sat eco: no saturation select in u_accum.dump_$half"
     }
     puts "sat eco: carry of the $half half is [$carry($half) getName], driven by [[sat_driver $carry($half)] getName]"
+    set carry($half) [sat_tap $carry($half) "sat_carry_$half"]
 }
 
 # The write data load in a compute cycle: its gate's enable is a NOR of
@@ -396,15 +411,17 @@ set compute_gate [sat_expect [sat_driver [sat_pin_net [sat_inst {u_accum.write_a
 set compute_enable [sat_expect [sat_driver [sat_root [sat_pin_net $compute_gate GATE]]] sg13g2_nor2_*]
 
 sat_cell sg13g2_nor2_1 sat_carry [list A $carry(low) B $carry(high) Y sat_carry_n]
-sat_cell sg13g2_nor4_1 sat_event [list A [sat_pin_net $compute_enable A] B [sat_pin_net $compute_enable B] \
-    C $first D sat_carry_n Y sat_event_next]
+set compute_n [sat_tap [sat_pin_net $compute_enable A] sat_compute_a]
+set idle [sat_tap [sat_pin_net $compute_enable B] sat_compute_b]
+set first [sat_tap $first sat_first]
+sat_cell sg13g2_nor4_1 sat_event [list A $compute_n B $idle C $first D sat_carry_n Y sat_event_next]
 
 set accum_flops {}
-set accum_reset [sat_pin_net [sat_inst {u_accum.window[0]$_DFFE_PN0P_}] RESET_B]
+set accum_reset [sat_tap [sat_pin_net [sat_inst {u_accum.window[0]$_DFFE_PN0P_}] RESET_B] sat_accum_reset sg13g2_buf_2]
 lappend accum_flops [sat_cell sg13g2_sdfrbpq_1 {u_accum.saturated_valid$_DFFE_PN0N_} \
     [list D sat_event_next Q saturated_valid RESET_B $accum_reset]]
 for {set bit 0} {$bit < 3} {incr bit} {
-    set window [sat_pin_net [sat_inst "u_accum.window\[$bit\]\$_DFFE_PN0P_"] Q]
+    set window [sat_tap [sat_pin_net [sat_inst "u_accum.window\[$bit\]\$_DFFE_PN0P_"] Q] "sat_window_q_$bit"]
     lappend accum_flops [sat_cell sg13g2_sdfrbpq_1 "u_accum.saturated_window\[$bit\]\$_DFFE_PN0N_" \
         [list D $window Q "saturated_window\[$bit\]" RESET_B $accum_reset]]
 }
@@ -465,10 +482,12 @@ if {[sat_pin_net $enable_next A1] eq $enable_q} {
     error "sat eco: no keep term at u_regport.irq_enable\[18\]"
 }
 puts "sat eco: IRQ_STATUS write strobe [$status_write_n getName], IRQ_ENABLE [$enable_write_n getName]"
+set status_write_n [sat_tap $status_write_n sat_status_write_n sg13g2_buf_2]
+set enable_write_n [sat_tap $enable_write_n sat_enable_write_n sg13g2_buf_2]
 
 # Address decode
 for {set bit 0} {$bit < 8} {incr bit} {
-    set address($bit) [sat_port_net "reg_addr\[$bit\]"]
+    set address($bit) [sat_tap [sat_port_net "reg_addr\[$bit\]"] "sat_address_in_$bit"]
 }
 sat_cell sg13g2_nor4_1 sat_address_high [list A $address(7) B $address(6) C $address(5) D $address(4) \
     Y sat_address_high_zero]
@@ -496,12 +515,12 @@ for {set window 0} {$window < 8} {incr window} {
 }
 
 # Status and enable bits
-set regport_reset [sat_pin_net $status_flop RESET_B]
+set regport_reset [sat_tap [sat_pin_net $status_flop RESET_B] sat_regport_reset sg13g2_buf_4]
 set status_flops {}
 set enable_flops {}
 for {set bit 19} {$bit < 27} {incr bit} {
     set window [expr {$bit - 19}]
-    set data [sat_port_net "reg_wdata\[$bit\]"]
+    set data [sat_tap [sat_port_net "reg_wdata\[$bit\]"] "sat_wdata_in_$bit"]
     sat_cell sg13g2_nand2b_1 "sat_status_keep_$bit" [list A_N $status_write_n B $data Y "sat_status_keep_$bit"]
     sat_cell sg13g2_a21o_1 "sat_status_next_$bit" [list A1 "u_regport.irq_status\[$bit\]" A2 "sat_status_keep_$bit" \
         B1 "sat_event_$window" X "sat_status_next_$bit"]
