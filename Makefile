@@ -643,7 +643,7 @@ ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-
 SAT         := build/sat
 SAT_SRC     := $(SAT)/src
 SAT_PATCHES := $(sort $(wildcard eco/sat/*.patch))
-SAT_COPY    := rtl tb model tests signoff doc flow constraints scripts design.json
+SAT_COPY    := rtl tb model tests signoff doc flow constraints scripts views runs design.json
 SAT_RTL     := $(subst $(CURDIR)/rtl/,$(CURDIR)/$(SAT_SRC)/rtl/,$(RTL_FILES))
 SAT_VARIANT := sat
 SAT_RESULTS := $(WORK)/results/ihp-sg13g2/zsp/$(SAT_VARIANT)
@@ -674,9 +674,9 @@ sat-bench: sat-src
 # The ECO on the release's final database: new cells in fill sites, no
 # release cell moved, only new and changed nets routed. The stock final
 # report and GDS steps follow, as for the release's own ECO.
-.PHONY: sat-eco sat-views sat-views-update sat-signoff
+.PHONY: sat-eco sat-views sat-views-update sat-signoff sat-record
 
-SAT_ECO_VARIANT := sat-eco
+SAT_ECO_VARIANT ?= sat-eco
 SAT_ECO_RESULTS := $(WORK)/results/ihp-sg13g2/zsp/$(SAT_ECO_VARIANT)
 SAT_VIEWS       := $(SAT)/views
 ORFS_SAT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -706,7 +706,8 @@ sat-views-update:
 # Sign-off of the revision from the patched copy, then the project's own
 # checks on the revision's database, netlist and views. The checks that
 # simulate the bench run in the copy, so that they take the revision's
-# bench and cases.
+# bench and cases. With SIGNOFF_FLAGS=--record the copy's runs/signoff.csv
+# is renewed, and sat-record takes its zsp-sat rows back into runs/.
 SAT_OWN = cd $(SAT_SRC) &&
 
 sat-signoff: sat-eco power-sources sat-views sat-src
@@ -722,6 +723,20 @@ sat-signoff: sat-eco power-sources sat-views sat-src
 	    || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_ODB=$(SAT_ECO_RESULTS)/6_final.odb VIEWS=$(SAT_VIEWS) || status=1; \
 	exit $$status
+
+# The revision's layout with its new cells marked: the die and the register
+# port, side by side
+.PHONY: sat-image
+sat-image:
+	mkdir -p $(SAT)/image
+	ZSP_ODB=$(SAT_ECO_RESULTS)/6_final.odb ZSP_IMAGE_DIE=$(SAT)/image/die.png ZSP_IMAGE_ZOOM=$(SAT)/image/zoom.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_eco_image.tcl
+	convert $(SAT)/image/die.png $(SAT)/image/zoom.png -resize x480 +append -colors 32 doc/images/eco_sat.png
+
+.PHONY: sat-record
+sat-record:
+	{ grep -v '^zsp-sat,' runs/signoff.csv; grep '^zsp-sat,' $(SAT_SRC)/runs/signoff.csv; } > $(SAT)/signoff.csv
+	mv $(SAT)/signoff.csv runs/signoff.csv
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \

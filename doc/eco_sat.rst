@@ -152,10 +152,10 @@ The register port's flops run on always-enabled copies of the clk_div4
 root gate. The 16 new flops get four new copies, four flops each, each
 with its own tie cell as the release's ECO gave every copy, fed from the
 trunk net of the nearest existing copy with fewer than 8 loads. Four flops
-and their wire stay well inside the 24 fF leaf-group budget. On the
-release's database the copies take the trunk nets of
+and their wire stay well inside the 24 fF leaf-group budget. In the trial
+on a copy of the release's database the copies took the trunk nets of
 ``u_clkgen.cg_div4_leaf_clone61``, ``..._clone61_split``, ``..._clone57``
-and ``..._clone62``.
+and ``..._clone62``. The run record gives the final choice.
 
 6 Scan chains
 =============
@@ -166,8 +166,9 @@ latches. Each new flop goes into its chain just ahead of the nearest flop
 of its own unit whose chain holds fewer than 915 flops, or else ahead of the
 nearest flop of any such chain: it takes that flop's scan input and scan
 enable, and drives its scan input. Where two new flops pick the same flop,
-the later one goes between the earlier one and that flop. On the release's
-database the new flops go ahead of the flops below.
+the later one goes between the earlier one and that flop. In the trial on
+a copy of the release's database the new flops went ahead of the flops
+below. The run record gives the final choice.
 
 ==================================  ======================================  =====
 New flop                            Ahead of                                Chain

@@ -43,23 +43,17 @@ set margin [expr {40 * $dbu}]
 set zoom [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
     {expr {double($value) / $dbu}}]
 
+# Cells and macros without wires, so that the marked cells stand out
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
-    gui::set_display_controls "Layers/Metal2" visible true
-    gui::set_display_controls "Layers/Metal3" visible true
-    gui::set_display_controls "Layers/Metal4" visible true
-    gui::set_display_controls "Layers/Metal5" visible true
-    gui::set_display_controls "Nets/Signal" visible true
-    gui::set_display_controls "Nets/Clock" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
 }
 foreach inst $marked {
     append view "\ngui::highlight_inst {[$inst getName]} 0"
 }
 append view "\nsave_image -width 900 $::env(ZSP_IMAGE_DIE)"
-append view "\ngui::zoom_to $zoom"
-append view "\nsave_image -width 900 $::env(ZSP_IMAGE_ZOOM)"
+append view "\nsave_image -area {$zoom} -width 900 $::env(ZSP_IMAGE_ZOOM)"
 gui::show $view false

@@ -175,11 +175,29 @@ proc sat_reconnect {inst pin net} {
     return $old
 }
 
+# A trunk or signal net takes at most 8 loads, as the sign-off holds them.
+proc sat_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # A release net that the edit reads is tapped through a buffer beside its
 # driver, so that it takes one more pin and no wire. Run sat-eco without
 # taps took the compute enable of the accumulator 0.17 ns and the register
 # port's bundled read path 0.08 ns below zero through the new loads.
 proc sat_tap {net name {master sg13g2_buf_1}} {
+    while {[sat_loads $net] >= 8} {
+        set driver [sat_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            error "sat eco: [$net getName] has 8 loads and no buffer above it to tap"
+        }
+        set net [sat_pin_net $driver A]
+    }
     set driver [sat_driver $net]
     if {$driver eq ""} {
         error "sat eco: [$net getName] has no driver to tap beside"
@@ -431,7 +449,9 @@ for {set bit 0} {$bit < 3} {incr bit} {
 # wake path into clk_in by 1.99 ns, so each leaves the accumulator through
 # a buffer beside its flop.
 set accum_buffers {}
-lappend accum_buffers [sat_cell sg13g2_buf_8 sat_valid [list A saturated_valid X sat_valid]]
+lappend accum_buffers [sat_cell sg13g2_buf_8 sat_valid_drive [list A saturated_valid X sat_valid_drive]]
+sat_cell sg13g2_buf_4 sat_valid [list A sat_valid_drive X sat_valid]
+sat_cell sg13g2_buf_2 sat_valid_wake [list A sat_valid_drive X sat_valid_wake]
 for {set bit 0} {$bit < 3} {incr bit} {
     lappend accum_buffers [sat_cell sg13g2_buf_4 "sat_window_$bit" [list A "saturated_window\[$bit\]" \
         X "sat_window_$bit"]]
@@ -440,7 +460,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
 # Wake: the block stays active until the event has fallen. The wake NAND
 # ahead of datapath_active ends the block's slowest clk_in path, and run
 # sat-dev4 missed it by 0.32 ns with an OR behind the NAND.
-sat_or_term [sat_inst {u_clkgen.datapath_active$_DFF_PN0_}] D sat_valid sat_wake
+sat_or_term [sat_inst {u_clkgen.datapath_active$_DFF_PN0_}] D sat_valid_wake sat_wake
 
 # --------------------------------------------------------------------------
 # Register port
@@ -487,7 +507,7 @@ set enable_write_n [sat_tap $enable_write_n sat_enable_write_n sg13g2_buf_2]
 
 # Address decode
 for {set bit 0} {$bit < 8} {incr bit} {
-    set address($bit) [sat_tap [sat_port_net "reg_addr\[$bit\]"] "sat_address_in_$bit"]
+    set address($bit) [sat_tap [sat_port_net "reg_addr\[$bit\]"] "sat_address_in_$bit" sg13g2_buf_4]
 }
 sat_cell sg13g2_nor4_1 sat_address_high [list A $address(7) B $address(6) C $address(5) D $address(4) \
     Y sat_address_high_zero]
@@ -497,10 +517,12 @@ sat_cell sg13g2_nand2_1 sat_address_page [list A sat_address_high_zero B sat_add
 sat_cell sg13g2_inv_1 sat_address_1 [list A $address(1) Y sat_address_1_n]
 sat_cell sg13g2_inv_1 sat_address_0 [list A $address(0) Y sat_address_0_n]
 sat_cell sg13g2_nor3_1 sat_select_id [list A $address(1) B $address(0) C sat_address_page_n Y sat_select_id]
-sat_cell sg13g2_nor3_1 sat_select_status [list A sat_address_1_n B $address(0) C sat_address_page_n \
-    Y sat_select_status]
-sat_cell sg13g2_nor3_1 sat_select_enable [list A sat_address_1_n B sat_address_0_n C sat_address_page_n \
-    Y sat_select_enable]
+sat_cell sg13g2_nor3_1 sat_select_status_raw [list A sat_address_1_n B $address(0) C sat_address_page_n \
+    Y sat_select_status_raw]
+sat_cell sg13g2_buf_4 sat_select_status [list A sat_select_status_raw X sat_select_status]
+sat_cell sg13g2_nor3_1 sat_select_enable_raw [list A sat_address_1_n B sat_address_0_n C sat_address_page_n \
+    Y sat_select_enable_raw]
+sat_cell sg13g2_buf_4 sat_select_enable [list A sat_select_enable_raw X sat_select_enable]
 
 # Events by window
 for {set bit 0} {$bit < 3} {incr bit} {
@@ -515,21 +537,22 @@ for {set window 0} {$window < 8} {incr window} {
 }
 
 # Status and enable bits
-set regport_reset [sat_tap [sat_pin_net $status_flop RESET_B] sat_regport_reset sg13g2_buf_4]
+set status_reset [sat_tap [sat_pin_net $status_flop RESET_B] sat_status_reset sg13g2_buf_2]
+set enable_reset [sat_tap [sat_pin_net $status_flop RESET_B] sat_enable_reset sg13g2_buf_2]
 set status_flops {}
 set enable_flops {}
 for {set bit 19} {$bit < 27} {incr bit} {
     set window [expr {$bit - 19}]
-    set data [sat_tap [sat_port_net "reg_wdata\[$bit\]"] "sat_wdata_in_$bit"]
+    set data [sat_tap [sat_port_net "reg_wdata\[$bit\]"] "sat_wdata_in_$bit" sg13g2_buf_4]
     sat_cell sg13g2_nand2b_1 "sat_status_keep_$bit" [list A_N $status_write_n B $data Y "sat_status_keep_$bit"]
     sat_cell sg13g2_a21o_1 "sat_status_next_$bit" [list A1 "u_regport.irq_status\[$bit\]" A2 "sat_status_keep_$bit" \
         B1 "sat_event_$window" X "sat_status_next_$bit"]
     lappend status_flops [sat_cell sg13g2_sdfrbpq_1 "u_regport.irq_status\[$bit\]\$_DFF_PN0_" \
-        [list D "sat_status_next_$bit" Q "u_regport.irq_status\[$bit\]" RESET_B $regport_reset]]
+        [list D "sat_status_next_$bit" Q "u_regport.irq_status\[$bit\]" RESET_B $status_reset]]
     sat_cell sg13g2_mux2_1 "sat_enable_next_$bit" [list A0 $data A1 "u_regport.irq_enable\[$bit\]" S $enable_write_n \
         X "sat_enable_next_$bit"]
     lappend enable_flops [sat_cell sg13g2_sdfrbpq_1 "u_regport.irq_enable\[$bit\]\$_DFF_PN0_" \
-        [list D "sat_enable_next_$bit" Q "u_regport.irq_enable\[$bit\]" RESET_B $regport_reset]]
+        [list D "sat_enable_next_$bit" Q "u_regport.irq_enable\[$bit\]" RESET_B $enable_reset]]
 }
 
 # Interrupt
@@ -601,17 +624,6 @@ foreach flop $enable_flops {
 # Clock gates
 # --------------------------------------------------------------------------
 
-# A trunk net takes at most 8 loads, as the tree was built.
-proc sat_loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
-
 # The nearest of the gates given whose trunk net has room
 proc sat_gate_template {gates x y} {
     set best ""
@@ -664,8 +676,24 @@ foreach inst [$block getInsts] {
         lappend leaf_gates $inst
     }
 }
-set groups [list [lrange $status_flops 0 3] [lrange $status_flops 4 7] \
-    [lrange $enable_flops 0 3] [lrange $enable_flops 4 7]]
+proc sat_halves {flops} {
+    if {[llength $flops] <= 4} {
+        return [list $flops]
+    }
+    set points [lmap flop $flops {concat $flop [sat_location $flop]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sat_halves [lrange $sorted 0 [expr {$half - 1}]]] [sat_halves [lrange $sorted $half end]]]
+}
+
+# Groups of four by place, halving the flops along the longer side. Run
+# sat-eco grouped them by bit and three groups came to 28 to 40 fF on the
+# estimate.
+set groups [sat_halves [concat $status_flops $enable_flops]]
 set group 0
 foreach flops $groups {
     set centre [sat_centre_of $flops]
@@ -1008,28 +1036,55 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Antennas
 # --------------------------------------------------------------------------
 
-# A new or changed net over the ratio gets a diode beside each gate that
-# it reaches, and is routed again. The SRAM inputs are checked with the
+# A new or changed net over the ratio gets a diode beside each gate whose
+# ratio it breaks, and is routed again, for up to three rounds. Run sat-eco
+# put a diode beside every gate of such a net, and the sign-off counted
+# them into the fanout of four nets. The SRAM inputs are checked with the
 # macros' own metal counted.
-set over {}
-foreach net [concat $sat_nets $sat_changed] {
-    if {[$net getSigType] eq "SIGNAL" && [check_antennas -net [$net getName]] > 0} {
-        lappend over $net
+proc sat_antenna_pins {net report} {
+    file delete $report
+    if {[check_antennas -net [$net getName] -verbose -report_file $report] == 0} {
+        return {}
     }
-}
-puts "sat eco: [llength $over] new or changed nets over an antenna ratio"
-if {[llength $over] > 0} {
-    global_route -start_incremental
-    set diodes 0
-    foreach net $over {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set diode [sat_cell sg13g2_antennanp "sat_diode_$diodes" [list A $net]]
-            sat_place $diode {*}[sat_location [$iterm getInst]]
-            incr diodes
+    set pins {}
+    set pin ""
+    set source [open $report]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            continue
         }
+        if {$pin ne "" && [string match *VIOLATED* $line] && [lsearch -exact $pins $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    close $source
+    if {[llength $pins] == 0} {
+        error "sat eco: [$net getName] is over an antenna ratio, and its report names no pin"
+    }
+    return $pins
+}
+
+set diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+    set over {}
+    foreach net [concat $sat_nets $sat_changed] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach pin [sat_antenna_pins $net $::env(REPORTS_DIR)/sat_antenna_net.rpt] {
+            lappend over $net $pin
+        }
+    }
+    puts "sat eco: antenna round $round, [expr {[llength $over] / 2}] gate pins over a ratio"
+    if {[llength $over] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach {net pin} $over {
+        set inst [sat_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set diode [sat_cell sg13g2_antennanp "sat_diode_$diodes" [list A $net]]
+        sat_place $diode {*}[sat_location $inst]
+        incr diodes
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -1039,8 +1094,8 @@ if {[llength $over] > 0} {
     check_placement
     global_route -end_incremental
     detailed_route {*}$route_args
-    puts "sat eco: $diodes diodes on [llength $over] nets"
 }
+puts "sat eco: $diodes diodes"
 set broken [check_antennas -report_file $::env(REPORTS_DIR)/sat_antennas.log]
 if {$broken} {
     error "sat eco: $broken nets break an antenna rule"
