@@ -648,14 +648,19 @@ SAT_RTL     := $(subst $(CURDIR)/rtl/,$(CURDIR)/$(SAT_SRC)/rtl/,$(RTL_FILES))
 SAT_VARIANT := sat
 SAT_RESULTS := $(WORK)/results/ihp-sg13g2/zsp/$(SAT_VARIANT)
 
+# The copy is made aside and then synchronized, so that a sign-off or check
+# running in the copy keeps its folder.
 sat-src:
-	@rm -rf $(SAT_SRC) && mkdir -p $(SAT_SRC)
-	@cp -r $(SAT_COPY) $(SAT_SRC)/
-	@ln -s ../.. $(SAT_SRC)/build
+	@rm -rf $(SAT)/next && mkdir -p $(SAT)/next
+	@cp -r $(SAT_COPY) Makefile $(SAT)/next/
+	@ln -s ../.. $(SAT)/next/build
 	@for patch in $(SAT_PATCHES); do \
-	    patch -d $(SAT_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || \
+	    patch -d $(SAT)/next -p1 --no-backup-if-mismatch --quiet < $$patch || \
 	        { echo "sat-src: $$patch does not apply"; exit 1; }; \
 	done
+	@mkdir -p $(SAT_SRC)
+	@rsync -a --checksum --delete $(SAT)/next/ $(SAT_SRC)/
+	@rm -rf $(SAT)/next
 	@echo "sat-src: $(words $(SAT_PATCHES)) patches applied in $(SAT_SRC)"
 
 # The patched RTL, synthesized by the release's script: equiv compares the
@@ -708,20 +713,18 @@ sat-views-update:
 # simulate the bench run in the copy, so that they take the revision's
 # bench and cases. With SIGNOFF_FLAGS=--record the copy's runs/signoff.csv
 # is renewed, and sat-record takes its zsp-sat rows back into runs/.
-SAT_OWN = cd $(SAT_SRC) &&
+SAT_OWN = $(MAKE) --no-print-directory -C $(SAT_SRC)
 
 sat-signoff: sat-eco power-sources sat-views sat-src
 	status=0; \
-	( $(SAT_OWN) signoff run signoff/zsp_sat.toml --out build/signoff/zsp-sat $(SIGNOFF_FLAGS) ) || status=1; \
-	( $(SAT_OWN) python3 scripts/scan_shift.py --netlist $(SAT_ECO_RESULTS)/6_final.v --work $(CURDIR)/$(SAT)/scan ) \
-	    || status=1; \
-	( $(SAT_OWN) python3 scripts/xcheck.py --netlist $(SAT_ECO_RESULTS)/6_final.v --work $(CURDIR)/$(SAT)/xcheck ) \
-	    || status=1; \
-	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(SAT_ECO_RESULTS)/6_final.odb CLOCKS=$(SAT)/clocks || status=1; \
-	python3 scripts/gated_flops.py $(SAT_ECO_RESULTS)/6_final.odb --ignore '*cg_div4.cell' || status=1; \
-	( $(SAT_OWN) python3 scripts/idle_power.py --design $(SAT_ECO_RESULTS)/6_final.odb --work $(CURDIR)/$(SAT)/power ) \
-	    || status=1; \
-	$(MAKE) --no-print-directory views-check VIEWS_ODB=$(SAT_ECO_RESULTS)/6_final.odb VIEWS=$(SAT_VIEWS) || status=1; \
+	( cd $(SAT_SRC) && signoff run signoff/zsp_sat.toml -D variant=$(SAT_ECO_VARIANT) \
+	    --out build/signoff/zsp-sat $(SIGNOFF_FLAGS) ) || status=1; \
+	$(SAT_OWN) scan-sim SCAN_NETLIST=$(SAT_ECO_RESULTS)/6_final.v SCAN_WORK=$(SAT)/scan || status=1; \
+	$(SAT_OWN) xsim XSIM_NETLIST=$(SAT_ECO_RESULTS)/6_final.v XCHECK=$(SAT)/xcheck || status=1; \
+	$(SAT_OWN) clock-figures CLOCK_ODB=$(SAT_ECO_RESULTS)/6_final.odb CLOCKS=$(SAT)/clocks || status=1; \
+	$(SAT_OWN) gated-flops GATED_FLOPS_DESIGN=$(SAT_ECO_RESULTS)/6_final.odb || status=1; \
+	$(SAT_OWN) idle-power IDLE_POWER_DESIGN=$(SAT_ECO_RESULTS)/6_final.odb POWER_WORK=$(SAT)/power || status=1; \
+	$(SAT_OWN) views-check VIEWS_ODB=$(SAT_ECO_RESULTS)/6_final.odb VIEWS=$(SAT_VIEWS) || status=1; \
 	exit $$status
 
 # The revision's layout with its new cells marked: the die and the register
