@@ -350,13 +350,13 @@ D2    The adder also sums a stored word       serious   The event is the carry o
       added.                                                                                                            on nonzero power-up
                                                                                                                         contents, as in the
                                                                                                                         gate-level runs
-D3    The 16 new register-port flops on the   minor     The ECO puts the 16 flops on four new   clock-figures on the    to be measured by the
-      port's existing gates could take a                copies of the clk_div4 leaf gate, four  revision's database     clock figures of the
-      leaf group over the 24 fF budget                  flops each, each copy with its own tie                          revision's run
-      behind which the skew and crossing                cell and fed from the trunk net of the                          (RESULT-D3)
-      figures were measured.                            nearest existing leaf gate with room.
-                                                        The accumulator's four new flops get
-                                                        one new copy of the activity-enabled
+D3    The 16 new register-port flops on the   minor     The ECO puts the 16 flops on four new   clock-figures on the    sat-eco2: clk_div4
+      port's existing gates could take a                copies of the clk_div4 leaf gate, four  revision's database     skew 0.305 ns and
+      leaf group over the 24 fF budget                  flops each, each copy with its own tie                          insertion 2.123 ns
+      behind which the skew and crossing                cell and fed from the trunk net of the                          (release 0.309, 2.123).
+      figures were measured.                            nearest existing leaf gate with room.                           Two groups read 26.9
+                                                        The accumulator's four new flops get                            and 25.0 fF on the
+                                                        one new copy of the activity-enabled                            estimate, over 24 fF
                                                         gate of the SRAM read registers.
 D4    A spectrum taken before a window's      none      No change. A spectrum whose window was  corners, the check at   passed, no bit set
       disable was taken to be added after               disabled or enabled again after its     half 574 (fourth frame

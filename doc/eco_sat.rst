@@ -151,8 +151,9 @@ clk_div4 edge, and the new wake term keeps the block active until it has.
 The register port's flops run on always-enabled copies of the clk_div4
 root gate. The 16 new flops get four new copies, four flops each, each
 with its own tie cell as the release's ECO gave every copy, fed from the
-trunk net of the nearest existing copy with fewer than 8 loads. Four flops
-and their wire stay well inside the 24 fF leaf-group budget. In the trial
+trunk net of the nearest existing copy with fewer than 8 loads. Four
+flops take 11.2 fF of pins, which leaves about 80 um of half perimeter for
+their wire within the 24 fF leaf-group estimate. In the trial
 on a copy of the release's database the copies took the trunk nets of
 ``u_clkgen.cg_div4_leaf_clone61``, ``..._clone61_split``, ``..._clone57``
 and ``..._clone62``. The run record gives the final choice.
@@ -212,3 +213,28 @@ cells_moved       0        0
 cells_added       131      262
 nets_rerouted     202      404
 ================  =======  ======
+
+8 Changes for the second run
+============================
+
+The first run of the plan above (run sat-eco, runs/eco_sat.rst section 3)
+met timing and failed the sign-off's electrical check on the two register
+selects, two taps and the new flops' reset tap, and three of its register
+port's leaf groups came above the 24 fF estimate. The second run (sat-eco2)
+keeps the plan and its goals and changes the following.
+
+=====================================  ======  ==========================================
+Change                                 Cells   Masters
+=====================================  ======  ==========================================
+buffers of the two register selects    +2      2 sg13g2_buf_4
+event buffers beside the decoders      +2      sg13g2_buf_4, sg13g2_buf_2
+and the wake cell
+reset taps, one for each register      +1      2 sg13g2_buf_2 in place of one sg13g2_buf_4
+taps of reg_addr and reg_wdata         0       sg13g2_buf_4 in place of sg13g2_buf_1
+=====================================  ======  ==========================================
+
+The edit therefore makes 136 cells and 136 nets. A tap whose release net
+already has 8 loads climbs that net's buffers to a net with room. The 16
+register-port flops form their four groups by place, halving along the
+longer side, and a diode goes only beside a gate whose ratio its net
+breaks, since the sign-off counts diodes into a net's fanout.

@@ -4,11 +4,58 @@
    ==========================================================================
 
 ==========================================
-Lefkada-ZSP zoom spectrometer: release 1.3
+Lefkada-ZSP zoom spectrometer: release 1.4
 ==========================================
 
-1 Contents
-==========
+1 Release 1.4, revision B
+=========================
+
+Release 1.4 is revision B of the block: release 1.3 with saturation flags
+in the register port (IRQ_STATUS and IRQ_ENABLE bits 26:19, ID
+0x5A535002, doc/interface.rst section 9), made as a functional ECO on
+release 1.3's routed database. Its layout is run sat-eco2
+(runs/eco_sat.rst, plan in doc/eco_sat.rst). It is commit RESULT-RELEASE.
+
+The release contains the items below, beside those of release 1.3.
+
+=====================  ======================================================
+Item                   Where
+=====================  ======================================================
+RTL and bench changes  eco/sat/rtl.patch and eco/sat/bench.patch, applied by
+                       ``make sat-src`` to a copy in build/sat/src
+ECO                    flow/scripts/sat_eco.tcl, run by ``make sat-eco``
+Sign-off               signoff/zsp_sat.toml, run by ``make sat-signoff``
+Small views            views/sat/ (LEF, Liberty slow and fast, SDC of both
+                       modes)
+Large views            built by ``make sat-views`` into build/sat/views
+=====================  ======================================================
+
+``make sat-signoff SAT_ECO_VARIANT=sat-eco2 SIGNOFF_FLAGS=--record`` of
+commit e53e644 printed::
+
+    SIGNOFF PASS zsp-sat: 30 passed; not applicable: lock, levels, faults, record
+
+The frozen check found no release port, pin, outline or cell moved, the
+goals held the ECO to 151 cells added and 342 nets rerouted against 262
+and 404, and equivalence with the synthesized patched RTL was proved.
+Every own check that followed passed: the scan shift of all 8 chains,
+the four-state reset, the clock figures, the gated-flop share (91.1%),
+the idle power (7.58%) and the read-back of the views. The lock check
+has nothing to compare in the patched copy; the release's sign-off and
+CI check it. No release run (``signoff run --release``) was made of the
+revision. Open beside the sign-off: the W1C against a same-cycle event
+has no bench case, two of the four new register-port leaf groups read
+26.9 and 25.0 fF on the 24 fF estimate, and the root-clock bench was not
+run on the revision (runs/eco_sat.rst section 6).
+
+Release 1.3, below, stays signed off: rebuilt from an empty build folder
+in this checkout, its final DEF, netlist and constraints equal those of
+run clk-3-eco5, and ``make signoff`` of commit 33ac56f on that database
+printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels,
+faults`` with every own check passing.
+
+2 Release 1.3
+=============
 
 Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
 flat hard block in IHP SG13G2 with nine SRAM macros. It is commit
@@ -43,8 +90,8 @@ Large views            built by ``make views`` into build/views (GDS,
 Integration notes      doc/integration.rst
 =====================  ======================================================
 
-2 Sign-off
-==========
+2.1 Sign-off
+------------
 
 Release 1.3 is signed off, and nothing is open in signoff/pending.
 ``make signoff SIGNOFF_FLAGS=--record`` of commit 3d561a4 on the final
@@ -67,8 +114,8 @@ at commit fc3c96e with the record of that sign-off, printed::
 
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
 
-3 Open items
-============
+2.2 Open items
+--------------
 
 Nothing stands in signoff/pending. Outside the sign-off configuration:
 
@@ -86,7 +133,7 @@ Stricter antenna reading   one gate, an input of the flop
                            kit's deck and the sign-off pass it
 =========================  ===================================================
 
-4 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is commit 7a920da, on the database of run clk-3-eco4. It was
@@ -97,7 +144,7 @@ stricter antenna reading. It added the pins' antenna figures to the LEF
 view and counted the Liberty figures of the data inputs from the pin
 (runs/handoff.rst).
 
-5 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit c6c883c, on the same database as release 1.2. It was
@@ -106,7 +153,7 @@ no antenna figures, its Liberty input figures held the constraints'
 buf_4 delay into the pin, and its ``make views-check-bad`` fails on these views, because the
 damaged Liberty view's expected slack miss was hidden.
 
-6 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the

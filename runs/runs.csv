@@ -37,3 +37,5 @@ clk-3-eco2,CIC order 3,final,-0.668,,,0.00%,0,,ECO of b3ac60a: 49 splits (31 on 
 clk-3-eco3,CIC order 3,final,-1.01,,,0.00%,0,,ECO of 933ceed at max/min RC: 102 splits; fanout trees of delay cells (1.39 ns a stage); -1.01 ns on its own extraction at max RC; sign-off stopped
 clk-3-eco4,CIC order 3,final,0.310,0.000,0.064,0.00%,0,1216234,"ECO of eeba4fc at max/min RC: 102 splits, 119 buffers of buf_4 and up, 292 hold cells; SIGNOFF PASS (30 passed), make signoff --record of dccc98d; power 49.41 mW with 18.98 mW in the clock tree; clock figures 2.304/2.437/2.123 ns and skew 0.444/0.424/0.309 ns; views-check open on scan_out arcs of the slow view"
 clk-3-eco5,CIC order 3,final,0.310,0.000,0.064,0.00%,0,1216256,"ECO of 95c5959: the ECO of clk-3-eco4 with an sg13g2_antennanp beside each of 18 SRAM inputs over 90% of the antenna ratio counted with the macro's own metal; shift constraints of b3ab286; SIGNOFF PASS (30 passed), make signoff --record of 3d561a4; every own check passed, views-check included; stricter antenna deck 1 gate at 200.4, none inside an SRAM"
+sat-eco,CIC order 3 + revision B,final,,,,0.00%,0,,"Revision B ECO of 324c792 on the rebuilt release database: 131 cells and 15 delay cells, 18 diodes; equiv, frozen and slack passed; electrical failed on 18 select pins (3.27 ns slew), two taps over 300 fF and six nets over a fanout of 8; not signed off"
+sat-eco2,CIC order 3 + revision B,final,0.199,0.000,0.066,0.00%,0,1219210,"Revision B ECO of 58de03e: 136 cells, 15 delay cells, 3 diodes, 151 nets added and 73 changed, 342 nets rerouted, no release cell moved; SIGNOFF PASS zsp-sat (30 passed), make sat-signoff --record of e53e644; every own check passed"

@@ -18,7 +18,17 @@ columns in data-flow order (staging, state_cic and state_fir at the west,
 the frame buffers, the FFT buffers, the accumulators at the east), the
 logic along the central spine, and signal wires on Metal2 to Metal5.
 
-**Status: signed off.** `make signoff SIGNOFF_FLAGS=--record` of commit
+**Revision B (release 1.4): signed off.** Revision B adds saturation
+flags to the register port (IRQ_STATUS and IRQ_ENABLE bits 26:19, ID
+0x5A535002, doc/interface.rst section 9) as a functional ECO on release
+1.3's routed database. `make sat-signoff SAT_ECO_VARIANT=sat-eco2
+SIGNOFF_FLAGS=--record` of commit e53e644 printed `SIGNOFF PASS zsp-sat:
+30 passed; not applicable: lock, levels, faults, record`, with no release
+cell moved, 151 cells added, 342 nets rerouted, and equivalence with the
+patched RTL proved; every own check that followed passed (section below).
+Release 1.4 is that revision (doc/release.rst).
+
+**Release 1.3: signed off.** `make signoff SIGNOFF_FLAGS=--record` of commit
 3d561a4 on the database of run clk-3-eco5 printed `SIGNOFF PASS zsp: 30
 passed; not applicable: frozen, levels, faults, record`, and every own
 check that follows it passed, the read-back of the views included. The
@@ -60,6 +70,48 @@ and keeps the block awake until dump_valid and sync_error fall. Commit
 89d1f9e registers the accumulator's activity on clk_div4, because the
 enable tree of several hundred flops took the clk_in activity flop in one
 clk_in period and missed setup by 1.598 ns in run clk-2-eco2.
+
+## Revision B
+
+The revision's RTL, bench and model changes are the patches in `eco/sat/`;
+`make sat-src` applies them to a copy in `build/sat/src`, and the release's
+sources stay as they are, so `make` still rebuilds release 1.3 exactly and
+`make signoff` still signs it off. Rebuilt from an empty build folder in
+this checkout, the release's final DEF, netlist and constraints equal run
+clk-3-eco5's byte for byte, and `make signoff` of commit 33ac56f on it
+printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels,
+faults`, with every own check passing. The ECO (`make sat-eco`,
+`flow/scripts/sat_eco.tcl`, plan in `doc/eco_sat.rst`) places each new cell
+in fill sites beside its loads, routes only new and changed nets and the
+neighbours that the router moves, repairs hold on the new paths and checks
+antennas with the SRAMs' own metal counted. Run sat-eco2 is its second run
+on the rebuilt release (`runs/eco_sat.rst`); its picture marks the new
+cells in green.
+
+![Revision B with its new cells](doc/images/eco_sat.png)
+
+The table gives the revision's figures from run sat-eco2 and its sign-off
+against the same targets, and the ECO's own goals.
+
+| Target | Limit | Revision B, run sat-eco2 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS zsp-sat, 30 passed; not applicable: lock, levels, faults, record |
+| Frozen release | ports, pins, pin order, outline, placement | no change |
+| Cells moved / added / nets rerouted | 0 / 262 / 404 (twice the plan) | 0 / 151 / 342 |
+| Setup slack func, slow / typ / fast | >= 0 | +0.199 / +1.894 / +2.620 ns |
+| Hold slack func, slow / typ / fast | >= 0 | +0.230 / +0.133 / +0.066 ns |
+| Setup slack shift, slow / typ / fast | >= 0 | +2.352 / +7.499 / +10.316 ns |
+| Hold slack shift, slow / typ / fast | >= 0 | +0.297 / +0.178 / +0.091 ns |
+| Insertion clk_in / clk_div2 / clk_div4 | 2.7 / 3.2 / 3.2 ns | 2.304 / 2.438 / 2.123 ns |
+| Skew clk_in / clk_div2 / clk_div4 | <= 0.6 ns | 0.444 / 0.425 / 0.305 ns |
+| Crossings NCO / combs / FFT unload / readout | <= 0.5 ns | 0.169 / 0.318 / 0.461 / 0.479 ns |
+| Power at the workload | none | 49.46 mW |
+| Static IR drop per rail | <= 3% | 1.09 mV (0.091%) |
+| Scan chains | no chain over 915 flops | 7,295 flops in 8 chains of 909 to 915, all shift |
+| Flops behind clock gates | >= 90% | 91.1% of 7,295 |
+| Idle standard-cell power | <= 15% | 7.58% |
+| Four-state reset | no unknown control output | 0 failures |
+| Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, benches and chains all pass |
 
 ## Targets and measured results
 
@@ -114,10 +166,10 @@ read back within their tolerances at both corners, the own checks (scan
 shift, four-state reset, gated flops, clock figures, idle power, views),
 and CI (`.ci/run` in a fresh clone beside the locked limits, with
 CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path:
-on 4838c35, which names the release commit, passed in 21 minutes, lock
-check 2 of 2; on 3d561a4 passed in 27 minutes while the sign-off ran
-beside it; the later commits change only `runs/release13.rst` and this
-paragraph). The kit's whole DRC deck with its extra rules ran to
+on e53e644, with the revision's design and bench checks, passed in 20
+minutes, lock check 2 of 2, and the later commits change only documents,
+records, the picture and `runs/signoff.csv`; earlier, 4838c35 passed in 21
+minutes and 3d561a4 in 27 minutes while the sign-off ran beside it). The kit's whole DRC deck with its extra rules ran to
 completion on the GDS of clk-3-eco4 (14,090 s: no marker but the density
 rules', `runs/extra_drc.rst`) and was not repeated on clk-3-eco5, which
 differs from it in 18 diodes and the wires of the nets around them; the
@@ -141,6 +193,15 @@ sign-off configuration:
   clk-3-eco4 the same copy had flagged seven gates inside SRAMs as well, at
   up to 226.0; the ECO's diodes at the SRAM inputs removed them
   (`runs/extra_drc.rst`).
+- Revision B: the W1C of a saturation bit and a new event of its window in
+  one cycle has no bench case, since no port shows that cycle (a scratch
+  RTL in which the W1C wins passed every run); two of its four new
+  register-port leaf groups read 26.9 and 25.0 fF on the 24 fF estimate,
+  with clk_div4 skew and insertion unchanged; no release run
+  (`signoff run --release`) was made of it; the root-clock bench models
+  the release's wake terms and was not run on it; its sign-off from the
+  patched copy has no lock to compare, which the release's sign-off and
+  CI check (`runs/eco_sat.rst` section 6).
 - Mutants 21, 28 and 104 survive the sign-off's draw. They change nothing
   that the ports show, and the root-clock bench checks the rule that each
   breaks (doc/verification.rst section 10).
@@ -164,6 +225,8 @@ with numpy and pytest.
 | `make clock-figures`, `clock-bench`, `lost-bench` | insertion delay, skew and crossings of the tree; the root-clock bench on every run; the WIN_LOST saturation run |
 | `make report`, `make image`, `make image-routed` | placed timing per clock, the layout pictures |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's expected results from the model |
+| `make sat-src`, `sat-synth`, `sat-bench` | revision B: the patched copy in build/sat/src, its synthesis by the release's script, its design and bench checks (run by CI) |
+| `make sat-eco`, `sat-views`, `sat-views-update`, `sat-signoff`, `sat-record`, `sat-image` | revision B: the ECO on the release's final database, its views in build/sat/views and views/sat, `signoff run signoff/zsp_sat.toml` from the copy and every own check on the revision, the record's zsp-sat rows, the picture of the new cells; `SAT_ECO_VARIANT=sat-eco2` names run sat-eco2's folder |
 
 Every own check has a `-bad` target that must fail on a broken input.
 `.ci/run` calls `make ci`. build/ holds every generated file and is never
@@ -184,6 +247,7 @@ variant `base` and its ECO `base-eco`.
 | `flow/` | ORFS configuration and hook scripts, from synthesis to the ECO |
 | `scripts/` | own checks, views, reports and the stage runner |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `views/` | the committed LEF, Liberty and SDC views of the final database |
+| `views/` | the committed LEF, Liberty and SDC views of release 1.3's final database, and in `views/sat/` those of revision B |
+| `eco/` | the patches of revision B (RTL, bench, model, cases) |
 | `doc/` | specification, interface, units, floorplan, budgets, review, verification, integration notes, release note |
 | `runs/` | table and records of the runs |
