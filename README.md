@@ -26,7 +26,7 @@ SIGNOFF_FLAGS=--record` of commit e53e644 printed `SIGNOFF PASS zsp-sat:
 30 passed; not applicable: lock, levels, faults, record`, with no release
 cell moved, 151 cells added, 342 nets rerouted, and equivalence with the
 patched RTL proved; every own check that followed passed (section below).
-Release 1.4 is that revision (doc/release.rst).
+Release 1.4 is that revision, commit 306df5b, tagged `release-1.4` (doc/release.rst).
 
 **Release 1.3: signed off.** `make signoff SIGNOFF_FLAGS=--record` of commit
 3d561a4 on the database of run clk-3-eco5 printed `SIGNOFF PASS zsp: 30
