@@ -14,7 +14,8 @@ Release 1.4 is revision B of the block: release 1.3 with saturation flags
 in the register port (IRQ_STATUS and IRQ_ENABLE bits 26:19, ID
 0x5A535002, doc/interface.rst section 9), made as a functional ECO on
 release 1.3's routed database. Its layout is run sat-eco2
-(runs/eco_sat.rst, plan in doc/eco_sat.rst). It is commit 306df5b, tagged ``release-1.4`` in this repository.
+(runs/eco_sat.rst, plan in doc/eco_sat.rst). It is commit 306df5b,
+tagged ``release-1.4`` in this repository.
 
 The release contains the items below, beside those of release 1.3.
 

@@ -26,7 +26,8 @@ SIGNOFF_FLAGS=--record` of commit e53e644 printed `SIGNOFF PASS zsp-sat:
 30 passed; not applicable: lock, levels, faults, record`, with no release
 cell moved, 151 cells added, 342 nets rerouted, and equivalence with the
 patched RTL proved; every own check that followed passed (section below).
-Release 1.4 is that revision, commit 306df5b, tagged `release-1.4` (doc/release.rst).
+Release 1.4 is that revision, commit 306df5b, tagged `release-1.4`
+(doc/release.rst).
 
 **Release 1.3: signed off.** `make signoff SIGNOFF_FLAGS=--record` of commit
 3d561a4 on the database of run clk-3-eco5 printed `SIGNOFF PASS zsp: 30
@@ -85,10 +86,8 @@ faults`, with every own check passing. The ECO (`make sat-eco`,
 in fill sites beside its loads, routes only new and changed nets and the
 neighbours that the router moves, repairs hold on the new paths and checks
 antennas with the SRAMs' own metal counted. Run sat-eco2 is its second run
-on the rebuilt release (`runs/eco_sat.rst`); its picture marks the new
-cells in green.
-
-![Revision B with its new cells](doc/images/eco_sat.png)
+on the rebuilt release (`runs/eco_sat.rst`, whose picture
+`doc/images/eco_sat.png` marks the new cells).
 
 The table gives the revision's figures from run sat-eco2 and its sign-off
 against the same targets, and the ECO's own goals.
