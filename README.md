@@ -165,9 +165,9 @@ read back within their tolerances at both corners, the own checks (scan
 shift, four-state reset, gated flops, clock figures, idle power, views),
 and CI (`.ci/run` in a fresh clone beside the locked limits, with
 CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path:
-on e53e644, with the revision's design and bench checks, passed in 20
-minutes, lock check 2 of 2, and the later commits change only documents,
-records, the picture and `runs/signoff.csv`; earlier, 4838c35 passed in 21
+on 3ac925f, which names release 1.4 and runs the revision's design and
+bench checks as well, passed in 19 minutes, lock check 2 of 2 (e53e644 in
+20 minutes), and the later commits change only the README; earlier, 4838c35 passed in 21
 minutes and 3d561a4 in 27 minutes while the sign-off ran beside it). The kit's whole DRC deck with its extra rules ran to
 completion on the GDS of clk-3-eco4 (14,090 s: no marker but the density
 rules', `runs/extra_drc.rst`) and was not repeated on clk-3-eco5, which
