@@ -33,6 +33,9 @@ SAMPLE_MAX      = 32767
 BIN_MAX         = 2**32 - 1
 ROUND_HALF      = 2**14
 
+REGISTER_ID     = 0x5A535002
+IRQ_SATURATED   = 19            # IRQ_STATUS bit of saturated[0]
+
 FIR_TAPS = np.array([
      -658,  -486,  1388,  1481, -2561, -3962,  4750, 16432,
     16432,  4750, -3962, -2561,  1481,  1388,  -486,  -658,
@@ -283,6 +286,28 @@ def accumulate(spectra):
     return total.astype(np.uint32)
 
 
+def saturating_adds(spectra, per_integration=1):
+    """Flag each spectrum whose add saturates a bin of its integration.
+
+    spectra: powers in order, shape (count, bins). Spectrum k starts an
+    integration when k is a multiple of per_integration; it is written, not
+    added, and is never flagged. A later spectrum is flagged when any bin's
+    sum exceeds 2^32 - 1, whether or not the bin had already saturated.
+    Returns a bool array with one entry per spectrum.
+    """
+    spectra = np.asarray(spectra, dtype=np.int64)
+    flags = np.zeros(len(spectra), dtype=bool)
+    total = None
+    for k, spectrum in enumerate(spectra):
+        if k % per_integration == 0:
+            total = spectrum.copy()
+            continue
+        total = total + spectrum
+        flags[k] = bool(np.any(total > BIN_MAX))
+        total = np.minimum(total, BIN_MAX)
+    return flags
+
+
 # ==========================================================================
 # Window schedule
 # ==========================================================================
@@ -360,6 +385,7 @@ class WindowResult:
     lost:         samples lost by each frame's load
     spectra:      power of each frame, int64, shape (frames, 1024)
     integrations: one uint32 array of 1,024 bins per S spectra
+    saturated:    whether each frame's spectrum saturates a bin when added
     """
 
     setup:        WindowSetup
@@ -370,6 +396,7 @@ class WindowResult:
     lost:         list
     spectra:      np.ndarray
     integrations: list
+    saturated:    np.ndarray
 
 
 def run_window(samples, setup, order=CIC_ORDER):
@@ -409,8 +436,10 @@ def run_window(samples, setup, order=CIC_ORDER):
     integrations = [accumulate(spectra[k:k + setup.spectra])
                     for k in range(0, len(plan) - setup.spectra + 1, setup.spectra)]
 
+    saturated = saturating_adds(spectra, setup.spectra)
+
     return WindowResult(setup, first_half, (sr, si), frame_first,
-                        frame_halves, lost, spectra, integrations)
+                        frame_halves, lost, spectra, integrations, saturated)
 
 
 def run_windows(samples, setups, order=CIC_ORDER):

@@ -1,7 +1,6 @@
 # ------------------------------------------------------------------
 # zsp_common.toml  Modes, macros, scan and crossings of the zoom
-# spectrometer, shared by release 1.3 (zsp.toml) and revision B
-# (zsp_sat.toml)
+# spectrometer, included by zsp.toml
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------

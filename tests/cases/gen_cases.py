@@ -24,6 +24,7 @@ MAGIC      = 0x5A535043
 NEVER      = 0xFFFFFFFF
 LFSR_TAPS  = 0xA3000000
 HEAD_WORDS = 16
+PARAMS_MAX = 9
 SESSION_WORDS = 16
 
 # Spectra of a window that is disabled reach the east port only if their
@@ -164,6 +165,7 @@ class Case:
     sessions: list
     params:   list = field(default_factory=list)
     states:   int = 0               # halves of CIC state given for the first session
+    checks:   list = field(default_factory=list)    # (half, clear) where IRQ_STATUS is read
 
 
 def model_of(samples, session, last_half):
@@ -226,6 +228,74 @@ def integrations_sent(case, session, result):
     return frames // session.spectra
 
 
+def saturating_frames(case, session, result):
+    """Completion halves of the frames whose spectra are added and saturate a bin."""
+    if session.kind == 1 and session.spectra > 1:
+        raise ValueError(f"{case.name}: window {session.window} adds frames that a loss may move")
+    frames = []
+    for k, half in enumerate(result.frame_halves):
+        done = half + 1
+        if session.stop != NEVER:
+            added = session.stop - done >= SENT_BEFORE_STOP
+        else:
+            added = done <= case.end
+            last = (k + 1) % session.spectra == 0
+            if added and result.saturated[k] and not last and done > case.end - SENT_BEFORE_STOP:
+                raise ValueError(f"{case.name}: window {session.window} saturates at half {done}, "
+                                 f"too close to the run's end {case.end}")
+        if added and result.saturated[k]:
+            frames.append(done)
+    return frames
+
+
+def saturation_checks(case, events):
+    """IRQ_STATUS saturation bits at each check of the run and at its end.
+
+    events holds (completion half, window) of every saturating spectrum. Its
+    flag rises within SENT_BEFORE_STOP halves of the completion. At a check
+    the bench reads IRQ_STATUS, then waits for the flag of a frame that
+    completes at that half and, if the check says so, clears it at once.
+    """
+    since = {}
+    table = []
+
+    def bit(window):
+        return 1 << (zm.IRQ_SATURATED + window)
+
+    for half, clear in case.checks:
+        before = 0
+        after = 0
+        for done, window in events:
+            if done <= since.get(window, -1):
+                continue
+            if done + SENT_BEFORE_STOP <= half:
+                before |= bit(window)
+            elif done < half:
+                raise ValueError(f"{case.name}: window {window} saturates at half {done}, "
+                                 f"too close to the check at {half}")
+            if done == half:
+                after |= bit(window)
+        after |= before
+        if after != before:
+            for done, window in events:
+                if half < done < half + SENT_BEFORE_STOP:
+                    raise ValueError(f"{case.name}: window {window} saturates at half {done}, "
+                                     f"too close to the flag awaited at {half}")
+        if clear:
+            if after == before:
+                raise ValueError(f"{case.name}: no flag rises to be cleared at half {half}")
+            for window in range(zm.WINDOWS):
+                if after & bit(window):
+                    since[window] = half
+        table += [half, before, after, int(clear), half + SENT_BEFORE_STOP]
+
+    end = 0
+    for done, window in events:
+        if done > since.get(window, -1):
+            end |= bit(window)
+    return table, end
+
+
 def cic_states(samples, session, halves):
     """state_cic words of a window after each of its first halves.
 
@@ -258,9 +328,12 @@ def cic_states(samples, session, halves):
 
 
 def build(case, samples):
+    if len(case.params) > PARAMS_MAX:
+        raise ValueError(f"{case.name}: more than {PARAMS_MAX} parameters")
     head = [MAGIC, len(case.sessions), case.end, case.states] + list(case.params)
-    head += [0] * (HEAD_WORDS - len(head))
+    head += [0] * (4 + PARAMS_MAX - len(head))
     table = []
+    events = []
     data = []
     base = HEAD_WORDS + SESSION_WORDS * len(case.sessions)
     results = [model_of(samples, session, min(case.end, session.stop)) for session in case.sessions]
@@ -289,6 +362,7 @@ def build(case, samples):
         if case.states and session is case.sessions[0]:
             state_offset = base + len(data)
             data += cic_states(samples, session, case.states)
+        events += [(done, session.window) for done in saturating_frames(case, session, result)]
         expected = session.sent if session.sent >= 0 else sent
         first_frame = result.frame_halves[0] + 1 if result.frame_halves else NEVER
         table += [session.window, session.setup_word(), session.freq(), session.enable,
@@ -298,6 +372,12 @@ def build(case, samples):
         print(f"{case.name}: window {session.window} starts at half {result.start_half}, "
               f"frames end at {[half + 1 for half in result.frame_halves]}, "
               f"{expected} integrations expected")
+    checks, saturated = saturation_checks(case, events)
+    check_offset = 0
+    if checks:
+        check_offset = base + len(data)
+        data += [len(case.checks)] + checks
+    head += [check_offset, saturated, zm.REGISTER_ID]
     return head + table + data
 
 
@@ -311,6 +391,12 @@ def write(path, words):
 # ==========================================================================
 # Runs
 # ==========================================================================
+
+def frame_done(session, k):
+    """Half at which frame k of a session is complete, without losses."""
+    start = zm.start_half(session.window, session.log2_r, session.enable)
+    return start + zm.ROUNDS_PER_HALF * session.decimation() * (k + 1)
+
 
 def cases():
     # Eight windows at decimation 16, each past its third frame.
@@ -375,10 +461,11 @@ def cases():
     ], params=[356, 3, late.setup_word(), late.freq()])
 
     # One window alone on the full-scale corner tone, four spectra to an
-    # integration, so that the peak bins saturate.
-    corners = Case("corners", 596, [
-        Session(5, 15, 1, 4, bin=3),
-    ], params=[100, 150])
+    # integration, so that the peak bins saturate. IRQ_STATUS is read as
+    # its second to fourth frames complete.
+    corner = Session(5, 15, 1, 4, bin=3)
+    corners = Case("corners", 596, [corner], params=[100, 150],
+                   checks=[(frame_done(corner, k), False) for k in (1, 2, 3)])
 
     # Decimations 4 to 32 together at 15/16 of the sustained rate, the
     # corner tone at R = 16 and eight spectra to an integration. Frames of
@@ -430,8 +517,36 @@ def cases():
         Session(5, 11, 1, 1, enable=206, bin=700),
     ], params=[203, 205], states=188)
 
+    # Played by the corners run after its reset. Window 0 has the corner
+    # tone at bin 0, which saturates that bin with its third spectrum, and is
+    # disabled with its fourth frame in the transform, so the saturated sum
+    # stays in its bins. Once it has drained it is enabled again with one
+    # spectrum to an integration, written over that sum. Beside it, in the
+    # same accumulator macro, window 4 adds four spectra of the full-scale
+    # tone at bin 1022 to within 0.3% of 2^32, then saturates with its fifth
+    # and sixth. Its fifth spectrum is the last one added before window 0's
+    # first, so the last word read from the macro before that first spectrum
+    # holds the nearly full sum. Every flag is cleared as soon as it rises,
+    # and the last clear is followed by the disable of every window before
+    # another spectrum starts.
+    saturating = Session(0, 15, 1, 4, bin=0)
+    saturating.stop = frame_done(saturating, 3) + 2
+    beside = Session(4, 14, 1, 6, bin=-2)
+    again = Session(0, 15, 1, 1, bin=0, enable=saturating.stop + SENT_BEFORE_STOP + 16)
+    saturation_flags = Case("saturation_flags", frame_done(beside, 5) + SENT_BEFORE_STOP + 1,
+                            [saturating, beside, again], checks=[
+        (frame_done(saturating, 2), True),
+        (saturating.stop + SENT_BEFORE_STOP, False),
+        (frame_done(beside, 4), True),
+        (frame_done(again, 0) + SENT_BEFORE_STOP, False),
+        (frame_done(beside, 5), True),
+    ])
+
+    # The saturate run sets up its own session and takes only the header.
+    saturate = Case("saturate", 0, [])
+
     return [workload, rate2x4, registers, collisions, resets, backpressure, reconfig, corners, decimations,
-            slowrates, overruns, idle]
+            slowrates, overruns, idle, saturation_flags, saturate]
 
 
 def saturation_of(samples, session):

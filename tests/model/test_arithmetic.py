@@ -245,3 +245,46 @@ def test_accumulation_saturates():
 
     result = zsp.accumulate(full[:3])
     assert result.dtype == np.uint32
+
+
+def test_first_spectrum_is_never_flagged():
+    full = np.full((6, 1024), 2**31, dtype=np.int64)
+    assert not zsp.saturating_adds(full, 1).any()
+    assert list(zsp.saturating_adds(full, 3)) == [False, True, True, False, True, True]
+
+
+def test_flag_needs_a_sum_above_the_maximum():
+    spectra = np.zeros((3, 1024), dtype=np.int64)
+    spectra[:, 700] = [2**31, 2**31 - 1, 0]
+    assert list(zsp.saturating_adds(spectra, 3)) == [False, False, False]
+    spectra[2, 700] = 1
+    assert list(zsp.saturating_adds(spectra, 3)) == [False, False, True]
+
+    # once saturated, any further power flags the add again
+    spectra[:, 3] = [2**31, 2**31, 1]
+    spectra[2, 700] = 0
+    assert list(zsp.saturating_adds(spectra, 3)) == [False, True, True]
+
+
+def test_flags_against_bin_by_bin_sums():
+    rng = np.random.default_rng(21)
+    spectra = rng.integers(0, 2**31 + 1, size=(12, 1024)) >> rng.integers(0, 12, size=(12, 1024))
+    for per_integration in (1, 2, 4, 5):
+        expected = []
+        sums = []
+        for k, spectrum in enumerate(spectra):
+            if k % per_integration == 0:
+                sums = [int(power) for power in spectrum]
+                expected.append(False)
+                continue
+            added = [total + int(power) for total, power in zip(sums, spectrum)]
+            expected.append(max(added) > 2**32 - 1)
+            sums = [min(total, 2**32 - 1) for total in added]
+        assert list(zsp.saturating_adds(spectra, per_integration)) == expected
+        if per_integration > 2:
+            assert any(expected) and not all(expected[1:per_integration])
+
+
+def test_register_values():
+    assert zsp.REGISTER_ID == 0x5A535002
+    assert (zsp.IRQ_SATURATED, zsp.IRQ_SATURATED + zsp.WINDOWS - 1) == (19, 26)

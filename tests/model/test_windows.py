@@ -237,3 +237,21 @@ def test_full_scale_corner_dc_through_chain():
     sr, si = result.outputs
     assert np.all(sr[20:] == 32766)
     assert np.all(si[20:] == -32767)
+
+
+def test_full_scale_corner_at_dc_saturates_with_its_third_spectrum():
+    # The corner tone turning a quarter cycle a sample, mixed to DC at R = 2.
+    # Bin 0 holds nearly 2^31 in every spectrum and the other bins hold
+    # almost nothing, so two spectra stay below 2^32 and the third add
+    # saturates, in each integration of four.
+    rounds = 32 * (8 * 128 + 4)
+    corners = np.array([[32767, 32767], [-32768, 32767], [-32768, -32768], [32767, -32768]])
+    samples = [corners[np.arange(rounds) % 4]] * 16
+    result = zsp.run_window(samples, zsp.WindowSetup(0, 15, 0x40000000, 1, spectra=4))
+    assert len(result.spectra) == 8
+    peak = result.spectra[:, 0]
+    assert np.all(result.spectra[:, 1:].sum(axis=1) < 2**24)
+    for first in (0, 4):
+        assert peak[first] + peak[first + 1] <= 2**32 - 1 < peak[first:first + 3].sum()
+    assert result.saturated.tolist() == [False, False, True, True] * 2
+    assert [integration[0] for integration in result.integrations] == [2**32 - 1] * 2
