@@ -20,13 +20,15 @@ module zsp_tb_clocks;
   wire       clk_div2_root = bench.dut.u_clkgen.clk_div2_root;
   wire       clk_div4_root = bench.dut.u_clkgen.clk_div4_root;
   wire       idle          = bench.dut.u_clkgen.idle;
-  // The activity is the wake condition of the idle control, with the two
-  // flags that the register port takes from gated units on its own clock,
-  // which must fall before those units stop.
+  // The activity is the wake condition of the idle control. It holds the
+  // live windows, the busy readout, both figure clears and the three flags
+  // that the register port takes from gated units on its own clock (dump
+  // event, saturation event and sync error), which must fall before those
+  // units stop.
   wire [7:0] window_live   = bench.dut.cfg_enable | bench.dut.busy_front | bench.dut.busy_back;
   wire       activity      = |window_live | bench.dut.readout_busy
                            | bench.dut.clear_max_burst | bench.dut.clear_max_transform
-                           | bench.dut.dump_valid | bench.dut.sync_error;
+                           | bench.dut.dump_valid | bench.dut.saturated_valid | bench.dut.sync_error;
 
   localparam int SETTLE_EDGES  = 3;
   localparam int RELEASE_EDGES = 2;
