@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -405,6 +405,32 @@ clock-figures-bad:
 	    "skew $$skew_before to $$skew_after ns"; \
 	echo "clock-figures-bad: failed as expected"
 
+# Workload power of a database at any stage, from the sign-off's activity.
+# The parasitics default to the SPEF beside a final database, the global
+# routes from 5_1_grt on, and the placement before that.
+STAGE_POWER_ODB        ?= $(RESULTS)/4_cts.odb
+STAGE_POWER_ACTIVITY   ?= build/signoff/zsp/activity/activity.tcl
+STAGE_POWER_STAGE       = $(basename $(notdir $(STAGE_POWER_ODB)))
+STAGE_POWER_ESTIMATE    = $(if $(filter 5_%,$(STAGE_POWER_STAGE)),global_routing,placement)
+STAGE_POWER_PARASITICS ?= $(if $(filter 6_final,$(STAGE_POWER_STAGE)),$(STAGE_POWER_ODB:.odb=.spef),$(STAGE_POWER_ESTIMATE))
+STAGE_POWER_OUT        ?= build/power/stage/$(notdir $(patsubst %/,%,$(dir $(STAGE_POWER_ODB))))_$(STAGE_POWER_STAGE)
+
+STAGE_POWER_INPUTS = ZSP_ODB=$(STAGE_POWER_ODB) ZSP_ACTIVITY=$(STAGE_POWER_ACTIVITY) \
+    ZSP_PARASITICS=$(STAGE_POWER_PARASITICS) ZSP_OUTPUT=$(STAGE_POWER_OUT)
+
+.PHONY: stage-power
+
+stage-power:
+	@mkdir -p $(STAGE_POWER_OUT)
+	@$(STAGE_POWER_INPUTS) $(OPENROAD) scripts/stage_activity.tcl > $(STAGE_POWER_OUT)/activity.log 2>&1; \
+	status=$$?; \
+	grep -E "^(stage activity|Error)" $(STAGE_POWER_OUT)/activity.log; \
+	test $$status -eq 0 || exit 1
+	@$(STAGE_POWER_INPUTS) $(OPENROAD) scripts/stage_power.tcl > $(STAGE_POWER_OUT)/power.log 2>&1 || \
+	    { tail -5 $(STAGE_POWER_OUT)/power.log; exit 1; }
+	@grep "^stage power" $(STAGE_POWER_OUT)/power.log
+	@echo "stage-power: instances.tsv, clocks.log and summary.txt in $(STAGE_POWER_OUT)"
+
 # Idle against full-load power, and the flops behind clock gates
 GATED_FLOPS_DESIGN  ?= $(RESULTS)/6_final.odb
 GATED_FLOPS_NETLIST ?= $(RESULTS)/6_final.v
@@ -447,6 +473,45 @@ idle-power-bad:
 	grep "^FAIL" $(POWER_WORK)/bad/idle_power_bad.log; \
 	grep -q "^FAIL idle power: ratio" $(POWER_WORK)/bad/idle_power_bad.log && \
 	echo "idle-power-bad: failed as expected"
+
+# Power by group and the clock tree power, from the sign-off's power data
+POWER_GROUPS_DIR          ?= build/signoff/zsp/power
+POWER_GROUPS_REPORT       ?= build/signoff/zsp/report.json
+POWER_GROUPS_NETLIST      ?= $(ECO_RESULTS)/6_final.v
+POWER_GROUPS_MAX_CLOCK_MW ?= 14.0
+
+POWER_GROUPS_OPTIONS = --report $(POWER_GROUPS_REPORT) --netlist $(POWER_GROUPS_NETLIST)
+POWER_GROUPS_BAD     := $(POWER_WORK)/bad/power_groups
+
+power-groups:
+	python3 scripts/power_groups.py --power $(POWER_GROUPS_DIR) $(POWER_GROUPS_OPTIONS) \
+	    --max-clock-mw $(POWER_GROUPS_MAX_CLOCK_MW) --output $(POWER_WORK)/power_groups.tsv
+
+# The power table without its first flop must fail on the missing instance,
+# and the clock group without cg_in.cell on the traced clock network.
+power-groups-bad:
+	@test -f $(POWER_GROUPS_DIR)/instances.tsv -a -f $(POWER_GROUPS_DIR)/clocks.log || \
+	    { echo "power-groups-bad: no power data in $(POWER_GROUPS_DIR)"; exit 1; }
+	@rm -rf $(POWER_GROUPS_BAD) && mkdir -p $(POWER_GROUPS_BAD)/row $(POWER_GROUPS_BAD)/clock
+	@awk -F'\t' '!dropped && $$2 ~ /^sg13g2_s?dfrbp/ {dropped = 1; next} {print}' \
+	    $(POWER_GROUPS_DIR)/instances.tsv > $(POWER_GROUPS_BAD)/row/instances.tsv
+	@ln -s $(abspath $(POWER_GROUPS_DIR))/clocks.log $(POWER_GROUPS_BAD)/row/clocks.log
+	@ln -s $(abspath $(POWER_GROUPS_DIR))/instances.tsv $(POWER_GROUPS_BAD)/clock/instances.tsv
+	@grep -vx "GROUP clock u_clkgen.cg_in.cell" $(POWER_GROUPS_DIR)/clocks.log > $(POWER_GROUPS_BAD)/clock/clocks.log
+	@for case in row clock; do \
+	    cmp -s $(POWER_GROUPS_BAD)/$$case/instances.tsv $(POWER_GROUPS_DIR)/instances.tsv && \
+	    cmp -s $(POWER_GROUPS_BAD)/$$case/clocks.log $(POWER_GROUPS_DIR)/clocks.log && \
+	        { echo "power-groups-bad: the $$case case is unchanged"; exit 1; }; \
+	    python3 scripts/power_groups.py --power $(POWER_GROUPS_BAD)/$$case $(POWER_GROUPS_OPTIONS) \
+	        --output $(POWER_GROUPS_BAD)/$$case/power_groups.tsv > $(POWER_GROUPS_BAD)/$$case.log 2>&1 && \
+	        { cat $(POWER_GROUPS_BAD)/$$case.log; echo "power-groups-bad: the $$case case passed"; exit 1; }; \
+	    grep "^FAIL" $(POWER_GROUPS_BAD)/$$case.log; \
+	done; \
+	grep -q "^FAIL power groups: instances of .* missing from the power table: 1 " $(POWER_GROUPS_BAD)/row.log || \
+	    { echo "power-groups-bad: the row case did not fail on the missing instance"; exit 1; }; \
+	grep -q "^FAIL power groups: the clock group .* 1 (u_clkgen.cg_in.cell) only traced" $(POWER_GROUPS_BAD)/clock.log || \
+	    { echo "power-groups-bad: the clock case did not fail on the clock group"; exit 1; }; \
+	echo "power-groups-bad: failed as expected"
 
 # --------------------------------------------------------------------------
 # Root clock bench

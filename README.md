@@ -222,6 +222,7 @@ with numpy and pytest.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` | flow stages; each reruns when the hash of its inputs changes |
 | `make views`, `views-check`, `views-update` | hand-off views in build/views (GDS, LEF, Liberty slow and fast, netlists with and without supplies, SPEF, SDC, scan chain order files), their read-back, and the copy of the small ones to `views/` |
 | `make clock-figures`, `clock-bench`, `lost-bench` | insertion delay, skew and crossings of the tree; the root-clock bench on every run; the WIN_LOST saturation run |
+| `make stage-power` | workload power of the database in `STAGE_POWER_ODB` at any stage, from the sign-off's activity, with parasitics from the placement, the global routes or a SPEF; the instance table and group list in the sign-off's formats and a one-line summary (`runs/stage_power.rst`) |
 | `make report`, `make image`, `make image-routed` | placed timing per clock, the layout pictures |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's expected results from the model |
 | `make sat-src`, `sat-synth`, `sat-bench` | revision B: the patched copy in build/sat/src, its synthesis by the release's script, its design and bench checks (run by CI) |
