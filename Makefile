@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad cell-counts clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -47,13 +47,15 @@ SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) flow/config.mk flow/scripts/synth.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(CONSTRAINTS) \
     flow/scripts/plan.tcl flow/scripts/outline.tcl flow/scripts/scan.tcl \
     flow/scripts/floorplan.tcl flow/scripts/keepout.tcl flow/scripts/clock_root.tcl flow/scripts/pdn.tcl flow/scripts/tracks.tcl \
-    flow/scripts/fastroute.tcl
+    flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
 
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl \
+    flow/scripts/skip_io.tcl flow/scripts/leaf_tree.tcl
 
-CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+    flow/scripts/leaf_tree.tcl flow/scripts/leaf_balance.tcl
 
-GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl flow/scripts/align.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl flow/scripts/align.tcl flow/scripts/pre_grt.tcl
 
 ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
 
@@ -431,6 +433,20 @@ stage-power:
 	@grep "^stage power" $(STAGE_POWER_OUT)/power.log
 	@echo "stage-power: instances.tsv, clocks.log and summary.txt in $(STAGE_POWER_OUT)"
 
+# Clock gates, clock and leaf buffers, delay cells and buffers at each
+# stage of this variant and at the end of its ECO
+COUNTS := build/counts
+
+cell-counts:
+	@mkdir -p $(COUNTS) && rm -f $(COUNTS)/$(FLOW_VARIANT).tsv
+	@for database in $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/6_final.odb \
+	        $(ECO_RESULTS)/6_final.odb; do \
+	    test -f $$database || { echo "cell-counts: $$database not found"; exit 1; }; \
+	    ZSP_ODB=$$database ZSP_OUTPUT=$(COUNTS)/$(FLOW_VARIANT).tsv $(OPENROAD) scripts/cell_counts.tcl \
+	        > $(COUNTS)/$(FLOW_VARIANT).log 2>&1 || { tail -3 $(COUNTS)/$(FLOW_VARIANT).log; exit 1; }; \
+	done
+	@sed 's|$(WORK)/results/ihp-sg13g2/zsp/||' $(COUNTS)/$(FLOW_VARIANT).tsv | column -t
+
 # Idle against full-load power, and the flops behind clock gates
 GATED_FLOPS_DESIGN  ?= $(RESULTS)/6_final.odb
 GATED_FLOPS_NETLIST ?= $(RESULTS)/6_final.v
@@ -673,9 +689,9 @@ SIGNOFF_FLAGS ?=
 signoff: eco power-sources views
 	status=0; \
 	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim xsim clock-figures gated-flops idle-power views-check; do \
+	for check in scan-sim xsim clock-figures gated-flops idle-power power-groups views-check; do \
 	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
-	        || status=1; \
+	        POWER_GROUPS_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	done; \
 	exit $$status
 

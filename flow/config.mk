@@ -8,6 +8,9 @@ export DESIGN_NAME     = zsp
 export DESIGN_NICKNAME = zsp
 export PLATFORM        = ihp-sg13g2
 
+# Every stage times the slow corner at max RC and the fast one at min RC.
+export LAYER_PARASITICS_FILE = $(ZSP_ROOT)/flow/scripts/layer_rc.tcl
+
 # --------------------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------------------
@@ -85,7 +88,7 @@ export ZSP_UTILIZATION = 0.52
 # --------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL   = $(ZSP_ROOT)/flow/scripts/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ZSP_ROOT)/flow/scripts/stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ZSP_ROOT)/flow/scripts/skip_io.tcl
 export POST_DETAIL_PLACE_TCL  = $(ZSP_ROOT)/flow/scripts/connect.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
@@ -99,16 +102,16 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # --------------------------------------------------------------------------
 
-# The trunks run from the root gates to the leaf gates, which are cloned at
-# their flop clusters before the tree and drive those flops directly. Every
-# leaf gate is then an equal sink, so the builder balances the trunk to
-# their clock pins and adds no delay for what lies below them. Clusters of
-# 8 keep every trunk net within the kit's fanout limit. Repeaters every
-# 400 um halve the trunk's stages against the 150 um of the first trees. The tree takes no non-default rule,
-# since repair after the tree stops on one (ODB-0445).
+# The tree builder builds only the trunks from the root gates to the leaf
+# gates, whose own buffer level is built before it. Clusters of 8 keep
+# every trunk net within the kit's fanout limit, and repeaters every 400 um
+# halve the trunk's stages against the 150 um of the first trees. The
+# builder balances the trunks to each leaf gate's latency below it, and
+# adds no dummy loads, which took 1.63 mW in release 1.4. The tree takes no
+# non-default rule, since repair after the tree stops on one (ODB-0445).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
                   -sink_clustering_max_diameter 60 -distance_between_buffers 400 \
-                  -repair_clock_nets -apply_ndr none -no_insertion_delay \
+                  -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL            = $(ZSP_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -131,7 +134,7 @@ export MAX_ROUTING_LAYER = Metal5
 # The layer settings are read again ahead of global route, so that the
 # clock layers hold whatever the database kept. Branch latencies are
 # matched at the root gates once the global routes give their wires.
-export PRE_GLOBAL_ROUTE_TCL  = $(ZSP_ROOT)/flow/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(ZSP_ROOT)/flow/scripts/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ZSP_ROOT)/flow/scripts/align.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -235,21 +235,22 @@ proc gate_clock_port {cell} {
     return $::gate_clock($name)
 }
 
-# Each clock net is recorded as {root trunk placed}. The root is the highest
-# clock gate above the net, trunk counts the buffers between it and the net,
-# and placed tells whether every cell in between is placed. A buffer that is
-# the only load of a gate output is that gate's own drive buffer and is not
-# counted, because before the tree is built every gate with sinks drives
-# them through such a buffer.
+# Each clock net is recorded as {root trunk placed gate}. The root is the
+# highest clock gate above the net, trunk counts the buffers between it and
+# the leaf gate below it, placed tells whether every cell in between is
+# placed, and gate is the nearest clock gate above. The buffers below a leaf
+# gate are its own level and not counted, and neither is a buffer that is
+# the only load of a root gate output, that gate's drive buffer, because
+# every root gate drives its trunk through one before the tree is built.
 proc tree_net {net} {
     if {$net eq "NULL"} {
-        return {"" 0 0}
+        return {"" 0 0 ""}
     }
     set key [get_full_name $net]
     if {[info exists ::tree_nets($key)]} {
         return $::tree_nets($key)
     }
-    set record {"" 0 0}
+    set record {"" 0 0 ""}
     set drivers [sta::net_driver_pins $net]
     if {[llength $drivers] == 1 && ![[lindex $drivers 0] is_top_level_port]} {
         set instance [[lindex $drivers 0] instance]
@@ -258,21 +259,23 @@ proc tree_net {net} {
         set clock_port [gate_clock_port $cell]
         if {[$cell is_buffer] || [$cell is_inverter]} {
             set input_net [[lindex [get_pins -of_objects $instance -filter "direction==input"] 0] net]
-            lassign [tree_net $input_net] root trunk above_placed
+            lassign [tree_net $input_net] root trunk above_placed gate
             if {$root ne ""} {
                 set above [[lindex [sta::net_driver_pins $input_net] 0] instance]
                 set drive_buffer [expr {[llength [sta::net_load_pins $input_net]] == 1
                     && [gate_clock_port [$above liberty_cell]] ne ""}]
-                set record [list $root [expr {$trunk + !$drive_buffer}] [expr {$above_placed && $placed}]]
+                set counted [expr {$gate eq $root && !$drive_buffer}]
+                set record [list $root [expr {$trunk + $counted}] [expr {$above_placed && $placed}] $gate]
             }
         } elseif {$clock_port ne ""} {
             foreach input [get_pins -of_objects $instance -filter "direction==input"] {
                 if {[[$input liberty_port] name] eq $clock_port} {
                     lassign [tree_net [$input net]] root trunk above_placed
+                    set name [get_full_name $instance]
                     if {$root eq ""} {
-                        set record [list [get_full_name $instance] 0 $placed]
+                        set record [list $name 0 $placed $name]
                     } else {
-                        set record [list $root $trunk [expr {$above_placed && $placed}]]
+                        set record [list $root $trunk [expr {$above_placed && $placed}] $name]
                     }
                 }
             }
@@ -291,7 +294,7 @@ set sink_pins [all_registers -edge_triggered -clock_pins]
 foreach pin $sink_pins {
     set name [get_full_name $pin]
     set sram [get_property [$pin instance] is_memory]
-    lassign [tree_net [$pin net]] root trunk placed
+    lassign [tree_net [$pin net]] root trunk placed gate
     if {$root eq ""} {
         dict set off_tree_reason $name "no clock gate above"
     } elseif {!$placed} {

@@ -31,3 +31,17 @@ built     = "$views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "$views/*.sdc"
+
+# ------------------------------------------------------------------
+# Goals of release 1.5
+# ------------------------------------------------------------------
+
+# Workload power and standard-cell area of the re-implemented block,
+# against 49.46 mW and 1,219,210 um2 in release 1.4
+[[goal]]
+figure = "power_mw"
+max    = 45.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1170000

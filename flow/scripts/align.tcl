@@ -140,7 +140,7 @@ foreach gate $branches {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 1.0
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -37,39 +37,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
-# Leaf gates
+# Clock and port drivers
 # --------------------------------------------------------------------------
 
-# The sign-off holds every clock pin to 150 ps of slew at the typical
-# corner. The tree step sizes each leaf gate's group by an estimate of its
-# wire, and run clk-2-eco came out with 942 flops at up to 198 ps. Every
-# leaf gate whose flops see more than 0.20 ns at the slow corner (about
-# 130 ps at typical for this cell) is split: the half of its flops along
-# the longer side of their box moves to a copy at that half's centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set heavy {}
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max_rise] < 0.20} {
-        continue
-    }
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_slgcp_1"
-            && [lsearch -exact $heavy $driver] < 0} {
-            lappend heavy $driver
-        }
-    }
-}
-proc zsp_loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
 
 proc zsp_driver {net} {
     if {$net eq "NULL"} {
@@ -82,142 +54,6 @@ proc zsp_driver {net} {
     }
     return ""
 }
-
-# Buffers of the driver's master that share its parent, or else its
-# grandparent, in the trunk
-proc zsp_level_mates {driver} {
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
-        return {}
-    }
-    set parent [zsp_driver [[$driver findITerm A] getNet]]
-    set mates [zsp_children $parent [$driver getMaster]]
-    foreach mate $mates {
-        set net [[$mate findITerm X] getNet]
-        if {$net ne "NULL" && [zsp_loads $net] < 8} {
-            return $mates
-        }
-    }
-    if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
-        return $mates
-    }
-    set cousins {}
-    foreach uncle [zsp_children [zsp_driver [[$parent findITerm A] getNet]] [$parent getMaster]] {
-        lappend cousins {*}[zsp_children $uncle [$driver getMaster]]
-    }
-    return $cousins
-}
-
-proc zsp_children {parent master} {
-    set children {}
-    if {$parent eq "" || [$parent findITerm X] eq "NULL" || [[$parent findITerm X] getNet] eq "NULL"} {
-        return $children
-    }
-    foreach iterm [[[$parent findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq $master} {
-            lappend children [$iterm getInst]
-        }
-    }
-    return $children
-}
-
-set splits 0
-set borrowed 0
-set full_trunks 0
-foreach gate $heavy {
-    set points {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend points [list $iterm $x $y]
-        }
-    }
-    if {[llength $points] < 2} {
-        continue
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set moved [lrange [lsort -integer -index $axis $points] [expr {[llength $points] / 2}] end]
-    set xs [lmap point $moved {lindex $point 1}]
-    set ys [lmap point $moved {lindex $point 2}]
-    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-
-    # The copy joins its gate's trunk net, which the sign-off holds to a
-    # fanout of 8 (run clk-2-eco2 split 485 gates and left 123 trunk
-    # buffers at up to 14). Where that net is full, it joins the nearest
-    # net with room among those driven by the trunk buffer's siblings, or
-    # else its cousins, which sit at the same level of the same branch.
-    set trunk [[$gate findITerm CLK] getNet]
-    if {[zsp_loads $trunk] >= 8} {
-        set trunk ""
-        set nearest ""
-        set driver [zsp_driver [[$gate findITerm CLK] getNet]]
-        foreach candidate [zsp_level_mates $driver] {
-            set net [[$candidate findITerm X] getNet]
-            if {$net eq "NULL" || [zsp_loads $net] >= 8} {
-                continue
-            }
-            lassign [$candidate getLocation] cx cy
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set trunk $net
-                set nearest $distance
-            }
-        }
-        if {$trunk eq ""} {
-            incr full_trunks
-            continue
-        }
-        incr borrowed
-    }
-    incr splits
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split"]
-    foreach pin {GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$copy findITerm CLK] connect $trunk
-    set net [odb::dbNet_create $block "[$gate getName]_split_clock"]
-    [$copy findITerm GCLK] connect $net
-    foreach point $moved {
-        [lindex $point 0] disconnect
-        [lindex $point 0] connect $net
-    }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-}
-puts "eco: [llength $heavy] leaf gates over 0.20 ns, $splits split ($borrowed on another trunk net of their level),\
-    $full_trunks left with no trunk net free"
-
-# The copies of each always-enabled leaf gate share the one tie cell of
-# their gate, which clk-2-eco showed at up to 8.8 ns on 332 GATE pins. Each
-# load of a tie cell past the first gets a tie cell of its own beside it.
-set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
-set ties 0
-foreach tie [$block getInsts] {
-    if {[$tie getMaster] ne $tie_master} {
-        continue
-    }
-    set loads {}
-    foreach iterm [[[$tie findITerm L_HI] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    foreach iterm [lrange $loads 1 end] {
-        incr ties
-        set copy [odb::dbInst_create $block $tie_master "eco_tie_$ties"]
-        set net [odb::dbNet_create $block "eco_tie_net_$ties"]
-        [$copy findITerm L_HI] connect $net
-        $iterm disconnect
-        $iterm connect $net
-        lassign [[$iterm getInst] getLocation] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-    }
-}
-puts "eco: $ties tie cells added"
 
 # Clock pins whose slew at the slow corner points past the sign-off's
 # 150 ps at typical get a stronger driver.
@@ -345,10 +181,11 @@ puts "eco: [llength $drivers] drivers of SRAM inputs strengthened, $outputs SRAM
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
-# The hold repair judges its setup cost without wires on the nets that it
-# makes (EST-0027). In run clk-3-eco two hold cells took 1.23 ns from a
-# readout path that had 1.15 ns, so it keeps 0.3 ns of setup slack.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.3
+# No delay cell goes on a path with less than 1 ns of setup slack at the
+# slow corner. The hold repair also judges its setup cost without wires on
+# the nets that it makes (EST-0027), and in run clk-3-eco two hold cells
+# took 1.23 ns from a readout path that had 1.15 ns.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 1.0
 
 # Hold cells still landed on readout paths in clk-3-eco2 and took them
 # below zero at the sign-off, so setup is repaired once more after them.

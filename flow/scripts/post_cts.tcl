@@ -37,37 +37,6 @@ if {[llength $padding] > 0} {
 }
 
 # --------------------------------------------------------------------------
-# Leaf nets
-# --------------------------------------------------------------------------
-
-# The tree builder also builds a tree below every leaf gate. Each leaf gate
-# was cloned to drive its cluster directly, so every buffer below one is
-# taken out again.
-set root_gates {u_clkgen.cg_in.cell u_clkgen.cg_div2.cell u_clkgen.cg_div4.cell u_clkgen.cg_free_root.cell}
-set leaf_buffers {}
-foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [lsearch -exact $root_gates [$gate getName]] >= 0} {
-        continue
-    }
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend leaf_buffers [$inst getName]
-                lappend nets [[$inst findITerm X] getNet]
-            }
-        }
-    }
-}
-puts "post_cts: [llength $leaf_buffers] buffers removed below the leaf gates"
-if {[llength $leaf_buffers] > 0} {
-    remove_buffers {*}$leaf_buffers
-}
-
-# --------------------------------------------------------------------------
 # Constraints and repair
 # --------------------------------------------------------------------------
 
@@ -112,9 +81,24 @@ if {$delayed != 8} {
 puts "post_cts: a delay cell behind each of the $delayed scan inputs"
 detailed_placement
 
+# --------------------------------------------------------------------------
+# Leaf latencies and repair
+# --------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] leaf_tree.tcl]
+source [file join [file dirname [info script]] leaf_balance.tcl]
+estimate_parasitics -placement
+zsp_leaf_balance
+detailed_placement
+
+# Hold is repaired at the fast corner with placement parasitics, and no
+# delay cell goes on a path with less than 1 ns of setup slack at the slow
+# corner, since the release's worst path (readout read pointer to
+# spec_power) carried three of them, worth 1.9 ns.
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+repair_timing_helper -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 1.0 -verbose
 
 detailed_placement
 check_placement -verbose

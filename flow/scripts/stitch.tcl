@@ -5,9 +5,11 @@
 # In shift mode every flop is clocked by scan_clk through the one clock
 # mux, so the chains may cross the functional domains without lockup
 # latches. Each chain takes one vertical stripe of the core with an equal
-# share of the flops. It climbs the stripe's west half in bands and comes
-# down its east half, so that both ends lie at the south edge, where the
-# scan pins are.
+# share of the flops, and runs up and down its west half and then its east
+# half in bands, once for each clock tree. A hop between two trees sees
+# their whole difference in latency, and in the release's run c0 about 380
+# such hops into scan inputs took hold cells, so each half visits the
+# flops of one root gate after another.
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -20,13 +22,39 @@ set block [ord::get_db_block]
 # Scan flops
 # --------------------------------------------------------------------------
 
+# Root gate above a flop, through buffers and leaf gates
+proc zsp_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[$driver getName] in {u_clkgen.cg_in.cell u_clkgen.cg_div2.cell u_clkgen.cg_div4.cell
+                                  u_clkgen.cg_free_root.cell}} {
+            return [$driver getName]
+        }
+        set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        if {[$driver findITerm $input] eq "NULL"} {
+            break
+        }
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
     lassign [$inst getLocation] x y
-    lappend flops [list [zsp_um $x] [zsp_um $y] $inst]
+    lappend flops [list [zsp_um $x] [zsp_um $y] $inst [zsp_root $inst]]
 }
 set total [llength $flops]
 if {$total < $chains} {
@@ -77,9 +105,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set start $end
 
     set half [expr {[llength $stripe] / 2}]
-    set order [concat \
-        [zsp_serpentine [lrange $stripe 0 [expr {$half - 1}]] 1] \
-        [zsp_serpentine [lrange $stripe $half end] 0]]
+    set order {}
+    set upward 1
+    foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] {
+        foreach root [lsort -unique [lmap flop $part {lindex $flop 3}]] {
+            set share [lsearch -all -inline -exact -index 3 $part $root]
+            lappend order {*}[zsp_serpentine $share $upward]
+            set upward [expr {!$upward}]
+        }
+    }
     set insts {}
     foreach flop $order {
         lappend insts [lindex $flop 2]
