@@ -140,13 +140,22 @@ win_busy              mixed     busy_front or busy_back of any window
 readout_busy          clk_in    readout FIFO not empty or spec_valid high
 clear_max_burst       clk_div4  MAX_BURST is being cleared
 clear_max_transform   clk_div4  MAX_TRANSFORM is being cleared
+dump_valid            clk_div4  integration sent, pulse of one cycle
+saturated_valid       clk_div4  add saturated, pulse of one cycle
+sync_error            clk_in    smp_sync mismatch, held 4 cycles
 ====================  ========  ============================================
 
-The two clear terms are an addition to the specification's list. A write to
-MAX_BURST or MAX_TRANSFORM at idle would otherwise be lost, because the
-integrator and the FFT hold the figures on stopped clocks. The clear pulse
-lasts one clk_div4 cycle, and the woken clocks give the integrator at least
-two clk_in edges and the FFT at least one clk_div2 edge with the clear high.
+The clear terms keep a write to MAX_BURST or MAX_TRANSFORM at idle from
+being lost, because the integrator and the FFT hold the figures on stopped
+clocks. The clear pulse lasts one clk_div4 cycle, and the woken clocks give
+the integrator at least two clk_in edges and the FFT at least one clk_div2
+edge with the clear high.
+
+The three event terms are made on gated clocks and read by the register
+port on clk_div4, which keeps running. The block stays awake until they
+fall. If the gates closed while one of them was high, it would stay high
+through the idle stretch, and the register port would set its IRQ_STATUS
+bit again after every W1C.
 
 An enable accepted on clk_div4 edge E raises wake after E. The flop follows
 at E+1, and cg_in, cg_div2 and the SRAM pin gates pass their first edges at E+2,
@@ -204,8 +213,11 @@ the interface specification states, and a refused write changes no field.
 Lost events reach the port through lost_fifo (section 6), one event in a
 cycle, so a single saturating adder updates WIN_LOST. IRQ_STATUS.lost of a
 window is set by every lost event of the window, also when WIN_LOST is
-already at 0xFFFF. IRQ_STATUS.sync_error is set in every clk_div4 cycle in
-which sync_error is high, so a W1C does not clear it while the mismatch
+already at 0xFFFF. IRQ_STATUS.dump and IRQ_STATUS.saturated of a window are
+set by the one-cycle pulses dump_valid and saturated_valid, which the
+accumulator sends on clk_div4 with their window. Each word whose add
+saturates sends one pulse. IRQ_STATUS.sync_error is set in every clk_div4 cycle in which
+sync_error is high, so a W1C does not clear it while the mismatch
 persists.
 
 6 Cross-clock FIFOs

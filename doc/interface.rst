@@ -132,7 +132,8 @@ A window with S spectra per integration sends one integration after each S
 spectra it has accumulated. A spectrum is discarded, and not counted, when
 its window was disabled or enabled again after its frame was taken. The
 first spectrum of an integration is written into the bins, and the later
-ones are added to them with saturation at 2^32 - 1.
+ones are added to them with saturation at 2^32 - 1. An add that saturates
+is reported in IRQ_STATUS (section 5.6).
 
 4.4 Back-pressure and lost samples
 ----------------------------------
@@ -192,11 +193,10 @@ write to it has no effect. Window w (0 to 7) has its registers at
 =========  ===============  ======  ==========================================
 Address    Name             Access  Function
 =========  ===============  ======  ==========================================
-0x00       ID               R       0x5A535001 (section 9 for revision B)
+0x00       ID               R       0x5A535002
 0x01       STATUS           R       enables, busy windows, idle
-0x02       IRQ_STATUS       R/W1C   sticky events (section 9 for revision B)
+0x02       IRQ_STATUS       R/W1C   sticky events
 0x03       IRQ_ENABLE       R/W     interrupt mask, same layout as IRQ_STATUS
-                                    (section 9 for revision B)
 0x04       MAX_BURST        R/WC    longest burst with its state swap, clk_in cycles
 0x05       MAX_TRANSFORM    R/WC    longest transform, clk_div2 cycles
 0x10+4w    WIN_CONFIG       R/W     setup and enable of window w
@@ -229,7 +229,11 @@ Bits     Field             Set when
 16       enable_refused    an enable was refused (5.5)
 17       setup_refused     a setup write to an enabled window was refused
 18       sync_error        smp_sync disagreed with smp_chan (3.1)
+26:19    saturated         an add into a bin of window w saturated (5.6)
 =======  ================  ===============================================
+
+Each field of 8 bits has one bit per window, window 0 in its lowest bit.
+Bits 31:27 read 0 and ignore writes.
 
 The fields of WIN_CONFIG are these.
 
@@ -320,6 +324,34 @@ The last rule is the sustained rate of the block, which is met by 8 windows
 at R = 8 or 2 windows at R = 2. A busy window stays busy for at most one
 transform and unload after its disable, about 13,000 clk_div2 cycles when
 the east port is not stalled.
+
+5.6 Saturation flags
+--------------------
+
+The saturated bit of window w (IRQ_STATUS bit 19 + w) is set when an add
+into a bin of the window saturates, that is, when the sum exceeds
+2^32 - 1 and the bin is held at 2^32 - 1 (section 7.6). The accumulator
+adds two bins at a time in one 64-bit word, and a saturation in
+either bin of the word sets the bit. A sum of exactly 2^32 - 1 does not set
+it, and a bin that already holds 2^32 - 1 sets it again with any power
+above 0. The last spectrum of an integration is added like the others, so
+it sets the bit when the sums that it sends saturate.
+
+Only an add sets the bit. The first spectrum of an integration is written
+into the bins, not added (section 4.3), so it never sets the bit, whatever
+the bins held before, whether the sums of an earlier integration or the
+contents of the SRAMs after power-up. A window with S = 1 therefore never
+sets its bit.
+
+A spectrum that is discarded (section 4.3) sets nothing, also when it was
+already in the FFT at the disable. The accumulator takes that decision when
+bin 0 of the spectrum reaches it. A spectrum whose adds have begun before
+its window is disabled or enabled again is added to its end, and it sets
+the bit when one of those adds saturates.
+
+The bit is W1C like the other bits of IRQ_STATUS and stays set, idle or
+not, until it is cleared or the block is reset. A W1C of the bit and a new
+saturation of its window in the same cycle leave it set (section 5.4).
 
 6 Clocks, reset and modes
 =========================
@@ -490,56 +522,18 @@ burst                32 samples with the state swap   64 clk_in cycles
 transform            one 1,024-point transform        10,500 clk_div2
 ===================  ===============================  ================
 
-9 Revision B: saturation flags
-==============================
+9 Parts of release 1.3
+======================
 
-Revision B of the block reports saturated bins. A bin that saturates holds
-2^32 - 1 (section 7.6), and without a flag software cannot tell a
-saturated integration from a strong line. Revision B is release 1.3 with
-the three registers below changed. Every port, every other register and
-field, and every timing rule are as sections 1 to 8 state.
+Parts of release 1.3 have no saturation flags. A saturated bin shows in
+them only as 2^32 - 1 in its integration. Every port, every other register
+and field, and every timing rule are the same, and software tells the parts
+apart by ID. The registers differ as the table states.
 
-9.1 Registers
--------------
-
-The registers of revision B differ from those of release 1.3 as the table
-states.
-
-==========  =======  ======  =====================================  ======================
-Register    Address  Bits    Revision B                             Release 1.3
-==========  =======  ======  =====================================  ======================
-ID          0x00     31:0    0x5A535002                             0x5A535001
-IRQ_STATUS  0x02     26:19   saturated[w] of window w = bit - 19,   read 0, writes ignored
-                             W1C
-IRQ_ENABLE  0x03     26:19   mask of saturated[w], same layout      read 0, writes ignored
-==========  =======  ======  =====================================  ======================
-
-Bits 31:27 of both registers read 0 and ignore writes in both releases.
-reg_irq is high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is
-set (section 5.2), so in revision B it follows the saturation bits as well.
-Reset clears them with the other bits (section 6.2). In release 1.3 a
-saturated bin is not reported, and it shows only as 2^32 - 1 in its
-integration. ID tells software which of the two it has.
-
-9.2 Saturation flag
--------------------
-
-saturated[w] is set when an add into a bin of window w saturates, that is,
-when the bin's sum exceeds 2^32 - 1 and the bin is held at 2^32 - 1. The
-accumulator adds two bins at a time in one 64-bit word, and a saturation in
-either bin of the word sets the flag. A sum of exactly 2^32 - 1 does not
-set it, and a bin that already holds 2^32 - 1 sets it again with any power
-above 0. The last spectrum of an integration is added like the others, so
-it sets the flag when the sums that it sends saturate.
-
-The bit is W1C like the other bits of IRQ_STATUS and stays set, idle or
-not, until it is cleared or the block is reset. A W1C of the bit and a new
-saturation of its window in the same cycle leave it set (section 5.4).
-
-Only an add sets the flag. The first spectrum of an integration is written
-into the bins, not added (section 4.3), so it never sets the flag, whatever
-the bins held before, whether the sums of an earlier integration or the
-contents of the SRAMs after power-up. A window with S = 1 therefore never
-sets its bit. A spectrum that is discarded (section 4.3) sets nothing,
-which includes a spectrum in flight when its window is disabled or enabled
-again.
+==========  =======  ======  ========================  ========================
+Register    Address  Bits    Release 1.3               Release 1.4 and later
+==========  =======  ======  ========================  ========================
+ID          0x00     31:0    0x5A535001                0x5A535002
+IRQ_STATUS  0x02     26:19   read 0, writes ignored    saturated, W1C (5.6)
+IRQ_ENABLE  0x03     26:19   read 0, writes ignored    mask of saturated
+==========  =======  ======  ========================  ========================

@@ -49,7 +49,8 @@ FIR             zsp_fir          clk_div2  16-tap symmetric FIR, decimation by 2
 Frame buffers   zsp_framebuf     clk_div2  one ring of 1,024 samples per window, frame
                                            scheduler, loads into the FFT buffers
 FFT             zsp_fft          clk_div2  radix-2 engine, ping-pong buffers, unload
-Accumulator     zsp_accum        clk_div4  squared magnitude sums, dump and clear
+Accumulator     zsp_accum        clk_div4  squared magnitude sums, dump and clear,
+                                           saturation events
 Readout         zsp_readout      clk_in    FIFO from clk_div4, east valid/ready port
 ==============  ===============  ========  ==============================================
 
@@ -129,6 +130,8 @@ lost_window           3       clk_div2  its window
 lost_count            11      clk_div2  samples lost, 1 to 1024
 dump_valid            1       clk_div4  an integration was sent to the readout (one cycle)
 dump_window           3       clk_div4  its window
+saturated_valid       1       clk_div4  an add into a bin saturated (one cycle)
+saturated_window      3       clk_div4  its window
 sync_error            1       clk_in    smp_sync mismatch, stretched to 4 cycles
 max_burst             16      clk_in    longest burst with state swap
 clear_max_burst       1       clk_div4  clears max_burst while high, a new figure wins
@@ -138,7 +141,9 @@ readout_busy          1       clk_in    readout FIFO not empty or spec_valid hig
 ====================  ======  ========  =======================================================
 
 lost events pass a zsp_xfifo from clk_div2 to clk_div4. The register port
-turns them into WIN_LOST and IRQ_STATUS.lost.
+turns them into WIN_LOST and IRQ_STATUS.lost. Dump and saturation events
+leave the accumulator on clk_div4, the register port's clock, and set
+IRQ_STATUS.dump and IRQ_STATUS.saturated directly.
 
 5 Clock structure
 =================
@@ -186,7 +191,10 @@ A 2-bit counter c on the always-on branch sets the phases. cg_div2 passes
 the clk_in pulse after a cycle in which c[0] = 1, and cg_div4 the one after
 c = 3, so every clk_div4 edge is a clk_div2 edge and both are clk_in edges.
 
-The datapath is active while any window is enabled, busy, or the readout
-holds data. The idle control flop samples that condition on the always-on
-branch and drives the enables of cg_in and cg_div2, of the SRAM pin gates
-and of the accumulator's clk_div4 enable groups.
+The datapath is active while any window is enabled or busy, the readout
+holds data, MAX_BURST or MAX_TRANSFORM is being cleared, or one of the
+event flags that the register port takes from gated units (dump_valid,
+saturated_valid, sync_error) is high. The idle control flop samples that
+condition on the always-on branch and drives the enables of cg_in and
+cg_div2, of the SRAM pin gates and of the accumulator's clk_div4 enable
+groups.

@@ -33,8 +33,8 @@ The design's kit cells and SRAM macros are simulated from the kit's models
 and outputs are sampled there, half a cycle from the rising edge that
 moves them. A run ends with a reason line and ``BENCH PASS`` or
 ``BENCH FAIL``, and stops early after 40 errors or at its watchdog (12 ms
-of simulated time for the workload run, 21 ms for the slowrates run and
-8 ms for the others).
+of simulated time for the workload and corners runs, 21 ms for the
+slowrates run, 45 ms for the saturate run and 8 ms for the others).
 
 2 Stimulus
 ==========
@@ -112,15 +112,15 @@ a set number of cycles between ready stretches of at least a set length.
 ``tests/cases/gen_cases.py`` builds the channel streams as the bench drives
 them and passes them by round to ``run_window`` of the reference model,
 with each session's setup and enable half. It writes the integrations that
-the east port must send into one case file per run (the format is in
-``tests/cases/README.rst``). A run's last half is chosen so that no frame
-completes within two halves of it, and a disable is placed either at least
-60 halves after a frame completes (its spectrum is sent) or at most 4
-halves after it (the frame is in the FFT and its spectrum is discarded),
-never between. A run that mixes rates and expects no loss places its
-windows so that no three frames complete within 50 halves, which is one
-transform and its unload, because frames of different rates are not
-aligned (interface section 8).
+the east port must send, and the saturation checks of section 13, into one
+case file per run (the format is in ``tests/cases/README.rst``). A run's
+last half is chosen so that no frame completes within two halves of it,
+and a disable is placed either at least 60 halves after a frame completes
+(its spectrum is sent) or at most 4 halves after it (the frame is in the
+FFT and its spectrum is discarded), never between. A run that mixes rates
+and expects no loss places its windows so that no three frames complete
+within 50 halves, which is one transform and its unload, because frames of
+different rates are not aligned (interface section 8).
 
 The collector takes the integrations of each window in order and compares
 every bin of every integration with the model. A session whose frames may
@@ -232,10 +232,11 @@ reconfig       windows enabled and disabled beside running ones, one        O3, 
                disabled in its transform, set up again and refused twice
                while busy, then enabled, windows of one rate enabled at
                different times
-corners        one window alone on the full-scale corner tone (mixer        O1, O4, L1
-               saturation, bins saturating at 2^32 - 1 over 4 spectra),
-               smp_sync missing and misplaced, reset at idle then an
-               access
+corners        one window alone on the full-scale corner tone (mixer        O1, O4, L1,
+               saturation, bins saturating at 2^32 - 1 over 4 spectra),     D1, D2, D4
+               smp_sync missing and misplaced, its saturation bit under
+               the mask, reset at idle then an access, then the
+               saturation flags of two windows (section 13.2)
 decimations    R = 2, 4, 8 and 16 together at 15/16 of the sustained        O4
                rate on windows placed so that no three frames complete
                within 50 halves, no loss, the corner tone at R = 16, 8
@@ -273,36 +274,38 @@ saturate       window 0 at D = 4 with spec_ready held low, so that nearly
 =============  ===========================================================  ============
 
 The runs take the CPU times below in Verilator on one thread each, as
-``signoff run signoff/zsp.toml --only design,bench --out build/signoff/clock-bench``
-measured them while other jobs shared the machine. The sign-off reported
-34 s for the bench check, in which the runs overlap, and 33.9 s of
-simulation. The slowrates run is long because a frame at D = 128 spans
-4,096 halves (17.5 ms of simulated time).
+``signoff run signoff/zsp.toml --only design,bench,coverage --out build/signoff/bench``
+measured them while other jobs shared the machine. Every run printed
+BENCH PASS with no error. The sign-off reported 30 s for the bench check,
+in which the runs overlap, and 27.7 s of simulation. The slowrates run is
+long because a frame at D = 128 spans 4,096 halves (17.5 ms of simulated
+time), and the corners run plays two case files (section 13.2).
 
 =============  ==========  ===========
 Run            Simulated   CPU time
 =============  ==========  ===========
-workload       9 ms        5.9 s
-rate2x4        2 ms        1.4 s
-registers      1 ms        0.6 s
-collisions     4 ms        4.1 s
-resets         2 ms        1.2 s
-backpressure   3 ms        1.8 s
-reconfig       3 ms        2.0 s
-corners        3 ms        1.4 s
-decimations    5 ms        2.4 s
-slowrates      18 ms       10.3 s
-overruns       3 ms        1.7 s
-idle           2 ms        1.0 s
-total          55 ms       33.9 s
+workload       9 ms        4.3 s
+rate2x4        2 ms        0.9 s
+registers      1 ms        0.7 s
+collisions     4 ms        2.2 s
+resets         2 ms        0.8 s
+backpressure   3 ms        1.4 s
+reconfig       3 ms        1.4 s
+corners        7 ms        3.2 s
+decimations    5 ms        2.5 s
+slowrates      18 ms       8.0 s
+overruns       3 ms        1.6 s
+idle           2 ms        0.8 s
+total          59 ms       27.7 s
 =============  ==========  ===========
 
 The root clock bench (section 10.1) is built and run by
 ``make clock-bench``, which must see the pass line at the end of every
 run. ``make clock-bench-bad`` builds it on a copy of the RTL with mutant 7
 (section 10) and must see the idle and resets runs fail on clk_in_root in
-reset. Both run in CI. Together they took 3 min 50 s, of which each build
-took about 90 s and the twelve runs 37 s.
+reset. Both run in CI. ``make clock-bench`` ran its 12 runs in 31 s with
+none failed, and in ``make clock-bench-bad`` the idle and resets runs
+failed as required.
 
 6 Figures
 =========
@@ -372,6 +375,7 @@ The items below are not checked by the testbench.
 * Gaps in the stream other than single missing cycles, and samples
   delivered while the block is idle after it has run. Those after reset
   and before the first enable are checked.
+* The gaps in the checks of the saturation flags, listed in section 13.4.
 
 8.1 WIN_LOST saturation run
 ---------------------------
@@ -430,16 +434,16 @@ lost-bench-bad`` 2 min 0 s (build 97 s, run 22 s).
 9 Coverage
 ==========
 
-All runs together reach the figures below in
-``signoff run signoff/zsp.toml --only coverage --out build/signoff/coverage``.
-Before the overruns run was added they were 99.36% of lines (1,551 of
-1,561) and 98.99% of branches (788 of 796).
+All runs together reach the figures below in the sign-off run of section
+5, whose coverage check passed. On the RTL without the saturation flags
+they were 99.81% of lines (1,558 of 1,561) and 99.50% of branches (792 of
+796), and 99.36% and 98.99% before the overruns run was added.
 
 =========  =======================  ======
 Measure    Covered                  Bar
 =========  =======================  ======
-lines      99.81% (1,558 of 1,561)  90%
-branches   99.50% (792 of 796)      90%
+lines      99.81% (1,570 of 1,573)  90%
+branches   99.50% (801 of 805)      90%
 =========  =======================  ======
 
 The points that no run reaches are listed below. None of them is excluded.
@@ -456,7 +460,7 @@ zsp_fft.sv:543 to 544      The flag behind the assertion write_back_before_read.
 zsp_sincos.sv:282          The default item of the quarter-wave table. Its index is the
                            low 8 angle bits or 256 minus them, so it stays within 0 to
                            256 and every value has its own item.
-zsp_regport.sv:247, then   WIN_LOST saturation at 0xFFFF. It can be reached from the
+zsp_regport.sv:250, then   WIN_LOST saturation at 0xFFFF. It can be reached from the
                            ports, but not within the run time (section 8).
 =========================  ==============================================================
 
@@ -525,7 +529,7 @@ run and the slowrates run passed, and with mutant 7 added both failed
 2 not running).
 
 Mutant 33 sets bit 13 of LOST_MAX to 0 in ``lost_sum[16] ? LOST_MAX :
-lost_sum[15:0]`` (``zsp_regport.sv`` line 247), so WIN_LOST saturates at
+lost_sum[15:0]`` (``zsp_regport.sv`` line 250), so WIN_LOST saturates at
 0xDFFF. It survives the draw because no run of ``design.json`` reaches
 saturation (section 8). ``make lost-bench-bad`` applies it, and the
 saturate run fails with 4 errors, the first at the load that takes the
@@ -596,9 +600,9 @@ SRAM_MODELS are the kit's models of the four macros and of their two cores.
 Its errors are counted by ``zsp_tb``, so a run that breaks a rule ends with
 ``BENCH FAIL``. Each clk_in edge is judged at the falling edge after it,
 against the rules below. The activity is the wake condition of the idle
-control (clocks, resets and register port, section 4) with dump_valid and
-sync_error added, because the register port takes them from gated units on
-its own clock.
+control (clocks, resets and register port, section 4). It holds
+dump_valid, saturated_valid and sync_error, which the register port takes
+from gated units on its own clock.
 
 ==================================================  ==============================
 Rule                                                Source
@@ -738,27 +742,23 @@ gave them. CI runs xsim and gated-flops on the synthesized netlist and
 the placed database. The others need the routed database and run with
 ``make signoff``.
 
-13 Revision B testbench
-=======================
+13 Saturation flags
+===================
 
-Revision B (interface section 9) is checked by the release's testbench
-and model as changed by ``eco/sat/bench.patch``. ``make sat-src`` applies
-that patch and the RTL patch to a copy of the sources in ``build/sat/src``,
-and the release's own files stay as they are. The model gives each
-spectrum a saturation flag (``saturating_adds``), and ``gen_cases.py``
-writes three more header words into every case file: the offset of a table
-of IRQ_STATUS checks, the saturation bits expected when the run's windows
-are disabled, and the ID value (``tests/cases/README.rst``). Five new
-model tests check the flag rule, the register values and the corner tone
-at DC, which saturates with the third spectrum of each integration of
-four. They passed with the rest of ``tests/model`` (169 tests) in the
-patched copy.
+The saturation flags (interface section 5.6) are checked by the runs of
+section 5 and the saturate run. The model gives each spectrum a saturation
+flag (``saturating_adds``), and ``gen_cases.py`` writes three header words
+into every case file, ``saturate.hex`` included: the offset of a table of
+IRQ_STATUS checks, the saturation bits expected when the run's windows are
+disabled, and the ID value (``tests/cases/README.rst``). Five model tests
+check the flag rule, the register values and the corner tone at DC, which
+saturates with the third spectrum of each integration of four. They pass
+with the rest of ``tests/model`` (``make test-model``, 169 tests).
 
 13.1 Checks in every run
 ------------------------
 
-The checks below are added to the runs of section 5 and to the saturate
-run.
+The checks below are made in the runs of section 5 and in the saturate run.
 
 ====================================================  ==========================================
 Check                                                 Runs
@@ -773,20 +773,21 @@ IRQ_ENABLE reads 0x07FFFFFF after a write of all      registers
 ones, so bits 26:19 hold and 31:27 read 0
 ====================================================  ==========================================
 
-The release's runs already read IRQ_STATUS whole at many points, so a
-saturation bit set where the model gives none fails those reads as well.
+The runs also read IRQ_STATUS whole at many points, so a saturation bit
+set where the model gives none fails those reads as well.
 
 13.2 Saturation cases
 ---------------------
 
-Every new case runs in the corners run. It plays its own session first,
+The saturation cases run in the corners run. Its own session comes first,
 window 5 alone at D = 4 on the corner tone at bin 3 with S = 4, and after
-its reset at idle it plays a second case file, ``saturation_flags.hex``.
-A check reads IRQ_STATUS at the half in which a frame completes, when
-every earlier spectrum has been added and that frame's own has not. Where
-the model flags that frame's spectrum, the stream goes on and the bench
-reads IRQ_STATUS until the bit rises, for at most 60 halves, the time
-within which section 3 takes a spectrum to be sent. Where the case says so, the bit is cleared at once and must read 0
+its reset at idle the run plays a second case file,
+``saturation_flags.hex``. A check reads IRQ_STATUS at the half in which a
+frame completes, when every earlier spectrum has been added and that
+frame's own has not. Where the model flags that frame's spectrum, the
+stream goes on and the bench reads IRQ_STATUS until the bit rises, for at
+most 60 halves, the time within which section 3 takes a spectrum to be
+sent. Where the case says so, the bit is cleared at once and must read 0
 after the W1C. At every check reg_irq must equal the OR of the set bits
 under the mask last written to IRQ_ENABLE.
 
@@ -796,7 +797,8 @@ transform. Window 4 runs beside it in the same macro (acc0) on the
 full-scale tone of channel 14 at bin 1022, with D = 4 and S = 6, and its
 sums reach within 0.3% of 2^32 after four spectra. Window 0 is enabled
 again before half 590 with S = 1. Every saturation bit is enabled in
-IRQ_ENABLE. The checks of both parts are listed below.
+IRQ_ENABLE. The checks of both parts are listed below, with the findings
+of the design review that they cover.
 
 =================  =====  ==================================  ==========================  =======
 Case file          Half   Spectrum                            Expected                    Finding
@@ -841,37 +843,10 @@ same half. An event that is not qualified by the first spectrum sets bit
 13.3 Results
 ------------
 
-The revision's bench was built in Verilator 5.046 from the patched copy
-with the flags of ``make lost-bench`` and the kit's SRAM models. Every run
-of section 5 and the saturate run printed BENCH PASS with no error. The
-runs took the times below on one thread each while other jobs shared the
-machine. The sign-off asks that all runs of ``design.json`` stay under
-40 s together. Their sum here is 42.6 s of CPU time, against 33.9 s for
-the release (section 5), and the corners run grew from 1.4 s to 5.9 s.
-The sign-off's bench check of the revision (``make sat-bench``), its
-gate-level runs and its mutant draw are not part of these results.
-
-=============  ==========  ===========
-Run            Simulated   CPU time
-=============  ==========  ===========
-workload       9 ms        6.2 s
-rate2x4        2 ms        1.4 s
-registers      1 ms        0.6 s
-collisions     4 ms        3.7 s
-resets         2 ms        1.5 s
-backpressure   3 ms        2.5 s
-reconfig       3 ms        1.5 s
-corners        7 ms        5.9 s
-decimations    5 ms        3.8 s
-slowrates      18 ms       13.0 s
-overruns       3 ms        1.8 s
-idle           2 ms        0.8 s
-total          59 ms       42.6 s
-saturate       38 ms       20.4 s
-=============  ==========  ===========
-
-The corners run, whose watchdog the patch raises to 12 ms, printed the
-wait for each flag that rises, counted from the read at the check.
+Every run of section 5 passed in the sign-off's bench check, with the
+times given there, and the saturate run passed in ``make lost-bench``
+(section 8.1). The corners run printed the wait for each flag that rises,
+counted from the read at the check.
 
 ::
 
@@ -880,8 +855,8 @@ wait for each flag that rises, counted from the read at the check.
     check at half 704: saturation bits 0x00000000, then 0x00800000 after 218215 ns
     check at half 832: saturation bits 0x00000000, then 0x00800000 after 218253 ns
 
-The checks were also run on copies of the patched RTL with one change
-each, with the results below.
+The checks were also run on copies of the RTL with one change each, with
+the results below.
 
 ===================================  ==========  ==================================================
 Change                               Runs        First error
@@ -899,12 +874,18 @@ event in the same cycle
 13.4 Not covered
 ----------------
 
-The items below are weak or not checked by the revision's bench.
+The items below are weak or not checked.
 
-* A W1C that meets a new saturation event in the same cycle (interface
-  section 5.4). No port shows the clk_div4 cycle of a saturating add, so
-  the bench cannot place a clear in it, and no case covers the rule. A
-  copy in which the W1C wins passed every run (section 13.3).
+* A W1C of a saturation bit in the same cycle as a new saturation event of
+  its window (interface section 5.4). No port shows the clk_div4 cycle of
+  a saturating add, so the bench cannot place a clear in it, and no case
+  covers the rule. A copy in which the W1C wins passed every run
+  (section 13.3).
+* The saturation term of the wake condition. The root clock bench
+  (section 10.1) holds saturated_valid in its activity, and its 12 runs
+  pass. No run has the saturation event as the only term that keeps the
+  block awake. Each of the four saturation pulses of the corners run comes
+  while other terms are high, so the term itself is not exercised.
 * The first spectrum over the SRAMs' power-up contents (half 336). It can
   fail only where the memories start nonzero, as in the sign-off's
   gate-level and mutant runs, which start them random or all ones. The RTL
@@ -914,11 +895,11 @@ The items below are weak or not checked by the revision's bench.
 * The in-flight spectrum (half 574). The case checks only the outcome,
   that no bit is set 60 halves after the disable. That the frame was in
   the transform when the disable took effect rests on the case's timing.
+  No case disables a window while the accumulator adds a spectrum that
+  saturates.
 * The wait for a flag has about 9 halves of margin. Window 4's flags come
   from bin 1022, at the end of the add, and rose 51.2 halves after the
   check against the 60 halves (255,990 ns) that the bench allows. An
   accumulator or transform slower by more than that fails the wait
   although the flag is right.
-* The root clock bench (section 10.1) is not run on the revision, and its
-  activity term leaves out the saturation event, which the revision adds
-  to the wake condition.
+* The mutant draws of section 10 were made on RTL without the flags.
