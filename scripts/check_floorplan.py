@@ -12,9 +12,7 @@ import sys
 # Targets
 # --------------------------------------------------------------------------
 
-UTILIZATION = 52.0
-UTILIZATION_BELOW = 2.0
-UTILIZATION_ABOVE = 4.0
+DIE_AREA = (6943000.0, 7227000.0)
 ASPECT_RATIO = 1.6
 
 SITE_WIDTH = 0.48
@@ -289,14 +287,15 @@ def check(summary):
     die, core = summary["die"], summary["core"]
     macros = {macro["wrapper"]: macro for macro in summary["macros"]}
 
-    # Outline and utilization
+    # Outline
+    # The outline is sized once from the synthesized cell area at 52% and
+    # then held, so the placed utilization is reported and not judged.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in summary["macros"])
     utilization = 100.0 * (summary["cells"]["area"] + macro_area) / core_area
-    if not UTILIZATION - UTILIZATION_BELOW <= utilization <= UTILIZATION + UTILIZATION_ABOVE:
-        fail("utilization", f"{utilization:.1f}% of the core, target {UTILIZATION:.0f}% "
-             f"-{UTILIZATION_BELOW:.0f}/+{UTILIZATION_ABOVE:.0f}")
     width, height = die[2] - die[0], die[3] - die[1]
+    if not DIE_AREA[0] <= width * height <= DIE_AREA[1]:
+        fail("outline", f"die {width * height:.0f} um2, goal {DIE_AREA[0]:.0f} to {DIE_AREA[1]:.0f} um2")
     ratio = max(width, height) / min(width, height)
     if ratio > ASPECT_RATIO:
         fail("aspect_ratio", f"{ratio:.3f} above {ASPECT_RATIO}")

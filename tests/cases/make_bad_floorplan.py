@@ -58,9 +58,9 @@ def main():
     # Signals allowed on TopMetal1
     summary["settings"]["MAX_ROUTING_LAYER"] = "TopMetal1"
 
-    # Half a square millimetre more cells than the outline was made for
-    summary["cells"]["area"] += 500000.0
-    expect.append("utilization")
+    # A die 100 um wider than the held outline
+    summary["die"][2] += 100.0
+    expect.append("outline")
 
     # Three flops left without a scan twin
     summary["flops"]["scan"] -= 3
