@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad cell-counts clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad cell-counts delay-cells clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -446,6 +446,16 @@ cell-counts:
 	        > $(COUNTS)/$(FLOW_VARIANT).log 2>&1 || { tail -3 $(COUNTS)/$(FLOW_VARIANT).log; exit 1; }; \
 	done
 	@sed 's|$(WORK)/results/ihp-sg13g2/zsp/||' $(COUNTS)/$(FLOW_VARIANT).tsv | column -t
+
+# No delay cell on a path with less than 1 ns of setup slack at the slow
+# corner, with the flow's extraction at max RC
+DELAY_CELLS_ODB ?= $(ECO_RESULTS)/6_final.odb
+
+delay-cells:
+	@mkdir -p build/delay_cells
+	ZSP_ODB=$(DELAY_CELLS_ODB) ZSP_SPEF=$(DELAY_CELLS_ODB:.odb=.spef) ZSP_WORK=build/delay_cells \
+	    $(OPENROAD) scripts/delay_cells.tcl > build/delay_cells/delay_cells.log 2>&1; \
+	status=$$?; grep -E "^(delay cells|PASS|FAIL|Error)" build/delay_cells/delay_cells.log; exit $$status
 
 # Idle against full-load power, and the flops behind clock gates
 GATED_FLOPS_DESIGN  ?= $(RESULTS)/6_final.odb

@@ -205,46 +205,51 @@ Setup has more than 6 ns left in every case, so that padding costs nothing.
 =============
 
 Every clock reaches its flops through exactly two gates of the kit's one
-gate cell (sg13g2_slgcp_1): a root gate at the spine and a leaf gate beside
-its flops. The stages from the clk_in pin are the pin's wire to the scan
-clock mux at the spine, a strong buffer after the mux, the root gate with
+gate cell (sg13g2_slgcp_1) and one leaf buffer: a root gate at the spine,
+a leaf gate, and a buffer beside its flops. The stages from the clk_in pin
+are the pin's wire to the scan clock mux at the spine, the root gate with
 its strong drive buffer, the trunk that the tree builder makes from the
-root gate to every leaf gate, the leaf gate and its local wire. A leaf gate
-drives at most 12 flops within 60 um (half perimeter) and nothing else, so
-its load stays near 45 fF, which gives a 0.3 ns edge at the slow corner.
-The divided clocks take the same stages behind cg_div2 and cg_div4.
+root gate to every leaf gate, the leaf gate, its buffers and their local
+wire. A leaf buffer drives at most 8 clock pins, sg13g2_buf_1 within
+24 fF of pins and wire and sg13g2_buf_2 within 40 fF, counting 0.16 fF per
+um of half perimeter. A leaf gate drives at most 8 buffers within 30 fF
+and is copied only where its buffers need more. The divided clocks take
+the same stages behind cg_div2 and cg_div4, and the always-enabled gates
+of the divider, the synchronizers and the register port and the SRAM
+gates get the same buffer level as the gated groups.
 
-The budget below is made before the first tree of this structure. The cell
-delays are the ones that run full-5-eco measured for the same cells at
-similar loads (extracted parasitics, slow corner, 5% derate). The trunk is
-counted as 7 buffer levels of 0.13 ns, which is what a balanced tree with
-clusters of 8 needs for about 700 leaf gates, plus 0.05 ns for the
-repeaters over the farthest 1,500 um.
+The stages below are those of a clk_in sink of the readout (the read
+pointer of the readout FIFO), measured on run base-eco of commit e155e23
+with the flow's extraction at max RC, slow corner. The trunk reaches 910
+leaf gate copies instead of the release's 2,954, so it needs one level
+fewer than the release's budget of seven.
 
 ============================  =========  ========  ========
 Stage                         Cell       Delay     Sum
 ============================  =========  ========  ========
-chip driver, pin and wire     buf_4      0.17      0.17
-scan clock mux                mux2_2     0.31      0.48
-mux buffer                    buf_16     0.16      0.64
-root gate                     slgcp_1    0.24      0.88
-root buffer                   buf_16     0.18      1.06
-trunk, 7 levels               buf_16     0.96      2.02
-leaf gate, 12 flops           slgcp_1    0.33      2.35
-leaf wire                     none       0.01      2.36
+clk_in pin and wire           none       0.17      0.17
+scan clock mux                mux2_2     0.30      0.47
+root gate                     slgcp_1    0.24      0.71
+root buffer                   buf_16     0.16      0.87
+trunk, 5 levels               buf_16     0.80      1.67
+leaf gate, 21 fF              slgcp_1    0.37      2.04
+leaf buffer, 25 fF            buf_2      0.22      2.26
 ============================  =========  ========  ========
 
-Delays are in ns. The estimate leaves 0.34 ns to the clk_in target of
-2.7 ns and 0.84 ns to the 3.2 ns of the divided clocks. Skew within a
-clock then comes from the trunk's balance and from the spread of the leaf
-gates' loads, and the 0.6 ns limit leaves room for both. The three trunks
-are built on their own, so a smaller trunk (clk_div4 covers the
-accumulator and the register port only) arrives early and opens an offset
-at its crossings. The divider, the idle control flop and the reset
-synchronizer of clk_in sit behind cg_free_root and cg_free_unit, two gates
-at the root with no trunk between them, so they arrive about one trunk
-(0.9 ns) early. Both offsets are measured after global route and closed
-at the root of the early branch.
+Delays are in ns. The sink arrives 0.44 ns inside the clk_in target of
+2.7 ns, and the divided clocks have 0.5 ns more. The latency below
+a leaf gate depends on its load and its buffers' loads, from 0.24 ns for
+one light buffer to 0.61 ns for eight full ones (run c2). The tree builder
+balances the trunk only to the leaf gates' clock pins, so every gate copy
+whose flops' mean arrival is more than 0.1 ns short of the 90th percentile
+of its clock gets one to three sg13g2_buf_1 (about 0.15 ns each) in front
+of its clock pin after the tree. The three trunks are built on their own,
+so a smaller trunk (clk_div4 covers the accumulator and the register port
+only) arrives early and opens an offset at its crossings. The divider, the
+idle control flop and the clk_in reset synchronizer sit behind
+cg_free_root and cg_free_unit, two gates at the root with no trunk between
+them, so they arrive about one trunk early. Both offsets are measured
+after global route and closed at the root of the early branch.
 
 4 Idle power and clock gating
 =============================

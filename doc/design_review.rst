@@ -373,3 +373,41 @@ second window in the same macro (doc/verification.rst, section 13.2).
 The plan's rule that a new event wins over a W1C in the same cycle has no
 covering run, since no port shows that cycle. A copy of the RTL in which
 the W1C wins passed every run of the bench.
+
+8 Review of revision C
+======================
+
+The plan of revision C, which rebuilds the block from its RTL with the
+saturation flags folded in and a clock structure planned for power
+(runs/revision_c.rst), was reviewed once from the requirements and that
+plan alone. One serious and two minor faults were shown, and one remark on
+the targets. Each was fixed in the plan and given a run.
+
+====  ======================================  ========  ======================================  ======================  ========================
+ID    Failing case                            Severity  Fix, or reason for none                 Covered by              Result
+====  ======================================  ========  ======================================  ======================  ========================
+E1    With buffer levels below the gated      serious   Every gate cell of the leaf level,      clock figures at the    E1_RESULT
+      groups only, the always-enabled gates             always-enabled and SRAM gates           tree and global route
+      of the divider, idle flop,                        included, drives one level of buffers   of every trial, and
+      synchronizers and register port and               (leaf_tree.tcl), and the gate copies    the delay cells on
+      the SRAM gates would arrive one or two            whose flops arrive early are padded at  register-port paths
+      buffer stages (0.2 to 0.4 ns) before              their clock pins (leaf_balance.tcl).
+      the gated flops. The configuration                All of them hang on the one trunk of
+      crossing, clk_div4 skew and the                   their clock.
+      register port's hold would suffer.
+E2    Release 1.4 was made by an ECO on       minor     Run c0, release 1.4's flow unchanged    run table and power     c0: SIGNOFF FAIL by
+      release 1.3's routed database and has             on the folded sources, is the           breakdown of c0         20 ps of setup and 4 ps
+      no tree or global-route database to               baseline at every stage.                (runs/revision_c.rst    of clock slew; 49.08 mW,
+      judge trials against.                                                                     sections 1 and 2)       clock group 18.57 mW
+E3    Removing gate copies and delay cells    minor     The outline is held by the locked die   floorplan check and     E3_RESULT
+      lowers the cell area by several                   area goal, and utilization is           the README's
+      percent, so utilization at the same               reported against it. The floorplan      utilization row
+      outline falls below the 52% that sized            check holds the outline, not the
+      it.                                               measured ratio.
+E4    The clock target needs a cut of about   remark    Confirmed from c0's breakdown before    power-groups on c0 and  E4_RESULT
+      5 mW, which must come from the leaf               the trials: the tree above the leaf     on the final run
+      gates and the tree above them, and the            gates and the leaf gates hold 16.5 of
+      area bound of no growth was too easy.             the 18.6 mW. The area goal is
+                                                        1,170,000 um2 and the power goal
+                                                        45.0 mW, both in signoff/zsp.toml.
+====  ======================================  ========  ======================================  ======================  ========================

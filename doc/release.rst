@@ -4,10 +4,64 @@
    ==========================================================================
 
 ==========================================
-Lefkada-ZSP zoom spectrometer: release 1.4
+Lefkada-ZSP zoom spectrometer: release 1.5
 ==========================================
 
-1 Release 1.4, revision B
+1 Release 1.5, revision C
+=========================
+
+Release 1.5 is revision C of the block: the function of release 1.4 (ID
+0x5A535002, saturation flags in IRQ_STATUS and IRQ_ENABLE bits 26:19,
+doc/interface.rst sections 5.2 and 5.6), now in the sources themselves,
+laid out again from synthesis to GDS with a clock structure and repair
+planned for power. Its layout is run base-eco, the final run of
+runs/revision_c.rst, built by ``make eco`` of commit e155e23 in an empty
+build folder. It is commit RELEASE_COMMIT.
+
+Every leaf clock gate drives one level of buffers, the tree builder builds
+only the trunks to the 910 gate copies, early gate copies are padded at
+their clock pins, every stage times each corner at its own RC, no delay
+cell goes on a path under 1 ns of setup slack at the slow corner, and the
+scan chains visit one clock tree after another (doc/budgets.rst section 3,
+doc/specification.rst section 5).
+
+``make signoff SIGNOFF_FLAGS=--record`` of commit 35c1c4d on that
+database printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+
+with the goals on power and area met, and every own check that followed
+passed (scan shift, four-state reset, clock figures, gated flops 91.1%,
+idle power 6.52%, clock tree power 9.61 mW, views read-back). RELEASE_RUN_NOTE
+
+The table compares the release with release 1.4. Figures are the
+sign-off's at the workload and the slow corner, and the clock figures are
+``make clock-figures`` at max RC.
+
+==============================  ==============  ==============
+Figure                          Release 1.4     Release 1.5
+==============================  ==============  ==============
+Workload power                  49.46 mW        40.10 mW
+Clock tree power                19.00 mW        9.61 mW
+Standard-cell area              1,219,210 um2   1,133,314 um2
+Utilization of the outline      57.9%           56.7%
+Leaf gate copies                2,961           910
+Delay cells                     2,894           2,136
+Setup slack func, slow          +0.199 ns       +0.467 ns
+Hold slack func, fast           +0.066 ns       +0.068 ns
+Insertion clk_in                2.304 ns        2.385 ns
+Skew, worst clock               0.444 ns        0.369 ns
+Worst crossing                  0.479 ns        0.381 ns
+==============================  ==============  ==============
+
+The block's pins, outline, macro placement, grid, constraints and modes
+are those of release 1.4, and the views in views/ are renewed. The
+integration notes (doc/integration.rst) give the new clock latencies and
+power. Open beside the sign-off, as for release 1.4: no fill, the extra DRC
+rules and the stricter antenna reading not run, the W1C against a
+same-cycle saturation event without a bench case.
+
+2 Release 1.4, revision B
 =========================
 
 Release 1.4 is revision B of the block: release 1.3 with saturation flags
@@ -55,7 +109,7 @@ run clk-3-eco5, and ``make signoff`` of commit 33ac56f on that database
 printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels,
 faults`` with every own check passing.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
@@ -91,7 +145,7 @@ Large views            built by ``make views`` into build/views (GDS,
 Integration notes      doc/integration.rst
 =====================  ======================================================
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 Release 1.3 is signed off, and nothing is open in signoff/pending.
@@ -115,7 +169,7 @@ at commit fc3c96e with the record of that sign-off, printed::
 
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
 
-2.2 Open items
+3.2 Open items
 --------------
 
 Nothing stands in signoff/pending. Outside the sign-off configuration:
@@ -134,7 +188,7 @@ Stricter antenna reading   one gate, an input of the flop
                            kit's deck and the sign-off pass it
 =========================  ===================================================
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is commit 7a920da, on the database of run clk-3-eco4. It was
@@ -145,7 +199,7 @@ stricter antenna reading. It added the pins' antenna figures to the LEF
 view and counted the Liberty figures of the data inputs from the pin
 (runs/handoff.rst).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit c6c883c, on the same database as release 1.2. It was
@@ -154,7 +208,7 @@ no antenna figures, its Liberty input figures held the constraints'
 buf_4 delay into the pin, and its ``make views-check-bad`` fails on these views, because the
 damaged Liberty view's expected slack miss was hidden.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the

@@ -161,10 +161,15 @@ four flops that share a load enable through a gate on that enable, in place
 of a feedback multiplexer on each flop (153 gates). Each SRAM clock pin has
 its own gate in its wrapper, enabled by the activity of its clock. The flops
 that remain on a trunk get one always-enabled gate per trunk at the
-floorplan. Before the tree is built, each leaf gate is copied once for every
-cluster of at most 8 of its flops whose pin and estimated wire load stays
-within 24 fF, and each copy is placed at its cluster and drives it
-directly. Each copy of an always-enabled gate has its own tie cell.
+floorplan. Every leaf gate drives one level of buffers, and each buffer
+drives at most 8 clock pins of one cluster (sg13g2_buf_1 within 24 fF of
+pin and estimated wire load, sg13g2_buf_2 within 40 fF). A gate is copied
+only where its buffers would load it beyond 30 fF, so that the buffers
+below a closed gate do not toggle and the trunk reaches about 900 gate
+copies. The level is built once after the first placement, so that the
+placer draws each buffer's flops together, and again from the final
+placement before the tree. Each copy of an always-enabled gate has its own
+tie cell.
 
 On clk_in and clk_div2 the root gate's enable already holds the datapath
 activity, so no unit gate stands between the root and the leaf gates. The
@@ -181,9 +186,12 @@ clocks, the clk_div4 activity copy and the register port's flops without
 a load enable sit behind always-enabled leaf gates on their trunks.
 
 The trunks are built by the tree builder with the leaf gates as its sinks.
-After global route the latest sink of each root branch is measured, and the
-early branches get delay cells right behind their root gates, so that the
-three clocks and the always-on branch end at one latency. The divided
+Gate copies whose flops are more than 0.1 ns early against their clock get
+buffers in front of their clock pins, since the builder does not see the
+level below the gates. After global route the latest sink of each root
+branch is measured, and the early branches get delay cells right behind
+their root gates, so that the three clocks and the always-on branch end at
+one latency. The divided
 clocks start at the root with clk_in, so every crossing is timed between
 trees of one root.
 

@@ -13,197 +13,153 @@ and `shift`.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed database of run clk-3-eco5: the four macro
-columns in data-flow order (staging, state_cic and state_fir at the west,
-the frame buffers, the FFT buffers, the accumulators at the east), the
-logic along the central spine, and signal wires on Metal2 to Metal5.
+The picture is the routed database of run base-eco (release 1.5): the four
+macro columns in data-flow order (staging, state_cic and state_fir at the
+west, the frame buffers, the FFT buffers, the accumulators at the east),
+the logic along the central spine, and signal wires on Metal2 to Metal5.
 
-**Revision B (release 1.4): signed off.** Revision B adds saturation
-flags to the register port (IRQ_STATUS and IRQ_ENABLE bits 26:19, ID
-0x5A535002, doc/interface.rst section 9) as a functional ECO on release
-1.3's routed database. `make sat-signoff SAT_ECO_VARIANT=sat-eco2
-SIGNOFF_FLAGS=--record` of commit e53e644 printed `SIGNOFF PASS zsp-sat:
-30 passed; not applicable: lock, levels, faults, record`, with no release
-cell moved, 151 cells added, 342 nets rerouted, and equivalence with the
-patched RTL proved; every own check that followed passed (section below).
-Release 1.4 is that revision, commit 306df5b, tagged `release-1.4`
-(doc/release.rst).
+**Release 1.5 (revision C): signed off.** Revision C folds revision B's
+saturation flags into the sources (same function as release 1.4, ID
+0x5A535002) and rebuilds the block from synthesis to GDS with a clock
+structure and repair planned for power. `make signoff
+SIGNOFF_FLAGS=--record` of commit 35c1c4d, in an empty build folder (run
+base and its ECO base-eco, flow inputs of commit e155e23), printed
+`SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults,
+record`, with both new goals met, and every own check that followed passed: scan shift of all 8 chains, four-state reset, clock figures, gated flops 91.1%, idle power 6.52%, clock tree power 9.61 mW against 14.0 mW, and the read-back of the views. RELEASE_RUN Nothing is
+listed in `signoff/pending`. The run record is `runs/revision_c.rst`; the
+release note is `doc/release.rst`. Every figure of release 1.5 below comes
+from that run unless the table names another.
 
-**Release 1.3: signed off.** `make signoff SIGNOFF_FLAGS=--record` of commit
-3d561a4 on the database of run clk-3-eco5 printed `SIGNOFF PASS zsp: 30
-passed; not applicable: frozen, levels, faults, record`, and every own
-check that follows it passed, the read-back of the views included. The
-release run on the same database and views (commit fc3c96e, with that
-run's record) printed `SIGNOFF PASS zsp: 31 passed; not applicable:
-frozen, levels, faults`. No sign-off item and no
-own check is open (`signoff/pending` is empty). Release 1.3 is commit
-a892ee5, tagged `release-1.3` (doc/release.rst): the layout of
-release 1.2 with diodes beside 18 SRAM inputs, whose antenna ratios
-counted with the macros' own metal passed 90% of the limit, and the shift
-constraints with the scan_en arc of each scan-out gate disabled, with
-which the slow Liberty view reads back within its tolerance. Releases 1.2
-(7a920da) and 1.1 (c6c883c) were signed off with that read-back open;
-release 1.0 (a8eec37, run clk-2-eco2) was not signed off.
+**Releases 1.4 and 1.3: signed off, and rebuilt from their commits.**
+Release 1.4 (commit 306df5b, tag `release-1.4`) is release 1.3 with the
+saturation flags added as a functional ECO on its routed database (run
+sat-eco2, `runs/eco_sat.rst`). Release 1.3 (commit a892ee5, tag
+`release-1.3`) is run clk-3-eco5 (`runs/release13.rst`). Each rebuilds
+from an empty build folder at its commit:
 
-Run clk-3 is `make signoff` of commit 89d1f9e from an empty build folder,
-every stage from synthesis to GDS. No later commit changes the inputs of
-those stages, so the stage runner found them up to date in every later
-build. The ECO was then redone three times on clk-3's database as the
-sign-off pointed to its faults (runs clk-3-eco to clk-3-eco3,
-`runs/clock_redesign.rst`). Run clk-3-eco4 is the ECO of commit eeba4fc,
-the database of releases 1.1 and 1.2 (`runs/handoff.rst`). Run clk-3-eco5
-is the ECO of commit 95c5959: the same ECO, repeated exactly up to its
-first detailed route, with the diodes at the SRAM inputs added after it.
-`make signoff SIGNOFF_FLAGS=--record` of commit 3d561a4 built its views and
-ran the sign-off and the own checks (`runs/release13.rst`). Every figure
-below comes from that run unless the table names another, and the
-sign-off's figures are recorded in `runs/signoff.csv`. The sign-off's slacks
-of clk-3-eco5 differ from those of clk-3-eco4 by at most 0.4 ps, its cell
-area by 30 um2 and its wire length by 40 um.
-
-The clock tree was rebuilt after RTL freeze (b01a859), because the clock
-figures of run full-5-eco missed insertion delay (4.784 ns at clk_in),
-skew and the FFT unload crossing with three stacked gate levels. The RTL
-changes after freeze are two. Commit 012796c drops the unit gates, whose
-enables equalled the root gates', makes the accumulator's clk_div4
-registers load only while active, gives every SRAM clock pin its own gate,
-and keeps the block awake until dump_valid and sync_error fall. Commit
-89d1f9e registers the accumulator's activity on clk_div4, because the
-enable tree of several hundred flops took the clk_in activity flop in one
-clk_in period and missed setup by 1.598 ns in run clk-2-eco2.
-
-## Revision B
-
-The revision's RTL, bench and model changes are the patches in `eco/sat/`;
-`make sat-src` applies them to a copy in `build/sat/src`, and the release's
-sources stay as they are, so `make` still rebuilds release 1.3 exactly and
-`make signoff` still signs it off. Rebuilt from an empty build folder in
-this checkout, the release's final DEF, netlist and constraints equal run
-clk-3-eco5's byte for byte, and `make signoff` of commit 33ac56f on it
-printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels,
-faults`, with every own check passing. The ECO (`make sat-eco`,
-`flow/scripts/sat_eco.tcl`, plan in `doc/eco_sat.rst`) places each new cell
-in fill sites beside its loads, routes only new and changed nets and the
-neighbours that the router moves, repairs hold on the new paths and checks
-antennas with the SRAMs' own metal counted. Run sat-eco2 is its second run
-on the rebuilt release (`runs/eco_sat.rst`, whose picture
-`doc/images/eco_sat.png` marks the new cells).
-
-The table gives the revision's figures from run sat-eco2 and its sign-off
-against the same targets, and the ECO's own goals.
-
-| Target | Limit | Revision B, run sat-eco2 |
+| Release | Commands | Result |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS zsp-sat, 30 passed; not applicable: lock, levels, faults, record |
-| Frozen release | ports, pins, pin order, outline, placement | no change |
-| Cells moved / added / nets rerouted | 0 / 262 / 404 (twice the plan) | 0 / 151 / 342 |
-| Setup slack func, slow / typ / fast | >= 0 | +0.199 / +1.894 / +2.620 ns |
-| Hold slack func, slow / typ / fast | >= 0 | +0.230 / +0.133 / +0.066 ns |
-| Setup slack shift, slow / typ / fast | >= 0 | +2.352 / +7.499 / +10.316 ns |
-| Hold slack shift, slow / typ / fast | >= 0 | +0.297 / +0.178 / +0.091 ns |
-| Insertion clk_in / clk_div2 / clk_div4 | 2.7 / 3.2 / 3.2 ns | 2.304 / 2.438 / 2.123 ns |
-| Skew clk_in / clk_div2 / clk_div4 | <= 0.6 ns | 0.444 / 0.425 / 0.305 ns |
-| Crossings NCO / combs / FFT unload / readout | <= 0.5 ns | 0.169 / 0.318 / 0.461 / 0.479 ns |
-| Power at the workload | none | 49.46 mW |
-| Static IR drop per rail | <= 3% | 1.09 mV (0.091%) |
-| Scan chains | no chain over 915 flops | 7,295 flops in 8 chains of 909 to 915, all shift |
-| Flops behind clock gates | >= 90% | 91.1% of 7,295 |
-| Idle standard-cell power | <= 15% | 7.58% |
-| Four-state reset | no unknown control output | 0 failures |
-| Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, benches and chains all pass |
+| 1.3 | `git checkout release-1.3`, then `make signoff` | run clk-3-eco5 as base-eco; rebuilt at cb32fce, whose flow inputs are the same, its final DEF, netlist and SDC equal clk-3-eco5's byte for byte |
+| 1.4 | `git checkout release-1.4`, then `make sat-signoff SAT_ECO_VARIANT=sat-eco2` | release 1.3 as base-eco, then run sat-eco2 on it and its sign-off from the patched copy |
+
+## Release 1.5 against release 1.4
+
+In release 1.4 every copy of the 173 synthesized leaf gates drove its
+flops directly within 24 fF, so the trunk had to reach 2,961 gate copies
+(2.5 flops each) whose clock pins toggle on every edge whether open or
+not. In release 1.5 every leaf gate, the always-enabled, synchronizer and
+SRAM gates included, drives one level of buffers (`flow/scripts/leaf_tree.tcl`):
+at most 8 pins a buffer, sg13g2_buf_1 within 24 fF and sg13g2_buf_2 within
+40 fF, and a gate copy only where its buffers pass 30 fF. The tree builder
+builds only the four trunks, without dummy loads, and gate copies whose
+flops arrive early are padded at their clock pins (`leaf_balance.tcl`).
+Every stage times the slow corner at max RC and the fast corner at min RC,
+no delay cell goes on a path with less than 1 ns of setup slack at the
+slow corner, and the scan chains visit one clock tree's flops after
+another. The baseline c0 is release 1.4's flow unchanged on the folded
+sources. The table compares the three.
+
+| Figure | Release 1.4 (sat-eco2) | Baseline c0-eco | Release 1.5 (base-eco) | Target |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -0.020 ns, clock slew 154 ps on 6 pins | SIGNOFF PASS, 30 passed | SIGNOFF PASS |
+| Workload power (sign-off power_mw) | 49.46 mW | 49.08 mW | 40.10 mW | <= 45.0 mW |
+| Clock tree power (sign-off clock group, `make power-groups`) | 19.00 mW | 18.57 mW | 9.61 mW | <= 14.0 mW |
+| Standard-cell area (sign-off cell_area_um2) | 1,219,210 um2 | 1,216,867 um2 | 1,133,314 um2 | <= 1,170,000 um2 |
+| Utilization of the held outline, cells and macros | 57.9% | 57.9% | 56.7% | outline held |
+| Leaf gates, clock buffers (pads), leaf buffers | 2,961, 690, none | 2,954, 651, none | 910, 1,123 (814), 1,712 | reported |
+| Dummy loads of the tree | 1,270 | 1,315 | 0 | reported |
+| Delay cells, data buffers | 2,894, 8,279 | 2,683, 8,616 | 2,136, 8,923 | reported |
+| Delay cells on paths under 1 ns of slow setup slack (`make delay-cells`) | 185 of 2,888 | not measured | 0 of 2,128 | none |
+| Setup slack func, slow / typ / fast | +0.199 / +1.894 / +2.620 ns | -0.020 ns slow | +0.467 / +2.475 / +2.879 ns | >= 0 |
+| Hold slack func, slow / typ / fast | +0.230 / +0.133 / +0.066 ns | +0.085 ns fast | +0.249 / +0.155 / +0.068 ns | >= 0 |
+| Setup slack shift, slow / typ / fast | +2.352 / +7.499 / +10.316 ns | | +3.570 / +7.750 / +7.972 ns | >= 0 |
+| Hold slack shift, slow / typ / fast | +0.297 / +0.178 / +0.091 ns | | +0.276 / +0.170 / +0.094 ns | >= 0 |
+| Insertion clk_in / clk_div2 / clk_div4 (latest sink) | 2.304 / 2.438 / 2.123 ns | 2.267 / 2.280 / 2.153 ns | 2.385 / 2.541 / 2.390 ns | 2.7 / 3.2 / 3.2 ns |
+| Skew clk_in / clk_div2 / clk_div4 | 0.444 / 0.425 / 0.305 ns | 0.389 / 0.372 / 0.343 ns | 0.369 / 0.294 / 0.328 ns | <= 0.6 ns |
+| Crossings NCO / combs / FFT unload / readout | 0.169 / 0.318 / 0.461 / 0.479 ns | 0.167 / 0.241 / 0.326 / 0.390 ns | 0.096 / 0.359 / 0.381 / 0.188 ns | <= 0.5 ns |
+| Worst clock-pin slew at typical | within 150 ps | 154 ps | 126 ps | <= 150 ps |
+
+The trials between c0 and the final run, each judged at the tree and
+global route with power from the workload's activity, are in
+`runs/revision_c.rst` with their estimates. The counts of every stage come
+from `make cell-counts`; the delay-cell counts of release 1.4 and c0
+include their clock delay cells (2 and 3).
 
 ## Targets and measured results
 
-The table gives each target of the specification against what has been
-measured, with the run that gave it. Runs are recorded in `runs/`.
+The table gives every target of the mission and the specification with
+release 1.5's measured figure and the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off at 120 MHz, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 passed; not applicable: frozen, levels, faults, record | clk-3-eco5 |
-| Setup slack, func | >= 0 | slow +0.310 ns, typical +1.893 ns, fast +2.620 ns | clk-3-eco5 |
-| Hold slack, func | >= 0 | slow +0.230 ns, typical +0.133 ns, fast +0.064 ns | clk-3-eco5 |
-| Setup slack, shift | >= 0 | slow +2.377 ns, typical +7.516 ns, fast +10.331 ns | clk-3-eco5 |
-| Hold slack, shift | >= 0 | slow +0.297 ns, typical +0.178 ns, fast +0.091 ns | clk-3-eco5 |
-| Insertion delay clk_in | <= 2.7 ns | 2.304 ns latest sink, 2.096 ns mean (max RC) | clk-3-eco5 |
-| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.437 / 2.123 ns latest sink, 2.272 / 2.034 ns mean | clk-3-eco5 |
-| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.444, clk_div2 0.424, clk_div4 0.309 ns | clk-3-eco5 |
-| Crossing latency difference | <= 0.5 ns | NCO configuration 0.169, integrators to combs 0.317, FFT unload 0.451, accumulator to readout 0.478 ns | clk-3-eco5 |
-| Clock-pin slew at typical | <= 150 ps | met on every one of 7,275 clock pins (sign-off clocks, 10 of 10 items) | clk-3-eco5 |
-| Fanout, slew, capacitance | kit and SRAM limits | met (sign-off electrical, 19 of 19 items) | clk-3-eco5 |
-| Clock tree power | none | 18.98 mW of 49.41 mW at the workload, 12.24 mW in the macros (full-5-eco: 32.18 of 62.74 mW) | clk-3-eco5 |
-| Utilization | 52% outline | 57.9% of the core with cells and macros (full-5-eco: 60.1%) | clk-3-eco5 |
-| Outline | die 6,943,000 to 7,227,000 um2 | 7,085,060 um2, 3,160.80 x 2,241.54 um, aspect ratio 1.410 | clk-3-eco5 |
-| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, clock nets on Metal4 and Metal5, no router violation | clk-3-eco5 |
-| Grid layers | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps, TopMetal1 pins | clk-3-eco5 |
-| Static IR drop per rail | <= 3% | worst rail 1.087 mV (0.091%) at the workload's power | clk-3-eco5 |
-| Idle standard-cell power | <= 15% of workload | 3.02 mW idle against 40.41 mW at full load, 7.47% (typical corner, extracted parasitics; full-5-eco: 5.86%) | clk-3-eco5 |
-| Flops behind clock gates | >= 90% | 91.3% of 7,275 flops behind a live gate | clk-3-eco5 |
-| Scan chains | 8, about equal | 8 chains of 909 or 910 flops, all shift in simulation | clk-3-eco5 |
-| Four-state reset | no unknown control output | none unknown after the reset release, 0 failures | clk-3-eco5 |
+| Sign-off at 120 MHz, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 passed; not applicable: frozen, levels, faults, record | base-eco |
+| Setup slack, func | >= 0 | slow +0.467 ns, typical +2.475 ns, fast +2.879 ns | base-eco |
+| Hold slack, func | >= 0 | slow +0.249 ns, typical +0.155 ns, fast +0.068 ns | base-eco |
+| Setup slack, shift | >= 0 | slow +3.570 ns, typical +7.750 ns, fast +7.972 ns | base-eco |
+| Hold slack, shift | >= 0 | slow +0.276 ns, typical +0.170 ns, fast +0.094 ns | base-eco |
+| Insertion delay clk_in | <= 2.7 ns | 2.385 ns latest sink, 2.185 ns mean (max RC) | base-eco |
+| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.541 / 2.390 ns latest sink, 2.382 / 2.255 ns mean | base-eco |
+| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.369, clk_div2 0.294, clk_div4 0.328 ns | base-eco |
+| Crossing latency difference | <= 0.5 ns | NCO configuration 0.096, integrators to combs 0.359, FFT unload 0.381, accumulator to readout 0.188 ns | base-eco |
+| Clock-pin slew at typical | <= 150 ps | 125.6 ps worst of 7,295 clock pins (sign-off clocks, 10 of 10 items) | base-eco |
+| Fanout, slew, capacitance | kit and SRAM limits | met (sign-off electrical, 19 of 19 items) | base-eco |
+| Workload power | <= 45.0 mW | 40.10 mW, 12.23 mW of it in the macros | base-eco |
+| Clock tree power | <= 14.0 mW | 9.61 mW (sign-off clock group, checked by `make power-groups`) | base-eco |
+| Standard-cell area | <= 1,170,000 um2 | 1,133,314 um2 | base-eco |
+| Outline | die 6,943,000 to 7,227,000 um2 | 7,085,060 um2, 3,160.80 x 2,241.54 um, aspect ratio 1.410; utilization 56.7% of the core with cells and macros | base-eco |
+| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, no router violation | base-eco |
+| Grid layers | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps, TopMetal1 pins | base-eco |
+| Static IR drop per rail | <= 3% | worst rail VSS 1.67 mV (0.139%), VDD 0.70 mV, at the workload's power | base-eco |
+| Idle standard-cell power | <= 15% of workload | 6.52% (2.01 mW of standard-cell power at idle, typical corner, extracted parasitics) | base-eco |
+| Flops behind clock gates | >= 90% | 91.1% of 7,295 flops behind a live gate | base-eco |
+| Scan chains | 8, at most 915 flops | 8 chains of 911 or 912 flops, all shift in simulation | base-eco |
+| Four-state reset | no unknown control output | 0 failures | base-eco |
 | Burst with state swap | <= 64 clk_in cycles | 50 | bench workload |
 | Transform | <= 10,500 clk_div2 cycles | 10,311 | bench workload |
 | Lost samples, 8 windows at D = 16 | 0 | 0 | bench workload |
 | Lost samples, 2 windows at D = 4 | 0 | 0 | bench rate2x4 |
 | WIN_LOST saturation | 0xFFFF | 0xFFFF after 65,536 and 65,600 lost samples, 0 after its clear | `make lost-bench` |
-| Coverage | 90% lines and branches | 99.81% lines, 99.50% branches | clk-3-eco5 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | clk-3-eco5 sign-off |
-| Instances | about 31,000 (estimate) | 53,609 logic cells at CIC order 3 from synthesis, without buffers; 78,096 standard cells placed, fill aside, of them 2,960 clock gates, 9,052 buffers, 2,881 delay cells and 207 antenna diodes | clk-3-eco5 |
+| Coverage | 90% lines and branches | 99.81% lines (1,570 of 1,573), 99.50% branches (801 of 805) | base-eco sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
+| Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
+| Instances | about 31,000 (estimate) | 53,609 logic cells at CIC order 3 from synthesis, without buffers; 75,910 standard cells placed, fill and diodes aside | base-eco |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model, the whole RTL at
-full size, the self-checking testbench with twelve runs, the saturation
-run and the root-clock bench, the constraints of both modes, synthesis
-with inferred clock gates, scan stitching, the floorplan and power grid,
-the two-level clock tree with its insertion delay, skew and crossing
-targets met on the routed block at max RC (`make clock-figures` on run
-clk-3-eco5; 4.784 ns at clk_in in full-5-eco), routing, antennas with the
-SRAMs' own metal counted at their inputs, fill cells, GDS, the ECO stage,
-one-command `make signoff` with SIGNOFF PASS, the views with the pins'
-antenna figures in the LEF and the input figures counted from the pin,
-read back within their tolerances at both corners, the own checks (scan
-shift, four-state reset, gated flops, clock figures, idle power, views),
-and CI (`.ci/run` in a fresh clone beside the locked limits, with
-CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path:
-on 3ac925f, which names release 1.4 and runs the revision's design and
-bench checks as well, passed in 19 minutes, lock check 2 of 2 (e53e644 in
-20 minutes), and the later commits change only the README; earlier, 4838c35 passed in 21
-minutes and 3d561a4 in 27 minutes while the sign-off ran beside it). The kit's whole DRC deck with its extra rules ran to
-completion on the GDS of clk-3-eco4 (14,090 s: no marker but the density
-rules', `runs/extra_drc.rst`) and was not repeated on clk-3-eco5, which
-differs from it in 18 diodes and the wires of the nets around them; the
-sign-off's DRC, without those rules as its release bars leave them out
-above 10,000 cells, passed on clk-3-eco5.
+Closed: the specification (doc/) with the saturation flags as part of the
+block, the reference model, the RTL at full size, the self-checking
+testbench with twelve runs, the saturation run and the root-clock bench
+with the saturation event in its activity, the constraints of both modes,
+synthesis with inferred clock gates, scan stitching by clock tree, the
+floorplan and power grid, the two-level clock tree with a buffer level
+below every leaf gate and its insertion delay, skew and crossing targets
+met on the routed block at max RC, routing, antennas with the SRAMs' own
+metal counted at their inputs, GDS, the ECO stage, one-command `make
+signoff` with SIGNOFF PASS and the goals on power and area, the views,
+the own checks (scan shift, four-state reset, gated flops, clock figures,
+idle power, clock tree power, views), and CI (CI_LINE).
 
 Nothing is listed in `signoff/pending`. The items below lie outside the
 sign-off configuration:
 
-- No fill is drawn, and the sign-off does not check density. The kit's
-  density deck on the GDS of clk-3-eco4 gives Activ 29.7%, Metal1 26.8%,
-  Metal2 19.6%, Metal3 22.3%, Metal4 21.7% and Metal5 10.1%, against
-  minimums of 35%, and TopMetal1 5.9% against 25%: the chip's fill must
-  bring them up (`runs/extra_drc.rst`).
-- The kit's antenna deck as it is found no marker on the GDS of
-  clk-3-eco5, and the sign-off's antenna check passed. A stricter copy of
-  the deck, in which a driver counts only where it joins the net by the
-  layer being checked, flags one gate: an input of the flop
-  u_fft.tag_twiddle[0] at a cumulative ratio of 200.4 against 200, which
-  OpenROAD's check reads under the limit. No diode was added for it. On
-  clk-3-eco4 the same copy had flagged seven gates inside SRAMs as well, at
-  up to 226.0; the ECO's diodes at the SRAM inputs removed them
-  (`runs/extra_drc.rst`).
-- Revision B: the W1C of a saturation bit and a new event of its window in
-  one cycle has no bench case, since no port shows that cycle (a scratch
-  RTL in which the W1C wins passed every run); two of its four new
-  register-port leaf groups read 26.9 and 25.0 fF on the 24 fF estimate,
-  with clk_div4 skew and insertion unchanged; no release run
-  (`signoff run --release`) was made of it; the root-clock bench models
-  the release's wake terms and was not run on it; its sign-off from the
-  patched copy has no lock to compare, which the release's sign-off and
-  CI check (`runs/eco_sat.rst` section 6).
+- No fill is drawn, and the sign-off does not check density; the chip's
+  fill must bring Activ and the metals to their minimums, as measured on
+  release 1.3 (`runs/extra_drc.rst`). The kit's extra DRC rules and the
+  stricter antenna reading were not run on release 1.5.
+- The W1C of a saturation bit and a new event of its window in one cycle
+  has no bench case, since no port shows that cycle, and no run has the
+  saturation event as the only term that keeps the block awake
+  (doc/verification.rst section 13.4).
 - Mutants 21, 28 and 104 survive the sign-off's draw. They change nothing
   that the ports show, and the root-clock bench checks the rule that each
   breaks (doc/verification.rst section 10).
+- The data buffers were located (`scripts/buffer_sites.py`) but not
+  reduced: of release 1.5's 8,923, 5,564 at global route stand in fanout
+  trees (1,404 in the scan_en tree alone), 564 drive macro pins and 463
+  drive nets over 500 um. Release 1.5 has 307 more than c0-eco, from the
+  longer scan chains and the enable nets of the gate copies.
+- The leaf padding takes 814 sg13g2_buf_1 (0.9 mW at global route by
+  `make stage-power`, trial c4), against the about 100 estimated.
 
 ## Tools
 
@@ -217,18 +173,17 @@ with numpy and pytest.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every stage from synthesis to GDS, the ECO, the views, then `signoff run signoff/zsp.toml` on the ECO variant and the own checks: scan-sim, xsim, clock-figures, gated-flops, idle-power, views-check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to GDS, the ECO, the views, then `signoff run signoff/zsp.toml` on the ECO variant and the own checks: scan-sim, xsim, clock-figures, gated-flops, idle-power, power-groups, views-check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make ci` | the CI checks: model tests, sign-off lock, design, bench, mutants and coverage, the flow through placement with its own checks, early sign-off, floorplan and chain check, four-state check and gated-flop share, the root-clock bench, the saturation run, and the checks that must fail on bad inputs |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` | flow stages; each reruns when the hash of its inputs changes |
 | `make views`, `views-check`, `views-update` | hand-off views in build/views (GDS, LEF, Liberty slow and fast, netlists with and without supplies, SPEF, SDC, scan chain order files), their read-back, and the copy of the small ones to `views/` |
 | `make clock-figures`, `clock-bench`, `lost-bench` | insertion delay, skew and crossings of the tree; the root-clock bench on every run; the WIN_LOST saturation run |
+| `make power-groups`, `cell-counts`, `delay-cells` | power by group and the clock tree bound of 14.0 mW from the sign-off's data; leaf gates, clock and leaf buffers, delay cells and buffers at each stage; the setup slack of every delay cell at the slow corner |
 | `make stage-power` | workload power of the database in `STAGE_POWER_ODB` at any stage, from the sign-off's activity, with parasitics from the placement, the global routes or a SPEF; the instance table and group list in the sign-off's formats and a one-line summary (`runs/stage_power.rst`) |
 | `make report`, `make image`, `make image-routed` | placed timing per clock, the layout pictures |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's expected results from the model |
-| `make sat-src`, `sat-synth`, `sat-bench` | revision B: the patched copy in build/sat/src, its synthesis by the release's script, its design and bench checks (run by CI) |
-| `make sat-eco`, `sat-views`, `sat-views-update`, `sat-signoff`, `sat-record`, `sat-image` | revision B: the ECO on the release's final database, its views in build/sat/views and views/sat, `signoff run signoff/zsp_sat.toml` from the copy and every own check on the revision, the record's zsp-sat rows, the picture of the new cells; `SAT_ECO_VARIANT=sat-eco2` names run sat-eco2's folder |
 
-Every own check has a `-bad` target that must fail on a broken input.
+Every own check that `make signoff` runs has a `-bad` target that must fail on a broken input; `make delay-cells` was seen to fail on release 1.4's database (185 of 2,888 delay cells under 1 ns).
 `.ci/run` calls `make ci`. build/ holds every generated file and is never
 committed; the large views (GDS, netlists, SPEF) are built there by
 `make views`. Runs named in `runs/` are flow variants (`FLOW_VARIANT`) of
@@ -247,7 +202,6 @@ variant `base` and its ECO `base-eco`.
 | `flow/` | ORFS configuration and hook scripts, from synthesis to the ECO |
 | `scripts/` | own checks, views, reports and the stage runner |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `views/` | the committed LEF, Liberty and SDC views of release 1.3's final database, and in `views/sat/` those of revision B |
-| `eco/` | the patches of revision B (RTL, bench, model, cases) |
+| `views/` | the committed LEF, Liberty and SDC views of release 1.5's final database |
 | `doc/` | specification, interface, units, floorplan, budgets, review, verification, integration notes, release note |
 | `runs/` | table and records of the runs |
