@@ -49,7 +49,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(CONSTRAINTS) \
     flow/scripts/floorplan.tcl flow/scripts/keepout.tcl flow/scripts/clock_root.tcl flow/scripts/pdn.tcl flow/scripts/tracks.tcl \
     flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
 
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/pin_positions.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl \
     flow/scripts/skip_io.tcl flow/scripts/leaf_tree.tcl
 
 CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
