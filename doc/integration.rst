@@ -231,26 +231,34 @@ listed in the README.
 ==================
 
 The figures of the routed block that matter at the top are given below.
-The clock figures come from ``make clock-figures`` on run clk-3-eco5 with
-its extraction at max RC for the slow corner and min RC for the fast one,
-and the others from the sign-off of the same run, at the slow corner unless
-noted. The README gives every target with its run.
+The clock figures come from ``make clock-figures`` on run base-eco
+(release 1.5) with its extraction at max RC for the slow corner and min RC
+for the fast one, and the others from the sign-off of the same run, at the
+slow corner unless noted. The README gives every target with its run.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
 Die                                 3,160.80 x 2,241.54 um (7.09 mm2)
-Standard cells                      78,096 without fill, 1.216 mm2
-Utilization, cells and macros       57.9% of the core (outline sized at 52%)
-clk_in insertion delay              2.096 ns mean, 2.304 ns latest sink
-clk_div2 insertion delay            2.272 ns mean, 2.437 ns latest sink
-clk_div4 insertion delay            2.034 ns mean, 2.123 ns latest sink
-Insertion delay at the fast corner  0.92, 0.99 and 0.88 ns mean
-Skew within a clock                 0.444, 0.424 and 0.309 ns
-Workload power                      49.41 mW, 18.98 mW of it in the clock
-                                    tree and 12.24 mW in the macros
-Static IR drop                      1.09 mV (0.09%) of the 3% share
+Standard cells                      75,910 without fill and diodes, 1.133 mm2
+Utilization, cells and macros       56.7% of the core (outline sized at 52%)
+clk_in insertion delay              2.185 ns mean, 2.385 ns latest sink
+clk_div2 insertion delay            2.382 ns mean, 2.541 ns latest sink
+clk_div4 insertion delay            2.255 ns mean, 2.390 ns latest sink
+Insertion delay at the fast corner  0.94, 1.02 and 0.96 ns mean
+Skew within a clock                 0.369, 0.294 and 0.328 ns
+Workload power                      40.10 mW, 9.61 mW of it in the clock
+                                    tree and 12.23 mW in the macros
+Idle standard-cell power            2.01 mW, 6.52% of the workload's
+Static IR drop                      1.67 mV (0.14%) of the 3% share, VSS
 ==================================  ==========================================
+
+Every flop and SRAM clock pin sits behind a root gate at the spine, a
+trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 910 copies) and
+one leaf buffer (sg13g2_buf_1 or sg13g2_buf_2, 1,712 of them). The buffers
+below a closed leaf gate do not toggle. The block's clock input sees the
+scan clock mux only, so the chip's tree drives one pin per clock port as
+before.
 
 The four crossings are listed below with the largest latency difference
 between a launch and a capture sink of the crossing's paths, and the worst
@@ -261,14 +269,14 @@ earlier.
 =============================  =======  ===========  ==========
 Crossing                       Diff     Setup slow   Hold fast
 =============================  =======  ===========  ==========
-configuration into the NCO     -0.169   5.843        0.205
-integrators to combs           0.317    2.541        0.117
-FFT unload to the accumulator  -0.451   1.091        0.121
-accumulator to readout         -0.478   0.310        0.103
+configuration into the NCO     -0.096   5.624        0.218
+integrators to combs           0.359    2.394        0.142
+FFT unload to the accumulator  -0.381   1.164        0.173
+accumulator to readout         0.188    1.193        0.175
 =============================  =======  ===========  ==========
 
 All figures are in ns. The crossing limit is 0.5 ns. A chip tree that
-balances to this block should allow for 2.1 ns from the clk_in pin to the
+balances to this block should allow for 2.2 ns from the clk_in pin to the
 block's registers at the slow corner and 0.9 ns at the fast corner.
 
 10 Views

@@ -16,7 +16,8 @@ doc/interface.rst sections 5.2 and 5.6), now in the sources themselves,
 laid out again from synthesis to GDS with a clock structure and repair
 planned for power. Its layout is run base-eco, the final run of
 runs/revision_c.rst, built by ``make eco`` of commit e155e23 in an empty
-build folder. It is commit RELEASE_COMMIT.
+build folder. Release 1.5 is not recorded from this layout, because its
+pins moved within their edge regions (below).
 
 Every leaf clock gate drives one level of buffers, the tree builder builds
 only the trunks to the 910 gate copies, early gate copies are padded at
@@ -32,7 +33,10 @@ database printed::
 
 with the goals on power and area met, and every own check that followed
 passed (scan shift, four-state reset, clock figures, gated flops 91.1%,
-idle power 6.52%, clock tree power 9.61 mW, views read-back). RELEASE_RUN_NOTE
+idle power 6.52%, clock tree power 9.61 mW, views read-back). The release run on the same database and views
+(``signoff run signoff/zsp.toml -D variant=base-eco --release`` of commit
+85e7927) printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen,
+levels, faults``, the record 24 of 24 included.
 
 The table compares the release with release 1.4. Figures are the
 sign-off's at the workload and the slow corner, and the clock figures are
@@ -54,8 +58,11 @@ Skew, worst clock               0.444 ns        0.369 ns
 Worst crossing                  0.479 ns        0.381 ns
 ==============================  ==============  ==============
 
-The block's pins, outline, macro placement, grid, constraints and modes
-are those of release 1.4, and the views in views/ are renewed. The
+The block's outline, macro placement, grid, constraints, modes and pin
+edges are those of release 1.4, and the views in views/ are renewed. The
+pin placer placed the pins afresh within their edge regions, so 100 of
+the 181 signal pins stand up to 266 um (spec_valid) from their places in
+release 1.4 along the same edges. The
 integration notes (doc/integration.rst) give the new clock latencies and
 power. Open beside the sign-off, as for release 1.4: no fill, the extra DRC
 rules and the stricter antenna reading not run, the W1C against a

@@ -171,21 +171,21 @@ script on its databases). Leaf buffers are the buffers below the leaf
 gates, clock buffers the rest of the tree with c4's pads, delay cells and
 buffers those on data nets.
 
-==============  ==========  ==============  ============  ============  ============
-Stage           Run         Leaf gates      Clock buffers Leaf buffers  Delay cells,
-                                            (dummies)                   buffers
-==============  ==========  ==============  ============  ============  ============
-placement       c0          173             3 (0)         0             0, 7,590
-placement       base        960             3 (0)         1,814         0, 8,530
-tree            c0          2,844           649 (1,315)   0             2,261, 8,417
-tree            base        910             1,121 (0)     1,712         1,798, 8,820
-global route    c0          2,844           651 (1,315)   0             2,437, 8,491
-global route    base        910             1,123 (0)     1,712         1,889, 8,899
-route           c0          2,844           651 (1,315)   0             2,437, 8,491
-route           base        910             1,123 (0)     1,712         1,889, 8,899
-ECO             c0-eco      2,954           651 (1,315)   0             2,680, 8,616
-ECO             base-eco    910             1,123 (0)     1,712         2,134, 8,923
-==============  ==========  ==============  ============  ============  ============
+==============  ==========  ============  ===============  ==============  ==============
+Stage           Run         Leaf gates    Clock buffers    Leaf buffers    Delay cells,
+                                          (dummies)                        buffers
+==============  ==========  ============  ===============  ==============  ==============
+placement       c0          173           3 (0)            0               0, 7,590
+placement       base        960           3 (0)            1,814           0, 8,530
+tree            c0          2,844         649 (1,315)      0               2,261, 8,417
+tree            base        910           1,121 (0)        1,712           1,798, 8,820
+global route    c0          2,844         651 (1,315)      0               2,437, 8,491
+global route    base        910           1,123 (0)        1,712           1,889, 8,899
+route           c0          2,844         651 (1,315)      0               2,437, 8,491
+route           base        910           1,123 (0)        1,712           1,889, 8,899
+ECO             c0-eco      2,954         651 (1,315)      0               2,680, 8,616
+ECO             base-eco    910           1,123 (0)        1,712           2,134, 8,923
+==============  ==========  ============  ===============  ==============  ==============
 
 The workload power by group (mW) of the baseline and the final run, both
 from their sign-off data by ``make power-groups``, is this.

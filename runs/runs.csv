@@ -39,3 +39,10 @@ clk-3-eco4,CIC order 3,final,0.310,0.000,0.064,0.00%,0,1216234,"ECO of eeba4fc a
 clk-3-eco5,CIC order 3,final,0.310,0.000,0.064,0.00%,0,1216256,"ECO of 95c5959: the ECO of clk-3-eco4 with an sg13g2_antennanp beside each of 18 SRAM inputs over 90% of the antenna ratio counted with the macro's own metal; shift constraints of b3ab286; SIGNOFF PASS (30 passed), make signoff --record of 3d561a4; every own check passed, views-check included; stricter antenna deck 1 gate at 200.4, none inside an SRAM"
 sat-eco,CIC order 3 + revision B,final,,,,0.00%,0,,"Revision B ECO of 324c792 on the rebuilt release database: 131 cells and 15 delay cells, 18 diodes; equiv, frozen and slack passed; electrical failed on 18 select pins (3.27 ns slew), two taps over 300 fF and six nets over a fanout of 8; not signed off"
 sat-eco2,CIC order 3 + revision B,final,0.199,0.000,0.066,0.00%,0,1219210,"Revision B ECO of 58de03e: 136 cells, 15 delay cells, 3 diodes, 151 nets added and 73 changed, 342 nets rerouted, no release cell moved; SIGNOFF PASS zsp-sat (30 passed), make sat-signoff --record of e53e644; every own check passed"
+c0,revision C (B folded),grt,0.04,,0.10,0.00%,,1204640,"Baseline: release 1.4's flow unchanged on the folded sources (9d97cc5); 2,844 leaf gates, 651 clock buffers, 1,315 dummy loads, 2,437 delay cells; stage power 49.74 mW, clock 18.65 mW"
+c0-eco,revision C (B folded),final,-0.020,,0.085,0.00%,0,1216867,"Baseline ECO; sign-off from a copy of f9e45ef with its own views: SIGNOFF FAIL (27 passed; slack -0.020 ns readout rd_pointer to spec_power, clock slew 154 ps on 6 pins, record); power 49.08 mW, clock group 18.57 mW"
+c1,revision C (B folded),grt,-0.34,,0.10,,,,"One buffer level below every leaf gate (buf_2, 40 fF; gate copy per 30 fF), trunks only; 925 leaf gates, 1,717 leaf buffers; stage power 40.91 mW, clock 10.03 mW; FFT unload crossing 0.505 ns"
+c2,revision C (B folded),grt,-0.35,,0.10,,,,"c1 with buf_1 within 24 fF, no dummy loads, the builder's insertion delay, hold cells kept to 1 ns of setup slack; clock 9.31 mW; readout crossing 0.588 ns; 2,978 delay cells"
+c3,revision C (B folded),grt,-0.34,,0.10,,,1120512,"c2 with scan chains by clock tree; delay cells 1,825 after the tree (c2: 2,873); clock 9.15 mW; skew 0.49 ns against the worst setup path"
+c4,revision C (B folded),grt,-0.15,,0.10,0.00%,,1126421,"c3 with early gate copies padded (814 buf_1); skew 0.305/0.307/0.277 ns, crossings within 0.386 ns; clock 10.06 mW, total 40.81 mW"
+base-eco,revision C (B folded),final,0.467,0.000,0.068,0.00%,0,1133314,"make eco of e155e23 and make signoff --record of 35c1c4d in an empty build folder: SIGNOFF PASS (30 passed, goals 9 of 9); power 40.10 mW, clock 9.61 mW; every own check passed; 100 of 181 pins moved along their edges against release 1.4"

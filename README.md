@@ -18,14 +18,14 @@ macro columns in data-flow order (staging, state_cic and state_fir at the
 west, the frame buffers, the FFT buffers, the accumulators at the east),
 the logic along the central spine, and signal wires on Metal2 to Metal5.
 
-**Release 1.5 (revision C): signed off.** Revision C folds revision B's
+**Revision C: signed off, release 1.5 not yet recorded.** Revision C folds revision B's
 saturation flags into the sources (same function as release 1.4, ID
 0x5A535002) and rebuilds the block from synthesis to GDS with a clock
 structure and repair planned for power. `make signoff
 SIGNOFF_FLAGS=--record` of commit 35c1c4d, in an empty build folder (run
 base and its ECO base-eco, flow inputs of commit e155e23), printed
 `SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults,
-record`, with both new goals met, and every own check that followed passed: scan shift of all 8 chains, four-state reset, clock figures, gated flops 91.1%, idle power 6.52%, clock tree power 9.61 mW against 14.0 mW, and the read-back of the views. RELEASE_RUN Nothing is
+record`, with both new goals met, and every own check that followed passed: scan shift of all 8 chains, four-state reset, clock figures, gated flops 91.1%, idle power 6.52%, clock tree power 9.61 mW against 14.0 mW, and the read-back of the views. The release run on the same database and views (`signoff run signoff/zsp.toml -D variant=base-eco --release` of commit 85e7927, with that run's record) printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`. Release 1.5 is not recorded from this layout, because its pin placer placed the pins afresh within their edge regions and 100 of the 181 signal pins moved from release 1.4's places (section below); commit e45a139 fixes every pin at release 1.4's place. Nothing is
 listed in `signoff/pending`. The run record is `runs/revision_c.rst`; the
 release note is `doc/release.rst`. Every figure of release 1.5 below comes
 from that run unless the table names another.
@@ -137,7 +137,7 @@ met on the routed block at max RC, routing, antennas with the SRAMs' own
 metal counted at their inputs, GDS, the ECO stage, one-command `make
 signoff` with SIGNOFF PASS and the goals on power and area, the views,
 the own checks (scan shift, four-state reset, gated flops, clock figures,
-idle power, clock tree power, views), and CI (CI_LINE).
+idle power, clock tree power, views), and CI (`.ci/run` in fresh clones beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, at 4 threads beside a flow run at 8: e155e23 passed in 25 minutes and 85e7927 in 30 minutes, lock 3 of 3).
 
 Nothing is listed in `signoff/pending`. The items below lie outside the
 sign-off configuration:
@@ -158,6 +158,11 @@ sign-off configuration:
   trees (1,404 in the scan_en tree alone), 564 drive macro pins and 463
   drive nets over 500 um. Release 1.5 has 307 more than c0-eco, from the
   longer scan chains and the enable nets of the gate copies.
+- Pins: run base-eco placed its pins afresh within the same edge regions,
+  so 100 of the 181 signal pins stand up to 266 um (spec_valid) from their
+  places in release 1.4. Commit e45a139 puts every signal pin exactly where
+  release 1.4 has it (`flow/scripts/pin_positions.tcl`); its layout was
+  not finished at this commit.
 - The leaf padding takes 814 sg13g2_buf_1 (0.9 mW at global route by
   `make stage-power`, trial c4), against the about 100 estimated.
 
