@@ -132,7 +132,10 @@ unset_dont_use $delay_cells
 # driven by sg13g2_buf_1 repeaters that the repair had added: the repair
 # sees the nets it makes without wires (EST-0027), since the extracted
 # parasitics cover only the nets that existed. So every buffer that drives
-# an SRAM input is made at least sg13g2_buf_4, and every output whose
+# an SRAM input is made at least sg13g2_buf_4, and every logic cell of the
+# single strength that drives one takes the next size (a nand2_1 drove
+# state_fir's B_DIN[21] over 122 um at 0.607 ns in the run with release
+# 1.4's pins). Every output whose
 # extracted load passes 80% of the limit gets a buffer at the pin. Timing
 # repair follows and sees both.
 set slow [sta::find_scene slow]
@@ -151,9 +154,16 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} {
             foreach other [$net getITerms] {
                 set driver [$other getInst]
-                if {[$other isOutputSignal] && [dict exists $stronger [[$driver getMaster] getName]]
-                    && [lsearch -exact $drivers [$driver getName]] < 0} {
-                    replace_cell [$driver getName] [dict get $stronger [[$driver getMaster] getName]]
+                set master [[$driver getMaster] getName]
+                if {![$other isOutputSignal] || [lsearch -exact $drivers [$driver getName]] >= 0} {
+                    continue
+                }
+                if {[dict exists $stronger $master]} {
+                    replace_cell [$driver getName] [dict get $stronger $master]
+                    lappend drivers [$driver getName]
+                } elseif {![regexp {dfrbp|dlygate|slgcp} $master] && [regsub {_1$} $master {_2} larger]
+                          && [[ord::get_db] findMaster $larger] ne "NULL"} {
+                    replace_cell [$driver getName] $larger
                     lappend drivers [$driver getName]
                 }
             }
