@@ -386,11 +386,11 @@ the targets. Each was fixed in the plan and given a run.
 ====  ======================================  ========  ======================================  ======================  ========================
 ID    Failing case                            Severity  Fix, or reason for none                 Covered by              Result
 ====  ======================================  ========  ======================================  ======================  ========================
-E1    With buffer levels below the gated      serious   Every gate cell of the leaf level,      clock figures at the    passed. base-eco: skew
-      groups only, the always-enabled gates             always-enabled and SRAM gates           tree and global route   0.369, 0.294 and 0.328
+E1    With buffer levels below the gated      serious   Every gate cell of the leaf level,      clock figures at the    passed. Release 1.5: skew
+      groups only, the always-enabled gates             always-enabled and SRAM gates           tree and global route   0.392, 0.344 and 0.289
       of the divider, idle flop,                        included, drives one level of buffers   of every trial, and     ns, configuration
-      synchronizers and register port and               (leaf_tree.tcl), and the gate copies    the delay cells on      crossing 0.096 ns
-      the SRAM gates would arrive one or two            whose flops arrive early are padded at  register-port paths     (release 1.4: 0.169); 84
+      synchronizers and register port and               (leaf_tree.tcl), and the gate copies    the delay cells on      crossing 0.141 ns
+      the SRAM gates would arrive one or two            whose flops arrive early are padded at  register-port paths     (release 1.4: 0.169); 81
       buffer stages (0.2 to 0.4 ns) before              their clock pins (leaf_balance.tcl).                            delay cells on
       the gated flops. The configuration                All of them hang on the one trunk of                            register-port paths against 335
       crossing, clk_div4 skew and the                   their clock.                                                    in release 1.4. c1 to c3
@@ -409,14 +409,14 @@ E3    Removing gate copies and delay cells    minor     The outline is held by t
       percent, so utilization at the same               against it. The floorplan check holds   utilization row         utilization 56.7% at the
       outline falls below the 52% that sized            the outline, not the measured ratio.                            end (55.86% at
       it.                                                                                                               placement), cell area
-                                                                                                                        1,133,314 um2.
+                                                                                                                        1,134,004 um2.
                                                                                                                         check-floorplan-bad fails on a
                                                                                                                         die 100 um wider
 E4    The clock target needs a cut of about   remark    Confirmed from c0's breakdown before    power-groups on c0 and  passed. Tree above the
-      5 mW, which must come from the leaf               the trials: the tree above the leaf     on the final run        leaf gates 12.15 to 5.42
+      5 mW, which must come from the leaf               the trials: the tree above the leaf     on the final run        leaf gates 12.15 to 5.46
       gates and the tree above them, and the            gates and the leaf gates hold 16.5 of                           mW, leaf gates 4.37 to
-      area bound of no growth was too easy.             the 18.6 mW. The area goal is                                   1.31 mW, leaf nets and
+      area bound of no growth was too easy.             the 18.6 mW. The area goal is                                   1.30 mW, leaf nets and
                                                         1,170,000 um2 and the power goal 45.0                           buffers 2.05 to 2.88 mW;
-                                                        mW, both in signoff/zsp.toml.                                   clock group 9.61 mW,
-                                                                                                                        total 40.10 mW
+                                                        mW, both in signoff/zsp.toml.                                   clock group 9.64 mW,
+                                                                                                                        total 40.17 mW
 ====  ======================================  ========  ======================================  ======================  ========================

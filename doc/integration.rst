@@ -31,7 +31,7 @@ leave on the east edge at the spine. The register port is placed at the
 north edge above the combs and FIR, and the clocks, reset and scan pins
 share the south edge at the gap between macro columns 2 and 3. The pin
 groups are listed below with their positions in the LEF view of run
-clk-3-eco5. A span gives the lowest and highest coordinate of the group's
+clk-3-eco5, which releases 1.4 and 1.5 keep exactly. A span gives the lowest and highest coordinate of the group's
 pin shapes along its edge, from the die origin at the lower left corner
 (x on the north and south edges, y on the west and east edges). The budget
 is the outside part of a clocked port's delay, counted from the common edge
@@ -231,8 +231,8 @@ listed in the README.
 ==================
 
 The figures of the routed block that matter at the top are given below.
-The clock figures come from ``make clock-figures`` on run base-eco
-(release 1.5) with its extraction at max RC for the slow corner and min RC
+The clock figures come from ``make clock-figures`` on run base-eco of
+commit b3aef92 (release 1.5) with its extraction at max RC for the slow corner and min RC
 for the fast one, and the others from the sign-off of the same run, at the
 slow corner unless noted. The README gives every target with its run.
 
@@ -240,22 +240,22 @@ slow corner unless noted. The README gives every target with its run.
 Figure                              Value
 ==================================  ==========================================
 Die                                 3,160.80 x 2,241.54 um (7.09 mm2)
-Standard cells                      75,910 without fill and diodes, 1.133 mm2
+Standard cells                      75,974 without fill and diodes, 1.134 mm2
 Utilization, cells and macros       56.7% of the core (outline sized at 52%)
-clk_in insertion delay              2.185 ns mean, 2.385 ns latest sink
-clk_div2 insertion delay            2.382 ns mean, 2.541 ns latest sink
-clk_div4 insertion delay            2.255 ns mean, 2.390 ns latest sink
-Insertion delay at the fast corner  0.94, 1.02 and 0.96 ns mean
-Skew within a clock                 0.369, 0.294 and 0.328 ns
-Workload power                      40.10 mW, 9.61 mW of it in the clock
-                                    tree and 12.23 mW in the macros
-Idle standard-cell power            2.01 mW, 6.52% of the workload's
-Static IR drop                      1.67 mV (0.14%) of the 3% share, VSS
+clk_in insertion delay              2.215 ns mean, 2.424 ns latest sink
+clk_div2 insertion delay            2.400 ns mean, 2.545 ns latest sink
+clk_div4 insertion delay            2.309 ns mean, 2.426 ns latest sink
+Insertion delay at the fast corner  0.95, 1.02 and 0.99 ns mean
+Skew within a clock                 0.392, 0.344 and 0.289 ns
+Workload power                      40.17 mW, 9.64 mW of it in the clock
+                                    tree and 12.24 mW in the macros
+Idle standard-cell power            2.02 mW, 6.54% of the workload's
+Static IR drop                      0.92 mV (0.08%) of the 3% share, VSS
 ==================================  ==========================================
 
 Every flop and SRAM clock pin sits behind a root gate at the spine, a
-trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 910 copies) and
-one leaf buffer (sg13g2_buf_1 or sg13g2_buf_2, 1,712 of them). The buffers
+trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 909 copies) and
+one leaf buffer (sg13g2_buf_1 or sg13g2_buf_2, 1,703 of them). The buffers
 below a closed leaf gate do not toggle. The block's clock input sees the
 scan clock mux only, so the chip's tree drives one pin per clock port as
 before.
@@ -269,10 +269,10 @@ earlier.
 =============================  =======  ===========  ==========
 Crossing                       Diff     Setup slow   Hold fast
 =============================  =======  ===========  ==========
-configuration into the NCO     -0.096   5.624        0.218
-integrators to combs           0.359    2.394        0.142
-FFT unload to the accumulator  -0.381   1.164        0.173
-accumulator to readout         0.188    1.193        0.175
+configuration into the NCO     -0.141   5.741        0.226
+integrators to combs           0.263    1.541        0.139
+FFT unload to the accumulator  -0.285   1.340        0.199
+accumulator to readout         0.221    1.126        0.138
 =============================  =======  ===========  ==========
 
 All figures are in ns. The crossing limit is 0.5 ns. A chip tree that

@@ -14,29 +14,26 @@ Release 1.5 is revision C of the block: the function of release 1.4 (ID
 0x5A535002, saturation flags in IRQ_STATUS and IRQ_ENABLE bits 26:19,
 doc/interface.rst sections 5.2 and 5.6), now in the sources themselves,
 laid out again from synthesis to GDS with a clock structure and repair
-planned for power. Its layout is run base-eco, the final run of
-runs/revision_c.rst, built by ``make eco`` of commit e155e23 in an empty
-build folder. Release 1.5 is not recorded from this layout, because its
-pins moved within their edge regions (below).
+planned for power. Its layout is run base-eco of commit b3aef92, built by
+``make eco`` in an empty build folder (runs/revision_c.rst section 4). It
+is recorded by the commit that renews its views and record.
 
 Every leaf clock gate drives one level of buffers, the tree builder builds
-only the trunks to the 910 gate copies, early gate copies are padded at
+only the trunks to the 909 gate copies, early gate copies are padded at
 their clock pins, every stage times each corner at its own RC, no delay
 cell goes on a path under 1 ns of setup slack at the slow corner, and the
 scan chains visit one clock tree after another (doc/budgets.rst section 3,
-doc/specification.rst section 5).
+doc/specification.rst section 5). Every signal pin stands exactly where
+release 1.4 has it.
 
-``make signoff SIGNOFF_FLAGS=--record`` of commit 35c1c4d on that
-database printed::
+``make signoff SIGNOFF_FLAGS=--record`` of commit b3aef92 on that
+database, with views/ renewed first, printed::
 
     SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
 
 with the goals on power and area met, and every own check that followed
 passed (scan shift, four-state reset, clock figures, gated flops 91.1%,
-idle power 6.52%, clock tree power 9.61 mW, views read-back). The release run on the same database and views
-(``signoff run signoff/zsp.toml -D variant=base-eco --release`` of commit
-85e7927) printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen,
-levels, faults``, the record 24 of 24 included.
+idle power 6.54%, clock tree power 9.64 mW, views read-back).
 
 The table compares the release with release 1.4. Figures are the
 sign-off's at the workload and the slow corner, and the clock figures are
@@ -45,24 +42,21 @@ sign-off's at the workload and the slow corner, and the clock figures are
 ==============================  ==============  ==============
 Figure                          Release 1.4     Release 1.5
 ==============================  ==============  ==============
-Workload power                  49.46 mW        40.10 mW
-Clock tree power                19.00 mW        9.61 mW
-Standard-cell area              1,219,210 um2   1,133,314 um2
+Workload power                  49.46 mW        40.17 mW
+Clock tree power                19.00 mW        9.64 mW
+Standard-cell area              1,219,210 um2   1,134,004 um2
 Utilization of the outline      57.9%           56.7%
-Leaf gate copies                2,961           910
-Delay cells                     2,894           2,136
-Setup slack func, slow          +0.199 ns       +0.467 ns
-Hold slack func, fast           +0.066 ns       +0.068 ns
-Insertion clk_in                2.304 ns        2.385 ns
-Skew, worst clock               0.444 ns        0.369 ns
-Worst crossing                  0.479 ns        0.381 ns
+Leaf gate copies                2,961           909
+Delay cells                     2,894           2,060
+Setup slack func, slow          +0.199 ns       +0.490 ns
+Hold slack func, fast           +0.066 ns       +0.079 ns
+Insertion clk_in                2.304 ns        2.424 ns
+Skew, worst clock               0.444 ns        0.392 ns
+Worst crossing                  0.479 ns        0.285 ns
 ==============================  ==============  ==============
 
-The block's outline, macro placement, grid, constraints, modes and pin
-edges are those of release 1.4, and the views in views/ are renewed. The
-pin placer placed the pins afresh within their edge regions, so 100 of
-the 181 signal pins stand up to 266 um (spec_valid) from their places in
-release 1.4 along the same edges. The
+The block's pins, outline, macro placement, grid, constraints and modes
+are those of release 1.4, and the views in views/ are renewed. The
 integration notes (doc/integration.rst) give the new clock latencies and
 power. Open beside the sign-off, as for release 1.4: no fill, the extra DRC
 rules and the stricter antenna reading not run, the W1C against a

@@ -9,9 +9,10 @@ Revision C: the block re-implemented for power
 
 Revision C is the block's layout from synthesis to GDS with revision B in
 its sources (commit 9d97cc5) and its clock structure and repair planned for
-power (architecture section 11, review E1 to E4). The final run is base of
-commit e155e23, made by ``make eco`` and ``make signoff`` in an empty build
-folder at 8 threads, section 5. Every figure below names its run. Power is
+power (architecture section 11, review E1 to E4). The release is run
+base-eco of commit b3aef92, made by ``make eco`` and ``make signoff`` in an
+empty build folder at 8 threads (section 4.2), after a first final run of
+commit e155e23 whose pins had moved (section 4.1). Every figure below names its run. Power is
 the workload's at the typical corner: for a routed database it is the
 sign-off's, and at the tree and global route it is ``make stage-power``
 with the activity of the baseline's sign-off (runs/stage_power.rst), whose
@@ -132,8 +133,11 @@ Insertion and skew are for clk_in, clk_div2 and clk_div4, the crossings
 in the order configuration into the NCO, integrators to combs, FFT unload
 to the accumulator and accumulator to readout, as magnitudes.
 
-4 Final run
-===========
+4 Final runs
+============
+
+4.1 Run base-eco of e155e23
+---------------------------
 
 The flow of c4 was committed as e155e23 and run by ``make eco`` in an
 empty build folder at 8 threads (run base, 00:03 to 01:04). Every stage up
@@ -162,6 +166,30 @@ the slow corner with the flow's extraction at max RC (``make
 delay-cells``: 2,128 timed, 8 scan-input cells untimed in func mode). On
 release 1.4's database the same check finds 185 of 2,888 under 1 ns, the
 worst at 0.199 ns.
+
+4.2 Pins held, run base-eco of b3aef92
+--------------------------------------
+
+Run base-eco of e155e23 placed its pins afresh within their edge regions,
+and 100 of its 181 signal pins stood up to 266 um (spec_valid) from their
+places in release 1.4. Commit e45a139 places every signal pin where
+release 1.4's LEF has it (flow/scripts/pin_positions.tcl), and the flow
+ran again from synthesis in an empty build folder. Its sign-off failed
+electrical on one pin::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst state_fir.macro/B_DIN[21] 0.6071 ns (at most 0.5952)
+
+The pin was driven by a nand2_1 over 122 um, which the ECO's rule for
+buffers at SRAM inputs did not reach. Commit b3aef92 gives every
+single-strength logic cell that drives an SRAM input the next size, and
+only the ECO stage ran again (327 SRAM-input drivers strengthened, 313 hold
+cells). ``make signoff SIGNOFF_FLAGS=--record`` of b3aef92 then printed
+``SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults,
+record``, goals 9 of 9, and every own check passed (idle power 6.54%,
+clock tree 9.64 mW, views read back). The
+LEF of its views has all 181 signal pins on release 1.4's shapes. This run
+is release 1.5. The leaf padding took 819 cells on 574 of 909 gate copies,
+and the tree took 1,621 hold cells (c4: 1,790).
 
 5 Before and after
 ==================
@@ -232,6 +260,16 @@ Utilization                     57.9%           57.9%           56.7%
 Delay cells on register-port    335             310             84
 paths
 ==============================  ==============  ==============  ==============
+
+Run base-eco of b3aef92, the release, reads: power 40.17 mW, clock group
+9.64 mW (tree above the leaf gates 5.46, leaf gates 1.30, leaf nets and
+buffers 2.88), setup func +0.490/+2.487/+2.868, hold func
++0.273/+0.168/+0.079, setup shift +2.567 at slow, hold shift +0.099 at
+fast, insertion 2.424/2.545/2.426, skew 0.392/0.344/0.289, crossings
+0.141/0.263/0.285/0.221, clock-pin slew 126 ps, cell area 1,134,004,
+utilization 56.7%; 909 leaf gates, 1,127 clock buffers, 1,703 leaf
+buffers, 2,060 delay cells (81 on register-port paths), 9,072 data
+buffers.
 
 Slacks and clock figures are in ns, the clocks in the order clk_in,
 clk_div2 and clk_div4, the crossings as magnitudes in the order of

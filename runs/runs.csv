@@ -45,4 +45,5 @@ c1,revision C (B folded),grt,-0.34,,0.10,,,,"One buffer level below every leaf g
 c2,revision C (B folded),grt,-0.35,,0.10,,,,"c1 with buf_1 within 24 fF, no dummy loads, the builder's insertion delay, hold cells kept to 1 ns of setup slack; clock 9.31 mW; readout crossing 0.588 ns; 2,978 delay cells"
 c3,revision C (B folded),grt,-0.34,,0.10,,,1120512,"c2 with scan chains by clock tree; delay cells 1,825 after the tree (c2: 2,873); clock 9.15 mW; skew 0.49 ns against the worst setup path"
 c4,revision C (B folded),grt,-0.15,,0.10,0.00%,,1126421,"c3 with early gate copies padded (814 buf_1); skew 0.305/0.307/0.277 ns, crossings within 0.386 ns; clock 10.06 mW, total 40.81 mW"
-base-eco,revision C (B folded),final,0.467,0.000,0.068,0.00%,0,1133314,"make eco of e155e23 and make signoff --record of 35c1c4d in an empty build folder: SIGNOFF PASS (30 passed, goals 9 of 9); power 40.10 mW, clock 9.61 mW; every own check passed; 100 of 181 pins moved along their edges against release 1.4"
+base-eco e155e23,revision C (B folded),final,0.467,0.000,0.068,0.00%,0,1133314,"make eco of e155e23 and make signoff --record of 35c1c4d in an empty build folder: SIGNOFF PASS (30 passed, goals 9 of 9); power 40.10 mW, clock 9.61 mW; every own check passed; 100 of 181 pins moved along their edges against release 1.4"
+base-eco,revision C (B folded),final,0.490,0.000,0.079,0.00%,0,1134004,"Release 1.5: make eco and make signoff --record of b3aef92 in an empty build folder, every signal pin at release 1.4's place (e45a139) and single-strength SRAM-input drivers upsized in the ECO (b3aef92): SIGNOFF PASS (30 passed, goals 9 of 9); power 40.17 mW, clock 9.64 mW; every own check passed"

@@ -13,22 +13,27 @@ and `shift`.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed database of run base-eco (release 1.5): the four
-macro columns in data-flow order (staging, state_cic and state_fir at the
-west, the frame buffers, the FFT buffers, the accumulators at the east),
-the logic along the central spine, and signal wires on Metal2 to Metal5.
+The picture is the routed database of release 1.5 (run base-eco of
+commit b3aef92): the four macro columns in data-flow order (staging,
+state_cic and state_fir at the west, the frame buffers, the FFT buffers,
+the accumulators at the east), the logic along the central spine, and
+signal wires on Metal2 to Metal5.
 
-**Revision C: signed off, release 1.5 not yet recorded.** Revision C folds revision B's
+**Release 1.5 (revision C): signed off.** Revision C folds revision B's
 saturation flags into the sources (same function as release 1.4, ID
 0x5A535002) and rebuilds the block from synthesis to GDS with a clock
-structure and repair planned for power. `make signoff
-SIGNOFF_FLAGS=--record` of commit 35c1c4d, in an empty build folder (run
-base and its ECO base-eco, flow inputs of commit e155e23), printed
-`SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults,
-record`, with both new goals met, and every own check that followed passed: scan shift of all 8 chains, four-state reset, clock figures, gated flops 91.1%, idle power 6.52%, clock tree power 9.61 mW against 14.0 mW, and the read-back of the views. The release run on the same database and views (`signoff run signoff/zsp.toml -D variant=base-eco --release` of commit 85e7927, with that run's record) printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`. Release 1.5 is not recorded from this layout, because its pin placer placed the pins afresh within their edge regions and 100 of the 181 signal pins moved from release 1.4's places (section below); commit e45a139 fixes every pin at release 1.4's place. Nothing is
-listed in `signoff/pending`. The run record is `runs/revision_c.rst`; the
-release note is `doc/release.rst`. Every figure of release 1.5 below comes
-from that run unless the table names another.
+structure and repair planned for power, every signal pin at release 1.4's
+place. `make eco` and `make signoff SIGNOFF_FLAGS=--record` of commit
+b3aef92 in an empty build folder (run base and its ECO base-eco, views
+renewed by `make views-update` ahead of the sign-off) printed `SIGNOFF
+PASS zsp: 30 passed; not applicable: frozen, levels, faults, record`, with
+both new goals met, and every own check that followed passed: scan shift
+of all 8 chains, four-state reset, clock figures, gated flops 91.1%, idle
+power 6.54%, clock tree power 9.64 mW against 14.0 mW, and the read-back
+of the views. The release run (`--release`) of this database had not ended at this commit; that of the first final run (e155e23, pins moved) passed with 31 checks. Nothing is listed in `signoff/pending`. The run
+record is `runs/revision_c.rst`; the release note is `doc/release.rst`.
+Every figure of release 1.5 below comes from that run unless the table
+names another.
 
 **Releases 1.4 and 1.3: signed off, and rebuilt from their commits.**
 Release 1.4 (commit 306df5b, tag `release-1.4`) is release 1.3 with the
@@ -59,25 +64,25 @@ slow corner, and the scan chains visit one clock tree's flops after
 another. The baseline c0 is release 1.4's flow unchanged on the folded
 sources. The table compares the three.
 
-| Figure | Release 1.4 (sat-eco2) | Baseline c0-eco | Release 1.5 (base-eco) | Target |
+| Figure | Release 1.4 (sat-eco2) | Baseline c0-eco | Release 1.5 (base-eco of b3aef92) | Target |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -0.020 ns, clock slew 154 ps on 6 pins | SIGNOFF PASS, 30 passed | SIGNOFF PASS |
-| Workload power (sign-off power_mw) | 49.46 mW | 49.08 mW | 40.10 mW | <= 45.0 mW |
-| Clock tree power (sign-off clock group, `make power-groups`) | 19.00 mW | 18.57 mW | 9.61 mW | <= 14.0 mW |
-| Standard-cell area (sign-off cell_area_um2) | 1,219,210 um2 | 1,216,867 um2 | 1,133,314 um2 | <= 1,170,000 um2 |
+| Workload power (sign-off power_mw) | 49.46 mW | 49.08 mW | 40.17 mW | <= 45.0 mW |
+| Clock tree power (sign-off clock group, `make power-groups`) | 19.00 mW | 18.57 mW | 9.64 mW | <= 14.0 mW |
+| Standard-cell area (sign-off cell_area_um2) | 1,219,210 um2 | 1,216,867 um2 | 1,134,004 um2 | <= 1,170,000 um2 |
 | Utilization of the held outline, cells and macros | 57.9% | 57.9% | 56.7% | outline held |
-| Leaf gates, clock buffers (pads), leaf buffers | 2,961, 690, none | 2,954, 651, none | 910, 1,123 (814), 1,712 | reported |
+| Leaf gates, clock buffers (pads), leaf buffers | 2,961, 690, none | 2,954, 651, none | 909, 1,127 (819), 1,703 | reported |
 | Dummy loads of the tree | 1,270 | 1,315 | 0 | reported |
-| Delay cells, data buffers | 2,894, 8,279 | 2,683, 8,616 | 2,136, 8,923 | reported |
-| Delay cells on paths under 1 ns of slow setup slack (`make delay-cells`) | 185 of 2,888 | not measured | 0 of 2,128 | none |
-| Setup slack func, slow / typ / fast | +0.199 / +1.894 / +2.620 ns | -0.020 ns slow | +0.467 / +2.475 / +2.879 ns | >= 0 |
-| Hold slack func, slow / typ / fast | +0.230 / +0.133 / +0.066 ns | +0.085 ns fast | +0.249 / +0.155 / +0.068 ns | >= 0 |
-| Setup slack shift, slow / typ / fast | +2.352 / +7.499 / +10.316 ns | | +3.570 / +7.750 / +7.972 ns | >= 0 |
-| Hold slack shift, slow / typ / fast | +0.297 / +0.178 / +0.091 ns | | +0.276 / +0.170 / +0.094 ns | >= 0 |
-| Insertion clk_in / clk_div2 / clk_div4 (latest sink) | 2.304 / 2.438 / 2.123 ns | 2.267 / 2.280 / 2.153 ns | 2.385 / 2.541 / 2.390 ns | 2.7 / 3.2 / 3.2 ns |
-| Skew clk_in / clk_div2 / clk_div4 | 0.444 / 0.425 / 0.305 ns | 0.389 / 0.372 / 0.343 ns | 0.369 / 0.294 / 0.328 ns | <= 0.6 ns |
-| Crossings NCO / combs / FFT unload / readout | 0.169 / 0.318 / 0.461 / 0.479 ns | 0.167 / 0.241 / 0.326 / 0.390 ns | 0.096 / 0.359 / 0.381 / 0.188 ns | <= 0.5 ns |
-| Worst clock-pin slew at typical | within 150 ps | 154 ps | 126 ps | <= 150 ps |
+| Delay cells, data buffers | 2,894, 8,279 | 2,683, 8,616 | 2,060, 9,072 | reported |
+| Delay cells on paths under 1 ns of slow setup slack (`make delay-cells`) | 185 of 2,888 | not measured | 0 of 2,052 | none |
+| Setup slack func, slow / typ / fast | +0.199 / +1.894 / +2.620 ns | -0.020 ns slow | +0.490 / +2.487 / +2.868 ns | >= 0 |
+| Hold slack func, slow / typ / fast | +0.230 / +0.133 / +0.066 ns | +0.085 ns fast | +0.273 / +0.168 / +0.079 ns | >= 0 |
+| Setup slack shift, slow / typ / fast | +2.352 / +7.499 / +10.316 ns | | +2.567 / +7.663 / +8.000 ns | >= 0 |
+| Hold slack shift, slow / typ / fast | +0.297 / +0.178 / +0.091 ns | | +0.273 / +0.168 / +0.099 ns | >= 0 |
+| Insertion clk_in / clk_div2 / clk_div4 (latest sink) | 2.304 / 2.438 / 2.123 ns | 2.267 / 2.280 / 2.153 ns | 2.424 / 2.545 / 2.426 ns | 2.7 / 3.2 / 3.2 ns |
+| Skew clk_in / clk_div2 / clk_div4 | 0.444 / 0.425 / 0.305 ns | 0.389 / 0.372 / 0.343 ns | 0.392 / 0.344 / 0.289 ns | <= 0.6 ns |
+| Crossings NCO / combs / FFT unload / readout | 0.169 / 0.318 / 0.461 / 0.479 ns | 0.167 / 0.241 / 0.326 / 0.390 ns | 0.141 / 0.263 / 0.285 / 0.221 ns | <= 0.5 ns |
+| Worst clock-pin slew at typical | 147 ps | 154 ps | 126 ps | <= 150 ps |
 
 The trials between c0 and the final run, each judged at the tree and
 global route with power from the workload's activity, are in
@@ -93,24 +98,24 @@ release 1.5's measured figure and the run that made it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off at 120 MHz, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 passed; not applicable: frozen, levels, faults, record | base-eco |
-| Setup slack, func | >= 0 | slow +0.467 ns, typical +2.475 ns, fast +2.879 ns | base-eco |
-| Hold slack, func | >= 0 | slow +0.249 ns, typical +0.155 ns, fast +0.068 ns | base-eco |
-| Setup slack, shift | >= 0 | slow +3.570 ns, typical +7.750 ns, fast +7.972 ns | base-eco |
-| Hold slack, shift | >= 0 | slow +0.276 ns, typical +0.170 ns, fast +0.094 ns | base-eco |
-| Insertion delay clk_in | <= 2.7 ns | 2.385 ns latest sink, 2.185 ns mean (max RC) | base-eco |
-| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.541 / 2.390 ns latest sink, 2.382 / 2.255 ns mean | base-eco |
-| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.369, clk_div2 0.294, clk_div4 0.328 ns | base-eco |
-| Crossing latency difference | <= 0.5 ns | NCO configuration 0.096, integrators to combs 0.359, FFT unload 0.381, accumulator to readout 0.188 ns | base-eco |
-| Clock-pin slew at typical | <= 150 ps | 125.6 ps worst of 7,295 clock pins (sign-off clocks, 10 of 10 items) | base-eco |
+| Setup slack, func | >= 0 | slow +0.490 ns, typical +2.487 ns, fast +2.868 ns | base-eco |
+| Hold slack, func | >= 0 | slow +0.273 ns, typical +0.168 ns, fast +0.079 ns | base-eco |
+| Setup slack, shift | >= 0 | slow +2.567 ns, typical +7.663 ns, fast +8.000 ns | base-eco |
+| Hold slack, shift | >= 0 | slow +0.273 ns, typical +0.168 ns, fast +0.099 ns | base-eco |
+| Insertion delay clk_in | <= 2.7 ns | 2.424 ns latest sink, 2.215 ns mean (max RC) | base-eco |
+| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.545 / 2.426 ns latest sink, 2.400 / 2.309 ns mean | base-eco |
+| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.392, clk_div2 0.344, clk_div4 0.289 ns | base-eco |
+| Crossing latency difference | <= 0.5 ns | NCO configuration 0.141, integrators to combs 0.263, FFT unload 0.285, accumulator to readout 0.221 ns | base-eco |
+| Clock-pin slew at typical | <= 150 ps | 126.3 ps worst of 7,295 clock pins (sign-off clocks, 10 of 10 items) | base-eco |
 | Fanout, slew, capacitance | kit and SRAM limits | met (sign-off electrical, 19 of 19 items) | base-eco |
-| Workload power | <= 45.0 mW | 40.10 mW, 12.23 mW of it in the macros | base-eco |
-| Clock tree power | <= 14.0 mW | 9.61 mW (sign-off clock group, checked by `make power-groups`) | base-eco |
-| Standard-cell area | <= 1,170,000 um2 | 1,133,314 um2 | base-eco |
+| Workload power | <= 45.0 mW | 40.17 mW, 12.24 mW of it in the macros | base-eco |
+| Clock tree power | <= 14.0 mW | 9.64 mW (sign-off clock group, checked by `make power-groups`) | base-eco |
+| Standard-cell area | <= 1,170,000 um2 | 1,134,004 um2 | base-eco |
 | Outline | die 6,943,000 to 7,227,000 um2 | 7,085,060 um2, 3,160.80 x 2,241.54 um, aspect ratio 1.410; utilization 56.7% of the core with cells and macros | base-eco |
 | Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, no router violation | base-eco |
 | Grid layers | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps, TopMetal1 pins | base-eco |
-| Static IR drop per rail | <= 3% | worst rail VSS 1.67 mV (0.139%), VDD 0.70 mV, at the workload's power | base-eco |
-| Idle standard-cell power | <= 15% of workload | 6.52% (2.01 mW of standard-cell power at idle, typical corner, extracted parasitics) | base-eco |
+| Static IR drop per rail | <= 3% | worst rail VSS 0.92 mV (0.077%), VDD 0.71 mV, at the workload's power | base-eco |
+| Idle standard-cell power | <= 15% of workload | 6.54% (2.02 mW of standard-cell power at idle, typical corner, extracted parasitics) | base-eco |
 | Flops behind clock gates | >= 90% | 91.1% of 7,295 flops behind a live gate | base-eco |
 | Scan chains | 8, at most 915 flops | 8 chains of 911 or 912 flops, all shift in simulation | base-eco |
 | Four-state reset | no unknown control output | 0 failures | base-eco |
@@ -122,7 +127,7 @@ release 1.5's measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.81% lines (1,570 of 1,573), 99.50% branches (801 of 805) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| Instances | about 31,000 (estimate) | 53,609 logic cells at CIC order 3 from synthesis, without buffers; 75,910 standard cells placed, fill and diodes aside | base-eco |
+| Instances | about 31,000 (estimate) | 53,609 logic cells at CIC order 3 from synthesis, without buffers; 75,974 standard cells placed, fill and diodes aside | base-eco |
 
 ## What is closed and what is open
 
@@ -154,17 +159,13 @@ sign-off configuration:
   that the ports show, and the root-clock bench checks the rule that each
   breaks (doc/verification.rst section 10).
 - The data buffers were located (`scripts/buffer_sites.py`) but not
-  reduced: of release 1.5's 8,923, 5,564 at global route stand in fanout
-  trees (1,404 in the scan_en tree alone), 564 drive macro pins and 463
-  drive nets over 500 um. Release 1.5 has 307 more than c0-eco, from the
-  longer scan chains and the enable nets of the gate copies.
-- Pins: run base-eco placed its pins afresh within the same edge regions,
-  so 100 of the 181 signal pins stand up to 266 um (spec_valid) from their
-  places in release 1.4. Commit e45a139 puts every signal pin exactly where
-  release 1.4 has it (`flow/scripts/pin_positions.tcl`); its layout was
-  not finished at this commit.
-- The leaf padding takes 814 sg13g2_buf_1 (0.9 mW at global route by
-  `make stage-power`, trial c4), against the about 100 estimated.
+  reduced: of release 1.5's 9,072, 5,575 stand in fanout trees (1,411 in
+  the scan_en tree alone), 559 drive macro pins and 482 drive nets over
+  500 um. Release 1.5 has 456 more than c0-eco, from the longer scan
+  chains and the enable nets of the gate copies.
+- The leaf padding takes 819 sg13g2_buf_1 (0.9 mW at global route by
+  `make stage-power` in trial c4, which had 814), against the about 100
+  estimated.
 
 ## Tools
 
