@@ -16,7 +16,8 @@ doc/interface.rst sections 5.2 and 5.6), now in the sources themselves,
 laid out again from synthesis to GDS with a clock structure and repair
 planned for power. Its layout is run base-eco of commit b3aef92, built by
 ``make eco`` in an empty build folder (runs/revision_c.rst section 4). It
-is recorded by the commit that renews its views and record.
+is the commit that records this note, tagged ``release-1.5`` in this
+repository.
 
 Every leaf clock gate drives one level of buffers, the tree builder builds
 only the trunks to the 909 gate copies, early gate copies are padded at
@@ -33,7 +34,10 @@ database, with views/ renewed first, printed::
 
 with the goals on power and area met, and every own check that followed
 passed (scan shift, four-state reset, clock figures, gated flops 91.1%,
-idle power 6.54%, clock tree power 9.64 mW, views read-back).
+idle power 6.54%, clock tree power 9.64 mW, views read-back). The release run on the same database and views
+(``signoff run signoff/zsp.toml -D variant=base-eco --release`` of commit
+b3aef92) printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen,
+levels, faults``, the record included.
 
 The table compares the release with release 1.4. Figures are the
 sign-off's at the workload and the slow corner, and the clock figures are

@@ -186,7 +186,9 @@ only the ECO stage ran again (327 SRAM-input drivers strengthened, 313 hold
 cells). ``make signoff SIGNOFF_FLAGS=--record`` of b3aef92 then printed
 ``SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults,
 record``, goals 9 of 9, and every own check passed (idle power 6.54%,
-clock tree 9.64 mW, views read back). The
+clock tree 9.64 mW, views read back). The release run of the same
+database (``-D variant=base-eco --release``) printed ``SIGNOFF PASS zsp:
+31 passed; not applicable: frozen, levels, faults``. The
 LEF of its views has all 181 signal pins on release 1.4's shapes. This run
 is release 1.5. The leaf padding took 819 cells on 574 of 909 gate copies,
 and the tree took 1,621 hold cells (c4: 1,790).

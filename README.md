@@ -30,7 +30,7 @@ PASS zsp: 30 passed; not applicable: frozen, levels, faults, record`, with
 both new goals met, and every own check that followed passed: scan shift
 of all 8 chains, four-state reset, clock figures, gated flops 91.1%, idle
 power 6.54%, clock tree power 9.64 mW against 14.0 mW, and the read-back
-of the views. The release run (`--release`) of this database had not ended at this commit; that of the first final run (e155e23, pins moved) passed with 31 checks. Nothing is listed in `signoff/pending`. The run
+of the views. The release run on the same database and views (`signoff run signoff/zsp.toml -D variant=base-eco --release` of b3aef92, with that run's record) printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`. Release 1.5 is the commit that records this run, tagged `release-1.5` (local). Nothing is listed in `signoff/pending`. The run
 record is `runs/revision_c.rst`; the release note is `doc/release.rst`.
 Every figure of release 1.5 below comes from that run unless the table
 names another.
@@ -142,7 +142,7 @@ met on the routed block at max RC, routing, antennas with the SRAMs' own
 metal counted at their inputs, GDS, the ECO stage, one-command `make
 signoff` with SIGNOFF PASS and the goals on power and area, the views,
 the own checks (scan shift, four-state reset, gated flops, clock figures,
-idle power, clock tree power, views), and CI (`.ci/run` in fresh clones beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, at 4 threads beside a flow run at 8: e155e23 passed in 25 minutes and 85e7927 in 30 minutes, lock 3 of 3).
+idle power, clock tree power, views), and CI (`.ci/run` in fresh clones beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, at 4 threads beside a flow run at 8: e155e23 passed in 25 minutes, 85e7927 in 30 minutes and 3670b1e, whose sources and flow are release 1.5's, in 27 minutes, lock 3 of 3).
 
 Nothing is listed in `signoff/pending`. The items below lie outside the
 sign-off configuration:
