@@ -87,12 +87,49 @@ The divided edges at R+2 and R+4 pass only while the datapath is active
 3 Reset release
 ===============
 
-rst_n clears every flop asynchronously, except the two stages of the
-register port's request synchronizer (section 5.1). Each domain has its own
-zsp_reset_sync, which is cleared by rst_n and clocked from its own root gate
-through an always-enabled gate (the clk_in one from the always-on branch).
-While a domain is in reset its root gate is held fully open by the
-synchronizer output, which asserts with rst_n. The divided roots then carry
+rst_n itself clears only the two flops of each domain's zsp_reset_sync
+(sync_rst_in, sync_rst_div2 and sync_rst_div4 in zsp_clkgen). Their
+outputs rst_in_n, rst_div2_n and rst_div4_n fall with it while scan_en is
+low, and they clear asynchronously every flop of their domain that has a
+reset: the divider phase, the idle control flop and its clk_div4 copy, and
+in every unit the states, counters, valid and busy flags, pointers and
+registers, the flops that drive output ports included.
+
+The flops in the table below have no reset. Each is loaded before it is
+read, under a valid flag, state or pointer that the reset clears, so no
+output depends on its value after a reset. The two stages of the register
+port's request synchronizer (u_regport.request_sync, whose clear is tied
+inactive) have no reset either, because they must follow reg_req through
+the reset (section 5.1). The SRAM contents are not reset.
+
+==============  ============================================================
+Module          Flops without reset
+==============  ============================================================
+zsp_selector    in_data, hold_data, hold_round, hold_bank, staging_a_addr,
+                staging_a_wdata
+zsp_mixer       sample and the eight partial products
+zsp_sincos      cos_value, sin_value
+zsp_integrator  state_word, fetch_index, the context registers
+                (context_phase, context_decim, context_i, context_q),
+                burst_window, burst_gen, decim_mask, decim_count, acc_i,
+                acc_q
+zsp_comb        in_i, in_q, in_window, in_gen, comb_state, the stage
+                registers with their window and generation tags,
+                state_word, read_index, comb_shadow
+zsp_fir         queue, tap, shadow_tap, shadow_odd, shadow_started, and the
+                step, product and sum registers with their tags
+zsp_framebuf    read_high, read_low
+zsp_fft         read_data, a_hold, b_hold, product0, product1, twiddled_re,
+                twiddled_im, a_delay, a_out, b_out, im_hold, square_re,
+                square_im, power_value
+zsp_accum       read_data_0, read_data_1
+zsp_xfifo       words, read only between the two pointers
+==============  ============================================================
+
+Each domain's zsp_reset_sync is clocked from its own root gate through an
+always-enabled gate (the clk_in one from the always-on branch). While a
+domain is in reset its root gate is held fully open by the synchronizer
+output, which asserts with rst_n. The divided roots then carry
 every clk_in pulse, so all three synchronizers see the same edges, and all
 three domains are released together on the second clk_in edge after rst_n
 rises (edge R above). The divider leaves reset on the same edge, so the
@@ -111,7 +148,8 @@ interface specification states. The design needs less. A root gate opens in
 the first low phase of clk_in after rst_n falls, and the request
 synchronizer must then see two edges to follow reg_req, so 3 clk_in cycles
 are the least that clears every state. While scan_en is high every
-synchronized reset is forced inactive after its last stage.
+synchronized reset is forced inactive after its last stage, so rst_n then
+clears only the synchronizer flops.
 
 4 Idle control
 ==============

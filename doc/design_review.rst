@@ -358,11 +358,14 @@ D3    The 16 new register-port flops on the   minor     The ECO puts the 16 flop
                                                         The accumulator's four new flops get                            and 25.0 fF on the
                                                         one new copy of the activity-enabled                            estimate, over 24 fF
                                                         gate of the SRAM read registers.
-D4    A spectrum taken before a window's      none      No change. A spectrum whose window was  corners, the check at   passed, no bit set
-      disable was taken to be added after               disabled or enabled again after its     half 574 (fourth frame
-      it, and to set a flag.                            frame was taken is discarded by its     in the transform at
-                                                        generation bit, so nothing is added     the disable)
-                                                        and no event happens.
+D4    A spectrum taken before a window's      none      No change. The accumulator decides at   corners, the check at   passed, no bit set
+      disable was taken to be added after               bin 0 of a spectrum. A spectrum whose   half 574 (fourth frame
+      it, and to set a flag.                            window is disabled then, or has been    in the transform at
+                                                        enabled again (its generation bit       the disable)
+                                                        differs), is discarded, so nothing is
+                                                        added and no event happens. One whose
+                                                        bin 0 came before the disable is
+                                                        added to its end.
 ====  ======================================  ========  ======================================  ======================  ========================
 
 In the RTL no read is issued during a first spectrum, so the word that D2

@@ -102,8 +102,8 @@ apart whenever each of them was enabled. Samples before the start are not
 used and not counted as lost.
 
 A window that is disabled stops at the next half boundary. Its samples that
-are already in the pipeline are finished, but frames and spectra of a
-disabled window are discarded (section 4.3).
+are already in the pipeline are finished, and its spectra are sent or
+discarded as section 4.3 states.
 
 4 East port: spectra
 ====================
@@ -129,11 +129,19 @@ rate fs, and bins 512 to 1023 are the negative frequencies.
 ----------------
 
 A window with S spectra per integration sends one integration after each S
-spectra it has accumulated. A spectrum is discarded, and not counted, when
-its window was disabled or enabled again after its frame was taken. The
-first spectrum of an integration is written into the bins, and the later
-ones are added to them with saturation at 2^32 - 1. An add that saturates
-is reported in IRQ_STATUS (section 5.6).
+spectra it has accumulated. The first spectrum of an integration is
+written into the bins, and the later ones are added to them with
+saturation at 2^32 - 1. An add that saturates is reported in IRQ_STATUS
+(section 5.6). Every enable starts a new integration.
+
+The accumulator decides what to do with a spectrum when bin 0 of the
+spectrum reaches it, and the decision holds for the whole spectrum. The
+spectrum is discarded, and not counted, when its window is disabled at
+that moment, or has been enabled again since the samples of the spectrum
+were taken (WIN_CONFIG.generation differs). This includes a spectrum
+whose frame was already in the FFT at the disable. A spectrum whose bin 0
+has reached the accumulator before the disable is added to its end, and
+when it is the last of its integration, that integration is sent whole.
 
 4.4 Back-pressure and lost samples
 ----------------------------------
@@ -384,7 +392,9 @@ registers of 5.2 and every flop that drives an output port. The two stages
 of the reg_req synchronizer are the exception, since they follow reg_req
 through the reset so that a request that was open across it can be
 recognized. Data registers of the datapath (samples, products, integrator
-and comb words, FIR queues, butterfly operands, power words) have no reset.
+and comb words with the window and generation tags beside them, FIR queues
+and taps, butterfly operands, power words, the word arrays of the
+cross-clock FIFOs) have no reset.
 Each is written before it is read under a valid flag that is cleared, so no
 output depends on their value after a reset. Its release passes one two-stage synchronizer for each
 functional clock. Every root clock gate is held open while its domain is in

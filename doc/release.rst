@@ -14,10 +14,11 @@ Release 1.5 is revision C of the block: the function of release 1.4 (ID
 0x5A535002, saturation flags in IRQ_STATUS and IRQ_ENABLE bits 26:19,
 doc/interface.rst sections 5.2 and 5.6), now in the sources themselves,
 laid out again from synthesis to GDS with a clock structure and repair
-planned for power. Its layout is run base-eco of commit b3aef92, built by
-``make eco`` in an empty build folder (runs/revision_c.rst section 4). It
-is the commit that records this note, tagged ``release-1.5`` in this
-repository.
+planned for power. It is commit 8b3787c. Its layout is run base-eco of
+commit b3aef92, built by ``make eco`` in an empty build folder
+(runs/revision_c.rst section 4). Commit 8b3787c has the flow inputs of
+b3aef92 with the views, sign-off record and documents of that run, and
+itself changes only the README, this note and the run record.
 
 Every leaf clock gate drives one level of buffers, the tree builder builds
 only the trunks to the 909 gate copies, early gate copies are padded at
@@ -38,6 +39,19 @@ idle power 6.54%, clock tree power 9.64 mW, views read-back). The release run on
 (``signoff run signoff/zsp.toml -D variant=base-eco --release`` of commit
 b3aef92) printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen,
 levels, faults``, the record included.
+
+In a fresh clone the release rebuilds from an empty build folder with the
+commands below. They are those of the release at b3aef92, where
+``make views-update`` renewed views/ before the sign-off, and commit
+8b3787c already holds those views. The release has not been rebuilt at
+8b3787c.
+
+::
+
+    git checkout 8b3787c
+    make eco
+    make signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/zsp.toml -D variant=base-eco --release
 
 The table compares the release with release 1.4. Figures are the
 sign-off's at the workload and the slow corner, and the clock figures are
@@ -73,8 +87,10 @@ Release 1.4 is revision B of the block: release 1.3 with saturation flags
 in the register port (IRQ_STATUS and IRQ_ENABLE bits 26:19, ID
 0x5A535002, doc/interface.rst section 9), made as a functional ECO on
 release 1.3's routed database. Its layout is run sat-eco2
-(runs/eco_sat.rst, plan in doc/eco_sat.rst). It is commit 306df5b,
-tagged ``release-1.4`` in this repository.
+(runs/eco_sat.rst, plan in doc/eco_sat.rst). It is commit 306df5b, and
+it rebuilds in a fresh clone from an empty build folder with ``git
+checkout 306df5b`` and ``make sat-signoff SAT_ECO_VARIANT=sat-eco2``,
+which builds release 1.3 first.
 
 The release contains the items below, beside those of release 1.3.
 
@@ -119,7 +135,8 @@ faults`` with every own check passing.
 
 Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
 flat hard block in IHP SG13G2 with nine SRAM macros. It is commit
-a892ee5, tagged ``release-1.3`` in this repository. Its layout is
+a892ee5, and it rebuilds in a fresh clone from an empty build folder
+with ``git checkout a892ee5`` and ``make signoff``. Its layout is
 run clk-3-eco5: the ECO of release 1.2's run clk-3-eco4 on the database of
 run clk-3, which ``make signoff`` built from an empty build folder
 (runs/clock_redesign.rst sections 5 to 7), repeated exactly up to its first

@@ -376,6 +376,12 @@ The items below are not checked by the testbench.
   delivered while the block is idle after it has run. Those after reset
   and before the first enable are checked.
 * The gaps in the checks of the saturation flags, listed in section 13.4.
+* The cycle in which the accumulator decides to discard a spectrum, the
+  discard of a spectrum of an earlier enable, the count of a discarded
+  spectrum and the reset in shift mode rest on a reading of the RTL
+  (section 14, rows 3, 4, 5 and 9). That the request synchronizer and the
+  datapath flops have no reset is read from the RTL, and only its outcome
+  is seen at the ports (rows 7 and 8).
 
 8.1 WIN_LOST saturation run
 ---------------------------
@@ -697,8 +703,8 @@ No.    Runs          Symptom                                     Cause and fix  
                                                                  as well.
 =====  ============  ==========================================  ==========================================  ===============
 
-Note that every flop of a unit whose clock is gated during reset depends
-on the same asynchronous reset without a clock edge. Only the flag of
+Note that every flop with a reset in a unit whose clock is gated during
+reset depends on the same asynchronous reset without a clock edge. Only the flag of
 No. 1 had a reset value of 1.
 
 
@@ -903,3 +909,72 @@ The items below are weak or not checked.
   accumulator or transform slower by more than that fails the wait
   although the flag is right.
 * The mutant draws of section 10 were made on RTL without the flags.
+
+
+14 Spectrum discard and reset
+=============================
+
+The discard rule of interface section 4.3 and the reset of interface
+section 6.2 and of the clocks, resets and register port document (section
+3) were compared with the RTL. The table gives each rule with the run or
+check that exercises it, or, where none does, the reading of the RTL on
+which it rests. A rule that rests on a reading alone is not covered.
+
+====  ======================================  ========================================================  ================
+No.   Rule                                    Evidence                                                  Covered
+====  ======================================  ========================================================  ================
+1     A spectrum is discarded when its        registers (window 0 disabled 2 halves after its first     yes
+      window is disabled as its bin 0         frame completes), reconfig (window 3, 4 halves after its
+      reaches the accumulator, also with its  first) and corners (saturation_flags, window 0, 2 halves
+      frame in the FFT at the disable         after its fourth, checked at half 574): no integration
+      (interface 4.3)                         beyond the model's, and in corners no flag
+2     A spectrum whose bin 0 reached the      idle (window 1) and backpressure (window 5), each         last spectrum
+      accumulator before the disable is       disabled during its dump with spec_ready low: the held    only
+      added to its end, and its integration   integration arrives whole and equals the model. Both
+      is sent whole (interface 4.3)           have S = 1, and a spectrum that is not the last shows
+                                              nothing at the ports
+3     The decision is taken when bin 0 is at  zsp_accum: on spectrum_start (active low, head_valid      no, RTL reading
+      the head of the accumulator's input     high) discard is loaded from cfg_enable and cfg_gen of
+      FIFO and the accumulator is free, and   head_window and from head_gen, and a discarded spectrum
+      it holds to bin 1023 (interface 4.3,    ends at bin 1023. No port shows that edge, and rows 1
+      5.6)                                    and 2 bound it from both sides
+4     A spectrum of an earlier enable is      zsp_accum as in row 3. The tag is win_gen of              no, RTL reading
+      discarded (generation differs,          zsp_selector, taken from cfg_gen at the window's start
+      interface 4.3)                          and carried as half_gen, burst_gen, the comb and FIR
+                                              tags, frame_gen, tag_gen and power_gen. An enable is
+                                              refused while the window is busy (collisions and
+                                              reconfig check the refusal), so no spectrum of an
+                                              earlier enable is left to meet a new one, and no run
+                                              reaches the check
+5     Every enable starts a new integration,  corners (saturation_flags): window 0, disabled with       new integration
+      and a discarded spectrum is not         three of its four spectra added and the fourth            yes, not counted
+      counted (interface 4.3)                 discarded, is enabled again with S = 1 and sends every    by RTL reading
+                                              integration of the model. The disable clears the count,
+                                              so the ports cannot show whether the discarded spectrum
+                                              was counted. In zsp_accum spectrum_count advances only
+                                              at the end of a spectrum that is added, and is cleared
+                                              while cfg_enable is 0
+6     rst_n clears the reset synchronizers,   registers, resets and corners: spec_valid and reg_ack     yes
+      whose outputs clear every flop with a   low 0.2 ns after rst_n falls (section 4), and the
+      reset at once (interface 6.2, control   registers at their reset values after resets in
+      3)                                      mid-traffic. make xsim: no control output or reg_rdata
+                                              bit unknown or nonzero from the assertion of rst_n. make
+                                              clock-bench: every root passes every clk_in pulse from
+                                              the third edge after rst_n falls
+7     The two stages of the request           resets: a write to IRQ_ENABLE held open across a reset    outcome yes, no
+      synchronizer have no reset, and a       in two phases of the transfer leaves IRQ_ENABLE at 0.     reset by RTL
+      request open across a reset is never    zsp_regport: the clear of request_sync is tied inactive,  reading
+      performed (interface 5.1, control 3     and armed rises only once the synchronized request is
+      and 5.1)                                low
+8     The datapath flops listed in control    The list holds every flop of rtl/ that is written in an   outcome yes,
+      section 3 have no reset, and no output  always_ff block without a reset. resets: after 12 resets  list by RTL
+      depends on them after a reset           in mid-traffic and 3 more in a dump or with the FIR       reading
+      (interface 6.2)                         busy, two windows run against the model. The sign-off's
+                                              gate-level runs of the bench start every flop at a
+                                              random value. make xsim: no control output unknown for
+                                              64 cycles after reset
+9     While scan_en is high, rst_n clears     zsp_reset_sync: rst_n_out is released OR scan_en. No run  no, RTL reading
+      only the synchronizer flops (control    asserts rst_n in shift mode, and the scan shift
+      3)                                      simulation resets the block in func mode before it
+                                              shifts
+====  ======================================  ========================================================  ================

@@ -3,12 +3,13 @@
    eco_sat.rst  Runs sat-eco and sat-eco2 of revision B
    ==========================================================================
 
-================================================
+=================================================
 Revision B: the saturation-flag ECO, run sat-eco2
-================================================
+=================================================
 
 Revision B adds the saturation flags of doc/interface.rst section 9 to
-release 1.3's routed database as a functional ECO (plan: doc/eco_sat.rst).
+the routed database of release 1.3 (commit a892ee5) as a functional ECO
+(plan: doc/eco_sat.rst).
 Run sat-eco2 is ``make sat-eco SAT_ECO_VARIANT=sat-eco2`` of commit
 58de03e on the release's database as this checkout rebuilt it.
 Its sign-off is ``make sat-signoff SAT_ECO_VARIANT=sat-eco2

@@ -113,7 +113,8 @@ buf_4 in place of buf_1 brought the two slews of scan_out_gate_1 to 0.0508 and
 The spread follows whichever input of the gate is slower and cannot be
 removed by sizing alone, so the item stayed open in release 1.2.
 
-A fourth way closed it in release 1.3: the shift constraints disable the
+A fourth way closed it in release 1.3 (commit a892ee5): the shift
+constraints disable the
 arc from scan_en to the output of each scan-out gate, which the case
 analysis already leaves without a path, so the timer no longer merges that
 input's transition (runs/release13.rst section 1).

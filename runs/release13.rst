@@ -14,7 +14,8 @@ kit's antenna deck flagged seven gates inside SRAM macros at cumulative
 ratios of 204.6 to 226.0 against 200 (runs/extra_drc.rst). Commit b3ab286
 changes the shift-mode constraints for the first, and commit 95c5959 the
 ECO stage for the second. Run clk-3-eco5 is the ECO stage of 95c5959 on the
-database of run clk-3; every stage before it was found up to date.
+database of run clk-3; every stage before it was found up to date. Release
+1.3 is commit a892ee5, which records this run.
 
 1 The scan-out gates in shift mode
 ==================================

@@ -9,7 +9,7 @@ Revision C: the block re-implemented for power
 
 Revision C is the block's layout from synthesis to GDS with revision B in
 its sources (commit 9d97cc5) and its clock structure and repair planned for
-power (architecture section 11, review E1 to E4). The release is run
+power (review E1 to E4 in doc/design_review.rst, section 8). The release is run
 base-eco of commit b3aef92, made by ``make eco`` and ``make signoff`` in an
 empty build folder at 8 threads (section 4.2), after a first final run of
 commit e155e23 whose pins had moved (section 4.1). Every figure below names its run. Power is
@@ -21,9 +21,9 @@ estimates read about 1.5% above the routed figure.
 1 Baseline c0
 =============
 
-Run c0 is release 1.4's flow unchanged on the folded sources (``make eco
-FLOW_VARIANT=c0`` of commit 9d97cc5, 8 threads, 70 minutes to the ECO's
-GDS). Its sign-off, from a copy of commit f9e45ef with its own views
+Run c0 is the flow of release 1.4 (commit 306df5b) unchanged on the
+folded sources (``make eco FLOW_VARIANT=c0`` of commit 9d97cc5, 8 threads,
+70 minutes to the ECO's GDS). Its sign-off, from a copy of commit f9e45ef with its own views
 (``signoff run signoff/zsp.toml -D variant=c0-eco``), printed::
 
     FAIL  slack    setup/func/slow_1p08V_125C: -0.020414 ns,
@@ -107,10 +107,10 @@ c4     early gate copies padded with buf_1 in front    skew near 0.3 ns, about 1
 
 In c1 the clock group fell from c0's 18.65 mW to 10.03 mW at the same
 stage. The skew rose because the latency below a gate runs from 0.24 ns
-(one light buffer) to 0.61 ns (eight full ones) at the slow corner, and
-the tree builder balances only to the gates' clock pins; the
-builder's insertion-delay option of c2 did not see the levels below the
-gates. In c2 and c3 the worst crossing and setup paths ran from a late
+(one light buffer) to 0.61 ns (eight full ones) at the slow corner, a
+range whose run this record does not keep, and the tree builder balances
+only to the gates' clock pins; the builder's insertion-delay option of c2
+did not see the levels below the gates. In c2 and c3 the worst crossing and setup paths ran from a late
 leaf group into an early one. Padding in c4 ends that (the padded cells are
 the clock buffers of c4 beyond c3's 307). The scan chains of c1 and c2
 crossed between the three trees about 380 times with a hold cell, and the
@@ -161,8 +161,8 @@ gated flops 91.1% of 7,295, idle power 6.52%, clock tree power 9.61 mW
 against the bound of 14.0 mW, and the read-back of the views (1,108 arcs
 within 5 ps at both corners).
 
-Every delay cell of the final database has at least 1 ns of setup slack at
-the slow corner with the flow's extraction at max RC (``make
+Every delay cell of this run's final database has at least 1 ns of setup
+slack at the slow corner with the flow's extraction at max RC (``make
 delay-cells``: 2,128 timed, 8 scan-input cells untimed in func mode). On
 release 1.4's database the same check finds 185 of 2,888 under 1 ns, the
 worst at 0.199 ns.
@@ -190,101 +190,126 @@ clock tree 9.64 mW, views read back). The release run of the same
 database (``-D variant=base-eco --release``) printed ``SIGNOFF PASS zsp:
 31 passed; not applicable: frozen, levels, faults``. The
 LEF of its views has all 181 signal pins on release 1.4's shapes. This run
-is release 1.5. The leaf padding took 819 cells on 574 of 909 gate copies,
-and the tree took 1,621 hold cells (c4: 1,790).
+is release 1.5, which commit 8b3787c records. The leaf padding took 819
+cells on 574 of 909 gate copies, and the tree took 1,621 hold cells (c4:
+1,790).
 
 5 Before and after
 ==================
 
 The counts of each stage come from ``make cell-counts`` (c0 with the same
 script on its databases). Leaf buffers are the buffers below the leaf
-gates, clock buffers the rest of the tree with c4's pads, delay cells and
-buffers those on data nets.
+gates, clock buffers the rest of the tree with the pads of c4 and of the
+final runs, delay cells and buffers those on data nets. Runs base and
+base-eco of e155e23 are the first final run (section 4.1), and those of
+b3aef92 the release (section 4.2). The release's rows were read from its
+build by ``scripts/cell_counts.tcl``, the script of ``make cell-counts``.
 
-==============  ==========  ============  ===============  ==============  ==============
-Stage           Run         Leaf gates    Clock buffers    Leaf buffers    Delay cells,
-                                          (dummies)                        buffers
-==============  ==========  ============  ===============  ==============  ==============
-placement       c0          173           3 (0)            0               0, 7,590
-placement       base        960           3 (0)            1,814           0, 8,530
-tree            c0          2,844         649 (1,315)      0               2,261, 8,417
-tree            base        910           1,121 (0)        1,712           1,798, 8,820
-global route    c0          2,844         651 (1,315)      0               2,437, 8,491
-global route    base        910           1,123 (0)        1,712           1,889, 8,899
-route           c0          2,844         651 (1,315)      0               2,437, 8,491
-route           base        910           1,123 (0)        1,712           1,889, 8,899
-ECO             c0-eco      2,954         651 (1,315)      0               2,680, 8,616
-ECO             base-eco    910           1,123 (0)        1,712           2,134, 8,923
-==============  ==========  ============  ===============  ==============  ==============
+==============  ===================  ==========  ===============  ============  ============
+Stage           Run                  Leaf gates  Clock buffers    Leaf buffers  Delay cells,
+                                                 (dummies)                      buffers
+==============  ===================  ==========  ===============  ============  ============
+placement       c0                   173         3 (0)            0             0, 7,590
+placement       base of e155e23      960         3 (0)            1,814         0, 8,530
+placement       base of b3aef92      960         3 (0)            1,814         0, 8,673
+tree            c0                   2,844       649 (1,315)      0             2,261, 8,417
+tree            base of e155e23      910         1,121 (0)        1,712         1,798, 8,820
+tree            base of b3aef92      909         1,125 (0)        1,703         1,628, 8,964
+global route    c0                   2,844       651 (1,315)      0             2,437, 8,491
+global route    base of e155e23      910         1,123 (0)        1,712         1,889, 8,899
+global route    base of b3aef92      909         1,127 (0)        1,703         1,745, 9,043
+route           c0                   2,844       651 (1,315)      0             2,437, 8,491
+route           base of e155e23      910         1,123 (0)        1,712         1,889, 8,899
+route           base of b3aef92      909         1,127 (0)        1,703         1,745, 9,043
+ECO             c0-eco               2,954       651 (1,315)      0             2,680, 8,616
+ECO             base-eco of e155e23  910         1,123 (0)        1,712         2,134, 8,923
+ECO             base-eco of b3aef92  909         1,127 (0)        1,703         2,058, 9,072
+==============  ===================  ==========  ===============  ============  ============
 
-The workload power by group (mW) of the baseline and the final run, both
-from their sign-off data by ``make power-groups``, is this.
+The delay cells of the clock tree are not in the table (3 in c0-eco, and 2
+in each final run from global route on). The release's 2,060 delay cells
+in the README count them.
 
-==============================  =========  =========
-Group                           c0-eco     base-eco
-==============================  =========  =========
-tree above the leaf gates       12.15      5.42
-leaf gates                      4.37       1.31
-leaf nets and leaf buffers      2.05       2.88
-clock group                     18.57      9.61
-flops                           11.24      11.21
-combinational logic             4.64       4.58
-buffers on data nets            2.16       2.22
-delay cells on data nets        0.24       0.25
-macros                          12.23      12.23
-total                           49.08      40.10
-==============================  =========  =========
+The workload power by group (mW) of the baseline and of both final runs,
+each from its sign-off data by ``make power-groups``, is this. The columns
+e155e23 and b3aef92 are run base-eco of each commit.
+
+==============================  =========  =========  =========
+Group                           c0-eco     e155e23    b3aef92
+==============================  =========  =========  =========
+tree above the leaf gates       12.15      5.42       5.46
+leaf gates                      4.37       1.31       1.30
+leaf nets and leaf buffers      2.05       2.88       2.88
+clock group                     18.57      9.61       9.64
+flops                           11.24      11.21      11.22
+combinational logic             4.64       4.58       4.58
+buffers on data nets            2.16       2.22       2.24
+delay cells on data nets        0.24       0.25       0.25
+macros                          12.23      12.23      12.24
+total                           49.08      40.10      40.17
+==============================  =========  =========  =========
 
 At the tree and global route, ``make stage-power`` with c0's activity
 read 49.13 and 49.74 mW for c0 (clock 18.46 and 18.65 mW) and 40.14 and
-40.81 mW for base (clock 9.86 and 10.06 mW). The remaining figures are
-these.
+40.81 mW for base of e155e23 (clock 9.86 and 10.06 mW), which equal c4's
+at global route. The remaining figures are these, with release 1.4 as run
+sat-eco2 and the columns e155e23 and b3aef92 as run base-eco of each
+commit.
 
-==============================  ==============  ==============  ==============
-Figure                          Release 1.4     c0-eco          base-eco
-==============================  ==============  ==============  ==============
-Sign-off                        PASS            FAIL            PASS
-Setup func slow / typ / fast    +0.199/1.894/   -0.020 slow     +0.467/2.475/
-                                2.620                           2.879
-Hold func slow / typ / fast     +0.230/0.133/   +0.085 fast     +0.249/0.155/
-                                0.066                           0.068
-Setup shift slow                +2.352          not read        +3.570
-Hold shift fast                 +0.091          not read        +0.094
-Insertion (latest sink)         2.304/2.438/    2.267/2.280/    2.385/2.541/
-                                2.123           2.153           2.390
-Skew                            0.444/0.425/    0.389/0.372/    0.369/0.294/
-                                0.305           0.343           0.328
-Crossings                       0.169/0.318/    0.167/0.241/    0.096/0.359/
-                                0.461/0.479     0.326/0.390     0.381/0.188
-Worst clock-pin slew, typical   147 ps          154 ps          126 ps
-Cell area                       1,219,210       1,216,867       1,133,314
-Utilization                     57.9%           57.9%           56.7%
-Delay cells on register-port    335             310             84
-paths
-==============================  ==============  ==============  ==============
-
-Run base-eco of b3aef92, the release, reads: power 40.17 mW, clock group
-9.64 mW (tree above the leaf gates 5.46, leaf gates 1.30, leaf nets and
-buffers 2.88), setup func +0.490/+2.487/+2.868, hold func
-+0.273/+0.168/+0.079, setup shift +2.567 at slow, hold shift +0.099 at
-fast, insertion 2.424/2.545/2.426, skew 0.392/0.344/0.289, crossings
-0.141/0.263/0.285/0.221, clock-pin slew 126 ps, cell area 1,134,004,
-utilization 56.7%; 909 leaf gates, 1,127 clock buffers, 1,703 leaf
-buffers, 2,060 delay cells (81 on register-port paths), 9,072 data
-buffers.
+==================================  ==============  ==============  ==============  ==============
+Figure                              Release 1.4     c0-eco          e155e23         b3aef92
+==================================  ==============  ==============  ==============  ==============
+Sign-off                            PASS            FAIL            PASS            PASS
+Setup func slow / typ / fast        +0.199/1.894/   -0.020 slow     +0.467/2.475/   +0.490/2.487/
+                                    2.620                           2.879           2.868
+Hold func slow / typ / fast         +0.230/0.133/   +0.085 fast     +0.249/0.155/   +0.273/0.168/
+                                    0.066                           0.068           0.079
+Setup shift slow                    +2.352          not read        +3.570          +2.567
+Hold shift fast                     +0.091          not read        +0.094          +0.099
+Insertion (latest sink)             2.304/2.438/    2.267/2.280/    2.385/2.541/    2.424/2.545/
+                                    2.123           2.153           2.390           2.426
+Skew                                0.444/0.425/    0.389/0.372/    0.369/0.294/    0.392/0.344/
+                                    0.305           0.343           0.328           0.289
+Crossings                           0.169/0.318/    0.167/0.241/    0.096/0.359/    0.141/0.263/
+                                    0.461/0.479     0.326/0.390     0.381/0.188     0.285/0.221
+Worst clock-pin slew, typical       147 ps          154 ps          126 ps          126 ps
+Cell area                           1,219,210       1,216,867       1,133,314       1,134,004
+Utilization                         57.9%           57.9%           56.7%           56.7%
+Delay cells on register-port paths  335             310             84              81
+==================================  ==============  ==============  ==============  ==============
 
 Slacks and clock figures are in ns, the clocks in the order clk_in,
 clk_div2 and clk_div4, the crossings as magnitudes in the order of
-section 3, area in um2. The routed picture is doc/images/routed.png.
+section 3, area in um2. The routed picture is doc/images/routed.png, of
+run base-eco of b3aef92.
 
 6 Not done or not met
 =====================
 
-The leaf padding took 814 cells against the estimate of about 100: the
-90th percentile of each clock left most gate copies more than 0.1 ns
-short. A lower target would save part of the 0.9 mW. The data buffers were
-not reduced: 8,923 stand in the final run, 307 more than in c0-eco, most
-of them in fanout trees (1,404 in the scan_en tree at global route) that
-the fanout limit of 8 requires, 564 at macro pins and 463 on nets over
-500 um (``scripts/buffer_sites.py``). The kit's extra DRC rules, the
-stricter antenna reading and fill were not run on this layout.
+The leaf padding took 814 cells in c4 and in run base of e155e23, and 819
+in run base of b3aef92, against the estimate of about 100: the 90th
+percentile of each clock left most gate copies more than 0.1 ns short. In
+c4 the pads added 0.91 mW to the clock group at global route (section 3),
+and a lower target would save part of that.
+
+The data buffers were not reduced. ``scripts/buffer_sites.py`` sorts them
+by the first reason that fits, in the order of the table, for the first
+final run at global route and after its ECO and for the release. Most of
+them stand in fanout trees that the fanout limit of 8 requires.
+
+==============================  ================  ================  ================
+Data buffers                    base of e155e23,  base-eco of       base-eco of
+                                global route      e155e23           b3aef92
+==============================  ================  ================  ================
+driving a macro pin             564               564               559
+on a net over 500 um            463               464               482
+in a fanout tree                5,564             5,581             5,575
+of those, in the scan_en tree   1,404             1,406             1,411
+ahead of delay cells            21                21                36
+other                           2,287             2,293             2,420
+all                             8,899             8,923             9,072
+==============================  ================  ================  ================
+
+The first final run has 307 data buffers more than c0-eco (8,616), and
+the release 456 more. The kit's extra DRC rules, the stricter antenna
+reading and fill were not run on either final run.

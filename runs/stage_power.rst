@@ -75,7 +75,8 @@ byte for byte to those of revision B's sign-off, and every one of its
 =========
 
 Every run used revision B's sign-off activity at 4 threads. The base
-databases are those of release 1.3 as rebuilt in runs/eco_sat.rst section
+databases are those of release 1.3 (commit a892ee5) as rebuilt in
+runs/eco_sat.rst section
 1, and every one of their pins is direct (243,705 at 4_cts, 244,186 at
 5_1_grt). The table below gives the groups and the total switching power
 (mW).

@@ -30,22 +30,25 @@ PASS zsp: 30 passed; not applicable: frozen, levels, faults, record`, with
 both new goals met, and every own check that followed passed: scan shift
 of all 8 chains, four-state reset, clock figures, gated flops 91.1%, idle
 power 6.54%, clock tree power 9.64 mW against 14.0 mW, and the read-back
-of the views. The release run on the same database and views (`signoff run signoff/zsp.toml -D variant=base-eco --release` of b3aef92, with that run's record) printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`. Release 1.5 is the commit that records this run, tagged `release-1.5` (local). Nothing is listed in `signoff/pending`. The run
+of the views. The release run on the same database and views (`signoff run signoff/zsp.toml -D variant=base-eco --release` of b3aef92, with that run's record) printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`. Release 1.5 is commit 8b3787c, which has the flow inputs of b3aef92 with this run's views, sign-off record and documents. Nothing is listed in `signoff/pending`. The run
 record is `runs/revision_c.rst`; the release note is `doc/release.rst`.
 Every figure of release 1.5 below comes from that run unless the table
 names another.
 
 **Releases 1.4 and 1.3: signed off, and rebuilt from their commits.**
-Release 1.4 (commit 306df5b, tag `release-1.4`) is release 1.3 with the
+Release 1.4 (commit 306df5b) is release 1.3 with the
 saturation flags added as a functional ECO on its routed database (run
-sat-eco2, `runs/eco_sat.rst`). Release 1.3 (commit a892ee5, tag
-`release-1.3`) is run clk-3-eco5 (`runs/release13.rst`). Each rebuilds
-from an empty build folder at its commit:
+sat-eco2, `runs/eco_sat.rst`). Release 1.3 (commit a892ee5) is run
+clk-3-eco5 (`runs/release13.rst`). A release is named by its commit,
+because release tags stay in the checkout that made them. Each release
+rebuilds in a fresh clone, from an empty build folder, with the commands
+below.
 
 | Release | Commands | Result |
 |---|---|---|
-| 1.3 | `git checkout release-1.3`, then `make signoff` | run clk-3-eco5 as base-eco; rebuilt at cb32fce, whose flow inputs are the same, its final DEF, netlist and SDC equal clk-3-eco5's byte for byte |
-| 1.4 | `git checkout release-1.4`, then `make sat-signoff SAT_ECO_VARIANT=sat-eco2` | release 1.3 as base-eco, then run sat-eco2 on it and its sign-off from the patched copy |
+| 1.3 | `git checkout a892ee5`, then `make signoff` | run clk-3-eco5 as base-eco; rebuilt at cb32fce, whose flow inputs are the same, its final DEF, netlist and SDC equal clk-3-eco5's byte for byte |
+| 1.4 | `git checkout 306df5b`, then `make sat-signoff SAT_ECO_VARIANT=sat-eco2` | release 1.3 as base-eco, then run sat-eco2 on it and its sign-off from the patched copy |
+| 1.5 | `git checkout 8b3787c`, then `make eco`, `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/zsp.toml -D variant=base-eco --release` | run base-eco of b3aef92, whose flow inputs 8b3787c keeps; the release was built at b3aef92 and has not been rebuilt at 8b3787c |
 
 ## Release 1.5 against release 1.4
 
