@@ -50,12 +50,13 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(CONSTRAINTS) \
     flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
 
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scripts/pin_positions.tcl flow/scripts/stitch.tcl flow/scripts/connect.tcl \
-    flow/scripts/skip_io.tcl flow/scripts/leaf_tree.tcl
+    flow/scripts/skip_io.tcl flow/scripts/leaf_tree.tcl flow/scripts/post_gpl.tcl flow/scripts/spares.tcl flow/scripts/spare_plan.py
 
 CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
     flow/scripts/leaf_tree.tcl flow/scripts/leaf_balance.tcl
 
-GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl flow/scripts/align.tcl flow/scripts/pre_grt.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl flow/scripts/align.tcl flow/scripts/pre_grt.tcl \
+    flow/scripts/post_grt.tcl flow/scripts/decap.tcl flow/scripts/domains.tcl
 
 ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
 
@@ -104,7 +105,8 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 eco: finish
 	$(STAGE) $(WORK)/stamps/$(ECO_VARIANT)/eco $(ECO_RESULTS)/6_final.gds \
-	    $(STAMPS)/finish flow/config.mk flow/scripts/eco.tcl flow/scripts/macro_antenna.tcl flow/scripts/spef_corner.tcl -- \
+	    $(STAMPS)/finish flow/config.mk flow/scripts/eco.tcl flow/scripts/macro_antenna.tcl flow/scripts/spef_corner.tcl \
+	    flow/scripts/decap_window.tcl -- \
 	    bash -c 'mkdir -p $(ECO_RESULTS) && \
 	        cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
 	            $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/ && \
@@ -163,6 +165,7 @@ views: $(VIEWS_FLOW)
 	cp $(VIEWS_GDS) $(VIEWS)/zsp.gds
 	cp $(VIEWS_SPEF) $(VIEWS)/zsp.spef
 	python3 scripts/views_scan_chains.py write --netlist $(VIEWS_ODB:.odb=.v) --output $(VIEWS)
+	$(SPARE_LIST)
 	ls -l $(VIEWS)
 
 # Every view read back, on the views of the last make views
@@ -220,7 +223,20 @@ views-check-bad:
 # The small views are committed, and the sign-off compares them with the
 # ones just built.
 views-update:
-	cp $(VIEWS)/zsp.lef $(VIEWS)/zsp_slow.lib $(VIEWS)/zsp_fast.lib $(VIEWS)/zsp_func.sdc $(VIEWS)/zsp_shift.sdc views/
+	cp $(VIEWS)/zsp.lef $(VIEWS)/zsp_slow.lib $(VIEWS)/zsp_fast.lib $(VIEWS)/zsp_func.sdc $(VIEWS)/zsp_shift.sdc \
+	    $(VIEWS)/zsp_spares.txt views/
+
+# List of spare cells with their places and clusters
+SPARE_LIST = ZSP_ODB=$(VIEWS_ODB) ZSP_OUTPUT=$(VIEWS)/zsp_spares.txt $(OPENROAD) scripts/spare_list.tcl \
+    > $(VIEWS_WORK)/spares.log 2>&1 || { tail -5 $(VIEWS_WORK)/spares.log; exit 1; }; \
+    grep "^spare list:" $(VIEWS_WORK)/spares.log
+
+.PHONY: spare-list
+
+spare-list:
+	@test -f $(VIEWS_ODB) || { echo "spare-list: $(VIEWS_ODB) not found"; exit 1; }
+	@mkdir -p $(VIEWS_WORK)
+	@$(SPARE_LIST)
 
 # --------------------------------------------------------------------------
 # Reports
@@ -456,6 +472,47 @@ delay-cells:
 	ZSP_ODB=$(DELAY_CELLS_ODB) ZSP_SPEF=$(DELAY_CELLS_ODB:.odb=.spef) ZSP_WORK=build/delay_cells \
 	    $(OPENROAD) scripts/delay_cells.tcl > build/delay_cells/delay_cells.log 2>&1; \
 	status=$$?; grep -E "^(delay cells|PASS|FAIL|Error)" build/delay_cells/delay_cells.log; exit $$status
+
+# Spare cell clusters: mix, distance, register count, ties and open outputs,
+# and no spare on a clock or scan net. On a placed database the clock nets
+# are those before the tree is built.
+SPARE_ODB ?= $(ECO_RESULTS)/6_final.odb
+SPARES    := build/spares
+
+.PHONY: spare-check spare-check-bad ci-spares
+
+spare-check:
+	@test -f $(SPARE_ODB) || { echo "spare-check: $(SPARE_ODB) not found"; exit 1; }
+	@mkdir -p $(SPARES)
+	@ZSP_ODB=$(SPARE_ODB) $(OPENROAD) scripts/spare_check.tcl > $(SPARES)/check.log 2>&1; \
+	status=$$?; \
+	sed -n '/^spare cells of zsp/,/^$$/p' $(SPARES)/check.log; \
+	grep -E "^(FAIL|    |PASS|spare check:|Error)" $(SPARES)/check.log; \
+	grep -q "^PASS spare check:" $(SPARES)/check.log || status=1; \
+	echo "spare-check: full report in $(SPARES)/check.log"; \
+	exit $$status
+
+# A copy with one fault for each rule in a cluster of its own, one cluster
+# removed and the register cap one below the count left must fail on every
+# fault.
+spare-check-bad:
+	@test -f $(SPARE_ODB) || { echo "spare-check-bad: $(SPARE_ODB) not found"; exit 1; }
+	@rm -rf $(SPARES)/bad && mkdir -p $(SPARES)/bad
+	@ZSP_ODB=$(SPARE_ODB) ZSP_OUTPUT=$(SPARES)/bad/spares_broken.odb ZSP_EXPECT=$(SPARES)/bad/expect \
+	    ZSP_LIMIT=$(SPARES)/bad/register_limit $(OPENROAD) scripts/spare_break.tcl > $(SPARES)/bad/break.log 2>&1 || \
+	    { tail -3 $(SPARES)/bad/break.log; echo "spare-check-bad: the broken copy was not written"; exit 1; }
+	@grep "^spare break:" $(SPARES)/bad/break.log
+	@ZSP_ODB=$(SPARES)/bad/spares_broken.odb ZSP_REGISTER_LIMIT=$$(cat $(SPARES)/bad/register_limit) \
+	    $(OPENROAD) scripts/spare_check.tcl > $(SPARES)/bad/check.log 2>&1 && \
+	    { echo "spare-check-bad: the broken copy passed"; exit 1; }; \
+	grep -E "^(FAIL|    )" $(SPARES)/bad/check.log; \
+	while IFS= read -r expected; do \
+	    grep -qF -- "$$expected" $(SPARES)/bad/check.log || { echo "spare-check-bad: no '$$expected'"; exit 1; }; \
+	done < $(SPARES)/bad/expect; \
+	echo "spare-check-bad: failed as expected on $$(wc -l < $(SPARES)/bad/expect) faults"
+
+ci-spares: place
+	$(MAKE) --no-print-directory spare-check spare-check-bad SPARE_ODB=$(RESULTS)/3_place.odb
 
 # Idle against full-load power, and the flops behind clock gates
 GATED_FLOPS_DESIGN  ?= $(RESULTS)/6_final.odb
@@ -699,9 +756,9 @@ SIGNOFF_FLAGS ?=
 signoff: eco power-sources views
 	status=0; \
 	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim xsim clock-figures gated-flops idle-power power-groups views-check; do \
+	for check in scan-sim xsim clock-figures gated-flops idle-power power-groups views-check spare-check; do \
 	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
-	        POWER_GROUPS_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	        POWER_GROUPS_NETLIST=$(ECO_RESULTS)/6_final.v SPARE_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	done; \
 	exit $$status
 

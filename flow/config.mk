@@ -89,6 +89,7 @@ export ZSP_UTILIZATION = 0.52
 
 export PRE_IO_PLACEMENT_TCL   = $(ZSP_ROOT)/flow/scripts/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ZSP_ROOT)/flow/scripts/skip_io.tcl
+export POST_GLOBAL_PLACE_TCL  = $(ZSP_ROOT)/flow/scripts/post_gpl.tcl
 export POST_DETAIL_PLACE_TCL  = $(ZSP_ROOT)/flow/scripts/connect.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
@@ -133,9 +134,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # The layer settings are read again ahead of global route, so that the
 # clock layers hold whatever the database kept. Branch latencies are
-# matched at the root gates once the global routes give their wires.
+# matched at the root gates once the global routes give their wires, and
+# the decap cells are placed after the last repair, so that the router
+# sees them.
 export PRE_GLOBAL_ROUTE_TCL  = $(ZSP_ROOT)/flow/scripts/pre_grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(ZSP_ROOT)/flow/scripts/align.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ZSP_ROOT)/flow/scripts/post_grt.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
@@ -144,5 +147,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Finishing
 # --------------------------------------------------------------------------
 
-# Plain fill only, since decap cells break M1.b in the sign-off deck.
+# Decap cells are placed before detailed routing (decap.tcl), since decap
+# put in after routing broke M1.b in the sign-off deck. Fill takes the rest.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -4,8 +4,8 @@
 
 # One round on the routed and filled database, timed with its extracted
 # parasitics at both corners. Fill is removed, repair may add or resize
-# cells, only the nets that changed are routed again, and the fill goes
-# back. The result is written as the fill stage of the ECO variant, from
+# cells, decap cells make room only where those cells land, only the nets
+# that changed are routed again, and the fill goes back. The result is written as the fill stage of the ECO variant, from
 # which the stock final report and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -32,7 +32,22 @@ report_worst_slack -min
 # Repair
 # --------------------------------------------------------------------------
 
-remove_fillers
+# Fill
+# The decap cells are CORE SPACER cells like the fill, and the stock filler
+# removal would take them all, so only the fill cells are removed by master.
+set block [ord::get_db_block]
+set fill_masters [lmap name $::env(FILL_CELLS) {[ord::get_db] findMaster $name}]
+set removed_fill 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] in $fill_masters} {
+        odb::dbInst_destroy $inst
+        incr removed_fill
+    }
+}
+puts "eco: $removed_fill fill cells removed"
+source [file join [file dirname [file normalize [info script]]] decap_window.tcl]
+set before [zsp_decap_snapshot]
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 global_route -start_incremental
 
@@ -201,6 +216,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 1.0
 # below zero at the sign-off, so setup is repaired once more after them.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
+zsp_decap_clear $before
 detailed_placement
 global_connect
 global_route -end_incremental
@@ -228,7 +244,9 @@ set macro_report $::env(REPORTS_DIR)/eco_macro_antenna.rpt
 set macro_over [zsp_macro_antenna_over $::env(ADDITIONAL_LEFS) $macro_margin $macro_report]
 if {[llength $macro_over] > 0} {
     global_route -start_incremental
+    set before [zsp_decap_snapshot]
     zsp_macro_antenna_diodes $macro_over
+    zsp_decap_clear $before
     set places {}
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [$inst getLocation]

@@ -39,7 +39,8 @@ proc zsp_leaf_latencies {} {
     set block [ord::get_db_block]
     set latencies {}
     foreach gate [$block getInsts] {
-        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [$gate getName] in $::zsp_root_gates} {
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [$gate getName] in $::zsp_root_gates
+                || [string match spare_* [$gate getName]]} {
             continue
         }
         set total 0.0

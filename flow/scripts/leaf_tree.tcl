@@ -103,7 +103,7 @@ proc zsp_leaf_gates {block} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $name ni $::zsp_root_gates
-                && ![regexp {_clone[0-9]+$} $name]} {
+                && ![regexp {_clone[0-9]+$} $name] && ![string match spare_* $name]} {
             lappend gates $inst
         }
     }
@@ -150,7 +150,7 @@ proc zsp_leaf_ties {} {
     set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
     set ties 0
     foreach tie [$block getInsts] {
-        if {[$tie getMaster] ne $tie_master} {
+        if {[$tie getMaster] ne $tie_master || [string match spare_* [$tie getName]]} {
             continue
         }
         set loads {}

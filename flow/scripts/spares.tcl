@@ -1,0 +1,210 @@
+# ==========================================================================
+# spares.tcl  Spare cell clusters for later metal-only changes
+# ==========================================================================
+
+# Clusters stand on a staggered lattice over the standard-cell region (rows
+# one reach apart, clusters two reaches apart along a row, alternate rows
+# offset by one reach), with clusters added where a logic cell is left
+# beyond the reach. The cells are created after global placement and
+# legalized with the design by detailed placement.
+
+set spare_reach        200.0
+set spare_max_clusters 85
+set spare_prefix       spare
+set spare_script       [file normalize [info script]]
+
+# Mix of one cluster
+# The kit's tie cells carry Liberty's fanout limit of 8, so the 33 spare
+# inputs of a cluster take five tielo cells rather than one.
+set spare_mix {
+    nand2  sg13g2_nand2_2  2
+    nor2   sg13g2_nor2_2   2
+    inv    sg13g2_inv_2    2
+    nand3  sg13g2_nand3_1  1
+    a21oi  sg13g2_a21oi_2  1
+    o21ai  sg13g2_o21ai_1  1
+    mux2   sg13g2_mux2_2   1
+    xor2   sg13g2_xor2_1   1
+    buf    sg13g2_buf_4    1
+    slgcp  sg13g2_slgcp_1  1
+    sdfrbp sg13g2_sdfrbp_1 1
+    tielo  sg13g2_tielo    5
+    tiehi  sg13g2_tiehi    1
+}
+set spare_tie_fanout 8
+
+proc zsp_spare_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc zsp_spare_dbu {value} {
+    return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+# --------------------------------------------------------------------------
+# Cluster places
+# --------------------------------------------------------------------------
+
+# The rows give the region, and every blockage (macro halos and the soft
+# channel blockages) and macro is taken out of it, since a change wired on
+# Metal2 to Metal4 cannot reach a cluster inside a channel. The places are
+# planned by spare_plan.py from the region and the logic cells' centres
+# after global placement.
+proc zsp_spare_places {work} {
+    set block [ord::get_db_block]
+    file mkdir $work
+    set region $work/spare_region.txt
+    set plan $work/spare_plan.txt
+    set handle [open $region w]
+    set core [$block getCoreArea]
+    puts $handle "core [zsp_spare_um [$core xMin]] [zsp_spare_um [$core yMin]] [zsp_spare_um [$core xMax]] [zsp_spare_um [$core yMax]]"
+    set boxes {}
+    foreach blockage [$block getBlockages] {
+        lappend boxes [$blockage getBBox]
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend boxes [$inst getBBox]
+            continue
+        }
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        puts $handle [format "cell %.3f %.3f" \
+            [expr {([zsp_spare_um [$box xMin]] + [zsp_spare_um [$box xMax]]) / 2}] \
+            [expr {([zsp_spare_um [$box yMin]] + [zsp_spare_um [$box yMax]]) / 2}]]
+    }
+    foreach box $boxes {
+        puts $handle "blocked [zsp_spare_um [$box xMin]] [zsp_spare_um [$box yMin]] [zsp_spare_um [$box xMax]] [zsp_spare_um [$box yMax]]"
+    }
+    close $handle
+
+    set planner [file join [file dirname $::spare_script] spare_plan.py]
+    puts [exec python3 $planner $region $plan --reach $::spare_reach --max-clusters $::spare_max_clusters]
+    set places {}
+    set handle [open $plan]
+    while {[gets $handle line] >= 0} {
+        lappend places $line
+    }
+    close $handle
+    return $places
+}
+
+# --------------------------------------------------------------------------
+# Cells
+# --------------------------------------------------------------------------
+
+proc zsp_spare_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# Creates one cluster with its cells two rows high around (x, y). Returns
+# the number of cells made.
+proc zsp_spare_cluster {row column x y} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set site_height 3.78
+    set tag [format "%s_r%02d_c%02d" $::spare_prefix $row $column]
+
+    set cells {}
+    foreach {kind master count} $::spare_mix {
+        for {set index 0} {$index < $count} {incr index} {
+            set name "${tag}_${kind}_$index"
+            if {[$block findInst $name] ne "NULL"} {
+                error "spares: $name exists already"
+            }
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            lappend cells $inst
+        }
+    }
+
+    # Two rows, each about half the cluster's width
+    set total 0.0
+    foreach inst $cells {
+        set total [expr {$total + [zsp_spare_um [[$inst getMaster] getWidth]]}]
+    }
+    set half_width [expr {$total / 4.0}]
+    set cursor [expr {$x - $half_width}]
+    set line 0
+    foreach inst $cells {
+        set width [zsp_spare_um [[$inst getMaster] getWidth]]
+        if {$line == 0 && $cursor + $width > $x + $half_width} {
+            set line 1
+            set cursor [expr {$x - $half_width}]
+        }
+        set cell_y [expr {$y + ($line == 0 ? -$site_height : 0.0)}]
+        $inst setLocation [zsp_spare_dbu $cursor] [zsp_spare_dbu $cell_y]
+        $inst setPlacementStatus PLACED
+        set cursor [expr {$cursor + $width}]
+    }
+
+    # Ties
+    # Every signal input of a spare goes low through the cluster's tielo
+    # cells, at most eight to each. The tiehi is left open for a later change.
+    set ties {}
+    set inputs {}
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_tielo"} {
+            lappend ties $inst
+            continue
+        }
+        if {$master eq "sg13g2_tiehi"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+    }
+    if {[llength $inputs] > [llength $ties] * $::spare_tie_fanout} {
+        error "spares: $tag has [llength $inputs] inputs for [llength $ties] ties"
+    }
+    set index 0
+    foreach tie $ties {
+        set net [zsp_spare_net $block "${tag}_low_$index"]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $inputs [expr {$index * $::spare_tie_fanout}] \
+                           [expr {($index + 1) * $::spare_tie_fanout - 1}]] {
+            $iterm connect $net
+        }
+        $net setDoNotTouch 1
+        incr index
+    }
+
+    # The register stays free of do-not-touch, since the tree builder stops
+    # on a do-not-touch register. The supply pins are connected first, since
+    # the global connection skips do-not-touch cells.
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set type [$iterm getSigType]
+            if {$type in {POWER GROUND}} {
+                $iterm connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+            }
+        }
+    }
+    foreach inst $cells {
+        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+            $inst setDoNotTouch 1
+        }
+    }
+    return [llength $cells]
+}
+
+proc zsp_spares {work} {
+    set count 0
+    set clusters 0
+    foreach place [zsp_spare_places $work] {
+        lassign $place row column x y
+        incr count [zsp_spare_cluster $row $column $x $y]
+        incr clusters
+    }
+    puts "spares: $clusters clusters, $count cells"
+}
