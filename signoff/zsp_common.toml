@@ -66,15 +66,3 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "while the chains shift, each synchronized reset is held inactive after its last stage, so rst_n reaches only the synchronizer flops"
-
-# ------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------
-
-# The release bars leave the kit's extra rules out above 10,000 cells, and
-# so does every run here: read flat on this die, two of their six parts
-# were still running after 95 minutes on one thread each (run bal2-eco),
-# while the four that finished found no marker. Front end, back end and
-# wells run in full.
-[decks]
-extra_rules = false
