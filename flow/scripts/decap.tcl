@@ -13,12 +13,12 @@
 # of the target, since the shares here rest on the timer's default activity
 # and the routed database is judged on the workload's.
 
-set decap_edge_pf   273.4
-set decap_ratio     12.0
-set decap_tile      250.0
-set decap_share     0.8
-set decap_masters   {sg13g2_decap_8 sg13g2_decap_4}
-set decap_prefix    decap
+set ::decap_edge_pf   273.4
+set ::decap_ratio     12.0
+set ::decap_tile      250.0
+set ::decap_share     0.8
+set ::decap_masters   {sg13g2_decap_8 sg13g2_decap_4}
+set ::decap_prefix    decap
 
 source [file join [file dirname [file normalize [info script]]] domains.tcl]
 

@@ -7,7 +7,7 @@
 # (the cell's box, widened by its own width on each side and by one row
 # above and below) is removed by name, and the count is reported.
 
-set zsp_decap_removed 0
+set ::zsp_decap_removed 0
 
 # Master of every instance, to find new and resized cells later
 proc zsp_decap_snapshot {} {

@@ -10,8 +10,8 @@
 # clock for a cell of the clock network, the slowest launching clock for a
 # data cell. A cell that no functional clock reaches weighs 1.
 
-set zsp_domain_reference clk_in
-set zsp_domain_clocks    {clk_in clk_div2 clk_div4}
+set ::zsp_domain_reference clk_in
+set ::zsp_domain_clocks    {clk_in clk_div2 clk_div4}
 
 # Returns a dict of instance name to weight over every standard cell.
 proc zsp_domain_weights {} {

@@ -8,15 +8,15 @@
 # beyond the reach. The cells are created after global placement and
 # legalized with the design by detailed placement.
 
-set spare_reach        200.0
-set spare_max_clusters 85
-set spare_prefix       spare
-set spare_script       [file normalize [info script]]
+set ::spare_reach        200.0
+set ::spare_max_clusters 85
+set ::spare_prefix       spare
+set ::spare_script       [file normalize [info script]]
 
 # Mix of one cluster
 # The kit's tie cells carry Liberty's fanout limit of 8, so the 33 spare
 # inputs of a cluster take five tielo cells rather than one.
-set spare_mix {
+set ::spare_mix {
     nand2  sg13g2_nand2_2  2
     nor2   sg13g2_nor2_2   2
     inv    sg13g2_inv_2    2
@@ -31,7 +31,7 @@ set spare_mix {
     tielo  sg13g2_tielo    5
     tiehi  sg13g2_tiehi    1
 }
-set spare_tie_fanout 8
+set ::spare_tie_fanout 8
 
 proc zsp_spare_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
