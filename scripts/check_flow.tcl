@@ -32,11 +32,35 @@ if {$mode ne "zsp_flow"} {
     check_setup -verbose
     set report [sta::redirect_string_end]
     puts $report
+    # The spare registers have their clock tied low by design, so an
+    # unclocked pin is a finding only on any other register.
+    set finding ""
+    set spare_pins 0
     foreach line [split $report "\n"] {
         if {[string match "Warning:*" $line]} {
-            lappend failures "$mode: check_setup: [string range $line 9 end]"
+            if {$finding ne ""} {
+                lappend failures $finding
+            }
+            set finding "$mode: check_setup: [string range $line 9 end]"
+            set unclocked [string match "*unclocked register/latch pins*" $line]
+            set others 0
+        } elseif {$finding ne "" && $unclocked && [regexp {^\s+(\S+)$} $line -> pin]} {
+            if {[regexp {^spare_r[0-9]+_c[0-9]+_sdfrbp_[0-9]+/CLK$} $pin]} {
+                incr spare_pins
+            } else {
+                incr others
+            }
+        } elseif {$finding ne "" && $unclocked && $line eq ""} {
+            if {$others > 0} {
+                lappend failures "$finding ($others of them not on a spare register)"
+            }
+            set finding ""
         }
     }
+    if {$finding ne "" && (!$unclocked || $others > 0)} {
+        lappend failures $finding
+    }
+    puts "check_flow: $mode: $spare_pins unclocked pins of spare registers, clock tied low"
 }
 
 # --------------------------------------------------------------------------
