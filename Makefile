@@ -35,7 +35,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad cell-counts delay-cells clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad xsim-spare-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad cell-counts delay-cells clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -329,6 +329,20 @@ xsim-bad:
 	    { echo "xsim-bad: the check failed, but not on reg_ack"; exit 1; }; \
 	echo "xsim-bad: failed as expected"
 
+# The copy with the first spare register's RESET_B tied high must fail on
+# that register. The synthesized netlist holds no spares, so this runs on
+# the final netlist only.
+xsim-spare-bad:
+	@mkdir -p $(XCHECK)
+	@python3 scripts/xcheck.py --netlist $(XSIM_NETLIST) --work $(XCHECK)/spare_bad --break-spare-reset \
+	    > $(XCHECK)/spare_bad.log 2>&1 && \
+	    { cat $(XCHECK)/spare_bad.log; echo "xsim-spare-bad: the netlist with a spare register out of reset passed"; exit 1; }; \
+	cat $(XCHECK)/spare_bad.log; \
+	name=$$(sed -n 's/^xcheck: bad input, RESET_B of spare register \([^ ]*\) .*/\1/p' $(XCHECK)/spare_bad.log); \
+	test -n "$$name" && grep -q "^FAIL $$name: Q unknown" $(XCHECK)/spare_bad.log || \
+	    { echo "xsim-spare-bad: the check failed, but not on the spare register"; exit 1; }; \
+	echo "xsim-spare-bad: failed as expected on $$name"
+
 # Scan shift through every chain, on the hand-off netlist by default
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_WORK := build/scan
@@ -513,6 +527,57 @@ spare-check-bad:
 
 ci-spares: place
 	$(MAKE) --no-print-directory spare-check spare-check-bad SPARE_ODB=$(RESULTS)/3_place.odb
+
+# Decap against the coincident clock edge's switched capacitance, over the
+# block, by tile and by region, from the sign-off's workload power, and the
+# decap cells that the ECO removed
+DECAP_ODB     ?= $(ECO_RESULTS)/6_final.odb
+DECAP_SDC     ?= constraints/zsp_func.sdc
+DECAP_POWER   ?= build/signoff/zsp/power/instances.tsv
+DECAP_ECO_LOG ?= $(WORK)/logs/ihp-sg13g2/zsp/$(ECO_VARIANT)/6_eco.log
+DECAP         := build/decap
+
+DECAP_INPUTS = ZSP_SDC=$(DECAP_SDC) ZSP_WORK=$(DECAP) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: decap-report decap-report-bad
+
+decap-report:
+	@test -f $(DECAP_ODB) || { echo "decap-report: $(DECAP_ODB) not found"; exit 1; }
+	@mkdir -p $(DECAP)
+	@ZSP_ODB=$(DECAP_ODB) ZSP_POWER=$(DECAP_POWER) ZSP_ECO_LOG=$(DECAP_ECO_LOG) $(DECAP_INPUTS) \
+	    $(OPENROAD) scripts/decap_report.tcl > $(DECAP)/report.log 2>&1; \
+	status=$$?; \
+	grep -q "^decap of zsp" $(DECAP)/report.log && sed -n '/^decap of zsp/,$$p' $(DECAP)/report.log || \
+	    { tail -3 $(DECAP)/report.log; echo "decap-report: openroad stopped with status $$status before its report"; }; \
+	grep -q "^PASS decap report:" $(DECAP)/report.log || status=1; \
+	echo "decap-report: full log in $(DECAP)/report.log, tiles in $(DECAP)/tiles.tsv"; \
+	exit $$status
+
+# A copy with nine in ten decap cells removed, the power table without its
+# first flop and the ECO log without its removal lines must fail on each.
+decap-report-bad:
+	@for input in $(DECAP_ODB) $(DECAP_POWER) $(DECAP_ECO_LOG); do \
+	    test -f $$input || { echo "decap-report-bad: $$input not found"; exit 1; }; \
+	done
+	@rm -rf $(DECAP)/bad && mkdir -p $(DECAP)/bad
+	@ZSP_ODB=$(DECAP_ODB) ZSP_OUTPUT=$(DECAP)/bad/decap_thinned.odb $(OPENROAD) scripts/decap_break.tcl \
+	    > $(DECAP)/bad/break.log 2>&1 || \
+	    { tail -3 $(DECAP)/bad/break.log; echo "decap-report-bad: the thinned copy was not written"; exit 1; }
+	@grep "^decap break:" $(DECAP)/bad/break.log
+	@awk -F'\t' '!dropped && $$2 ~ /^sg13g2_s?dfrbp/ {dropped = 1; next} {print}' $(DECAP_POWER) \
+	    > $(DECAP)/bad/instances.tsv
+	@sed '/^eco: .* in all$$/d' $(DECAP_ECO_LOG) > $(DECAP)/bad/6_eco.log
+	@ZSP_ODB=$(DECAP)/bad/decap_thinned.odb ZSP_POWER=$(DECAP)/bad/instances.tsv ZSP_ECO_LOG=$(DECAP)/bad/6_eco.log \
+	    $(DECAP_INPUTS) ZSP_WORK=$(DECAP)/bad $(OPENROAD) scripts/decap_report.tcl > $(DECAP)/bad/report.log 2>&1 && \
+	    { echo "decap-report-bad: the broken inputs passed"; exit 1; }; \
+	grep -E "^(FAIL|decap report:|Error)" $(DECAP)/bad/report.log; \
+	grep -q "^FAIL decap ratio: .*, below 10$$" $(DECAP)/bad/report.log || \
+	    { echo "decap-report-bad: the thinned copy did not fail the ratio"; exit 1; }; \
+	grep -q "^FAIL decap power: standard cells of the database missing from the power table: 1 " $(DECAP)/bad/report.log || \
+	    { echo "decap-report-bad: the power table without a flop did not fail"; exit 1; }; \
+	grep -q "^FAIL decap eco: no line 'eco: ... in all'" $(DECAP)/bad/report.log || \
+	    { echo "decap-report-bad: the ECO log without its removal lines did not fail"; exit 1; }; \
+	echo "decap-report-bad: failed as expected"
 
 # Idle against full-load power, and the flops behind clock gates
 GATED_FLOPS_DESIGN  ?= $(RESULTS)/6_final.odb
@@ -756,9 +821,10 @@ SIGNOFF_FLAGS ?=
 signoff: eco power-sources views
 	status=0; \
 	signoff run signoff/zsp.toml -D variant=$(ECO_VARIANT) --out build/signoff/zsp $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim xsim clock-figures gated-flops idle-power power-groups views-check spare-check; do \
+	for check in scan-sim xsim clock-figures gated-flops idle-power power-groups views-check spare-check decap-report; do \
 	    $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
-	        POWER_GROUPS_NETLIST=$(ECO_RESULTS)/6_final.v SPARE_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	        POWER_GROUPS_NETLIST=$(ECO_RESULTS)/6_final.v SPARE_ODB=$(ECO_RESULTS)/6_final.odb \
+	        DECAP_ODB=$(ECO_RESULTS)/6_final.odb DECAP_ECO_LOG=$(DECAP_ECO_LOG) || status=1; \
 	done; \
 	exit $$status
 
@@ -776,7 +842,7 @@ ci-netlist: place
 	$(MAKE) --no-print-directory gated-flops-bad GATED_FLOPS_NETLIST=$(RESULTS)/1_2_yosys.v
 
 ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist clock-bench clock-bench-bad \
-    lost-bench lost-bench-bad
+    lost-bench lost-bench-bad ci-spares
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \

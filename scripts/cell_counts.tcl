@@ -8,7 +8,7 @@
 # clock cell whose output drives nothing is a dummy load of the tree.
 set roots {u_clkgen.cg_in.cell u_clkgen.cg_div2.cell u_clkgen.cg_div4.cell u_clkgen.cg_free_root.cell}
 set columns {cells leaf_gates root_gates clock_buffers clock_delay_cells dummy_loads leaf_buffers
-    delay_cells buffers inverters logic flops macros}
+    delay_cells buffers inverters logic flops macros spares}
 set database $::env(ZSP_ODB)
 if {![file exists $::env(ZSP_OUTPUT)]} {
     set output [open $::env(ZSP_OUTPUT) w]
@@ -83,7 +83,9 @@ if {1} {
             continue
         }
         dict incr counts cells
-        if {[[$inst getMaster] isBlock]} {
+        if {[regexp {^spare_r[0-9]{2}_c[0-9]{2}_} $name]} {
+            dict incr counts spares
+        } elseif {[[$inst getMaster] isBlock]} {
             dict incr counts macros
         } elseif {[dict exists $clock_cells $name] && $master ne "sg13g2_slgcp_1"
                 && [zsp_drives_nothing $inst]} {

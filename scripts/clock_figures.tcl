@@ -290,7 +290,15 @@ proc tree_net {net} {
 # one trunk buffer stands among them.
 set sinks {}
 set off_tree_reason [dict create]
-set sink_pins [all_registers -edge_triggered -clock_pins]
+
+# A spare register has its clock tied low and is no sink, and its tie net
+# is no clock net.
+set sink_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![regexp {^spare_r[0-9]{2}_c[0-9]{2}_sdfrbp_[0-9]+$} [get_full_name [$pin instance]]]} {
+        lappend sink_pins $pin
+    }
+}
 foreach pin $sink_pins {
     set name [get_full_name $pin]
     set sram [get_property [$pin instance] is_memory]

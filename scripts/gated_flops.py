@@ -13,6 +13,7 @@ from collections import defaultdict
 
 LIMIT_PCT = 90.0
 GATE_CELL = "sg13g2_slgcp_1"
+SPARE_REGISTER = re.compile(r"^spare_r\d{2}_c\d{2}_sdfrbp_\d+$")
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 
@@ -478,8 +479,17 @@ def main():
         total = defaultdict(int)
         ungated = defaultdict(lambda: defaultdict(int))
         gated = 0
+        spares = 0
         for name, master in sorted(design.masters.items()):
             if master not in tracer.flops:
+                continue
+
+            # A spare register holds reset with its clock tied low, and
+            # counts as a flop that no live gate holds.
+            if SPARE_REGISTER.match(name.replace("\\", "")):
+                spares += 1
+                total["spares"] += 1
+                ungated["spares"]["spare register"] += 1
                 continue
             unit = unit_of(name)
             total[unit] += 1
@@ -497,17 +507,21 @@ def main():
         return 1
 
     flops = sum(total.values())
-    if flops == 0:
-        print(f"FAIL gated flops: no flops found in {arguments.design}")
+    if flops == spares:
+        print(f"FAIL gated flops: no flops apart from {spares} spare registers found in {arguments.design}")
         return 1
     share = 100.0 * gated / flops
+    share_without = 100.0 * gated / (flops - spares)
     gates = tracer.gates
 
     print(f"Gated flops of {arguments.top} in {arguments.design}")
     print(f"  {'flops':<28s} {flops:>8d}")
     print(f"  {'behind a live gate':<28s} {gated:>8d}")
     print(f"  {'not behind a live gate':<28s} {flops - gated:>8d}")
-    print(f"  {'share':<28s} {share:>8.1f} %   (at least {arguments.limit:g} %)")
+    print(f"  {'spare registers':<28s} {spares:>8d}   (not behind a live gate)")
+    print(f"  {'share with spares':<28s} {share:>8.1f} %   (at least {arguments.limit:g} %)")
+    print(f"  {'share without spares':<28s} {share_without:>8.1f} %   (at least {arguments.limit:g} %, "
+          f"{gated} of {flops - spares})")
     print(f"  {'gates on clock paths':<28s} {len(gates):>8d}"
           f"   ({sum(1 for state in gates.values() if state == 'live')} live, "
           f"{sum(1 for state in gates.values() if state.startswith('constant'))} constant, "
@@ -532,11 +546,16 @@ def main():
         print("  none")
 
     print()
-    if share < arguments.limit:
-        print(f"FAIL gated flops: {share:.1f} % of {flops} flops behind a live clock gate, "
-              f"below {arguments.limit:g} %")
+    failed = False
+    for label, value, count in (("with", share, flops), ("without", share_without, flops - spares)):
+        if value < arguments.limit:
+            print(f"FAIL gated flops: {value:.1f} % of {count} flops behind a live clock gate {label} the "
+                  f"{spares} spare registers, below {arguments.limit:g} %")
+            failed = True
+    if failed:
         return 1
-    print(f"PASS gated flops: {share:.1f} % of {flops} flops behind a live clock gate")
+    print(f"PASS gated flops: {share:.1f} % of {flops} flops behind a live clock gate with the {spares} spare "
+          f"registers, {share_without:.1f} % of {flops - spares} without")
     return 0
 
 

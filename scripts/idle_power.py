@@ -453,6 +453,8 @@ def main():
     parser.add_argument("--scope", default=SCOPE)
     parser.add_argument("--activity", nargs=2, metavar=("IDLE", "LOAD"),
                         help="SAIF files of the two windows, in place of a simulation")
+    parser.add_argument("--activity-only", action="store_true",
+                        help="simulate and write the activity of the two windows, without power")
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -474,6 +476,10 @@ def main():
             simulation = None
         else:
             files, simulation = simulate(arguments, work, design, pdk)
+        if arguments.activity_only:
+            for window in WINDOWS:
+                print(f"idle power: {window} activity {files[window]}")
+            return 0
 
         for window in WINDOWS:
             result[window] = power(arguments, work, design, pdk, window, files[window], spef)

@@ -9,6 +9,7 @@ import fnmatch
 import json
 import math
 import os
+import re
 import sys
 from collections import defaultdict
 
@@ -22,6 +23,7 @@ BUFFER_CELL = "sg13g2_buf_*"
 DELAY_CELL = "sg13g2_dlygate*"
 TIE_CELL = "sg13g2_tie*"
 MACRO_CELL = "RM_IHPSG13_*"
+SPARE_NAME = re.compile(r"^spare_r\d{2}_c\d{2}_[a-z0-9]+_\d+$")
 REPEATER_FUNCTIONS = ("{0}", "({0})", "!{0}", "!({0})", "(!{0})")
 
 REPORT_TOLERANCE_MW = 0.01
@@ -38,6 +40,7 @@ GROUPS = (
     ("delays", "delay cells on data nets", ()),
     ("macros", "macros", ()),
     ("other", "other", ("ties", "fill and antenna cells")),
+    ("spares", "spare cells", ()),
 )
 
 
@@ -208,7 +211,7 @@ class Network:
                     self.visit(net, load, pin, gate, pending)
 
         for instance, master in masters.items():
-            if master == GATE_CELL and instance not in self.roles:
+            if master == GATE_CELL and instance not in self.roles and not SPARE_NAME.match(instance):
                 raise CheckError(f"clock gate {instance} is not below a root gate")
 
     def visit(self, net, instance, pin, gate, pending):
@@ -264,6 +267,11 @@ def group_of(name, cell, network, physical):
     """(group, part, fields) that an instance's power goes to; a leaf gate has two."""
     role = network.roles.get(name)
     cells = network.cells
+
+    # Spare cells are tied off, so their gate and register stay out of the
+    # clock groups.
+    if SPARE_NAME.match(name):
+        return [("spares", "", FIELDS)]
     if role in ("source", "root"):
         return [("tree", "clock mux and root gates", FIELDS)]
     if role == "tree":
@@ -385,7 +393,7 @@ def table_lines(result):
     lines = []
     for number, (key, label, names) in enumerate(GROUPS, 1):
         tally = result["tallies"][key]
-        if key == "other" and tally.count == 0:
+        if key in ("other", "spares") and tally.count == 0:
             continue
         lines.append((str(number), label, "", tally.count,
                       *(tally.power[field] * 1e3 for field in FIELDS), tally.total() * 1e3))

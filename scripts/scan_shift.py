@@ -30,6 +30,10 @@ STDCELL_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p2
 SRAM_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_sram/lib/{}_typ_1p20V_25C.lib"
 SRAM_VERILOG = "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
+# Spare registers hold reset with every input tied low and belong to no
+# chain.
+SPARE_REGISTER = re.compile(r"^spare_r\d{2}_c\d{2}_sdfrbp_\d+$")
+
 # Pattern longer than the longest chain by this many bits
 MARGIN = 128
 
@@ -595,6 +599,7 @@ class Design:
         self.drivers = {}
         self.loads = {}
         self.scan_flops = []
+        self.spare_flops = []
         self.statics = {}
         problems = []
 
@@ -608,7 +613,9 @@ class Design:
 
         for instance in netlist.instances:
             cell = cells[instance.cell]
-            if cell.is_scan_flop:
+            if cell.is_scan_flop and SPARE_REGISTER.match(instance.name):
+                self.spare_flops.append(instance)
+            elif cell.is_scan_flop:
                 self.scan_flops.append(instance)
             for pin, bits in instance.pins.items():
                 if pin in cell.supplies:
@@ -954,7 +961,7 @@ def main():
         print(f"scan-sim: FAIL, 0 of {CHAINS} chains shift, the netlist could not be read")
         return 1
     print(f"scan-sim: {arguments.netlist}: {len(netlist.instances)} instances, "
-          f"{len(design.scan_flops)} scan flops")
+          f"{len(design.scan_flops)} scan flops, {len(design.spare_flops)} spare registers left out")
 
     # Trace
     chains, outside = trace_chains(design)

@@ -42,6 +42,8 @@ STORAGE_PRIMITIVE = re.compile(r"^(\s*)(ihp_(?:dff|latch)\w*)\s*\(")
 KIT_NOTICE = re.compile(r"sorry: ifnone with an edge-sensitive path is not supported\.$")
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+SPARE_REGISTER = re.compile(r"^spare_r\d{2}_c\d{2}_sdfrbp_\d+$")
+SPARE_MONITOR = "zsp_xcheck_spares"
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 
 INSTANCE = re.compile(r"^[ \t]*((?:sg13g2|RM_IHPSG13)\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);",
@@ -173,6 +175,81 @@ def write_broken_netlist(netlist_text, port, target):
     return match.group(1), match.group(2)
 
 
+def spare_registers(netlist_text):
+    return sorted(match.group(2) for match in INSTANCE.finditer(netlist_text)
+                  if SPARE_REGISTER.match(match.group(2)))
+
+
+def write_broken_spare(netlist_text, name, target):
+    for match in INSTANCE.finditer(netlist_text):
+        if match.group(2) != name:
+            continue
+        body = match.group(3)
+        if not re.search(r"\.RESET_B\s*\(", body):
+            raise CheckError(f"spare register {name} has no RESET_B connection")
+        broken = re.sub(r"\.RESET_B\s*\([^()]*\)", ".RESET_B(1'b1)", body)
+        start, end = match.span(3)
+        Path(target).write_text(netlist_text[:start] + broken + netlist_text[end:])
+        return
+    raise CheckError(f"spare register {name} not found")
+
+
+# --------------------------------------------------------------------------
+# Spare register monitor
+# --------------------------------------------------------------------------
+
+# The spare registers hold reset through their tie cells, and each Q must
+# read 0 at every falling edge after the release, as the testbench samples
+# its outputs. The result is printed by a final block, because the
+# testbench ends the run with $finish right after its summary.
+def write_spare_monitor(names, target):
+    lines = [f"module {SPARE_MONITOR};",
+             f"  localparam integer REGISTERS = {len(names)};",
+             "  integer samples = 0;",
+             "  integer unknown [REGISTERS];",
+             "  integer nonzero [REGISTERS];",
+             "",
+             "  initial begin",
+             "    for (int index = 0; index < REGISTERS; index++) begin",
+             "      unknown[index] = 0;",
+             "      nonzero[index] = 0;",
+             "    end",
+             "  end",
+             "",
+             "  task automatic sample(integer index, logic value);",
+             "    if (value === 1'bx || value === 1'bz) begin",
+             "      unknown[index] += 1;",
+             "    end else if (value !== 1'b0) begin",
+             "      nonzero[index] += 1;",
+             "    end",
+             "  endtask",
+             "",
+             "  always @(negedge zsp_xcheck_tb.clk_in) begin",
+             "    if (zsp_xcheck_tb.phase == 2) begin",
+             "      samples += 1;"]
+    lines += [f"      sample({index}, zsp_xcheck_tb.dut.{name}.Q);" for index, name in enumerate(names)]
+    lines += ["    end",
+              "  end",
+              "",
+              "  final begin",
+              '    $display("xcheck: %0d spare registers, Q sampled %0d times after the release", '
+              "REGISTERS, samples);",
+              "    if (samples == 0) begin",
+              '      $display("FAIL spare registers: not sampled after the release");',
+              "    end"]
+    for index, name in enumerate(names):
+        lines += [f"    if (unknown[{index}] > 0) begin",
+                  f'      $display("FAIL {name}: Q unknown in %0d of %0d samples after the release", '
+                  f"unknown[{index}], samples);",
+                  "    end",
+                  f"    if (nonzero[{index}] > 0) begin",
+                  f'      $display("FAIL {name}: Q not 0 in %0d of %0d samples after the release", '
+                  f"nonzero[{index}], samples);",
+                  "    end"]
+    lines += ["  end", "", "endmodule", ""]
+    Path(target).write_text("\n".join(lines))
+
+
 # --------------------------------------------------------------------------
 # Compile and run
 # --------------------------------------------------------------------------
@@ -248,6 +325,13 @@ def check(args):
         netlist = work / "netlist_broken.v"
         cell, name = write_broken_netlist(netlist_text, args.break_reset, netlist)
         print(f"xcheck: bad input, RESET_B of {cell} {name} behind {args.break_reset} tied to 1 in {netlist}")
+    spares = spare_registers(netlist_text)
+    if args.break_spare_reset:
+        if not spares:
+            raise CheckError(f"no spare register in {args.netlist}")
+        netlist = work / "netlist_broken.v"
+        write_broken_spare(netlist_text, spares[0], netlist)
+        print(f"xcheck: bad input, RESET_B of spare register {spares[0]} tied to 1 in {netlist}")
 
     srams = sram_models(types, kit["srams"])
     for path in srams:
@@ -259,15 +343,23 @@ def check(args):
     flops = sum(count for cell, count in types.items() if DELAYED_CELLS.match(cell))
     gates = sum(count for cell, count in types.items() if "gcp" in cell)
     macros = sum(count for cell, count in types.items() if cell.startswith("RM_IHPSG13"))
-    print(f"xcheck: {sum(types.values())} instances, {flops} flops and latches, {gates} clock gates, {macros} SRAM macros")
+    print(f"xcheck: {sum(types.values())} instances, {flops} flops and latches, {gates} clock gates, {macros} SRAM macros, "
+          f"{len(spares)} spare registers")
     print(f"xcheck: models {kit['cells'].name} with Q delay {Q_DELAY} ns on {len(delayed)} flop and latch cells, "
           f"{kit['primitives'].name}, {len(srams)} SRAM files (FUNCTIONAL)")
 
+    tops = ["-s", TOP]
+    monitor = []
+    if spares:
+        tops += ["-s", SPARE_MONITOR]
+        monitor = [work / f"{SPARE_MONITOR}.sv"]
+        write_spare_monitor(spares, monitor[0])
+
     executable = work / "xcheck.vvp"
     compile_log = work / "compile.log"
-    run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", TOP, "-o", str(executable),
-         str(TESTBENCH), str(netlist), str(cells), str(kit["primitives"])] + [str(path) for path in srams],
-        compile_log, "iverilog")
+    run(["iverilog", "-g2012", "-DFUNCTIONAL"] + tops + ["-o", str(executable),
+         str(TESTBENCH), str(netlist), str(cells), str(kit["primitives"])]
+        + [str(path) for path in srams + monitor], compile_log, "iverilog")
     notices, others = compile_messages(compile_log)
     print(f"xcheck: iverilog {notices} notices of ignored kit specify paths, {len(others)} other messages")
     failures = [f"iverilog: {line}" for line in others]
@@ -279,6 +371,8 @@ def check(args):
     reports, simulation_failures = simulation_result(simulation_log)
     for line in reports:
         print(line)
+    if spares and not any(re.match(r"xcheck: \d+ spare registers", line) for line in reports):
+        simulation_failures.append("simulation: the spare registers were not reported")
     return failures + simulation_failures
 
 
@@ -287,6 +381,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="gate-level netlist of zsp")
     parser.add_argument("--work", default="build/xcheck", help="folder for the models, logs and executable")
     parser.add_argument("--break-reset", metavar="PORT", help="tie off the reset of the flop that drives PORT")
+    parser.add_argument("--break-spare-reset", action="store_true",
+                        help="tie off the reset of the first spare register")
     args = parser.parse_args()
 
     try:

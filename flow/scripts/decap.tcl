@@ -7,11 +7,12 @@
 # C = (P_in + 2 P_div2 + 4 P_div4) / (f_in V^2). With the routed
 # standard-cell power of release 1.5 (run base-eco of b3aef92: 13.03,
 # 12.71 and 2.20 mW at 1.2 V) that is 273.4 pF. Each tile gets its share of
-# it by its cells' weighted power at this stage, times the ratio, and never
-# more than 80% of its free sites, so that repair cells and antenna diodes
-# still find room. The plan takes 12 times the need rather than the 10 times
-# of the target, since the shares here rest on the timer's default activity
-# and the routed database is judged on the workload's.
+# it by its cells' weighted power at this stage and the workload's
+# activity, times the ratio, and never more than 80% of its free sites, so
+# that repair cells and antenna diodes still find room. The plan takes 12
+# times the need rather than the 10 times of the target, since the shares
+# here rest on global-route parasitics and the routed database is judged
+# on extracted ones.
 
 set ::decap_edge_pf   273.4
 set ::decap_ratio     12.0
@@ -75,8 +76,10 @@ proc zsp_decap_tile {x y} {
     return [list [expr {int($x / $::decap_tile)}] [expr {int($y / $::decap_tile)}]]
 }
 
-# Weighted power of each tile's standard cells, normalized over the block
-proc zsp_decap_shares {} {
+# Weighted power of each tile's standard cells at the workload's activity,
+# normalized over the block
+proc zsp_decap_shares {saif} {
+    read_saif -scope zsp $saif
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set weights [zsp_domain_weights]
@@ -172,7 +175,7 @@ proc zsp_decap_runs {} {
 # Placement
 # --------------------------------------------------------------------------
 
-proc zsp_decaps {report} {
+proc zsp_decaps {report saif} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set db [ord::get_db]
@@ -188,7 +191,7 @@ proc zsp_decaps {report} {
         [$small getName] [expr {$small_farads * 1e15}] $small_sites]
 
     set target [expr {$::decap_ratio * $::decap_edge_pf * 1e-12}]
-    set shares [zsp_decap_shares]
+    set shares [zsp_decap_shares $saif]
     set runs [zsp_decap_runs]
 
     # Runs are filled whole, in an order that spreads them over the tile,

@@ -159,7 +159,7 @@ proc zsp_spare_cluster {row column x y} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+            if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "INPUT"} {
                 lappend inputs $iterm
             }
         }
