@@ -26,7 +26,9 @@ LOGS     := $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT)
 REPORTS  := $(WORK)/reports/ihp-sg13g2/zsp/$(FLOW_VARIANT)
 STAMPS   := $(WORK)/stamps/$(FLOW_VARIANT)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs its steps in the order given, so it never joins
+# the job slots of an outer make -j.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
     FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) ZSP_RTL="$(RTL_FILES)"
 
@@ -35,7 +37,7 @@ STAGE    = scripts/stage
 
 CONSTRAINTS := constraints/zsp_flow.sdc constraints/zsp_func.sdc
 
-.PHONY: synth floorplan place cts grt route finish eco views image-routed signoff xsim xsim-bad xsim-spare-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad cell-counts delay-cells clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
+.PHONY: synth floorplan place cts grt route finish eco views image-routed image-spares signoff xsim xsim-bad xsim-spare-bad scan-sim scan-sim-bad clock-figures clock-figures-bad gated-flops gated-flops-bad idle-power idle-power-bad power-groups power-groups-bad cell-counts delay-cells clock-bench clock-bench-bad ci-netlist report image check-flow check-flow-bad check-floorplan \
         check-floorplan-bad bad-floorplan power-sources early signoff-ci ci clean-flow
 
 # --------------------------------------------------------------------------
@@ -99,7 +101,7 @@ finish: route
 # report and GDS steps.
 ECO_VARIANT := $(FLOW_VARIANT)-eco
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/zsp/$(ECO_VARIANT)
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_ECO = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
     FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) ZSP_RTL="$(RTL_FILES)"
 
@@ -260,16 +262,31 @@ image-routed: finish
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_image.tcl
 	convert $(REPORTS)/routed.png -resize 640x -colors 32 doc/images/routed.png
 
+# Spare clusters highlighted over the cells of the final database
+SPARE_IMAGE_ODB ?= $(ECO_RESULTS)/6_final.odb
+
+image-spares:
+	@test -f $(SPARE_IMAGE_ODB) || { echo "image-spares: $(SPARE_IMAGE_ODB) not found"; exit 1; }
+	@mkdir -p $(REPORTS)
+	ZSP_ODB=$(SPARE_IMAGE_ODB) ZSP_IMAGE=$(REPORTS)/spares.png ZSP_SPARES=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_image.tcl
+	convert $(REPORTS)/spares.png -resize 640x -colors 32 doc/images/spares.png
+
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 
-# Each mode's constraints alone, then the flow's own
-check-flow: place
-	set -o pipefail; for mode in func shift flow; do \
-	    ZSP_ODB=$(RESULTS)/3_place.odb ZSP_SDC=$(CURDIR)/constraints/zsp_$$mode.sdc \
-	        $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(REPORTS)/zsp_check_$$mode.log || exit 1; \
-	done
+# Each mode's constraints alone, then the flow's own, one target each so
+# that make -j runs them side by side
+CHECK_FLOW_MODES := $(addprefix check-flow-,func shift flow)
+
+.PHONY: $(CHECK_FLOW_MODES)
+
+check-flow: $(CHECK_FLOW_MODES)
+
+$(CHECK_FLOW_MODES): check-flow-%: place
+	set -o pipefail; ZSP_ODB=$(RESULTS)/3_place.odb ZSP_SDC=$(CURDIR)/constraints/zsp_$*.sdc \
+	    $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(REPORTS)/zsp_check_$*.log
 
 # Constraints with a name that matches nothing and open outputs must fail.
 check-flow-bad: place
@@ -681,7 +698,7 @@ CLOCK_BENCH_TB    = tb/kit_cell_models.sv $(CLOCK_BENCH_SRAMS) $(call design_lis
 
 CLOCK_BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --top-module zsp_tb_clocks \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL -DUNIT_DELAY= -j 4 -o zsp_tb_clocks tb/kit_models.vlt
+    -DFUNCTIONAL -DUNIT_DELAY= -j $(NUM_CORES) -o zsp_tb_clocks tb/kit_models.vlt
 
 # Build in $(1) from the RTL files $(2)
 define clock_bench_build
@@ -714,9 +731,14 @@ define clock_bench_runs
 	echo "$@: $$count runs in $$SECONDS s, $$failed failed"
 endef
 
-clock-bench:
+# The build of the RTL serves the clock runs and the saturate run.
+.PHONY: clock-bench-build
+
+clock-bench-build:
 	@rm -rf $(CLOCK_BENCH)/good
 	$(call clock_bench_build,$(CLOCK_BENCH)/good,$(CLOCK_BENCH_RTL))
+
+clock-bench: clock-bench-build
 	@runs=$$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	test -n "$$runs" || { echo "clock-bench: design.json lists no runs"; exit 1; }; \
 	$(call clock_bench_runs,$(CLOCK_BENCH)/good,$$runs); \
@@ -761,7 +783,7 @@ LOST_MUTANT_FILE  = $(LOST_BENCH)/bad/rtl/zsp_regport.sv
 
 LOST_BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --top-module zsp_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL -DUNIT_DELAY= -j 4 -o zsp_tb tb/kit_models.vlt
+    -DFUNCTIONAL -DUNIT_DELAY= -j $(NUM_CORES) -o zsp_tb tb/kit_models.vlt
 
 # Build in $(1) from the RTL files $(2)
 define lost_bench_build
@@ -771,9 +793,10 @@ define lost_bench_build
 	echo "$@: built $(1)/obj/zsp_tb in $$SECONDS s"
 endef
 
-# Run +test=saturate in $(1), leaving status, last line and error count
+# Run +test=saturate of the bench $(2) in $(1), leaving status, last line
+# and error count
 define lost_bench_run
-	SECONDS=0; timeout 300 $(1)/obj/zsp_tb +test=saturate > $(1)/saturate.log 2>&1; \
+	SECONDS=0; timeout 300 $(2) +test=saturate > $(1)/saturate.log 2>&1; \
 	status=$$?; \
 	last=$$(grep -v '^- ' $(1)/saturate.log | tail -1); \
 	errors=$$(grep -c '^ERROR ' $(1)/saturate.log); \
@@ -781,10 +804,11 @@ define lost_bench_run
 	echo "$@: +test=saturate ran $$SECONDS s, exit $$status, $$errors errors, $$last"
 endef
 
-lost-bench:
-	@rm -rf $(LOST_BENCH)/good
-	$(call lost_bench_build,$(LOST_BENCH)/good,$(CLOCK_BENCH_RTL))
-	@$(call lost_bench_run,$(LOST_BENCH)/good); \
+# The clock bench wraps zsp_tb whole, so its root clock checks also run
+# through the saturate run.
+lost-bench: clock-bench-build
+	@rm -rf $(LOST_BENCH)/good && mkdir -p $(LOST_BENCH)/good
+	@$(call lost_bench_run,$(LOST_BENCH)/good,$(CLOCK_BENCH)/good/obj/zsp_tb_clocks); \
 	test $$status -eq 0 -a $$errors -eq 0 -a "$$last" = "BENCH PASS" || \
 	    { echo "lost-bench: the saturate run failed"; exit 1; }
 
@@ -800,7 +824,7 @@ lost-bench-bad:
 	    { echo "lost-bench-bad: the saturation value was not changed in $(LOST_MUTANT_FILE)"; exit 1; }; \
 	diff rtl/zsp_regport.sv $(LOST_MUTANT_FILE) | grep '^[<>]'
 	$(call lost_bench_build,$(LOST_BENCH)/bad,$(addprefix $(LOST_BENCH)/bad/,$(CLOCK_BENCH_RTL)))
-	@$(call lost_bench_run,$(LOST_BENCH)/bad); \
+	@$(call lost_bench_run,$(LOST_BENCH)/bad,$(LOST_BENCH)/bad/obj/zsp_tb); \
 	test "$$last" = "BENCH FAIL" -a $$errors -gt 0 || \
 	    { echo "lost-bench-bad: the saturate run passed the mutant"; exit 1; }; \
 	grep -Eq '^ERROR .* saturate: WIN_LOST 0 reads 0x0000dfff .*expected 0x0000ffff$$' $(LOST_BENCH)/bad/saturate.log || \
@@ -808,7 +832,8 @@ lost-bench-bad:
 	echo "lost-bench-bad: failed as expected"
 
 early: place
-	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/early
+	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) \
+	    --out build/signoff/early
 
 # Whole sign-off of the repaired block, then the project's own checks
 # Every stage is built first, the ECO and the views included, since the
@@ -828,8 +853,11 @@ signoff: eco power-sources views
 	done; \
 	exit $$status
 
+SIGNOFF_CI_CORES ?= $(NUM_CORES)
+
 signoff-ci:
-	signoff run signoff/zsp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/zsp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CI_CORES) \
+	    --out build/signoff/ci
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -p no:cacheprovider -q tests/model
@@ -837,12 +865,26 @@ test-model:
 # The netlist checks that need no routed database, on the synthesized
 # netlist and the placed database
 ci-netlist: place
-	$(MAKE) --no-print-directory xsim xsim-bad XSIM_NETLIST=$(RESULTS)/1_2_yosys.v
-	$(MAKE) --no-print-directory gated-flops GATED_FLOPS_DESIGN=$(RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory gated-flops-bad GATED_FLOPS_NETLIST=$(RESULTS)/1_2_yosys.v
+	status=0; \
+	$(MAKE) --no-print-directory xsim xsim-bad XSIM_NETLIST=$(RESULTS)/1_2_yosys.v || status=1; \
+	$(MAKE) --no-print-directory gated-flops GATED_FLOPS_DESIGN=$(RESULTS)/3_place.odb || status=1; \
+	$(MAKE) --no-print-directory gated-flops-bad GATED_FLOPS_NETLIST=$(RESULTS)/1_2_yosys.v || status=1; \
+	exit $$status
 
-ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist clock-bench clock-bench-bad \
-    lost-bench lost-bench-bad ci-spares
+# The benches run one after another in a single job. Make starts waiting
+# jobs in the order in which they became ready, so separate benches would
+# take the flow's job each time a stage ends.
+.PHONY: ci-benches
+
+ci-benches:
+	$(MAKE) --no-print-directory -j 1 clock-bench clock-bench-bad lost-bench lost-bench-bad
+
+# .ci/run makes these side by side in three jobs of one thread each
+# (NUM_CORES=1), and the sign-off's bench and mutants take two threads in
+# their job (SIGNOFF_CI_CORES=2), so CI holds four threads. A check added
+# here must run on one thread.
+ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist ci-benches \
+    ci-spares
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \

@@ -194,6 +194,85 @@ on Metal2 to Metal5, with global-route capacity margins of 0.65 on Metal2,
 0.50 on Metal3 and 0.15 on Metal4 and Metal5, on tracks of 0.48 um across
 and 0.42 um up, which match the cells' grid.
 
+8.1 Spare cells
+---------------
+
+Spare cells stand in clusters for a later metal-only change. Each cluster
+holds the kit cells below, 20 cells and 283.0 um2.
+
+===================================================  =====  ====================================
+Cells                                                Each   Use
+===================================================  =====  ====================================
+sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_inv_2          2      any logic function by combination
+sg13g2_nand3_1, sg13g2_a21oi_2, sg13g2_o21ai_1       1      enables and qualifiers
+sg13g2_mux2_2, sg13g2_xor2_1                         1      select and compare terms
+sg13g2_buf_4                                         1      a long or heavy new net
+sg13g2_slgcp_1                                       1      the leaf gate of a new register group
+sg13g2_sdfrbp_1                                      1      a new register, scan-capable
+sg13g2_tielo                                         5      the ties of the cluster's 33 inputs
+sg13g2_tiehi                                         1      a high tie for the change
+===================================================  =====  ====================================
+
+Every spare input is tied low through a tielo of its own cluster, at most
+eight to each tie, since the kit's Liberty limits every output to a
+fanout of 8. Every other output is open. The spare register's clock, data,
+scan and reset inputs are tied low, so it holds reset, is no sink of any
+tree and is in no chain. Logic spares, the spare gate and the ties are
+do-not-touch; the register is not, since the tree builder stops on a
+do-not-touch register. Instances are named spare_rRR_cCC_KIND_I (lattice
+row and column of the cluster, cell kind, index), and tie nets
+spare_rRR_cCC_low_K.
+
+``flow/scripts/spares.tcl`` creates the clusters after global placement,
+and detailed placement legalizes them with the design. The places come
+from ``flow/scripts/spare_plan.py``. The standard-cell region is the rows
+less every blockage (macro halos and channels, which a change on Metal2 to
+Metal4 cannot reach). Clusters stand on a staggered lattice whose rows lie
+one reach apart and whose clusters lie two reaches apart along a row, with
+alternate rows offset by one reach, so that no point lies farther than the
+reach from a cluster (Manhattan). A lattice point outside the region moves
+to the nearest point of the region within 0.6 reach, clusters are added
+where a logic cell is left farther, and a cluster whose logic cells are all
+reached by others is dropped. The planner takes a reach of 190 um, which
+leaves 10 um of the 200 um limit for legalization, and the lattice phase
+(in steps of 25 um) that needs the fewest clusters. On the global
+placement of the block that gives 76 clusters: 64 of 83 lattice points and
+12 added ones, 1,520 cells and 21,511.5 um2.
+
+8.2 Decap cells
+---------------
+
+Decap cells (sg13g2_decap_8 and sg13g2_decap_4) are placed by
+``flow/scripts/decap.tcl`` after the last repair of the global-route stage,
+so that the detailed router sees them, and are locked. Their capacitance
+is the thin-oxide gate capacitance of the kit's transistor sizes and the
+device model's oxide thickness (2.240 nm nMOS, 1.970 nm pMOS): 48.0 fF for
+sg13g2_decap_8 (2.84 um2 of gate in 12.70 um2) and 24.0 fF for
+sg13g2_decap_4. This is an upper bound of the capacitance under bias.
+
+The need is set by the edge on which clk_in, clk_div2 and clk_div4 rise
+together, every fourth clk_in cycle, which switches one cycle's charge of
+each domain: C = (P_in + 2 P_div2 + 4 P_div4) / (f_in V^2). With the
+routed standard-cell power of release 1.5 (13.03, 12.71 and 2.20 mW at
+1.2 V) that is 273.4 pF, 1.69 times the 161.7 pF of an average clk_in
+cycle. Each 250 um tile gets its share of the need by the weighted power
+of its cells, where ``flow/scripts/domains.tcl`` gives each cell the weight
+of its clock domain (1, 2 or 4) and the activity comes from a simulation
+of the global-route netlist on the workload. A tile takes 12 times its
+share, the target of 10 times plus room for the difference between
+global-route and extracted parasitics, but never more than 80% of its free
+sites, so that hold cells and antenna diodes still find room. Runs of free
+sites are filled whole, so the sites left stay in runs of their own. What a
+busy tile cannot hold goes to the tiles around it, nearest first.
+
+Antenna repair runs at global route with a 20% margin on the ratio, ahead
+of the decap step. Fill (sg13g2_fill_1 and sg13g2_fill_2) takes the
+remaining sites after routing, and the ECO removes it by master and never
+by the stock filler removal, which would take the decap cells as well.
+Before it legalizes, the ECO removes the decap cells inside the window of
+each new or resized cell (its box, widened by its own width on each side
+and by one row above and below) and reports how many.
+
 9 Placed run
 ============
 

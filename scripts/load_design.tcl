@@ -33,4 +33,11 @@ foreach name [lsort $macro_masters] {
 
 read_sdc $::env(ZSP_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ZSP_PARASITICS)] && $::env(ZSP_PARASITICS) eq "global_routing"} {
+    if {![grt::have_routes]} {
+        error "load_design: $::env(ZSP_ODB) holds no global routes"
+    }
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}

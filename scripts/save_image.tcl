@@ -29,4 +29,14 @@ if {[info exists ::env(ZSP_ROUTED)] && $::env(ZSP_ROUTED)} {
         gui::set_display_controls "Misc/Instances/Names" visible false
     }
 }
+# The spare map shows the cells alone, with every spare cell highlighted
+if {[info exists ::env(ZSP_SPARES)] && $::env(ZSP_SPARES)} {
+    set view {
+        gui::fit
+        gui::set_display_controls "*" visible false
+        gui::set_display_controls "Instances/*" visible true
+        gui::set_display_controls "Misc/Scale bar" visible true
+        select -type Inst -name "spare_*" -highlight 0
+    }
+}
 gui::show "$view; save_image -width 900 $::env(ZSP_IMAGE)" false
