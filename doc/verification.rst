@@ -428,14 +428,16 @@ than with a single stall. The run takes 38 ms of simulated time against a
 watchdog of 45 ms, and 30 s in Verilator (1.26 ms of simulated time per
 second while other jobs shared the machine).
 
-``make lost-bench`` builds the bench in ``build/lost-bench/good`` as
-``make clock-bench`` does, with ``zsp_tb`` as top, and must see the run end
-in ``BENCH PASS`` with no error. ``make lost-bench-bad`` applies mutant 33
-(section 10) by sed to a copy of the RTL in ``build/lost-bench/bad`` and
-must see the run fail on the value read once the count passes 0xFFFF. It
-also fails when the sed changes nothing. Both run in CI. ``make
-lost-bench`` took 1 min 59 s (build 89 s, run 30 s) and ``make
-lost-bench-bad`` 2 min 0 s (build 97 s, run 22 s).
+``make lost-bench`` runs ``+test=saturate`` on the build of ``make
+clock-bench`` (``zsp_tb_clocks``, which wraps ``zsp_tb`` whole, so the
+root-clock checks run through it too) and must see the run end in ``BENCH
+PASS`` with no error. ``make lost-bench-bad`` applies mutant 33 (section
+10) by sed to a copy of the RTL in ``build/lost-bench/bad``, builds it with
+``zsp_tb`` as top, and must see the run fail on the value read once the
+count passes 0xFFFF. It also fails when the sed changes nothing. Both run
+in CI. In the CI run of a fresh clone of 8b3787c with these targets, the
+saturate run took 20 s on the clock bench's build and the mutant's build
+152 s at one thread.
 
 9 Coverage
 ==========

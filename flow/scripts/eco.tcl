@@ -292,6 +292,56 @@ set macro_over [zsp_macro_antenna_over $::env(ADDITIONAL_LEFS) 0.0 $macro_report
 if {[llength $macro_over] > 0} {
     error "eco: [llength $macro_over] SRAM inputs over the antenna ratio with the macros' own metal"
 }
+
+# --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+
+# The extractor follows the router's path junctions rather than the shapes.
+# Run base-eco of 1770750 left the tie pin of spare_r09_c05_low_1 on a path
+# that began at a bare wire point, so the extraction split the net and the
+# sign-off's parasitics check failed on it, while its routing check found
+# the net connected. Every net that the extraction leaves partial is routed
+# again, and one still partial after three rounds stops the ECO.
+proc zsp_partial_nets {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set nets {}
+    set partial 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+            set partial 1
+        } elseif {[regexp {^Found } $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)/(\S+)$} $line -> inst pin]} {
+            set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+define_process_corner -ext_model_index 0 X
+set spef_check $::env(RESULTS_DIR)/eco_check.spef
+for {set round 1} {[llength [set partial [zsp_partial_nets $spef_check]]] > 0} {incr round} {
+    puts "eco: extraction round $round, [llength $partial] nets partial: [lmap net $partial {$net getName}]"
+    if {$round > 3} {
+        error "eco: [llength $partial] nets still partial in the extraction after 3 rounds"
+    }
+    global_route -start_incremental
+    foreach net $partial {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
+puts "eco: extraction round $round, no net partial"
+file delete $spef_check
+
 filler_placement $::env(FILL_CELLS)
 
 # Row ends
