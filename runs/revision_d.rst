@@ -102,3 +102,42 @@ stage, which its routing and ECO closed, so detailed routing was started.
 Of the 69 tiles with a need, 25 reached their 80% cap and 17 stay under 10
 times their own share, the lowest (x 750 to 1,000 um, y 1,000 to 1,250
 um) at 6.73 times. 39 tiles took the rest of their neighbours' need.
+
+4 First final run, base-eco of 1770750
+======================================
+
+``make signoff SIGNOFF_FLAGS=--record`` continued from global route
+through detailed routing (14,889 violations in the first pass, none after
+the antenna round), the flow's final report and the ECO. The ECO found
+setup +0.46 ns and hold -0.04 ns with the flow's extraction, upsized 7
+clock drivers, 86 output-port drivers and 324 drivers of SRAM inputs,
+added 276 hold cells on 216 endpoints, and removed 2,537 decap cells from
+the windows of its 737 new or resized cells before legalizing. It moved 6
+spare cells.
+
+The sign-off of that database printed these failures before it was
+stopped::
+
+    FAIL  rebuilt      2 of 5 items passed
+            fail views/zsp.lef: differs from build/views/zsp.lef
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 76772 loaded nets have no or partial parasitics
+                 (unrouted or open?): spare_r09_c05_low_1
+
+The views were release 1.5's and were renewed. Every other check that
+reported passed (lock, design, size, structure, bench, crossings,
+placement, equiv, antenna, coverage, grid, electrical, slack, corners,
+constrained, clocks, sdc, exceptions, gatesim, macros, power, routing,
+mutants, rtl). The routing check found spare_r09_c05_low_1 connected, but
+in the extraction (the flow's and the sign-off's alike) the tie pin of
+spare_r09_c05_tielo_1 hung on a node with no resistor to the rest of the
+net. The router had begun that path at a bare wire point, and the
+extractor follows path junctions rather than shapes. Routed again alone in
+a scratch session, the net came out whole (``report_parasitic_annotation``:
+no partial driver). The ECO now extracts its routed database, reads it
+back and routes every partial net again (93b247c).
+
+The run was then stopped by the machine's memory: the sign-off's own
+process (9.3 GB) was killed while its decks ran beside the extra-rules run
+and two other large jobs. Later runs kept the extra-rules run first in
+line for the memory killer.

@@ -35,6 +35,7 @@ if {[info exists ::env(ZSP_SPARES)] && $::env(ZSP_SPARES)} {
         gui::fit
         gui::set_display_controls "*" visible false
         gui::set_display_controls "Instances/*" visible true
+        gui::set_display_controls "Instances/Physical/*" visible false
         gui::set_display_controls "Misc/Scale bar" visible true
         select -type Inst -name "spare_*" -highlight 0
     }

@@ -8,6 +8,7 @@
 # that changed are routed again, and the fill goes back. The result is written as the fill stage of the ECO variant, from
 # which the stock final report and GDS steps run.
 
+set ::zsp_eco_script [file normalize [info script]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -302,32 +303,29 @@ if {[llength $macro_over] > 0} {
 # that began at a bare wire point, so the extraction split the net and the
 # sign-off's parasitics check failed on it, while its routing check found
 # the net connected. Every net that the extraction leaves partial is routed
-# again, and one still partial after three rounds stops the ECO.
-proc zsp_partial_nets {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set report [sta::redirect_string_end]
+# again, and one still partial after three rounds stops the ECO. The
+# extraction runs on a copy in a session of its own (partial_nets.tcl),
+# because it drops the router's patches from the database it reads, and the
+# sign-off's routing check then finds every patched wire under its minimum
+# area (run base-eco of 93b247c).
+proc zsp_partial_nets {round} {
+    set work $::env(RESULTS_DIR)/eco_extraction
+    file mkdir $work
+    write_db $work/routed.odb
+    set script [file join [file dirname $::zsp_eco_script] partial_nets.tcl]
+    exec env ZSP_ODB=$work/routed.odb ZSP_SPEF=$work/routed.spef ZSP_OUTPUT=$work/partial_$round.txt \
+        openroad -no_init -exit $script > $work/partial_$round.log 2>@1
     set nets {}
-    set partial 0
-    foreach line [split $report "\n"] {
-        if {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
-            set partial 1
-        } elseif {[regexp {^Found } $line]} {
-            set partial 0
-        } elseif {$partial && [regexp {^ (\S+)/(\S+)$} $line -> inst pin]} {
-            set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
-            lappend nets [$iterm getNet]
-        }
+    set handle [open $work/partial_$round.txt]
+    while {[gets $handle name] >= 0} {
+        lappend nets [[ord::get_db_block] findNet $name]
     }
+    close $handle
+    file delete $work/routed.odb $work/routed.spef
     return $nets
 }
 
-define_process_corner -ext_model_index 0 X
-set spef_check $::env(RESULTS_DIR)/eco_check.spef
-for {set round 1} {[llength [set partial [zsp_partial_nets $spef_check]]] > 0} {incr round} {
+for {set round 1} {[llength [set partial [zsp_partial_nets $round]]] > 0} {incr round} {
     puts "eco: extraction round $round, [llength $partial] nets partial: [lmap net $partial {$net getName}]"
     if {$round > 3} {
         error "eco: [llength $partial] nets still partial in the extraction after 3 rounds"
@@ -340,7 +338,6 @@ for {set round 1} {[llength [set partial [zsp_partial_nets $spef_check]]] > 0} {
     detailed_route {*}$route_args
 }
 puts "eco: extraction round $round, no net partial"
-file delete $spef_check
 
 filler_placement $::env(FILL_CELLS)
 
