@@ -299,10 +299,13 @@ zsp.v                        netlist without fill, taps and antenna diodes
 zsp_power.v                  the same netlist with VDD and VSS on every cell
 zsp.spef                     parasitics of the flow's own extraction
 zsp_func.sdc, zsp_shift.sdc  the block's constraints of each mode
+zsp_spares.txt               every spare cell with its cell, cluster, origin and orientation,
+                             and its cluster's centre (section 12)
 ===========================  ================================================================
 
-The LEF, Liberty and SDC views are committed under views/, and the
-sign-off compares them with the ones just built. ``make views-update``
+The LEF, Liberty and SDC views and the spare list are committed under
+views/, and the sign-off compares the first three with the ones just
+built. ``make views-update``
 copies a new set there. Both SDC views source the sign-off's helper for
 the mean clock arrival (/opt/signoff/sdc.tcl), so they are read only where
 it is installed. A chip that times the block through its Liberty view
@@ -461,3 +464,135 @@ of the slow view, at 6.8 to 7.0 ps, before the shift constraints disabled
 the scan_en arcs of the scan-out gates (section 7, runs/handoff.rst
 section 3). The scan_out setup slacks rose by 7 and 2 ps with that change,
 and the other figures moved by at most 1 ps.
+
+11 Decoupling capacitance
+=========================
+
+The block carries its own decoupling capacitance in the standard-cell rows,
+as sg13g2_decap_8 and sg13g2_decap_4 cells between VDD and VSS. They are
+placed by need after the last repair of the global-route stage and before
+detailed routing, so the router sees them, and they are locked. Plain fill
+takes the remaining sites after routing. No decap cell stands in a macro
+halo or in the blocked part of a channel, and no tile has more than 80% of
+its free sites filled with decap, so that repair cells and antenna diodes
+still find room. The ECO stage removes a decap cell only where it lies in
+the window of a new or resized cell.
+
+The capacitance of a cell is the thin-oxide gate capacitance of its two
+transistors, from the kit's transistor sizes and the oxide thickness of the
+kit's models (2.24 nm nMOS, 1.97 nm pMOS). That gives 48.0 fF for
+sg13g2_decap_8 and 24.0 fF for sg13g2_decap_4. It is the full oxide
+capacitance, so the capacitance under bias is somewhat lower, and the
+cells' channel resistance limits them at high frequency.
+
+The need is set by the rising edge that clk_in, clk_div2 and clk_div4 share
+every fourth clk_in cycle. That edge switches one cycle's charge of each
+domain, and its switched capacitance is
+
+    C = (P_in + 2 P_div2 + 4 P_div4) / (f_in x V^2)
+
+with f_in = 120 MHz, V = 1.20 V and each domain's standard-cell power at
+the sign-off's workload (typical corner, macros excluded). A data cell
+belongs to the slowest clock that launches the data at its outputs, and a
+cell of the clock network to the fastest clock that reaches it. The
+specification requires decap of at least 10 times C over the block, so that
+the edge's charge taken from the decap alone drops the supply by at most a
+tenth.
+
+11.1 Block figures
+------------------
+
+The block's figures from ``make decap-report`` on run base-eco of
+commit 899bab3 are given below, with the power of that run's
+sign-off.
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+sg13g2_decap_8                         61,022 cells, 2,928.8 pF
+sg13g2_decap_4                         12,629 cells, 303.1 pF
+Decap capacitance                      3.232 nF
+P_in, P_div2, P_div4                   13.03, 12.83 and 2.23 mW
+Switched capacitance of the edge, C    275.5 pF
+Decap against C                        11.73 times (at least 10)
+Decap cells removed by the ECO         2,537 for 766 new or resized cells
+=====================================  ==========================================
+
+11.2 Figures by region
+----------------------
+
+The table below gives the decap and the edge's share of C for each region
+of the floorplan, for the chip's dynamic analysis. The regions are
+rectangles in die coordinates: the logic between the macros of each
+column, and the three channels between the columns over the whole die
+height. A cell counts in the region of its origin. The power is the
+region's standard-cell power at the workload, and a region with less than
+0.1% of C is given no ratio.
+
+==============================  ============  ============  ==========  ===============  =====  ==========
+Region                          x (um)        y (um)        Decap (pF)  Edge share (pF)  Ratio  Power (mW)
+==============================  ============  ============  ==========  ===============  =====  ==========
+column 1, staging to state_cic  0 to 721      227 to 907    680.6       49.2             13.8   8.48
+column 1, above state_fir       0 to 721      1192 to 2242  705.0       69.9             10.1   6.02
+channel 1 to 2                  721 to 776    0 to 2242     101.2       10.5             9.7    1.17
+column 2, frame0 to frame1      776 to 1561   634 to 1606   889.3       78.9             11.3   7.40
+channel 2 to 3                  1561 to 1617  0 to 2242     47.4        4.8              9.8    0.45
+column 3, below fftbuf0         1617 to 2302  0 to 423      3.8         0.0              -      0.00
+column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   448.6       39.8             11.3   3.38
+column 3, above fftbuf1         1617 to 2302  1822 to 2242  6.8         0.0              -      0.00
+channel 3 to 4                  2302 to 2358  0 to 2242     30.2        1.3              22.6   0.11
+column 4, acc0 to acc1          2358 to 3161  634 to 1606   319.1       20.9             15.2   1.06
+beside the macros               -             -             0.0         0.1              -      0.03
+block                           -             -             3231.9      275.5            11.7   28.09
+==============================  ============  ============  ==========  ===============  =====  ==========
+
+Each 250 um tile is reported in the same way (build/decap/tiles.tsv), and
+the tiles are not held to the limit of 10. A tile whose need passes its 80%
+share of free sites has the rest of its need placed in the tiles up to four
+tiles away, so a hot tile draws on the decap of its neighbours through the
+rails. In run base-eco of 899bab3, 27 of the 54 tiles holding at least
+0.1% of C are below 10 times, and together they hold 57.6% of C. The lowest is tile
+1,4 (x 250 to 500 um, y 1,000 to 1,250 um) at 4.86 times.
+
+12 Spare cells
+==============
+
+The base layers hold 76 clusters of spare cells for a later metal-only
+change, which keeps every cell of the base layers in place and wires new
+logic on Metal1 to Metal4 and their vias, so that Metal5 and TopMetal1 are
+held. Each cluster holds 20 cells (doc/floorplan.rst section 8.1): two
+each of sg13g2_nand2_2, sg13g2_nor2_2 and sg13g2_inv_2, one each of
+sg13g2_nand3_1, sg13g2_a21oi_2, sg13g2_o21ai_1, sg13g2_mux2_2,
+sg13g2_xor2_1, sg13g2_buf_4, sg13g2_slgcp_1 and sg13g2_sdfrbp_1, five
+sg13g2_tielo and one sg13g2_tiehi. No logic cell lies farther than 200 um
+(Manhattan) from a cluster's centre, and no cluster stands in a channel or
+a macro halo.
+
+.. image:: images/spares.png
+
+The view zsp_spares.txt (``make views``, ``scripts/spare_list.tcl``) lists
+every spare with its cell, cluster, origin and orientation, and the
+centre of its cluster. Instance names follow spare_rRR_cCC_KIND_I, where RR
+and CC are the cluster's row and column on the planner's lattice of 190 um, so a change finds the clusters near a point by name or by
+the list.
+
+A change uses a spare in this way.
+
+1. Pick the nearest cluster whose cell of the needed kind is free, from
+   zsp_spares.txt.
+2. Disconnect the spare's inputs from the cluster's tie net
+   (spare_rRR_cCC_low_K) and connect them, and its output, to the nets of
+   the change. An input that the change does not use stays on the tie.
+3. For a new register, take the cluster's sg13g2_slgcp_1 as its leaf gate:
+   its CLK goes to a leaf-buffer net of the register's clock tree and its
+   GATE to the enable, and its GCLK drives the register's CLK. RESET_B goes
+   to the reset of the register's domain, D to the new logic, and SCE and
+   SCD stay tied low, so the register stays out of the chains. Its clock
+   pin then adds one sink to the tree, whose latency the change must
+   check against the skew and crossing limits.
+4. Route the changed nets on Metal1 to Metal4 only, and run the sign-off
+   with a [frozen] table that holds the base layers.
+
+The spare register is not do-not-touch, and every other spare, its ties
+included, is. Every spare register holds reset (Q at 0 in the four-state
+check), draws no clock power and is in no tree and no chain.

@@ -3,11 +3,64 @@
    release.rst  Release notes of zsp
    ==========================================================================
 
-==========================================
-Lefkada-ZSP zoom spectrometer: release 1.5
-==========================================
+================================================
+Lefkada-ZSP zoom spectrometer: release notes
+================================================
 
-1 Release 1.5, revision C
+1 Revision D, the candidate for release 1.6
+===========================================
+
+Revision D is release 1.5 rebuilt from its unchanged sources with spare
+cells and decap cells in the base layers (doc/floorplan.rst sections 8.1
+and 8.2, review section 9). Its layout is run base-eco of commit 899bab3,
+built by ``make signoff SIGNOFF_FLAGS=--record`` in a build folder that was
+empty when its first stage ran (runs/revision_d.rst). It holds 76 spare
+clusters of 20 cells and 3.232 nF of decap. The RTL, constraints,
+modes, outline, macros, pins, grid and clock structure are release 1.5's,
+and the function is release 1.5's (ID 0x5A535002).
+
+``make signoff SIGNOFF_FLAGS=--record`` of commit 899bab3 printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+
+with the goals on power and area met. Every own check that followed
+passed (scan shift, four-state reset with every spare register at 0, clock
+figures, gated flops 90.2% with the spare registers and 91.1% without,
+idle power 6.74%, clock tree power 9.80 mW, views read-back, decap report
+11.73 times the coincident edge's 275.5 pF) except the spare check. Two
+repeaters on the scan_out[1] and scan_out[2] nets stand 385.2 um from the
+nearest cluster, at the foot of the dead-end channel between staging and
+frame0, against the limit of 200 um. The stricter antenna reading finds
+three nets at 201.1 to 203.2 against 200. Both stand in signoff/pending
+with their causes and fixes.
+
+Release 1.6 is not declared. The kit's extra DRC rules are its gate, and
+their run on the candidate's GDS, started when that GDS was written, had
+not finished when this note was written. It stands in signoff/pending, and
+the release waits on it.
+The same configuration found no marker on the GDS of run base-eco of
+1770750 in 7,012 s. That run holds the same cells in the same places and
+differs from the candidate in the wires of one spare tie net, which its
+extraction split (runs/revision_d.rst section 4).
+
+=====================================  ==============  ==============
+Figure                                 Release 1.5     Revision D
+=====================================  ==============  ==============
+Workload power                         40.17 mW        40.38 mW
+Clock tree power                       9.64 mW         9.80 mW
+Standard-cell area                     1,134,004 um2   1,157,290 um2
+Utilization of the outline             56.7%           57.1%
+Spare clusters, cells                  none            76, 1,520
+Decap cells, capacitance               none            73,651, 3.232 nF
+Decap against the edge                 none            11.73 times
+Setup slack func, slow                 +0.490 ns       +0.462 ns
+Hold slack func, fast                  +0.079 ns       +0.085 ns
+Insertion clk_in                       2.424 ns        2.448 ns
+Skew, worst clock                      0.392 ns        0.376 ns
+Worst crossing                         0.285 ns        0.370 ns
+=====================================  ==============  ==============
+
+2 Release 1.5, revision C
 =========================
 
 Release 1.5 is revision C of the block: the function of release 1.4 (ID
@@ -80,7 +133,7 @@ power. Open beside the sign-off, as for release 1.4: no fill, the extra DRC
 rules and the stricter antenna reading not run, the W1C against a
 same-cycle saturation event without a bench case.
 
-2 Release 1.4, revision B
+3 Release 1.4, revision B
 =========================
 
 Release 1.4 is revision B of the block: release 1.3 with saturation flags
@@ -130,7 +183,7 @@ run clk-3-eco5, and ``make signoff`` of commit 33ac56f on that database
 printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels,
 faults`` with every own check passing.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
@@ -167,7 +220,7 @@ Large views            built by ``make views`` into build/views (GDS,
 Integration notes      doc/integration.rst
 =====================  ======================================================
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 Release 1.3 is signed off, and nothing is open in signoff/pending.
@@ -191,7 +244,7 @@ at commit fc3c96e with the record of that sign-off, printed::
 
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
 
-3.2 Open items
+4.2 Open items
 --------------
 
 Nothing stands in signoff/pending. Outside the sign-off configuration:
@@ -210,7 +263,7 @@ Stricter antenna reading   one gate, an input of the flop
                            kit's deck and the sign-off pass it
 =========================  ===================================================
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit 7a920da, on the database of run clk-3-eco4. It was
@@ -221,7 +274,7 @@ stricter antenna reading. It added the pins' antenna figures to the LEF
 view and counted the Liberty figures of the data inputs from the pin
 (runs/handoff.rst).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit c6c883c, on the same database as release 1.2. It was
@@ -230,7 +283,7 @@ no antenna figures, its Liberty input figures held the constraints'
 buf_4 delay into the pin, and its ``make views-check-bad`` fails on these views, because the
 damaged Liberty view's expected slack miss was hidden.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the

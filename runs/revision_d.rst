@@ -141,3 +141,143 @@ The run was then stopped by the machine's memory: the sign-off's own
 process (9.3 GB) was killed while its decks ran beside the extra-rules run
 and two other large jobs. Later runs kept the extra-rules run first in
 line for the memory killer.
+
+5 Final run, base-eco of 899bab3
+================================
+
+Run base-eco of 93b247c extracted its database inside the ECO, and the
+extraction dropped the router's patches from the database that the ECO
+then wrote. Its sign-off found them missing::
+
+    FAIL  routing      5 of 9 items passed
+            fail rules/Min_Area/Metal2: 16111 in .../routing/violations.txt
+    FAIL  drc          3 of 5 items passed
+            fail rule/M2.a: 1 of '5.17. M2.a: Min. Metal2 width: 0.2 um.' at (2390.23, 634.21) in zsp
+            fail rule/M2.b: 6 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+
+with 2,410 markers on Metal3 and 831 on Metal4 beside them, and its
+parasitics check passed. Commit 899bab3 moves the extraction into a
+session of its own on a written copy (flow/scripts/partial_nets.tcl). Its
+ECO repeated every step of the two before, found spare_r09_c05_low_1
+partial in the first round and no partial net in the second, and took 473
+one-site fill cells from the row ends. ``make signoff
+SIGNOFF_FLAGS=--record`` then printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+    figures: ... cell_area_um2=1.1573e+06 ... power_mw=40.38 ... setup_slack_ns=0.462
+
+The own checks that followed gave these results. Every one passed except
+the spare check.
+
+=============================  ==========================================================
+Check                          Result on run base-eco of 899bab3
+=============================  ==========================================================
+scan-sim                       8 chains of 911 or 912 flops shift, 76 spare registers left
+                               out
+xsim                           0 failures; the 76 spare registers at 0 in 64 samples
+clock-figures                  insertion 2.448, 2.561, 2.406 ns; skew 0.376, 0.314, 0.325
+                               ns; crossings 0.183, 0.310, 0.370, 0.332 ns
+gated-flops                    90.2% of 7,371 with the spare registers, 91.1% of 7,295
+                               without
+idle-power                     6.74% (2.09 of 31.00 mW)
+power-groups                   clock tree 9.80 mW (above leaf gates 5.63, leaf gates 1.29,
+                               leaf nets and buffers 2.88), spare cells 0.0003 mW
+views-check                    LEF, slow and fast Liberty (1,108 arcs within 5 ps),
+                               netlists, bench and scan chains pass
+spare-check                    FAIL: farthest logic cell wire37354 385.2 um from cluster
+                               spare_r02_c04; 76 clusters of 20 cells, 21,511.5 um2,
+                               76 registers, 2,508 inputs on 380 ties, none in a tree or
+                               chain
+decap-report                   73,651 cells, 3.232 nF, 11.73 times the edge's 275.5 pF;
+                               2,537 removed by the ECO
+=============================  ==========================================================
+
+The two farthest cells are sg13g2_buf_8 repeaters that repair placed on
+the scan_out[1] and scan_out[2] nets, from the scan-out gates at (692,
+275) um to the output buffers at (1,571, 272) um across frame0 on Metal5.
+They stand at (763.0, 9.4) and (763.0, 13.2) um, at the foot of the
+channel between staging and frame0, a dead end 240 um deep whose soft
+blockage lets repair cells in. No place of the standard-cell region lies
+within 200 um of it, so no cluster can serve it. Every other logic cell
+lies within 195 um of a cluster. The fix for the next layout is a hard
+keep-out over that channel below the top of staging, which sends the
+repeaters to its mouth.
+
+The release run on the same database and views (``signoff run
+signoff/zsp.toml -D variant=base-eco --release``) was running when this
+record was written.
+
+6 The kit's extra DRC rules and the stricter antenna reading
+============================================================
+
+``signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4``
+(the sign-off's configuration with ``extra_rules = true``) ran on the GDS
+of run base-eco of 1770750, which holds the same cells in the same places
+as the final run and differs from it in the wires of one spare tie net.
+It took 7,012 s (the longest part of the maximal runset on one thread)
+and printed::
+
+    PASS  drc          3 of 3 items passed, 7012 s
+
+with no marker in the front-end, back-end and wells decks or in any of the
+six parts of the maximal runset. The same command on the final run's GDS was started when that GDS was
+written and had not finished when this record was written. It stands in
+signoff/pending, and release 1.6 waits on it.
+
+The stricter antenna reading (the kit's antenna deck with credit only for
+a diode over 0.16 um2, as in the sign-off's notes for IHP) ran on the GDS
+of each of the three final runs. On the final run's GDS it took 1,928 s and
+found three nets over the ratio of 200, the same on all three GDS files:
+the inputs of the hold cells hold36532 (net acc0.wdata[11]) and hold35973
+(net _034131_), both sg13g2_dlygate4sd3_1, at 203.2, and an input of
+fftbuf1.a_gate.cell at 201.1. The kit's own antenna deck and the
+sign-off's antenna check pass them, since they count the drivers'
+diffusion. No SRAM input is among them (release 1.2 had seven at 204.6 to
+226.0), since the ECO places diodes at SRAM inputs by their own metal.
+
+7 Against release 1.5
+=====================
+
+Figures are the sign-off's and the own checks' at the end of each run.
+
+========================================  ===========================  ===========================
+Figure                                    Release 1.5 (b3aef92)        Revision D (899bab3)
+========================================  ===========================  ===========================
+Setup func, slow, typ, fast               +0.490, +2.487, +2.868 ns    +0.462, +2.686, +3.124 ns
+Hold func, slow, typ, fast                +0.273, +0.168, +0.079 ns    +0.265, +0.161, +0.085 ns
+Setup shift, slow, typ, fast              +2.567, +7.663, +8.000 ns    +2.851, +7.818, +8.270 ns
+Hold shift, slow, typ, fast               +0.273, +0.168, +0.099 ns    +0.298, +0.184, +0.097 ns
+Insertion, clk_in, clk_div2, clk_div4     2.424, 2.545, 2.426 ns       2.448, 2.561, 2.406 ns
+Skew                                      0.392, 0.344, 0.289 ns       0.376, 0.314, 0.325 ns
+Crossings                                 0.141, 0.263, 0.285, 0.221   0.183, 0.310, 0.370, 0.332
+Clock-pin slew at typical                 126.3 ps                     126.8 ps
+Workload power                            40.17 mW                     40.38 mW
+Clock tree above leaf gates, leaf         5.46, 1.30, 2.88 mW          5.63, 1.29, 2.88 mW
+gates, leaf nets and buffers
+Flops, logic, data buffers, delay cells   11.22, 4.58, 2.24, 0.25 mW   11.22, 4.58, 2.24, 0.25 mW
+Macros, leakage of fill, decap, diodes    12.24, 0.000 mW              12.24, 0.053 mW
+Static drop, worst rail                   0.92 mV (0.077%)             1.18 mV (0.099%)
+Idle power                                6.54%                        6.74%
+Standard-cell area                        1,134,004 um2                1,157,290 um2
+Utilization of the outline                56.7%                        57.1%
+Placed cells (sign-off)                   75,974                       77,853
+Leaf gates, clock buffers, leaf buffers   909, 1,127, 1,703            908, 1,191, 1,705
+Delay cells, data buffers                 2,058, 9,072                 2,119, 9,056
+Spare clusters, cells, area               none                         76, 1,520, 21,511.5 um2
+Farthest logic cell from a cluster                                     385.2 um (two cells), 195
+                                                                       um for the rest
+Gated flops with and without spares       91.1%                        90.2%, 91.1%
+Decap cells, capacitance, ratio           none                         73,651, 3.232 nF, 11.73
+Lowest tile ratio                                                      4.86
+Decap removed by the ECO                                               2,537
+Extra DRC rules                           not run                      no marker (GDS of 1770750)
+Stricter antenna reading                  not run                      3 nets at 201.1 to 203.2
+========================================  ===========================  ===========================
+
+The cell counts of both runs are those of ``make power-groups`` on their
+sign-off data.
+
+.. image:: ../doc/images/spares.png
+
+The picture shows the logic cells of the final run in grey and the 76
+spare clusters highlighted (``make image-spares``).

@@ -47,3 +47,7 @@ c3,revision C (B folded),grt,-0.34,,0.10,,,1120512,"c2 with scan chains by clock
 c4,revision C (B folded),grt,-0.15,,0.10,0.00%,,1126421,"c3 with early gate copies padded (814 buf_1); skew 0.305/0.307/0.277 ns, crossings within 0.386 ns; clock 10.06 mW, total 40.81 mW"
 base-eco e155e23,revision C (B folded),final,0.467,0.000,0.068,0.00%,0,1133314,"make eco of e155e23 and make signoff --record of 35c1c4d in an empty build folder: SIGNOFF PASS (30 passed, goals 9 of 9); power 40.10 mW, clock 9.61 mW; every own check passed; 100 of 181 pins moved along their edges against release 1.4"
 base-eco,revision C (B folded),final,0.490,0.000,0.079,0.00%,0,1134004,"Release 1.5: make eco and make signoff --record of b3aef92 in an empty build folder, every signal pin at release 1.4's place (e45a139) and single-strength SRAM-input drivers upsized in the ECO (b3aef92): SIGNOFF PASS (30 passed, goals 9 of 9); power 40.17 mW, clock 9.64 mW; every own check passed"
+base 1770750,revision D (spares and decap),grt,-0.43,,0.10,0.00%,,,"76 spare clusters (1,520 cells), 63,062 decap_8 and 13,126 decap_4 (3.342 nF, 12.22 times); report_timing at global route func clk_in -0.071 ns (release 1.5 at the same stage -0.216); stage power 41.53 mW, clock 10.25 mW"
+base-eco 1770750,revision D (spares and decap),final,,,,0.00%,0,,"SIGNOFF FAIL: parasitics (spare_r09_c05_low_1 partial in the extraction, routing check passed) and rebuilt (release 1.5's views); stopped by the memory killer in its decks. Extra rules on its GDS: no marker in 7,012 s"
+base-eco 93b247c,revision D (spares and decap),final,0.462,0.000,0.085,0.00%,0,1157290,"SIGNOFF FAIL: routing (19,352 minimum-area markers) and drc (7 Metal2 markers); the extraction inside the ECO had dropped the router's patches; parasitics passed"
+base-eco 899bab3,revision D (spares and decap),final,0.462,0.000,0.085,0.00%,0,1157290,"make signoff --record from the build folder of the first run: SIGNOFF PASS (30 passed, goals 9 of 9); power 40.38 mW, clock 9.80 mW; decap 3.232 nF, 11.73 times; every own check passed but spare-check (385.2 um on two scan_out repeaters); strict antenna 3 nets at 201.1 to 203.2"

@@ -8,19 +8,19 @@ zsp,bench_load_start_ns,6.32984e+06
 zsp,bench_lost_samples_2x4,0
 zsp,bench_lost_samples_8x16,0
 zsp,bench_transform_cycles,10311
-zsp,cell_area_um2,1.134e+06
+zsp,cell_area_um2,1.15729e+06
 zsp,core_area_um2,7.00307e+06
 zsp,die_area_um2,7.08506e+06
-zsp,excepted_endpoints,2912
+zsp,excepted_endpoints,2936
 zsp,exceptions,28
-zsp,hold_slack_ns,0.078648
+zsp,hold_slack_ns,0.085412
 zsp,max_delays_ns,23.333
 zsp,period_ns,8.333
-zsp,power_mw,40.1734
-zsp,setup_slack_ns,0.489647
+zsp,power_mw,40.3804
+zsp,setup_slack_ns,0.462145
 zsp,synth_cells,106104
-zsp,timed_endpoints,33444
-zsp,wire_length_um,4.06793e+06
+zsp,timed_endpoints,33466
+zsp,wire_length_um,4.08094e+06
 zsp-sat,aspect_ratio,1.4101
 zsp-sat,bench_burst_cycles,50
 zsp-sat,bench_idle_end_ns,39257
