@@ -32,7 +32,10 @@ repeaters on the scan_out[1] and scan_out[2] nets stand 385.2 um from the
 nearest cluster, at the foot of the dead-end channel between staging and
 frame0, against the limit of 200 um. The stricter antenna reading finds
 three nets at 201.1 to 203.2 against 200. Both stand in signoff/pending
-with their causes and fixes.
+with their causes and fixes. The release run on the same database and
+views (``signoff run signoff/zsp.toml -D variant=base-eco --release`` of
+899bab3, whose signoff/pending was still empty) printed ``SIGNOFF PASS
+zsp: 31 passed; not applicable: frozen, levels, faults``.
 
 Release 1.6 is not declared. The kit's extra DRC rules are its gate, and
 their run on the candidate's GDS, started when that GDS was written, had

@@ -204,8 +204,12 @@ keep-out over that channel below the top of staging, which sends the
 repeaters to its mouth.
 
 The release run on the same database and views (``signoff run
-signoff/zsp.toml -D variant=base-eco --release``) was running when this
-record was written.
+signoff/zsp.toml -D variant=base-eco --release -j 4``, in the checkout of
+899bab3 with its empty signoff/pending) printed ``SIGNOFF PASS zsp: 31
+passed; not applicable: frozen, levels, faults``, the record 24 of 24
+included. The release bars leave the extra rules out above 10,000 cells,
+and the open items were added to signoff/pending after it, so that a
+release run of this commit fails until they are closed.
 
 6 The kit's extra DRC rules and the stricter antenna reading
 ============================================================

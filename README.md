@@ -33,7 +33,11 @@ two repeaters on the scan_out[1] and scan_out[2] nets stand 385.2 um from
 the nearest cluster against 200 um, at the foot of a dead-end channel. The
 stricter antenna reading finds three nets at 201.1 to 203.2 against 200.
 Both stand in `signoff/pending` with their causes and fixes, and neither
-target is met.
+target is met. The release run on the same database and views (`signoff
+run signoff/zsp.toml -D variant=base-eco --release` of 899bab3, whose
+`signoff/pending` was still empty) printed `SIGNOFF PASS zsp: 31 passed;
+not applicable: frozen, levels, faults`; with the open items now listed,
+a release run fails until they are closed.
 The extra rules are the release gate (review F3). Their run on this GDS
 (`signoff run signoff/zsp_extra.toml --only drc`) was started when the
 GDS was written and had not finished when this README was written, so it
