@@ -150,7 +150,7 @@ revision D with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.81% lines (1,570 of 1,573), 99.50% branches (801 of 805) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | 13 minutes in a fresh clone of a0cf111 (4 CPUs, CI=true, empty HOME) | CI |
+| CI | <= 25 minutes at 4 threads | 13 minutes in a fresh clone of a0cf111 and 15 minutes of b7e2420 (4 CPUs, CI=true, empty HOME, beside the sign-off runs) | CI |
 | Instances | about 31,000 (estimate) | 53,552 logic cells at CIC order 3 from synthesis, without buffers; 77,853 standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -169,7 +169,8 @@ goals on power and area, the views with the spare list, the own checks
 clock tree power, views, spare check, decap report), and CI (`.ci/run` in
 a fresh clone of a0cf111 beside the locked limits, with CI=true, an empty
 HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 4 CPUs
-beside the flow runs: passed in 13 minutes, lock 3 of 3).
+beside the flow runs: passed in 13 minutes, lock 3 of 3; b7e2420, whose
+flow and checks are this README's, passed in 15 minutes).
 
 Open, and listed in `signoff/pending`:
 
