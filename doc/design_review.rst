@@ -458,7 +458,7 @@ F2    Decap in every free run of 4 sites or   serious   Decap placed by need, ne
                                                         of new or resized cells
 F3    The kit's extra DRC rules run once in   serious   A configuration equal to the            runs/revision_d.rst,    no marker on run
       the background would not gate the                 sign-off's but for the extra rules      extra-rules run         base-eco of 1770750 in
-      release, and a marker in the new decap            (signoff/zsp_extra.toml), run with                              7,012 s; the run on the
+      release, and a marker in the new decap            (signoff/zsp_extra.toml), run with                              7,012 s, and none on the
       rows after hand-off needs new base                --only drc on the release's GDS; the                            candidate's GDS
       layers.                                           release waits for no marker                                     (signoff/pending)
 F4    The mix as first written holds 15       minor     Figures corrected to 16 cells and 254   spare check (mix per    passed: 76

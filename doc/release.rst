@@ -37,10 +37,10 @@ views (``signoff run signoff/zsp.toml -D variant=base-eco --release`` of
 899bab3, whose signoff/pending was still empty) printed ``SIGNOFF PASS
 zsp: 31 passed; not applicable: frozen, levels, faults``.
 
-Release 1.6 is not declared. The kit's extra DRC rules are its gate, and
-their run on the candidate's GDS, started when that GDS was written, had
-not finished when this note was written. It stands in signoff/pending, and
-the release waits on it.
+The kit's extra DRC rules are the release's gate, and their run on the
+candidate's GDS found no marker in 7300 s. Release 1.6 is still not
+declared, since the spare distance and the stricter antenna reading are
+not met.
 The same configuration found no marker on the GDS of run base-eco of
 1770750 in 7,012 s. That run holds the same cells in the same places and
 differs from the candidate in the wires of one spare tie net, which its

@@ -224,9 +224,12 @@ and printed::
     PASS  drc          3 of 3 items passed, 7012 s
 
 with no marker in the front-end, back-end and wells decks or in any of the
-six parts of the maximal runset. The same command on the final run's GDS was started when that GDS was
-written and had not finished when this record was written. It stands in
-signoff/pending, and release 1.6 waits on it.
+six parts of the maximal runset. The same command on the final run's GDS (``--out build/signoff/extra_899bab3``)
+took 7300 s and printed::
+
+    PASS  drc          3 of 3 items passed
+
+again with no marker in any deck or part.
 
 The stricter antenna reading (the kit's antenna deck with credit only for
 a diode over 0.16 um2, as in the sign-off's notes for IHP) ran on the GDS
@@ -274,7 +277,7 @@ Gated flops with and without spares       91.1%                        90.2%, 91
 Decap cells, capacitance, ratio           none                         73,651, 3.232 nF, 11.73
 Lowest tile ratio                                                      4.86
 Decap removed by the ECO                                               2,537
-Extra DRC rules                           not run                      no marker (GDS of 1770750)
+Extra DRC rules                           not run                      no marker
 Stricter antenna reading                  not run                      3 nets at 201.1 to 203.2
 ========================================  ===========================  ===========================
 

@@ -19,7 +19,7 @@ and state_fir at the west, the frame buffers, the FFT buffers, the
 accumulators at the east), the logic along the central spine, and signal
 wires on Metal2 to Metal5.
 
-**Revision D, the candidate for release 1.6: SIGNOFF PASS with two own checks open; the release waits on the kit's extra DRC rules.**
+**Revision D, the candidate for release 1.6: SIGNOFF PASS, no marker under the kit's extra DRC rules, two targets open.**
 Revision D rebuilds release 1.5 from its unchanged sources (RTL,
 constraints, modes, outline, macros, pins, grid and clock structure) with
 76 spare cell clusters and 3.232 nF of decap in the base layers.
@@ -39,12 +39,10 @@ run signoff/zsp.toml -D variant=base-eco --release` of 899bab3, whose
 not applicable: frozen, levels, faults`; with the open items now listed,
 a release run fails until they are closed.
 The extra rules are the release gate (review F3). Their run on this GDS
-(`signoff run signoff/zsp_extra.toml --only drc`) was started when the
-GDS was written and had not finished when this README was written, so it
-stands in `signoff/pending` and release 1.6 is not declared. The same
-configuration found no marker in 7,012 s on the GDS of run base-eco of
-1770750, which holds the same cells in the same places and differs in the
-wires of one spare tie net.
+(`signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4`)
+printed `PASS drc 3 of 3 items passed` in 7300 s, with no marker in any
+deck or part. Release 1.6 is still not declared, since the spare distance
+and the stricter antenna reading are not met.
 The run record is `runs/revision_d.rst`, the release note
 `doc/release.rst`. Every figure of revision D below comes from run
 base-eco of 899bab3 unless the table names another.
@@ -64,7 +62,7 @@ with the commands below.
 | 1.3 | `git checkout a892ee5`, then `make signoff` | run clk-3-eco5 as base-eco; rebuilt at cb32fce, whose flow inputs are the same, its final DEF, netlist and SDC equal clk-3-eco5's byte for byte |
 | 1.4 | `git checkout 306df5b`, then `make sat-signoff SAT_ECO_VARIANT=sat-eco2` | release 1.3 as base-eco, then run sat-eco2 on it and its sign-off from the patched copy |
 | 1.5 | `git checkout 8b3787c`, then `make eco`, `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/zsp.toml -D variant=base-eco --release` | run base-eco of b3aef92, whose flow inputs 8b3787c keeps; the release was built at b3aef92 and has not been rebuilt at 8b3787c |
-| revision D | `git checkout 899bab3`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 899bab3; the last command is the release gate that is still open |
+| revision D | `git checkout 899bab3`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 899bab3; the last command is the release gate, passed |
 
 ## Revision D against release 1.5
 
@@ -95,7 +93,7 @@ the extraction leaves partial. The table compares revision D with release
 | Gated flops, with and without spare registers | 91.1% | 90.2%, 91.1% | >= 90% each |
 | Decap against the coincident edge (275.5 pF) | none | 73,651 cells, 3.232 nF, 11.73 times; lowest tile 4.86 | >= 10 times over the block; tiles reported |
 | Decap cells removed by the ECO |  | 2,537 for 766 new or resized cells | reported |
-| Kit's extra DRC rules | not run | open on this GDS; no marker on run base-eco of 1770750's | no marker |
+| Kit's extra DRC rules | not run | no marker | no marker |
 | Stricter antenna reading | not run | 3 nets at 201.1 to 203.2 | <= 200 |
 | Setup slack func, slow / typ / fast | +0.490 / +2.487 / +2.868 ns | +0.462 / +2.686 / +3.124 ns | >= 0 |
 | Hold slack func, slow / typ / fast | +0.273 / +0.168 / +0.079 ns | +0.265 / +0.161 / +0.085 ns | >= 0 |
@@ -138,7 +136,7 @@ revision D with the measured figure and the run that made it.
 | Spare registers | <= 85 | 76, each at 0 after reset, in no tree and no chain | base-eco |
 | Decap against the coincident edge | >= 10 times | 11.73 times (3.232 nF against 275.5 pF); lowest tile 4.86 times, reported | base-eco |
 | Decap removed by the ECO | reported | 2,537 | base-eco |
-| Kit's extra DRC rules on the release's GDS | no marker | **open** on this GDS (`signoff/pending`); no marker in 7,012 s on the GDS of run base-eco of 1770750 | base-eco |
+| Kit's extra DRC rules on the release's GDS | no marker | no marker (7300 s; also none in 7,012 s on the GDS of run base-eco of 1770750) | base-eco |
 | Stricter antenna reading | ratio <= 200 | **not met**: 3 nets at 201.1 to 203.2 (`signoff/pending`) | base-eco |
 | Scan chains | 8, at most 915 flops | 8 chains of 911 or 912 flops, all shift in simulation | base-eco |
 | Four-state reset | no unknown control output | 0 failures; 76 spare registers at 0 | base-eco |
@@ -174,8 +172,6 @@ flow and checks are this README's, passed in 15 minutes).
 
 Open, and listed in `signoff/pending`:
 
-- The kit's extra DRC rules on the candidate's GDS (the release gate).
-  Release 1.6 is not declared until that run reports no marker.
 - The spare check's distance: two scan_out repeaters at 385.2 um from the
   nearest cluster. The fix for the next layout is a hard keep-out over the
   dead-end channel between staging and frame0 below the top of staging.
