@@ -38,7 +38,7 @@ views (``signoff run signoff/zsp.toml -D variant=base-eco --release`` of
 zsp: 31 passed; not applicable: frozen, levels, faults``.
 
 The kit's extra DRC rules are the release's gate, and their run on the
-candidate's GDS found no marker in 7300 s. Release 1.6 is still not
+candidate's GDS found no marker in 7,300 s. Release 1.6 is still not
 declared, since the spare distance and the stricter antenna reading are
 not met.
 The same configuration found no marker on the GDS of run base-eco of

@@ -225,7 +225,7 @@ and printed::
 
 with no marker in the front-end, back-end and wells decks or in any of the
 six parts of the maximal runset. The same command on the final run's GDS (``--out build/signoff/extra_899bab3``)
-took 7300 s and printed::
+took 7,300 s and printed::
 
     PASS  drc          3 of 3 items passed
 

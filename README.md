@@ -40,7 +40,7 @@ not applicable: frozen, levels, faults`; with the open items now listed,
 a release run fails until they are closed.
 The extra rules are the release gate (review F3). Their run on this GDS
 (`signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4`)
-printed `PASS drc 3 of 3 items passed` in 7300 s, with no marker in any
+printed `PASS drc 3 of 3 items passed` in 7,300 s, with no marker in any
 deck or part. Release 1.6 is still not declared, since the spare distance
 and the stricter antenna reading are not met.
 The run record is `runs/revision_d.rst`, the release note
@@ -136,7 +136,7 @@ revision D with the measured figure and the run that made it.
 | Spare registers | <= 85 | 76, each at 0 after reset, in no tree and no chain | base-eco |
 | Decap against the coincident edge | >= 10 times | 11.73 times (3.232 nF against 275.5 pF); lowest tile 4.86 times, reported | base-eco |
 | Decap removed by the ECO | reported | 2,537 | base-eco |
-| Kit's extra DRC rules on the release's GDS | no marker | no marker (7300 s; also none in 7,012 s on the GDS of run base-eco of 1770750) | base-eco |
+| Kit's extra DRC rules on the release's GDS | no marker | no marker (7,300 s; also none in 7,012 s on the GDS of run base-eco of 1770750) | base-eco |
 | Stricter antenna reading | ratio <= 200 | **not met**: 3 nets at 201.1 to 203.2 (`signoff/pending`) | base-eco |
 | Scan chains | 8, at most 915 flops | 8 chains of 911 or 912 flops, all shift in simulation | base-eco |
 | Four-state reset | no unknown control output | 0 failures; 76 spare registers at 0 | base-eco |
