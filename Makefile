@@ -107,7 +107,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 
 eco: finish
 	$(STAGE) $(WORK)/stamps/$(ECO_VARIANT)/eco $(ECO_RESULTS)/6_final.gds \
-	    $(STAMPS)/finish flow/config.mk flow/scripts/eco.tcl flow/scripts/macro_antenna.tcl flow/scripts/spef_corner.tcl \
+	    $(STAMPS)/finish flow/config.mk flow/scripts/eco.tcl flow/scripts/macro_antenna.tcl flow/scripts/gate_antenna.tcl flow/scripts/spef_corner.tcl \
 	    flow/scripts/decap_window.tcl flow/scripts/partial_nets.tcl -- \
 	    bash -c 'mkdir -p $(ECO_RESULTS) && \
 	        cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \

@@ -404,7 +404,8 @@ close $handle
 # --------------------------------------------------------------------------
 
 # Each removal prints one line, and the last one holds the total. The
-# macro antenna diodes can make a second removal after the repair's.
+# antenna diodes at SRAM and standard-cell inputs can make further
+# removals after the repair's.
 set eco {}
 if {[catch {open $::env(ZSP_ECO_LOG)} handle]} {
     fail eco "cannot read the ECO log: $handle"

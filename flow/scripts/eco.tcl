@@ -226,8 +226,8 @@ global_route -end_incremental
 # Routing and fill
 # --------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+set ::route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$::route_args
 
 # --------------------------------------------------------------------------
 # SRAM inputs
@@ -240,13 +240,16 @@ detailed_route {*}$route_args
 # required ratio gets a diode beside its pin, and every net that the
 # placement of the diodes touched is routed again.
 source [file join [file dirname [file normalize [info script]]] macro_antenna.tcl]
-set macro_margin 0.10
-set macro_report $::env(REPORTS_DIR)/eco_macro_antenna.rpt
-set macro_over [zsp_macro_antenna_over $::env(ADDITIONAL_LEFS) $macro_margin $macro_report]
-if {[llength $macro_over] > 0} {
+source [file join [file dirname [file normalize [info script]]] gate_antenna.tcl]
+
+# Places the diodes that the given command makes for the given pins, with
+# room cleared among the decap cells, and routes again every net that the
+# placement touched.
+proc zsp_eco_diodes {command iterms} {
+    set block [ord::get_db_block]
     global_route -start_incremental
     set before [zsp_decap_snapshot]
-    zsp_macro_antenna_diodes $macro_over
+    $command $iterms
     zsp_decap_clear $before
     set places {}
     foreach inst [$block getInsts] {
@@ -255,7 +258,7 @@ if {[llength $macro_over] > 0} {
     detailed_placement
     set moved 0
     foreach inst [$block getInsts] {
-        if {[dict get $places [$inst getName]] eq [$inst getLocation]} {
+        if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq [$inst getLocation]} {
             continue
         }
         incr moved
@@ -266,9 +269,38 @@ if {[llength $macro_over] > 0} {
             }
         }
     }
-    puts "eco: $moved cells moved by the placement of the diodes"
+    puts "eco: $moved cells placed or moved with the diodes"
     global_route -end_incremental
-    detailed_route {*}$route_args
+    detailed_route {*}$::route_args
+}
+
+set macro_margin 0.10
+set macro_report $::env(REPORTS_DIR)/eco_macro_antenna.rpt
+set macro_over [zsp_macro_antenna_over $::env(ADDITIONAL_LEFS) $macro_margin $macro_report]
+if {[llength $macro_over] > 0} {
+    zsp_eco_diodes zsp_macro_antenna_diodes $macro_over
+}
+
+# --------------------------------------------------------------------------
+# Standard-cell inputs near the antenna ratio
+# --------------------------------------------------------------------------
+
+# The kit's deck adds the gate's Metal1 to the cumulative ratio, which
+# OpenROAD leaves out, and the stricter antenna reading gives no credit to a
+# diffusion that joins the net only on a higher layer (gate_antenna.tcl).
+# Run base-eco of 899bab3 had three inputs at 201.1 to 203.2 by that
+# reading that OpenROAD read at 199.3 to 199.9. Each input over 90% of its
+# required ratio gets a diode beside its cell, in up to two rounds, since
+# the nets routed again can bring new inputs near the ratio.
+set gate_margin 0.10
+set gate_report $::env(REPORTS_DIR)/eco_gate_antenna.rpt
+for {set gate_round 1} {$gate_round <= 2} {incr gate_round} {
+    set gate_over [zsp_gate_antenna_over $gate_margin $gate_report]
+    if {[llength $gate_over] == 0} {
+        break
+    }
+    puts "eco: antenna round $gate_round, [llength $gate_over] standard-cell inputs get a diode"
+    zsp_eco_diodes zsp_gate_antenna_diodes $gate_over
 }
 
 # Rerouted nets can break the antenna rules again: the whole sign-off of
@@ -278,11 +310,11 @@ if {[llength $macro_over] > 0} {
 # over the ratio stops the ECO.
 set iterations 1
 if {[repair_antennas]} {
-    detailed_route {*}$route_args
+    detailed_route {*}$::route_args
 }
 while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route {*}$route_args
+    detailed_route {*}$::route_args
     incr iterations
 }
 set broken [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
@@ -293,6 +325,12 @@ set macro_over [zsp_macro_antenna_over $::env(ADDITIONAL_LEFS) 0.0 $macro_report
 if {[llength $macro_over] > 0} {
     error "eco: [llength $macro_over] SRAM inputs over the antenna ratio with the macros' own metal"
 }
+set gate_over [zsp_gate_antenna_over 0.0 $gate_report]
+if {[llength $gate_over] > 0} {
+    error "eco: [llength $gate_over] standard-cell inputs over the antenna ratio that OpenROAD requires"
+}
+set gate_near [zsp_gate_antenna_over $gate_margin $gate_report]
+puts "eco: [llength $gate_near] standard-cell inputs left over 90% of the required ratio"
 
 # --------------------------------------------------------------------------
 # Extraction
@@ -335,7 +373,7 @@ for {set round 1} {[llength [set partial [zsp_partial_nets $round]]] > 0} {incr 
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
-    detailed_route {*}$route_args
+    detailed_route {*}$::route_args
 }
 puts "eco: extraction round $round, no net partial"
 

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Places of the spare cell clusters over the standard-cell region.
 
-Reads the region written by spares.tcl (core, blockages, logic cell
-centres) and writes one line per cluster: lattice row, lattice column, x, y.
+Reads the region written by spares.tcl (core, hard blockages and macros,
+soft channel blockages, logic cell centres) and writes one line per
+cluster: lattice row, lattice column, x, y. Clusters stand outside every
+blockage; the logic cells and every point of the soft channels, where
+later steps may still place cells, must lie within the reach of one.
 """
 
 import argparse
@@ -14,6 +17,7 @@ import numpy as np
 def read_region(path):
     core = None
     blocked = []
+    soft = []
     cells = []
     with open(path) as handle:
         for line in handle:
@@ -24,13 +28,15 @@ def read_region(path):
                 core = [float(value) for value in fields[1:5]]
             elif fields[0] == "blocked":
                 blocked.append([float(value) for value in fields[1:5]])
+            elif fields[0] == "soft":
+                soft.append([float(value) for value in fields[1:5]])
             elif fields[0] == "cell":
                 cells.append((float(fields[1]), float(fields[2])))
             else:
                 raise ValueError(f"spare plan: unknown line '{line.strip()}' in {path}")
     if core is None or not cells:
         raise ValueError(f"spare plan: {path} has no core or no logic cells")
-    return core, np.array(blocked), np.array(cells)
+    return core, np.array(blocked).reshape(-1, 4), np.array(soft).reshape(-1, 4), np.array(cells)
 
 
 def inside(x, y, core, blocked):
@@ -135,7 +141,8 @@ def main():
     parser.add_argument("--phase-step", type=float, default=25.0)
     args = parser.parse_args()
 
-    core, blocked, cells = read_region(args.region)
+    core, hard, soft, cells = read_region(args.region)
+    blocked = np.concatenate([hard, soft])
     x0, y0, x1, y1 = core
     grid_x, grid_y = np.meshgrid(np.arange(x0 + 5.0, x1, 10.0), np.arange(y0 + 5.0, y1, 10.0))
     grid_x = grid_x.ravel()
@@ -144,8 +151,20 @@ def main():
     bins = np.stack([grid_x[region], grid_y[region]], axis=1)
     candidates = bins[(np.round((bins[:, 0] - x0 - 5.0) / 10.0) % 2 == 0)
                       & (np.round((bins[:, 1] - y0 - 5.0) / 10.0) % 2 == 0)]
+    # Points of the soft channels, on a 5 um grid since a channel is narrow
+    channel = []
+    for bx0, by0, bx1, by1 in soft:
+        px, py = np.meshgrid(np.arange(bx0, bx1 + 2.5, 5.0).clip(max=bx1),
+                             np.arange(by0, by1 + 2.5, 5.0).clip(max=by1))
+        px = px.ravel()
+        py = py.ravel()
+        free = inside(px, py, core, hard)
+        channel.append(np.stack([px[free], py[free]], axis=1))
+    channel = np.concatenate(channel) if channel else np.zeros((0, 2))
     targets = np.unique(np.floor(cells / 2.0), axis=0) * 2.0 + 1.0
-    print(f"spare plan: region {len(bins) * 1e-4:.2f} mm2, {len(cells)} logic cells")
+    targets = np.concatenate([targets, channel])
+    print(f"spare plan: region {len(bins) * 1e-4:.2f} mm2, {len(cells)} logic cells, "
+          f"{len(soft)} soft channels with {len(channel)} points")
 
     # Each reach is planned as the lattice's own pitch, so that the lattice
     # covers itself, and the phase that needs the fewest clusters is kept.

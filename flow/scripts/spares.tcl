@@ -49,7 +49,9 @@ proc zsp_spare_dbu {value} {
 # channel blockages) and macro is taken out of it, since a change wired on
 # Metal2 to Metal4 cannot reach a cluster inside a channel. The places are
 # planned by spare_plan.py from the region and the logic cells' centres
-# after global placement.
+# after global placement. The soft channels are written apart: the tree and
+# repair may still place cells there after this step, so every point of
+# them is a place that a cluster must reach.
 proc zsp_spare_places {work} {
     set block [ord::get_db_block]
     file mkdir $work
@@ -59,8 +61,13 @@ proc zsp_spare_places {work} {
     set core [$block getCoreArea]
     puts $handle "core [zsp_spare_um [$core xMin]] [zsp_spare_um [$core yMin]] [zsp_spare_um [$core xMax]] [zsp_spare_um [$core yMax]]"
     set boxes {}
+    set soft {}
     foreach blockage [$block getBlockages] {
-        lappend boxes [$blockage getBBox]
+        if {[$blockage isSoft]} {
+            lappend soft [$blockage getBBox]
+        } else {
+            lappend boxes [$blockage getBBox]
+        }
     }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -78,6 +85,9 @@ proc zsp_spare_places {work} {
     }
     foreach box $boxes {
         puts $handle "blocked [zsp_spare_um [$box xMin]] [zsp_spare_um [$box yMin]] [zsp_spare_um [$box xMax]] [zsp_spare_um [$box yMax]]"
+    }
+    foreach box $soft {
+        puts $handle "soft [zsp_spare_um [$box xMin]] [zsp_spare_um [$box yMin]] [zsp_spare_um [$box xMax]] [zsp_spare_um [$box yMax]]"
     }
     close $handle
 
