@@ -596,6 +596,33 @@ decap-report-bad:
 	    { echo "decap-report-bad: the ECO log without its removal lines did not fail"; exit 1; }; \
 	echo "decap-report-bad: failed as expected"
 
+# Stricter antenna reading of the ECO variant's GDS: the kit's antenna deck
+# with credit only for a diffusion of over 0.16 um2 already joined on each
+# layer, every gate held to the ratio of 200 (scripts/strict_antenna.py).
+# It takes about half an hour on the block at 4 threads, so `make signoff`
+# leaves it out, like the kit's extra DRC rules. Its bad case is one gate
+# under a Metal1 plate with no diffusion joined.
+STRICT_GDS     ?= $(ECO_RESULTS)/6_final.gds
+STRICT_THREADS ?= 4
+STRICT         := build/antenna
+
+.PHONY: strict-antenna strict-antenna-bad
+
+strict-antenna:
+	python3 scripts/strict_antenna.py check --gds $(STRICT_GDS) --top zsp --work $(STRICT) \
+	    --threads $(STRICT_THREADS) | tee $(STRICT)/check.txt; exit $${PIPESTATUS[0]}
+
+strict-antenna-bad:
+	@rm -rf $(STRICT)/bad
+	@python3 scripts/strict_antenna.py bad --work $(STRICT)/bad
+	@python3 scripts/strict_antenna.py check --gds $(STRICT)/bad/bad.gds --top bad --work $(STRICT)/bad \
+	    --threads 1 > $(STRICT)/bad/check.txt && \
+	    { cat $(STRICT)/bad/check.txt; echo "strict-antenna-bad: the bad case passed"; exit 1; }; \
+	cat $(STRICT)/bad/check.txt; \
+	grep -q "^strict antenna: Ant.b_Metal1 " $(STRICT)/bad/check.txt || \
+	    { echo "strict-antenna-bad: no Ant.b_Metal1 marker"; exit 1; }; \
+	echo "strict-antenna-bad: failed as expected"
+
 # Idle against full-load power, and the flops behind clock gates
 GATED_FLOPS_DESIGN  ?= $(RESULTS)/6_final.odb
 GATED_FLOPS_NETLIST ?= $(RESULTS)/6_final.v
@@ -884,7 +911,7 @@ ci-benches:
 # their job (SIGNOFF_CI_CORES=2), so CI holds four threads. A check added
 # here must run on one thread.
 ci: test-model signoff-ci check-flow check-flow-bad early check-floorplan check-floorplan-bad ci-netlist ci-benches \
-    ci-spares
+    ci-spares strict-antenna-bad
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/zsp/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/zsp/$(FLOW_VARIANT) \
