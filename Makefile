@@ -57,8 +57,13 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scripts/pins.tcl flow/scr
 CTS_INPUTS = $(STAMPS)/place flow/config.mk $(CONSTRAINTS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
     flow/scripts/leaf_tree.tcl flow/scripts/leaf_balance.tcl
 
+# The decap step shares the need among tiles by a workload simulation of
+# the global-route netlist (scripts/idle_power.py --activity-only), so the
+# bench, its cases and the simulation's scripts are inputs of the stage.
 GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/fastroute.tcl flow/scripts/align.tcl flow/scripts/pre_grt.tcl \
-    flow/scripts/post_grt.tcl flow/scripts/decap.tcl flow/scripts/domains.tcl
+    flow/scripts/post_grt.tcl flow/scripts/decap.tcl flow/scripts/domains.tcl \
+    scripts/idle_power.py scripts/gated_flops.py design.json \
+    $(sort $(wildcard tb/*.sv tb/*.vlt tb/power/*) $(wildcard tests/cases/*))
 
 ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
 
