@@ -431,69 +431,79 @@ The plan of revision D, which rebuilds release 1.5 from its sources with
 spare cell clusters and decap cells in the base layers, was reviewed once
 from the requirements and that plan alone. Three serious and four minor
 faults were shown, and each was fixed in the plan and given a check or a
-run. The implementation found three more (G1 to G3), listed after them.
+run. The implementation found five more (G1 to G5), listed after them.
 
 ====  ======================================  ========  ======================================  ======================  ========================
 ID    Failing case                            Severity  Fix, or reason for none                 Covered by              Result
 ====  ======================================  ========  ======================================  ======================  ========================
-F1    On a square grid of pitch p a cell at   serious   A staggered lattice (rows one reach     spare check (distance,  passed but for two cells.
-      the centre of a square lies p from all            apart, clusters two reaches apart       register count) in CI   76 clusters, 76
-      four clusters, so a 250 um grid misses            along a row, alternate rows offset by   and in make signoff;    registers; gated share
-      200 um, and a 200 um square grid needs            one reach), clusters added where a      gated-flop report with  90.2% with and 91.1%
-      about 98 clusters, whose ungated                  logic cell is left farther, spare       and without spares      without the spare
-      registers take the gated share to                 registers capped at 85                                          registers. Farthest
-      89.9%.                                                                                                            logic cell 385.2 um:
-                                                                                                                        two scan_out repeaters
-                                                                                                                        in a dead-end channel
-                                                                                                                        (signoff/pending);
-                                                                                                                        every other one within
-                                                                                                                        195 um
-F2    Decap in every free run of 4 sites or   serious   Decap placed by need, never over 80%    decap report on the     passed. 76,188 decap
-      more leaves no hole for antenna diodes            of a tile's free sites, locked; no      routed database, with   cells at global route;
-      or hold cells, and the stock filler               stock filler removal after the decap    the ECO's removal       the ECO removed 2,537 in
-      removal ahead of an ECO takes every               step (the ECO removes fill by master);  count                   the windows of 766 new
-      decap cell, while decap put back after            antenna repair at global route with a                           or resized cells; the
-      routing breaks M1.b.                              20% ratio margin; the ECO removes                               sign-off routing and DRC
-                                                        decap by name only inside the windows                           passed
-                                                        of new or resized cells
-F3    The kit's extra DRC rules run once in   serious   A configuration equal to the            runs/revision_d.rst,    no marker on run
-      the background would not gate the                 sign-off's but for the extra rules      extra-rules run         base-eco of 1770750 in
-      release, and a marker in the new decap            (signoff/zsp_extra.toml), run with                              7,012 s, and none on the
+F1    On a square grid of pitch p a cell at   serious   A staggered lattice (rows one reach     spare check (distance,  passed on run base-eco
+      the centre of a square lies p from all            apart, clusters two reaches apart       register count) in CI   of 212cf21: 80 clusters,
+      four clusters, so a 250 um grid misses            along a row, alternate rows offset by   and in make signoff;    80 registers, farthest
+      200 um, and a 200 um square grid needs            one reach), clusters added where a      gated-flop report with  logic cell 196.3 um;
+      about 98 clusters, whose ungated                  logic cell is left farther, spare       and without spares      gated share 90.2% with
+      registers take the gated share to                 registers capped at 85                                          and 91.1% without the
+      89.9%.                                                                                                            spare registers. Run
+                                                                                                                        base-eco of 899bab3
+                                                                                                                        failed it by two cells
+                                                                                                                        (G4)
+F2    Decap in every free run of 4 sites or   serious   Decap placed by need, never over 80%    decap report on the     passed on run base-eco
+      more leaves no hole for antenna diodes            of a tile's free sites, locked; no      routed database, with   of 212cf21: 76,097 decap
+      or hold cells, and the stock filler               stock filler removal after the decap    the ECO's removal       cells at global route;
+      removal ahead of an ECO takes every               step (the ECO removes fill by master);  count                   the ECO removed 2,852 in
+      decap cell, while decap put back after            antenna repair at global route with a                           the windows of 851 new
+      routing breaks M1.b.                              20% ratio margin; the ECO removes                               or resized cells; the
+                                                        decap by name only inside the windows                           sign-off routing and DRC
+                                                        of new or resized cells                                         passed
+F3    The kit's extra DRC rules run once in   serious   A configuration equal to the sign-      runs/revision_d.rst,    no marker on run base-
+      the background would not gate the                 off's but for the extra rules           extra-rules run         eco of 1770750 in 7,012
+      release, and a marker in the new decap            (signoff/zsp_extra.toml), run with                              s, and none on the
       rows after hand-off needs new base                --only drc on the release's GDS; the                            candidate's GDS
       layers.                                           release waits for no marker                                     (signoff/pending)
-F4    The mix as first written holds 15       minor     Figures corrected to 16 cells and 254   spare check (mix per    passed: 76
-      cells, not 14.                                    um2 (20 cells and 283 um2 with G1)      cluster)                clusters of 20 cells,
-                                                                                                                        283.0 um2 each (spare
-                                                                                                                        check)
-F5    A ratio on the average cycle's          minor     The need is the coincident edge's       decap report            ratio 11.73 of
-      switched capacitance allows a droop               charge, (P_in + 2 P_div2 + 4 P_div4) /                          275.5 pF: P_in 13.03,
-      near 19% on the edge where all three              (f_in V^2), by domain (domains.tcl)                             P_div2 12.83, P_div4
-      clocks rise.                                                                                                      2.23 mW, 3.232 nF
-F6    Each tie drives the cluster's spare     minor     Ties are left out of the open-output    spare check and its     passed;
-      inputs, so a literal open-output rule             rule and must drive only spare inputs   bad case                spare-check-bad fails on
-      fails on every cluster.                           of their own cluster                                            an output on a logic
-                                                                                                                        net and on a tie
+F4    The mix as first written holds 15       minor     Figures corrected to 16 cells and 254   spare check (mix per    passed: 80 clusters of
+      cells, not 14.                                    um2 (20 cells and 283 um2 with G1)      cluster)                20 cells, 283.0 um2 each
+                                                                                                                        (spare check)
+F5    A ratio on the average cycle's          minor     The need is the coincident edge's       decap report            ratio 11.65 of 276.2 pF
+      switched capacitance allows a droop               charge, (P_in + 2 P_div2 + 4 P_div4) /                          on run base-eco of
+      near 19% on the edge where all three              (f_in V^2), by domain (domains.tcl)                             212cf21: P_in 13.25,
+      clocks rise.                                                                                                      P_div2 12.79, P_div4
+                                                                                                                        2.23 mW, 3.217 nF
+F6    Each tie drives the cluster's spare     minor     Ties are left out of the open-output    spare check and its     passed; spare-check-bad
+      inputs, so a literal open-output rule             rule and must drive only spare inputs   bad case                fails on an output on a
+      fails on every cluster.                           of their own cluster                                            logic net and on a tie
                                                                                                                         driving 9 inputs
 F7    A new register with no neighbouring     minor     One sg13g2_slgcp_1 per cluster, tied    spare check (mix)       passed: one
       gate that opens with its load needs a             off                                                             sg13g2_slgcp_1, tied
-      clock gate of its own.                                                                                            off, in each of the 76
+      clock gate of its own.                                                                                            off, in each of the 80
                                                                                                                         clusters
-G1    One tielo per cluster drives 33 spare   serious   Five tielo cells per cluster, each      spare check (tie        passed: 380
-      inputs, and the kit's Liberty limits              driving at most 8 inputs; a cluster     fanout), sign-off       tielo cells drive 1 to
-      every output to a fanout of 8, which              holds 20 cells and 283 um2              electrical check        8 inputs each; sign-off
-      the sign-off's electrical check                                                                                   electrical 19 of 19
-      applies to ties.
-G2    Between nine macros, their halos and    minor     The planner takes a 190 um reach (10    spare check on the      76 clusters;
-      the channels, the standard-cell region            um left for legalization), the lattice  placed and final        farthest logic cell
-      (3.93 mm2) is mostly strips narrower              phase that needs the fewest clusters,   databases               192.9 um at placement
-      than a cluster's reach, and covering              and drops clusters whose cells are all
-      every logic cell takes 76 clusters,               covered by others (spare_plan.py)
-      not about 60.
-G3    The busiest 250 um tiles cannot hold    minor     A tile's need beyond its 80% cap is     decap report (tile      lowest tile
-      10 times their share: the tile at x               placed in the tiles around it, nearest  table, lowest tile      4.86 times (x 250 to
-      750 to 1,000 um, y 1,000 to 1,250 um              first, and the block is planned at 12   named)                  500 um, y 1,000 to
-      needs 120 pF, and 80% of its 12,460               times; each tile's ratio is reported                            1,250 um); 26 other
-      free sites hold 67 pF. With the                   for the chip's dynamic analysis. The                            tiles under 10 times
-      timer's default activity the shares               shares come from a simulation of the                            hold 56.9% of the need
-      were wrong by up to ten times.                    global-route netlist on the workload
+G1    One tielo per cluster drives 33 spare   serious   Five tielo cells per cluster, each      spare check (tie        passed on run base-eco
+      inputs, and the kit's Liberty limits              driving at most 8 inputs; a cluster     fanout), sign-off       of 212cf21: 400 tielo
+      every output to a fanout of 8, which              holds 20 cells and 283 um2              electrical check        cells drive 1 to 8
+      the sign-off's electrical check                                                                                   inputs each; sign-off
+      applies to ties.                                                                                                  electrical 19 of 19
+G2    Between nine macros, their halos and    minor     The planner takes a 190 um reach (10    spare check on the      76 clusters on runs
+      the channels, the standard-cell region            um left for legalization), the lattice  placed and final        1770750 and 899bab3
+      (3.93 mm2) is mostly strips narrower              phase that needs the fewest clusters,   databases               (farthest logic cell
+      than a cluster's reach, and covering              and drops clusters whose cells are all                          192.9 um at placement);
+      every logic cell takes 76 clusters,               covered by others (spare_plan.py)                               80 with the soft
+      not about 60.                                                                                                     channels covered (G4)
+G3    The busiest 250 um tiles cannot hold    minor     A tile's need beyond its 80% cap is     decap report (tile      run base-eco of 212cf21:
+      10 times their share: the tile at x               placed in the tiles around it, nearest  table, lowest tile      lowest tile 4.76 times
+      750 to 1,000 um, y 1,000 to 1,250 um              first, and the block is planned at 12   named)                  (x 1,750 to 2,000 um, y
+      needs 120 pF, and 80% of its 12,460               times; each tile's ratio is reported                            750 to 1,000 um); 25
+      free sites hold 67 pF. With the                   for the chip's dynamic analysis. The                            other tiles under 10
+      timer's default activity the shares               shares come from a simulation of the                            times hold 58.9% of the
+      were wrong by up to ten times.                    global-route netlist on the workload                            need
+G4    The channel between staging and frame0  serious   A channel that ends at the core edge    spare check on the      passed on run base-eco
+      ends at the core's south edge, and its            is blocked hard farther than 100 um     final database          of 212cf21: farthest
+      soft blockage let repair put two                  from its mouth (keepout.tcl), and                               logic cell 196.3 um, 80
+      scan_out repeaters at its foot, 385 um            every point of the soft channels is a                           clusters, 80 registers;
+      from the nearest cluster, where no                place that a cluster must reach                                 the repeaters at (760,
+      place of the region lies within 200 um            (spare_plan.py), which takes 80                                 128 to 132) um
+      (run base-eco of 899bab3).                        clusters.
+G5    OpenROAD's cumulative ratio leaves the  minor     The ECO places an sg13g2_antennanp      make strict-antenna on  passed on run base-eco
+      gate's Metal1 out, which the kit's                beside each standard-cell input over    the final GDS; its bad  of 212cf21: 52 diodes,
+      deck adds, so inputs that OpenROAD                90% of its required ratio, in up to     case in CI              none over 90% left; no
+      read at 199.3 to 199.9 read 201.1 to              two rounds, and stops if one is over                            marker in 2,192 s
+      203.2 in the stricter antenna reading             100% (gate_antenna.tcl).
+      (run base-eco of 899bab3).
 ====  ======================================  ========  ======================================  ======================  ========================

@@ -94,8 +94,15 @@ other edges. The blockage between state_cic and state_fir covers the whole
 gap between them. Where macros face each other across a channel, the rest
 of the channel (35.4 to 35.8 um) has a soft blockage, so that the placer
 leaves it to the north-south routes and the clock trunk while the tree and
-repair can still put buffers there. The stock macro placer refuses to run
-with these blockages, so ``flow/scripts/keepout.tcl`` adds them after it.
+repair can still put buffers there. The channel between staging and frame0
+ends at the core's south edge: a cell in its foot would lie beyond the
+reach of every spare cluster (section 8.1), since clusters stand outside
+the channels. Repair put two scan_out repeaters there in run base-eco of
+899bab3, 385 um from the nearest cluster. A channel that ends at the core
+edge is therefore blocked hard farther than 100 um from its open end (y
+7.56 to 127.33 um for that channel), and only the 100 um near its mouth is
+soft. The stock macro placer refuses to run with these blockages, so
+``flow/scripts/keepout.tcl`` adds them after it.
 
 5 Clock root
 ============
@@ -227,7 +234,9 @@ spare_rRR_cCC_low_K.
 and detailed placement legalizes them with the design. The places come
 from ``flow/scripts/spare_plan.py``. The standard-cell region is the rows
 less every blockage (macro halos and channels, which a change on Metal2 to
-Metal4 cannot reach). Clusters stand on a staggered lattice whose rows lie
+Metal4 cannot reach). The tree and repair may still place cells in the
+soft channels after this step, so every point of them (on a 5 um grid) is
+a place that a cluster must reach, as every logic cell is. Clusters stand on a staggered lattice whose rows lie
 one reach apart and whose clusters lie two reaches apart along a row, with
 alternate rows offset by one reach, so that no point lies farther than the
 reach from a cluster (Manhattan). A lattice point outside the region moves
@@ -236,8 +245,11 @@ where a logic cell is left farther, and a cluster whose logic cells are all
 reached by others is dropped. The planner takes a reach of 190 um, which
 leaves 10 um of the 200 um limit for legalization, and the lattice phase
 (in steps of 25 um) that needs the fewest clusters. On the global
-placement of the block that gives 76 clusters: 64 of 83 lattice points and
-12 added ones, 1,520 cells and 21,511.5 um2.
+placement of the block that gives 80 clusters (run base of 212cf21): 65 of
+84 lattice points and 15 added ones, 1,600 cells and 22,643.7 um2. Without
+the soft channels among the places to reach, the same placement needed 76
+(runs 1770750 and 899bab3), and two repeaters that repair later put into
+the foot of a channel were left 385 um from a cluster.
 
 8.2 Decap cells
 ---------------

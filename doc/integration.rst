@@ -503,19 +503,19 @@ tenth.
 ------------------
 
 The block's figures from ``make decap-report`` on run base-eco of
-commit 899bab3 are given below, with the power of that run's
+commit 212cf21 are given below, with the power of that run's
 sign-off.
 
 =====================================  ==========================================
 Figure                                 Value
 =====================================  ==========================================
-sg13g2_decap_8                         61,022 cells, 2,928.8 pF
-sg13g2_decap_4                         12,629 cells, 303.1 pF
-Decap capacitance                      3.232 nF
-P_in, P_div2, P_div4                   13.03, 12.83 and 2.23 mW
-Switched capacitance of the edge, C    275.5 pF
-Decap against C                        11.73 times (at least 10)
-Decap cells removed by the ECO         2,537 for 766 new or resized cells
+sg13g2_decap_8                         60,799 cells, 2,918.1 pF
+sg13g2_decap_4                         12,446 cells, 298.7 pF
+Decap capacitance                      3.217 nF
+P_in, P_div2, P_div4                   13.25, 12.79 and 2.23 mW
+Switched capacitance of the edge, C    276.2 pF
+Decap against C                        11.65 times (at least 10)
+Decap cells removed by the ECO         2,852 for 851 new or resized cells
 =====================================  ==========================================
 
 11.2 Figures by region
@@ -532,32 +532,32 @@ region's standard-cell power at the workload, and a region with less than
 ==============================  ============  ============  ==========  ===============  =====  ==========
 Region                          x (um)        y (um)        Decap (pF)  Edge share (pF)  Ratio  Power (mW)
 ==============================  ============  ============  ==========  ===============  =====  ==========
-column 1, staging to state_cic  0 to 721      227 to 907    680.6       49.2             13.8   8.48
-column 1, above state_fir       0 to 721      1192 to 2242  705.0       69.9             10.1   6.02
-channel 1 to 2                  721 to 776    0 to 2242     101.2       10.5             9.7    1.17
-column 2, frame0 to frame1      776 to 1561   634 to 1606   889.3       78.9             11.3   7.40
-channel 2 to 3                  1561 to 1617  0 to 2242     47.4        4.8              9.8    0.45
-column 3, below fftbuf0         1617 to 2302  0 to 423      3.8         0.0              -      0.00
-column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   448.6       39.8             11.3   3.38
-column 3, above fftbuf1         1617 to 2302  1822 to 2242  6.8         0.0              -      0.00
-channel 3 to 4                  2302 to 2358  0 to 2242     30.2        1.3              22.6   0.11
-column 4, acc0 to acc1          2358 to 3161  634 to 1606   319.1       20.9             15.2   1.06
-beside the macros               -             -             0.0         0.1              -      0.03
-block                           -             -             3231.9      275.5            11.7   28.09
+column 1, staging to state_cic  0 to 721      227 to 907    677.2       49.7             13.6   8.57
+column 1, above state_fir       0 to 721      1192 to 2242  703.4       69.6             10.1   5.99
+channel 1 to 2                  721 to 776    0 to 2242     95.4        9.6              9.9    1.06
+column 2, frame0 to frame1      776 to 1561   634 to 1606   897.0       80.5             11.1   7.65
+channel 2 to 3                  1561 to 1617  0 to 2242     51.7        5.1              10.2   0.47
+column 3, below fftbuf0         1617 to 2302  0 to 423      4.1         0.0              -      0.00
+column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   433.4       39.6             10.9   3.37
+column 3, above fftbuf1         1617 to 2302  1822 to 2242  6.6         0.0              -      0.00
+channel 3 to 4                  2302 to 2358  0 to 2242     31.5        1.4              23.1   0.12
+column 4, acc0 to acc1          2358 to 3161  634 to 1606   316.4       20.7             15.3   1.04
+beside the macros               -             -             0.0         0.0              -      0.00
+block                           -             -             3216.8      276.2            11.6   28.26
 ==============================  ============  ============  ==========  ===============  =====  ==========
 
 Each 250 um tile is reported in the same way (build/decap/tiles.tsv), and
 the tiles are not held to the limit of 10. A tile whose need passes its 80%
 share of free sites has the rest of its need placed in the tiles up to four
 tiles away, so a hot tile draws on the decap of its neighbours through the
-rails. In run base-eco of 899bab3, 27 of the 54 tiles holding at least
-0.1% of C are below 10 times, and together they hold 57.6% of C. The lowest is tile
-1,4 (x 250 to 500 um, y 1,000 to 1,250 um) at 4.86 times.
+rails. In run base-eco of 212cf21, 56 tiles hold at least 0.1% of C. The
+lowest is tile 7,3 (x 1,750 to 2,000 um, y 750 to 1,000 um) at 4.76
+times, and 25 other tiles are below 10 times and hold 58.9% of C.
 
 12 Spare cells
 ==============
 
-The base layers hold 76 clusters of spare cells for a later metal-only
+The base layers hold 80 clusters of spare cells for a later metal-only
 change, which keeps every cell of the base layers in place and wires new
 logic on Metal1 to Metal4 and their vias, so that Metal5 and TopMetal1 are
 held. Each cluster holds 20 cells (doc/floorplan.rst section 8.1): two

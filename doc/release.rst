@@ -11,56 +11,73 @@ Lefkada-ZSP zoom spectrometer: release notes
 ===========================================
 
 Revision D is release 1.5 rebuilt from its unchanged sources with spare
-cells and decap cells in the base layers (doc/floorplan.rst sections 8.1
-and 8.2, review section 9). Its layout is run base-eco of commit 899bab3,
-built by ``make signoff SIGNOFF_FLAGS=--record`` in a build folder that was
-empty when its first stage ran (runs/revision_d.rst). It holds 76 spare
-clusters of 20 cells and 3.232 nF of decap. The RTL, constraints,
-modes, outline, macros, pins, grid and clock structure are release 1.5's,
-and the function is release 1.5's (ID 0x5A535002).
+cells and decap cells in the base layers (doc/floorplan.rst sections 4,
+8.1 and 8.2, review section 9). Its layout is run base-eco of commit
+212cf21, built by ``make signoff SIGNOFF_FLAGS=--record`` in an empty
+build folder (runs/revision_d.rst section 6). It holds 80 spare clusters
+of 20 cells and 3.217 nF of decap. The RTL, constraints, modes, outline,
+macros, pins, grid and clock structure are release 1.5's, and the function
+is release 1.5's (ID 0x5A535002).
 
-``make signoff SIGNOFF_FLAGS=--record`` of commit 899bab3 printed::
+The sign-off inside that ``make signoff`` failed its rebuilt check, since
+views/ still held the views of the run before, and was stopped. views/ was
+renewed from the build (4d76783), and ``signoff run signoff/zsp.toml -D
+variant=base-eco --record`` from 4d76783 on the same database printed::
 
     SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
 
-with the goals on power and area met. Every own check that followed
-passed (scan shift, four-state reset with every spare register at 0, clock
-figures, gated flops 90.2% with the spare registers and 91.1% without,
-idle power 6.74%, clock tree power 9.80 mW, views read-back, decap report
-11.73 times the coincident edge's 275.5 pF) except the spare check. Two
-repeaters on the scan_out[1] and scan_out[2] nets stand 385.2 um from the
-nearest cluster, at the foot of the dead-end channel between staging and
-frame0, against the limit of 200 um. The stricter antenna reading finds
-three nets at 201.1 to 203.2 against 200. Both stand in signoff/pending
-with their causes and fixes. The release run on the same database and
-views (``signoff run signoff/zsp.toml -D variant=base-eco --release`` of
-899bab3, whose signoff/pending was still empty) printed ``SIGNOFF PASS
-zsp: 31 passed; not applicable: frozen, levels, faults``.
+with the goals on power and area met. Every own check passed on that
+database: scan shift, four-state reset with every spare register at 0,
+clock figures, gated flops 90.2% with the spare registers and 91.1%
+without, idle power 6.74%, clock tree power 9.92 mW, views read-back,
+the spare check (farthest logic cell 196.3 um from a cluster), the decap
+report (11.65 times the coincident edge's 276.2 pF), and the stricter
+antenna reading (``make strict-antenna``, no marker).
+The release run on the same database was under way at this commit.
 
-The kit's extra DRC rules are the release's gate, and their run on the
-candidate's GDS found no marker in 7,300 s. Release 1.6 is still not
-declared, since the spare distance and the stricter antenna reading are
-not met.
-The same configuration found no marker on the GDS of run base-eco of
-1770750 in 7,012 s. That run holds the same cells in the same places and
-differs from the candidate in the wires of one spare tie net, which its
-extraction split (runs/revision_d.rst section 4).
+The previous candidate, run base-eco of 899bab3, missed two targets: two
+scan_out repeaters stood 385.2 um from the nearest cluster at the foot of
+the dead-end channel between staging and frame0, and three gates read
+201.1 to 203.2 in the stricter antenna reading. Commit 212cf21 blocks that
+channel's foot hard, has the spare planner reach every point of the soft
+channels, and places a diode at each standard-cell input over 90% of its
+antenna ratio in the ECO (review G4 and G5). The kit's extra DRC rules
+found no marker on the GDS of 899bab3 in 7,300 s.
+
+The kit's extra DRC rules are the release's gate.
+Their run on the candidate's GDS was under way at this commit, and
+release 1.6 is declared only when it reports no marker.
+
+In a fresh clone the candidate rebuilds from an empty build folder with
+the commands below. Commit 97397eb has the flow inputs of 212cf21 (its
+GRT stage also hashes the bench and the workload simulation's scripts,
+whose contents are unchanged), with the views and sign-off record of that
+run and an empty signoff/pending. The layout has not been rebuilt at
+97397eb.
+
+::
+
+    git checkout 97397eb
+    make signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/zsp.toml -D variant=base-eco --release
+    make strict-antenna
+    signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra
 
 =====================================  ==============  ==============
 Figure                                 Release 1.5     Revision D
 =====================================  ==============  ==============
-Workload power                         40.17 mW        40.38 mW
-Clock tree power                       9.64 mW         9.80 mW
-Standard-cell area                     1,134,004 um2   1,157,290 um2
+Workload power                         40.17 mW        40.55 mW
+Clock tree power                       9.64 mW         9.92 mW
+Standard-cell area                     1,134,004 um2   1,160,679 um2
 Utilization of the outline             56.7%           57.1%
-Spare clusters, cells                  none            76, 1,520
-Decap cells, capacitance               none            73,651, 3.232 nF
-Decap against the edge                 none            11.73 times
-Setup slack func, slow                 +0.490 ns       +0.462 ns
-Hold slack func, fast                  +0.079 ns       +0.085 ns
-Insertion clk_in                       2.424 ns        2.448 ns
-Skew, worst clock                      0.392 ns        0.376 ns
-Worst crossing                         0.285 ns        0.370 ns
+Spare clusters, cells                  none            80, 1,600
+Decap cells, capacitance               none            73,245, 3.217 nF
+Decap against the edge                 none            11.65 times
+Setup slack func, slow                 +0.490 ns       +0.433 ns
+Hold slack func, fast                  +0.079 ns       +0.080 ns
+Insertion clk_in                       2.424 ns        2.468 ns
+Skew, worst clock                      0.392 ns        0.437 ns
+Worst crossing                         0.285 ns        0.310 ns
 =====================================  ==============  ==============
 
 2 Release 1.5, revision C

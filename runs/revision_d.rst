@@ -12,7 +12,9 @@ constraints, outline, macro places, pins, grid and clock structure) with
 spare cell clusters and decap cells in the base layers (doc/floorplan.rst
 sections 8.1 and 8.2, review F1 to F7 and G1 to G3 in
 doc/design_review.rst section 9). Every run below was made at 8 threads in
-the build folder of run base, which was empty when the run started.
+the build folder of run base, which was empty when the run started. The
+release is run base-eco of 212cf21 (section 6); runs 1770750 and 899bab3
+came before it.
 
 1 Estimates before the first run
 ================================
@@ -142,8 +144,8 @@ process (9.3 GB) was killed while its decks ran beside the extra-rules run
 and two other large jobs. Later runs kept the extra-rules run first in
 line for the memory killer.
 
-5 Final run, base-eco of 899bab3
-================================
+5 Second final run, base-eco of 899bab3
+=======================================
 
 Run base-eco of 93b247c extracted its database inside the ECO, and the
 extraction dropped the router's patches from the database that the ECO
@@ -199,9 +201,7 @@ They stand at (763.0, 9.4) and (763.0, 13.2) um, at the foot of the
 channel between staging and frame0, a dead end 240 um deep whose soft
 blockage lets repair cells in. No place of the standard-cell region lies
 within 200 um of it, so no cluster can serve it. Every other logic cell
-lies within 195 um of a cluster. The fix for the next layout is a hard
-keep-out over that channel below the top of staging, which sends the
-repeaters to its mouth.
+lies within 195 um of a cluster. Section 6 gives the fix and its run.
 
 The release run on the same database and views (``signoff run
 signoff/zsp.toml -D variant=base-eco --release -j 4``, in the checkout of
@@ -209,9 +209,98 @@ signoff/zsp.toml -D variant=base-eco --release -j 4``, in the checkout of
 passed; not applicable: frozen, levels, faults``, the record 24 of 24
 included. The release bars leave the extra rules out above 10,000 cells,
 and the open items were added to signoff/pending after it, so that a
-release run of this commit fails until they are closed.
+release run of that commit fails until they are closed.
 
-6 The kit's extra DRC rules and the stricter antenna reading
+6 Closing run, base-eco of 212cf21
+==================================
+
+Run base-eco of 899bab3 left two targets open: the spare distance
+(section 5) and the stricter antenna reading (section 7). Commit 212cf21
+changes the flow for both, and for nothing else.
+
+- ``keepout.tcl`` blocks a channel that ends at the core edge hard farther
+  than 100 um from its mouth: the channel between staging and frame0 from
+  y 7.56 to 127.33 um. Its 100 um near the mouth and the four channels
+  between facing macros stay soft, for the tree and repair.
+- ``spares.tcl`` writes the soft channels apart, and ``spare_plan.py``
+  takes every point of them (a 5 um grid, 1,418 points) as a place that a
+  cluster must reach, as it takes every logic cell. On the region and
+  placement of 899bab3 the planner then needs 80 clusters instead of 76;
+  with only the dead-end channel's soft part among the places it still
+  needs 76 (scratch runs of the planner), so the four other channels
+  take the four added clusters.
+- The ECO places an sg13g2_antennanp beside each standard-cell input whose
+  cumulative ratio on some layer, as OpenROAD gives it, passes 90% of the
+  ratio that OpenROAD requires there (``gate_antenna.tcl``), in up to two
+  rounds, and stops if any input is over 100%. The cause of the three
+  readings over 200 was Metal1: on acc0.wdata[11] the inputs of hold36532
+  and hold37629 share a Metal2 wire of about 216 um before the driver joins
+  on Metal3, and OpenROAD read them at 199.33 on Metal2 while the kit's
+  deck adds the gates' Metal1 (3.87) for 203.2; the GATE input of
+  fftbuf1.a_gate.cell read 199.93 on Metal4 and 201.13 in the deck. On the
+  final database of 899bab3 the step finds 35 inputs over 90%, those three
+  among them.
+
+``make signoff SIGNOFF_FLAGS=--record`` of 212cf21 ran every stage in an
+empty build folder (``build/`` of a separate checkout, 14:10 to 16:11 for
+the flow). At global route the flow's worst setup slack after repair was
+-0.42 ns (-0.43 ns in run 899bab3 at the same point), and the decap step
+placed 63,122 sg13g2_decap_8 and 12,975 sg13g2_decap_4 (3.341 nF, 12.22
+times the need planned from release 1.5; 23 tiles at their cap), so
+detailed routing went on; it ended with no violation. The two scan_out
+repeaters (wire37583, wire37584, sg13g2_buf_8) now stand at (759.8, 128.5)
+and (759.8, 132.3) um in the channel's soft part, 105 um from the nearest
+spare cell.
+
+The ECO upsized 5 clock drivers and 86 output-port drivers, strengthened
+324 drivers of SRAM inputs, and removed 2,784 decap cells from the windows
+of its 767 new or resized cells. It placed 32 diodes at SRAM inputs, then
+47 and 5 diodes at standard-cell inputs in two rounds (68 more decap cells
+removed), after which the flow's own antenna loop found 2 and then 1
+violation and repaired them. It left no standard-cell input over 90% of
+its ratio and no SRAM input over 100%; its extraction check found no
+partial net, and it took 474 one-site fill cells from the row ends. The
+log's count of "cells placed or moved with the diodes" (32, 32, 4) leaves
+out the diodes that the legalizer did not move.
+
+The views of the new database differ from the committed ones (the ports'
+antenna areas in the LEF, the Liberty timing and the spare list), so the
+sign-off inside ``make signoff`` failed its rebuilt check at once and was
+stopped; the own checks that follow it in the recipe ran on. views/ was
+renewed from that build (4d76783), and ``signoff run signoff/zsp.toml -D
+variant=base-eco --record -j 6``, from a checkout of 4d76783 on the same
+build folder, printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+    figures: ... cell_area_um2=1.1607e+06 ... power_mw=40.553 ... setup_slack_ns=0.43274 hold_slack_ns=0.079942
+
+with the goals 9 of 9. The own checks gave these results; power-groups,
+which reads the sign-off's report, ran after the record run.
+
+=============================  ==========================================================
+Check                          Result on run base-eco of 212cf21
+=============================  ==========================================================
+scan-sim                       8 chains of 911 or 912 flops shift, 80 spare registers left
+                               out
+xsim                           0 failures; the 80 spare registers at 0 in 64 samples
+clock-figures                  insertion 2.468, 2.564, 2.420 ns; skew 0.437, 0.314, 0.306
+                               ns; crossings 0.104, 0.228, 0.310, 0.266 ns
+gated-flops                    90.2% of 7,375 with the spare registers, 91.1% of 7,295
+                               without
+idle-power                     6.74% (2.10 of 31.16 mW)
+power-groups                   clock tree 9.92 mW (above leaf gates 5.75, leaf gates 1.28,
+                               leaf nets and buffers 2.89), spare cells 0.0003 mW
+views-check                    LEF, slow and fast Liberty (1,108 arcs within 5 ps),
+                               netlists, bench and scan chains pass
+spare-check                    PASS: 80 clusters of 20 cells, 22,643.7 um2, 80 registers,
+                               2,640 inputs on 400 ties, none in a tree or chain;
+                               farthest logic cell hold38095 196.3 um from spare_r04_c00
+decap-report                   73,245 cells, 3.217 nF, 11.65 times the edge's 276.2 pF;
+                               lowest tile 4.76; 2,852 removed by the ECO
+strict-antenna                 PASS: no marker, 2,192 s at 1 thread
+=============================  ==========================================================
+
+7 The kit's extra DRC rules and the stricter antenna reading
 ============================================================
 
 ``signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4``
@@ -234,57 +323,76 @@ again with no marker in any deck or part.
 The stricter antenna reading (the kit's antenna deck with credit only for
 a diode over 0.16 um2, as in the sign-off's notes for IHP) ran on the GDS
 of each of the three final runs. On the final run's GDS it took 1,928 s and
-found three nets over the ratio of 200, the same on all three GDS files:
-the inputs of the hold cells hold36532 (net acc0.wdata[11]) and hold35973
-(net _034131_), both sg13g2_dlygate4sd3_1, at 203.2, and an input of
-fftbuf1.a_gate.cell at 201.1. The kit's own antenna deck and the
+found two nets over the ratio of 200, the same on all three GDS files:
+the inputs of the hold cells hold36532 and hold37629 (both
+sg13g2_dlygate4sd3_1, on net acc0.wdata[11]) at 203.2, and the GATE input
+of fftbuf1.a_gate.cell at 201.1. (The record first named hold35973 for
+the second pair of markers, from the nearest pin; the markers lie on the
+gates of hold37629.) The kit's own antenna deck and the
 sign-off's antenna check pass them, since they count the drivers'
 diffusion. No SRAM input is among them (release 1.2 had seven at 204.6 to
 226.0), since the ECO places diodes at SRAM inputs by their own metal.
 
-7 Against release 1.5
+The reading is now ``make strict-antenna`` (``scripts/strict_antenna.py``,
+which makes the deck's copy from the installed kit at each run). On the
+GDS of 899bab3 it printed ``FAIL 32 markers at 6 gates`` in 1,694 s at one
+thread, and on the GDS of run base-eco of 212cf21::
+
+    strict antenna: .../base-eco/6_final.gds, top zsp, 2192 s at 1 threads
+    strict antenna: PASS no marker
+
+The extra rules' run on the GDS of run base-eco of 212cf21 (``--out
+build/signoff/extra``) was under way when this record was written.
+
+8 Against release 1.5
 =====================
 
 Figures are the sign-off's and the own checks' at the end of each run.
 
-========================================  ===========================  ===========================
-Figure                                    Release 1.5 (b3aef92)        Revision D (899bab3)
-========================================  ===========================  ===========================
-Setup func, slow, typ, fast               +0.490, +2.487, +2.868 ns    +0.462, +2.686, +3.124 ns
-Hold func, slow, typ, fast                +0.273, +0.168, +0.079 ns    +0.265, +0.161, +0.085 ns
-Setup shift, slow, typ, fast              +2.567, +7.663, +8.000 ns    +2.851, +7.818, +8.270 ns
-Hold shift, slow, typ, fast               +0.273, +0.168, +0.099 ns    +0.298, +0.184, +0.097 ns
-Insertion, clk_in, clk_div2, clk_div4     2.424, 2.545, 2.426 ns       2.448, 2.561, 2.406 ns
-Skew                                      0.392, 0.344, 0.289 ns       0.376, 0.314, 0.325 ns
-Crossings                                 0.141, 0.263, 0.285, 0.221   0.183, 0.310, 0.370, 0.332
-Clock-pin slew at typical                 126.3 ps                     126.8 ps
-Workload power                            40.17 mW                     40.38 mW
-Clock tree above leaf gates, leaf         5.46, 1.30, 2.88 mW          5.63, 1.29, 2.88 mW
+========================================  ===========================  ===========================  ===========================
+Figure                                    Release 1.5 (b3aef92)        Run 899bab3                  Release candidate (212cf21)
+========================================  ===========================  ===========================  ===========================
+Setup func, slow, typ, fast               +0.490, +2.487, +2.868 ns    +0.462, +2.686, +3.124 ns    +0.433, +2.614, +3.092 ns
+Hold func, slow, typ, fast                +0.273, +0.168, +0.079 ns    +0.265, +0.161, +0.085 ns    +0.262, +0.156, +0.080 ns
+Setup shift, slow, typ, fast              +2.567, +7.663, +8.000 ns    +2.851, +7.818, +8.270 ns    +2.317, +7.520, +8.281 ns
+Hold shift, slow, typ, fast               +0.273, +0.168, +0.099 ns    +0.298, +0.184, +0.097 ns    +0.279, +0.168, +0.095 ns
+Insertion, clk_in, clk_div2, clk_div4     2.424, 2.545, 2.426 ns       2.448, 2.561, 2.406 ns       2.468, 2.564, 2.420 ns
+Skew                                      0.392, 0.344, 0.289 ns       0.376, 0.314, 0.325 ns       0.437, 0.314, 0.306 ns
+Crossings                                 0.141, 0.263, 0.285, 0.221   0.183, 0.310, 0.370, 0.332   0.104, 0.228, 0.310, 0.266
+Clock-pin slew at typical                 126.3 ps                     126.8 ps                     124.5 ps
+Workload power                            40.17 mW                     40.38 mW                     40.55 mW
+Clock tree above leaf gates, leaf         5.46, 1.30, 2.88 mW          5.63, 1.29, 2.88 mW          5.75, 1.28, 2.89 mW
 gates, leaf nets and buffers
-Flops, logic, data buffers, delay cells   11.22, 4.58, 2.24, 0.25 mW   11.22, 4.58, 2.24, 0.25 mW
-Macros, leakage of fill, decap, diodes    12.24, 0.000 mW              12.24, 0.053 mW
-Static drop, worst rail                   0.92 mV (0.077%)             1.18 mV (0.099%)
-Idle power                                6.54%                        6.74%
-Standard-cell area                        1,134,004 um2                1,157,290 um2
-Utilization of the outline                56.7%                        57.1%
-Placed cells (sign-off)                   75,974                       77,853
-Leaf gates, clock buffers, leaf buffers   909, 1,127, 1,703            908, 1,191, 1,705
-Delay cells, data buffers                 2,058, 9,072                 2,119, 9,056
-Spare clusters, cells, area               none                         76, 1,520, 21,511.5 um2
-Farthest logic cell from a cluster                                     385.2 um (two cells), 195
+Flops, logic, data buffers, delay cells   11.22, 4.58, 2.24, 0.25 mW   11.22, 4.58, 2.24, 0.25 mW   11.22, 4.58, 2.24, 0.31 mW
+Macros, leakage of fill, decap, diodes    12.24, 0.000 mW              12.24, 0.053 mW              12.24, 0.053 mW
+Static drop, worst rail                   0.92 mV (0.077%)             1.18 mV (0.099%)             1.06 mV (0.088%)
+Idle power                                6.54%                        6.74%                        6.74%
+Standard-cell area                        1,134,004 um2                1,157,290 um2                1,160,679 um2
+Utilization of the outline                56.7%                        57.1%                        57.1%
+Placed cells (sign-off)                   75,974                       77,853                       77,906
+Leaf gates, clock buffers, leaf buffers   909, 1,127, 1,703            908, 1,191, 1,705            903, 1,292, 1,700
+Delay cells, data buffers                 2,058, 9,072                 2,119, 9,056                 2,226, 9,090
+Spare clusters, cells, area               none                         76, 1,520, 21,511.5 um2      80, 1,600, 22,643.7 um2
+Farthest logic cell from a cluster                                     385.2 um (two cells), 195    196.3 um
                                                                        um for the rest
-Gated flops with and without spares       91.1%                        90.2%, 91.1%
-Decap cells, capacitance, ratio           none                         73,651, 3.232 nF, 11.73
-Lowest tile ratio                                                      4.86
-Decap removed by the ECO                                               2,537
-Extra DRC rules                           not run                      no marker
-Stricter antenna reading                  not run                      3 nets at 201.1 to 203.2
-========================================  ===========================  ===========================
+Gated flops with and without spares       91.1%                        90.2%, 91.1%                 90.2%, 91.1%
+Decap cells, capacitance, ratio           none                         73,651, 3.232 nF, 11.73      73,245, 3.217 nF, 11.65
+Lowest tile ratio                                                      4.86                         4.76
+Decap removed by the ECO                                               2,537                        2,852
+Extra DRC rules                           not run                      no marker                    run under way
+Stricter antenna reading                  not run                      2 nets at 201.1 to 203.2     no marker
+========================================  ===========================  ===========================  ===========================
 
-The cell counts of both runs are those of ``make power-groups`` on their
+The cell counts of the runs are those of ``make power-groups`` on their
 sign-off data.
 
 .. image:: ../doc/images/spares.png
 
-The picture shows the logic cells of the final run in grey and the 76
-spare clusters highlighted (``make image-spares``).
+The picture shows the logic cells of run base-eco of 212cf21 in grey and
+its 80 spare clusters highlighted (``make image-spares``).
+
+Against run 899bab3, the tree built on the changed placement has 101 more
+buffers above the leaf gates (1,292 against 1,191), and clk_in's skew rose
+from 0.376 to 0.437 ns, within the target of 0.6 ns; the clock tree's
+power rose by 0.12 mW. The worst setup slack in func at the slow corner
+fell from +0.462 to +0.433 ns, and in shift from +2.851 to +2.317 ns.

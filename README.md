@@ -14,38 +14,40 @@ and `shift`.
 ![Routed layout](doc/images/routed.png)
 
 The picture is the routed database of revision D (run base-eco of commit
-899bab3): the four macro columns in data-flow order (staging, state_cic
+212cf21): the four macro columns in data-flow order (staging, state_cic
 and state_fir at the west, the frame buffers, the FFT buffers, the
 accumulators at the east), the logic along the central spine, and signal
 wires on Metal2 to Metal5.
 
-**Revision D, the candidate for release 1.6: SIGNOFF PASS, no marker under the kit's extra DRC rules, two targets open.**
+**Revision D, the candidate for release 1.6: SIGNOFF PASS, every target met, the release waiting on the kit's extra DRC rules.**
 Revision D rebuilds release 1.5 from its unchanged sources (RTL,
 constraints, modes, outline, macros, pins, grid and clock structure) with
-76 spare cell clusters and 3.232 nF of decap in the base layers.
-`make signoff SIGNOFF_FLAGS=--record` of commit 899bab3 (run base and its
-ECO base-eco, in a build folder that was empty when its first stage ran)
-printed `SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels,
-faults, record`, with the goals on power and area met. Every own check
-that followed passed, the decap report among them (11.73 times the
-coincident clock edge's switched capacitance), except the spare check:
-two repeaters on the scan_out[1] and scan_out[2] nets stand 385.2 um from
-the nearest cluster against 200 um, at the foot of a dead-end channel. The
-stricter antenna reading finds three nets at 201.1 to 203.2 against 200.
-Both stand in `signoff/pending` with their causes and fixes, and neither
-target is met. The release run on the same database and views (`signoff
-run signoff/zsp.toml -D variant=base-eco --release` of 899bab3, whose
-`signoff/pending` was still empty) printed `SIGNOFF PASS zsp: 31 passed;
-not applicable: frozen, levels, faults`; with the open items now listed,
-a release run fails until they are closed.
-The extra rules are the release gate (review F3). Their run on this GDS
-(`signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4`)
-printed `PASS drc 3 of 3 items passed` in 7,300 s, with no marker in any
-deck or part. Release 1.6 is still not declared, since the spare distance
-and the stricter antenna reading are not met.
+80 spare cell clusters and 3.217 nF of decap in the base layers. Its
+layout is run base-eco of commit 212cf21, which `make signoff
+SIGNOFF_FLAGS=--record` built from an empty build folder. The views of
+that database were committed in 4d76783, and `signoff run
+signoff/zsp.toml -D variant=base-eco --record` from 4d76783 on the same
+database printed `SIGNOFF PASS zsp: 30 passed; not applicable: frozen,
+levels, faults, record`, with the goals on power and area met. Every own
+check passed on it: the spare check (farthest logic cell 196.3 um from a
+cluster, limit 200 um), the decap report (11.65 times the coincident clock
+edge's switched capacitance), and the stricter antenna reading (`make
+strict-antenna`, no marker). The two targets that run base-eco of 899bab3
+missed (two scan_out repeaters 385.2 um from a cluster, three gates at
+201.1 to 203.2 in the stricter antenna reading) are closed by a hard
+blockage at the foot of a dead-end channel, spare planning that covers the
+soft channels, and diodes at standard-cell inputs over 90% of their
+antenna ratio (review G4 and G5). `signoff/pending` is empty.
+The release run (`signoff run signoff/zsp.toml -D variant=base-eco
+--release` from 97397eb on the same database) was under way at this commit.
+The kit's extra DRC rules are the release gate (review F3), and release
+1.6 is declared only when they find no marker on this GDS.
+Their run on this GDS (`signoff run signoff/zsp_extra.toml --only drc -D
+variant=base-eco -j 4`) was under way at this commit; on the GDS of run
+base-eco of 899bab3 it found no marker in 7,300 s.
 The run record is `runs/revision_d.rst`, the release note
 `doc/release.rst`. Every figure of revision D below comes from run
-base-eco of 899bab3 unless the table names another.
+base-eco of 212cf21 unless the table names another.
 
 **Releases 1.5, 1.4 and 1.3: signed off, and rebuilt from their commits.**
 Release 1.5 (commit 8b3787c, built from b3aef92) is revision C, the block
@@ -62,7 +64,7 @@ with the commands below.
 | 1.3 | `git checkout a892ee5`, then `make signoff` | run clk-3-eco5 as base-eco; rebuilt at cb32fce, whose flow inputs are the same, its final DEF, netlist and SDC equal clk-3-eco5's byte for byte |
 | 1.4 | `git checkout 306df5b`, then `make sat-signoff SAT_ECO_VARIANT=sat-eco2` | release 1.3 as base-eco, then run sat-eco2 on it and its sign-off from the patched copy |
 | 1.5 | `git checkout 8b3787c`, then `make eco`, `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/zsp.toml -D variant=base-eco --release` | run base-eco of b3aef92, whose flow inputs 8b3787c keeps; the release was built at b3aef92 and has not been rebuilt at 8b3787c |
-| revision D | `git checkout 899bab3`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 899bab3; the last command is the release gate, passed |
+| revision D | `git checkout 97397eb`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 212cf21, whose flow inputs 97397eb keeps with the views of that run (4d76783); the last command is the release gate. The layout was built at 212cf21 and has not been rebuilt at 97397eb. Run base-eco of 899bab3, which missed two targets, is `git checkout 899bab3` with the same commands |
 
 ## Revision D against release 1.5
 
@@ -79,30 +81,31 @@ only where its new or resized cells land, and routes again every net that
 the extraction leaves partial. The table compares revision D with release
 1.5 at the end of each run, from the sign-off and the own checks.
 
-| Figure | Release 1.5 (base-eco of b3aef92) | Revision D (base-eco of 899bab3) | Target |
+| Figure | Release 1.5 (base-eco of b3aef92) | Revision D (base-eco of 212cf21) | Target |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS |
-| Workload power (sign-off power_mw) | 40.17 mW | 40.38 mW | <= 45.0 mW |
-| Clock tree power (`make power-groups`) | 9.64 mW | 9.80 mW | <= 14.0 mW |
-| Standard-cell area, spares included | 1,134,004 um2 | 1,157,290 um2 | <= 1,170,000 um2 |
+| Workload power (sign-off power_mw) | 40.17 mW | 40.55 mW | <= 45.0 mW |
+| Clock tree power (`make power-groups`) | 9.64 mW | 9.92 mW | <= 14.0 mW |
+| Standard-cell area, spares included | 1,134,004 um2 | 1,160,679 um2 | <= 1,170,000 um2 |
 | Utilization of the held outline | 56.7% | 57.1% | outline held |
-| Spare clusters, cells, area | none | 76, 1,520, 21,511.5 um2 | about 60, 960, 15,200 um2 |
-| Logic cell farthest from a cluster |  | 385.2 um (2 scan_out repeaters in a channel), 195 um for every other | <= 200 um |
-| Spare registers |  | 76 | <= 85 |
+| Spare clusters, cells, area | none | 80, 1,600, 22,643.7 um2 | about 60, 960, 15,200 um2 |
+| Logic cell farthest from a cluster |  | 196.3 um (385.2 um in run base-eco of 899bab3) | <= 200 um |
+| Spare registers |  | 80 | <= 85 |
 | Untied spare inputs, connected spare outputs, spares in a tree or chain |  | none | none |
 | Gated flops, with and without spare registers | 91.1% | 90.2%, 91.1% | >= 90% each |
-| Decap against the coincident edge (275.5 pF) | none | 73,651 cells, 3.232 nF, 11.73 times; lowest tile 4.86 | >= 10 times over the block; tiles reported |
-| Decap cells removed by the ECO |  | 2,537 for 766 new or resized cells | reported |
-| Kit's extra DRC rules | not run | no marker | no marker |
-| Stricter antenna reading | not run | 3 nets at 201.1 to 203.2 | <= 200 |
-| Setup slack func, slow / typ / fast | +0.490 / +2.487 / +2.868 ns | +0.462 / +2.686 / +3.124 ns | >= 0 |
-| Hold slack func, slow / typ / fast | +0.273 / +0.168 / +0.079 ns | +0.265 / +0.161 / +0.085 ns | >= 0 |
-| Insertion clk_in / clk_div2 / clk_div4 | 2.424 / 2.545 / 2.426 ns | 2.448 / 2.561 / 2.406 ns | 2.7 / 3.2 / 3.2 ns |
-| Skew clk_in / clk_div2 / clk_div4 | 0.392 / 0.344 / 0.289 ns | 0.376 / 0.314 / 0.325 ns | <= 0.6 ns |
-| Crossings NCO / combs / FFT unload / readout | 0.141 / 0.263 / 0.285 / 0.221 ns | 0.183 / 0.310 / 0.370 / 0.332 ns | <= 0.5 ns |
+| Decap against the coincident edge (276.2 pF) | none | 73,245 cells, 3.217 nF, 11.65 times; lowest tile 4.76 | >= 10 times over the block; tiles reported |
+| Decap cells removed by the ECO |  | 2,852 for 851 new or resized cells | reported |
+| Kit's extra DRC rules | not run | run under way (none on the GDS of 899bab3) | no marker |
+| Stricter antenna reading | not run | no marker (`make strict-antenna`, 2,192 s) | <= 200 |
+| Setup slack func, slow / typ / fast | +0.490 / +2.487 / +2.868 ns | +0.433 / +2.614 / +3.092 ns | >= 0 |
+| Hold slack func, slow / typ / fast | +0.273 / +0.168 / +0.079 ns | +0.262 / +0.156 / +0.080 ns | >= 0 |
+| Insertion clk_in / clk_div2 / clk_div4 | 2.424 / 2.545 / 2.426 ns | 2.468 / 2.564 / 2.420 ns | 2.7 / 3.2 / 3.2 ns |
+| Skew clk_in / clk_div2 / clk_div4 | 0.392 / 0.344 / 0.289 ns | 0.437 / 0.314 / 0.306 ns | <= 0.6 ns |
+| Crossings NCO / combs / FFT unload / readout | 0.141 / 0.263 / 0.285 / 0.221 ns | 0.104 / 0.228 / 0.310 / 0.266 ns | <= 0.5 ns |
 
-The judgement at global route against release 1.5 at the same stage, and
-the faults found on the way, are in `runs/revision_d.rst`.
+The judgement at global route against release 1.5 at the same stage, the
+faults found on the way, and the three final runs (1770750, 899bab3 and
+212cf21) are in `runs/revision_d.rst`.
 
 ## Targets and measured results
 
@@ -112,34 +115,34 @@ revision D with the measured figure and the run that made it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off at 120 MHz, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 passed; not applicable: frozen, levels, faults, record | base-eco |
-| Setup slack, func | >= 0 | slow +0.462 ns, typical +2.686 ns, fast +3.124 ns | base-eco |
-| Hold slack, func | >= 0 | slow +0.265 ns, typical +0.161 ns, fast +0.085 ns | base-eco |
-| Setup slack, shift | >= 0 | slow +2.851 ns, typical +7.818 ns, fast +8.270 ns | base-eco |
-| Hold slack, shift | >= 0 | slow +0.298 ns, typical +0.184 ns, fast +0.097 ns | base-eco |
-| Insertion delay clk_in | <= 2.7 ns | 2.448 ns latest sink, 2.227 ns mean (max RC) | base-eco |
-| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.561 / 2.406 ns latest sink, 2.401 / 2.257 ns mean | base-eco |
-| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.376, clk_div2 0.314, clk_div4 0.325 ns | base-eco |
-| Crossing latency difference | <= 0.5 ns | NCO configuration 0.183, integrators to combs 0.310, FFT unload 0.370, accumulator to readout 0.332 ns | base-eco |
-| Clock-pin slew at typical | <= 150 ps | 126.8 ps worst of 7,295 clock pins (sign-off clocks, 10 of 10 items) | base-eco |
+| Setup slack, func | >= 0 | slow +0.433 ns, typical +2.614 ns, fast +3.092 ns | base-eco |
+| Hold slack, func | >= 0 | slow +0.262 ns, typical +0.156 ns, fast +0.080 ns | base-eco |
+| Setup slack, shift | >= 0 | slow +2.317 ns, typical +7.520 ns, fast +8.281 ns | base-eco |
+| Hold slack, shift | >= 0 | slow +0.279 ns, typical +0.168 ns, fast +0.095 ns | base-eco |
+| Insertion delay clk_in | <= 2.7 ns | 2.468 ns latest sink, 2.262 ns mean (max RC) | base-eco |
+| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.564 / 2.420 ns latest sink, 2.409 / 2.289 ns mean | base-eco |
+| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.437, clk_div2 0.314, clk_div4 0.306 ns | base-eco |
+| Crossing latency difference | <= 0.5 ns | NCO configuration 0.104, integrators to combs 0.228, FFT unload 0.310, accumulator to readout 0.266 ns | base-eco |
+| Clock-pin slew at typical | <= 150 ps | 124.5 ps worst of 7,295 clock pins (sign-off clocks, 10 of 10 items) | base-eco |
 | Fanout, slew, capacitance | kit and SRAM limits | met (sign-off electrical, 19 of 19 items), every tie within a fanout of 8 | base-eco |
-| Workload power | <= 45.0 mW | 40.38 mW, 12.24 mW of it in the macros | base-eco |
-| Clock tree power | <= 14.0 mW | 9.80 mW (sign-off clock group, checked by `make power-groups`) | base-eco |
-| Standard-cell area, spares included | <= 1,170,000 um2 | 1,157,290 um2 | base-eco |
+| Workload power | <= 45.0 mW | 40.55 mW, 12.24 mW of it in the macros | base-eco |
+| Clock tree power | <= 14.0 mW | 9.92 mW (sign-off clock group, checked by `make power-groups`) | base-eco |
+| Standard-cell area, spares included | <= 1,170,000 um2 | 1,160,679 um2 | base-eco |
 | Outline | die 6,943,000 to 7,227,000 um2 | 7,085,060 um2, 3,160.80 x 2,241.54 um, aspect ratio 1.410; utilization 57.1% of the core with cells and macros | base-eco |
 | Signal pins | on release 1.5's shapes | all 181 on release 1.5's shapes (layers and rectangles of every pin in views/zsp.lef equal release 1.5's) | base-eco |
 | Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, no router violation | base-eco |
-| Static IR drop per rail | <= 3% | worst rail VSS 1.18 mV (0.099%), VDD 0.97 mV, at the workload's power | base-eco |
-| Idle standard-cell power | <= 15% of workload | 6.74% (2.09 of 31.00 mW, typical corner, extracted parasitics) | base-eco |
-| Flops behind clock gates, with and without spare registers | >= 90% each | 90.2% of 7,371 and 91.1% of 7,295 | base-eco |
-| Spare clusters | about 60 of 16 cells | 76 of 20 cells (five tielo for Liberty's fanout limit of 8), 1,520 cells, 21,511.5 um2 | base-eco |
-| Logic cell farthest from a spare cluster | <= 200 um | **not met**: 385.2 um, two scan_out repeaters in a dead-end channel; 195 um for every other cell (`signoff/pending`) | base-eco |
-| Spare registers | <= 85 | 76, each at 0 after reset, in no tree and no chain | base-eco |
-| Decap against the coincident edge | >= 10 times | 11.73 times (3.232 nF against 275.5 pF); lowest tile 4.86 times, reported | base-eco |
-| Decap removed by the ECO | reported | 2,537 | base-eco |
-| Kit's extra DRC rules on the release's GDS | no marker | no marker (7,300 s; also none in 7,012 s on the GDS of run base-eco of 1770750) | base-eco |
-| Stricter antenna reading | ratio <= 200 | **not met**: 3 nets at 201.1 to 203.2 (`signoff/pending`) | base-eco |
+| Static IR drop per rail | <= 3% | worst rail VDD 1.06 mV (0.088%), VSS 0.99 mV, at the workload's power | base-eco |
+| Idle standard-cell power | <= 15% of workload | 6.74% (2.10 of 31.16 mW, typical corner, extracted parasitics) | base-eco |
+| Flops behind clock gates, with and without spare registers | >= 90% each | 90.2% of 7,375 and 91.1% of 7,295 | base-eco |
+| Spare clusters | about 60 of 16 cells | 80 of 20 cells (five tielo for Liberty's fanout limit of 8), 1,600 cells, 22,643.7 um2 | base-eco |
+| Logic cell farthest from a spare cluster | <= 200 um | 196.3 um (hold38095 to spare_r04_c00) | base-eco |
+| Spare registers | <= 85 | 80, each at 0 after reset, in no tree and no chain | base-eco |
+| Decap against the coincident edge | >= 10 times | 11.65 times (3.217 nF against 276.2 pF); lowest tile 4.76 times, reported | base-eco |
+| Decap removed by the ECO | reported | 2,852 | base-eco |
+| Kit's extra DRC rules on the release's GDS | no marker | run under way on this GDS; no marker in 7,300 s on the GDS of run base-eco of 899bab3 | base-eco |
+| Stricter antenna reading | ratio <= 200 | no marker (`make strict-antenna`, 2,192 s at one thread) | base-eco |
 | Scan chains | 8, at most 915 flops | 8 chains of 911 or 912 flops, all shift in simulation | base-eco |
-| Four-state reset | no unknown control output | 0 failures; 76 spare registers at 0 | base-eco |
+| Four-state reset | no unknown control output | 0 failures; 80 spare registers at 0 | base-eco |
 | Burst with state swap | <= 64 clk_in cycles | 50 | bench workload |
 | Transform | <= 10,500 clk_div2 cycles | 10,311 | bench workload |
 | Lost samples, 8 windows at D = 16 | 0 | 0 | bench workload |
@@ -149,7 +152,7 @@ revision D with the measured figure and the run that made it.
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
 | CI | <= 25 minutes at 4 threads | 13 minutes in a fresh clone of a0cf111 and 15 minutes of b7e2420 (4 CPUs, CI=true, empty HOME, beside the sign-off runs) | CI |
-| Instances | about 31,000 (estimate) | 53,552 logic cells at CIC order 3 from synthesis, without buffers; 77,853 standard cells placed, fill, decap and diodes aside | base-eco |
+| Instances | about 31,000 (estimate) | 53,552 logic cells at CIC order 3 from synthesis, without buffers; 77,906 standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
 
@@ -164,32 +167,23 @@ antennas with the SRAMs' own metal counted, GDS, the ECO stage with its
 extraction check, one-command `make signoff` with SIGNOFF PASS and the
 goals on power and area, the views with the spare list, the own checks
 (scan shift, four-state reset, gated flops, clock figures, idle power,
-clock tree power, views, spare check, decap report), and CI (`.ci/run` in
+clock tree power, views, spare check, decap report, the stricter antenna
+reading), and CI (`.ci/run` in
 a fresh clone of a0cf111 beside the locked limits, with CI=true, an empty
 HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 4 CPUs
 beside the flow runs: passed in 13 minutes, lock 3 of 3; b7e2420, whose
 flow and checks are this README's, passed in 15 minutes).
 
-Open, and listed in `signoff/pending`:
-
-- The spare check's distance: two scan_out repeaters at 385.2 um from the
-  nearest cluster. The fix for the next layout is a hard keep-out over the
-  dead-end channel between staging and frame0 below the top of staging.
-- The stricter antenna reading: three nets at 201.1 to 203.2. The fix for
-  the next layout is a diode at each input whose metal-to-gate ratio
-  without diffusion passes 180.
+`signoff/pending` is empty.
 
 Open beside the sign-off:
 
 - The plan's figures of about 60 clusters, 960 cells and 15,200 um2 are
-  not met: the region between the macros needs 76 clusters (review G2),
-  and each cluster holds five ties (G1).
-- 27 of the 54 tiles that hold at least 0.1% of the need stay under 10
-  times their own share, the lowest at 4.86; the rest of their need lies
+  not met: the region between the macros and its soft channels need 80
+  clusters (review G2 and G4), and each cluster holds five ties (G1).
+- 26 of the 56 tiles that hold at least 0.1% of the need stay under 10
+  times their own share, the lowest at 4.76; the rest of their need lies
   in the tiles around them (review G3).
-- The global-route stage simulates its netlist with `scripts/idle_power.py`
-  and the bench for the decap shares, but those files are not among the
-  stage's hashed inputs, so a change to them alone does not rerun it.
 - No fill is drawn, and the sign-off does not check density; the chip's
   fill must bring Activ and the metals to their minimums.
 - The W1C of a saturation bit and a new event of its window in one cycle
@@ -198,7 +192,7 @@ Open beside the sign-off:
 - Mutants 21, 28 and 104 survive the sign-off's draw. They change nothing
   that the ports show, and the root-clock bench checks the rule that each
   breaks (doc/verification.rst section 10).
-- Data buffers (9,056) and leaf padding were located but not reduced, as
+- Data buffers (9,090) and leaf padding were located but not reduced, as
   in release 1.5.
 
 ## Tools
@@ -206,8 +200,8 @@ Open beside the sign-off:
 The project needs these installed tools: the sign-off command `signoff`,
 which is the project's sign-off and is configured in `signoff/`;
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang); Verilator 5;
-Icarus Verilog; KLayout (through the flow); the IHP SG13G2 PDK; Python 3
-with numpy and pytest.
+Icarus Verilog; KLayout (through the flow, and directly for `make
+strict-antenna`); the IHP SG13G2 PDK; Python 3 with numpy and pytest.
 
 ## Use
 
@@ -215,6 +209,7 @@ with numpy and pytest.
 |---|---|
 | `make signoff` | every stage from synthesis to GDS, the ECO, the views, then `signoff run signoff/zsp.toml` on the ECO variant and the own checks: scan-sim, xsim, clock-figures, gated-flops, idle-power, power-groups, views-check, spare-check, decap-report; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | the kit's extra DRC rules on the ECO variant's GDS, the release gate; over an hour and a half |
+| `make strict-antenna`, `strict-antenna-bad` | the stricter antenna reading of the ECO variant's GDS: a run-time copy of the kit's antenna deck that credits a diffusion only on the layers where it is already joined, every gate held to 200 (about 35 minutes at one thread); its bad case, one gate under a Metal1 plate, runs in CI |
 | `make ci` | the CI checks: model tests, sign-off lock, design, bench, mutants and coverage, the flow through placement with its own checks, early sign-off, floorplan and chain check, four-state check and gated-flop share, the spare check on the placed database, the root-clock bench, the saturation run, and the checks that must fail on bad inputs; `.ci/run` makes them in three one-thread jobs and a two-thread sign-off job |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` | flow stages; each reruns when the hash of its inputs changes |
 | `make views`, `views-check`, `views-update` | hand-off views in build/views (GDS, LEF, Liberty slow and fast, netlists with and without supplies, SPEF, SDC, scan chain order files), their read-back, and the copy of the small ones to `views/` |
