@@ -33,7 +33,10 @@ without, idle power 6.74%, clock tree power 9.92 mW, views read-back,
 the spare check (farthest logic cell 196.3 um from a cluster), the decap
 report (11.65 times the coincident edge's 276.2 pF), and the stricter
 antenna reading (``make strict-antenna``, no marker).
-The release run on the same database was under way at this commit.
+The release run on the same database and views (``signoff run
+signoff/zsp.toml -D variant=base-eco --release`` from 97397eb, whose
+signoff/pending is empty) printed ``SIGNOFF PASS zsp: 31 passed; not
+applicable: frozen, levels, faults``, the record 24 of 24 included.
 
 The previous candidate, run base-eco of 899bab3, missed two targets: two
 scan_out repeaters stood 385.2 um from the nearest cluster at the foot of

@@ -300,6 +300,13 @@ decap-report                   73,245 cells, 3.217 nF, 11.65 times the edge's 27
 strict-antenna                 PASS: no marker, 2,192 s at 1 thread
 =============================  ==========================================================
 
+The release run on the same database and views (``signoff run
+signoff/zsp.toml -D variant=base-eco --release -j 6``, from a checkout of
+97397eb, whose signoff/pending is empty) printed ``SIGNOFF PASS zsp: 31
+passed; not applicable: frozen, levels, faults``, the record 24 of 24
+included. CI of 97397eb (``.ci/run`` in a fresh clone, pinned to 4 CPUs)
+passed in 16 minutes.
+
 7 The kit's extra DRC rules and the stricter antenna reading
 ============================================================
 

@@ -33,13 +33,15 @@ check passed on it: the spare check (farthest logic cell 196.3 um from a
 cluster, limit 200 um), the decap report (11.65 times the coincident clock
 edge's switched capacitance), and the stricter antenna reading (`make
 strict-antenna`, no marker). The two targets that run base-eco of 899bab3
-missed (two scan_out repeaters 385.2 um from a cluster, three gates at
+missed (two scan_out repeaters 385.2 um from a cluster, three inputs at
 201.1 to 203.2 in the stricter antenna reading) are closed by a hard
 blockage at the foot of a dead-end channel, spare planning that covers the
 soft channels, and diodes at standard-cell inputs over 90% of their
 antenna ratio (review G4 and G5). `signoff/pending` is empty.
-The release run (`signoff run signoff/zsp.toml -D variant=base-eco
---release` from 97397eb on the same database) was under way at this commit.
+The release run on the same database and views (`signoff run
+signoff/zsp.toml -D variant=base-eco --release` from 97397eb) printed
+`SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`, the
+record 24 of 24 included.
 The kit's extra DRC rules are the release gate (review F3), and release
 1.6 is declared only when they find no marker on this GDS.
 Their run on this GDS (`signoff run signoff/zsp_extra.toml --only drc -D
@@ -151,7 +153,7 @@ revision D with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.81% lines (1,570 of 1,573), 99.50% branches (801 of 805) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | 13 minutes in a fresh clone of a0cf111 and 15 minutes of b7e2420 (4 CPUs, CI=true, empty HOME, beside the sign-off runs) | CI |
+| CI | <= 25 minutes at 4 threads | 16 minutes in a fresh clone of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside the sign-off runs) | CI |
 | Instances | about 31,000 (estimate) | 53,552 logic cells at CIC order 3 from synthesis, without buffers; 77,906 standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -169,10 +171,11 @@ goals on power and area, the views with the spare list, the own checks
 (scan shift, four-state reset, gated flops, clock figures, idle power,
 clock tree power, views, spare check, decap report, the stricter antenna
 reading), and CI (`.ci/run` in
-a fresh clone of a0cf111 beside the locked limits, with CI=true, an empty
-HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 4 CPUs
-beside the flow runs: passed in 13 minutes, lock 3 of 3; b7e2420, whose
-flow and checks are this README's, passed in 15 minutes).
+a fresh clone of 97397eb beside the locked limits, with CI=true, an empty
+HOME and only /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
+on the path, pinned to 4 CPUs beside the release's sign-off and the extra
+rules' run: passed in 16 minutes, lock 3 of 3, the stricter antenna
+reading's bad case included; 212cf21 passed in 13 minutes the same way).
 
 `signoff/pending` is empty.
 
