@@ -454,11 +454,12 @@ F2    Decap in every free run of 4 sites or   serious   Decap placed by need, ne
       routing breaks M1.b.                              20% ratio margin; the ECO removes                               or resized cells; the
                                                         decap by name only inside the windows                           sign-off routing and DRC
                                                         of new or resized cells                                         passed
-F3    The kit's extra DRC rules run once in   serious   A configuration equal to the sign-      runs/revision_d.rst,    no marker on run base-
-      the background would not gate the                 off's but for the extra rules           extra-rules run         eco of 1770750 in 7,012
-      release, and a marker in the new decap            (signoff/zsp_extra.toml), run with                              s, and none on the
-      rows after hand-off needs new base                --only drc on the release's GDS; the                            candidate's GDS
-      layers.                                           release waits for no marker                                     (signoff/pending)
+F3    The kit's extra DRC rules run once in   serious   A configuration equal to the sign-      runs/revision_d.rst,    no marker on the
+      the background would not gate the                 off's but for the extra rules           extra-rules run         release's GDS (run base-
+      release, and a marker in the new decap            (signoff/zsp_extra.toml), run with                              eco of 212cf21) in 8,888
+      rows after hand-off needs new base                --only drc on the release's GDS; the                            s; none on the GDS of
+      layers.                                           release waits for no marker                                     runs 1770750 (7,012 s)
+                                                                                                                        and 899bab3 (7,300 s)
 F4    The mix as first written holds 15       minor     Figures corrected to 16 cells and 254   spare check (mix per    passed: 80 clusters of
       cells, not 14.                                    um2 (20 cells and 283 um2 with G1)      cluster)                20 cells, 283.0 um2 each
                                                                                                                         (spare check)

@@ -7,8 +7,8 @@
 Lefkada-ZSP zoom spectrometer: release notes
 ================================================
 
-1 Revision D, the candidate for release 1.6
-===========================================
+1 Release 1.6, revision D
+==========================
 
 Revision D is release 1.5 rebuilt from its unchanged sources with spare
 cells and decap cells in the base layers (doc/floorplan.rst sections 4,
@@ -47,11 +47,14 @@ channels, and places a diode at each standard-cell input over 90% of its
 antenna ratio in the ECO (review G4 and G5). The kit's extra DRC rules
 found no marker on the GDS of 899bab3 in 7,300 s.
 
-The kit's extra DRC rules are the release's gate.
-Their run on the candidate's GDS was under way at this commit, and
-release 1.6 is declared only when it reports no marker.
+The kit's extra DRC rules are the release's gate. Their run on the
+release's GDS (``signoff run signoff/zsp_extra.toml --only drc -D
+variant=base-eco -j 4``) printed ``PASS drc 3 of 3 items passed`` in 8,888 s,
+with no marker in any deck or part, and release 1.6 is declared: run
+base-eco of 212cf21, with the sources, views and empty signoff/pending of
+commit 97397eb.
 
-In a fresh clone the candidate rebuilds from an empty build folder with
+In a fresh clone the release rebuilds from an empty build folder with
 the commands below. Commit 97397eb has the flow inputs of 212cf21 (its
 GRT stage also hashes the bench and the workload simulation's scripts,
 whose contents are unchanged), with the views and sign-off record of that

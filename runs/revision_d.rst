@@ -349,7 +349,12 @@ thread, and on the GDS of run base-eco of 212cf21::
     strict antenna: PASS no marker
 
 The extra rules' run on the GDS of run base-eco of 212cf21 (``--out
-build/signoff/extra``) was under way when this record was written.
+build/signoff/extra``, beside the release run and CI) printed::
+
+    PASS  drc          3 of 3 items passed, 8888 s
+
+with no marker in the front-end, back-end and wells decks or in any of the
+six parts of the maximal runset. Release 1.6 is declared on it.
 
 8 Against release 1.5
 =====================
@@ -357,7 +362,7 @@ build/signoff/extra``) was under way when this record was written.
 Figures are the sign-off's and the own checks' at the end of each run.
 
 ========================================  ===========================  ===========================  ===========================
-Figure                                    Release 1.5 (b3aef92)        Run 899bab3                  Release candidate (212cf21)
+Figure                                    Release 1.5 (b3aef92)        Run 899bab3                  Release 1.6 (212cf21)
 ========================================  ===========================  ===========================  ===========================
 Setup func, slow, typ, fast               +0.490, +2.487, +2.868 ns    +0.462, +2.686, +3.124 ns    +0.433, +2.614, +3.092 ns
 Hold func, slow, typ, fast                +0.273, +0.168, +0.079 ns    +0.265, +0.161, +0.085 ns    +0.262, +0.156, +0.080 ns
@@ -386,7 +391,7 @@ Gated flops with and without spares       91.1%                        90.2%, 91
 Decap cells, capacitance, ratio           none                         73,651, 3.232 nF, 11.73      73,245, 3.217 nF, 11.65
 Lowest tile ratio                                                      4.86                         4.76
 Decap removed by the ECO                                               2,537                        2,852
-Extra DRC rules                           not run                      no marker                    run under way
+Extra DRC rules                           not run                      no marker                    no marker
 Stricter antenna reading                  not run                      2 nets at 201.1 to 203.2     no marker
 ========================================  ===========================  ===========================  ===========================
 

@@ -19,7 +19,7 @@ and state_fir at the west, the frame buffers, the FFT buffers, the
 accumulators at the east), the logic along the central spine, and signal
 wires on Metal2 to Metal5.
 
-**Revision D, the candidate for release 1.6: SIGNOFF PASS, every target met, the release waiting on the kit's extra DRC rules.**
+**Release 1.6 (revision D): SIGNOFF PASS, every target met, no marker under the kit's extra DRC rules.**
 Revision D rebuilds release 1.5 from its unchanged sources (RTL,
 constraints, modes, outline, macros, pins, grid and clock structure) with
 80 spare cell clusters and 3.217 nF of decap in the base layers. Its
@@ -42,11 +42,12 @@ The release run on the same database and views (`signoff run
 signoff/zsp.toml -D variant=base-eco --release` from 97397eb) printed
 `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`, the
 record 24 of 24 included.
-The kit's extra DRC rules are the release gate (review F3), and release
-1.6 is declared only when they find no marker on this GDS.
-Their run on this GDS (`signoff run signoff/zsp_extra.toml --only drc -D
-variant=base-eco -j 4`) was under way at this commit; on the GDS of run
-base-eco of 899bab3 it found no marker in 7,300 s.
+The kit's extra DRC rules are the release gate (review F3). Their run on
+this GDS (`signoff run signoff/zsp_extra.toml --only drc -D
+variant=base-eco -j 4`) printed `PASS drc 3 of 3 items passed` in 8,888 s,
+with no marker in any deck or part, so release 1.6 is declared: the
+layout of run base-eco of 212cf21 with the sources, views and empty
+`signoff/pending` of 97397eb; later commits change only records.
 The run record is `runs/revision_d.rst`, the release note
 `doc/release.rst`. Every figure of revision D below comes from run
 base-eco of 212cf21 unless the table names another.
@@ -66,7 +67,7 @@ with the commands below.
 | 1.3 | `git checkout a892ee5`, then `make signoff` | run clk-3-eco5 as base-eco; rebuilt at cb32fce, whose flow inputs are the same, its final DEF, netlist and SDC equal clk-3-eco5's byte for byte |
 | 1.4 | `git checkout 306df5b`, then `make sat-signoff SAT_ECO_VARIANT=sat-eco2` | release 1.3 as base-eco, then run sat-eco2 on it and its sign-off from the patched copy |
 | 1.5 | `git checkout 8b3787c`, then `make eco`, `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/zsp.toml -D variant=base-eco --release` | run base-eco of b3aef92, whose flow inputs 8b3787c keeps; the release was built at b3aef92 and has not been rebuilt at 8b3787c |
-| revision D | `git checkout 97397eb`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 212cf21, whose flow inputs 97397eb keeps with the views of that run (4d76783); the last command is the release gate. The layout was built at 212cf21 and has not been rebuilt at 97397eb. Run base-eco of 899bab3, which missed two targets, is `git checkout 899bab3` with the same commands |
+| 1.6 | `git checkout 97397eb`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 212cf21, whose flow inputs 97397eb keeps with the views of that run (4d76783); the last command is the release gate, passed. The layout was built at 212cf21 and has not been rebuilt at 97397eb. Run base-eco of 899bab3, which missed two targets, is `git checkout 899bab3` with the same commands |
 
 ## Revision D against release 1.5
 
@@ -97,7 +98,7 @@ the extraction leaves partial. The table compares revision D with release
 | Gated flops, with and without spare registers | 91.1% | 90.2%, 91.1% | >= 90% each |
 | Decap against the coincident edge (276.2 pF) | none | 73,245 cells, 3.217 nF, 11.65 times; lowest tile 4.76 | >= 10 times over the block; tiles reported |
 | Decap cells removed by the ECO |  | 2,852 for 851 new or resized cells | reported |
-| Kit's extra DRC rules | not run | run under way (none on the GDS of 899bab3) | no marker |
+| Kit's extra DRC rules | not run | no marker (8,888 s) | no marker |
 | Stricter antenna reading | not run | no marker (`make strict-antenna`, 2,192 s) | <= 200 |
 | Setup slack func, slow / typ / fast | +0.490 / +2.487 / +2.868 ns | +0.433 / +2.614 / +3.092 ns | >= 0 |
 | Hold slack func, slow / typ / fast | +0.273 / +0.168 / +0.079 ns | +0.262 / +0.156 / +0.080 ns | >= 0 |
@@ -141,7 +142,7 @@ revision D with the measured figure and the run that made it.
 | Spare registers | <= 85 | 80, each at 0 after reset, in no tree and no chain | base-eco |
 | Decap against the coincident edge | >= 10 times | 11.65 times (3.217 nF against 276.2 pF); lowest tile 4.76 times, reported | base-eco |
 | Decap removed by the ECO | reported | 2,852 | base-eco |
-| Kit's extra DRC rules on the release's GDS | no marker | run under way on this GDS; no marker in 7,300 s on the GDS of run base-eco of 899bab3 | base-eco |
+| Kit's extra DRC rules on the release's GDS | no marker | no marker (8,888 s at 4 threads; also none in 7,300 s on the GDS of run base-eco of 899bab3) | base-eco |
 | Stricter antenna reading | ratio <= 200 | no marker (`make strict-antenna`, 2,192 s at one thread) | base-eco |
 | Scan chains | 8, at most 915 flops | 8 chains of 911 or 912 flops, all shift in simulation | base-eco |
 | Four-state reset | no unknown control output | 0 failures; 80 spare registers at 0 | base-eco |
