@@ -154,7 +154,7 @@ revision D with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.81% lines (1,570 of 1,573), 99.50% branches (801 of 805) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | 16 minutes in a fresh clone of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside the sign-off runs) | CI |
+| CI | <= 25 minutes at 4 threads | 12 minutes in a fresh clone of f746e6d, 16 minutes of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
 | Instances | about 31,000 (estimate) | 53,552 logic cells at CIC order 3 from synthesis, without buffers; 77,906 standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -176,7 +176,8 @@ a fresh clone of 97397eb beside the locked limits, with CI=true, an empty
 HOME and only /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
 on the path, pinned to 4 CPUs beside the release's sign-off and the extra
 rules' run: passed in 16 minutes, lock 3 of 3, the stricter antenna
-reading's bad case included; 212cf21 passed in 13 minutes the same way).
+reading's bad case included; f746e6d, whose code and checks are this
+README's, passed in 12 minutes and 212cf21 in 13 minutes the same way).
 
 `signoff/pending` is empty.
 
