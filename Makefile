@@ -863,6 +863,82 @@ lost-bench-bad:
 	    { echo "lost-bench-bad: the saturate run did not fail on the saturated value"; exit 1; }; \
 	echo "lost-bench-bad: failed as expected"
 
+# --------------------------------------------------------------------------
+# Register port unit bench
+# --------------------------------------------------------------------------
+
+# The top-level bench cannot place a W1C or a WIN_LOST clear in the cycle of
+# an event, so zsp_regport is run alone against the rules of the interface
+# specification's section 5.4.
+.PHONY: unit-bench unit-bench-bad
+
+UNIT_BENCH         := build/unit-bench
+UNIT_BENCH_REGPORT ?= rtl/zsp_regport.sv
+UNIT_BENCH_FILE    := tests/units/regport_collisions.sv
+
+UNIT_BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --top-module regport_collisions \
+    -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) -o regport_collisions
+
+# Build and run the bench in $(1) on the register port file $(2), leaving
+# status, error count and verdict
+define unit_bench_run
+	rm -rf $(1) && mkdir -p $(1); \
+	SECONDS=0; \
+	$(UNIT_BENCH_VERILATOR) --Mdir $(1)/obj rtl/zsp_pkg.sv rtl/zsp_sync.sv $(2) $(UNIT_BENCH_FILE) \
+	    > $(1)/build.log 2>&1 || \
+	    { tail -20 $(1)/build.log; echo "$@: the build in $(1) failed"; exit 1; }; \
+	built=$$SECONDS; \
+	timeout 120 $(1)/obj/regport_collisions > $(1)/run.log 2>&1; \
+	status=$$?; \
+	errors=$$(sed -n 's/^regport_collisions: [0-9]* checks, \([0-9]*\) errors$$/\1/p' $(1)/run.log); \
+	verdict=$$(grep -xE 'UNIT (PASS|FAIL)' $(1)/run.log | tail -1); \
+	grep -E '^(access edge:|ERROR )' $(1)/run.log | head -4; \
+	grep '^regport_collisions:' $(1)/run.log; \
+	echo "$@: $(2) built in $$built s, ran in $$((SECONDS - built)) s, exit $$status, $${verdict:-no verdict}"
+endef
+
+unit-bench:
+	@$(call unit_bench_run,$(UNIT_BENCH)/good,$(UNIT_BENCH_REGPORT)); \
+	test $$status -eq 0 -a "$$errors" = 0 -a "$$verdict" = "UNIT PASS" || \
+	    { echo "unit-bench: the register port failed the collision rules"; exit 1; }
+
+# Two copies of the register port break one rule each and must fail with
+# the first error given here.
+#   w1c   the W1C of IRQ_STATUS is applied after the events are OR-ed in
+#   wc    a WC of WIN_LOST drops a loss of its window in the same cycle
+UNIT_W1C_FILE   = $(UNIT_BENCH)/bad/w1c/zsp_regport.sv
+UNIT_W1C_LINE   = irq_status_next = (irq_status_next | irq_events) & ~(reg_wdata[IRQ_BITS-1:0] & {IRQ_BITS{write && (reg_addr == ADDR_IRQ)}});
+UNIT_W1C_FIRST  = ERROR .* regport: IRQ_STATUS saturated 0 \(bit 19\), clear before, event in the access cycle, W1C, returned by the write: 0x00000000, expected 0x00080000
+UNIT_WC_FILE    = $(UNIT_BENCH)/bad/wc/zsp_regport.sv
+UNIT_WC_LINE    = if (lost_valid && (lost_window == 3'(w)) && !(lost_clear && (window == 3'(w)))) begin
+UNIT_WC_FIRST   = ERROR .* regport: WIN_LOST 0, loss of window 0, event in the access cycle, WC, returned by the write: 0x00000000, expected 0x00000040
+
+unit-bench-bad:
+	@rm -rf $(UNIT_BENCH)/bad && mkdir -p $(dir $(UNIT_W1C_FILE)) $(dir $(UNIT_WC_FILE))
+	@cp rtl/zsp_regport.sv $(UNIT_W1C_FILE)
+	@sed -E -i 's#^( *)irq_status_next = irq_status_next \| irq_events;$$#\1$(subst &,\&,$(UNIT_W1C_LINE))#' $(UNIT_W1C_FILE)
+	@changed=$$(diff rtl/zsp_regport.sv $(UNIT_W1C_FILE) | grep -c '^>'); \
+	test "$$changed" -eq 1 && grep -qF '$(UNIT_W1C_LINE)' $(UNIT_W1C_FILE) || \
+	    { echo "unit-bench-bad: the W1C was not moved after the events in $(UNIT_W1C_FILE)"; exit 1; }; \
+	diff rtl/zsp_regport.sv $(UNIT_W1C_FILE) | grep '^[<>]'
+	@cp rtl/zsp_regport.sv $(UNIT_WC_FILE)
+	@sed -E -i "s#^( *)if \(lost_valid && \(lost_window == 3'\(w\)\)\) begin\$$#\1$(subst &,\&,$(UNIT_WC_LINE))#" $(UNIT_WC_FILE)
+	@changed=$$(diff rtl/zsp_regport.sv $(UNIT_WC_FILE) | grep -c '^>'); \
+	test "$$changed" -eq 1 && grep -qF "$(UNIT_WC_LINE)" $(UNIT_WC_FILE) || \
+	    { echo "unit-bench-bad: the loss was not dropped under the clear in $(UNIT_WC_FILE)"; exit 1; }; \
+	diff rtl/zsp_regport.sv $(UNIT_WC_FILE) | grep '^[<>]'
+	@$(call unit_bench_run,$(UNIT_BENCH)/bad/w1c/run,$(UNIT_W1C_FILE)); \
+	test $$status -ne 0 -a "$$verdict" = "UNIT FAIL" || \
+	    { echo "unit-bench-bad: the bench passed the W1C copy"; exit 1; }; \
+	grep -m 1 '^ERROR ' $(UNIT_BENCH)/bad/w1c/run/run.log | grep -Eqx '$(UNIT_W1C_FIRST)' || \
+	    { echo "unit-bench-bad: the W1C copy did not fail first on the W1C in the event's cycle"; exit 1; }
+	@$(call unit_bench_run,$(UNIT_BENCH)/bad/wc/run,$(UNIT_WC_FILE)); \
+	test $$status -ne 0 -a "$$verdict" = "UNIT FAIL" || \
+	    { echo "unit-bench-bad: the bench passed the WIN_LOST copy"; exit 1; }; \
+	grep -m 1 '^ERROR ' $(UNIT_BENCH)/bad/wc/run/run.log | grep -Eqx '$(UNIT_WC_FIRST)' || \
+	    { echo "unit-bench-bad: the WIN_LOST copy did not fail first on the clear in the loss's cycle"; exit 1; }; \
+	echo "unit-bench-bad: failed as expected"
+
 early: place
 	signoff run signoff/zsp.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) \
 	    --out build/signoff/early
@@ -909,7 +985,7 @@ ci-netlist: place
 .PHONY: ci-benches
 
 ci-benches:
-	$(MAKE) --no-print-directory -j 1 clock-bench clock-bench-bad lost-bench lost-bench-bad
+	$(MAKE) --no-print-directory -j 1 clock-bench clock-bench-bad lost-bench lost-bench-bad unit-bench unit-bench-bad
 
 # .ci/run makes these side by side in three jobs of one thread each
 # (NUM_CORES=1), and the sign-off's bench and mutants take two threads in

@@ -375,7 +375,7 @@ The items below are not checked by the testbench.
 * Gaps in the stream other than single missing cycles, and samples
   delivered while the block is idle after it has run. Those after reset
   and before the first enable are checked.
-* The gaps in the checks of the saturation flags, listed in section 13.4.
+* The gaps in the checks of the saturation flags, listed in section 13.5.
 * The cycle in which the accumulator decides to discard a spectrum, the
   discard of a spectrum of an earlier enable, the count of a discarded
   spectrum and the reset in shift mode rest on a reading of the RTL
@@ -879,16 +879,101 @@ W1C of bits 26:19 wins over a new    all 12      none, every run passed
 event in the same cycle
 ===================================  ==========  ==================================================
 
-13.4 Not covered
+13.4 Register port collision bench
+----------------------------------
+
+The unit testbench ``regport_collisions`` (``tests/units/regport_collisions.sv``)
+drives ``zsp_regport`` alone and checks the rules of interface section 5.4
+that the register port owns. It was written from the unit's port list and
+the interface specification. The unit's clk is driven as clk_div4 (33.33 ns),
+inputs change at its falling edge and outputs are sampled there. Every
+result is read back through the four-phase port. ``make unit-bench`` builds
+it in Verilator with ``--binary --timing`` and runs it, and it must end with
+``UNIT PASS`` and no error. CI runs it in ``ci-benches``.
+
+Interface section 5.1 places the access edge one clk_div4 cycle before
+reg_ack rises but does not count it from reg_req at unit level. The bench
+therefore measures it once, on the first access after reset, as the edge on
+which reg_rdata loads. It lies 2 edges after the first edge that samples
+reg_req high, with reg_ack one edge later, and every later access must
+acknowledge at the same offset. Each timed write is preceded by a read of
+ID, so that reg_rdata visibly loads, and the load must fall on the edge for
+which the events were placed. An event placed at edge E is a one-cycle
+pulse on dump_valid, saturated_valid, sync_error or lost_valid that is high
+in the cycle ending with E. The value that a write returns is taken to be
+the register's value after the access edge, so an event one cycle later is
+not in it.
+
+The cases below are run. A W1C writes 1 to its own bit alone. The
+IRQ_STATUS cases run for the lost, dump and saturated bit of every window
+and for sync_error, once with the bit clear and once with it set before the
+W1C (200 cases). The WIN_LOST cases run for every window w, with window
+w + 3 (mod 8) as the second window, whose count is read back after every
+case (48 cases).
+
+============  ====================================  =============  ===========================
+Register      Event                                 Write returns  Read afterwards
+============  ====================================  =============  ===========================
+IRQ_STATUS    none                                  bit clear      bit clear
+IRQ_STATUS    one cycle before the access           bit clear      bit clear
+IRQ_STATUS    in the access cycle                   bit set        bit set
+IRQ_STATUS    one cycle after the access            bit clear      bit set
+WIN_LOST w    none                                  0              0
+WIN_LOST w    loss of w one cycle before the        0              0
+              access
+WIN_LOST w    loss of w in the access cycle         the new loss   the new loss
+WIN_LOST w    loss of w one cycle after the access  0              the new loss
+WIN_LOST w    loss of w in the access cycle, with   the new loss   the new loss
+              WIN_LOST w at 0xFFFF before
+WIN_LOST w    loss of the second window in the      0              0, and the second window's
+              access cycle                                         count plus the loss
+============  ====================================  =============  ===========================
+
+Every access is also checked for reg_ack at the measured offset, for at
+most one load of reg_rdata and that on the access edge, and for reg_rdata
+held after reg_ack falls. lost_ready must be high with every lost_valid.
+The state before each case is read back as well. ``make unit-bench`` made
+6,075 checks with no error. It built in 22 s at four threads and
+simulated 433 us in under a second (Verilator's report: 0.023 s).
+
+``make unit-bench-bad`` runs the bench on two copies of the unit in
+``build/unit-bench/bad``, each with one line changed, and fails unless both
+fail with the first error below.
+
+====  ======================================  ======  ==========================================================
+Copy  Change                                  Errors  First error
+====  ======================================  ======  ==========================================================
+w1c   the written bits of a W1C are cleared   100     IRQ_STATUS saturated 0 (bit 19), clear before, event in
+      after the events are OR-ed in                   the access cycle, W1C, returned by the write:
+                                                      0x00000000, expected 0x00080000
+wc    a loss of the window that a WC clears   32      WIN_LOST 0, loss of window 0, event in the access cycle,
+      in the same cycle is dropped                    WC, returned by the write: 0x00000000, expected 0x00000040
+====  ======================================  ======  ==========================================================
+
+The w1c copy fails the two checks of the same-cycle case for each of the 25
+bits, with the bit clear and set before, and nothing else. The wc copy
+fails the same two checks in both same-cycle cases of each window. The
+neighbour checks were seen to fail on two more copies, run with
+``make unit-bench UNIT_BENCH_REGPORT=...`` and not kept in the Makefile. A
+copy that drops every event in the cycle after the access (a flop of the
+access strobe masks the IRQ_STATUS events and the WIN_LOST update) failed
+58 checks, the read after the clear in each case with the event one cycle
+after it. A copy that takes the IRQ_STATUS events one cycle late (through a
+flop) failed 150 checks, first the case with the event one cycle before the
+access and then the case with it in the access cycle.
+
+13.5 Not covered
 ----------------
 
 The items below are weak or not checked.
 
 * A W1C of a saturation bit in the same cycle as a new saturation event of
-  its window (interface section 5.4). No port shows the clk_div4 cycle of
-  a saturating add, so the bench cannot place a clear in it, and no case
-  covers the rule. A copy in which the W1C wins passed every run
-  (section 13.3).
+  its window (interface section 5.4) is checked at unit level only
+  (section 13.4). No port of the block shows the clk_div4 cycle of a
+  saturating add, so the top-level bench still cannot place a clear in it.
+  A copy in which the W1C wins passed every run of the top-level bench
+  (section 13.3). The unit bench drives the event pulses itself, so it
+  does not check when the accumulator and the lost FIFO send them.
 * The saturation term of the wake condition. The root clock bench
   (section 10.1) holds saturated_valid in its activity, and its 12 runs
   pass. No run has the saturation event as the only term that keeps the

@@ -178,7 +178,7 @@ the 8 scan chain files). The target exited with status 0.
 
 - The W1C of a saturation bit and a new event of its window in one cycle
   is not reached by any bench case, since no port shows that cycle
-  (doc/verification.rst section 13.4).
+  (doc/verification.rst section 13.5).
 - Two of the register port's four new leaf groups are over the 24 fF
   estimate (26.9 and 25.0 fF), because the free sites near the release's
   register bits are spread; the clock figures stay within the release's.

@@ -191,9 +191,13 @@ Open beside the sign-off:
   in the tiles around them (review G3).
 - No fill is drawn, and the sign-off does not check density; the chip's
   fill must bring Activ and the metals to their minimums.
-- The W1C of a saturation bit and a new event of its window in one cycle
-  has no bench case, and no run has the saturation event as the only term
-  that keeps the block awake (doc/verification.rst section 13.4).
+- The W1C of an IRQ_STATUS bit and a new event of that bit in one cycle,
+  and the WC of WIN_LOST against a new loss, are checked on the register
+  port alone (`make unit-bench`, 6,075 checks, and its bad case
+  `unit-bench-bad`); the top-level bench cannot place a clear in the cycle
+  of a saturating add. No run has the saturation event as the only term
+  that keeps the block awake (doc/verification.rst sections 13.4 and
+  13.5).
 - Mutants 21, 28 and 104 survive the sign-off's draw. They change nothing
   that the ports show, and the root-clock bench checks the rule that each
   breaks (doc/verification.rst section 10).
@@ -219,6 +223,8 @@ strict-antenna`); the IHP SG13G2 PDK; Python 3 with numpy and pytest.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` | flow stages; each reruns when the hash of its inputs changes |
 | `make views`, `views-check`, `views-update` | hand-off views in build/views (GDS, LEF, Liberty slow and fast, netlists with and without supplies, SPEF, SDC, scan chain order files), their read-back, and the copy of the small ones to `views/` |
 | `make clock-figures`, `clock-bench`, `lost-bench` | insertion delay, skew and crossings of the tree; the root-clock bench on every run; the WIN_LOST saturation run |
+| `make unit-bench` | the register port alone (`tests/units/regport_collisions.sv`) against the same-cycle W1C and WIN_LOST rules of interface section 5.4, with the cycles before and after the access; `UNIT_BENCH_REGPORT` selects another copy of the unit |
+| `make unit-bench-bad` | the unit bench on two copies of the register port, one where a W1C wins over a same-cycle event and one where a WC of WIN_LOST drops a same-cycle loss; both must fail on their first expected error |
 | `make power-groups`, `cell-counts`, `delay-cells` | power by group and the clock tree bound of 14.0 mW from the sign-off's data; leaf gates, clock and leaf buffers, delay cells and buffers at each stage; the setup slack of every delay cell at the slow corner |
 | `make stage-power` | workload power of the database in `STAGE_POWER_ODB` at any stage, from the sign-off's activity, with parasitics from the placement, the global routes or a SPEF; the instance table and group list in the sign-off's formats and a one-line summary (`runs/stage_power.rst`) |
 | `make spare-check`, `spare-list`, `decap-report` | the spare clusters against their rules, the spare list view, decap against the coincident clock edge by tile and region |
