@@ -58,8 +58,16 @@ In a fresh clone the release rebuilds from an empty build folder with
 the commands below. Commit 97397eb has the flow inputs of 212cf21 (its
 GRT stage also hashes the bench and the workload simulation's scripts,
 whose contents are unchanged), with the views and sign-off record of that
-run and an empty signoff/pending. The layout has not been rebuilt at
-97397eb.
+run and an empty signoff/pending. Commit edfe49f keeps all of these and
+adds only a unit bench of the register port; ``make signoff NUM_CORES=8``
+in a fresh clone of edfe49f, from an empty build folder, printed::
+
+    SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
+
+with the record 24 of 24 and the goals 9 of 9, and every own check of the
+recipe passed. Its sign-off figures equal run base-eco of 212cf21's in
+every digit of runs/signoff.csv, and the six committed files of views/
+equal the rebuilt ones byte for byte (runs/revision_d.rst section 9).
 
 ::
 

@@ -14,7 +14,7 @@ sections 8.1 and 8.2, review F1 to F7 and G1 to G3 in
 doc/design_review.rst section 9). Every run below was made at 8 threads in
 the build folder of run base, which was empty when the run started. The
 release is run base-eco of 212cf21 (section 6); runs 1770750 and 899bab3
-came before it.
+came before it, and section 9 rebuilds it with one command at edfe49f.
 
 1 Estimates before the first run
 ================================
@@ -408,3 +408,69 @@ buffers above the leaf gates (1,292 against 1,191), and clk_in's skew rose
 from 0.376 to 0.437 ns, within the target of 0.6 ns; the clock tree's
 power rose by 0.12 mW. The worst setup slack in func at the slow corner
 fell from +0.462 to +0.433 ns, and in shift from +2.851 to +2.317 ns.
+
+9 Rebuild from an empty build folder at edfe49f
+===============================================
+
+Release 1.6 was made in steps (section 6): the flow of 212cf21, the views
+renewed in 4d76783, the record and release runs from 4d76783 and 97397eb.
+Commit edfe49f keeps the flow inputs, the sign-off configuration, the
+views and the empty signoff/pending of 97397eb; against it, edfe49f adds
+only the register port's unit bench (tests/units/, the Makefile targets
+unit-bench and unit-bench-bad, CI's bench job) and records.
+
+``make signoff NUM_CORES=8`` ran in a fresh clone of edfe49f beside the
+locked limits, with build/ linked to an empty folder and the run pinned
+to 8 CPUs. Its stages ended at these times (one night, start 23:08):
+
+=========================  ==========  ==============================================
+Stage                      Ended       Notes
+=========================  ==========  ==============================================
+synth, floorplan, place    23:19:46
+cts                        23:24:43
+grt                        23:48:33    63,122 sg13g2_decap_8 and 12,975
+                                       sg13g2_decap_4, 3.341 nF, 12.22 times the
+                                       planned 273.4 pF, 23 tiles at their cap
+route, finish              00:43:22
+eco                        02:19:48    2,852 decap cells removed; diodes in antenna
+                                       rounds of 47 and 5; no partial net; 474
+                                       one-site fill cells taken from row ends
+views                      02:27:21    the six committed files of views/ equal the
+                                       rebuilt ones byte for byte
+sign-off                   03:26       ``SIGNOFF PASS zsp: 31 passed; not applicable:
+                                       frozen, levels, faults``
+own checks                 03:39       every one passed; exit 0
+=========================  ==========  ==============================================
+
+The whole command took 4 h 31 min. Every step that the log reports gave
+the counts of run base-eco of 212cf21 (section 6): the decap step at
+global route, the decap cells removed and the diodes of the ECO. The
+sign-off ran the record check against runs/signoff.csv (24 of 24) and
+printed the goals 9 of 9; every figure that it prints equals the one that
+runs/signoff.csv holds for run base-eco of 212cf21 to the digits held
+there (power 40.553 mW, cell area 1.1607e+06 um2, setup 0.43274 ns, hold
+0.079942 ns, wire length 4.0861e+06 um, 33,454 timed endpoints, the bench
+figures), and so do the worst slacks in each mode and corner, the clock
+slew (124.471 ps), the static drop (1.058 mV) and the mutant scores (27 of
+30 and 19 of 20, the survivors 21, 28, 33 and 104). The own checks:
+
+=============================  ==========================================================
+Check                          Result of ``make signoff`` at edfe49f
+=============================  ==========================================================
+scan-sim                       PASS, 8 of 8 chains shift, 0 scan flops not reached
+xsim                           PASS, 0 failures; 80 spare registers sampled 64 times
+clock-figures                  insertion 2.468, 2.564, 2.420 ns; skew 0.437, 0.314, 0.306
+                               ns; crossings 0.104, 0.228, 0.310, 0.266 ns; every target
+                               met
+gated-flops                    90.2% of 7,375 with the spare registers, 91.1% of 7,295
+                               without
+idle-power                     6.74%
+power-groups                   clock tree 9.9192 mW of 40.5534 mW
+views-check                    LEF, slow and fast Liberty (1,108 arcs within 5 ps),
+                               netlist supplies, netlist bench (registers, rate2x4), scan
+                               chains (7,295 flops) pass
+spare-check                    PASS: 80 clusters of 20 cells, 22,643.7 um2, farthest
+                               logic cell 196.3 um, 80 registers
+decap-report                   PASS: 73,245 cells, 3.217 nF, 11.65 times the coincident
+                               edge's 276.2 pF, lowest tile 4.76, 2,852 removed by the ECO
+=============================  ==========================================================

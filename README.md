@@ -47,7 +47,17 @@ this GDS (`signoff run signoff/zsp_extra.toml --only drc -D
 variant=base-eco -j 4`) printed `PASS drc 3 of 3 items passed` in 8,888 s,
 with no marker in any deck or part, so release 1.6 is declared: the
 layout of run base-eco of 212cf21 with the sources, views and empty
-`signoff/pending` of 97397eb; later commits change only records.
+`signoff/pending` of 97397eb; later commits add the register port's unit
+bench (edfe49f) and change records.
+The release was then rebuilt in one command from an empty build folder:
+`make signoff NUM_CORES=8` in a fresh clone of edfe49f, whose flow
+inputs, sign-off configuration, views and `signoff/pending` are
+97397eb's, printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen,
+levels, faults`, the record 24 of 24 and the goals 9 of 9 included, and
+every own check of the recipe passed. Its sign-off figures equal run
+base-eco of 212cf21's in every digit that `runs/signoff.csv` holds, and
+the six committed files of `views/` equal the rebuilt ones byte for
+byte (`runs/revision_d.rst` section 9).
 The run record is `runs/revision_d.rst`, the release note
 `doc/release.rst`. Every figure of revision D below comes from run
 base-eco of 212cf21 unless the table names another.
@@ -67,7 +77,7 @@ with the commands below.
 | 1.3 | `git checkout a892ee5`, then `make signoff` | run clk-3-eco5 as base-eco; rebuilt at cb32fce, whose flow inputs are the same, its final DEF, netlist and SDC equal clk-3-eco5's byte for byte |
 | 1.4 | `git checkout 306df5b`, then `make sat-signoff SAT_ECO_VARIANT=sat-eco2` | release 1.3 as base-eco, then run sat-eco2 on it and its sign-off from the patched copy |
 | 1.5 | `git checkout 8b3787c`, then `make eco`, `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/zsp.toml -D variant=base-eco --release` | run base-eco of b3aef92, whose flow inputs 8b3787c keeps; the release was built at b3aef92 and has not been rebuilt at 8b3787c |
-| 1.6 | `git checkout 97397eb`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 212cf21, whose flow inputs 97397eb keeps with the views of that run (4d76783); the last command is the release gate, passed. The layout was built at 212cf21 and has not been rebuilt at 97397eb. Run base-eco of 899bab3, which missed two targets, is `git checkout 899bab3` with the same commands |
+| 1.6 | `git checkout 97397eb`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 212cf21, whose flow inputs 97397eb keeps with the views of that run (4d76783); the last command is the release gate, passed. Rebuilt at edfe49f, whose flow inputs, views and pending are 97397eb's: `make signoff` from an empty build folder printed SIGNOFF PASS, 31 passed, with the same figures and byte-equal views. Run base-eco of 899bab3, which missed two targets, is `git checkout 899bab3` with the same commands |
 
 ## Revision D against release 1.5
 
@@ -154,7 +164,7 @@ revision D with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.81% lines (1,570 of 1,573), 99.50% branches (801 of 805) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | 12 minutes in a fresh clone of f746e6d, 16 minutes of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
+| CI | <= 25 minutes at 4 threads | 19 minutes in a fresh clone of edfe49f, 12 minutes of f746e6d, 16 minutes of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
 | Instances | about 31,000 (estimate) | 53,552 logic cells at CIC order 3 from synthesis, without buffers; 77,906 standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -172,12 +182,14 @@ goals on power and area, the views with the spare list, the own checks
 (scan shift, four-state reset, gated flops, clock figures, idle power,
 clock tree power, views, spare check, decap report, the stricter antenna
 reading), and CI (`.ci/run` in
-a fresh clone of 97397eb beside the locked limits, with CI=true, an empty
-HOME and only /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
-on the path, pinned to 4 CPUs beside the release's sign-off and the extra
-rules' run: passed in 16 minutes, lock 3 of 3, the stricter antenna
-reading's bad case included; f746e6d, whose code and checks are this
-README's, passed in 12 minutes and 212cf21 in 13 minutes the same way).
+a fresh clone of edfe49f, whose code and checks are this README's, beside
+the locked limits, with CI=true, an empty HOME and only
+/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin on the path,
+pinned to 4 CPUs beside the rebuild of release 1.6: passed in 19 minutes
+(1,171 s), lock 3 of 3, the unit bench and the stricter antenna reading's
+bad case included; 97397eb passed in 16 minutes, f746e6d in 12 and 212cf21
+in 13 the same way). The one-command rebuild of release 1.6 from an empty
+build folder passed (`make signoff` of edfe49f, SIGNOFF PASS, 31 passed).
 
 `signoff/pending` is empty.
 
