@@ -67,7 +67,11 @@ in a fresh clone of edfe49f, from an empty build folder, printed::
 with the record 24 of 24 and the goals 9 of 9, and every own check of the
 recipe passed. Its sign-off figures equal run base-eco of 212cf21's in
 every digit of runs/signoff.csv, and the six committed files of views/
-equal the rebuilt ones byte for byte (runs/revision_d.rst section 9).
+equal the rebuilt ones byte for byte. On the same database the release
+run printed ``SIGNOFF PASS zsp: 31 passed``, the record 24 of 24
+included, and ``make strict-antenna`` found no marker in 3,160 s; the
+extra DRC rules were not run again on the rebuilt GDS (runs/revision_d.rst
+section 9).
 
 ::
 

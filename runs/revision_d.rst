@@ -474,3 +474,18 @@ spare-check                    PASS: 80 clusters of 20 cells, 22,643.7 um2, fart
 decap-report                   PASS: 73,245 cells, 3.217 nF, 11.65 times the coincident
                                edge's 276.2 pF, lowest tile 4.76, 2,852 removed by the ECO
 =============================  ==========================================================
+
+The release run on the same database (``signoff run signoff/zsp.toml -D
+variant=base-eco --release -j 6 --out build/signoff/release``, pinned to
+7 other CPUs, 03:27 to 04:23) printed ``SIGNOFF PASS zsp: 31 passed; not
+applicable: frozen, levels, faults``, the record 24 of 24 and the goals 9
+of 9 included. ``make strict-antenna STRICT_THREADS=1`` on the rebuilt GDS
+printed ``strict antenna: PASS no marker`` in 3,160 s at one thread
+(beside the release run). The kit's extra DRC rules were not run again on
+the rebuilt GDS; their run of section 7 was on the GDS of run base-eco of
+212cf21, whose database is no longer on the machine, so the two GDS files
+were not compared.
+
+CI (``.ci/run`` in fresh clones beside the locked limits, CI=true, an
+empty HOME, 4 CPUs, beside the rebuild) passed in 19 minutes on edfe49f
+and in 21 minutes on f8622cd, lock 3 of 3 in both.

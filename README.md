@@ -57,7 +57,10 @@ levels, faults`, the record 24 of 24 and the goals 9 of 9 included, and
 every own check of the recipe passed. Its sign-off figures equal run
 base-eco of 212cf21's in every digit that `runs/signoff.csv` holds, and
 the six committed files of `views/` equal the rebuilt ones byte for
-byte (`runs/revision_d.rst` section 9).
+byte. On the same database the release run printed `SIGNOFF PASS zsp: 31
+passed`, record 24 of 24, and `make strict-antenna` found no marker
+(3,160 s); the extra DRC rules were not run again on the rebuilt GDS
+(`runs/revision_d.rst` section 9).
 The run record is `runs/revision_d.rst`, the release note
 `doc/release.rst`. Every figure of revision D below comes from run
 base-eco of 212cf21 unless the table names another.
@@ -164,7 +167,7 @@ revision D with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.81% lines (1,570 of 1,573), 99.50% branches (801 of 805) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | 19 minutes in a fresh clone of edfe49f, 12 minutes of f746e6d, 16 minutes of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
+| CI | <= 25 minutes at 4 threads | 21 minutes in a fresh clone of f8622cd, 19 minutes of edfe49f, 12 minutes of f746e6d, 16 minutes of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
 | Instances | about 31,000 (estimate) | 53,552 logic cells at CIC order 3 from synthesis, without buffers; 77,906 standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -187,7 +190,8 @@ the locked limits, with CI=true, an empty HOME and only
 /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin on the path,
 pinned to 4 CPUs beside the rebuild of release 1.6: passed in 19 minutes
 (1,171 s), lock 3 of 3, the unit bench and the stricter antenna reading's
-bad case included; 97397eb passed in 16 minutes, f746e6d in 12 and 212cf21
+bad case included; f8622cd, which changes only records after it, passed
+in 21 minutes; 97397eb passed in 16 minutes, f746e6d in 12 and 212cf21
 in 13 the same way). The one-command rebuild of release 1.6 from an empty
 build folder passed (`make signoff` of edfe49f, SIGNOFF PASS, 31 passed).
 
