@@ -100,6 +100,13 @@ reg_rdata 15 to 21 ns after reg_ack rises, and leaves 2 to 22 ns after
 reg_ack falls. The delays come from an LFSR and carry a fraction of a
 nanosecond, so they never line up with clk_in.
 
+For the retry after a reset the master holds a read of IRQ_STATUS with
+reg_ack high while rst_n falls. After the release it drops reg_req for 1 to
+8 half clk_in cycles, changing address, direction and data to a write of
+IRQ_ENABLE with the fall, and raises reg_req again. The low starts 0.6 ns
+after a clk_in edge, at each of the 8 half-cycle positions of the clk_div4
+period, and 2 to 17.5 clk_in cycles after the release.
+
 2.4 East port
 -------------
 
@@ -157,7 +164,8 @@ east                spec_valid, spec_power, spec_window and spec_bin stay unchan
 east                no integration beyond those the model gives, and all of them
                     arrive
 north               reg_ack rises 3 to 4 clk_div4 periods after reg_req (0.5 ns
-                    allowed), only while reg_req is high
+                    allowed), within 32 clk_in cycles for the retry after
+                    a reset, and only while reg_req is high
 north               reg_rdata unchanged for at least one clk_div4 period (33.3 ns)
                     before reg_ack rises
 north               reg_ack falls only after reg_req falls
@@ -216,7 +224,11 @@ resets         12 resets of 16 clk_in cycles from random setups in          L1
                half of window 0 at R = 8 with the FIR holding a part of
                its samples, a request held open across reset, then two
                windows run against the model, window 1 on channel 8 at
-               WIN_FREQ 0 (carries through the whole integrators)
+               WIN_FREQ 0 (carries through the whole integrators). Before
+               these, 64 resets cut a read with reg_ack high, each
+               followed by the retry of section 2.3 for one low length
+               and position, and the write of IRQ_ENABLE must be
+               acknowledged, return the written value and read back
 backpressure   stalls shorter than one output-sample period lose nothing,   L2, O6
                windows 5 and 6 (window 6 with the other generation bit)
                whose frames complete at halves 464 and 480 wait out a
@@ -231,7 +243,10 @@ backpressure   stalls shorter than one output-sample period lose nothing,   L2, 
 reconfig       windows enabled and disabled beside running ones, one        O3, L4, L5
                disabled in its transform, set up again and refused twice
                while busy, then enabled, windows of one rate enabled at
-               different times
+               different times. Window 1 (R = 4) is disabled at half 349
+               with log2_r 0 in its WIN_CONFIG write, which reads back as
+               written, while windows 0 and 2 at R = 4 run on and their
+               spectra must still equal the model
 corners        one window alone on the full-scale corner tone (mixer        O1, O4, L1,
                saturation, bins saturating at 2^32 - 1 over 4 spectra),     D1, D2, D4
                smp_sync missing and misplaced, its saturation bit under
@@ -339,6 +354,13 @@ reading below.
   (section 4.2), even when its window is disabled before the last word.
 * The first access after a reset starts in the first clk_in cycle after
   rst_n rises, and raises reg_req 15 ns or more later.
+* A low of reg_req after a reset arms the register port whatever its
+  length, down to half a clk_in cycle, and the request raised after it is
+  performed. A request that is still high at the release and has no low
+  is never performed.
+* A WIN_CONFIG write with enable 0 stores every field, log2_r 0 included.
+  The window keeps the log2_r accepted with its enable until the next
+  accepted enable, so its samples in the pipeline drain as before.
 * The block processes a complete half without waiting for the next
   sample, so a paused stream delays nothing but the next half.
 * A busy window clears within 600 us after its disable with the east port
