@@ -52,6 +52,13 @@ reason = "the processor's four-phase request has no clock and passes two flops o
 
 [[crossing]]
 scheme = "reset"
+from   = ["reg_req"]
+to     = ["u_regport.request_high"]
+modes  = ["func"]
+reason = "a low of the request clears this flop at once and holds it until the next clk_div4 edge, so a low shorter than a period is seen; the flop feeds only two flops on clk_div4"
+
+[[crossing]]
+scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n asserts asynchronously and is released through one synchronizer per functional clock"

@@ -76,6 +76,7 @@ module regport_collisions;
   zsp_regport dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .reg_addr            (reg_addr),
     .reg_write           (reg_write),
     .reg_wdata           (reg_wdata),
