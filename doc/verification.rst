@@ -62,12 +62,16 @@ Every value is an integer, so ``gen_cases.py`` reproduces the stream
 exactly. Some runs leave out 1% or 2% of the cycles (smp_valid low) to
 exercise gaps in the stream.
 
-The bench counts the rounds that it has delivered. The block counts its
-halves from the first valid sample after reset and stops counting while
-idle, so the bench delivers samples while the block is idle only where it
-checks that they are ignored (the slowrates run), and restarts its count
-at round 0 afterwards. After a reset the stream restarts at round 0 with
-the LFSRs reseeded.
+The bench counts the rounds that it has delivered. The block takes no
+samples while idle, and after reset and after each wake its first valid
+channel 0 sample begins a new half. Its half count stops while it is idle.
+A half that was in progress when the block went idle never ends, and the
+half begun after the wake takes its number. Enables written up to the
+first sample of that half decide which windows start in it. The bench
+delivers samples while the block is idle where it checks that they are
+ignored (the slowrates run) and in the wakes of the idle run, and restarts
+its count at round 0 afterwards. After a reset the stream restarts at
+round 0 with the LFSRs reseeded.
 
 2.2 Window setup and the start half
 -----------------------------------
@@ -118,9 +122,13 @@ a set number of cycles between ready stretches of at least a set length.
 
 ``tests/cases/gen_cases.py`` builds the channel streams as the bench drives
 them and passes them by round to ``run_window`` of the reference model,
-with each session's setup and enable half. It writes the integrations that
-the east port must send, and the saturation checks of section 13, into one
-case file per run (the format is in ``tests/cases/README.rst``). A run's
+with each session's setup and enable half. A session enabled after a wake
+names the halves of the stream that the block never ended before it. These
+are cut from the stream that the model sees, so that the model numbers the
+halves as the block does, and its halves are then moved back to the
+stream's numbering. The generator writes the integrations that the east
+port must send, and the saturation checks of section 13, into one case
+file per run (the format is in ``tests/cases/README.rst``). A run's
 last half is chosen so that no frame completes within two halves of it,
 and a disable is placed either at least 60 halves after a frame completes
 (its spectrum is sent) or at most 4 halves after it (the frame is in the
@@ -279,8 +287,11 @@ idle           window 1 disabled during its dump with spec_ready low, so    L2, 
                at idle, window 3 enabled and disabled twice before it
                starts with stray samples that set sync_error, which is
                then cleared, a probe sample after the gates close, then
-               window 5 enabled at idle with the held sample sent on the
-               fourth clk_in edge after the access (section 10.1)
+               window 5 enabled at idle with the held channel 15 sample
+               sent on the fourth clk_in edge after the access (section
+               10.1). Half 205 never ends, and window 5 starts at half
+               208 of the block, which is half 209 of the stream. Wakes
+               with the stream running follow (section 5.1)
 saturate       window 0 at D = 4 with spec_ready held low, so that nearly
                every sample is lost, WIN_LOST exact below saturation,
                0xFFFF once the loss passes 65,535 and while more is lost,
@@ -288,37 +299,75 @@ saturate       window 0 at D = 4 with spec_ready held low, so that nearly
                and is not in ``design.json`` (section 8.1)
 =============  ===========================================================  ============
 
+5.1 Wakes with the stream running
+---------------------------------
+
+The idle run ends with three steps in which channel 0 carries zero samples
+and window 0 runs on it at D = 4 with one spectrum to an integration. Its
+integration must be zero in every bin, because a half begun away from
+channel 0 brings samples of other channels into the frame. The enable is
+timed against the stream, and the bench checks that its access edge falls
+in the stated range of clk_in edges after the edge that took a channel 0
+sample. The steps are these.
+
+* After a reset, window 0 runs half 0 on channel 3, so that its staging
+  words hold samples of another channel, and the block goes idle. After a
+  second reset of 16 clk_in cycles the stream starts 700 cycles later with
+  no window enabled. At round 200 window 0 is enabled with its access edge
+  8 to 11 edges after a channel 0 sample.
+* The same, except that smp_valid is held low before channel 7 of round
+  200 while window 0 is enabled, and the stream resumes 10 cycles after
+  the enable.
+* After a reset, window 1 (channel 5, D = 4) runs from half 16 to half 88
+  and is disabled, and the block goes idle with the stream running. Window
+  0 then wakes the block four times, 300, 6,000, 13,000 and 19,000 cycles
+  after it is seen idle, each access edge 7 to 13 edges after a channel 0
+  sample. It is disabled 1,500 cycles after each of the first three
+  enables, before it starts, and after the last it runs to its first
+  integration.
+
+The immediate assertions of the RTL are compiled into the bench, as in the
+sign-off, so a failing assertion ends the run. On the RTL of release 1.6
+the first two steps send an integration whose 1,024 bins differ from zero,
+the integrators' assertion that the slot sequence of one half has ended
+when that of the next begins fails at the first wake of the third, and
+window 5 of the idle run differs from the model in 740 bins.
+
+5.2 Run times
+-------------
+
 The runs take the CPU times below in Verilator on one thread each, as
-``signoff run signoff/zsp.toml --only design,bench,coverage --out build/signoff/bench``
-measured them while other jobs shared the machine. Every run printed
-BENCH PASS with no error. The sign-off reported 30 s for the bench check,
-in which the runs overlap, and 27.7 s of simulation. The slowrates run is
-long because a frame at D = 128 spans 4,096 halves (17.5 ms of simulated
-time), and the corners run plays two case files (section 13.2).
+``signoff run signoff/zsp.toml --only design,bench`` measured them on three
+CPUs while other jobs shared the machine. Every run printed BENCH PASS with
+no error. The sign-off reported 60 s for the bench check, in which the runs
+overlap, and 51 s of simulation, which is above the 40 s that it advises
+for all runs together. The slowrates run is long because a frame at D = 128
+spans 4,096 halves (17.5 ms of simulated time), and the corners run plays
+two case files (section 13.2).
 
 =============  ==========  ===========
 Run            Simulated   CPU time
 =============  ==========  ===========
-workload       9 ms        4.3 s
-rate2x4        2 ms        0.9 s
-registers      1 ms        0.7 s
-collisions     4 ms        2.2 s
-resets         2 ms        0.8 s
-backpressure   3 ms        1.4 s
-reconfig       3 ms        1.4 s
-corners        7 ms        3.2 s
-decimations    5 ms        2.5 s
-slowrates      18 ms       8.0 s
-overruns       3 ms        1.6 s
-idle           2 ms        0.8 s
-total          59 ms       27.7 s
+workload       9 ms        6.9 s
+rate2x4        2 ms        1.3 s
+registers      1 ms        1.2 s
+collisions     4 ms        4.5 s
+resets         2 ms        1.6 s
+backpressure   3 ms        2.2 s
+reconfig       3 ms        1.5 s
+corners        7 ms        5.1 s
+decimations    5 ms        3.3 s
+slowrates      18 ms       17.6 s
+overruns       3 ms        2.5 s
+idle           5 ms        3.0 s
+total          62 ms       50.8 s
 =============  ==========  ===========
 
 The root clock bench (section 10.1) is built and run by
 ``make clock-bench``, which must see the pass line at the end of every
 run. ``make clock-bench-bad`` builds it on a copy of the RTL with mutant 7
 (section 10) and must see the idle and resets runs fail on clk_in_root in
-reset. Both run in CI. ``make clock-bench`` ran its 12 runs in 31 s with
+reset. Both run in CI. ``make clock-bench`` ran its 12 runs in 54 s with
 none failed, and in ``make clock-bench-bad`` the idle and resets runs
 failed as required.
 
@@ -394,9 +443,8 @@ The items below are not checked by the testbench.
   spectra show the outcome.
 * Scan shift, the scan chains and the four-state reset are checked by the
   project's own scripts, not by this bench.
-* Gaps in the stream other than single missing cycles, and samples
-  delivered while the block is idle after it has run. Those after reset
-  and before the first enable are checked.
+* Gaps in the stream other than single missing cycles and the pause
+  across a wake of section 5.1.
 * The gaps in the checks of the saturation flags, listed in section 13.5.
 * The cycle in which the accumulator decides to discard a spectrum, the
   discard of a spectrum of an earlier enable, the count of a discarded

@@ -7,7 +7,7 @@
 Run from the repository root: python3 tests/cases/gen_cases.py
 """
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 import sys
 
@@ -143,6 +143,7 @@ class Session:
     output_frames: int = 0          # frames of output samples given for kind 1
     lateness:  list = field(default_factory=list)   # expected lateness of each frame, kind 1
     detune:    int = 0              # added to the NCO word, below one table step
+    skipped:   int = 0              # halves before the enable that the block never ended
 
     def decimation(self):
         return zm.decimation(self.log2_r)
@@ -169,11 +170,23 @@ class Case:
 
 
 def model_of(samples, session, last_half):
+    """Model of a session, with its halves numbered as the stream's.
+
+    A half that was in progress when the block went idle never ends, and
+    the first half after the wake takes its number. The skipped halves just
+    before the enable are cut from the stream, so that the model counts the
+    halves as the block does, and its halves are moved back afterwards.
+    """
+    half_in_block = session.enable - session.skipped
     setup = zm.WindowSetup(window=session.window, channel=session.channel,
                            freq=session.freq(), log2_r=session.log2_r,
-                           spectra=session.spectra, enable_half=session.enable)
+                           spectra=session.spectra, enable_half=half_in_block)
     rounds = zm.ROUNDS_PER_HALF * last_half
-    return zm.run_window([channel[:rounds] for channel in samples], setup)
+    cut = slice(zm.ROUNDS_PER_HALF * half_in_block, zm.ROUNDS_PER_HALF * session.enable)
+    kept = [np.delete(channel[:rounds], cut, axis=0) for channel in samples]
+    result = zm.run_window(kept, setup)
+    return replace(result, start_half=result.start_half + session.skipped,
+                   frame_halves=[half + session.skipped for half in result.frame_halves])
 
 
 def late_frames_sent(case, session, samples):
@@ -507,14 +520,16 @@ def cases():
     # Window 1 is disabled in the middle of half 203 during its first dump,
     # which spec_ready holds, so the readout is the last unit to drain. The
     # stream stops one sample short of the end of half 205 while the block
-    # goes idle, and window 5's enable is seen in that half, so any sample
-    # that the block takes while idle, or misses after the enable, moves
-    # window 5's frame by a round. Window 1's CIC state is given for each of
-    # the 188 halves that it runs. Its tone is mixed to bin 0, so that its
-    # integrators wrap and their high words change from half to half.
+    # goes idle. Half 205 then never ends in the block, and the half that
+    # begins at half 206 of the stream takes its number, with window 5's
+    # enable seen before its first sample. Any sample that the block takes
+    # while idle, or a half begun away from channel 0, moves window 5's frame.
+    # Window 1's CIC state is given for each of the 188 halves that it runs.
+    # Its tone is mixed to bin 0, so that its integrators wrap and their high
+    # words change from half to half.
     idle = Case("idle", 340, [
         Session(1, 5, 1, 1, stop=204, bin=0),
-        Session(5, 11, 1, 1, enable=206, bin=700),
+        Session(5, 11, 1, 1, enable=206, bin=700, skipped=1),
     ], params=[203, 205], states=188)
 
     # Played by the corners run after its reset. Window 0 has the corner
