@@ -99,6 +99,16 @@ port during a dump) can use in these two cases before a load is late. The
 general rule for a stall stands in the interface specification (section
 4.4).
 
+A disabled window stays busy until its last frame has been transformed and
+unloaded. That frame completes within the half in which the disable takes
+effect and the front end's latency, a few hundred clk_div2 cycles. Frames
+of windows at different rates are not aligned, and three of them can
+complete within one transform (interface specification, section 8), so the
+last frame can wait for the transforms of two other frames. With the east
+port not stalled the window is therefore busy for at most
+3 x 10,500 + 2,048 = 33,548 clk_div2 cycles after its last frame completes,
+and for 1,024 + 10,500 + 2,048 = 13,572 cycles when the engine is free.
+
 1.4 Accumulator and east port
 -----------------------------
 

@@ -97,10 +97,11 @@ registers, the flops that drive output ports included.
 
 The flops in the table below have no reset. Each is loaded before it is
 read, under a valid flag, state or pointer that the reset clears, so no
-output depends on its value after a reset. The two stages of the register
-port's request synchronizer (u_regport.request_sync, whose clear is tied
-inactive) have no reset either, because they must follow reg_req through
-the reset (section 5.1). The SRAM contents are not reset.
+output depends on its value after a reset. The two synchronizers of the register
+port's request and of its low (u_regport.request_sync and
+u_regport.low_sync, whose clears are tied inactive) have no reset either,
+and the flop u_regport.request_high is cleared by reg_req, because they
+must follow reg_req through the reset (section 5.1). The SRAM contents are not reset.
 
 ==============  ============================================================
 Module          Flops without reset
@@ -136,12 +137,6 @@ rises (edge R above). The divider leaves reset on the same edge, so the
 first clk_div2 edge follows two clk_in cycles later and the first clk_div4
 edge four cycles later. The release therefore keeps the full period of the
 divided clock that the constraints assume.
-
-Note that the interface specification describes the clk_div2 and clk_div4
-releases as two edges of the divided clocks, about 8 clk_in cycles after
-rst_n rises. In this design those edges are clk_in pulses on the open root
-gates, so the release comes after 2 clk_in edges in every domain, and no
-domain waits for another.
 
 rst_n must be low for at least 16 clk_in cycles with clk_in running, as the
 interface specification states. The design needs less. A root gate opens in
@@ -207,10 +202,16 @@ which is within the four clk_in cycles of the interface specification.
 
 reg_req passes a zsp_sync on the register port clock (clk_div4). The
 synchronizer has no reset, so it follows reg_req during reset on the open
-root gate. The port is armed once the synchronized request has been seen
-low after reset. A request that is still high on the first clk_in edge
-after rst_n rises is therefore taken as left open by the reset and is never
-performed, and a request raised after that edge is performed.
+root gate. A low of reg_req also clears the flop request_high at once,
+through its asynchronous clear, and holds it clear until the next clock
+edge sets it again. A second zsp_sync without reset carries its inverse to
+the port, so a low shorter than a clk_div4 period is still seen. The clear
+is held off while scan_en is high, to keep the flop in its chain. The port
+is armed once a low has been seen after reset. During reset the port's
+clock passes every clk_in pulse, so a request that is still high on the
+first clk_in edge after rst_n rises, and stays high, is taken as left open
+by the reset and is never performed. Any low of reg_req after that edge
+arms the port, and the request raised after it is performed.
 
 An access happens in the first clk_div4 cycle in which the port is armed,
 the synchronized request is high, reg_ack is low and the previous access has

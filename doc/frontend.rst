@@ -98,9 +98,18 @@ decided. A running window stops when cfg_enable is low. A stopped window
 starts when cfg_enable is high and h' mod 32D = 4Dw mod 32D, with D = 2R.
 Because 32D is a power of two, the test compares the low log2 R + 6 bits of
 h' with w shifted left by log2 R + 3. The start also samples cfg_gen and
-marks the half as the window's first. Until the first valid sample after
-reset, the run bits are decided for half 0 in every cycle instead, so an
-enable written before the stream begins takes effect at once.
+marks the half as the window's first.
+
+After reset and after each wake the selector waits for a valid channel 0
+sample, which begins a new half with the number in half_count. Until that
+sample the run bits are decided for that half in every cycle instead, so an
+enable written before the half begins takes effect at once. The first gated
+edge after a wake is marked by resume, the inverse of a copy of the idle
+control flop on the always-on branch. On that edge the selector clears its
+round count and drops the sample that the west registers held through the
+idle stretch. The half in progress when the block went idle therefore never
+ends, and no window ran in it, since a running window keeps the block
+awake.
 
 3.2 Hold registers
 ------------------
@@ -136,7 +145,10 @@ least. Samples are not moved because of it.
 half_done starts a lead-in of 16 cycles, after which the slot timer runs
 512 cycles. The next half cannot end earlier than 512 cycles after this
 one, so the next lead-in overlaps only the last 16 cycles of slot 7, in
-which slot 7 uses no resource that the lead-in needs.
+which slot 7 uses no resource that the lead-in needs. The timers stop with
+the clock at idle and go on after the wake, and the first half after a wake
+takes 512 cycles at least, so a schedule that idle stopped always ends
+before the next one starts.
 
 The cycles of slot w, counted from its first cycle, are listed in the table
 below. A slot of a window that did not run leaves every port idle except
@@ -335,7 +347,11 @@ decided as follows.
 * A round is expected to carry every channel once. If a channel is missing
   from a round, its windows keep the staging word of an earlier half for
   that round, and nothing else is disturbed.
-* A setup write to a disabled window that still has data in the front end
+* The selector keeps each window's log2_r as it was when the window
+  started, and the integrators and combs take it from there, because a
+  disabled window runs to the end of its half and a new R written meanwhile
+  would change the number of samples its bursts move. A write of channel or
+  WIN_FREQ to a disabled window that still has data in the front end
   changes only that window's last samples, which the back end discards.
 * The FIFO to the combs carries the window and generation of each sample,
   and these tags become frm_window and frm_gen. The first-half flag reaches

@@ -141,16 +141,16 @@ unrelated to clk_in, provided it keeps the contract below.
 reg_irq is a level that changes on clk_div4, and the processor must
 synchronize it. After a reset the block performs no request that was open
 when the reset began. It waits for reg_req to be low before it accepts the
-next one.
+next one, and a low of any length counts, down to half a clk_in cycle.
 
 6 Reset
 =======
 
 rst_n is asynchronous and active low. It must be low for at least 16 clk_in
 cycles with clk_in running. Its release is synchronized inside the block for
-each of the three clocks, so the chip need not align it to clk_in. The block
-accepts transfers about 8 clk_in cycles after rst_n rises. Until then
-smp_valid is ignored, spec_valid is low and reg_ack is low. The three clock
+each of the three clocks, so the chip need not align it to clk_in. All three
+domains leave reset on the second rising edge of clk_in after rst_n rises.
+Until then smp_valid is ignored, spec_valid is low and reg_ack is low. The three clock
 domains share rst_n, and none of them can be reset alone. The SRAMs keep
 their contents through a reset, and nothing depends on them afterwards.
 
@@ -159,8 +159,9 @@ their contents through a reset, and nothing depends on them afterwards.
 
 scan_en is a static mode pin. With scan_en at 1 the block is in shift mode,
 every flop is clocked by scan_clk, the 8 chains run from scan_in[i] to
-scan_out[i], every SRAM is disabled, and rst_n has no effect on the chains.
-With scan_en at 0 the block is in func mode and scan_out is 0, since each
+scan_out[i] and every SRAM is disabled. rst_n must be high while the chains
+shift, because it clears the flops of the reset synchronizers, which are in
+the chains. With scan_en at 0 the block is in func mode and scan_out is 0, since each
 chain ends in an AND with scan_en ahead of its port. The chains are
 stitched by placement, one vertical stripe of the core each, chain 0 at the
 west edge. In run clk-3-eco5 chains 2, 5 and 7 hold 910 flops and the

@@ -68,7 +68,8 @@ smp_valid is always high. I and Q are two's complement.
 
 smp_sync is high with the channel 0 sample of every round and low
 otherwise. The block does not need it to align. It compares smp_sync with
-``smp_chan == 0`` on every valid sample, and a mismatch sets the status bit
+``smp_chan == 0`` on every valid sample while the block is not idle
+(section 6.3), and a mismatch sets the status bit
 ``sync_error`` (section 5.4). No sample is dropped or moved because of it.
 
 3.2 Rounds and staging halves
@@ -77,8 +78,11 @@ otherwise. The block does not need it to align. It compares smp_sync with
 A round ends with the valid sample of channel 15. Thirty-two rounds make a
 staging half. The block counts halves in a free-running 12-bit counter
 ``half_count``, which is 0 after reset and stops while the block is idle
-(section 6.3). The first valid sample after reset, and the first valid
-sample after each half ends, begin a new half.
+(section 6.3). While the block is idle it takes no samples. After reset
+and after each wake, the first valid channel 0 sample begins a new half,
+and the first valid sample after each half ends begins the next one. A
+half that is in progress when the block goes idle never ends, and the
+half after the wake takes its number.
 
 A window takes every sample of its channel during the halves in which it
 runs. Windows start and stop only at half boundaries, so a window never
@@ -88,8 +92,11 @@ processes part of a half.
 ------------------------------------
 
 Enables and disables take effect at the end of a half, which is the valid
-channel 15 sample of its round 31, for the half that follows. Before the
-first sample after reset they take effect at once, for half 0. A window that
+channel 15 sample of its round 31, for the half that follows. An access
+counts for the end of a half when its access edge, one clk_div4 cycle
+before reg_ack rises, is no later than the edge that takes the half's last
+sample. After reset and after each wake, until the channel 0 sample that
+begins the new half, they take effect at once, for that half. A window that
 is enabled starts at the first such half whose number h meets
 
     h mod (32 x D) = (4 x D x w) mod (32 x D)
@@ -184,12 +191,16 @@ The port has no clock. A transfer follows four phases.
 reg_rdata is loaded one clk_div4 cycle (33.3 ns) before reg_ack. Both
 outputs are bounded at 15 ns from their flops, so at the pins reg_rdata is
 stable at least 18.3 ns before reg_ack rises. For a write, reg_rdata is
-loaded with the value the register reads after the write. An access takes
+loaded with the value the register reads after the write, except that a
+write to MAX_BURST or MAX_TRANSFORM returns 0. An access takes
 three to four clk_div4 cycles from reg_req to reg_ack, and the processor
 must see reg_ack low before its next request.
 
 After reset the block waits for reg_req to be low before it accepts a
 request, so a request that was open when reset began is never performed.
+A low of any length counts, down to half a clk_in cycle, because after a
+reset reg_ack is already low and the processor may raise its next request
+at once.
 
 5.2 Register map
 ----------------
@@ -222,7 +233,7 @@ The fields of STATUS are these.
 Bits     Field          Meaning
 =======  =============  ==================================================
 7:0      enabled        WIN_CONFIG.enable of each window
-15:8     busy           the window still has data in the pipeline (5.5)
+15:8     busy           the window has started and not stopped, or still has data in the pipeline (5.5)
 16       idle           the block is idle and its datapath clocks stopped
 =======  =============  ==================================================
 
@@ -232,7 +243,7 @@ any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
 =======  ================  ===============================================
 Bits     Field             Set when
 =======  ================  ===============================================
-7:0      lost              window w lost samples (WIN_LOST increased)
+7:0      lost              window w lost samples, also while WIN_LOST holds 0xFFFF
 15:8     dump              window w sent an integration to the readout FIFO
 16       enable_refused    an enable was refused (5.5)
 17       setup_refused     a setup write to an enabled window was refused
@@ -270,7 +281,7 @@ Bits     Field          Meaning
 =======  =============  ==================================================
 0        enabled        WIN_CONFIG.enable
 1        running        the window has started (3.3) and not yet stopped
-2        busy           the window still has data in the pipeline
+2        busy           the window has started and not stopped, or still has data in the pipeline (5.5)
 3        generation     WIN_CONFIG.generation
 =======  =============  ==================================================
 
@@ -329,9 +340,11 @@ when any of these holds.
 * The sum of 1/R over the enabled windows, with the new one, is above 1.
 
 The last rule is the sustained rate of the block, which is met by 8 windows
-at R = 8 or 2 windows at R = 2. A busy window stays busy for at most one
-transform and unload after its disable, about 13,000 clk_div2 cycles when
-the east port is not stalled.
+at R = 8 or 2 windows at R = 2. A busy window stays busy after its disable
+until its last frame has been transformed and unloaded. That frame can wait
+for the frames of two other windows, so with the east port not stalled this
+takes at most three transforms and an unload, about 33,500 clk_div2 cycles
+(budgets, section 1.3).
 
 5.6 Saturation flags
 --------------------
@@ -388,10 +401,10 @@ clocks are synchronous and timed.
 
 rst_n is asynchronous. Its low level clears every control flop of the
 block at once: states, counters, valid and busy flags, pointers, the
-registers of 5.2 and every flop that drives an output port. The two stages
-of the reg_req synchronizer are the exception, since they follow reg_req
-through the reset so that a request that was open across it can be
-recognized. Data registers of the datapath (samples, products, integrator
+registers of 5.2 and every flop that drives an output port. The flops that
+follow reg_req are the exception (the two synchronizers of the request and
+of its low, and the flop that reg_req clears), so that a request that was
+open across the reset can be recognized. Data registers of the datapath (samples, products, integrator
 and comb words with the window and generation tags beside them, FIR queues
 and taps, butterfly operands, power words, the word arrays of the
 cross-clock FIFOs) have no reset.

@@ -605,12 +605,30 @@ crossing_table slow 1
 puts "scan data endpoints left out: $scan_endpoints"
 puts ""
 
-puts "other paths between the clocks at slow (information)"
-puts [format "%-31s %6s %8s  %s" clocks paths worst "launch sink -> capture pin"]
+# The other crossing paths carry the configuration into the units, the
+# status back to the register port, the wake term and the lost-sample
+# events, and the latency target holds for them too.
+puts "other crossing paths at slow (ns, capture minus launch latency)"
+puts [format "%-31s %6s %8s  %-10s %s" clocks paths worst result "launch sink -> capture pin"]
 dict for {clocks group} $other {
     lassign [worst_pair $group slow] difference pair
-    puts [format "%-31s %6d %8s  %s -> %s" $clocks [llength $group] [ns $difference] \
+    set result "[verdict "other paths $clocks" [ns [expr {abs($difference)}]] $crossing_limit] [format %.1f $crossing_limit]"
+    puts [format "%-31s %6d %8s  %-10s %s -> %s" $clocks [llength $group] [ns $difference] $result \
         [get_full_name [lindex $pair 2]] [get_full_name [lindex $pair 3]]]
+}
+puts ""
+
+set all_pairs {}
+dict for {key pair} $pairs {
+    lappend all_pairs $pair
+}
+if {[llength $all_pairs] == 0} {
+    lappend failures "no crossing paths found"
+    puts "every crossing path at slow: none found"
+} else {
+    lassign [worst_pair $all_pairs slow] difference pair
+    puts [format "every crossing path at slow: %d paths, worst %s ns, %s -> %s" [llength $all_pairs] \
+        [ns $difference] [get_full_name [lindex $pair 2]] [get_full_name [lindex $pair 3]]]
 }
 puts ""
 
