@@ -546,7 +546,11 @@ dict for {key pair} $pairs {
         }
     }
     if {$home eq ""} {
-        dict lappend other "$launch_name to $capture_name" $pair
+        set into ""
+        if {![dict exists $sinks $capture_name [get_full_name $capture_pin]]} {
+            set into ", into clock gates"
+        }
+        dict lappend other "$launch_name to $capture_name$into" $pair
     } else {
         dict lappend members $home $pair
     }
@@ -607,13 +611,15 @@ puts ""
 
 # The other crossing paths carry the configuration into the units, the
 # status back to the register port, the wake term and the lost-sample
-# events, and the latency target holds for them too.
+# events, and the latency target holds for them too. Paths that end at the
+# enable of a clock gate are listed apart, with the gate's clock pin as the
+# capture point.
 puts "other crossing paths at slow (ns, capture minus launch latency)"
-puts [format "%-31s %6s %8s  %-10s %s" clocks paths worst result "launch sink -> capture pin"]
+puts [format "%-40s %6s %8s  %-10s %s" clocks paths worst result "launch sink -> capture pin"]
 dict for {clocks group} $other {
     lassign [worst_pair $group slow] difference pair
     set result "[verdict "other paths $clocks" [ns [expr {abs($difference)}]] $crossing_limit] [format %.1f $crossing_limit]"
-    puts [format "%-31s %6d %8s  %-10s %s -> %s" $clocks [llength $group] [ns $difference] $result \
+    puts [format "%-40s %6d %8s  %-10s %s -> %s" $clocks [llength $group] [ns $difference] $result \
         [get_full_name [lindex $pair 2]] [get_full_name [lindex $pair 3]]]
 }
 puts ""
