@@ -327,11 +327,12 @@ sample. The steps are these.
   integration.
 
 The immediate assertions of the RTL are compiled into the bench, as in the
-sign-off, so a failing assertion ends the run. On the RTL of release 1.6
-the first two steps send an integration whose 1,024 bins differ from zero,
-the integrators' assertion that the slot sequence of one half has ended
-when that of the next begins fails at the first wake of the third, and
-window 5 of the idle run differs from the model in 740 bins.
+sign-off, so a failing assertion ends the run. A half begun away from
+channel 0 puts samples of other channels into the first frame, and the
+integration is then no longer zero. A first half after a wake that ends
+less than 512 cycles after the last half end fails the integrators'
+assertion that the slot sequence of one half has ended when that of the
+next begins.
 
 5.2 Run times
 -------------
@@ -408,8 +409,8 @@ reading below.
   performed. A request that is still high at the release and has no low
   is never performed.
 * A WIN_CONFIG write with enable 0 stores every field, log2_r 0 included.
-  The window keeps the log2_r accepted with its enable until the next
-  accepted enable, so its samples in the pipeline drain as before.
+  The pipeline keeps the log2_r with which the window started, so its
+  samples in the pipeline drain unchanged.
 * The block processes a complete half without waiting for the next
   sample, so a paused stream delays nothing but the next half.
 * A busy window clears within 600 us after its disable with the east port
