@@ -363,13 +363,58 @@ proc zsp_partial_nets {round} {
     return $nets
 }
 
+# A spare tie net routes the same way each time, and in run base-eco of
+# 22977de spare_r05_c17_low_1 stayed partial through three routes. Such a
+# net therefore swaps its tielo with another tie net of its cluster, a
+# different one in each round, and both nets are routed again from their
+# new drivers. The ties are alike, so the logic does not change.
+proc zsp_tie_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            return $iterm
+        }
+    }
+    error "eco: [$net getName] has no tielo driver"
+}
+
+proc zsp_swap_ties {block net round} {
+    regexp {^(spare_r[0-9]+_c[0-9]+)_low_([0-9]+)$} [$net getName] -> tag index
+    set count 0
+    while {[$block findNet ${tag}_low_$count] ne "NULL"} {
+        incr count
+    }
+    set other [$block findNet ${tag}_low_[expr {($index + $round) % $count}]]
+    set driver [zsp_tie_driver $net]
+    set other_driver [zsp_tie_driver $other]
+    set objects [list $net $other [$driver getInst] [$other_driver getInst]]
+    foreach object $objects {
+        $object setDoNotTouch 0
+    }
+    $driver disconnect
+    $other_driver disconnect
+    $driver connect $other
+    $other_driver connect $net
+    foreach object $objects {
+        $object setDoNotTouch 1
+    }
+    puts "eco: [$net getName] and [$other getName] swap their tielo cells"
+    return $other
+}
+
 for {set round 1} {[llength [set partial [zsp_partial_nets $round]]] > 0} {incr round} {
     puts "eco: extraction round $round, [llength $partial] nets partial: [lmap net $partial {$net getName}]"
     if {$round > 3} {
         error "eco: [llength $partial] nets still partial in the extraction after 3 rounds"
     }
-    global_route -start_incremental
+    set routed {}
     foreach net $partial {
+        if {[regexp {^spare_r[0-9]+_c[0-9]+_low_[0-9]+$} [$net getName]]} {
+            lappend routed [zsp_swap_ties $block $net $round]
+        }
+        lappend routed $net
+    }
+    global_route -start_incremental
+    foreach net [lsort -unique $routed] {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
