@@ -5,7 +5,7 @@
 [power]
 mode = "func"
 sources.VDD = [
-    ["TopMetal1", 10.58, 83.16],
+    ["TopMetal1", 15.14, 83.16],
     ["TopMetal1", 59.08, 83.16],
     ["TopMetal1", 134.68, 83.16],
     ["TopMetal1", 210.28, 83.16],
@@ -47,7 +47,7 @@ sources.VDD = [
     ["TopMetal1", 2931.88, 83.16],
     ["TopMetal1", 3007.48, 83.16],
     ["TopMetal1", 3083.08, 83.16],
-    ["TopMetal1", 3147.86, 83.16],
+    ["TopMetal1", 3152.42, 83.16],
     ["TopMetal1", 59.08, 385.56],
     ["TopMetal1", 134.68, 385.56],
     ["TopMetal1", 210.28, 385.56],
@@ -89,7 +89,7 @@ sources.VDD = [
     ["TopMetal1", 2931.88, 385.56],
     ["TopMetal1", 3007.48, 385.56],
     ["TopMetal1", 3083.08, 385.56],
-    ["TopMetal1", 3147.86, 385.56],
+    ["TopMetal1", 3152.42, 385.56],
     ["TopMetal1", 59.08, 687.96],
     ["TopMetal1", 134.68, 687.96],
     ["TopMetal1", 210.28, 687.96],
@@ -131,7 +131,7 @@ sources.VDD = [
     ["TopMetal1", 2931.88, 687.96],
     ["TopMetal1", 3007.48, 687.96],
     ["TopMetal1", 3083.08, 687.96],
-    ["TopMetal1", 10.58, 990.36],
+    ["TopMetal1", 15.14, 990.36],
     ["TopMetal1", 59.08, 990.36],
     ["TopMetal1", 134.68, 990.36],
     ["TopMetal1", 210.28, 990.36],
@@ -296,7 +296,7 @@ sources.VDD = [
     ["TopMetal1", 2931.88, 1897.56],
     ["TopMetal1", 3007.48, 1897.56],
     ["TopMetal1", 3083.08, 1897.56],
-    ["TopMetal1", 3147.86, 1897.56],
+    ["TopMetal1", 3152.42, 1897.56],
     ["TopMetal1", 59.08, 2199.96],
     ["TopMetal1", 134.68, 2199.96],
     ["TopMetal1", 210.28, 2199.96],
@@ -338,10 +338,10 @@ sources.VDD = [
     ["TopMetal1", 2931.88, 2199.96],
     ["TopMetal1", 3007.48, 2199.96],
     ["TopMetal1", 3083.08, 2199.96],
-    ["TopMetal1", 3147.86, 2199.96],
+    ["TopMetal1", 3152.42, 2199.96],
 ]
 sources.VSS = [
-    ["TopMetal1", 15.14, 234.36],
+    ["TopMetal1", 10.58, 234.36],
     ["TopMetal1", 21.28, 234.36],
     ["TopMetal1", 96.88, 234.36],
     ["TopMetal1", 172.48, 234.36],
@@ -385,7 +385,7 @@ sources.VSS = [
     ["TopMetal1", 2969.68, 234.36],
     ["TopMetal1", 3045.28, 234.36],
     ["TopMetal1", 3120.88, 234.36],
-    ["TopMetal1", 3152.42, 234.36],
+    ["TopMetal1", 3147.86, 234.36],
     ["TopMetal1", 21.28, 536.76],
     ["TopMetal1", 96.88, 536.76],
     ["TopMetal1", 172.48, 536.76],
@@ -429,7 +429,7 @@ sources.VSS = [
     ["TopMetal1", 2969.68, 536.76],
     ["TopMetal1", 3045.28, 536.76],
     ["TopMetal1", 3120.88, 536.76],
-    ["TopMetal1", 3152.42, 536.76],
+    ["TopMetal1", 3147.86, 536.76],
     ["TopMetal1", 21.28, 839.16],
     ["TopMetal1", 96.88, 839.16],
     ["TopMetal1", 172.48, 839.16],
@@ -472,7 +472,7 @@ sources.VSS = [
     ["TopMetal1", 2969.68, 839.16],
     ["TopMetal1", 3045.28, 839.16],
     ["TopMetal1", 3120.88, 839.16],
-    ["TopMetal1", 15.14, 1141.56],
+    ["TopMetal1", 10.58, 1141.56],
     ["TopMetal1", 21.28, 1141.56],
     ["TopMetal1", 96.88, 1141.56],
     ["TopMetal1", 172.48, 1141.56],
@@ -600,7 +600,7 @@ sources.VSS = [
     ["TopMetal1", 2969.68, 1746.36],
     ["TopMetal1", 3045.28, 1746.36],
     ["TopMetal1", 3120.88, 1746.36],
-    ["TopMetal1", 3152.42, 1746.36],
+    ["TopMetal1", 3147.86, 1746.36],
     ["TopMetal1", 21.28, 2048.76],
     ["TopMetal1", 96.88, 2048.76],
     ["TopMetal1", 172.48, 2048.76],
@@ -643,5 +643,5 @@ sources.VSS = [
     ["TopMetal1", 2969.68, 2048.76],
     ["TopMetal1", 3045.28, 2048.76],
     ["TopMetal1", 3120.88, 2048.76],
-    ["TopMetal1", 3152.42, 2048.76],
+    ["TopMetal1", 3147.86, 2048.76],
 ]
