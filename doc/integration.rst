@@ -31,7 +31,8 @@ leave on the east edge at the spine. The register port is placed at the
 north edge above the combs and FIR, and the clocks, reset and scan pins
 share the south edge at the gap between macro columns 2 and 3. The pin
 groups are listed below with their positions in the LEF view of run
-clk-3-eco5, which releases 1.4 and 1.5 keep exactly. A span gives the lowest and highest coordinate of the group's
+base-eco of 41e05cd, whose signal pins have the layers and rectangles of
+release 1.6's. A span gives the lowest and highest coordinate of the group's
 pin shapes along its edge, from the die origin at the lower left corner
 (x on the north and south edges, y on the west and east edges). The budget
 is the outside part of a clocked port's delay, counted from the common edge
@@ -91,8 +92,8 @@ Every port on clk_in is timed on rising edges.
 The port budgets of the block count from the mean arrival of clk_in at its
 own port registers, not from the clk_in pin. That arrival is the block's
 insertion delay after the pin edge, at most 2.7 ns at the slow corner by the
-specification and 2.10 ns in run clk-3-eco5 (the mean arrival at the
-clk_in registers at max RC; 0.92 ns at the fast corner). The Liberty views carry the figure of
+specification and 2.29 ns in run base-eco of 41e05cd (the mean arrival at
+the clk_in registers at max RC; 0.98 ns at the fast corner). The Liberty views carry the figure of
 each corner. The chip should therefore
 clock the filterbank and the packetizer so that their registers see the edge
 when the block's port registers do, by driving the block's clk_in pin
@@ -164,8 +165,8 @@ shift, because it clears the flops of the reset synchronizers, which are in
 the chains. With scan_en at 0 the block is in func mode and scan_out is 0, since each
 chain ends in an AND with scan_en ahead of its port. The chains are
 stitched by placement, one vertical stripe of the core each, chain 0 at the
-west edge. In run clk-3-eco5 chains 2, 5 and 7 hold 910 flops and the
-others 909, 7,275 in all, and none ends on a synchronizer's first stage. A shift through every chain
+west edge. In run base-eco of 41e05cd chains 2, 5 and 7 hold 916 flops and
+the others 915, 7,323 in all, and none ends on a synchronizer's first stage. A shift through every chain
 of the final netlist is simulated by ``make scan-sim``.
 
 zsp_shift.sdc holds scan_en at 1 by case analysis and also disables the
@@ -196,7 +197,7 @@ Field  Contents
 =====  ==============================================================
 
 The scan_out[i] line carries the same mark when the chain as a whole
-inverts. No flop or chain of run clk-3-eco5 is inverted, and every flop
+inverts. No flop or chain of run base-eco of 41e05cd is inverted, and every flop
 feeds the next through Q. ``make views-check`` walks each file through
 zsp.v in shift mode. It fails unless every line leads to the next, there
 are exactly 8 files, and every scan flop of the netlist is listed.
@@ -223,62 +224,67 @@ Metal3 22.3%, Metal4 21.7%, Metal5 10.1%, TopMetal1 5.9% and TopMetal2 0%,
 against minimums of 35% (25% on the top metals), so the chip must fill
 inside the block's outline too (runs/extra_drc.rst). The block's
 extraction and timing hold no fill, so that fill adds wire capacitance
-which the sign-off did not see. The block is signed
-off (SIGNOFF PASS on run clk-3-eco5), and none of the project's own
-checks stands open. The items outside the sign-off configuration are
-listed in the README.
+which the sign-off did not see. The sign-off passes on
+the delivered layout (SIGNOFF PASS on run base-eco of 41e05cd). Two of
+the project's own checks stand open, the crossing paths into clock-gate
+enables and the distance of one repeater from the spare cells
+(signoff/pending), and the README lists them with the other open items.
 
 9 Measured figures
 ==================
 
 The figures of the routed block that matter at the top are given below.
 The clock figures come from ``make clock-figures`` on run base-eco of
-commit b3aef92 (release 1.5) with its extraction at max RC for the slow corner and min RC
-for the fast one, and the others from the sign-off of the same run, at the
-slow corner unless noted. The README gives every target with its run.
+commit 41e05cd (release 1.7) with its extraction at max RC for the slow
+corner and min RC for the fast one, and the others from the sign-off of
+the same run, at the slow corner unless noted. The README gives every target with its run.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-Die                                 3,160.80 x 2,241.54 um (7.09 mm2)
-Standard cells                      75,974 without fill and diodes, 1.134 mm2
-Utilization, cells and macros       56.7% of the core (outline sized at 52%)
-clk_in insertion delay              2.215 ns mean, 2.424 ns latest sink
-clk_div2 insertion delay            2.400 ns mean, 2.545 ns latest sink
-clk_div4 insertion delay            2.309 ns mean, 2.426 ns latest sink
-Insertion delay at the fast corner  0.95, 1.02 and 0.99 ns mean
-Skew within a clock                 0.392, 0.344 and 0.289 ns
-Workload power                      40.17 mW, 9.64 mW of it in the clock
-                                    tree and 12.24 mW in the macros
-Idle standard-cell power            2.02 mW, 6.54% of the workload's
-Static IR drop                      0.92 mV (0.08%) of the 3% share, VSS
+Die                                 3,160.80 x 2,245.32 um (7.10 mm2)
+Standard cells                      78,409 without fill, decap and diodes,
+                                    1.159 mm2
+Utilization, cells and macros       57.0% of the core (outline sized at 52%)
+clk_in insertion delay              2.286 ns mean, 2.499 ns latest sink
+clk_div2 insertion delay            2.379 ns mean, 2.531 ns latest sink
+clk_div4 insertion delay            2.245 ns mean, 2.443 ns latest sink
+Insertion delay at the fast corner  0.98, 1.01 and 0.96 ns mean
+Skew within a clock                 0.445, 0.355 and 0.364 ns
+Workload power                      40.67 mW, 10.04 mW of it in the clock
+                                    tree and 12.23 mW in the macros
+Idle standard-cell power            2.02 mW, 6.46% of the workload's
+Static IR drop                      1.10 mV (0.09%) of the 3% share, VDD
 ==================================  ==========================================
 
 Every flop and SRAM clock pin sits behind a root gate at the spine, a
-trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 909 copies) and
-one leaf buffer (sg13g2_buf_1 or sg13g2_buf_2, 1,703 of them). The buffers
+trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 919 copies) and
+one leaf buffer on a leaf net (1,730 leaf nets). The buffers
 below a closed leaf gate do not toggle. The block's clock input sees the
 scan clock mux only, so the chip's tree drives one pin per clock port as
 before.
 
-The four crossings are listed below with the largest latency difference
-between a launch and a capture sink of the crossing's paths, and the worst
-setup slack of those paths at the slow corner and hold slack at the fast
-corner. A negative difference means that the capture sink is clocked
-earlier.
+The four named crossings are listed below with the largest latency
+difference between a launch and a capture sink of the crossing's paths,
+and the worst setup slack of those paths at the slow corner and hold slack
+at the fast corner. A negative difference means that the capture sink is
+clocked earlier. Every other path between sinks of two clocks is within
+0.256 ns. The paths that end at a clock gate's enable reach up to 1.892 ns
+at the gate's clock pin (the clk_div2 root gate, from its domain's reset
+synchronizer), and their gating checks are met.
 
 =============================  =======  ===========  ==========
 Crossing                       Diff     Setup slow   Hold fast
 =============================  =======  ===========  ==========
-configuration into the NCO     -0.141   5.741        0.226
-integrators to combs           0.263    1.541        0.139
-FFT unload to the accumulator  -0.285   1.340        0.199
-accumulator to readout         0.221    1.126        0.138
+configuration into the NCO     0.189    5.577        0.247
+integrators to combs           0.205    1.999        0.127
+FFT unload to the accumulator  -0.272   1.559        0.177
+accumulator to readout         0.417    0.845        0.145
 =============================  =======  ===========  ==========
 
 All figures are in ns. The crossing limit is 0.5 ns. A chip tree that
-balances to this block should allow for 2.2 ns from the clk_in pin to the
-block's registers at the slow corner and 0.9 ns at the fast corner.
+balances to this block should allow for 2.3 ns from the clk_in pin to the
+block's registers at the slow corner and 1.0 ns at the fast corner.
 
 10 Views
 ========
@@ -434,37 +440,31 @@ netlist with the buffer ahead of reg_ack fed a constant.
 10.4 Results
 ------------
 
-The views of release 1.3, written from run clk-3-eco5 by ``make signoff``
-of commit 3d561a4, read back with the worst slacks below, for each port
-group against its budget on the Liberty view in func and shift mode.
+The views of release 1.7, written from run base-eco of 41e05cd by ``make
+views``, read back with the worst slacks below (``make views-check``), for
+each port group against its budget on the Liberty view.
 
 ===========  =========  ========  =========  =========
 Ports        Check      Clock     Slow (ns)  Fast (ns)
 ===========  =========  ========  =========  =========
-smp_*        setup      clk_in    +2.930     +3.757
-smp_*        hold       clk_in    +0.275     +0.248
-spec_ready   setup      clk_in    +0.801     +2.674
-spec_ready   hold       clk_in    +0.524     +0.187
-spec_*       setup      clk_in    +2.122     +2.960
-spec_*       hold       clk_in    +0.482     +0.166
-reg_*        bound      clk_in    +1.872     +10.113
-rst_n        recovery   clk_in    +7.630     +8.053
-scan_in      setup      scan_clk  +26.459    +27.888
-scan_in      hold       scan_clk  +1.300     +0.459
-scan_out     setup      scan_clk  +25.912    +27.647
-scan_out     hold       scan_clk  +0.986     +0.326
+smp_*        setup      clk_in    +2.850     +3.752
+smp_*        hold       clk_in    +0.456     +0.299
+spec_ready   setup      clk_in    +0.860     +2.857
+spec_ready   hold       clk_in    +1.615     +0.528
+spec_*       setup      clk_in    +1.686     +2.810
+spec_*       hold       clk_in    +0.539     +0.205
+reg_*        bound      clk_in    +2.561     +10.379
+rst_n        recovery   clk_in    +7.595     +8.042
+scan_in      setup      scan_clk  +26.387    +27.882
+scan_in      hold       scan_clk  +1.017     +0.365
+scan_out     setup      scan_clk  +26.715    +28.029
+scan_out     hold       scan_clk  +1.152     +0.415
 ===========  =========  ========  =========  =========
 
 The input slacks count from the pin, without the constraints' buf_4 delay
 (section 10.2). Every item passed: the LEF with its antenna figures, both
-Liberty views with 1,108 arcs each within 5 ps of the block, the supply
-netlist, both bench runs and the scan chain order files; and every damaged
-copy failed on its damage. The views of release 1.2 (run clk-3-eco4) had
-missed the 5 ps tolerance on four arcs each of scan_out[1] and scan_out[2]
-of the slow view, at 6.8 to 7.0 ps, before the shift constraints disabled
-the scan_en arcs of the scan-out gates (section 7, runs/handoff.rst
-section 3). The scan_out setup slacks rose by 7 and 2 ps with that change,
-and the other figures moved by at most 1 ps.
+Liberty views with 1,109 arcs each within 5 ps of the block, the supply
+netlist, both bench runs and the scan chain order files.
 
 11 Decoupling capacitance
 =========================
@@ -504,19 +504,19 @@ tenth.
 ------------------
 
 The block's figures from ``make decap-report`` on run base-eco of
-commit 212cf21 are given below, with the power of that run's
+commit 41e05cd are given below, with the power of that run's
 sign-off.
 
 =====================================  ==========================================
 Figure                                 Value
 =====================================  ==========================================
-sg13g2_decap_8                         60,799 cells, 2,918.1 pF
-sg13g2_decap_4                         12,446 cells, 298.7 pF
-Decap capacitance                      3.217 nF
-P_in, P_div2, P_div4                   13.25, 12.79 and 2.23 mW
-Switched capacitance of the edge, C    276.2 pF
-Decap against C                        11.65 times (at least 10)
-Decap cells removed by the ECO         2,852 for 851 new or resized cells
+sg13g2_decap_8                         61,094 cells, 2,932.3 pF
+sg13g2_decap_4                         12,306 cells, 295.3 pF
+Decap capacitance                      3.228 nF
+P_in, P_div2, P_div4                   13.43, 12.83 and 2.13 mW
+Switched capacitance of the edge, C    275.4 pF
+Decap against C                        11.72 times (at least 10)
+Decap cells removed by the ECO         2,572 for 804 new or resized cells
 =====================================  ==========================================
 
 11.2 Figures by region
@@ -533,41 +533,42 @@ region's standard-cell power at the workload, and a region with less than
 ==============================  ============  ============  ==========  ===============  =====  ==========
 Region                          x (um)        y (um)        Decap (pF)  Edge share (pF)  Ratio  Power (mW)
 ==============================  ============  ============  ==========  ===============  =====  ==========
-column 1, staging to state_cic  0 to 721      227 to 907    677.2       49.7             13.6   8.57
-column 1, above state_fir       0 to 721      1192 to 2242  703.4       69.6             10.1   5.99
-channel 1 to 2                  721 to 776    0 to 2242     95.4        9.6              9.9    1.06
-column 2, frame0 to frame1      776 to 1561   634 to 1606   897.0       80.5             11.1   7.65
-channel 2 to 3                  1561 to 1617  0 to 2242     51.7        5.1              10.2   0.47
-column 3, below fftbuf0         1617 to 2302  0 to 423      4.1         0.0              -      0.00
-column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   433.4       39.6             10.9   3.37
-column 3, above fftbuf1         1617 to 2302  1822 to 2242  6.6         0.0              -      0.00
-channel 3 to 4                  2302 to 2358  0 to 2242     31.5        1.4              23.1   0.12
-column 4, acc0 to acc1          2358 to 3161  634 to 1606   316.4       20.7             15.3   1.04
-beside the macros               -             -             0.0         0.0              -      0.00
-block                           -             -             3216.8      276.2            11.6   28.26
+column 1, staging to state_cic  0 to 721      227 to 907    708.1       49.0             14.4   8.45
+column 1, above state_fir       0 to 721      1192 to 2245  698.8       68.5             10.2   5.91
+channel 1 to 2                  721 to 776    0 to 2245     104.9       10.0             10.5   1.10
+column 2, frame0 to frame1      776 to 1561   634 to 1610   890.6       84.9             10.5   8.16
+channel 2 to 3                  1561 to 1617  0 to 2245     54.9        4.0              13.6   0.38
+column 3, below fftbuf0         1617 to 2302  0 to 423      6.2         0.0              -      0.00
+column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   437.2       38.4             11.4   3.30
+column 3, above fftbuf1         1617 to 2302  1822 to 2245  1.9         0.0              -      0.00
+channel 3 to 4                  2302 to 2358  0 to 2245     31.6        1.7              18.7   0.15
+column 4, acc0 to acc1          2358 to 3161  634 to 1610   293.4       18.8             15.6   0.93
+block                           -             -             3227.6      275.4            11.7   28.38
 ==============================  ============  ============  ==========  ===============  =====  ==========
 
 Each 250 um tile is reported in the same way (build/decap/tiles.tsv), and
 the tiles are not held to the limit of 10. A tile whose need passes its 80%
 share of free sites has the rest of its need placed in the tiles up to four
 tiles away, so a hot tile draws on the decap of its neighbours through the
-rails. In run base-eco of 212cf21, 56 tiles hold at least 0.1% of C. The
-lowest is tile 7,3 (x 1,750 to 2,000 um, y 750 to 1,000 um) at 4.76
-times, and 25 other tiles are below 10 times and hold 58.9% of C.
+rails. In run base-eco of 41e05cd, 55 tiles hold at least 0.1% of C. The
+lowest is tile 3,4 (x 750 to 1,000 um, y 1,000 to 1,250 um) at 4.97
+times, and 23 other tiles are below 10 times and hold 55.7% of C.
 
 12 Spare cells
 ==============
 
-The base layers hold 80 clusters of spare cells for a later metal-only
+The base layers hold 77 clusters of spare cells for a later metal-only
 change, which keeps every cell of the base layers in place and wires new
 logic on Metal1 to Metal4 and their vias, so that Metal5 and TopMetal1 are
 held. Each cluster holds 20 cells (doc/floorplan.rst section 8.1): two
 each of sg13g2_nand2_2, sg13g2_nor2_2 and sg13g2_inv_2, one each of
 sg13g2_nand3_1, sg13g2_a21oi_2, sg13g2_o21ai_1, sg13g2_mux2_2,
 sg13g2_xor2_1, sg13g2_buf_4, sg13g2_slgcp_1 and sg13g2_sdfrbp_1, five
-sg13g2_tielo and one sg13g2_tiehi. No logic cell lies farther than 200 um
-(Manhattan) from a cluster's centre, and no cluster stands in a channel or
-a macro halo.
+sg13g2_tielo and one sg13g2_tiehi. No cluster stands in a channel or a
+macro halo. Every logic cell but one lies within 200 um (Manhattan) of a
+cluster's centre. The exception is wire37472, a repeater of the scan_in[6]
+path at (1609.4, 177.7) um in the channel north of the south pins, 230.6
+um from cluster spare_r03_c09.
 
 .. image:: images/spares.png
 
