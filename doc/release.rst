@@ -7,7 +7,37 @@
 Lefkada-ZSP zoom spectrometer: release notes
 ================================================
 
-1 Release 1.6, revision D
+1 Release 1.7, revision E
+==========================
+
+Revision E repairs four faults of release 1.6 at the west port, the
+register port and the configuration path, and judges the crossing-latency
+target on every path between clocks (runs/revision_e.rst). After reset and
+after each wake the first valid channel 0 sample begins a new half, a low
+of reg_req of any length after reset arms the register port, and the
+integrators and combs take each window's log2_r as it was when the window
+started. The ID is 0x5A535002 as before. The constraints, modes, macros,
+pins, grid and clock structure are release 1.6's.
+
+Its layout is run base-eco of commit 41e05cd, built from an empty build
+folder at 8 threads. ``signoff run signoff/zsp.toml -D variant=base-eco
+--record`` from 2322929 printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+
+with the goals on power (40.67 mW) and area (1,159,253 um2) met, and
+commit 5491e6b holds the record of that run. Scan shift, four-state reset,
+gated flops (90.2% and 91.1%), idle power (6.46%), clock tree power (10.04
+mW), the views read-back, the decap report (11.72 times) and the stricter
+antenna reading pass on it. Two own checks fail and stand in
+signoff/pending: the crossing paths into clock-gate enables (up to 1.892
+ns against 0.5 ns, while every path between sinks is within 0.417 ns) and
+the spare distance (230.6 um against 200 um for one scan_in[6] repeater).
+The release is therefore delivered with those two items open, and it has
+not been rebuilt with one ``make signoff``. The kit's extra DRC rules had
+not finished on its GDS when this note was written.
+
+2 Release 1.6, revision D
 ==========================
 
 Revision D is release 1.5 rebuilt from its unchanged sources with spare
@@ -98,7 +128,7 @@ Skew, worst clock                      0.392 ns        0.437 ns
 Worst crossing                         0.285 ns        0.310 ns
 =====================================  ==============  ==============
 
-2 Release 1.5, revision C
+3 Release 1.5, revision C
 =========================
 
 Release 1.5 is revision C of the block: the function of release 1.4 (ID
@@ -171,7 +201,7 @@ power. Open beside the sign-off, as for release 1.4: no fill, the extra DRC
 rules and the stricter antenna reading not run, the W1C against a
 same-cycle saturation event without a bench case.
 
-3 Release 1.4, revision B
+4 Release 1.4, revision B
 =========================
 
 Release 1.4 is revision B of the block: release 1.3 with saturation flags
@@ -221,7 +251,7 @@ run clk-3-eco5, and ``make signoff`` of commit 33ac56f on that database
 printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels,
 faults`` with every own check passing.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
@@ -258,7 +288,7 @@ Large views            built by ``make views`` into build/views (GDS,
 Integration notes      doc/integration.rst
 =====================  ======================================================
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 Release 1.3 is signed off, and nothing is open in signoff/pending.
@@ -282,7 +312,7 @@ at commit fc3c96e with the record of that sign-off, printed::
 
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
 
-4.2 Open items
+5.2 Open items
 --------------
 
 Nothing stands in signoff/pending. Outside the sign-off configuration:
@@ -301,7 +331,7 @@ Stricter antenna reading   one gate, an input of the flop
                            kit's deck and the sign-off pass it
 =========================  ===================================================
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is commit 7a920da, on the database of run clk-3-eco4. It was
@@ -312,7 +342,7 @@ stricter antenna reading. It added the pins' antenna figures to the LEF
 view and counted the Liberty figures of the data inputs from the pin
 (runs/handoff.rst).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit c6c883c, on the same database as release 1.2. It was
@@ -321,7 +351,7 @@ no antenna figures, its Liberty input figures held the constraints'
 buf_4 delay into the pin, and its ``make views-check-bad`` fails on these views, because the
 damaged Liberty view's expected slack miss was hidden.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the

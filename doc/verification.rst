@@ -547,13 +547,12 @@ zsp_regport.sv:250, then   WIN_LOST saturation at 0xFFFF. It can be reached from
 ====================
 
 The sign-off's default draw in ``signoff run signoff/zsp.toml --only mutants``
-gives the results below. On the RTL of commit 012796c (run clk-2-eco2) and
-on that of 89d1f9e (run clk-3-eco4) it caught 27 of 30 and 19 of 20, as on
-the frozen RTL, with the same survivors. Mutant 7 is caught
+gives the results below, on the RTL of release 1.7 (run base-eco of
+41e05cd). It caught 27 of 30 and 19 of 20. Mutant 7 is caught
 there, since no unit gate below the root gate hides it any more. The
 survivors are 21 (port a's read enable of FFT buffer 0 stuck at 1 during
 writes, the case of mutant 22 below), 28, 33 (bit 13 of LOST_MAX in the
-WIN_LOST saturation of the register port, section 8) and 104. Mutant 33
+WIN_LOST saturation of the register port, section 8) and 103. Mutant 33
 is caught by the saturate run outside the sign-off. The table after the
 draw describes the survivors of the draw on the frozen RTL.
 
@@ -592,7 +591,7 @@ No.    Change                    Why the ports cannot show it                   
                                  comb output as a multiple of 2^32 R for R up to
                                  32 and of 2^37 at R = 64, which lies above every
                                  output bit or wraps to 0 in 34 bits.
-104    window 0 taken as         The comb and the FIR then fetch window 0's state    state_fir read at 0x00, window 0
+103    window 0 taken as         The comb and the FIR then fetch window 0's state    state_fir read at 0x00, window 0
        continuing in every half  in their slot 7 every half. The fetched words are   neither enabled nor busy
        (comb and FIR)            overwritten by the next fetch or never used, and
                                  the write-backs of slot 7 leave the shadow before

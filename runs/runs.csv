@@ -53,3 +53,6 @@ base-eco 93b247c,revision D (spares and decap),final,0.462,0.000,0.085,0.00%,0,1
 base-eco 899bab3,revision D (spares and decap),final,0.462,0.000,0.085,0.00%,0,1157290,"make signoff --record from the build folder of the first run: SIGNOFF PASS (30 passed, goals 9 of 9); power 40.38 mW, clock 9.80 mW; decap 3.232 nF, 11.73 times; every own check passed but spare-check (385.2 um on two scan_out repeaters); strict antenna 3 nets at 201.1 to 203.2"
 base-eco 212cf21,revision D (spares and decap),final,0.433,0.000,0.080,0.00%,0,1160679,"make signoff --record from an empty build folder; its sign-off stopped at rebuilt (views of 899bab3); signoff run --record from 4d76783 (views renewed) on the same database: SIGNOFF PASS (30 passed, goals 9 of 9); power 40.55 mW, clock 9.92 mW; 80 spare clusters, farthest logic cell 196.3 um; decap 3.217 nF, 11.65 times; 84 diodes from the ECO's antenna steps; every own check passed; strict antenna no marker; release run SIGNOFF PASS (31 passed); extra rules no marker in 8,888 s; release 1.6"
 base-eco edfe49f,revision D (spares and decap),final,0.433,0.000,0.080,0.00%,0,1160679,"make signoff NUM_CORES=8 in a fresh clone from an empty build folder (flow inputs, views and pending of 97397eb): SIGNOFF PASS (31 passed, record 24 of 24, goals 9 of 9) in 4 h 31 min; figures equal run base-eco of 212cf21; views byte-equal; every own check passed; release run SIGNOFF PASS (31 passed, record 24 of 24); strict antenna no marker (3,160 s); extra rules not run again"
+base 22977de,revision E (interface repairs),grt,-0.39,,0.10,0.00%,,,"the flow's worst setup after repair at global-route parasitics; 63,131 decap_8 and 12,841 decap_4 (3.338 nF, 12.21 times); every crossing path between sinks within 0.384 ns, paths into clock-gate enables up to 1.876 ns"
+base-eco 22977de,revision E (interface repairs),eco,,,,,,,"ECO stopped: spare_r05_c17_low_1 partial in four extraction rounds, the router giving it the same path each time"
+base-eco 41e05cd,revision E (interface repairs),final,0.476,0.000,0.021,0.00%,0,1159253,"SIGNOFF PASS (30 passed) from 2322929 with --record; the tie net swapped its tielo and was whole at the next extraction; own checks pass but clock-figures (paths into clock-gate enables up to 1.892 ns) and spare-check (wire37472 230.6 um from a cluster), both in signoff/pending"

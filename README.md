@@ -13,67 +13,60 @@ and `shift`.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed database of revision D (run base-eco of commit
-212cf21): the four macro columns in data-flow order (staging, state_cic
-and state_fir at the west, the frame buffers, the FFT buffers, the
-accumulators at the east), the logic along the central spine, and signal
-wires on Metal2 to Metal5.
+The picture is the routed database of revision E (run base of commit
+41e05cd, before the ECO that makes run base-eco): the four macro columns
+in data-flow order (staging, state_cic and state_fir at the west, the
+frame buffers, the FFT buffers, the accumulators at the east), the logic
+along the central spine, and signal wires on Metal2 to Metal5.
 
-**Release 1.6 (revision D): SIGNOFF PASS, every target met, no marker under the kit's extra DRC rules.**
-Revision D rebuilds release 1.5 from its unchanged sources (RTL,
-constraints, modes, outline, macros, pins, grid and clock structure) with
-80 spare cell clusters and 3.217 nF of decap in the base layers. Its
-layout is run base-eco of commit 212cf21, which `make signoff
-SIGNOFF_FLAGS=--record` built from an empty build folder. The views of
-that database were committed in 4d76783, and `signoff run
-signoff/zsp.toml -D variant=base-eco --record` from 4d76783 on the same
-database printed `SIGNOFF PASS zsp: 30 passed; not applicable: frozen,
-levels, faults, record`, with the goals on power and area met. Every own
-check passed on it: the spare check (farthest logic cell 196.3 um from a
-cluster, limit 200 um), the decap report (11.65 times the coincident clock
-edge's switched capacitance), and the stricter antenna reading (`make
-strict-antenna`, no marker). The two targets that run base-eco of 899bab3
-missed (two scan_out repeaters 385.2 um from a cluster, three inputs at
-201.1 to 203.2 in the stricter antenna reading) are closed by a hard
-blockage at the foot of a dead-end channel, spare planning that covers the
-soft channels, and diodes at standard-cell inputs over 90% of their
-antenna ratio (review G4 and G5). `signoff/pending` is empty.
-The release run on the same database and views (`signoff run
-signoff/zsp.toml -D variant=base-eco --release` from 97397eb) printed
-`SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`, the
-record 24 of 24 included.
-The kit's extra DRC rules are the release gate (review F3). Their run on
-this GDS (`signoff run signoff/zsp_extra.toml --only drc -D
-variant=base-eco -j 4`) printed `PASS drc 3 of 3 items passed` in 8,888 s,
-with no marker in any deck or part, so release 1.6 is declared: the
-layout of run base-eco of 212cf21 with the sources, views and empty
-`signoff/pending` of 97397eb; later commits add the register port's unit
-bench (edfe49f) and change records.
-The release was then rebuilt in one command from an empty build folder:
-`make signoff NUM_CORES=8` in a fresh clone of edfe49f, whose flow
-inputs, sign-off configuration, views and `signoff/pending` are
-97397eb's, printed `SIGNOFF PASS zsp: 31 passed; not applicable: frozen,
-levels, faults`, the record 24 of 24 and the goals 9 of 9 included, and
-every own check of the recipe passed. Its sign-off figures equal run
-base-eco of 212cf21's in every digit that `runs/signoff.csv` holds, and
-the six committed files of `views/` equal the rebuilt ones byte for
-byte. On the same database the release run printed `SIGNOFF PASS zsp: 31
-passed`, record 24 of 24, and `make strict-antenna` found no marker
-(3,160 s); the extra DRC rules were not run again on the rebuilt GDS
-(`runs/revision_d.rst` section 9).
-The run record is `runs/revision_d.rst`, the release note
-`doc/release.rst`. Every figure of revision D below comes from run
-base-eco of 212cf21 unless the table names another.
+**Release 1.7 (revision E): SIGNOFF PASS; two of the project's own targets open.**
+Revision E repairs four faults of release 1.6 and widens one own check.
+After reset and after each wake from idle, the selector now begins a new
+half with the first valid channel 0 sample, so a window enabled from idle
+takes only samples of its channel and the first half after a wake never
+cuts the integrator and comb schedules short. The register port sees a low
+of reg_req of any length after reset, so a request lowered and raised
+again at once is answered. The integrators and combs take each window's
+log2_r as it was when the window started, so a disable that stores log2_r
+0 no longer disturbs other windows. `make clock-figures` judges every
+crossing path against 0.5 ns, not only the four named crossings. Each
+repair has a step in the top-level bench that fails on the RTL of release
+1.6 and passes now (`runs/revision_e.rst` section 1).
+The layout is run base-eco of commit 41e05cd, built from an empty build
+folder at 8 threads with the flow of revision D; its ECO stage ran twice,
+since the first stopped on a spare tie net that stayed partial in the
+extraction, which commit 41e05cd handles. From 2322929, whose grid feed
+points are written from this layout, `signoff run signoff/zsp.toml -D
+variant=base-eco --record -j 8` printed `SIGNOFF PASS zsp: 30 passed; not
+applicable: frozen, levels, faults, record`, with the goals on power and
+area met. The own checks were run by hand on the same database: scan
+shift, four-state reset, gated flops, idle power, clock tree power, views
+read-back, the decap report and the stricter antenna reading pass. Two
+fail and stand in `signoff/pending`: the crossing paths that end at a
+clock gate's enable (worst 1.892 ns against 0.5 ns at the clk_div2 root
+gate, while every path between sinks is within 0.417 ns), and the spare
+check (a scan_in[6] repeater 230.6 um from the nearest cluster against
+200 um). `make signoff` therefore ends with a failure, and the block is
+not signed off in full. It was not rerun as one command on this commit.
+The kit's extra DRC rules, the release gate of 1.6, were started on this
+GDS and had not finished when these figures were written.
+The run record is `runs/revision_e.rst`, the release note
+`doc/release.rst`. Every figure of revision E below comes from run
+base-eco of 41e05cd unless the table names another.
 
-**Releases 1.5, 1.4 and 1.3: signed off, and rebuilt from their commits.**
-Release 1.5 (commit 8b3787c, built from b3aef92) is revision C, the block
-re-implemented for power (`runs/revision_c.rst`). Release 1.4 (commit
-306df5b) is release 1.3 with the saturation flags added as a functional
-ECO on its routed database (run sat-eco2, `runs/eco_sat.rst`). Release 1.3
-(commit a892ee5) is run clk-3-eco5 (`runs/release13.rst`). A release is
-named by its commit, because release tags stay in the checkout that made
-them. Each release rebuilds in a fresh clone, from an empty build folder,
-with the commands below.
+**Earlier releases: signed off, and rebuilt from their commits.**
+Release 1.6 (revision D, commit 97397eb) is run base-eco of 212cf21,
+signed off with every target then judged met and rebuilt in one command
+at edfe49f (`runs/revision_d.rst`); it has the four faults that revision E
+repairs, and its crossing figure covered only the four named crossings. Release 1.5 (commit 8b3787c, built
+from b3aef92) is revision C, the block re-implemented for power
+(`runs/revision_c.rst`). Release 1.4 (commit 306df5b) is release 1.3 with
+the saturation flags added as a functional ECO on its routed database (run
+sat-eco2, `runs/eco_sat.rst`). Release 1.3 (commit a892ee5) is run
+clk-3-eco5 (`runs/release13.rst`). A release is named by its commit,
+because release tags stay in the checkout that made them. Each release
+rebuilds in a fresh clone, from an empty build folder, with the commands
+below.
 
 | Release | Commands | Result |
 |---|---|---|
@@ -81,129 +74,145 @@ with the commands below.
 | 1.4 | `git checkout 306df5b`, then `make sat-signoff SAT_ECO_VARIANT=sat-eco2` | release 1.3 as base-eco, then run sat-eco2 on it and its sign-off from the patched copy |
 | 1.5 | `git checkout 8b3787c`, then `make eco`, `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/zsp.toml -D variant=base-eco --release` | run base-eco of b3aef92, whose flow inputs 8b3787c keeps; the release was built at b3aef92 and has not been rebuilt at 8b3787c |
 | 1.6 | `git checkout 97397eb`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 212cf21, whose flow inputs 97397eb keeps with the views of that run (4d76783); the last command is the release gate, passed. Rebuilt at edfe49f, whose flow inputs, views and pending are 97397eb's: `make signoff` from an empty build folder printed SIGNOFF PASS, 31 passed, with the same figures and byte-equal views. Run base-eco of 899bab3, which missed two targets, is `git checkout 899bab3` with the same commands |
+| 1.7 | `git checkout 5491e6b`, then `make signoff SIGNOFF_FLAGS=--record`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 41e05cd, whose flow inputs 5491e6b keeps with the views (99d7b0f), grid feed points (2322929) and sign-off record of that run; `make signoff` ends with the two open own checks of `signoff/pending`. Not yet rebuilt in one command |
 
-## Revision D against release 1.5
+## Revision E against release 1.6
 
-Spare clusters of 20 kit cells stand on a staggered lattice over the
-standard-cell region, planned from the rows, the blockages and the logic
-cells after global placement (`flow/scripts/spares.tcl`,
-`spare_plan.py`), with every input tied low through the cluster's five
-tielo cells. Decap cells are placed after the last repair of the
-global-route stage, each 250 um tile filled to 12 times its share of the
-charge of the edge on which all three clocks rise, within 80% of its free
-sites, the shares taken from a simulation of that netlist on the workload
-(`decap.tcl`, `domains.tcl`). The ECO removes fill by master and decap
-only where its new or resized cells land, and routes again every net that
-the extraction leaves partial. The table compares revision D with release
-1.5 at the end of each run, from the sign-off and the own checks.
+Revision E keeps the constraints, modes, macros, pins, grid and clock
+structure of release 1.6, and the flow with one change in the ECO stage
+(a spare tie net left partial by the extraction takes another tielo of its
+cluster). The RTL adds 28 flops: a copy of the idle control flop that
+marks the first edge after a wake, the register port's request flop with
+its synchronizer, and the selector's copy of each window's log2_r. The
+outline follows the synthesized area and grew by 3.78 um in height. The
+table compares the two releases at the end of each run, from the sign-off
+and the own checks.
 
-| Figure | Release 1.5 (base-eco of b3aef92) | Revision D (base-eco of 212cf21) | Target |
+| Figure | Release 1.6 (base-eco of 212cf21) | Revision E (base-eco of 41e05cd) | Target |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS |
-| Workload power (sign-off power_mw) | 40.17 mW | 40.55 mW | <= 45.0 mW |
-| Clock tree power (`make power-groups`) | 9.64 mW | 9.92 mW | <= 14.0 mW |
-| Standard-cell area, spares included | 1,134,004 um2 | 1,160,679 um2 | <= 1,170,000 um2 |
-| Utilization of the held outline | 56.7% | 57.1% | outline held |
-| Spare clusters, cells, area | none | 80, 1,600, 22,643.7 um2 | about 60, 960, 15,200 um2 |
-| Logic cell farthest from a cluster |  | 196.3 um (385.2 um in run base-eco of 899bab3) | <= 200 um |
-| Spare registers |  | 80 | <= 85 |
-| Untied spare inputs, connected spare outputs, spares in a tree or chain |  | none | none |
-| Gated flops, with and without spare registers | 91.1% | 90.2%, 91.1% | >= 90% each |
-| Decap against the coincident edge (276.2 pF) | none | 73,245 cells, 3.217 nF, 11.65 times; lowest tile 4.76 | >= 10 times over the block; tiles reported |
-| Decap cells removed by the ECO |  | 2,852 for 851 new or resized cells | reported |
-| Kit's extra DRC rules | not run | no marker (8,888 s) | no marker |
-| Stricter antenna reading | not run | no marker (`make strict-antenna`, 2,192 s) | <= 200 |
-| Setup slack func, slow / typ / fast | +0.490 / +2.487 / +2.868 ns | +0.433 / +2.614 / +3.092 ns | >= 0 |
-| Hold slack func, slow / typ / fast | +0.273 / +0.168 / +0.079 ns | +0.262 / +0.156 / +0.080 ns | >= 0 |
-| Insertion clk_in / clk_div2 / clk_div4 | 2.424 / 2.545 / 2.426 ns | 2.468 / 2.564 / 2.420 ns | 2.7 / 3.2 / 3.2 ns |
-| Skew clk_in / clk_div2 / clk_div4 | 0.392 / 0.344 / 0.289 ns | 0.437 / 0.314 / 0.306 ns | <= 0.6 ns |
-| Crossings NCO / combs / FFT unload / readout | 0.141 / 0.263 / 0.285 / 0.221 ns | 0.104 / 0.228 / 0.310 / 0.266 ns | <= 0.5 ns |
-
-The judgement at global route against release 1.5 at the same stage, the
-faults found on the way, and the three final runs (1770750, 899bab3 and
-212cf21) are in `runs/revision_d.rst`.
+| Workload power (sign-off power_mw) | 40.55 mW | 40.67 mW | <= 45.0 mW |
+| Clock tree power (`make power-groups`) | 9.92 mW | 10.04 mW | <= 14.0 mW |
+| Standard-cell area, spares included | 1,160,679 um2 | 1,159,253 um2 | <= 1,170,000 um2 |
+| Utilization of the outline | 57.1% | 57.0% | outline sized at 52% |
+| Registers in the chains | 7,295 | 7,323 | 8 chains of at most 915 |
+| Setup slack func, slow / typ / fast | +0.433 / +2.614 / +3.092 ns | +0.476 / +2.127 / +2.809 ns | >= 0 |
+| Hold slack func, slow / typ / fast | +0.262 / +0.156 / +0.080 ns | +0.165 / +0.078 / +0.021 ns | >= 0 |
+| Insertion clk_in / clk_div2 / clk_div4 | 2.468 / 2.564 / 2.420 ns | 2.499 / 2.531 / 2.443 ns | 2.7 / 3.2 / 3.2 ns |
+| Skew clk_in / clk_div2 / clk_div4 | 0.437 / 0.314 / 0.306 ns | 0.445 / 0.355 / 0.364 ns | <= 0.6 ns |
+| Crossings NCO / combs / FFT unload / readout | 0.104 / 0.228 / 0.310 / 0.266 ns | 0.189 / 0.205 / 0.272 / 0.417 ns | <= 0.5 ns |
+| Other crossing paths between sinks | printed, not judged | 0.256 ns worst | <= 0.5 ns |
+| Crossing paths into clock-gate enables | printed, not judged | 1.892 ns worst, missed | <= 0.5 ns |
+| Gated flops, with and without spare registers | 90.2%, 91.1% | 90.2%, 91.1% | >= 90% each |
+| Idle standard-cell power | 6.74% | 6.46% | <= 15% |
+| Spare clusters | 80 | 77 | about 60 |
+| Logic cell farthest from a cluster | 196.3 um | 230.6 um, missed | <= 200 um |
+| Decap against the coincident edge | 11.65 times, lowest tile 4.76 | 11.72 times, lowest tile 4.97 | >= 10 times over the block |
+| Decap cells removed by the ECO | 2,852 | 2,572 | reported |
+| Static IR drop, worst rail | 1.06 mV | 1.10 mV | <= 3% |
+| Stricter antenna reading | no marker | no marker (1,509 s at one thread) | <= 200 |
+| Kit's extra DRC rules | no marker (8,888 s) | not finished when written | no marker |
 
 ## Targets and measured results
 
 The table gives every target of the mission, the specification and
-revision D with the measured figure and the run that made it.
+revision E with the measured figure and the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off at 120 MHz, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 passed; not applicable: frozen, levels, faults, record | base-eco |
-| Setup slack, func | >= 0 | slow +0.433 ns, typical +2.614 ns, fast +3.092 ns | base-eco |
-| Hold slack, func | >= 0 | slow +0.262 ns, typical +0.156 ns, fast +0.080 ns | base-eco |
-| Setup slack, shift | >= 0 | slow +2.317 ns, typical +7.520 ns, fast +8.281 ns | base-eco |
-| Hold slack, shift | >= 0 | slow +0.279 ns, typical +0.168 ns, fast +0.095 ns | base-eco |
-| Insertion delay clk_in | <= 2.7 ns | 2.468 ns latest sink, 2.262 ns mean (max RC) | base-eco |
-| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.564 / 2.420 ns latest sink, 2.409 / 2.289 ns mean | base-eco |
-| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.437, clk_div2 0.314, clk_div4 0.306 ns | base-eco |
-| Crossing latency difference | <= 0.5 ns | NCO configuration 0.104, integrators to combs 0.228, FFT unload 0.310, accumulator to readout 0.266 ns | base-eco |
-| Clock-pin slew at typical | <= 150 ps | 124.5 ps worst of 7,295 clock pins (sign-off clocks, 10 of 10 items) | base-eco |
+| Setup slack, func | >= 0 | slow +0.476 ns, typical +2.127 ns, fast +2.809 ns | base-eco |
+| Hold slack, func | >= 0 | slow +0.165 ns, typical +0.078 ns, fast +0.021 ns | base-eco |
+| Setup slack, shift | >= 0 | slow +2.956 ns, typical +7.805 ns, fast +8.002 ns | base-eco |
+| Hold slack, shift | >= 0 | slow +0.288 ns, typical +0.174 ns, fast +0.099 ns | base-eco |
+| Insertion delay clk_in | <= 2.7 ns | 2.499 ns latest sink, 2.286 ns mean (max RC) | base-eco |
+| Insertion delay clk_div2 / clk_div4 | <= 3.2 ns | 2.531 / 2.443 ns latest sink, 2.379 / 2.245 ns mean | base-eco |
+| Skew within each clock, every SRAM pin counted | <= 0.6 ns | clk_in 0.445, clk_div2 0.355, clk_div4 0.364 ns | base-eco |
+| Crossing latency difference, the four named crossings | <= 0.5 ns | NCO configuration 0.189, integrators to combs 0.205, FFT unload 0.272, accumulator to readout 0.417 ns | base-eco |
+| Crossing latency difference, every other path between sinks | <= 0.5 ns | 0.256 ns worst of 15,588 paths in six clock pairs | base-eco |
+| Crossing latency difference, paths into clock-gate enables | <= 0.5 ns | **missed**: 1.892 ns (clk_div2 root gate from its reset synchronizer), 1.743 ns (clk_div4 root gate), 0.808 and 0.653 ns (FIFO leaf gates); two other groups within 0.463 ns; gating checks met (`signoff/pending`) | base-eco |
+| Clock-pin slew at typical | <= 150 ps | 124.6 ps worst of 7,323 clock pins (sign-off clocks, 10 of 10 items) | base-eco |
 | Fanout, slew, capacitance | kit and SRAM limits | met (sign-off electrical, 19 of 19 items), every tie within a fanout of 8 | base-eco |
-| Workload power | <= 45.0 mW | 40.55 mW, 12.24 mW of it in the macros | base-eco |
-| Clock tree power | <= 14.0 mW | 9.92 mW (sign-off clock group, checked by `make power-groups`) | base-eco |
-| Standard-cell area, spares included | <= 1,170,000 um2 | 1,160,679 um2 | base-eco |
-| Outline | die 6,943,000 to 7,227,000 um2 | 7,085,060 um2, 3,160.80 x 2,241.54 um, aspect ratio 1.410; utilization 57.1% of the core with cells and macros | base-eco |
-| Signal pins | on release 1.5's shapes | all 181 on release 1.5's shapes (layers and rectangles of every pin in views/zsp.lef equal release 1.5's) | base-eco |
+| Workload power | <= 45.0 mW | 40.67 mW, 12.23 mW of it in the macros | base-eco |
+| Clock tree power | <= 14.0 mW | 10.04 mW (sign-off clock group, checked by `make power-groups`) | base-eco |
+| Standard-cell area, spares included | <= 1,170,000 um2 | 1,159,253 um2 | base-eco |
+| Outline | die 6,943,000 to 7,227,000 um2 | 7,097,007 um2, 3,160.80 x 2,245.32 um, aspect ratio 1.408; utilization 57.0% of the core with cells and macros | base-eco |
+| Signal pins | on release 1.5's shapes | all 181 on release 1.6's shapes, which are release 1.5's (layers and rectangles of every signal pin in views/zsp.lef equal release 1.6's) | base-eco |
 | Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, no router violation | base-eco |
-| Static IR drop per rail | <= 3% | worst rail VDD 1.06 mV (0.088%), VSS 0.99 mV, at the workload's power | base-eco |
-| Idle standard-cell power | <= 15% of workload | 6.74% (2.10 of 31.16 mW, typical corner, extracted parasitics) | base-eco |
-| Flops behind clock gates, with and without spare registers | >= 90% each | 90.2% of 7,375 and 91.1% of 7,295 | base-eco |
-| Spare clusters | about 60 of 16 cells | 80 of 20 cells (five tielo for Liberty's fanout limit of 8), 1,600 cells, 22,643.7 um2 | base-eco |
-| Logic cell farthest from a spare cluster | <= 200 um | 196.3 um (hold38095 to spare_r04_c00) | base-eco |
-| Spare registers | <= 85 | 80, each at 0 after reset, in no tree and no chain | base-eco |
-| Decap against the coincident edge | >= 10 times | 11.65 times (3.217 nF against 276.2 pF); lowest tile 4.76 times, reported | base-eco |
-| Decap removed by the ECO | reported | 2,852 | base-eco |
-| Kit's extra DRC rules on the release's GDS | no marker | no marker (8,888 s at 4 threads; also none in 7,300 s on the GDS of run base-eco of 899bab3) | base-eco |
-| Stricter antenna reading | ratio <= 200 | no marker (`make strict-antenna`, 2,192 s at one thread) | base-eco |
-| Scan chains | 8, at most 915 flops | 8 chains of 911 or 912 flops, all shift in simulation | base-eco |
-| Four-state reset | no unknown control output | 0 failures; 80 spare registers at 0 | base-eco |
+| Static IR drop per rail | <= 3% | worst rail VDD 1.10 mV (0.092%), VSS 1.08 mV, at the workload's power | base-eco |
+| Idle standard-cell power | <= 15% of workload | 6.46% (2.02 of 31.24 mW, typical corner, extracted parasitics) | base-eco |
+| Flops behind clock gates, with and without spare registers | >= 90% each | 90.2% of 7,400 and 91.1% of 7,323 | base-eco |
+| Spare clusters | about 60 of 16 cells | 77 of 20 cells (five tielo for Liberty's fanout limit of 8), 1,540 cells, 21,794.6 um2 | base-eco |
+| Logic cell farthest from a spare cluster | <= 200 um | **missed**: 230.6 um (wire37472, a scan_in[6] repeater, to spare_r03_c09; `signoff/pending`) | base-eco |
+| Spare registers | <= 85 | 77, each at 0 after reset, in no tree and no chain | base-eco |
+| Decap against the coincident edge | >= 10 times | 11.72 times (3.228 nF against 275.4 pF); lowest tile 4.97 times, reported | base-eco |
+| Decap removed by the ECO | reported | 2,572 | base-eco |
+| Kit's extra DRC rules on the release's GDS | no marker | not finished when written (started on this GDS at 4 threads; release 1.6's GDS: no marker in 8,888 s) | base-eco |
+| Stricter antenna reading | ratio <= 200 | no marker (`make strict-antenna`, 1,509 s at one thread) | base-eco |
+| Scan chains | 8, at most 915 flops | 8 chains of 915 or 916 flops, all shift in simulation | base-eco |
+| Four-state reset | no unknown control output | 0 failures; 77 spare registers at 0 | base-eco |
 | Burst with state swap | <= 64 clk_in cycles | 50 | bench workload |
 | Transform | <= 10,500 clk_div2 cycles | 10,311 | bench workload |
 | Lost samples, 8 windows at D = 16 | 0 | 0 | bench workload |
 | Lost samples, 2 windows at D = 4 | 0 | 0 | bench rate2x4 |
-| WIN_LOST saturation | 0xFFFF | 0xFFFF after 65,536 and 65,600 lost samples, 0 after its clear | `make lost-bench` |
-| Coverage | 90% lines and branches | 99.81% lines (1,570 of 1,573), 99.50% branches (801 of 805) | base-eco sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
-| Views read back | within tolerance | LEF, slow and fast Liberty (1,108 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
+| WIN_LOST saturation | 0xFFFF | 0xFFFF after 65,536 and 65,600 lost samples, 0 after its clear | `make lost-bench` in CI |
+| Coverage | 90% lines and branches | 99.81% lines, 99.51% branches | base-eco sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20, survivors 21, 28, 33 and 103; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
+| Views read back | within tolerance | LEF, slow and fast Liberty (1,109 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
 | CI | <= 25 minutes at 4 threads | 21 minutes in a fresh clone of f8622cd, 19 minutes of edfe49f, 12 minutes of f746e6d, 16 minutes of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
-| Instances | about 31,000 (estimate) | 53,552 logic cells at CIC order 3 from synthesis, without buffers; 77,906 standard cells placed, fill, decap and diodes aside | base-eco |
+| Instances | about 31,000 (estimate) | 54,331 logic cells at CIC order 3 from synthesis, without buffers; 78,409 standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/) with the saturation flags as part of the
-block, the reference model, the RTL at full size (locked as released in
-1.5), the self-checking testbench with twelve runs, the saturation run and
-the root-clock bench, the constraints of both modes, synthesis with
-inferred clock gates, scan stitching by clock tree, the floorplan and
-power grid, the two-level clock tree with its targets met on the routed
-block at max RC, the spare clusters and the decap by need, routing,
+The figures of this README come from commit 5491e6b and the runs that it
+names; CI figures name their own commits.
+
+Closed: the specification (doc/) with the rules of the repaired block
+(halves after reset and wake, a low of reg_req of any length after reset,
+log2_r held from a window's start), the reference model, the RTL at full
+size, the self-checking testbench with twelve runs that now hold the four
+repair steps, the saturation run and the root-clock bench, the register
+port's unit bench, the constraints of both modes, synthesis with inferred
+clock gates, scan stitching by clock tree, the floorplan and power grid,
+the two-level clock tree with its insertion and skew targets met on the
+routed block at max RC, the spare clusters and the decap by need, routing,
 antennas with the SRAMs' own metal counted, GDS, the ECO stage with its
-extraction check, one-command `make signoff` with SIGNOFF PASS and the
-goals on power and area, the views with the spare list, the own checks
-(scan shift, four-state reset, gated flops, clock figures, idle power,
-clock tree power, views, spare check, decap report, the stricter antenna
-reading), and CI (`.ci/run` in
-a fresh clone of edfe49f, whose code and checks are this README's, beside
-the locked limits, with CI=true, an empty HOME and only
+extraction check, the sign-off of run base-eco of 41e05cd (SIGNOFF PASS,
+30 passed, with the goals on power and area), the views with the spare
+list, the own checks that pass on it (scan shift, four-state reset, gated
+flops, idle power, clock tree power, views, decap report, the stricter
+antenna reading), and CI (`.ci/run` in a fresh clone beside the locked
+limits, with CI=true, an empty HOME and only
 /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin on the path,
-pinned to 4 CPUs beside the rebuild of release 1.6: passed in 19 minutes
-(1,171 s), lock 3 of 3, the unit bench and the stricter antenna reading's
-bad case included; f8622cd, which changes only records after it, passed
-in 21 minutes; 97397eb passed in 16 minutes, f746e6d in 12 and 212cf21
-in 13 the same way). The one-command rebuild of release 1.6 from an empty
-build folder passed (`make signoff` of edfe49f, SIGNOFF PASS, 31 passed).
+pinned to 4 CPUs beside the layout run: de494b7, whose code and checks
+are those of 5491e6b but for records, the ECO's tie swap and the grid
+feed points, passed in 16 minutes, lock 3 of 3).
 
-`signoff/pending` is empty.
+`signoff/pending` holds two rows of the project's own checks:
 
-Open beside the sign-off:
+- clock-figures: the crossing paths that end at a clock gate's enable
+  miss 0.5 ns in four groups, up to 1.892 ns at the clk_div2 root gate,
+  whose enable comes from its domain's reset synchronizer at the depth of
+  the unit flops. Every path between sinks is within 0.417 ns, and the
+  gating checks are met. Closing it needs the root gates' reset terms
+  launched at the root and the FIFO gate enables retimed on their own
+  clock.
+- spare-check: one repeater of the scan_in[6] path, placed by repair after
+  the spare plan in the channel north of the south pins, lies 230.6 um
+  from the nearest cluster against 200 um.
 
+Open beside these:
+
+- Release 1.7 has not been rebuilt with one `make signoff` from an empty
+  build folder; its stages ran as `make views` (twice at the ECO), the
+  sign-off and the own checks by hand on the result.
+- The kit's extra DRC rules had not finished on the GDS of run base-eco of
+  41e05cd when this README was written.
 - The plan's figures of about 60 clusters, 960 cells and 15,200 um2 are
-  not met: the region between the macros and its soft channels need 80
-  clusters (review G2 and G4), and each cluster holds five ties (G1).
-- 26 of the 56 tiles that hold at least 0.1% of the need stay under 10
-  times their own share, the lowest at 4.76; the rest of their need lies
+  not met: the region between the macros and its soft channels need 77
+  clusters here (review G2 and G4), and each cluster holds five ties (G1).
+- 24 of the 55 tiles that hold at least 0.1% of the need stay under 10
+  times their own share, the lowest at 4.97; the rest of their need lies
   in the tiles around them (review G3).
 - No fill is drawn, and the sign-off does not check density; the chip's
   fill must bring Activ and the metals to their minimums.
@@ -214,11 +223,13 @@ Open beside the sign-off:
   of a saturating add. No run has the saturation event as the only term
   that keeps the block awake (doc/verification.rst sections 13.4 and
   13.5).
-- Mutants 21, 28 and 104 survive the sign-off's draw. They change nothing
+- Mutants 21, 28 and 103 survive the sign-off's draw. They change nothing
   that the ports show, and the root-clock bench checks the rule that each
   breaks (doc/verification.rst section 10).
-- Data buffers (9,090) and leaf padding were located but not reduced, as
-  in release 1.5.
+- The disable test writes log2_r 0 at one time in its half, on a stream
+  with 2% gaps; the write with other log2_r values and other times is not
+  swept.
+- Data buffers (8,655) and leaf padding were located but not reduced.
 
 ## Tools
 
@@ -266,6 +277,6 @@ variant `base` and its ECO `base-eco`.
 | `flow/` | ORFS configuration and hook scripts, from synthesis to the ECO |
 | `scripts/` | own checks, views, reports and the stage runner |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `views/` | the committed LEF, Liberty and SDC views and the spare list of revision D's final database |
+| `views/` | the committed LEF, Liberty and SDC views and the spare list of revision E's final database |
 | `doc/` | specification, interface, units, floorplan, budgets, review, verification, integration notes, release note |
 | `runs/` | table and records of the runs |
