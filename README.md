@@ -159,7 +159,7 @@ revision E with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.81% lines, 99.51% branches | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20, survivors 21, 28, 33 and 103; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,109 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | 21 minutes in a fresh clone of f8622cd, 19 minutes of edfe49f, 12 minutes of f746e6d, 16 minutes of 97397eb and 13 minutes of 212cf21 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
+| CI | <= 25 minutes at 4 threads | 13 minutes in a fresh clone of 6e28172 and 16 minutes of de494b7 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
 | Instances | about 31,000 (estimate) | 54,331 logic cells at CIC order 3 from synthesis, without buffers; 78,409 standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -183,10 +183,10 @@ list, the own checks that pass on it (scan shift, four-state reset, gated
 flops, idle power, clock tree power, views, decap report, the stricter
 antenna reading), and CI (`.ci/run` in a fresh clone beside the locked
 limits, with CI=true, an empty HOME and only
-/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin on the path,
-pinned to 4 CPUs beside the layout run: de494b7, whose code and checks
-are those of 5491e6b but for records, the ECO's tie swap and the grid
-feed points, passed in 16 minutes, lock 3 of 3).
+/usr/local/bin:/usr/bin:/bin on the path,
+pinned to 4 CPUs: 6e28172, whose code and checks are this README's,
+passed in 13 minutes beside the kit's extra DRC rules, lock 3 of 3; de494b7
+passed in 16 minutes beside the layout run).
 
 `signoff/pending` holds two rows of the project's own checks:
 
