@@ -513,16 +513,14 @@ saturate run took 20 s on the clock bench's build and the mutant's build
 9 Coverage
 ==========
 
-All runs together reach the figures below in the sign-off run of section
-5, whose coverage check passed. On the RTL without the saturation flags
-they were 99.81% of lines (1,558 of 1,561) and 99.50% of branches (792 of
-796), and 99.36% and 98.99% before the overruns run was added.
+All runs together reach the figures below in the sign-off of run
+base-eco of 41e05cd (release 1.7), whose coverage check passed.
 
 =========  =======================  ======
 Measure    Covered                  Bar
 =========  =======================  ======
-lines      99.81% (1,570 of 1,573)  90%
-branches   99.50% (801 of 805)      90%
+lines      99.81% (1,588 of 1,591)  90%
+branches   99.51% (809 of 813)      90%
 =========  =======================  ======
 
 The points that no run reaches are listed below. None of them is excluded.
@@ -539,7 +537,7 @@ zsp_fft.sv:543 to 544      The flag behind the assertion write_back_before_read.
 zsp_sincos.sv:282          The default item of the quarter-wave table. Its index is the
                            low 8 angle bits or 256 minus them, so it stays within 0 to
                            256 and every value has its own item.
-zsp_regport.sv:250, then   WIN_LOST saturation at 0xFFFF. It can be reached from the
+zsp_regport.sv:276, then   WIN_LOST saturation at 0xFFFF. It can be reached from the
                            ports, but not within the run time (section 8).
 =========================  ==============================================================
 

@@ -156,7 +156,7 @@ revision E with the measured figure and the run that made it.
 | Lost samples, 8 windows at D = 16 | 0 | 0 | bench workload |
 | Lost samples, 2 windows at D = 4 | 0 | 0 | bench rate2x4 |
 | WIN_LOST saturation | 0xFFFF | 0xFFFF after 65,536 and 65,600 lost samples, 0 after its clear | `make lost-bench` in CI |
-| Coverage | 90% lines and branches | 99.81% lines, 99.51% branches | base-eco sign-off |
+| Coverage | 90% lines and branches | 99.81% lines (1,588 of 1,591), 99.51% branches (809 of 813) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20, survivors 21, 28, 33 and 103; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,109 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
 | CI | <= 25 minutes at 4 threads | 13 minutes in a fresh clone of 6e28172 and 16 minutes of de494b7 (4 CPUs, CI=true, empty HOME, beside other runs) | CI |
