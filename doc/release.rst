@@ -33,9 +33,11 @@ antenna reading pass on it. Two own checks fail and stand in
 signoff/pending: the crossing paths into clock-gate enables (up to 1.892
 ns against 0.5 ns, while every path between sinks is within 0.417 ns) and
 the spare distance (230.6 um against 200 um for one scan_in[6] repeater).
-The release is therefore delivered with those two items open, and it has
-not been rebuilt with one ``make signoff``. The kit's extra DRC rules had
-not finished on its GDS when this note was written.
+The kit's extra DRC rules found no marker on its GDS (``signoff run
+signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4``, ``PASS drc 3
+of 3 items passed`` in 6,136 s). The release is delivered with the two
+items of signoff/pending open, and it has not been rebuilt with one
+``make signoff``.
 
 2 Release 1.6, revision D
 ==========================

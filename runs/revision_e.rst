@@ -239,6 +239,8 @@ spare-check                    FAIL: 77 clusters of 20 cells, 21,794.6 um2, 77 r
 decap-report                   PASS: 73,400 cells, 3.228 nF, 11.72 times the edge's 275.4
                                pF; lowest tile 4.97; 2,572 removed by the ECO
 strict-antenna                 PASS: no marker, 1,509 s at 1 thread
+extra DRC rules                PASS: drc 3 of 3 items, no marker in any deck or part,
+                               6,136 s at 4 threads (zsp_extra.toml)
 clock-figures-bad              failed as expected on the placed copy and the slowed leaf
 =============================  ==========================================================
 
@@ -282,9 +284,6 @@ Decap (times the edge), lowest tile         11.65, 4.76                   11.72,
 - ``make signoff`` as one command on 5491e6b from an empty build folder.
   The stages ran as ``make views`` twice (the second from the ECO stage),
   and the sign-off and the own checks by hand on its result.
-- The kit's extra DRC rules on the GDS of run base-eco of 41e05cd were
-  started beside the sign-off and had not finished when this record was
-  written.
 - ``signoff run --release``, which admits no open item.
 - ``make lost-bench`` and the clock bench's bad case ran in CI, not on
   this run's RTL build by hand.

@@ -55,4 +55,4 @@ base-eco 212cf21,revision D (spares and decap),final,0.433,0.000,0.080,0.00%,0,1
 base-eco edfe49f,revision D (spares and decap),final,0.433,0.000,0.080,0.00%,0,1160679,"make signoff NUM_CORES=8 in a fresh clone from an empty build folder (flow inputs, views and pending of 97397eb): SIGNOFF PASS (31 passed, record 24 of 24, goals 9 of 9) in 4 h 31 min; figures equal run base-eco of 212cf21; views byte-equal; every own check passed; release run SIGNOFF PASS (31 passed, record 24 of 24); strict antenna no marker (3,160 s); extra rules not run again"
 base 22977de,revision E (interface repairs),grt,-0.39,,0.10,0.00%,,,"the flow's worst setup after repair at global-route parasitics; 63,131 decap_8 and 12,841 decap_4 (3.338 nF, 12.21 times); every crossing path between sinks within 0.384 ns, paths into clock-gate enables up to 1.876 ns"
 base-eco 22977de,revision E (interface repairs),eco,,,,,,,"ECO stopped: spare_r05_c17_low_1 partial in four extraction rounds, the router giving it the same path each time"
-base-eco 41e05cd,revision E (interface repairs),final,0.476,0.000,0.021,0.00%,0,1159253,"SIGNOFF PASS (30 passed) from 2322929 with --record; the tie net swapped its tielo and was whole at the next extraction; own checks pass but clock-figures (paths into clock-gate enables up to 1.892 ns) and spare-check (wire37472 230.6 um from a cluster), both in signoff/pending"
+base-eco 41e05cd,revision E (interface repairs),final,0.476,0.000,0.021,0.00%,0,1159253,"SIGNOFF PASS (30 passed) from 2322929 with --record; the tie net swapped its tielo and was whole at the next extraction; own checks pass but clock-figures (paths into clock-gate enables up to 1.892 ns) and spare-check (wire37472 230.6 um from a cluster), both in signoff/pending; the kit's extra DRC rules found no marker (6,136 s)"

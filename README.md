@@ -48,8 +48,9 @@ gate, while every path between sinks is within 0.417 ns), and the spare
 check (a scan_in[6] repeater 230.6 um from the nearest cluster against
 200 um). `make signoff` therefore ends with a failure, and the block is
 not signed off in full. It was not rerun as one command on this commit.
-The kit's extra DRC rules, the release gate of 1.6, were started on this
-GDS and had not finished when these figures were written.
+The kit's extra DRC rules, the release gate since 1.6, found no marker on
+this GDS (`signoff run signoff/zsp_extra.toml --only drc -D
+variant=base-eco -j 4`: `PASS drc 3 of 3 items passed` in 6,136 s).
 The run record is `runs/revision_e.rst`, the release note
 `doc/release.rst`. Every figure of revision E below comes from run
 base-eco of 41e05cd unless the table names another.
@@ -111,7 +112,7 @@ and the own checks.
 | Decap cells removed by the ECO | 2,852 | 2,572 | reported |
 | Static IR drop, worst rail | 1.06 mV | 1.10 mV | <= 3% |
 | Stricter antenna reading | no marker | no marker (1,509 s at one thread) | <= 200 |
-| Kit's extra DRC rules | no marker (8,888 s) | not finished when written | no marker |
+| Kit's extra DRC rules | no marker (8,888 s) | no marker (6,136 s) | no marker |
 
 ## Targets and measured results
 
@@ -147,7 +148,7 @@ revision E with the measured figure and the run that made it.
 | Spare registers | <= 85 | 77, each at 0 after reset, in no tree and no chain | base-eco |
 | Decap against the coincident edge | >= 10 times | 11.72 times (3.228 nF against 275.4 pF); lowest tile 4.97 times, reported | base-eco |
 | Decap removed by the ECO | reported | 2,572 | base-eco |
-| Kit's extra DRC rules on the release's GDS | no marker | not finished when written (started on this GDS at 4 threads; release 1.6's GDS: no marker in 8,888 s) | base-eco |
+| Kit's extra DRC rules on the release's GDS | no marker | no marker (6,136 s at 4 threads) | base-eco |
 | Stricter antenna reading | ratio <= 200 | no marker (`make strict-antenna`, 1,509 s at one thread) | base-eco |
 | Scan chains | 8, at most 915 flops | 8 chains of 915 or 916 flops, all shift in simulation | base-eco |
 | Four-state reset | no unknown control output | 0 failures; 77 spare registers at 0 | base-eco |
@@ -181,7 +182,7 @@ extraction check, the sign-off of run base-eco of 41e05cd (SIGNOFF PASS,
 30 passed, with the goals on power and area), the views with the spare
 list, the own checks that pass on it (scan shift, four-state reset, gated
 flops, idle power, clock tree power, views, decap report, the stricter
-antenna reading), and CI (`.ci/run` in a fresh clone beside the locked
+antenna reading), the kit's extra DRC rules on the GDS, and CI (`.ci/run` in a fresh clone beside the locked
 limits, with CI=true, an empty HOME and only
 /usr/local/bin:/usr/bin:/bin on the path,
 pinned to 4 CPUs: 6e28172, whose code and checks are this README's,
@@ -206,8 +207,6 @@ Open beside these:
 - Release 1.7 has not been rebuilt with one `make signoff` from an empty
   build folder; its stages ran as `make views` (twice at the ECO), the
   sign-off and the own checks by hand on the result.
-- The kit's extra DRC rules had not finished on the GDS of run base-eco of
-  41e05cd when this README was written.
 - The plan's figures of about 60 clusters, 960 cells and 15,200 um2 are
   not met: the region between the macros and its soft channels need 77
   clusters here (review G2 and G4), and each cluster holds five ties (G1).
