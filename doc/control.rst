@@ -25,13 +25,11 @@ Instance      Clock in           Enable                                      Dri
 ============  =================  ==========================================  =========================================
 cg_free_root  root               1                                           cg_free_unit
 cg_free_unit  cg_free_root       1                                           divider phase, idle control flop,
-                                                                             clk_in reset synchronizer
-cg_in         root               active or clk_in domain in reset            clk_in_root
-cg_div2       root               (c[0] and active) or clk_div2 in reset      clk_div2_root
-cg_div4       root               (c = 3) or clk_div4 in reset                clk_div4_root
-cg_sync_div2  clk_div2_root      1                                           clk_div2 reset synchronizer
-cg_sync_div4  clk_div4_root      1                                           clk_div4 reset synchronizer,
-                                                                             clk_div4 activity copy (idle_div4)
+                                                                             reset synchronizer
+cg_in         root               active or block in reset                    clk_in_root
+cg_div2       root               (c[0] and active) or block in reset         clk_div2_root
+cg_div4       root               (c = 3) or block in reset                   clk_div4_root
+cg_idle_div4  clk_div4_root      1                                           clk_div4 activity copy (idle_div4)
 ============  =================  ==========================================  =========================================
 
 Every other gate is a leaf gate and drives flops or one SRAM clock pin
@@ -87,13 +85,16 @@ The divided edges at R+2 and R+4 pass only while the datapath is active
 3 Reset release
 ===============
 
-rst_n itself clears only the two flops of each domain's zsp_reset_sync
-(sync_rst_in, sync_rst_div2 and sync_rst_div4 in zsp_clkgen). Their
-outputs rst_in_n, rst_div2_n and rst_div4_n fall with it while scan_en is
-low, and they clear asynchronously every flop of their domain that has a
-reset: the divider phase, the idle control flop and its clk_div4 copy, and
-in every unit the states, counters, valid and busy flags, pointers and
-registers, the flops that drive output ports included.
+rst_n itself clears only the two flops of the one zsp_reset_sync
+(sync_rst_in in zsp_clkgen, on the always-on branch of clk_in). Its output
+falls with rst_n while scan_en is low, and reaches the three domains as
+rst_in_n, rst_div2_n and rst_div4_n, one net under three names. It clears
+asynchronously every flop of the block that has a reset: the divider phase,
+the idle control flop and its clk_div4 copy, and in every unit the states,
+counters, valid and busy flags, pointers and registers, the flops that drive
+output ports included. The divided clocks are gated from clk_in, so the
+release reaches their flops as a path timed from a clk_in edge to their
+next edge.
 
 The flops in the table below have no reset. Each is loaded before it is
 read, under a valid flag, state or pointer that the reset clears, so no
@@ -127,22 +128,23 @@ zsp_accum       read_data_0, read_data_1
 zsp_xfifo       words, read only between the two pointers
 ==============  ============================================================
 
-Each domain's zsp_reset_sync is clocked from its own root gate through an
-always-enabled gate (the clk_in one from the always-on branch). While a
-domain is in reset its root gate is held fully open by the synchronizer
-output, which asserts with rst_n. The divided roots then carry
-every clk_in pulse, so all three synchronizers see the same edges, and all
-three domains are released together on the second clk_in edge after rst_n
-rises (edge R above). The divider leaves reset on the same edge, so the
-first clk_div2 edge follows two clk_in cycles later and the first clk_div4
-edge four cycles later. The release therefore keeps the full period of the
-divided clock that the constraints assume.
+While the block is in reset, every root gate is held fully open by the
+synchronizer output, which asserts with rst_n. The divided roots then carry
+every clk_in pulse, so the register port's request synchronizers on clk_div4
+follow reg_req through the reset (section 5.1). All three domains are
+released together on the second clk_in edge after rst_n rises (edge R
+above), by the one synchronizer. The divider leaves reset on the same edge,
+so the first clk_div2 edge follows two clk_in cycles later and the first
+clk_div4 edge four cycles later. The release therefore keeps the full
+period of the divided clock that the constraints assume. Every term of a
+root gate's enable (the divider phase, the idle control flop and the reset)
+is launched on clk_in, the clock of the gate.
 
 rst_n must be low for at least 16 clk_in cycles with clk_in running, as the
 interface specification states. The design needs less. A root gate opens in
 the first low phase of clk_in after rst_n falls, and the request
 synchronizer must then see two edges to follow reg_req, so 3 clk_in cycles
-are the least that clears every state. While scan_en is high every
+are the least that clears every state. While scan_en is high the
 synchronized reset is forced inactive after its last stage, so rst_n then
 clears only the synchronizer flops.
 
@@ -154,7 +156,7 @@ always-on branch and is cleared by rst_in_n. The block is idle while it is
 low. Its output drives cg_in, the activity term of cg_div2 and the SRAM
 pin gates of clk_in and clk_div2, and STATUS.idle reads its inverse.
 
-A copy of the flop on clk_div4 (idle_div4 behind cg_sync_div4, cleared by
+A copy of the flop on clk_div4 (idle_div4 behind cg_idle_div4, cleared by
 rst_div4_n) drives the accumulator's clk_div4 load enable and the gates of
 acc0 and acc1. That enable reaches several hundred flops, and taken
 straight from the clk_in flop it had one clk_in period (run clk-2-eco met
@@ -263,22 +265,37 @@ persists.
 ===================
 
 zsp_xfifo moves words between two of the clocks of the one root. Each side
-keeps a binary pointer one bit wider than the address and reads the other
-side's pointer directly, because every edge of either side is a clk_in edge
-and the paths are timed. The read data is a multiplexer on the word array,
-which is written on the write clock. DEPTH must be a power of two.
+keeps a binary pointer one bit wider than the address. The other side's
+pointer crosses as a timed path, because every edge of either side is a
+clk_in edge. The read data is a multiplexer on the word array, which is
+written on the write clock. DEPTH must be a power of two.
 
-The top level holds two of them.
+A side's flag (wr_ready, rd_valid) feeds the enables of clock gates on that
+side: the gates of the word array, and the user's gates of its stages. A
+clock gate takes its clock above the flops in the tree, so a flag made from
+the other side's pointer would end a crossing path at a gate's clock pin,
+earlier than the flops'. With WR_COPY (RD_COPY) set, the write
+(read) side therefore makes its flag from a copy of the other side's
+pointer taken on its own clock. The copy is one edge late, which delays a
+free slot or a new word by that edge and never lets a word be overwritten
+or read early. A writer that never writes while the FIFO is full (WR_COPY
+= 0) writes on wr_valid alone, and an assertion on wr_ready checks that it
+has room.
 
-==========  ==========================  ==========================  =====  =====
-Instance    Write side                  Read side                   Width  Depth
-==========  ==========================  ==========================  =====  =====
-decim_fifo  u_integrator, clk_in        u_comb, clk_div2            84     4
-lost_fifo   u_framebuf, clk_div2        u_regport, clk_div4         14     4
-==========  ==========================  ==========================  =====  =====
+==========================  ==========================  ==========================  =====  =====  =======  =======
+Instance                    Write side                  Read side                   Width  Depth  WR_COPY  RD_COPY
+==========================  ==========================  ==========================  =====  =====  =======  =======
+decim_fifo                  u_integrator, clk_in        u_comb, clk_div2            84     4      0        0
+lost_fifo                   u_framebuf, clk_div2        u_regport, clk_div4         14     4      0        0
+u_accum.power_fifo          u_fft, clk_div2             u_accum, clk_div4           46     4      1        1
+u_readout.readout_fifo      u_accum, clk_div4           u_readout, clk_in           45     16     1        1
+==========================  ==========================  ==========================  =====  =====  =======  =======
 
-Both readers are always ready. lost_fifo has no back-pressure, and an
-assertion at the top level checks that it always has room.
+The integrator and the frame buffers never write while full, and
+assertions in the integrator and at the top level check it. The comb and
+the register port take rd_valid into plain flops and are always ready. The
+FFT and the accumulator wait for wr_ready, and the accumulator and the
+readout gate their stages with rd_valid.
 
 7 Constraint notes
 ==================

@@ -61,7 +61,7 @@ reason = "a low of the request clears this flop at once and holds it until the n
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n asserts asynchronously and is released through one synchronizer per functional clock"
+reason = "rst_n asserts asynchronously and is released through one synchronizer on clk_in, whose output clears the flops of all three clocks of the one root"
 
 [[crossing]]
 scheme = "qualified"
@@ -72,4 +72,4 @@ reason = "bundled with reg_req: held by the processor until reg_ack and sampled 
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "while the chains shift, each synchronized reset is held inactive after its last stage, so rst_n reaches only the synchronizer flops"
+reason = "while the chains shift, the synchronized reset is held inactive after its last stage, so rst_n reaches only the synchronizer flops"

@@ -2,10 +2,11 @@
 """Places of the spare cell clusters over the standard-cell region.
 
 Reads the region written by spares.tcl (core, hard blockages and macros,
-soft channel blockages, logic cell centres) and writes one line per
-cluster: lattice row, lattice column, x, y. Clusters stand outside every
-blockage; the logic cells and every point of the soft channels, where
-later steps may still place cells, must lie within the reach of one.
+soft channel blockages, logic cell centres, pin routes) and writes one line
+per cluster: lattice row, lattice column, x, y. Clusters stand outside
+every blockage; the logic cells, every point of the soft channels and every
+point of the region on a pin's route, where later steps may still place
+cells, must lie within the reach of one.
 """
 
 import argparse
@@ -19,6 +20,7 @@ def read_region(path):
     blocked = []
     soft = []
     cells = []
+    routes = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -32,11 +34,14 @@ def read_region(path):
                 soft.append([float(value) for value in fields[1:5]])
             elif fields[0] == "cell":
                 cells.append((float(fields[1]), float(fields[2])))
+            elif fields[0] == "route":
+                routes.append([float(value) for value in fields[1:5]])
             else:
                 raise ValueError(f"spare plan: unknown line '{line.strip()}' in {path}")
     if core is None or not cells:
         raise ValueError(f"spare plan: {path} has no core or no logic cells")
-    return core, np.array(blocked).reshape(-1, 4), np.array(soft).reshape(-1, 4), np.array(cells)
+    return (core, np.array(blocked).reshape(-1, 4), np.array(soft).reshape(-1, 4), np.array(cells),
+            np.array(routes).reshape(-1, 4))
 
 
 def inside(x, y, core, blocked):
@@ -78,6 +83,19 @@ def lattice(core, blocked, bins, pitch, phase_x, phase_y):
                         continue
             places.append((row + 1, column + 1, float(x), float(y)))
     return places
+
+
+def route_points(routes, step=5.0):
+    """Points of both L-shaped paths of each route (pin to served cell),
+    every step along them."""
+    points = []
+    for px, py, cx, cy in routes:
+        for corner_x, corner_y in ((cx, py), (px, cy)):
+            for (ax, ay), (bx, by) in (((px, py), (corner_x, corner_y)), ((corner_x, corner_y), (cx, cy))):
+                count = int(max(abs(bx - ax), abs(by - ay)) / step) + 1
+                for t in np.linspace(0.0, 1.0, count + 1):
+                    points.append((ax + t * (bx - ax), ay + t * (by - ay)))
+    return np.unique(np.round(np.array(points).reshape(-1, 2) / step), axis=0) * step
 
 
 def cover(places, targets, candidates, reach):
@@ -141,7 +159,7 @@ def main():
     parser.add_argument("--phase-step", type=float, default=25.0)
     args = parser.parse_args()
 
-    core, hard, soft, cells = read_region(args.region)
+    core, hard, soft, cells, routes = read_region(args.region)
     blocked = np.concatenate([hard, soft])
     x0, y0, x1, y1 = core
     grid_x, grid_y = np.meshgrid(np.arange(x0 + 5.0, x1, 10.0), np.arange(y0 + 5.0, y1, 10.0))
@@ -161,10 +179,14 @@ def main():
         free = inside(px, py, core, hard)
         channel.append(np.stack([px[free], py[free]], axis=1))
     channel = np.concatenate(channel) if channel else np.zeros((0, 2))
+    # Points of the pin routes that lie in the region
+    on_route = route_points(routes) if len(routes) else np.zeros((0, 2))
+    on_route = on_route[inside(on_route[:, 0], on_route[:, 1], core, blocked)]
     targets = np.unique(np.floor(cells / 2.0), axis=0) * 2.0 + 1.0
-    targets = np.concatenate([targets, channel])
+    targets = np.concatenate([targets, channel, on_route])
     print(f"spare plan: region {len(bins) * 1e-4:.2f} mm2, {len(cells)} logic cells, "
-          f"{len(soft)} soft channels with {len(channel)} points")
+          f"{len(soft)} soft channels with {len(channel)} points, "
+          f"{len(routes)} pin routes with {len(on_route)} points in the region")
 
     # Each reach is planned as the lattice's own pitch, so that the lattice
     # covers itself, and the phase that needs the fewest clusters is kept.

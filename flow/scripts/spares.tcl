@@ -89,6 +89,9 @@ proc zsp_spare_places {work} {
     foreach box $soft {
         puts $handle "soft [zsp_spare_um [$box xMin]] [zsp_spare_um [$box yMin]] [zsp_spare_um [$box xMax]] [zsp_spare_um [$box yMax]]"
     }
+    foreach route [zsp_spare_port_routes $block] {
+        puts $handle "route [join $route]"
+    }
     close $handle
 
     set planner [file join [file dirname $::spare_script] spare_plan.py]
@@ -100,6 +103,66 @@ proc zsp_spare_places {work} {
     }
     close $handle
     return $places
+}
+
+# Repair buffers the long nets between a pin and the cells that it serves
+# after this step, and may put repeaters anywhere on their way, also where
+# the placement left the region empty (run base-eco of 41e05cd put a
+# scan_in[6] repeater 230.6 um from every cluster, in the empty region
+# between the south pins and the logic). Each signal pin's route is written
+# as the pin's place and the centre of each cell that it serves, through the
+# port buffer that the flow puts at the pin, for a pin that serves at most
+# spare_route_loads cells; a wider net is buffered as a tree among its loads.
+set ::spare_route_loads 16
+
+proc zsp_spare_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([zsp_spare_um [$box xMin]] + [zsp_spare_um [$box xMax]]) / 2}] \
+                 [expr {([zsp_spare_um [$box yMin]] + [zsp_spare_um [$box yMax]]) / 2}]]
+}
+
+proc zsp_spare_port_routes {block} {
+    set routes {}
+    set wide 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin [list [expr {([zsp_spare_um [$pin_box xMin]] + [zsp_spare_um [$pin_box xMax]]) / 2}] \
+                      [expr {([zsp_spare_um [$pin_box yMin]] + [zsp_spare_um [$pin_box yMax]]) / 2}]]
+        set served {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                # The port buffer: follow the net on its other side
+                foreach other [$inst getITerms] {
+                    if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"
+                            || [$other getNet] eq $net} {
+                        continue
+                    }
+                    foreach far [[$other getNet] getITerms] {
+                        if {[$far getInst] ne $inst} {
+                            lappend served [$far getInst]
+                        }
+                    }
+                }
+            } else {
+                lappend served $inst
+            }
+        }
+        if {[llength $served] > $::spare_route_loads} {
+            incr wide
+            continue
+        }
+        foreach inst $served {
+            lappend routes [concat $pin [zsp_spare_centre $inst]]
+        }
+    }
+    puts "spares: [llength $routes] pin routes written, $wide pins serve more than $::spare_route_loads cells"
+    return $routes
 }
 
 # --------------------------------------------------------------------------
