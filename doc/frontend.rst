@@ -115,7 +115,7 @@ awake.
 ------------------
 
 Each window has one hold register. It captures the sample of its channel
-while the window runs, with the round number and staging half of that
+(as written when the window started) while the window runs, with the round number and staging half of that
 sample, so two windows on one channel both capture it. Every cycle the
 lowest-numbered pending register is granted and its word is written to
 staging port A at address {half, window, round} on the next edge.
@@ -350,9 +350,12 @@ decided as follows.
 * The selector keeps each window's log2_r as it was when the window
   started, and the integrators and combs take it from there, because a
   disabled window runs to the end of its half and a new R written meanwhile
-  would change the number of samples its bursts move. A write of channel or
-  WIN_FREQ to a disabled window that still has data in the front end
-  changes only that window's last samples, which the back end discards.
+  would change the number of samples its bursts move. It keeps the channel
+  from the start too (run_channel), because the channel match enables the
+  clock gates of the hold registers, and a gate's enable is launched on the
+  gate's own clock. A write of WIN_FREQ to a disabled window that still has
+  data in the front end changes only that window's last samples, which the
+  back end discards; a write of channel changes none of them.
 * The FIFO to the combs carries the window and generation of each sample,
   and these tags become frm_window and frm_gen. The first-half flag reaches
   the combs with the schedule (half_first), because their exchange happens
