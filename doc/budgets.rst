@@ -304,7 +304,7 @@ compared with the first synthesis.
 ==============  =====  ===========  ==============================================
 Unit            Flops  Other cells  Main contents
 ==============  =====  ===========  ==============================================
-zsp_clkgen      10     60           divider, gates, reset synchronizers
+zsp_clkgen      7      60           divider, gates, reset synchronizer
 zsp_regport     610    2,300        8 x 65 window bits, interrupt, read mux
 zsp_selector    350    1,000        8 hold registers of 32 bits, half counter
 zsp_nco         80     2,300        phase adder, sine and cosine table

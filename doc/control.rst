@@ -331,5 +331,5 @@ reg_req keeps the request from overtaking the bundled data by more than the
 two synchronizer stages allow for.
 
 No scan chain may end on a synchronizer first stage. These are
-u_regport.request_sync.stage and the stage flop of each u_clkgen.sync_rst
-instance.
+u_regport.request_sync.stage, u_regport.low_sync.stage and
+u_clkgen.sync_rst_in.stage.

@@ -74,8 +74,8 @@ O6    With 8 windows enabled together,        minor     Samples before a window'
       samples each at start-up. Later rounds            (section 3, case 4), and an east-port
       kept no slack.                                    stall longer than one output-sample
                                                         period is stated to lose samples.
-L1    After power-on every window is off, so  serious   Every root gate is held open while its  resets, from idle with  passed
-      cg_in and cg_div2 are closed and the              domain is in reset.                     a register access in
+L1    After power-on every window is off, so  serious   Every root gate is held open while the  resets, from idle with  passed
+      cg_in and cg_div2 are closed and the              block is in reset.                      a register access in
       clk_div2 reset synchronizer never sees                                                    the first cycle after
       an edge. No port accepts a transfer                                                       release
       and reg_ack never rises.
@@ -83,7 +83,7 @@ L2    Disabling the last window during a      serious   Idle is entered only whe
       dump closed the clocks with spec_valid            has drained, the readout FIFO is empty  window disabled during
       high, so the packetizer took the same             and spec_valid is low.                  a dump with spec_ready
       word on every cycle.                                                                      low
-L3    A 0 shifted into the last stage of a    serious   Each synchronized reset is held         scan shift simulation   passed on full-5-eco, 8
+L3    A 0 shifted into the last stage of a    serious   The synchronized reset is held          scan shift simulation   passed on full-5-eco, 8
       reset synchronizer cleared its whole              inactive after its last stage while     through every chain     chains of 909 or 910
       domain, scan chains included.                     scan_en is high.                                                flops
 L4    The fault of O3, reached by a change    serious   As O3.                                  reconfig                passed

@@ -236,7 +236,14 @@ from ``flow/scripts/spare_plan.py``. The standard-cell region is the rows
 less every blockage (macro halos and channels, which a change on Metal2 to
 Metal4 cannot reach). The tree and repair may still place cells in the
 soft channels after this step, so every point of them (on a 5 um grid) is
-a place that a cluster must reach, as every logic cell is. Clusters stand on a staggered lattice whose rows lie
+a place that a cluster must reach, as every logic cell is. Repair also
+buffers the long nets between a pin and the cells that it serves, and may
+put a repeater where the placement left the region empty: run base-eco of
+41e05cd had a scan_in[6] repeater 230.6 um from every cluster, in the
+region between the south pins and fftbuf0's halo. Every point of the
+region on the two L-shaped paths from each signal pin to each cell that it
+serves (through the port buffer at the pin, for pins that serve at most 16
+cells) is therefore a place to reach too, on a 5 um grid. Clusters stand on a staggered lattice whose rows lie
 one reach apart and whose clusters lie two reaches apart along a row, with
 alternate rows offset by one reach, so that no point lies farther than the
 reach from a cluster (Manhattan). A lattice point outside the region moves

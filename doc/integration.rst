@@ -49,7 +49,7 @@ reg_*          42 in,       North  Metal2  x 637.82 to 710.02      15 ns inside 
                34 out                                              and register to pin (section 5)
 clk_in         1 in         South  Metal2  x 1,588.65 to 1,588.95  8.333 ns period (120 MHz)
 scan_clk       1 in         South  Metal2  x 1,577.66 to 1,577.86  40 ns period (25 MHz), shift mode only
-rst_n          1 in         South  Metal2  x 1,618.94 to 1,619.14  8.333 ns pin to each reset synchronizer
+rst_n          1 in         South  Metal2  x 1,618.94 to 1,619.14  8.333 ns pin to the reset synchronizer
 scan_en        1 in         South  Metal2  x 1,582.46 to 1,582.66  none, static mode pin
 scan_in[7:0]   8 in         South  Metal2  x 1,570.94 to 2,292.10  10 ns max, 0.0 ns min on scan_clk
 scan_out[7:0]  8 out        South  Metal2  x 1,571.90 to 2,291.14  10 ns max, 0.0 ns min on scan_clk
@@ -161,7 +161,7 @@ their contents through a reset, and nothing depends on them afterwards.
 scan_en is a static mode pin. With scan_en at 1 the block is in shift mode,
 every flop is clocked by scan_clk, the 8 chains run from scan_in[i] to
 scan_out[i] and every SRAM is disabled. rst_n must be high while the chains
-shift, because it clears the flops of the reset synchronizers, which are in
+shift, because it clears the flops of the reset synchronizer, which are in
 the chains. With scan_en at 0 the block is in func mode and scan_out is 0, since each
 chain ends in an AND with scan_en ahead of its port. The chains are
 stitched by placement, one vertical stripe of the core each, chain 0 at the

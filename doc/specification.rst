@@ -181,9 +181,10 @@ the idle control flop on clk_div4, so the enable tree has a clk_div4
 period. The
 divider phase flops, the idle control flop and the clk_in reset
 synchronizer are clocked through cg_free_root and cg_free_unit, two
-always-enabled gates at the root. The reset synchronizers of the divided
-clocks, the clk_div4 activity copy and the register port's flops without
-a load enable sit behind always-enabled leaf gates on their trunks.
+always-enabled gates at the root. That one reset synchronizer releases
+the flops of all three clocks. The clk_div4 activity copy and the register
+port's flops without a load enable sit behind always-enabled leaf gates on
+their trunks.
 
 The trunks are built by the tree builder with the leaf gates as its sinks.
 Gate copies whose flops are more than 0.1 ns early against their clock get

@@ -182,7 +182,15 @@ def main():
     # Points of the pin routes that lie in the region
     on_route = route_points(routes) if len(routes) else np.zeros((0, 2))
     on_route = on_route[inside(on_route[:, 0], on_route[:, 1], core, blocked)]
+    # A cell that global placement left on a blockage is taken at the nearest
+    # point of the region, where legalization moves it.
     targets = np.unique(np.floor(cells / 2.0), axis=0) * 2.0 + 1.0
+    stray = ~inside(targets[:, 0], targets[:, 1], core, blocked)
+    for index in np.flatnonzero(stray):
+        distance = np.abs(bins[:, 0] - targets[index, 0]) + np.abs(bins[:, 1] - targets[index, 1])
+        targets[index] = bins[int(np.argmin(distance))]
+    if stray.any():
+        print(f"spare plan: {int(stray.sum())} logic cells on a blockage taken at the nearest point of the region")
     targets = np.concatenate([targets, channel, on_route])
     print(f"spare plan: region {len(bins) * 1e-4:.2f} mm2, {len(cells)} logic cells, "
           f"{len(soft)} soft channels with {len(channel)} points, "
