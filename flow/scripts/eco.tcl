@@ -205,6 +205,144 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $drivers] drivers of SRAM inputs strengthened, $outputs SRAM outputs buffered at the pin"
 
+# --------------------------------------------------------------------------
+# Clock gates with an enable from another clock
+# --------------------------------------------------------------------------
+
+# A path from a flop of one clock into the enable of a clock gate of
+# another clock ends at the gate's clock pin, which stands above the gate's
+# flops in the tree, and the crossing target of 0.5 ns holds for it. On the
+# routed database of run base of 0d812bd the gates of the selector's window
+# copies, whose enable is the window start decided from the register
+# port's configuration on clk_div4, read their clock pins 0.513 ns before
+# the latest such flop at the slow corner (make clock-figures). A gate whose
+# clock pin is more than zsp_cross_gate_limit before a launch flop of
+# another clock gets sg13g2_buf_1 cells in front of its clock pin, as the
+# leaf balance of the tree stage does (about 0.15 ns each), as many as bring
+# it within the limit, provided that its latest flop stays within
+# zsp_cross_gate_growth of its clock's latest sink, so that insertion delay
+# and skew grow by no more than that. The limit leaves 0.1 ns of the target
+# for the sign-off's own extraction.
+set ::zsp_cross_gate_limit  0.40e-9
+set ::zsp_cross_gate_step   0.15e-9
+set ::zsp_cross_gate_growth 0.10e-9
+set ::zsp_cross_gate_cell   sg13g2_buf_1
+
+# Latest rising arrival of a functional clock at a pin, at the slow corner
+proc zsp_eco_clock_arrival {pin} {
+    set result {}
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            lassign [$path tag] index scene side clock edge kind
+            if {$kind eq "(clock" && $scene eq "slow" && $clock ne "scan_clk"} {
+                set arrival [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+                if {$result eq "" || $arrival > [lindex $result 1]} {
+                    set result [list $clock $arrival]
+                }
+            }
+        }
+        $paths finish
+    }
+    return $result
+}
+
+# Clock pins of the sinks below a leaf gate: its own loads and the loads of
+# the buffers that it drives
+proc zsp_eco_gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set buffer_out [[$iterm getInst] findITerm X]
+        if {$buffer_out eq "NULL"} {
+            lappend sinks $iterm
+            continue
+        }
+        foreach sink [[$buffer_out getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend sinks $sink
+            }
+        }
+    }
+    return [lmap sink $sinks {get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]}]
+}
+
+proc zsp_eco_cross_gates {} {
+    set block [ord::get_db_block]
+    sta::find_timing_cmd 1
+    set latest {}
+    foreach pin [all_registers -clock_pins] {
+        set arrival [zsp_eco_clock_arrival $pin]
+        if {$arrival eq ""} {
+            continue
+        }
+        lassign $arrival clock time
+        if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
+            dict set latest $clock $time
+        }
+    }
+    set gates 0
+    set cells 0
+    set held {}
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$gate getName]]} {
+            continue
+        }
+        set own [zsp_eco_clock_arrival [get_pins [$gate getName]/CLK]]
+        if {$own eq ""} {
+            continue
+        }
+        lassign $own clock gate_time
+        set earliest_launch ""
+        foreach start [get_fanin -to [get_pins [$gate getName]/GATE] -flat -startpoints_only -trace_arcs enabled] {
+            set launch [zsp_eco_clock_arrival $start]
+            if {$launch eq "" || [lindex $launch 0] eq $clock} {
+                continue
+            }
+            if {$earliest_launch eq "" || [lindex $launch 1] > $earliest_launch} {
+                set earliest_launch [lindex $launch 1]
+            }
+        }
+        if {$earliest_launch eq ""} {
+            continue
+        }
+        set gap [expr {$earliest_launch - $gate_time - $::zsp_cross_gate_limit}]
+        if {$gap <= 0} {
+            continue
+        }
+        set count [expr {int(ceil($gap / $::zsp_cross_gate_step))}]
+        set sink_time 0.0
+        foreach sink [zsp_eco_gate_sinks $gate] {
+            set arrival [zsp_eco_clock_arrival $sink]
+            if {$arrival ne "" && [lindex $arrival 1] > $sink_time} {
+                set sink_time [lindex $arrival 1]
+            }
+        }
+        if {$sink_time + $count * $::zsp_cross_gate_step > [dict get $latest $clock] + $::zsp_cross_gate_growth} {
+            lappend held [format "%s (%.3f ns)" [$gate getName] [expr {($earliest_launch - $gate_time) * 1e9}]]
+            continue
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            set name "[$gate getName]_cross$index"
+            insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::zsp_cross_gate_cell \
+                -buffer_name $name -net_name "${name}_clock"
+            incr cells
+        }
+        puts [format "eco: clock gate %s (%s) %.3f ns before a launch flop of another clock, %d cells in front" \
+            [$gate getName] $clock [expr {($earliest_launch - $gate_time) * 1e9}] $count]
+        incr gates
+    }
+    puts "eco: $gates clock gates with an enable from another clock delayed by $cells cells"
+    if {[llength $held] > 0} {
+        puts "eco: [llength $held] such gates left, since their flops would pass their clock's latest sink by more than [expr {$::zsp_cross_gate_growth * 1e9}] ns: [join $held {, }]"
+    }
+}
+
+zsp_eco_cross_gates
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # No delay cell goes on a path with less than 1 ns of setup slack at the
