@@ -142,9 +142,9 @@ set_false_path -hold -to $bundled_outputs
 # --------------------------------------------------------------------------
 
 set_input_delay 0.0 -clock clk_in [get_ports rst_n]
-# rst_n asserts asynchronously and is released through one synchronizer per
-# functional clock, so its release edge has no clock relation. The bound keeps
-# the release spread between the three synchronizers below one clk_in cycle.
+# rst_n asserts asynchronously and is released through one synchronizer on
+# the always-on branch of clk_in, so its release edge has no clock relation.
+# The bound keeps its wire within one clk_in cycle.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous reset edge has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -111,7 +111,7 @@ set_max_delay 15.0 -ignore_clock_latency -to $bundled_outputs
 set_false_path -hold -to $bundled_outputs
 
 set_input_delay 0.0 -clock scan_clk [get_ports rst_n]
-# rst_n reaches only the reset synchronizers while the chains shift.
+# rst_n reaches only the reset synchronizer while the chains shift.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous reset edge has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
