@@ -53,6 +53,137 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
+# Shared reset ties
+# --------------------------------------------------------------------------
+
+# Every flop of the kit has a reset pin, and the flow ties the pin of each
+# flop without a reset to a tiehi cell of its own. In run base-eco of
+# 5ebb873 these were 5,368 of the 6,160 sg13g2_tiehi (7.26 um2 each), and the
+# sign-off read a cell area of 1,179,008 um2 against the goal of 1,170,000
+# um2. A tie may drive up to eight pins (Liberty's fanout limit), so each
+# such flop is joined to the tie of a flop within zsp_tie_reach, with at
+# most zsp_tie_share pins on one tie, and the ties left without a load are
+# removed with their nets, as are the tie cells that drive nothing. The
+# ties that stay get their wires destroyed, so that the router takes their
+# new pins.
+set ::zsp_tie_share 4
+set ::zsp_tie_reach 20.0
+
+proc zsp_share_reset_ties {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ties {}
+    set idle {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni {sg13g2_tiehi sg13g2_tielo} || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set out [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+        set net [$out getNet]
+        set loads {}
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $out} {
+                    lappend loads $iterm
+                }
+            }
+        }
+        if {[llength $loads] == 0 && ($net eq "NULL" || [llength [$net getBTerms]] == 0)} {
+            lappend idle $inst
+            continue
+        }
+        if {$master ne "sg13g2_tiehi" || [llength $loads] != 1
+                || [[[lindex $loads 0] getMTerm] getName] ne "RESET_B"} {
+            continue
+        }
+        set box [[[lindex $loads 0] getInst] getBBox]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        lappend ties [list $inst $net [lindex $loads 0] $x $y]
+    }
+
+    # Buckets of one reach, then nearest first from each kept tie
+    set reach $::zsp_tie_reach
+    array set bucket {}
+    set index 0
+    foreach tie $ties {
+        lassign $tie inst net load x y
+        lappend bucket([expr {int(floor($x / $reach))}],[expr {int(floor($y / $reach))}]) $index
+        incr index
+    }
+    set order [lsort -command {apply {{a b} {
+        set c [expr {[lindex $a 4] < [lindex $b 4] ? -1 : ([lindex $a 4] > [lindex $b 4] ? 1 : 0)}]
+        if {$c == 0} {
+            set c [expr {[lindex $a 3] < [lindex $b 3] ? -1 : ([lindex $a 3] > [lindex $b 3] ? 1 : 0)}]
+        }
+        return $c
+    }}} [lmap tie $ties {list {*}$tie [incr position]}]]
+    set used [lrepeat [llength $ties] 0]
+    set kept 0
+    set removed 0
+    foreach entry $order {
+        set me [expr {[lindex $entry 5] - 1}]
+        if {[lindex $used $me]} {
+            continue
+        }
+        lset used $me 1
+        incr kept
+        lassign [lindex $ties $me] keep_inst keep_net keep_load x y
+        set gx [expr {int(floor($x / $reach))}]
+        set gy [expr {int(floor($y / $reach))}]
+        set candidates {}
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [expr {$gx + $dx}],[expr {$gy + $dy}]
+                if {![info exists bucket($key)]} {
+                    continue
+                }
+                foreach other $bucket($key) {
+                    if {[lindex $used $other]} {
+                        continue
+                    }
+                    lassign [lindex $ties $other] - - - ox oy
+                    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                    if {$distance <= $reach} {
+                        lappend candidates [list $distance $other]
+                    }
+                }
+            }
+        }
+        set joined 0
+        foreach candidate [lsort -real -index 0 $candidates] {
+            if {$joined >= $::zsp_tie_share - 1} {
+                break
+            }
+            set other [lindex $candidate 1]
+            lset used $other 1
+            lassign [lindex $ties $other] other_inst other_net other_load
+            $other_load disconnect
+            $other_load connect $keep_net
+            odb::dbInst_destroy $other_inst
+            odb::dbNet_destroy $other_net
+            incr joined
+            incr removed
+        }
+        if {$joined > 0 && [$keep_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$keep_net getWire]
+        }
+    }
+    foreach inst $idle {
+        set master [[$inst getMaster] getName]
+        set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "eco: [llength $ties] reset ties, $removed joined to a tie within $reach um (at most $::zsp_tie_share pins each), $kept left; [llength $idle] tie cells without a load removed"
+}
+
+zsp_share_reset_ties
+
+# --------------------------------------------------------------------------
 # Clock and port drivers
 # --------------------------------------------------------------------------
 
