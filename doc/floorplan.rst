@@ -251,12 +251,15 @@ to the nearest point of the region within 0.6 reach, clusters are added
 where a logic cell is left farther, and a cluster whose logic cells are all
 reached by others is dropped. The planner takes a reach of 190 um, which
 leaves 10 um of the 200 um limit for legalization, and the lattice phase
-(in steps of 25 um) that needs the fewest clusters. On the global
-placement of the block that gives 80 clusters (run base of 212cf21): 65 of
-84 lattice points and 15 added ones, 1,600 cells and 22,643.7 um2. Without
-the soft channels among the places to reach, the same placement needed 76
-(runs 1770750 and 899bab3), and two repeaters that repair later put into
-the foot of a channel were left 385 um from a cluster.
+(in steps of 25 um) that needs the fewest clusters. A logic cell that
+global placement left on a blockage counts at the nearest point of the
+region, where legalization moves it. On the global placement of run base
+of 0d812bd this gives 77 clusters: 66 of 88 lattice points and 11 added
+ones, 1,540 cells, with 334 pin routes and 1,498 cells moved off
+blockages. Run base of 212cf21 had 80 without the pin routes, and without
+the soft channels among the places to reach the placements of runs 1770750
+and 899bab3 needed 76, and two repeaters that repair later put into the
+foot of a channel were left 385 um from a cluster.
 
 8.2 Decap cells
 ---------------

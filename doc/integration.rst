@@ -31,8 +31,8 @@ leave on the east edge at the spine. The register port is placed at the
 north edge above the combs and FIR, and the clocks, reset and scan pins
 share the south edge at the gap between macro columns 2 and 3. The pin
 groups are listed below with their positions in the LEF view of run
-base-eco of 41e05cd, whose signal pins have the layers and rectangles of
-release 1.6's. A span gives the lowest and highest coordinate of the group's
+base-eco of 5467f3b, whose signal pins have the layers and rectangles of
+release 1.7's. A span gives the lowest and highest coordinate of the group's
 pin shapes along its edge, from the die origin at the lower left corner
 (x on the north and south edges, y on the west and east edges). The budget
 is the outside part of a clocked port's delay, counted from the common edge
@@ -92,8 +92,8 @@ Every port on clk_in is timed on rising edges.
 The port budgets of the block count from the mean arrival of clk_in at its
 own port registers, not from the clk_in pin. That arrival is the block's
 insertion delay after the pin edge, at most 2.7 ns at the slow corner by the
-specification and 2.29 ns in run base-eco of 41e05cd (the mean arrival at
-the clk_in registers at max RC; 0.98 ns at the fast corner). The Liberty views carry the figure of
+specification and 2.27 ns in run base-eco of 5467f3b (the mean arrival at
+the clk_in registers at max RC; 0.97 ns at the fast corner). The Liberty views carry the figure of
 each corner. The chip should therefore
 clock the filterbank and the packetizer so that their registers see the edge
 when the block's port registers do, by driving the block's clk_in pin
@@ -148,8 +148,9 @@ next one, and a low of any length counts, down to half a clk_in cycle.
 =======
 
 rst_n is asynchronous and active low. It must be low for at least 16 clk_in
-cycles with clk_in running. Its release is synchronized inside the block for
-each of the three clocks, so the chip need not align it to clk_in. All three
+cycles with clk_in running. Its release is synchronized inside the block by
+one synchronizer on clk_in, which releases all three clocks' flops, so the
+chip need not align it to clk_in. All three
 domains leave reset on the second rising edge of clk_in after rst_n rises.
 Until then smp_valid is ignored, spec_valid is low and reg_ack is low. The three clock
 domains share rst_n, and none of them can be reset alone. The SRAMs keep
@@ -165,8 +166,8 @@ shift, because it clears the flops of the reset synchronizer, which are in
 the chains. With scan_en at 0 the block is in func mode and scan_out is 0, since each
 chain ends in an AND with scan_en ahead of its port. The chains are
 stitched by placement, one vertical stripe of the core each, chain 0 at the
-west edge. In run base-eco of 41e05cd chains 2, 5 and 7 hold 916 flops and
-the others 915, 7,323 in all, and none ends on a synchronizer's first stage. A shift through every chain
+west edge. In run base-eco of 5467f3b chain 0 holds 920 flops and the
+others 921, 7,367 in all, and none ends on a synchronizer's first stage. A shift through every chain
 of the final netlist is simulated by ``make scan-sim``.
 
 zsp_shift.sdc holds scan_en at 1 by case analysis and also disables the
@@ -197,7 +198,7 @@ Field  Contents
 =====  ==============================================================
 
 The scan_out[i] line carries the same mark when the chain as a whole
-inverts. No flop or chain of run base-eco of 41e05cd is inverted, and every flop
+inverts. No flop or chain of run base-eco of 5467f3b is inverted, and every flop
 feeds the next through Q. ``make views-check`` walks each file through
 zsp.v in shift mode. It fails unless every line leads to the next, there
 are exactly 8 files, and every scan flop of the netlist is listed.
@@ -225,17 +226,17 @@ against minimums of 35% (25% on the top metals), so the chip must fill
 inside the block's outline too (runs/extra_drc.rst). The block's
 extraction and timing hold no fill, so that fill adds wire capacitance
 which the sign-off did not see. The sign-off passes on
-the delivered layout (SIGNOFF PASS on run base-eco of 41e05cd). Two of
-the project's own checks stand open, the crossing paths into clock-gate
-enables and the distance of one repeater from the spare cells
-(signoff/pending), and the README lists them with the other open items.
+the delivered layout (SIGNOFF PASS on run base-eco of 5467f3b). One of
+the project's own checks stands open, the distance of one repeater from
+the spare cells (signoff/pending), and the README lists it with the other
+open items.
 
 9 Measured figures
 ==================
 
 The figures of the routed block that matter at the top are given below.
 The clock figures come from ``make clock-figures`` on run base-eco of
-commit 41e05cd (release 1.7) with its extraction at max RC for the slow
+commit 5467f3b (release 1.8) with its extraction at max RC for the slow
 corner and min RC for the fast one, and the others from the sign-off of
 the same run, at the slow corner unless noted. The README gives every target with its run.
 
@@ -243,23 +244,23 @@ the same run, at the slow corner unless noted. The README gives every target wit
 Figure                              Value
 ==================================  ==========================================
 Die                                 3,160.80 x 2,245.32 um (7.10 mm2)
-Standard cells                      78,409 without fill, decap and diodes,
-                                    1.159 mm2
-Utilization, cells and macros       57.0% of the core (outline sized at 52%)
-clk_in insertion delay              2.286 ns mean, 2.499 ns latest sink
-clk_div2 insertion delay            2.379 ns mean, 2.531 ns latest sink
-clk_div4 insertion delay            2.245 ns mean, 2.443 ns latest sink
-Insertion delay at the fast corner  0.98, 1.01 and 0.96 ns mean
-Skew within a clock                 0.445, 0.355 and 0.364 ns
-Workload power                      40.67 mW, 10.04 mW of it in the clock
-                                    tree and 12.23 mW in the macros
-Idle standard-cell power            2.02 mW, 6.46% of the workload's
-Static IR drop                      1.10 mV (0.09%) of the 3% share, VDD
+Standard cells                      76,406 (the sign-off's placed_cells),
+                                    1.155 mm2 of cell area
+Utilization, cells and macros       56.9% of the core (outline sized at 52%)
+clk_in insertion delay              2.274 ns mean, 2.489 ns latest sink
+clk_div2 insertion delay            2.402 ns mean, 2.589 ns latest sink
+clk_div4 insertion delay            2.287 ns mean, 2.383 ns latest sink
+Insertion delay at the fast corner  0.97, 1.02 and 0.97 ns mean
+Skew within a clock                 0.368, 0.371 and 0.262 ns
+Workload power                      41.14 mW, 10.24 mW of it in the clock
+                                    tree and 12.24 mW in the macros
+Idle standard-cell power            2.14 mW, 6.72% of the workload's
+Static IR drop                      0.98 mV (0.08%) of the 3% share, VDD
 ==================================  ==========================================
 
 Every flop and SRAM clock pin sits behind a root gate at the spine, a
-trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 919 copies) and
-one leaf buffer on a leaf net (1,730 leaf nets). The buffers
+trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 966 copies) and
+one leaf buffer on a leaf net (1,753 leaf nets). The buffers
 below a closed leaf gate do not toggle. The block's clock input sees the
 scan clock mux only, so the chip's tree drives one pin per clock port as
 before.
@@ -269,17 +270,19 @@ difference between a launch and a capture sink of the crossing's paths,
 and the worst setup slack of those paths at the slow corner and hold slack
 at the fast corner. A negative difference means that the capture sink is
 clocked earlier. Every other path between sinks of two clocks is within
-0.256 ns. The paths that end at a clock gate's enable reach up to 1.892 ns
-at the gate's clock pin (the clk_div2 root gate, from its domain's reset
-synchronizer), and their gating checks are met.
+0.258 ns. The paths that end at a clock gate's enable, judged at the
+gate's clock pin, are within 0.413 ns (the gates of the selector's window
+copies, whose enable is the window start decided from the register port's
+configuration); the ECO put one buffer in front of the clock pin of eight
+such gates.
 
 =============================  =======  ===========  ==========
 Crossing                       Diff     Setup slow   Hold fast
 =============================  =======  ===========  ==========
-configuration into the NCO     0.189    5.577        0.247
-integrators to combs           0.205    1.999        0.127
-FFT unload to the accumulator  -0.272   1.559        0.177
-accumulator to readout         0.417    0.845        0.145
+configuration into the NCO     0.154    4.872        0.280
+integrators to combs           0.225    2.043        0.181
+FFT unload to the accumulator  -0.309   1.634        0.167
+accumulator to readout         0.257    1.065        0.162
 =============================  =======  ===========  ==========
 
 All figures are in ns. The crossing limit is 0.5 ns. A chip tree that
@@ -440,25 +443,25 @@ netlist with the buffer ahead of reg_ack fed a constant.
 10.4 Results
 ------------
 
-The views of release 1.7, written from run base-eco of 41e05cd by ``make
+The views of release 1.8, written from run base-eco of 5467f3b by ``make
 views``, read back with the worst slacks below (``make views-check``), for
 each port group against its budget on the Liberty view.
 
 ===========  =========  ========  =========  =========
 Ports        Check      Clock     Slow (ns)  Fast (ns)
 ===========  =========  ========  =========  =========
-smp_*        setup      clk_in    +2.850     +3.752
-smp_*        hold       clk_in    +0.456     +0.299
-spec_ready   setup      clk_in    +0.860     +2.857
-spec_ready   hold       clk_in    +1.615     +0.528
-spec_*       setup      clk_in    +1.686     +2.810
-spec_*       hold       clk_in    +0.539     +0.205
-reg_*        bound      clk_in    +2.561     +10.379
-rst_n        recovery   clk_in    +7.595     +8.042
-scan_in      setup      scan_clk  +26.387    +27.882
-scan_in      hold       scan_clk  +1.017     +0.365
-scan_out     setup      scan_clk  +26.715    +28.029
-scan_out     hold       scan_clk  +1.152     +0.415
+smp_*        setup      clk_in    +2.598     +3.659
+smp_*        hold       clk_in    +0.501     +0.314
+spec_ready   setup      clk_in    +2.064     +3.233
+spec_ready   hold       clk_in    +0.934     +0.266
+spec_*       setup      clk_in    +2.163     +2.981
+spec_*       hold       clk_in    +0.509     +0.203
+reg_*        bound      clk_in    +2.658     +10.334
+rst_n        recovery   clk_in    +7.722     +8.098
+scan_in      setup      scan_clk  +26.172    +27.793
+scan_in      hold       scan_clk  +1.018     +0.389
+scan_out     setup      scan_clk  +26.474    +27.918
+scan_out     hold       scan_clk  +0.920     +0.359
 ===========  =========  ========  =========  =========
 
 The input slacks count from the pin, without the constraints' buf_4 delay
@@ -504,19 +507,19 @@ tenth.
 ------------------
 
 The block's figures from ``make decap-report`` on run base-eco of
-commit 41e05cd are given below, with the power of that run's
+commit 5467f3b are given below, with the power of that run's
 sign-off.
 
 =====================================  ==========================================
 Figure                                 Value
 =====================================  ==========================================
-sg13g2_decap_8                         61,094 cells, 2,932.3 pF
-sg13g2_decap_4                         12,306 cells, 295.3 pF
-Decap capacitance                      3.228 nF
-P_in, P_div2, P_div4                   13.43, 12.83 and 2.13 mW
-Switched capacitance of the edge, C    275.4 pF
-Decap against C                        11.72 times (at least 10)
-Decap cells removed by the ECO         2,572 for 804 new or resized cells
+sg13g2_decap_8                         61,315 cells, 2,942.9 pF
+sg13g2_decap_4                         12,671 cells, 304.1 pF
+Decap capacitance                      3.247 nF
+P_in + 2 P_div2 + 4 P_div4             48.54 mW
+Switched capacitance of the edge, C    280.9 pF
+Decap against C                        11.56 times (at least 10)
+Decap cells removed by the ECO         2,174 for 676 new or resized cells
 =====================================  ==========================================
 
 11.2 Figures by region
@@ -533,26 +536,26 @@ region's standard-cell power at the workload, and a region with less than
 ==============================  ============  ============  ==========  ===============  =====  ==========
 Region                          x (um)        y (um)        Decap (pF)  Edge share (pF)  Ratio  Power (mW)
 ==============================  ============  ============  ==========  ===============  =====  ==========
-column 1, staging to state_cic  0 to 721      227 to 907    708.1       49.0             14.4   8.45
-column 1, above state_fir       0 to 721      1192 to 2245  698.8       68.5             10.2   5.91
-channel 1 to 2                  721 to 776    0 to 2245     104.9       10.0             10.5   1.10
-column 2, frame0 to frame1      776 to 1561   634 to 1610   890.6       84.9             10.5   8.16
-channel 2 to 3                  1561 to 1617  0 to 2245     54.9        4.0              13.6   0.38
-column 3, below fftbuf0         1617 to 2302  0 to 423      6.2         0.0              -      0.00
-column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   437.2       38.4             11.4   3.30
-column 3, above fftbuf1         1617 to 2302  1822 to 2245  1.9         0.0              -      0.00
-channel 3 to 4                  2302 to 2358  0 to 2245     31.6        1.7              18.7   0.15
-column 4, acc0 to acc1          2358 to 3161  634 to 1610   293.4       18.8             15.6   0.93
-block                           -             -             3227.6      275.4            11.7   28.38
+column 1, staging to state_cic  0 to 721      227 to 907    704.1       50.2             14.0   8.66
+column 1, above state_fir       0 to 721      1192 to 2245  663.9       64.7             10.3   5.59
+channel 1 to 2                  721 to 776    0 to 2245     103.3       8.9              11.6   1.06
+column 2, frame0 to frame1      776 to 1561   634 to 1610   860.3       85.2             10.1   8.25
+channel 2 to 3                  1561 to 1617  0 to 2245     50.7        6.1              8.3    0.45
+column 3, below fftbuf0         1617 to 2302  0 to 423      4.4         0.0              -      0.00
+column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   511.7       42.9             11.9   3.64
+column 3, above fftbuf1         1617 to 2302  1822 to 2245  2.7         0.0              -      0.00
+channel 3 to 4                  2302 to 2358  0 to 2245     31.0        1.4              21.6   0.12
+column 4, acc0 to acc1          2358 to 3161  634 to 1610   314.9       21.5             14.6   1.09
+block                           -             -             3247.0      280.9            11.6   28.85
 ==============================  ============  ============  ==========  ===============  =====  ==========
 
 Each 250 um tile is reported in the same way (build/decap/tiles.tsv), and
 the tiles are not held to the limit of 10. A tile whose need passes its 80%
 share of free sites has the rest of its need placed in the tiles up to four
 tiles away, so a hot tile draws on the decap of its neighbours through the
-rails. In run base-eco of 41e05cd, 55 tiles hold at least 0.1% of C. The
-lowest is tile 3,4 (x 750 to 1,000 um, y 1,000 to 1,250 um) at 4.97
-times, and 23 other tiles are below 10 times and hold 55.7% of C.
+rails. In run base-eco of 5467f3b, 51 tiles hold at least 0.1% of C. The
+lowest is tile 1,4 (x 250 to 500 um, y 1,000 to 1,250 um) at 4.19
+times, and 24 other tiles are below 10 times and hold 59.4% of C.
 
 12 Spare cells
 ==============
@@ -566,9 +569,9 @@ sg13g2_nand3_1, sg13g2_a21oi_2, sg13g2_o21ai_1, sg13g2_mux2_2,
 sg13g2_xor2_1, sg13g2_buf_4, sg13g2_slgcp_1 and sg13g2_sdfrbp_1, five
 sg13g2_tielo and one sg13g2_tiehi. No cluster stands in a channel or a
 macro halo. Every logic cell but one lies within 200 um (Manhattan) of a
-cluster's centre. The exception is wire37472, a repeater of the scan_in[6]
-path at (1609.4, 177.7) um in the channel north of the south pins, 230.6
-um from cluster spare_r03_c09.
+cluster's centre. The exception is wire35603, a repeater on acc1's read
+data rdata[9] at (2509.9, 1427.0) um between acc0 and acc1, 291.8 um from
+cluster spare_r07_c15.
 
 .. image:: images/spares.png
 

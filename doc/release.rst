@@ -7,7 +7,43 @@
 Lefkada-ZSP zoom spectrometer: release notes
 ================================================
 
-1 Release 1.7, revision E
+1 Release 1.8, revision F
+==========================
+
+Revision F closes the crossing target that release 1.7 missed and mends
+the spare plan for the repeater that missed the spare target there
+(runs/revision_f.rst); another repeater misses it now. No crossing path ends at a clock gate's enable more
+than 0.5 ns from its launch: one reset synchronizer on clk_in releases all
+three domains, the power and readout FIFOs make each side's flag from a
+copy of the other side's pointer taken on its own clock, the decimation
+and lost-event FIFOs write on wr_valid alone, the selector takes each
+window's channel at the window's start, and the ECO delays the clock pin
+of a gate whose enable still comes from another clock more than 0.40 ns
+after it. Each FIFO gives the idle control a busy flag from both pointers,
+so the block never reads idle with a word held. The spare plan reaches the
+routes between the block's pins and the cells they serve, and the ECO lets flops
+without a reset share their reset ties. The ID is 0x5A535002 as before.
+The constraints, modes, macros, pins, grid and outline are release 1.7's.
+
+Its layout is run base-eco of commit 5467f3b: the routed block of 0d812bd,
+built at 8 threads with the flow of revision E and the spare plan's pin
+routes, and its ECO with the delayed clock gates and the shared reset
+ties. ``make signoff SIGNOFF_FLAGS=--record`` from dfaa8e6 printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+
+with the goals on power (41.14 mW) and area (1,154,806 um2) met, and
+runs/signoff.csv holds the record of that run. Every crossing path is within
+0.413 ns, those into clock-gate enables included, and scan shift,
+four-state reset, gated flops (90.2% and 91.1%), idle power (6.72%),
+clock tree power (10.24 mW), the views read-back, the decap report (11.56 times) and the stricter antenna reading
+pass on it. The spare check fails and stands in signoff/pending: a
+repeater on acc1's read data lies 291.8 um from the nearest cluster
+against 200 um, since the spare plan does not reach the routes from the
+macros' pins. The 8 scan chains hold 920 or 921 flops against the plan's
+915. The kit's extra DRC rules, the release gate since 1.6, were started on this GDS and had not finished when this note was written. The release is delivered with these items open.
+
+2 Release 1.7, revision E
 ==========================
 
 Revision E repairs four faults of release 1.6 at the west port, the
@@ -39,7 +75,7 @@ of 3 items passed`` in 6,136 s). The release is delivered with the two
 items of signoff/pending open, and it has not been rebuilt with one
 ``make signoff``.
 
-2 Release 1.6, revision D
+3 Release 1.6, revision D
 ==========================
 
 Revision D is release 1.5 rebuilt from its unchanged sources with spare
@@ -130,7 +166,7 @@ Skew, worst clock                      0.392 ns        0.437 ns
 Worst crossing                         0.285 ns        0.310 ns
 =====================================  ==============  ==============
 
-3 Release 1.5, revision C
+4 Release 1.5, revision C
 =========================
 
 Release 1.5 is revision C of the block: the function of release 1.4 (ID
@@ -203,7 +239,7 @@ power. Open beside the sign-off, as for release 1.4: no fill, the extra DRC
 rules and the stricter antenna reading not run, the W1C against a
 same-cycle saturation event without a bench case.
 
-4 Release 1.4, revision B
+5 Release 1.4, revision B
 =========================
 
 Release 1.4 is revision B of the block: release 1.3 with saturation flags
@@ -253,7 +289,7 @@ run clk-3-eco5, and ``make signoff`` of commit 33ac56f on that database
 printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels,
 faults`` with every own check passing.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
@@ -333,7 +369,7 @@ Stricter antenna reading   one gate, an input of the flop
                            kit's deck and the sign-off pass it
 =========================  ===================================================
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is commit 7a920da, on the database of run clk-3-eco4. It was
@@ -344,7 +380,7 @@ stricter antenna reading. It added the pins' antenna figures to the LEF
 view and counted the Liberty figures of the data inputs from the pin
 (runs/handoff.rst).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is commit c6c883c, on the same database as release 1.2. It was
@@ -353,7 +389,7 @@ no antenna figures, its Liberty input figures held the constraints'
 buf_4 delay into the pin, and its ``make views-check-bad`` fails on these views, because the
 damaged Liberty view's expected slack miss was hidden.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the

@@ -192,7 +192,10 @@ buffers in front of their clock pins, since the builder does not see the
 level below the gates. After global route the latest sink of each root
 branch is measured, and the early branches get delay cells right behind
 their root gates, so that the three clocks and the always-on branch end at
-one latency. The divided
+one latency. In the ECO on the routed block, a leaf gate whose clock pin
+stands more than 0.40 ns before a flop of another clock that drives its
+enable gets buffers in front of its clock pin, where its flops stay within
+0.1 ns of their clock's latest sink. The divided
 clocks start at the root with clk_in, so every crossing is timed between
 trees of one root.
 

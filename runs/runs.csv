@@ -56,3 +56,9 @@ base-eco edfe49f,revision D (spares and decap),final,0.433,0.000,0.080,0.00%,0,1
 base 22977de,revision E (interface repairs),grt,-0.39,,0.10,0.00%,,,"the flow's worst setup after repair at global-route parasitics; 63,131 decap_8 and 12,841 decap_4 (3.338 nF, 12.21 times); every crossing path between sinks within 0.384 ns, paths into clock-gate enables up to 1.876 ns"
 base-eco 22977de,revision E (interface repairs),eco,,,,,,,"ECO stopped: spare_r05_c17_low_1 partial in four extraction rounds, the router giving it the same path each time"
 base-eco 41e05cd,revision E (interface repairs),final,0.476,0.000,0.021,0.00%,0,1159253,"SIGNOFF PASS (30 passed) from 2322929 with --record; the tie net swapped its tielo and was whole at the next extraction; own checks pass but clock-figures (paths into clock-gate enables up to 1.892 ns) and spare-check (wire37472 230.6 um from a cluster), both in signoff/pending; the kit's extra DRC rules found no marker (6,136 s)"
+base b55b8b6,revision F (gate enables on their own clock),place,,,,,,,"stopped in global placement for the FIFO busy flag of fb8af79"
+base fb8af79,revision F (gate enables on their own clock),place,,,,,,,"spare plan stopped: three cells of the global placement on hard blockages, beyond the reach of every place"
+base 0d812bd,revision F (gate enables on their own clock),grt,-0.63,,0.09,0.00%,,,"worst setup after repair at global-route parasitics (mixer products); every crossing path within 0.435 ns; 63,076 decap_8 and 13,084 decap_4 (3.341 nF, 12.22 times)"
+base 0d812bd,revision F (gate enables on their own clock),final,,,,0.00%,0,,"no router violation; make clock-figures: the window-copy gates 0.513 ns before cfg_log2r, every other crossing path within 0.5 ns"
+base-eco 5ebb873,revision F (gate enables on their own clock),final,0.325,0.000,0.080,0.00%,0,1179008,"SIGNOFF FAIL: 29 passed, goals failed on cell area (1,179,008 um2); 8 clock gates delayed, every crossing path within 0.409 ns; 1,700 more placement repair buffers than release 1.7"
+base-eco 5467f3b,revision F (gate enables on their own clock),final,0.318,0.000,0.077,0.00%,0,1154806,"SIGNOFF PASS (30 passed) from dfaa8e6 with --record; 3,165 reset ties shared and 169 idle ties removed; every crossing path within 0.413 ns; own checks pass but spare-check (wire35603 on acc1's read data 291.8 um from a cluster, signoff/pending); chains 920/921; strict antenna no marker"
