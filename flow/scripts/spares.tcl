@@ -113,6 +113,8 @@ proc zsp_spare_places {work} {
 # as the pin's place and the centre of each cell that it serves, through the
 # port buffer that the flow puts at the pin, for a pin that serves at most
 # spare_route_loads cells; a wider net is buffered as a tree among its loads.
+# The routes from every macro signal pin to the cells on its net are written
+# the same way.
 set ::spare_route_loads 16
 
 proc zsp_spare_centre {inst} {
@@ -161,7 +163,40 @@ proc zsp_spare_port_routes {block} {
             lappend routes [concat $pin [zsp_spare_centre $inst]]
         }
     }
-    puts "spares: [llength $routes] pin routes written, $wide pins serve more than $::spare_route_loads cells"
+    # Macro pins: run base-eco of 5467f3b had a repeater on acc1's read data
+    # 291.8 um from every cluster, between the SRAM's pins and the
+    # accumulator's flops, where the placement had left the region empty.
+    set macro_routes 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set served {}
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lappend served [$other getInst]
+                }
+            }
+            if {[llength $served] == 0 || [llength $served] > $::spare_route_loads} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                continue
+            }
+            set pin [list [zsp_spare_um $x] [zsp_spare_um $y]]
+            foreach cell $served {
+                lappend routes [concat $pin [zsp_spare_centre $cell]]
+                incr macro_routes
+            }
+        }
+    }
+    puts "spares: [llength $routes] pin routes written, $macro_routes of them from macro pins, $wide block pins serve more than $::spare_route_loads cells"
     return $routes
 }
 
