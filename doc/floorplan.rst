@@ -243,7 +243,13 @@ put a repeater where the placement left the region empty: run base-eco of
 region between the south pins and fftbuf0's halo. Every point of the
 region on the two L-shaped paths from each signal pin to each cell that it
 serves (through the port buffer at the pin, for pins that serve at most 16
-cells) is therefore a place to reach too, on a 5 um grid. Clusters stand on a staggered lattice whose rows lie
+cells) is therefore a place to reach too, on a 5 um grid. Run base-eco of
+5467f3b (release 1.8) then had a repeater on acc1's read data 291.8 um
+from every cluster, between the SRAM's pins and the accumulator's flops,
+so from a802a47 on the routes from every macro signal pin to the cells on
+its net (nets of at most 16 cells) are places to reach as well; on the
+global placement of run base of 0d812bd that plan has 79 clusters, and no
+layout has been made with it yet. Clusters stand on a staggered lattice whose rows lie
 one reach apart and whose clusters lie two reaches apart along a row, with
 alternate rows offset by one reach, so that no point lies farther than the
 reach from a cluster (Manhattan). A lattice point outside the region moves

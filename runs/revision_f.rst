@@ -270,3 +270,28 @@ Coverage, lines and branches (%)            99.81, 99.51                  99.69,
   and 199, and the two selects at 339 and 340), which the release 1.7 runs
   reached, were not analysed; the FIFO copies move the FFT's and the
   accumulator's timing by an edge.
+
+8 After the release
+===================
+
+Commit a802a47 adds the routes from every macro signal pin to the cells on
+its net (nets of at most 16 cells) to the spare plan's places to reach.
+Run with ``flow/scripts/spares.tcl`` on the global placement of run base
+of 0d812bd (which already held its spares), it printed::
+
+    spares: 3725 pin routes written, 3391 of them from macro pins, 0 block pins serve more than 16 cells
+    spare plan: reach 190 um, phase (0, 150) um: 79 clusters, 68 of 88 lattice points kept, 11 added
+
+and its nearest cluster stands 92.8 um from wire35603's place and 67.0 um
+from the scan_in[6] repeater of release 1.7. No layout has been made with
+it: release 1.8 stays run base-eco of 5467f3b, rebuilt from dfaa8e6.
+
+``.ci/run`` in a fresh clone of a802a47 (CI=true, an empty HOME, only
+/usr/local/bin:/usr/bin:/bin on the path, 4 CPUs) passed in 13 minutes.
+Its ``ci-spares`` target printed, on the placed database of its own run::
+
+    PASS spare check: 78 clusters of 20 cells, 22077.6 um2, farthest logic cell 192.3 um, 78 registers
+
+The clone of dfaa8e6 had failed there after 25 minutes (2 CPUs)::
+
+    FAIL spare distance: wire35603 at (2509.9, 1427.0) um lies 291.8 um from the nearest cluster spare_r07_c15, above 200 um

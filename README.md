@@ -48,7 +48,9 @@ decap pass, and the spare check fails: a repeater on acc1's read data lies
 291.8 um from the nearest cluster against 200 um, since the spare plan
 reaches the routes from the block's pins but not those from the macros'
 pins (`signoff/pending`). `make signoff` therefore ends with a failure,
-and CI fails on the same check of its own placed database. The 8 scan
+and CI of dfaa8e6 fails on the same check of its own placed database. The
+plan of a802a47 reaches the macro pins' routes too, and CI of a802a47
+passes; no layout has followed it yet. The 8 scan
 chains hold 920 or 921 flops against the plan's 915. The stricter antenna
 reading found no marker. The kit's extra DRC rules, the release gate since 1.6, were started on
 this GDS and had not finished at this commit.
@@ -162,7 +164,7 @@ revision F with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.69% lines (1,599 of 1,604), 99.14% branches (810 of 817) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20, survivors 21, 28, 33 and 103; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,109 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | **failed**: `.ci/run` in a fresh clone of dfaa8e6 (2 CPUs beside the sign-off, CI=true, empty HOME) failed in 25 minutes on `ci-spares`, the spare check of its placed database, which finds the same repeater 291.8 um from a cluster; every other target passed | CI |
+| CI | <= 25 minutes at 4 threads | a802a47 passed in 13 minutes (4 CPUs, CI=true, empty HOME); dfaa8e6, the release's commit, failed in 25 minutes on `ci-spares` (2 CPUs beside the sign-off), the same spare miss on its placed database | CI |
 | Instances | about 31,000 (estimate) | 53,916 logic cells at CIC order 3 from synthesis, without buffers; 76,406 placed (the sign-off's placed_cells) standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -179,23 +181,28 @@ the two-level clock tree with its insertion, skew and crossing targets met
 on the routed block at max RC (every crossing path, those into clock-gate
 enables included), the spare clusters within reach of every logic cell and
 the decap by need, routing, antennas with the SRAMs' own metal counted,
-GDS, the ECO stage with its extraction check, the sign-off of run base-eco of 5467f3b (SIGNOFF PASS, 30 passed, with the goals on power and area), the views with the spare list, and the own checks that pass on it (scan shift, four-state reset, clock figures, gated flops, idle power, clock tree power, views, decap report, the stricter antenna reading).
+GDS, the ECO stage with its extraction check, the sign-off of run base-eco of 5467f3b (SIGNOFF PASS, 30 passed, with the goals on power and area), the views with the spare list, and the own checks that pass on it (scan shift, four-state reset, clock figures, gated flops, idle power, clock tree power, views, decap report, the stricter antenna reading), and CI of a802a47 (`.ci/run` in a fresh clone beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 4 CPUs: passed in 13 minutes, lock 3 of 3, its placed database within the spare reach with 78 clusters and the farthest logic cell at 192.3 um).
 
 `signoff/pending` holds one row of the project's own checks, spare-check: wire35603, a repeater that repair at the placement put on acc1's read data rdata[9] at (2509.9, 1427.0) um, lies 291.8 um from the nearest cluster against 200 um. The spare plan reaches the routes from the block's pins to the cells they serve, not those from the macros' pins; the next layout's plan must.
 
 Open:
 
-- CI fails: `.ci/run` in a fresh clone of dfaa8e6 (CI=true, empty HOME,
-  only /usr/local/bin:/usr/bin:/bin on the path, pinned to 2 CPUs beside
-  the sign-off) ended after 25 minutes with `ci-spares` failed, the spare
-  check of its own placed database, which finds the same repeater as the
-  sign-off's database; every other target of `make ci` passed, the
-  sign-off's lock, design, bench, mutants and coverage among them.
+- CI of the release's commit fails: `.ci/run` in a fresh clone of
+  dfaa8e6 (pinned to 2 CPUs beside the sign-off) ended after 25 minutes
+  with `ci-spares` failed, the spare check of its own placed database,
+  which finds the same repeater as the sign-off's database; every other
+  target of `make ci` passed. CI of a802a47, whose spare plan reaches the
+  macro pins' routes, passes (below), on a placement that no layout has
+  followed yet.
 - The 8 scan chains hold 920 or 921 flops, against the plan's "8 chains of
   at most 915 flops". The repairs of revisions E and F added flops (7,367
   scan flops in all), and 8 chains of 915 hold at most 7,320; release 1.7
   had 7,323 flops and chains of 915 or 916, and its README listed that as
   met, which it was not.
+- The spare plan of a802a47 also reaches the routes from the macros'
+  pins, which places a cluster 92.8 um from wire35603's place on the global
+  placement of run base of 0d812bd (79 clusters). No layout has been made
+  with it; release 1.8 and every layout figure here remain dfaa8e6's.
 - The placement of revision F had about 1,600 more repair buffers than
   release 1.7's, on nets of many drivers; the cause was not traced. The
   ECO's shared reset ties bring the area under its goal.
