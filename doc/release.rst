@@ -12,8 +12,9 @@ Lefkada-ZSP zoom spectrometer: release notes
 
 Revision F closes the crossing target that release 1.7 missed and mends
 the spare plan for the repeater that missed the spare target there
-(runs/revision_f.rst); another repeater misses it now. No crossing path ends at a clock gate's enable more
-than 0.5 ns from its launch: one reset synchronizer on clk_in releases all
+(runs/revision_f.rst); another repeater misses it now. Every crossing
+path, those that end at a clock gate's enable included, is within 0.5 ns:
+one reset synchronizer on clk_in releases all
 three domains, the power and readout FIFOs make each side's flag from a
 copy of the other side's pointer taken on its own clock, the decimation
 and lost-event FIFOs write on wr_valid alone, the selector takes each

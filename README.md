@@ -22,8 +22,8 @@ along the central spine, and signal wires on Metal2 to Metal5.
 **Release 1.8 (revision F): SIGNOFF PASS; the spare target and the chain length open.**
 Revision F closes the crossing target that release 1.7 missed, and
 mends the spare plan for the repeater that missed the spare target there;
-another repeater misses it now. No crossing path ends at a clock gate's enable from another clock earlier
-than 0.5 ns: one reset synchronizer on clk_in now releases all three
+another repeater misses it now. Every crossing path, those that end at a
+clock gate's enable included, is within 0.5 ns: one reset synchronizer on clk_in now releases all three
 domains, so every term of a root gate's enable is launched on the gate's
 own clock; the power and readout FIFOs make each side's flag from a copy
 of the other side's pointer taken on its own clock, and the decimation and
@@ -179,11 +179,11 @@ port's unit bench, the constraints of both modes, synthesis with inferred
 clock gates, scan stitching by clock tree, the floorplan and power grid,
 the two-level clock tree with its insertion, skew and crossing targets met
 on the routed block at max RC (every crossing path, those into clock-gate
-enables included), the spare clusters within reach of every logic cell and
-the decap by need, routing, antennas with the SRAMs' own metal counted,
+enables included), the spare clusters (every logic cell within reach but
+the one below) and the decap by need, routing, antennas with the SRAMs' own metal counted,
 GDS, the ECO stage with its extraction check, the sign-off of run base-eco of 5467f3b (SIGNOFF PASS, 30 passed, with the goals on power and area), the views with the spare list, and the own checks that pass on it (scan shift, four-state reset, clock figures, gated flops, idle power, clock tree power, views, decap report, the stricter antenna reading), and CI of a802a47 (`.ci/run` in a fresh clone beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 4 CPUs: passed in 13 minutes, lock 3 of 3, its placed database within the spare reach with 78 clusters and the farthest logic cell at 192.3 um).
 
-`signoff/pending` holds one row of the project's own checks, spare-check: wire35603, a repeater that repair at the placement put on acc1's read data rdata[9] at (2509.9, 1427.0) um, lies 291.8 um from the nearest cluster against 200 um. The spare plan reaches the routes from the block's pins to the cells they serve, not those from the macros' pins; the next layout's plan must.
+`signoff/pending` holds one row of the project's own checks, spare-check: wire35603, a repeater that repair at the placement put on acc1's read data rdata[9] at (2509.9, 1427.0) um, lies 291.8 um from the nearest cluster against 200 um. The release's spare plan reaches the routes from the block's pins to the cells they serve, not those from the macros' pins; the plan of a802a47 does, and no layout has followed it yet.
 
 Open:
 
@@ -192,7 +192,7 @@ Open:
   with `ci-spares` failed, the spare check of its own placed database,
   which finds the same repeater as the sign-off's database; every other
   target of `make ci` passed. CI of a802a47, whose spare plan reaches the
-  macro pins' routes, passes (below), on a placement that no layout has
+  macro pins' routes, passes (above), on a placement that no layout has
   followed yet.
 - The 8 scan chains hold 920 or 921 flops, against the plan's "8 chains of
   at most 915 flops". The repairs of revisions E and F added flops (7,367
@@ -228,8 +228,8 @@ Open:
   swept.
 - No bench run checks that the block never reads idle while a FIFO holds a
   word (review L2) after the last dump with every window disabled, the case
-  that the FIFOs' busy flag covers; it holds by construction (wake takes
-  busy from both pointers).
+  that the FIFOs' busy flag covers; it rests on reasoning (wake takes busy
+  from both pointers), not on a run.
 - Data buffers and leaf padding were located but not reduced.
 
 ## Tools
