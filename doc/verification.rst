@@ -1116,8 +1116,8 @@ No.   Rule                                    Evidence                          
                                               was counted. In zsp_accum spectrum_count advances only
                                               at the end of a spectrum that is added, and is cleared
                                               while cfg_enable is 0
-6     rst_n clears the reset synchronizers,   registers, resets and corners: spec_valid and reg_ack     yes
-      whose outputs clear every flop with a   low 0.2 ns after rst_n falls (section 4), and the
+6     rst_n clears the reset synchronizer,    registers, resets and corners: spec_valid and reg_ack     yes
+      whose output clears every flop with a   low 0.2 ns after rst_n falls (section 4), and the
       reset at once (interface 6.2, control   registers at their reset values after resets in
       3)                                      mid-traffic. make xsim: no control output or reg_rdata
                                               bit unknown or nonzero from the assertion of rst_n. make
