@@ -164,7 +164,7 @@ revision F with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.69% lines (1,599 of 1,604), 99.14% branches (810 of 817) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20, survivors 21, 28, 33 and 103; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,109 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | a802a47 passed in 13 minutes (4 CPUs, CI=true, empty HOME); dfaa8e6, the release's commit, failed in 25 minutes on `ci-spares` (2 CPUs beside the sign-off), the same spare miss on its placed database | CI |
+| CI | <= 25 minutes at 4 threads | a802a47 and d3605b4 passed in 13 minutes each (4 CPUs, CI=true, empty HOME); dfaa8e6, the release's commit, failed in 25 minutes on `ci-spares` (2 CPUs beside the sign-off), the same spare miss on its placed database | CI |
 | Instances | about 31,000 (estimate) | 53,916 logic cells at CIC order 3 from synthesis, without buffers; 76,406 placed (the sign-off's placed_cells) standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -181,7 +181,7 @@ the two-level clock tree with its insertion, skew and crossing targets met
 on the routed block at max RC (every crossing path, those into clock-gate
 enables included), the spare clusters (every logic cell within reach but
 the one below) and the decap by need, routing, antennas with the SRAMs' own metal counted,
-GDS, the ECO stage with its extraction check, the sign-off of run base-eco of 5467f3b (SIGNOFF PASS, 30 passed, with the goals on power and area), the views with the spare list, and the own checks that pass on it (scan shift, four-state reset, clock figures, gated flops, idle power, clock tree power, views, decap report, the stricter antenna reading), and CI of a802a47 (`.ci/run` in a fresh clone beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 4 CPUs: passed in 13 minutes, lock 3 of 3, its placed database within the spare reach with 78 clusters and the farthest logic cell at 192.3 um).
+GDS, the ECO stage with its extraction check, the sign-off of run base-eco of 5467f3b (SIGNOFF PASS, 30 passed, with the goals on power and area), the views with the spare list, and the own checks that pass on it (scan shift, four-state reset, clock figures, gated flops, idle power, clock tree power, views, decap report, the stricter antenna reading), and CI of a802a47 and of d3605b4, whose code and checks are this README's (`.ci/run` in a fresh clone beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 4 CPUs: each passed in 13 minutes, lock 3 of 3, its placed database within the spare reach with 78 clusters and the farthest logic cell at 192.3 um).
 
 `signoff/pending` holds one row of the project's own checks, spare-check: wire35603, a repeater that repair at the placement put on acc1's read data rdata[9] at (2509.9, 1427.0) um, lies 291.8 um from the nearest cluster against 200 um. The release's spare plan reaches the routes from the block's pins to the cells they serve, not those from the macros' pins; the plan of a802a47 does, and no layout has followed it yet.
 
