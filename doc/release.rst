@@ -42,7 +42,7 @@ pass on it. The spare check fails and stands in signoff/pending: a
 repeater on acc1's read data lies 291.8 um from the nearest cluster
 against 200 um, since the spare plan does not reach the routes from the
 macros' pins. The 8 scan chains hold 920 or 921 flops against the plan's
-915. The kit's extra DRC rules, the release gate since 1.6, were started on this GDS and had not finished when this note was written. The release is delivered with these items open.
+915. The kit's extra DRC rules, the release gate since 1.6, found no marker on this GDS (``PASS drc 3 of 3 items passed`` in 5,870 s). The release is delivered with these items open.
 
 2 Release 1.7, revision E
 ==========================

@@ -213,7 +213,8 @@ spare-check                    FAIL: 77 clusters of 20 cells, 21,794.6 um2, 77 r
 decap-report                   PASS: 73,986 cells, 3.247 nF, 11.56 times the edge's 280.9
                                pF; lowest tile 4.19; 2,174 removed by the ECO
 strict-antenna                 PASS: no marker, 1,481 s at 1 thread
-extra DRC rules                started at 23:48 at 4 threads, not finished when this record was written
+extra DRC rules                PASS: drc 3 of 3 items, no marker, 5,870 s at 4 threads
+                               (zsp_extra.toml)
 =============================  ==========================================================
 
 The repeater that the spare check finds, wire35603 (sg13g2_buf_4), stands

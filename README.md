@@ -52,8 +52,10 @@ and CI of dfaa8e6 fails on the same check of its own placed database. The
 plan of a802a47 reaches the macro pins' routes too, and CI of a802a47
 passes; no layout has followed it yet. The 8 scan
 chains hold 920 or 921 flops against the plan's 915. The stricter antenna
-reading found no marker. The kit's extra DRC rules, the release gate since 1.6, were started on
-this GDS and had not finished at this commit.
+reading found no marker, and the kit's extra DRC rules, the release gate
+since 1.6, found none on this GDS (`signoff run signoff/zsp_extra.toml
+--only drc -D variant=base-eco -j 4`: `PASS drc 3 of 3 items passed` in
+5,870 s).
 Every figure of revision F below comes from run base-eco of 5467f3b
 unless the table names another.
 
@@ -116,7 +118,7 @@ the sign-off and the own checks.
 | Decap against the coincident edge | 11.72 times, lowest tile 4.97 | 11.56 times, lowest tile 4.19 | >= 10 times over the block |
 | Static IR drop, worst rail | 1.10 mV | 0.98 mV | <= 3% |
 | Stricter antenna reading | no marker | no marker (1,481 s at one thread) | <= 200 |
-| Kit's extra DRC rules | no marker (6,136 s) | started on this GDS, not finished at this commit | no marker |
+| Kit's extra DRC rules | no marker (6,136 s) | no marker (5,870 s) | no marker |
 
 ## Targets and measured results
 
@@ -152,7 +154,7 @@ revision F with the measured figure and the run that made it.
 | Spare registers | <= 85 | 77, each at 0 after reset, in no tree and no chain | base-eco |
 | Decap against the coincident edge | >= 10 times | 11.56 times (3.247 nF against 280.9 pF); lowest tile 4.19 times, reported | base-eco |
 | Decap removed by the ECO | reported | 2,174 | base-eco |
-| Kit's extra DRC rules on the release's GDS | no marker | started on this GDS (`signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4`), not finished at this commit | base-eco |
+| Kit's extra DRC rules on the release's GDS | no marker | no marker (`signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4`, 5,870 s at 4 threads) | base-eco |
 | Stricter antenna reading | ratio <= 200 | no marker (`make strict-antenna`, 1,481 s at one thread) | base-eco |
 | Scan chains | 8, at most 915 flops | **missed**: 8 chains of 920 or 921 flops (7,367), all shift in simulation | base-eco |
 | Four-state reset | no unknown control output | 0 failures; 77 spare registers at 0 | base-eco |
