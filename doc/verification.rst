@@ -172,8 +172,8 @@ east                spec_valid, spec_power, spec_window and spec_bin stay unchan
 east                no integration beyond those the model gives, and all of them
                     arrive
 north               reg_ack rises 3 to 4 clk_div4 periods after reg_req (0.5 ns
-                    allowed), within 32 clk_in cycles for the retry after
-                    a reset, and only while reg_req is high
+                    allowed), for the retry after a reset too, and only
+                    while reg_req is high
 north               reg_rdata unchanged for at least one clk_div4 period (33.3 ns)
                     before reg_ack rises
 north               reg_ack falls only after reg_req falls
@@ -406,7 +406,7 @@ reading below.
   rst_n rises, and raises reg_req 15 ns or more later.
 * A low of reg_req after a reset arms the register port whatever its
   length, down to half a clk_in cycle, and the request raised after it is
-  performed. A request that is still high at the release and has no low
+  performed in three to four clk_div4 cycles. A request that is still high at the release and has no low
   is never performed.
 * A WIN_CONFIG write with enable 0 stores every field, log2_r 0 included.
   The pipeline keeps the log2_r with which the window started, so its
@@ -1126,8 +1126,8 @@ No.   Rule                                    Evidence                          
 7     The two stages of the request           resets: a write to IRQ_ENABLE held open across a reset    outcome yes, no
       synchronizer have no reset, and a       in two phases of the transfer leaves IRQ_ENABLE at 0.     reset by RTL
       request open across a reset is never    zsp_regport: the clear of request_sync is tied inactive,  reading
-      performed (interface 5.1, control 3     and armed rises only once the synchronized request is
-      and 5.1)                                low
+      performed (interface 5.1, control 3     and no access starts before a synchronized low of
+      and 5.1)                                reg_req
 8     The datapath flops listed in control    The list holds every flop of rtl/ that is written in an   outcome yes,
       section 3 have no reset, and no output  always_ff block without a reset. resets: after 12 resets  list by RTL
       depends on them after a reset           in mid-traffic and 3 more in a dump or with the FIR       reading
