@@ -210,16 +210,17 @@ edge sets it again. A second zsp_sync without reset carries its inverse to
 the port, so a low shorter than a clk_div4 period is still seen. The clear
 is held off while scan_en is high, to keep the flop in its chain. The port
 is armed once a low has been seen after reset. During reset the port's
-clock passes every clk_in pulse, so a request that is still high on the
-first clk_in edge after rst_n rises, and stays high, is taken as left open
-by the reset and is never performed. Any low of reg_req after that edge
-arms the port, and the request raised after it is performed.
+clock passes every clk_in pulse, so a request that is high on the last
+clk_in edge before rst_n rises, and stays high, is taken as left open by the
+reset and is never performed. Any low of reg_req after that edge arms the
+port, and the request raised after it is performed.
 
-An access happens in the first clk_div4 cycle in which the port is armed,
-the synchronized request is high, reg_ack is low and the previous access has
-been closed by a low request. That cycle loads reg_rdata, and reg_ack rises
-on the next edge. reg_ack falls on the edge after the synchronized request
-is seen low. reg_rdata, reg_ack and reg_irq come straight from flops.
+An access happens in the first clk_div4 cycle in which the port is armed or
+the synchronized low is seen, the synchronized request is high, reg_ack is
+low and the previous access has been closed by a low request. That cycle
+loads reg_rdata, and reg_ack rises on the next edge. reg_ack falls on the
+edge after the synchronized request is seen low. reg_rdata, reg_ack and
+reg_irq come straight from flops.
 
 The handshake timing is this, in clk_div4 cycles.
 

@@ -197,10 +197,10 @@ three to four clk_div4 cycles from reg_req to reg_ack, and the processor
 must see reg_ack low before its next request.
 
 After reset the block waits for reg_req to be low before it accepts a
-request, so a request that was open when reset began is never performed.
-A low of any length counts, down to half a clk_in cycle, because after a
-reset reg_ack is already low and the processor may raise its next request
-at once.
+request (a low after the last clk_in edge before rst_n rises counts), so a
+request that was open when reset began is never performed. A low of any
+length counts, down to half a clk_in cycle, because after a reset reg_ack is
+already low and the processor may raise its next request at once.
 
 5.2 Register map
 ----------------
@@ -399,23 +399,23 @@ clocks are synchronous and timed.
 6.2 Reset
 ---------
 
-rst_n is asynchronous. Its low level clears every control flop of the
-block at once: states, counters, valid and busy flags, pointers, the
-registers of 5.2 and every flop that drives an output port. The flops that
-follow reg_req are the exception (the two synchronizers of the request and
-of its low, and the flop that reg_req clears), so that a request that was
-open across the reset can be recognized. Data registers of the datapath (samples, products, integrator
-and comb words with the window and generation tags beside them, FIR queues
-and taps, butterfly operands, power words, the word arrays of the
-cross-clock FIFOs) have no reset.
-Each is written before it is read under a valid flag that is cleared, so no
-output depends on their value after a reset. Its release passes one two-stage synchronizer for each
-functional clock. Every root clock gate is held open while its domain is in
-reset, so during reset each synchronizer is clocked by every clk_in pulse,
-and all three domains leave reset together on the second rising edge of
-clk_in after rst_n rises. The first clk_div2 edge follows two clk_in cycles
-later and the first clk_div4 edge four cycles later, so each divided clock
-gives its logic a full period after the release.
+rst_n is asynchronous. Its low level clears every control flop of the block
+at once: states, counters, valid and busy flags, pointers, the registers of
+5.2 and every flop that drives an output port. The flops that follow reg_req
+are the exception (the two synchronizers of the request and of its low, and
+the flop that reg_req clears), so that a request that was open across the
+reset can be recognized. Data registers of the datapath (samples, products,
+integrator and comb words with the window and generation tags beside them,
+FIR queues and taps, butterfly operands, power words, the word arrays of the
+cross-clock FIFOs) have no reset. Each is written before it is read under a
+valid flag that is cleared, so no output depends on their value after a
+reset. Its release passes one two-stage synchronizer on clk_in, which
+releases the flops of all three clocks. Every root clock gate is held open
+while its domain is in reset, and the synchronizer is clocked by every
+clk_in pulse, so all three domains leave reset together on the second rising
+edge of clk_in after rst_n rises. The first clk_div2 edge follows two clk_in
+cycles later and the first clk_div4 edge four cycles later, so each divided
+clock gives its logic a full period after the release.
 
 The three domains share rst_n and are released together, so no domain can
 be reset alone and none runs while another is in reset. smp_valid is
