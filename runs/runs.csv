@@ -62,3 +62,6 @@ base 0d812bd,revision F (gate enables on their own clock),grt,-0.63,,0.09,0.00%,
 base 0d812bd,revision F (gate enables on their own clock),final,,,,0.00%,0,,"no router violation; make clock-figures: the window-copy gates 0.513 ns before cfg_log2r, every other crossing path within 0.5 ns"
 base-eco 5ebb873,revision F (gate enables on their own clock),final,0.325,0.000,0.080,0.00%,0,1179008,"SIGNOFF FAIL: 29 passed, goals failed on cell area (1,179,008 um2); 8 clock gates delayed, every crossing path within 0.409 ns; 1,700 more placement repair buffers than release 1.7"
 base-eco 5467f3b,revision F (gate enables on their own clock),final,0.318,0.000,0.077,0.00%,0,1154806,"SIGNOFF PASS (30 passed) from dfaa8e6 with --record; 3,165 reset ties shared and 169 idle ties removed; every crossing path within 0.413 ns; own checks pass but spare-check (wire35603 on acc1's read data 291.8 um from a cluster, signoff/pending); chains 920/921; strict antenna no marker"
+base 0a4a2e9,revision G (register port latency after a reset),grt,-0.05,,0.10,0.00%,,,"worst setup after repair at global-route parasitics; 62,971 decap_8 and 13,052 decap_4 (3.336 nF, 12.20 times); spare plan of a802a47: 78 clusters, farthest logic cell 194.3 um on the placed database"
+base 0a4a2e9,revision G (register port latency after a reset),final,,,,0.00%,0,,"no router violation, no antenna violation; make clock-figures: gate _190575_ 0.505 ns before clear_max_transform, delayed by the ECO"
+base-eco 0a4a2e9,revision G (register port latency after a reset),final,0.480,0.000,0.083,0.00%,0,1157061,"SIGNOFF PASS (30 passed) from 700d00e with --record; 9 clock gates delayed, every crossing path within 0.406 ns; 3,184 reset ties shared, 169 idle ties removed; every own check passes (spares 78 clusters, farthest 194.3 um); chains 920/921; strict antenna no marker"

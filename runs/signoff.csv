@@ -8,19 +8,19 @@ zsp,bench_load_start_ns,6.32984e+06
 zsp,bench_lost_samples_2x4,0
 zsp,bench_lost_samples_8x16,0
 zsp,bench_transform_cycles,10311
-zsp,cell_area_um2,1.15481e+06
+zsp,cell_area_um2,1.15706e+06
 zsp,core_area_um2,7.01496e+06
 zsp,die_area_um2,7.09701e+06
-zsp,excepted_endpoints,2864
+zsp,excepted_endpoints,2884
 zsp,exceptions,28
-zsp,hold_slack_ns,0.076905
+zsp,hold_slack_ns,0.082643
 zsp,max_delays_ns,23.333
 zsp,period_ns,8.333
-zsp,power_mw,41.1387
-zsp,setup_slack_ns,0.318091
-zsp,synth_cells,106225
-zsp,timed_endpoints,33897
-zsp,wire_length_um,4.1392e+06
+zsp,power_mw,41.556
+zsp,setup_slack_ns,0.4801
+zsp,synth_cells,106053
+zsp,timed_endpoints,33900
+zsp,wire_length_um,4.17915e+06
 zsp-sat,aspect_ratio,1.4101
 zsp-sat,bench_burst_cycles,50
 zsp-sat,bench_idle_end_ns,39257
