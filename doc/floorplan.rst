@@ -238,18 +238,13 @@ Metal4 cannot reach). The tree and repair may still place cells in the
 soft channels after this step, so every point of them (on a 5 um grid) is
 a place that a cluster must reach, as every logic cell is. Repair also
 buffers the long nets between a pin and the cells that it serves, and may
-put a repeater where the placement left the region empty: run base-eco of
-41e05cd had a scan_in[6] repeater 230.6 um from every cluster, in the
-region between the south pins and fftbuf0's halo. Every point of the
-region on the two L-shaped paths from each signal pin to each cell that it
-serves (through the port buffer at the pin, for pins that serve at most 16
-cells) is therefore a place to reach too, on a 5 um grid. Run base-eco of
-5467f3b (release 1.8) then had a repeater on acc1's read data 291.8 um
-from every cluster, between the SRAM's pins and the accumulator's flops,
-so from a802a47 on the routes from every macro signal pin to the cells on
-its net (nets of at most 16 cells) are places to reach as well; on the
-global placement of run base of 0d812bd that plan has 79 clusters, and no
-layout has been made with it yet. Clusters stand on a staggered lattice whose rows lie
+put a repeater where the placement left the region empty, such as between
+the south pins and fftbuf0's halo or between an SRAM's pins and the flops
+that it feeds. Every point of the region on the two L-shaped paths from
+each signal pin to each cell that it serves is therefore a place to reach
+too, on a 5 um grid: from each block pin through the port buffer at the
+pin, and from each macro signal pin, for pins whose net serves at most 16
+cells. Clusters stand on a staggered lattice whose rows lie
 one reach apart and whose clusters lie two reaches apart along a row, with
 alternate rows offset by one reach, so that no point lies farther than the
 reach from a cluster (Manhattan). A lattice point outside the region moves
@@ -260,9 +255,11 @@ leaves 10 um of the 200 um limit for legalization, and the lattice phase
 (in steps of 25 um) that needs the fewest clusters. A logic cell that
 global placement left on a blockage counts at the nearest point of the
 region, where legalization moves it. On the global placement of run base
-of 0d812bd this gives 77 clusters: 66 of 88 lattice points and 11 added
-ones, 1,540 cells, with 334 pin routes and 1,498 cells moved off
-blockages. Run base of 212cf21 had 80 without the pin routes, and without
+of 0a4a2e9 (release 1.9) this gives 78 clusters: 63 of 79 lattice points
+and 15 added ones, 1,560 cells, with 3,709 pin routes (3,389 of them from
+macro pins) and 1,533 cells moved off blockages. The farthest logic cell
+of the ECO's final database lies 194.3 um from a cluster (``make
+spare-check``). Run base of 212cf21 had 80 without the pin routes, and without
 the soft channels among the places to reach the placements of runs 1770750
 and 899bab3 needed 76, and two repeaters that repair later put into the
 foot of a channel were left 385 um from a cluster.

@@ -31,8 +31,8 @@ leave on the east edge at the spine. The register port is placed at the
 north edge above the combs and FIR, and the clocks, reset and scan pins
 share the south edge at the gap between macro columns 2 and 3. The pin
 groups are listed below with their positions in the LEF view of run
-base-eco of 5467f3b, whose signal pins have the layers and rectangles of
-release 1.7's. A span gives the lowest and highest coordinate of the group's
+base-eco of 0a4a2e9, whose signal pins have the layers and rectangles of
+release 1.8's. A span gives the lowest and highest coordinate of the group's
 pin shapes along its edge, from the die origin at the lower left corner
 (x on the north and south edges, y on the west and east edges). The budget
 is the outside part of a clocked port's delay, counted from the common edge
@@ -92,8 +92,9 @@ Every port on clk_in is timed on rising edges.
 The port budgets of the block count from the mean arrival of clk_in at its
 own port registers, not from the clk_in pin. That arrival is the block's
 insertion delay after the pin edge, at most 2.7 ns at the slow corner by the
-specification and 2.27 ns in run base-eco of 5467f3b (the mean arrival at
-the clk_in registers at max RC; 0.97 ns at the fast corner). The Liberty views carry the figure of
+specification and 2.44 ns in run base-eco of 0a4a2e9 (the mean arrival at
+the clk_in registers at max RC, 2.33 ns at the 84 port registers; 1.05 and
+1.00 ns at the fast corner). The Liberty views carry the figure of
 each corner. The chip should therefore
 clock the filterbank and the packetizer so that their registers see the edge
 when the block's port registers do, by driving the block's clk_in pin
@@ -166,7 +167,7 @@ shift, because it clears the flops of the reset synchronizer, which are in
 the chains. With scan_en at 0 the block is in func mode and scan_out is 0, since each
 chain ends in an AND with scan_en ahead of its port. The chains are
 stitched by placement, one vertical stripe of the core each, chain 0 at the
-west edge. In run base-eco of 5467f3b chain 0 holds 920 flops and the
+west edge. In run base-eco of 0a4a2e9 chain 0 holds 920 flops and the
 others 921, 7,367 in all, and none ends on a synchronizer's first stage. A shift through every chain
 of the final netlist is simulated by ``make scan-sim``.
 
@@ -198,7 +199,7 @@ Field  Contents
 =====  ==============================================================
 
 The scan_out[i] line carries the same mark when the chain as a whole
-inverts. No flop or chain of run base-eco of 5467f3b is inverted, and every flop
+inverts. No flop or chain of run base-eco of 0a4a2e9 is inverted, and every flop
 feeds the next through Q. ``make views-check`` walks each file through
 zsp.v in shift mode. It fails unless every line leads to the next, there
 are exactly 8 files, and every scan flop of the netlist is listed.
@@ -226,17 +227,16 @@ against minimums of 35% (25% on the top metals), so the chip must fill
 inside the block's outline too (runs/extra_drc.rst). The block's
 extraction and timing hold no fill, so that fill adds wire capacitance
 which the sign-off did not see. The sign-off passes on
-the delivered layout (SIGNOFF PASS on run base-eco of 5467f3b). One of
-the project's own checks stands open, the distance of one repeater from
-the spare cells (signoff/pending), and the README lists it with the other
-open items.
+the delivered layout (SIGNOFF PASS on run base-eco of 0a4a2e9), and so
+do the project's own checks that ``make signoff`` runs; the README lists
+the open items.
 
 9 Measured figures
 ==================
 
 The figures of the routed block that matter at the top are given below.
 The clock figures come from ``make clock-figures`` on run base-eco of
-commit 5467f3b (release 1.8) with its extraction at max RC for the slow
+commit 0a4a2e9 (release 1.9) with its extraction at max RC for the slow
 corner and min RC for the fast one, and the others from the sign-off of
 the same run, at the slow corner unless noted. The README gives every target with its run.
 
@@ -244,23 +244,23 @@ the same run, at the slow corner unless noted. The README gives every target wit
 Figure                              Value
 ==================================  ==========================================
 Die                                 3,160.80 x 2,245.32 um (7.10 mm2)
-Standard cells                      76,406 (the sign-off's placed_cells),
-                                    1.155 mm2 of cell area
-Utilization, cells and macros       56.9% of the core (outline sized at 52%)
-clk_in insertion delay              2.274 ns mean, 2.489 ns latest sink
-clk_div2 insertion delay            2.402 ns mean, 2.589 ns latest sink
-clk_div4 insertion delay            2.287 ns mean, 2.383 ns latest sink
-Insertion delay at the fast corner  0.97, 1.02 and 0.97 ns mean
-Skew within a clock                 0.368, 0.371 and 0.262 ns
-Workload power                      41.14 mW, 10.24 mW of it in the clock
+Standard cells                      76,724 (the sign-off's placed_cells),
+                                    1.157 mm2 of cell area
+Utilization, cells and macros       57.0% of the core (outline sized at 52%)
+clk_in insertion delay              2.442 ns mean, 2.627 ns latest sink
+clk_div2 insertion delay            2.397 ns mean, 2.563 ns latest sink
+clk_div4 insertion delay            2.367 ns mean, 2.576 ns latest sink
+Insertion delay at the fast corner  1.05, 1.02 and 1.00 ns mean
+Skew within a clock                 0.379, 0.332 and 0.504 ns
+Workload power                      41.56 mW, 10.82 mW of it in the clock
                                     tree and 12.24 mW in the macros
-Idle standard-cell power            2.14 mW, 6.72% of the workload's
-Static IR drop                      0.98 mV (0.08%) of the 3% share, VDD
+Idle standard-cell power            2.17 mW, 6.74% of the workload's
+Static IR drop                      1.21 mV (0.10%) of the 3% share, VDD
 ==================================  ==========================================
 
 Every flop and SRAM clock pin sits behind a root gate at the spine, a
-trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 966 copies) and
-one leaf buffer on a leaf net (1,753 leaf nets). The buffers
+trunk of sg13g2_buf_16, one leaf gate (sg13g2_slgcp_1, 961 copies) and
+one leaf buffer on a leaf net (1,784 leaf buffers, ``make cell-counts``). The buffers
 below a closed leaf gate do not toggle. The block's clock input sees the
 scan clock mux only, so the chip's tree drives one pin per clock port as
 before.
@@ -270,19 +270,19 @@ difference between a launch and a capture sink of the crossing's paths,
 and the worst setup slack of those paths at the slow corner and hold slack
 at the fast corner. A negative difference means that the capture sink is
 clocked earlier. Every other path between sinks of two clocks is within
-0.258 ns. The paths that end at a clock gate's enable, judged at the
-gate's clock pin, are within 0.413 ns (the gates of the selector's window
+0.288 ns. The paths that end at a clock gate's enable, judged at the
+gate's clock pin, are within 0.386 ns; the ECO put one buffer in front of
+the clock pin of nine such gates (the gates of the selector's window
 copies, whose enable is the window start decided from the register port's
-configuration); the ECO put one buffer in front of the clock pin of eight
-such gates.
+configuration, and three clk_div2 gates enabled from other clocks).
 
 =============================  =======  ===========  ==========
 Crossing                       Diff     Setup slow   Hold fast
 =============================  =======  ===========  ==========
-configuration into the NCO     0.154    4.872        0.280
-integrators to combs           0.225    2.043        0.181
-FFT unload to the accumulator  -0.309   1.634        0.167
-accumulator to readout         0.257    1.065        0.162
+configuration into the NCO     0.208    5.177        0.204
+integrators to combs           -0.335   2.693        0.157
+FFT unload to the accumulator  -0.235   1.379        0.220
+accumulator to readout         0.406    1.024        0.215
 =============================  =======  ===========  ==========
 
 All figures are in ns. The crossing limit is 0.5 ns. A chip tree that
@@ -443,25 +443,25 @@ netlist with the buffer ahead of reg_ack fed a constant.
 10.4 Results
 ------------
 
-The views of release 1.8, written from run base-eco of 5467f3b by ``make
+The views of release 1.9, written from run base-eco of 0a4a2e9 by ``make
 views``, read back with the worst slacks below (``make views-check``), for
 each port group against its budget on the Liberty view.
 
 ===========  =========  ========  =========  =========
 Ports        Check      Clock     Slow (ns)  Fast (ns)
 ===========  =========  ========  =========  =========
-smp_*        setup      clk_in    +2.598     +3.659
-smp_*        hold       clk_in    +0.501     +0.314
-spec_ready   setup      clk_in    +2.064     +3.233
-spec_ready   hold       clk_in    +0.934     +0.266
-spec_*       setup      clk_in    +2.163     +2.981
-spec_*       hold       clk_in    +0.509     +0.203
-reg_*        bound      clk_in    +2.658     +10.334
-rst_n        recovery   clk_in    +7.722     +8.098
-scan_in      setup      scan_clk  +26.172    +27.793
-scan_in      hold       scan_clk  +1.018     +0.389
-scan_out     setup      scan_clk  +26.474    +27.918
-scan_out     hold       scan_clk  +0.920     +0.359
+smp_*        setup      clk_in    +2.386     +3.592
+smp_*        hold       clk_in    +0.416     +0.305
+spec_ready   setup      clk_in    +1.863     +3.124
+spec_ready   hold       clk_in    +1.193     +0.341
+spec_*       setup      clk_in    +2.101     +2.977
+spec_*       hold       clk_in    +0.543     +0.212
+reg_*        bound      clk_in    +2.296     +10.315
+rst_n        recovery   clk_in    +7.845     +8.132
+scan_in      setup      scan_clk  +25.958    +27.726
+scan_in      hold       scan_clk  +1.081     +0.394
+scan_out     setup      scan_clk  +26.330    +27.896
+scan_out     hold       scan_clk  +1.343     +0.480
 ===========  =========  ========  =========  =========
 
 The input slacks count from the pin, without the constraints' buf_4 delay
@@ -507,19 +507,19 @@ tenth.
 ------------------
 
 The block's figures from ``make decap-report`` on run base-eco of
-commit 5467f3b are given below, with the power of that run's
+commit 0a4a2e9 are given below, with the power of that run's
 sign-off.
 
 =====================================  ==========================================
 Figure                                 Value
 =====================================  ==========================================
-sg13g2_decap_8                         61,315 cells, 2,942.9 pF
-sg13g2_decap_4                         12,671 cells, 304.1 pF
-Decap capacitance                      3.247 nF
-P_in + 2 P_div2 + 4 P_div4             48.54 mW
-Switched capacitance of the edge, C    280.9 pF
-Decap against C                        11.56 times (at least 10)
-Decap cells removed by the ECO         2,174 for 676 new or resized cells
+sg13g2_decap_8                         60,832 cells, 2,919.7 pF
+sg13g2_decap_4                         12,550 cells, 301.2 pF
+Decap capacitance                      3.221 nF
+P_in + 2 P_div2 + 4 P_div4             48.93 mW
+Switched capacitance of the edge, C    283.2 pF
+Decap against C                        11.37 times (at least 10)
+Decap cells removed by the ECO         2,641 for 771 new or resized cells
 =====================================  ==========================================
 
 11.2 Figures by region
@@ -536,31 +536,31 @@ region's standard-cell power at the workload, and a region with less than
 ==============================  ============  ============  ==========  ===============  =====  ==========
 Region                          x (um)        y (um)        Decap (pF)  Edge share (pF)  Ratio  Power (mW)
 ==============================  ============  ============  ==========  ===============  =====  ==========
-column 1, staging to state_cic  0 to 721      227 to 907    704.1       50.2             14.0   8.66
-column 1, above state_fir       0 to 721      1192 to 2245  663.9       64.7             10.3   5.59
-channel 1 to 2                  721 to 776    0 to 2245     103.3       8.9              11.6   1.06
-column 2, frame0 to frame1      776 to 1561   634 to 1610   860.3       85.2             10.1   8.25
-channel 2 to 3                  1561 to 1617  0 to 2245     50.7        6.1              8.3    0.45
-column 3, below fftbuf0         1617 to 2302  0 to 423      4.4         0.0              -      0.00
-column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   511.7       42.9             11.9   3.64
-column 3, above fftbuf1         1617 to 2302  1822 to 2245  2.7         0.0              -      0.00
-channel 3 to 4                  2302 to 2358  0 to 2245     31.0        1.4              21.6   0.12
-column 4, acc0 to acc1          2358 to 3161  634 to 1610   314.9       21.5             14.6   1.09
-block                           -             -             3247.0      280.9            11.6   28.85
+column 1, staging to state_cic  0 to 721      227 to 907    681.4       51.2             13.3   8.85
+column 1, above state_fir       0 to 721      1192 to 2245  653.9       71.7             9.1    6.04
+channel 1 to 2                  721 to 776    0 to 2245     97.1        11.5             8.5    1.30
+column 2, frame0 to frame1      776 to 1561   634 to 1610   933.7       81.8             11.4   8.08
+channel 2 to 3                  1561 to 1617  0 to 2245     45.3        4.5              10.1   0.42
+column 3, below fftbuf0         1617 to 2302  0 to 423      3.1         0.0              -      0.00
+column 3, fftbuf0 to fftbuf1    1617 to 2302  809 to 1436   438.6       38.7             11.3   3.32
+column 3, above fftbuf1         1617 to 2302  1822 to 2245  2.6         0.0              -      0.00
+channel 3 to 4                  2302 to 2358  0 to 2245     32.9        1.3              25.2   0.11
+column 4, acc0 to acc1          2358 to 3161  634 to 1610   332.3       22.5             14.8   1.16
+block                           -             -             3220.9      283.2            11.4   29.27
 ==============================  ============  ============  ==========  ===============  =====  ==========
 
 Each 250 um tile is reported in the same way (build/decap/tiles.tsv), and
 the tiles are not held to the limit of 10. A tile whose need passes its 80%
 share of free sites has the rest of its need placed in the tiles up to four
 tiles away, so a hot tile draws on the decap of its neighbours through the
-rails. In run base-eco of 5467f3b, 51 tiles hold at least 0.1% of C. The
-lowest is tile 1,4 (x 250 to 500 um, y 1,000 to 1,250 um) at 4.19
-times, and 24 other tiles are below 10 times and hold 59.4% of C.
+rails. In run base-eco of 0a4a2e9, 53 tiles hold at least 0.1% of C. The
+lowest is tile 3,4 (x 750 to 1,000 um, y 1,000 to 1,250 um) at 5.40
+times, and 28 other tiles are below 10 times and hold 69.5% of C.
 
 12 Spare cells
 ==============
 
-The base layers hold 77 clusters of spare cells for a later metal-only
+The base layers hold 78 clusters of spare cells for a later metal-only
 change, which keeps every cell of the base layers in place and wires new
 logic on Metal1 to Metal4 and their vias, so that Metal5 and TopMetal1 are
 held. Each cluster holds 20 cells (doc/floorplan.rst section 8.1): two
@@ -568,10 +568,9 @@ each of sg13g2_nand2_2, sg13g2_nor2_2 and sg13g2_inv_2, one each of
 sg13g2_nand3_1, sg13g2_a21oi_2, sg13g2_o21ai_1, sg13g2_mux2_2,
 sg13g2_xor2_1, sg13g2_buf_4, sg13g2_slgcp_1 and sg13g2_sdfrbp_1, five
 sg13g2_tielo and one sg13g2_tiehi. No cluster stands in a channel or a
-macro halo. Every logic cell but one lies within 200 um (Manhattan) of a
-cluster's centre. The exception is wire35603, a repeater on acc1's read
-data rdata[9] at (2509.9, 1427.0) um between acc0 and acc1, 291.8 um from
-cluster spare_r07_c15.
+macro halo. Every logic cell lies within 200 um (Manhattan) of a
+cluster's centre, the farthest (_175489_ at (781.7, 1510.1) um) 194.3 um
+from spare_r08_c04.
 
 .. image:: images/spares.png
 

@@ -7,8 +7,42 @@
 Lefkada-ZSP zoom spectrometer: release notes
 ================================================
 
-1 Release 1.8, revision F
+1 Release 1.9, revision G
 ==========================
+
+Revision G mends the register port and meets the spare target that
+release 1.8 missed (runs/revision_g.rst). After a reset, the first access
+that follows a low of reg_req shorter than a clk_div4 period took up to
+4.8 clk_div4 cycles; an access now starts when the port is armed or the
+synchronized low of reg_req is seen, so every access takes three to four
+clk_div4 cycles from reg_req to reg_ack, as interface 5.1 states. A
+request that is high on the last clk_in edge before rst_n rises, and stays
+high, is still never performed. The spare plan reaches the routes from
+every macro signal pin to the cells on its net, and every logic cell lies
+within 200 um of a spare cluster. The ID is 0x5A535002 as before. The
+constraints, modes, macros, pins, grid, outline and flow are release
+1.8's.
+
+Its layout is run base-eco of commit 0a4a2e9, built at 8 threads.
+``make signoff SIGNOFF_FLAGS=--record`` from 700d00e printed::
+
+    SIGNOFF PASS zsp: 30 passed; not applicable: frozen, levels, faults, record
+
+with the goals on power (41.56 mW) and area (1,157,061 um2) met, and
+runs/signoff.csv holds the record of that run. Every own check that the
+command runs passes on it: scan shift, four-state reset, clock figures
+(every crossing path within 0.406 ns, those into clock-gate enables
+included), gated flops (90.1% and 91.1%), idle power (6.74%), clock tree
+power (10.82 mW), the views read-back, spares (78 clusters, farthest
+logic cell 194.3 um) and decap (11.37 times); the stricter antenna reading
+found no marker. signoff/pending is empty. The 8 scan chains hold 920 or
+921 flops against the plan's 915. The kit's extra DRC rules, the release
+gate since 1.6, found no marker on this GDS (``signoff run
+signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4``, ``PASS drc 3
+of 3 items passed`` in 5,984 s).
+
+2 Release 1.8, revision F
+=========================
 
 Revision F closes the crossing target that release 1.7 missed and mends
 the spare plan for the repeater that missed the spare target there
@@ -44,8 +78,8 @@ against 200 um, since the spare plan does not reach the routes from the
 macros' pins. The 8 scan chains hold 920 or 921 flops against the plan's
 915. The kit's extra DRC rules, the release gate since 1.6, found no marker on this GDS (``PASS drc 3 of 3 items passed`` in 5,870 s). The release is delivered with these items open.
 
-2 Release 1.7, revision E
-==========================
+3 Release 1.7, revision E
+=========================
 
 Revision E repairs four faults of release 1.6 at the west port, the
 register port and the configuration path, and judges the crossing-latency
@@ -76,8 +110,8 @@ of 3 items passed`` in 6,136 s). The release is delivered with the two
 items of signoff/pending open, and it has not been rebuilt with one
 ``make signoff``.
 
-3 Release 1.6, revision D
-==========================
+4 Release 1.6, revision D
+=========================
 
 Revision D is release 1.5 rebuilt from its unchanged sources with spare
 cells and decap cells in the base layers (doc/floorplan.rst sections 4,
@@ -167,7 +201,7 @@ Skew, worst clock                      0.392 ns        0.437 ns
 Worst crossing                         0.285 ns        0.310 ns
 =====================================  ==============  ==============
 
-4 Release 1.5, revision C
+5 Release 1.5, revision C
 =========================
 
 Release 1.5 is revision C of the block: the function of release 1.4 (ID
@@ -240,7 +274,7 @@ power. Open beside the sign-off, as for release 1.4: no fill, the extra DRC
 rules and the stricter antenna reading not run, the W1C against a
 same-cycle saturation event without a bench case.
 
-5 Release 1.4, revision B
+6 Release 1.4, revision B
 =========================
 
 Release 1.4 is revision B of the block: release 1.3 with saturation flags
@@ -290,7 +324,7 @@ run clk-3-eco5, and ``make signoff`` of commit 33ac56f on that database
 printed ``SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels,
 faults`` with every own check passing.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 hands the zoom spectrometer ``zsp`` to chip integration as one
@@ -327,7 +361,7 @@ Large views            built by ``make views`` into build/views (GDS,
 Integration notes      doc/integration.rst
 =====================  ======================================================
 
-5.1 Sign-off
+7.1 Sign-off
 ------------
 
 Release 1.3 is signed off, and nothing is open in signoff/pending.
@@ -351,7 +385,7 @@ at commit fc3c96e with the record of that sign-off, printed::
 
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
 
-5.2 Open items
+7.2 Open items
 --------------
 
 Nothing stands in signoff/pending. Outside the sign-off configuration:
@@ -370,7 +404,7 @@ Stricter antenna reading   one gate, an input of the flop
                            kit's deck and the sign-off pass it
 =========================  ===================================================
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 is commit 7a920da, on the database of run clk-3-eco4. It was
@@ -381,7 +415,7 @@ stricter antenna reading. It added the pins' antenna figures to the LEF
 view and counted the Liberty figures of the data inputs from the pin
 (runs/handoff.rst).
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 is commit c6c883c, on the same database as release 1.2. It was
@@ -390,8 +424,8 @@ no antenna figures, its Liberty input figures held the constraints'
 buf_4 delay into the pin, and its ``make views-check-bad`` fails on these views, because the
 damaged Liberty view's expected slack miss was hidden.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is commit a8eec37 (run clk-2-eco2). It was not signed off: the
 sign-off and the release run both failed slack (-1.598 ns into the

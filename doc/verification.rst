@@ -514,7 +514,7 @@ saturate run took 20 s on the clock bench's build and the mutant's build
 ==========
 
 All runs together reach the figures below in the sign-off of run
-base-eco of 5467f3b (release 1.8), whose coverage check passed.
+base-eco of 0a4a2e9 (release 1.9), whose coverage check passed.
 
 =========  =======================  ======
 Measure    Covered                  Bar
@@ -525,7 +525,7 @@ branches   99.14% (810 of 817)      90%
 
 The points that no run reaches are listed below. None of them is excluded.
 The runs reached the three points of zsp_framebuf.sv on the RTL of release
-1.7; on release 1.8, whose FIFO pointer copies move the FFT's and the
+1.7; since release 1.8, whose FIFO pointer copies move the FFT's and the
 accumulator's timing by an edge, they do not, and why was not analysed.
 
 =========================  ==============================================================
@@ -540,7 +540,7 @@ zsp_fft.sv:543 to 544      The flag behind the assertion write_back_before_read.
 zsp_sincos.sv:282          The default item of the quarter-wave table. Its index is the
                            low 8 angle bits or 256 minus them, so it stays within 0 to
                            256 and every value has its own item.
-zsp_regport.sv:276, then   WIN_LOST saturation at 0xFFFF. It can be reached from the
+zsp_regport.sv:279, then   WIN_LOST saturation at 0xFFFF. It can be reached from the
                            ports, but not within the run time (section 8).
 zsp_framebuf.sv:198 to     A frame start of window w (start_now) in a cycle that writes a
 199, elsif                 sample of w. Not analysed.
@@ -552,8 +552,8 @@ then
 ====================
 
 The sign-off's default draw in ``signoff run signoff/zsp.toml --only mutants``
-gives the results below, on the RTL of release 1.8 (run base-eco of
-5467f3b). It caught 27 of 30 and 19 of 20. Mutant 7 is caught
+gives the results below, on the RTL of release 1.9 (run base-eco of
+0a4a2e9). It caught 27 of 30 and 19 of 20. Mutant 7 is caught
 there, since no unit gate below the root gate hides it any more. The
 survivors are 21 (port a's read enable of FFT buffer 0 stuck at 1 during
 writes, the case of mutant 22 below), 28, 33 (bit 13 of LOST_MAX in the

@@ -169,6 +169,8 @@ spare-check                    PASS: 78 clusters of 20 cells, 22,077.6 um2, 78 r
 decap-report                   PASS: 73,382 cells, 3.221 nF, 11.37 times the edge's 283.2
                                pF; lowest tile 5.40; 2,641 removed by the ECO
 strict-antenna                 PASS: no marker, 1,590 s at 1 thread
+extra DRC rules                PASS: drc 3 of 3 items, no marker, 5,984 s at 4 threads
+                               (zsp_extra.toml)
 =============================  ==========================================================
 
 ``.ci/run`` in a fresh clone of 700d00e (CI=true, an empty HOME, only
@@ -177,6 +179,30 @@ sign-off) passed in 26 minutes; its ``ci-spares`` target printed, on the
 placed database of its own run::
 
     PASS spare check: 78 clusters of 20 cells, 22077.6 um2, farthest logic cell 194.3 um, 78 registers
+
+Excerpts of the reports (build/signoff/zsp/timing and the global route
+log, rebuilt by ``make signoff``). The worst setup path of func at the
+slow corner runs within clk_in from the NCO's phase register into the
+sine table; its phase bit fans out through five placement buffers
+(place33032 to place33037) before the lookup logic::
+
+    Startpoint: u_nco.nco_phase[26]$_DFFE_PN0P_
+    Endpoint: u_nco.table_lookup.sin_value[3]$_DFF_P_
+      2.4899 ^ u_nco.nco_phase[26]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+      9.5337   data arrival time
+     10.5094 ^ u_nco.table_lookup.sin_value[3]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+     -0.2500   clock uncertainty
+     10.0138   data required time
+      0.4801   slack (MET)
+
+Global route of run base (5_1_grt.log)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          377502        143791           38.09%             0 /  0 /  0
+    Metal3          660842        212860           32.21%             0 /  0 /  0
+    Metal4          929104        112430           12.10%             0 /  0 /  0
+    Metal5         1142830         99236            8.68%             0 /  0 /  0
+    Total          3110278        568317           18.27%             0 /  0 /  0
 
 5 Against release 1.8
 =====================
