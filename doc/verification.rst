@@ -236,7 +236,8 @@ resets         12 resets of 16 clk_in cycles from random setups in          L1
                these, 64 resets cut a read with reg_ack high, each
                followed by the retry of section 2.3 for one low length
                and position, and the write of IRQ_ENABLE must be
-               acknowledged, return the written value and read back
+               acknowledged 3 to 4 clk_div4 cycles after reg_req rises,
+               return the written value and read back
 backpressure   stalls shorter than one output-sample period lose nothing,   L2, O6
                windows 5 and 6 (window 6 with the other generation bit)
                whose frames complete at halves 464 and 480 wait out a
