@@ -180,6 +180,10 @@ placed database of its own run::
 
     PASS spare check: 78 clusters of 20 cells, 22077.6 um2, farthest logic cell 194.3 um, 78 registers
 
+``.ci/run`` in a fresh clone of 5a71ab5, which holds this record and the
+docs of the release, passed in 12 minutes pinned to 4 CPUs, with the same
+``ci-spares`` line.
+
 Excerpts of the reports (build/signoff/zsp/timing and the global route
 log, rebuilt by ``make signoff``). The worst setup path of func at the
 slow corner runs within clk_in from the NCO's phase register into the

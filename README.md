@@ -157,7 +157,7 @@ revision G with the measured figure and the run that made it.
 | Coverage | 90% lines and branches | 99.69% lines (1,599 of 1,604), 99.14% branches (810 of 817) | base-eco sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20, survivors 21, 28, 33 and 103; mutant 33 also caught by `make lost-bench-bad` | base-eco sign-off |
 | Views read back | within tolerance | LEF, slow and fast Liberty (1,109 arcs within 5 ps), netlists, netlist bench and scan chains all pass | base-eco |
-| CI | <= 25 minutes at 4 threads | 700d00e passed in 26 minutes at 2 CPUs beside the sign-off (CI=true, empty HOME), `ci-spares` at 194.3 um; not timed at 4 CPUs on this commit (a802a47 and d3605b4 took 13 minutes each at 4 CPUs) | CI |
+| CI | <= 25 minutes at 4 threads | 5a71ab5 passed in 12 minutes at 4 CPUs (CI=true, empty HOME), `ci-spares` at 194.3 um; 700d00e passed in 26 minutes at 2 CPUs beside the sign-off | CI |
 | Instances | about 31,000 (estimate) | 53,759 logic cells at CIC order 3 from synthesis, without buffers; 76,724 placed (the sign-off's placed_cells) standard cells placed, fill, decap and diodes aside | base-eco |
 
 ## What is closed and what is open
@@ -174,7 +174,7 @@ the two-level clock tree with its insertion, skew and crossing targets met
 on the routed block at max RC (every crossing path, those into clock-gate
 enables included), the spare clusters with every logic cell within reach,
 the decap by need, routing, antennas with the SRAMs' own metal counted,
-GDS, the ECO stage with its extraction check, the sign-off of run base-eco of 0a4a2e9 (SIGNOFF PASS, 30 passed, with the goals on power and area), the views with the spare list, and every own check that `make signoff` runs, passed on it (scan shift, four-state reset, clock figures, gated flops, idle power, clock tree power, views, spares, decap report), the stricter antenna reading, the kit's extra DRC rules, and CI of 700d00e, whose code and checks are this README's (`.ci/run` in a fresh clone beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 2 CPUs: passed in 26 minutes, lock 3 of 3, its placed database within the spare reach with 78 clusters and the farthest logic cell at 194.3 um).
+GDS, the ECO stage with its extraction check, the sign-off of run base-eco of 0a4a2e9 (SIGNOFF PASS, 30 passed, with the goals on power and area), the views with the spare list, and every own check that `make signoff` runs, passed on it (scan shift, four-state reset, clock figures, gated flops, idle power, clock tree power, views, spares, decap report), the stricter antenna reading, the kit's extra DRC rules, and CI of 5a71ab5, whose code and checks are this README's (`.ci/run` in a fresh clone beside the locked limits, with CI=true, an empty HOME and only /usr/local/bin:/usr/bin:/bin on the path, pinned to 4 CPUs: passed in 12 minutes, lock 3 of 3, its placed database within the spare reach with 78 clusters and the farthest logic cell at 194.3 um; 700d00e passed too, in 26 minutes at 2 CPUs).
 
 `signoff/pending` is empty.
 
