@@ -39,7 +39,9 @@ found no marker. signoff/pending is empty. The 8 scan chains hold 920 or
 921 flops against the plan's 915. The kit's extra DRC rules, the release
 gate since 1.6, found no marker on this GDS (``signoff run
 signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4``, ``PASS drc 3
-of 3 items passed`` in 5,984 s).
+of 3 items passed`` in 5,984 s), and the release bars (``signoff run
+signoff/zsp.toml -D variant=base-eco --release``) printed ``SIGNOFF PASS
+zsp: 31 passed``.
 
 2 Release 1.8, revision F
 =========================

@@ -208,6 +208,12 @@ Global route of run base (5_1_grt.log)::
     Metal5         1142830         99236            8.68%             0 /  0 /  0
     Total          3110278        568317           18.27%             0 /  0 /  0
 
+``signoff run signoff/zsp.toml -D variant=base-eco --release -j 6 --out
+build/signoff/release`` at 3a4418e, on the same stages, printed::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
+
 5 Against release 1.8
 =====================
 
@@ -243,7 +249,6 @@ Coverage, lines and branches (%)            99.69, 99.14                  99.69,
 - ``make signoff`` as one command from an empty build folder. The stages
   ran as ``make cts``, ``make grt`` and ``make views``, and ``make signoff
   SIGNOFF_FLAGS=--record`` on the built stages.
-- ``signoff run --release``.
 - A bench run that disables every window during the last dump and checks
   that the block never reads idle while a FIFO holds a word; the busy flag
   of release 1.8 rests on reasoning.
