@@ -214,6 +214,20 @@ build/signoff/release`` at 3a4418e, on the same stages, printed::
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
 
+``make signoff`` at 8 threads (CPUs 0 to 7) in a fresh clone of 181d4d8,
+whose flow inputs and views are 700d00e's, from an empty build folder,
+built every stage from synthesis to the views in about two hours and
+printed::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults
+
+and every own check after it passed (exit 0). Its views, and the ECO
+variant's final DEF, netlist and SDC, equal those of run base-eco of
+0a4a2e9 byte for byte; the two GDS files differ in bytes and were not
+compared further.
+
 5 Against release 1.8
 =====================
 
@@ -246,9 +260,6 @@ Coverage, lines and branches (%)            99.69, 99.14                  99.69,
 6 Not run
 =========
 
-- ``make signoff`` as one command from an empty build folder. The stages
-  ran as ``make cts``, ``make grt`` and ``make views``, and ``make signoff
-  SIGNOFF_FLAGS=--record`` on the built stages.
 - A bench run that disables every window during the last dump and checks
   that the block never reads idle while a FIFO holds a word; the busy flag
   of release 1.8 rests on reasoning.

@@ -79,7 +79,7 @@ below.
 | 1.6 | `git checkout 97397eb`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 212cf21, whose flow inputs 97397eb keeps with the views of that run (4d76783); the last command is the release gate, passed. Rebuilt at edfe49f, whose flow inputs, views and pending are 97397eb's: `make signoff` from an empty build folder printed SIGNOFF PASS, 31 passed, with the same figures and byte-equal views. Run base-eco of 899bab3, which missed two targets, is `git checkout 899bab3` with the same commands |
 | 1.7 | `git checkout 5491e6b`, then `make signoff SIGNOFF_FLAGS=--record`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 41e05cd, whose flow inputs 5491e6b keeps with the views (99d7b0f), grid feed points (2322929) and sign-off record of that run; `make signoff` ends with the two open own checks of `signoff/pending`. Not yet rebuilt in one command |
 | 1.8 | `git checkout dfaa8e6`, then `make signoff SIGNOFF_FLAGS=--record`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 5467f3b, whose flow inputs dfaa8e6 keeps with the views and sign-off record of that run; `make signoff` ends with the open spare check. Not yet rebuilt in one command from an empty build folder |
-| 1.9 | `git checkout 700d00e`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 0a4a2e9, whose flow inputs 700d00e keeps with the views of that run; the sign-off record, the empty `signoff/pending` and the records follow it and change no flow input. Not yet rebuilt in one command from an empty build folder |
+| 1.9 | `git checkout 700d00e`, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/zsp.toml -D variant=base-eco --release`, `make strict-antenna` and `signoff run signoff/zsp_extra.toml --only drc -D variant=base-eco -j 4 --out build/signoff/extra` | run base-eco of 0a4a2e9, whose flow inputs 700d00e keeps with the views of that run; the sign-off record, the empty `signoff/pending` and the records follow it and change no flow input. Rebuilt at 181d4d8, whose flow inputs and views are 700d00e's: `make signoff` in a fresh clone from an empty build folder (8 threads) exited 0 with SIGNOFF PASS, 31 passed, the record of runs/signoff.csv and every own check passing; its views, final DEF, netlist and SDC equal the release's byte for byte (the GDS files differ in bytes and were not compared further) |
 
 ## Revision G against release 1.8
 
@@ -188,9 +188,6 @@ Open:
   scan flops in all), and 8 chains of 915 hold at most 7,320; release 1.7
   had 7,323 flops and chains of 915 or 916, and its README listed that as
   met, which it was not.
-- `make signoff` was not run as one command from an empty build folder
-  for release 1.9 (the stages ran as `make cts`, `make grt`, `make views`,
-  then `make signoff SIGNOFF_FLAGS=--record` on them).
 - The placements of revisions F and G hold 9,995 and 10,116 buffers
   against release 1.7's 8,295 (`make cell-counts`), most of the difference
   placement repair buffers on nets of many drivers; the cause was not
