@@ -45,7 +45,10 @@ kit's extra DRC rules, the release gate since 1.6, found none on this GDS
 `PASS drc 3 of 3 items passed` in 5,984 s). The release bars, `signoff
 run signoff/zsp.toml -D variant=base-eco --release` at 3a4418e, printed
 `SIGNOFF PASS zsp: 31 passed; not applicable: frozen, levels, faults`,
-the record of `runs/signoff.csv` included.
+the record of `runs/signoff.csv` included. `make signoff` in a fresh
+clone of 181d4d8 (the same flow inputs and views) rebuilt the release from
+an empty build folder and passed, with byte-equal views, DEF, netlist and
+SDC (`runs/revision_g.rst` section 4).
 Every figure of revision G below comes from run base-eco of 0a4a2e9
 unless the table names another.
 
